@@ -1,0 +1,47 @@
+// ============================================================================
+// femc_secded_pkg.sv : Hsiao (72,64) code columns and row masks
+// ============================================================================
+
+package femc_secded_pkg;
+
+    // Column of data bit i: the i-th byte of weight 3 in increasing order for
+    // bits 0 to 55, then the first eight bytes of weight 5 for bits 56 to 63.
+    function automatic logic [7:0] column(input int data_bit);
+        int seen3;
+        int seen5;
+        logic [7:0] result;
+        seen3  = 0;
+        seen5  = 0;
+        result = '0;
+        for (int value = 0; value < 256; value++) begin
+            if ($countones(value[7:0]) == 3) begin
+                if (seen3 == data_bit) begin
+                    result = value[7:0];
+                end
+                seen3++;
+            end else if ($countones(value[7:0]) == 5) begin
+                if (seen5 + 56 == data_bit) begin
+                    result = value[7:0];
+                end
+                seen5++;
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic logic [63:0] row_mask(input int check_bit);
+        logic [63:0] result;
+        for (int data_bit = 0; data_bit < 64; data_bit++) begin
+            logic [7:0] col;
+            col = column(data_bit);
+            result[data_bit] = col[check_bit];
+        end
+        return result;
+    endfunction
+
+    localparam logic [63:0] ROW_MASK [8] = '{
+        row_mask(0), row_mask(1), row_mask(2), row_mask(3),
+        row_mask(4), row_mask(5), row_mask(6), row_mask(7)
+    };
+
+endpackage
