@@ -29,7 +29,7 @@ package femc_secded_pkg;
         return result;
     endfunction
 
-    function automatic logic [63:0] row_mask(input int check_bit);
+    function automatic logic [63:0] row_mask(input logic [2:0] check_bit);
         logic [63:0] result;
         for (int data_bit = 0; data_bit < 64; data_bit++) begin
             logic [7:0] col;
@@ -40,8 +40,8 @@ package femc_secded_pkg;
     endfunction
 
     localparam logic [63:0] ROW_MASK [8] = '{
-        row_mask(0), row_mask(1), row_mask(2), row_mask(3),
-        row_mask(4), row_mask(5), row_mask(6), row_mask(7)
+        row_mask(3'd0), row_mask(3'd1), row_mask(3'd2), row_mask(3'd3),
+        row_mask(3'd4), row_mask(3'd5), row_mask(3'd6), row_mask(3'd7)
     };
 
 endpackage
