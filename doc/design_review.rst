@@ -1,0 +1,205 @@
+=============
+Design review
+=============
+
+1 Plan review
+=============
+
+The plan was reviewed before any design work. Each finding was shown with a
+failing case worked through the plan, and the plan was then corrected. The
+findings are listed below with the test or run that covers each. Testbench
+runs are named by their ``+test`` argument, the protocol models are the
+message model and the pipeline model run by ``make model``, and the cell
+counts come from synthesis. The status is filled in from the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - With four saturated ports and random banks, a port whose head flit
+       loses its bank holds back flits for idle banks, giving about 2.6
+       requests per cycle. The response crossbar blocks the same way.
+     - serious
+     - Four virtual output queues in every request and response buffer, and a
+       separable allocator with one iteration.
+     - ``+test=workload``, ``+test=random``
+     - pending
+   * - 2
+     - A fill return takes the entry mux while a registered ready is still on
+       its way back, so three requests arrive that the buffer cannot hold.
+       Lowering ready earlier caps the bank at three requests in four cycles.
+     - serious
+     - Credit flow control from the port unit to the bank, with an input
+       buffer deeper than the credit loop.
+     - ``+test=credits``
+     - pending
+   * - 3
+     - Two STORE_EF to one empty word three cycles apart: the second reads
+       the tag row before the first one's write, finds the word empty and
+       overwrites the value. A fill is missed the same way.
+     - serious
+     - Write-back register S5, and forwarding from S3, S4 and S5 on a
+       set-and-way match carrying the whole entry, fills included.
+     - ``+test=hazards``, pipeline model
+     - pending
+   * - 4
+     - Each FETCH_ADD held a LOCK entry for a whole DRAM round trip, so 32
+       entries sustained 0.71 per cycle, and a table full of barrier waiters
+       stalled or NACKed the releasing FETCH_ADD.
+     - serious
+     - The lock is kept in the FETCH_ADD's read-tracker entry. Only requests
+       that park on a locked word take a LOCK entry, and the FETCH_ADDs at
+       the head of that list are combined with the one in flight.
+     - ``+test=fetch_add``, and the pipeline model for small tables because
+       the testbench cannot change ``WAIT_ENTRIES``
+     - pending
+   * - 5
+     - An 80-cycle DRAM round trip with 64 tracker entries gives 0.8 reads per
+       cycle in a bank.
+     - serious
+     - A loaded round-trip budget of 64 core cycles (53 ns) at the pins,
+       matched to the 64 tracker entries. The specification's section 10.4
+       adds the slice's own cycles to it.
+     - ``+test=workload`` with LOAD-only and FETCH_ADD-only streams at that
+       latency
+     - pending
+   * - 6
+     - Misses fill the read tracker with metadata reads, a plain LOAD stalls
+       S1 to S4, and the fill return that would free an entry cannot pass the
+       stalled entry mux, so the bank deadlocks.
+     - serious
+     - A request passes the entry mux only with its tracker entry, command
+       credit and response slot reserved, and fill returns wait in their own
+       queue (rule 9).
+     - ``+test=nack``, pipeline model
+     - pending
+   * - 7
+     - The router withholds one port's response credits while the bank keeps
+       issuing loads for other ports, and their returns meet a full response
+       queue and are lost.
+     - serious
+     - The return channel carries credits granted from free response-queue
+       and fill-queue slots.
+     - ``+test=credits``
+     - pending
+   * - 8
+     - A waiter's row is read for replay while a second waiter appends behind
+       it, so the replay carries a stale link, the second waiter is never
+       answered and its slot leaks. An append also needed two writes on one
+       write port.
+     - serious
+     - Links in a 128 x 7-bit flop array, written on append and read when the
+       head proceeds.
+     - ``+test=sync``, pipeline model
+     - pending
+   * - 9
+     - Flips on two words two cycles apart under continuous input: the second
+       wake is dropped by the single replay register. In the replay-priority
+       revision the seven-cycle limit was reached with no margin.
+     - serious
+     - A wake-pending bit per entry with a picker, a four-entry replay queue,
+       a speculative head read in S3, a loss counter cleared only with the
+       queue empty, a forced replay that also beats a fill return, and flip
+       wakes ahead of fill and lock replays.
+     - ``+test=replay``, pipeline model
+     - pending
+   * - 10
+     - Valid and dirty bits kept in the register files are unknown after
+       reset, so a LOAD_FE in the first cycle compares unknown ways and a
+       random dirty way can be written back.
+     - serious
+     - Valid and dirty bits in resettable flops.
+     - ``+test=hazards``, four-state run
+     - pending
+   * - 11
+     - A core reset with reads outstanding: a stale return for identifier 0
+       answers a new load, and full credit counters meet DRAM queues that
+       still hold old commands.
+     - serious
+     - The core reset is the reset of the channel's core domain and also
+       resets the router's link logic and the DRAM controller's bank queues.
+       Each receiver grants its full credit count after reset.
+     - ``+test=core_reset``
+     - pending
+   * - 12
+     - A FETCH_ADD return with two bad bits was summed and re-encoded, so
+       every later LOAD of the word returned a wrong value marked good.
+     - serious
+     - On an uncorrectable return the 72 bits are written back unchanged, and
+       the FETCH_ADD and those combined with it are answered as
+       uncorrectable (rule 10).
+     - ``+test=ecc``
+     - pending
+   * - 13
+     - The slice's cell ceiling of 134,000 lies far above the sign-off
+       command's capacity of about 110,000 cells per level, so an oversized
+       synthesis would pass the size check.
+     - moderate
+     - No change to the ceiling, which is twice the estimate because
+       synthesis settings alone move the count by half. Cells are counted at
+       the first synthesis of each level, and ``WAIT_ENTRIES`` is set to keep
+       within the capacity.
+     - synthesis cell count of each level
+     - pending
+
+2 Later review
+==============
+
+A second review of the plan worked six more cases through it. Each case held
+for the plan and is answered by a rule of the specification, listed below
+with its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 50 16 18 12
+
+   * - No.
+     - Case
+     - Rule
+     - Covered by
+     - Status
+   * - 1
+     - A woken waiter that meets a FETCH_ADD lock or a tag miss on replay is
+       never woken again, so the word stays full with its waiters parked.
+     - D1 (rule 3)
+     - ``+test=sync``, lock and eviction variants
+     - pending
+   * - 2
+     - With every entry and slot held by FULL waiters of one set, a STORE_EF
+       to an uncached line is NACKed on every retry, because its fill needs an
+       entry, and its waiter is never woken.
+     - D2 (rule 6)
+     - ``+test=nack``
+     - pending
+   * - 3
+     - LOAD_FE X, an unrelated request and STORE_EF X in successive cycles:
+       the S2 search misses the park made two requests ahead, so the flip
+       wakes nobody. Two parks two cycles apart can also take one entry.
+     - D3 (rule 1)
+     - ``+test=hazards``
+     - pending
+   * - 4
+     - A request parks on a lock in the cycle that lock is released with an
+       empty list, and no owner remains to replay it.
+     - D4 (rule 4)
+     - ``+test=fetch_add``
+     - pending
+   * - 5
+     - A second flip queues a waiter that is already being replayed, which
+       can answer it twice and give it another waiter's value.
+     - D5 (rule 3)
+     - ``+test=sync``
+     - pending
+   * - 6
+     - Credits sent just after reset are lost when the two ends of a link
+       leave reset in different cycles.
+     - D6 (start-up rule)
+     - ``+test=core_reset``
+     - pending
