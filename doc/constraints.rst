@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. constraints.rst : clocks, modes, port budgets and exceptions
+.. ===========================================================================
+
+===========
+Constraints
+===========
+
+Each level has one constraints file, ``constraints/femc.sdc``,
+``constraints/femc_port.sdc`` and ``constraints/femc_bank.sdc``, in ps and
+fF. The mode is taken from the variable ``MODE`` (``func`` or ``shift``).
+Layout leaves ``MODE`` unset, which gives functional timing with ``scan_en``
+left free, so that the scan paths also get hold repair. Every file is
+arranged by clock and then by interface.
+
+1 Clocks
+========
+
+The clocks of every mode are listed below. The partitions call their clock
+port ``clk`` and name the clock ``core_clk``.
+
+============  ============  ===========  ============  ===============  ==============
+Clock         Port (top)    func period  shift period  setup uncert.    hold uncert.
+============  ============  ===========  ============  ===============  ==============
+core_clk      core_clk      833 ps       10 ns         25 ps            8 ps
+fabric_clk    fabric_clk    2.5 ns       10 ns         75 ps            8 ps
+============  ============  ===========  ============  ===============  ==============
+
+2 Modes
+=======
+
+The modes differ only in the values below.
+
+=======  ============================  ===================================
+Mode     scan_en                       Port budgets
+=======  ============================  ===================================
+func     0 (case analysis)             as in section 3
+shift    1 (case analysis)             2.0 ns on every port but clocks
+                                       and asynchronous resets
+layout   free, with the scan budget    as in section 3
+=======  ============================  ===================================
+
+3 Port budgets
+==============
+
+3.1 Top
+-------
+
+Budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` from the sign-off command's ``sdc.tcl``), so they follow the clock tree
+once it is built. The top's budgets are the specification's.
+
+=========================  ===========  ==========  =====================
+Ports                      Clock        Budget      Edge
+=========================  ===========  ==========  =====================
+``net_*``                  core_clk     330 ps      west
+``dram_*``                 core_clk     420 ps      east
+``ahb_*``                  fabric_clk   1250 ps     north
+``scan_in``, ``scan_out``  both         330 ps      north
+=========================  ===========  ==========  =====================
+
+3.2 Partitions
+--------------
+
+Every partition port is registered close to its pin, so a budget only
+divides one core cycle between the two sides of a pin. The usable cycle is
+the period less the setup uncertainty, 833 - 25 = 808 ps.
+
+A link between two partitions, or between a partition and a top register,
+has a register at each end. Each end is given a budget of 450 ps, which
+leaves 808 - 450 = 358 ps inside each partition for clock-to-output or
+setup and the wire to the pin. The two ends then use 2 x 358 = 716 ps, and
+the remaining 92 ps cover the top's wire across a channel (at most 10 um)
+and the clock skew between the two partitions' clock pins.
+
+A partition port that continues to a top port takes the top's budget plus
+20 ps, which covers the port buffer and the wire between the die edge and
+the partition's pin (2.16 um of margin). The top's budget is counted from
+the mean arrival at the top's registers. A partition's registers sit at the
+end of the top's tree and their own, so the top must balance its registers
+to the partitions' insertion delay for the two means to agree; that is
+checked at the top after clock tree synthesis.
+
+The reset of each partition comes from the last flop of the top's reset
+retiming chain, placed beside the partition's pin, so its outside part is a
+clock-to-output (about 60 ps at the slow corner) and a short wire. It is
+given 200 ps, which leaves 608 ps for the partition's reset tree to about
+21,000 flops.
+
+The partition budgets that follow from these rules are listed below.
+
+===============  =========================================  =========
+Partition        Ports                                      Budget
+===============  =========================================  =========
+femc_bank        ``req_*``, ``rsp_*`` (port unit link)      450 ps
+femc_bank        ``ev_*`` (to the top's retiming flops)     450 ps
+femc_bank        ``dram_*`` (top ports)                     440 ps
+femc_bank        ``rst_n``                                  200 ps
+femc_bank        ``scan_in``, ``scan_out``, ``scan_en``     350 ps
+femc_port        ``bank*_req_*``, ``bank*_rsp_*``           450 ps
+femc_port        ``ev_ecc_*``                               450 ps
+femc_port        ``net_*`` (top ports)                      350 ps
+femc_port        ``rst_n``                                  200 ps
+femc_port        ``scan_in``, ``scan_out``, ``scan_en``     350 ps
+===============  =========================================  =========
+
+In shift mode every port of every level has 2.0 ns of the 10 ns cycle, as
+the specification sets for the top. The minimum delay of every port is 0.
+The sign-off configuration of each partition states these budgets, with the
+top's driver and load, as its port limits.
+
+4 Drivers, loads and derates
+============================
+
+Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and every
+output carries 5 fF. The ``set_driving_cell`` lines stand alone on their
+lines, so that the copy of the constraints from which the partition views
+are written can drop them: a driving cell on the clock port would be
+counted into every arc of a view.
+
+Cell and net delays are derated by 5% early and late. The register files
+(``fakeregfile_128x64`` and ``fakeregfile_64x64``) have a typical view only,
+so their delays are derated by 10% early and late and their setup checks by
+10% late. An early derate below 1 on their hold checks would shrink them, so
+none is set.
+
+5 Exceptions
+============
+
+Every exception of the three files is listed below with its reason.
+
+==============================================  =====  ====================================================
+Exception                                       Level  Reason and proof
+==============================================  =====  ====================================================
+``set_max_delay 833 -ignore_clock_latency``     top    The clocks are asynchronous. Every crossing ends in
+between core_clk and fabric_clk, both ways             a two-flop synchronizer or on a request and
+                                                       acknowledge register whose data is held while the
+                                                       request is in flight, so only its delay is bounded,
+                                                       to one core period.
+``set_false_path -hold`` between the clocks     top    Hold has no meaning across an asynchronous
+                                                       crossing; the delay bound above stays.
+``set_max_delay 833 -ignore_clock_latency``     top    The resets are asynchronous at the pin and enter
+from ``core_rst_n`` and ``fabric_rst_n``               only the first stage of ``femc_reset_sync``.
+``set_false_path -hold`` from the resets        top    As above.
+``set_case_analysis`` on ``scan_en``            all    Selects the mode (0 in func, 1 in shift).
+``set_false_path -setup`` from ``scan_in`` and  all    Scan data moves only in shift mode, where these
+to ``scan_out``                                        ports are timed against 10 ns. Hold stays checked
+                                                       in every mode. In layout mode ``scan_en`` is
+                                                       included, which lets the flow repair hold on the
+                                                       shift paths without building the enable's tree for
+                                                       an 833 ps cycle.
+==============================================  =====  ====================================================
+
+6 Partition views
+=================
+
+The top reads each partition as a macro, with its abstract and a timing
+view for each corner. A view is written in a session with one corner only,
+from a copy of the partition's constraints without the ``set_driving_cell``
+lines (``build/LEVEL/views/views.sdc``). With several corners loaded every
+view would carry the slow corner's clock-to-output, which hides hold misses
+at the top.

@@ -1,0 +1,48 @@
+# ============================================================================
+# libraries.tcl : cell, macro and partition libraries of one corner
+# ============================================================================
+
+set level     $::env(LEVEL)
+set build     $::env(BUILD_DIR)
+set platform  $::env(PLATFORM_DIR)
+set lib_dir   $platform/lib/NLDM
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Physical libraries
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+foreach block [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
+    read_lef $block
+}
+
+# ----------------------------------------------------------------------------
+# Timing libraries of the corner
+# ----------------------------------------------------------------------------
+foreach flavour {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+# The register files have a typical view only; the constraints derate it.
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+foreach view [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
+    read_liberty $view
+}
+
+# ----------------------------------------------------------------------------
+# Cells that repair may not use
+# ----------------------------------------------------------------------------
+# As in synthesis: the smallest drives crowd pin access, DFFHQx4 and the
+# asynchronous and latch cells have no scan twin, and clock gates come only
+# from the netlist.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*}

@@ -1,0 +1,102 @@
+# ============================================================================
+# place.tcl : scan stitching, timing-driven placement and repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+set stage_dir $build/place
+
+read_db $stage_dir/global.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# scan_in feeds the first flop's SI, each QN feeds the next SI, and the last
+# QN takes over the scan_out port from the tie cell that held it low.
+source $stage_dir/chains.tcl
+set block [ord::get_db_block]
+foreach chain $scan_chains {
+    lassign $chain number domain flops
+    set previous [[$block findBTerm "scan_in\[$number\]"] getNet]
+    foreach name $flops {
+        set flop [$block findInst $name]
+        if {$flop eq "NULL"} {
+            error "place: scan flop $name is missing"
+        }
+        odb::dbITerm_connect [$flop findITerm SI] $previous
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            odb::dbITerm_connect $output [odb::dbNet_create $block ${name}_scan_q]
+        }
+        set previous [$output getNet]
+    }
+    set port [$block findBTerm "scan_out\[$number\]"]
+    set tied [$port getNet]
+    foreach term [$tied getITerms] {
+        if {[string match TIE* [[[$term getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$term getInst]
+        }
+    }
+    $port disconnect
+    $port connect $previous
+    if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Straight joins to partition pins
+# ----------------------------------------------------------------------------
+# A top port faces its partition pin across the 2.16 um margin, where no row
+# lies; a repair buffer on such a net would land in the nearest channel and
+# turn a straight join into a long detour.
+set straight 0
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] == 0} {
+        continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] && [llength [lsearch -all -inline -not [lmap term $terms {[[$term getInst] getMaster] isBlock}] 1]] == 0} {
+        set_dont_touch [get_nets [$net getName]]
+        incr straight
+    }
+}
+puts "place: $straight nets join a port straight to a partition pin"
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+
+# ----------------------------------------------------------------------------
+# Repair without a clock tree
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports at the slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $stage_dir/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $reports/hold.rpt
+report_worst_slack -max -digits 1 > $reports/summary.rpt
+report_worst_slack -min -digits 1 >> $reports/summary.rpt
+report_tns -digits 1 >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+report_cell_usage > $reports/cells.rpt
+check_setup -verbose > $reports/check_setup.rpt
+
+write_db $stage_dir/place.odb
+write_def $stage_dir/place.def
+write_verilog $stage_dir/place.v

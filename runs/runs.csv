@@ -1,0 +1,17 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+size-1,femc_bank,synth,n/a,n/a,n/a,n/a,n/a,13567,68726,first synthesis at WAIT_ENTRIES 128 (estimate 67000)
+size-2,femc_bank,synth,n/a,n/a,n/a,n/a,n/a,13226,67028,WAIT_ENTRIES 119 chosen (nearest 67000)
+port-1,femc_port,place,-24.6,-847.0,-8.9,n/a,n/a,10684,47756,provisional outline; rst_n tree and SEC-DED check late
+port-2,femc_port,place,-16.4,-23.4,-7.7,n/a,n/a,10604,46946,reset budget 200 ps; synthesis derate 5%
+bank-1,femc_bank,place,-15.3,-74.9,-7.0,n/a,n/a,15510,73768,first placement; wait-table picker late
+port-3,femc_port,place,68.3,0.0,-10.7,n/a,n/a,10111,43097,frozen outline; port RTL revised
+top-1,femc,place,-267.6,-6061.8,-7.3,n/a,n/a,122634,9774,repair buffers on port-to-partition joins
+top-2,femc,place,25.5,0.0,-7.3,n/a,n/a,122535,8512,straight joins kept from repair
+bank-2,femc_bank,place,-6.8,-14.5,-7.0,n/a,n/a,15536,73966,same netlist; register-file early check derate removed
+port-4,femc_port,place,67.4,0.0,-10.9,n/a,n/a,10085,43218,port RTL revised again (41037 cells)
+top-3,femc,place,20.5,0.0,-10.1,n/a,n/a,122533,8565,placed on the new partition views
+bank-3,femc_bank,place,3.5,0.0,-7.8,n/a,n/a,15488,73371,bank RTL revised (67145 cells at WAIT_ENTRIES 119)
+top-4,femc,place,85.4,0.0,-10.1,n/a,n/a,122511,8261,placed on the bank-3 and port-4 views
+bank-4,femc_bank,place,-69.0,-4153.9,-6.9,n/a,n/a,15508,72969,ECO cluster region and 68 spares; store-data buffer still at 84% of the width
+bank-5,femc_bank,place,-7.3,-14.7,-7.0,n/a,n/a,15579,73158,store-data buffer moved to 40% of the width beside the decision logic
+top-5,femc,place,78.8,0.0,-10.1,n/a,n/a,122511,8286,placed on the bank-5 views
