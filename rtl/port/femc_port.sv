@@ -133,6 +133,15 @@ module femc_port (
     output logic [139:0]  ev_ecc_key
 );
 
+    // Reset pin register
+    // The reset enters through one flop beside its pin, so the reset tree
+    // starts inside the partition and no path from the top reaches it.
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     logic [3:0]          net_req_valid;
     logic [3:0][127:0]   net_req_flit;
     logic [3:0]          net_req_credit;
@@ -263,7 +272,7 @@ module femc_port (
     // No request credit and no response flit leaves in the first 16 cycles
     // after reset.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             quiet_count <= '0;
             link_open   <= 1'b0;
         end else begin
@@ -283,7 +292,7 @@ module femc_port (
     for (genvar port = 0; port < 4; port++) begin : g_request
         femc_port_request_input u_input (
             .clk          (clk),
-            .rst_n        (rst_n),
+            .rst_n        (reset_n),
             .scan_en      (scan_en),
             .link_open    (link_open),
             .net_valid    (net_req_valid[port]),
@@ -304,7 +313,7 @@ module femc_port (
             .CREDITS (8)
         ) u_credit (
             .clk           (clk),
-            .rst_n         (rst_n),
+            .rst_n         (reset_n),
             .credit_return (bank_req_credit[bank]),
             .credit_take   (bank_taken[bank]),
             .available     (bank_ready[bank])
@@ -313,7 +322,7 @@ module femc_port (
 
     femc_port_allocator u_request_allocator (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .request         (request_ready),
         .output_ready    (bank_ready),
         .grant           (request_grant)
@@ -321,7 +330,7 @@ module femc_port (
 
     femc_port_request_crossbar u_request_crossbar (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .read_valid   (request_read_valid),
         .read_bank    (request_read_bank),
         .read_request (request_read),
@@ -341,7 +350,7 @@ module femc_port (
     for (genvar bank = 0; bank < 4; bank++) begin : g_response
         femc_port_response_input u_input (
             .clk           (clk),
-            .rst_n         (rst_n),
+            .rst_n         (reset_n),
             .scan_en       (scan_en),
             .bank_valid    (bank_rsp_valid[bank]),
             .bank_data     (bank_rsp_data[bank]),
@@ -368,7 +377,7 @@ module femc_port (
             .CREDITS (16)
         ) u_credit (
             .clk           (clk),
-            .rst_n         (rst_n),
+            .rst_n         (reset_n),
             .credit_return (net_rsp_credit[port]),
             .credit_take   (port_taken[port]),
             .available     (port_credit[port])
@@ -377,7 +386,7 @@ module femc_port (
 
     femc_port_allocator u_response_allocator (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .request         (response_ready),
         .output_ready    (port_ready),
         .grant           (response_grant)
@@ -385,7 +394,7 @@ module femc_port (
 
     femc_port_response_crossbar u_response_crossbar (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .read_valid        (response_read_valid),
         .read_port         (response_read_port),
         .read_response     (response_read),
