@@ -23,7 +23,7 @@ module femc_secded_decode (
     // data bits whose column equals the syndrome
     always_comb begin
         for (int data_bit = 0; data_bit < 64; data_bit++) begin
-            flip[data_bit] = (syndrome == column(data_bit));
+            flip[data_bit] = (syndrome == COLUMN[data_bit]);
         end
     end
 
