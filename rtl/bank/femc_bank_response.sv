@@ -1,0 +1,147 @@
+// ============================================================================
+// femc_bank_response.sv : response queue toward the port unit
+// ============================================================================
+
+module femc_bank_response
+    import femc_bank_pkg::*;
+(
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       scan_en,
+
+    input  logic       response_credit,
+    output logic       response_available,
+    input  logic       reserve_response,
+
+    input  request_t   s4_request,
+    input  effect_t    s4_effect,
+    input  logic [7:0] response_check,
+
+    input  logic       data_return_valid,
+    input  response_t  data_return,
+    output logic       data_return_popped,
+    output logic [3:0] data_return_count,
+
+    output logic       send_valid,
+    output response_t  send
+);
+
+    localparam int WIDTH = $bits(response_t);
+
+    // ------------------------------------------------------------------------
+    // Pipeline half, slots reserved at the entry mux
+    // ------------------------------------------------------------------------
+
+    response_t   pipe_push_data;
+    logic        pipe_push;
+    logic        pipe_pop;
+    logic        pipe_valid;
+    logic [WIDTH-1:0] pipe_head;
+    logic [3:0]  pipe_count;
+    logic [3:0]  pipe_free;
+    logic        pipe_returned;
+
+    assign pipe_push     = s4_effect.valid && s4_effect.response_enable;
+    assign pipe_returned = s4_effect.valid && s4_effect.free_response;
+
+    always_comb begin
+        pipe_push_data.data   = s4_effect.response_encode ? {response_check, s4_effect.response_data[63:0]} :
+                                                            s4_effect.response_data;
+        pipe_push_data.tag    = s4_request.tag;
+        pipe_push_data.port   = s4_request.port;
+        pipe_push_data.opcode = s4_request.opcode;
+        pipe_push_data.status = s4_effect.response_status;
+        pipe_push_data.key    = s4_request.key;
+        pipe_push_data.check  = s4_effect.response_check;
+    end
+
+    femc_bank_fifo #(
+        .WIDTH (WIDTH),
+        .DEPTH (RESPONSE_DEPTH)
+    ) u_pipe_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .push       (pipe_push),
+        .push_data  (pipe_push_data),
+        .pop        (pipe_pop),
+        .head_valid (pipe_valid),
+        .head_data  (pipe_head),
+        .count      (pipe_count)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pipe_free <= 4'(RESPONSE_DEPTH);
+        end else begin
+            pipe_free <= pipe_free + (pipe_pop ? 4'd1 : 4'd0) + (pipe_returned ? 4'd1 : 4'd0) -
+                         (reserve_response ? 4'd1 : 4'd0);
+        end
+    end
+
+    assign response_available = (pipe_free != '0);
+
+    // ------------------------------------------------------------------------
+    // Return half, slots backed by the DRAM return credits
+    // ------------------------------------------------------------------------
+
+    logic             return_pop;
+    logic             return_valid;
+    logic [WIDTH-1:0] return_head;
+
+    femc_bank_fifo #(
+        .WIDTH (WIDTH),
+        .DEPTH (RETURN_CREDITS)
+    ) u_return_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .push       (data_return_valid),
+        .push_data  (data_return),
+        .pop        (return_pop),
+        .head_valid (return_valid),
+        .head_data  (return_head),
+        .count      (data_return_count)
+    );
+
+    assign data_return_popped = return_pop;
+
+    // ------------------------------------------------------------------------
+    // Output, round robin under the port unit's credits
+    // ------------------------------------------------------------------------
+
+    logic [4:0] credits;
+    logic       prefer_return;
+
+    assign send_valid = (credits != '0) && (pipe_valid || return_valid);
+    assign return_pop = send_valid && return_valid && (prefer_return || !pipe_valid);
+    assign pipe_pop   = send_valid && !return_pop;
+    assign send       = return_pop ? response_t'(return_head) : response_t'(pipe_head);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credits       <= 5'(LINK_CREDITS);
+            prefer_return <= 1'b0;
+        end else begin
+            credits <= credits + (response_credit ? 5'd1 : 5'd0) - (send_valid ? 5'd1 : 5'd0);
+            if (send_valid) begin
+                prefer_return <= !return_pop;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    response_slot_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+        pipe_push |-> s4_request.hold_response);
+
+    response_slot_range: assert property (@(posedge clk) disable iff (!rst_n)
+        (pipe_free <= 4'(RESPONSE_DEPTH)) && !(reserve_response && !response_available) &&
+        (5'(pipe_free) + 5'(pipe_count) <= 5'(RESPONSE_DEPTH)));
+
+    response_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+        credits <= 5'(LINK_CREDITS));
+
+endmodule

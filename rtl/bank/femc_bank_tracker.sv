@@ -1,0 +1,232 @@
+// ============================================================================
+// femc_bank_tracker.sv : DRAM read tracker and fetch-and-add locks
+// ============================================================================
+
+module femc_bank_tracker
+    import femc_bank_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    output logic        tracker_available,
+    output logic [5:0]  tracker_id,
+    input  logic        reserve,
+
+    input  request_t    s2_request,
+    input  request_t    s4_request,
+    input  effect_t     s4_effect,
+    input  match_t      match_s4,
+    input  match_t      match_s3,
+    output logic [5:0]  lock_id_s2,
+    output lock_view_t  lock_view,
+
+    input  logic [5:0]  return_id,
+    input  logic        return_free,
+    output logic [1:0]  return_kind,
+    output logic [34:0] return_key,
+    output logic [15:0] return_tag,
+    output logic [1:0]  return_port,
+    output logic [3:0]  return_opcode
+);
+
+    // ------------------------------------------------------------------------
+    // Entries
+    // ------------------------------------------------------------------------
+
+    logic [TRACKERS-1:0] busy;
+    logic [TRACKERS-1:0] lock;
+    logic [TRACKERS-1:0] draining;
+    logic [TRACKERS-1:0] poisoned;
+    logic [1:0]          kind [TRACKERS];
+    logic [34:0]         key [TRACKERS];
+    logic [15:0]         tag [TRACKERS];
+    logic [1:0]          port [TRACKERS];
+    logic [3:0]          opcode [TRACKERS];
+
+    logic [5:0] write_id;
+    logic       write_entry;
+    logic       drain_entry;
+
+    assign write_id    = s4_request.tracker;
+    assign write_entry = s4_effect.valid && s4_effect.tracker_write;
+    assign drain_entry = s4_effect.valid && s4_effect.lock_drain;
+
+    // ------------------------------------------------------------------------
+    // Allocation
+    // ------------------------------------------------------------------------
+
+    femc_bank_find_first #(
+        .WIDTH      (TRACKERS),
+        .INDEX_BITS (6)
+    ) u_free (
+        .vector (~busy),
+        .index  (tracker_id),
+        .found  (tracker_available)
+    );
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            busy     <= '0;
+            lock     <= '0;
+            draining <= '0;
+            poisoned <= '0;
+            for (int entry = 0; entry < TRACKERS; entry++) begin
+                kind[entry] <= READ_DATA;
+            end
+        end else begin
+            if (reserve) begin
+                busy[tracker_id] <= 1'b1;
+            end
+            if (return_free) begin
+                busy[return_id] <= 1'b0;
+            end
+            if (write_entry) begin
+                kind[write_id]     <= s4_effect.tracker_kind;
+                lock[write_id]     <= s4_effect.lock_take;
+                draining[write_id] <= 1'b0;
+                poisoned[write_id] <= 1'b0;
+            end
+            if (s4_effect.valid && s4_effect.tracker_unused) begin
+                busy[write_id] <= 1'b0;
+            end
+            if (drain_entry) begin
+                draining[write_id] <= 1'b1;
+                poisoned[write_id] <= s4_effect.lock_poisoned;
+            end
+            if (s4_effect.valid && s4_effect.tracker_free) begin
+                busy[s4_effect.tracker_free_id]     <= 1'b0;
+                lock[s4_effect.tracker_free_id]     <= 1'b0;
+                draining[s4_effect.tracker_free_id] <= 1'b0;
+                poisoned[s4_effect.tracker_free_id] <= 1'b0;
+            end
+        end
+    end
+
+    // Payload: written when a read is issued, and the check byte of a
+    // poisoned lock replaces the return tag, which is no longer needed then.
+    logic payload_clk;
+
+    femc_clock_gate u_payload_gate (
+        .clk         (clk),
+        .enable      (write_entry || drain_entry),
+        .test_enable (scan_en),
+        .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+        if (write_entry) begin
+            key[write_id]    <= s4_effect.read_address;
+            tag[write_id]    <= s4_request.tag;
+            port[write_id]   <= s4_request.port;
+            opcode[write_id] <= s4_request.opcode;
+        end
+        if (drain_entry) begin
+            tag[write_id][7:0] <= s4_effect.lock_check;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Return lookup
+    // ------------------------------------------------------------------------
+
+    assign return_kind   = kind[return_id];
+    assign return_key    = key[return_id];
+    assign return_tag    = tag[return_id];
+    assign return_port   = port[return_id];
+    assign return_opcode = opcode[return_id];
+
+    // ------------------------------------------------------------------------
+    // S2: lock compare
+    // ------------------------------------------------------------------------
+
+    // The lock taken or released by the request now in S4 is written at the
+    // end of this cycle, so it is merged into the compare here.
+    logic [TRACKERS-1:0] s2_hit;
+
+    always_comb begin
+        for (int entry = 0; entry < TRACKERS; entry++) begin
+            s2_hit[entry] = busy[entry] && lock[entry] && (key[entry] == s2_request.key);
+        end
+        if (write_entry && s4_effect.lock_take && match_s4.word) begin
+            s2_hit[write_id] = 1'b1;
+        end
+        if (s4_effect.valid && s4_effect.lock_release) begin
+            s2_hit[s4_effect.tracker_free_id] = 1'b0;
+        end
+    end
+
+    always_comb begin
+        lock_id_s2 = '0;
+        for (int entry = 0; entry < TRACKERS; entry++) begin
+            if (s2_hit[entry]) begin
+                lock_id_s2 = lock_id_s2 | 6'(entry);
+            end
+        end
+    end
+
+    logic       s3_locked;
+    logic [5:0] s3_lock_id;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s3_locked <= 1'b0;
+        end else begin
+            s3_locked <= |s2_hit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        s3_lock_id <= lock_id_s2;
+    end
+
+    // ------------------------------------------------------------------------
+    // S3: correction by the request one ahead
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        lock_view.locked   = s3_locked;
+        lock_view.id       = s3_lock_id;
+        lock_view.draining = draining[s3_lock_id];
+        lock_view.poisoned = poisoned[s3_lock_id];
+        lock_view.check    = tag[s3_lock_id][7:0];
+        if (write_entry && s4_effect.lock_take && match_s3.word) begin
+            lock_view.locked   = 1'b1;
+            lock_view.id       = write_id;
+            lock_view.draining = 1'b0;
+            lock_view.poisoned = 1'b0;
+        end
+        if (drain_entry && match_s3.word) begin
+            lock_view.draining = 1'b1;
+            lock_view.poisoned = s4_effect.lock_poisoned;
+            lock_view.check    = s4_effect.lock_check;
+        end
+        if (s4_effect.valid && s4_effect.lock_release && match_s3.word) begin
+            lock_view.locked = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    one_lock: assert property (@(posedge clk) disable iff (!rst_n)
+        s2_request.valid |-> $onehot0(s2_hit));
+
+    reserve_free: assert property (@(posedge clk) disable iff (!rst_n)
+        reserve |-> tracker_available);
+
+    return_busy: assert property (@(posedge clk) disable iff (!rst_n)
+        return_free |-> busy[return_id]);
+
+    write_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+        write_entry |-> busy[write_id] && s4_request.hold_tracker);
+
+    free_busy: assert property (@(posedge clk) disable iff (!rst_n)
+        s4_effect.valid && s4_effect.tracker_free |-> busy[s4_effect.tracker_free_id]);
+
+endmodule
