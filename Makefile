@@ -50,3 +50,17 @@ early-all:
 
 check-slvt: place-all
 	$(PYTHON) scripts/vt_share.py $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/place/place.def)
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the documents (committed)
+# ----------------------------------------------------------------------------
+.PHONY: pictures
+pictures: place-all
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(femc_BLOCK_LEFS)" IMAGE_DEF=$(BUILD_ROOT)/femc/place/place.def \
+	    IMAGE_PNG=doc/images/femc_place.png IMAGE_RESOLUTION=0.8 $(IMAGE) flow/image.tcl > $(BUILD_ROOT)/femc/place/image_small.log 2>&1
+	for level in femc_bank femc_port; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD_ROOT)/$$level/place/place.def \
+	        IMAGE_PNG=doc/images/$${level}_place.png IMAGE_RESOLUTION=0.25 $(IMAGE) flow/image.tcl \
+	        > $(BUILD_ROOT)/$$level/place/image_small.log 2>&1 || exit 1; \
+	done

@@ -20,7 +20,13 @@ the effects of all older requests, including the one a cycle ahead of it.
 
 Every port of the slice is registered in ``femc_bank`` next to its pin. The
 ports are those of the interface chapter, section on partition ports, and the
-request input register counts as cycle 0 of the pipeline.
+request input register counts as cycle 0 of the pipeline. Every output field
+is driven to 0 while the valid that qualifies it is low, from reset on.
+
+The reset pin ``rst_n`` is registered by one flop without reset, and that flop
+drives every reset of the slice. The port unit registers its reset the same
+way, so both partitions leave reset in the same cycle and no path from the top
+reaches the slice's reset tree.
 
 2 Units
 =======
@@ -66,9 +72,9 @@ S2     tag data, forwarding from S4 and S5, way compare, wait-table search with 
        S4 changes merged, lock compare, free-entry and free-slot candidates,
        store-data read address, SEC-DED correction of a FETCH_ADD return
 S3     correction of every view by the request in S4, full/empty check, outcome,
-       speculative head read, sum of a FETCH_ADD
-S4     tag write, wait-table, link and waiter-file writes, tracker and store-data
-       writes, DRAM command, response, event strobes
+       speculative head read, operands of a FETCH_ADD
+S4     FETCH_ADD sum, tag write, wait-table, link and waiter-file writes, tracker
+       and store-data writes, DRAM command, response, event strobes
 S5     write-back register of the last tag write
 R1     waiter-file read, started by S3 or by the picker
 R2     read data registered at the register-file pins, then the replay queue
@@ -140,7 +146,10 @@ fill queue         8             136    kind, key, data, owner tag, port, opcode
 response queue     8 + 8         133    pipeline half and DRAM return half
 =================  ============  =====  =====================================================
 
-The wait table is kept in groups of 32 entries. Key and kind change only on
+``WAIT_ENTRIES`` is 119 by default. The first synthesis counted the slice's
+cells from 32 to 144 entries, and 119 entries come nearest the estimate of
+67,000 cells in the specification's section on cells against the sign-off
+capacity. The wait table is kept in groups of 32 entries. Key and kind change only on
 allocation, and each group has one clock gate on them. The tracker payload and
 the payload arrays of every queue are gated the same way. The cycle stamp
 feeds only the latency assertions and is removed by synthesis.
@@ -261,9 +270,10 @@ waiters remain, so that the next head is replayed.
 ---------------------------
 
 A park on a FILL list, and a fill that a blocked head starts, may take the last
-free entry and the last free slot. Any other park needs two of each. A waiter
-that parked on a fill may hold the last slot, so it moves to a FULL or EMPTY
-list only while another slot is free, and is NACKed otherwise.
+free entry and the last free slot. Any other park needs two free entries when
+it allocates a list, and a new request needs two free slots. A replayed waiter
+that moves to a FULL or EMPTY list keeps its own slot, so it needs no free
+slot.
 
 8 Wakes and replays
 ===================
@@ -278,8 +288,10 @@ The picker reads the head of an entry whose wake-pending bit is set and whose
 in-replay bit is clear, whenever the read port is free of a speculative read
 and the replay queue, R1 and R2 together hold fewer than four replays. FULL
 and EMPTY lists go ahead of FILL and LOCK lists, and within each class the
-lowest entry goes first. Its choice is registered and checked again in the
-cycle it is used. The in-replay bit is cleared by the S4 write of the replay's
+lowest entry goes first. Each group of 32 entries finds its lowest waiting
+entry of each class, and the groups are then compared, which keeps the search
+to a 32-bit priority tree and a four-way choice. The choice is registered and
+checked again in the cycle it is used. The in-replay bit is cleared by the S4 write of the replay's
 own decision.
 
 9 Fetch-and-add
@@ -290,7 +302,10 @@ its operand to the store-data buffer at that entry and issues its read. Later
 requests to the locked word park on the word's LOCK list.
 
 The read's return passes the entry mux as a FETCH_ADD return. S2 corrects the
-data and S3 adds the operand. The owner is answered with the old value,
+data, S3 selects the operand from the store-data buffer and S4 adds it. The
+buffer's read data arrives late in S3, so the operands are registered there
+and the sum replaces the write and store data of the S4 record (fields
+``write_sum`` and ``store_sum``). The owner is answered with the old value,
 re-encoded by the slice, and status ECC_CORRECTED when the return was
 corrected. If the word has no LOCK list, the sum is written and the lock is
 released in the same S4. Otherwise the lock enters the draining state, the sum
@@ -378,7 +393,9 @@ the release passes the pipeline, and the two are alike at the ports.
 =============
 
 The latencies and invariants are checked by concurrent assertions in the RTL,
-because the testbench sees only the ports. They are listed below.
+because the testbench sees only the ports. Each is disabled while ``rst_n`` is
+asserted or unknown, so the four-state simulation does not check the state
+before the synchronized reset has reached the slice. They are listed below.
 
 ==========================  ====================  ================================================
 Assertion                   Module                Property
@@ -390,6 +407,9 @@ wake_to_replay              waiter                a flip that finds the replay q
                                                   cycle it waits there
 wake_within_limit           waiter                such a flip is replayed within 7 cycles when
                                                   it does not wait
+watch_bounded               waiter                while such a flip is watched, the cycles in
+                                                  which it is not held at the entry mux stay
+                                                  within 7
 one_outcome_new, _replay    decide                exactly one outcome for every request
 replay_is_head              decide                a replay is the head of its source list
 no_slot_leak                waiter                an empty wait table holds no slot
@@ -402,7 +422,6 @@ response_slot_reserved      response              a queued response had a reserv
 ``*_credit_range``          dram, response        no credit counter over- or underflows
 return_slots                dram                  return credits and return slots add up to 8
 no_overflow, no_underflow   fifo                  no queue overflows or underflows
-store_data_fresh            decide                a used store-data row was not being written
 replay_room                 waiter                at most four replays in flight
 ==========================  ====================  ================================================
 
@@ -434,24 +453,52 @@ The decisions below were taken while building the slice.
 15 Verification status
 ======================
 
-The RTL was linted with Verilator at ``-Wall`` for ``WAIT_ENTRIES`` of 32, 100,
-128 and 144. The only waiver (``femc_bank.vlt``) covers fields of the shared
-stage records that a unit does not read. A local directed and random
-simulation with a DRAM model passed with every assertion enabled, at 32, 128
-and 144 entries. It covered STORE and LOAD, a parked LOAD_FE woken by
-STORE_EF, back-to-back flips on one word, the cases of rules D1 (lock
-variant), D3 and D5, FETCH_ADD pairs and a twelve-deep hot counter, correctable
-and uncorrectable FETCH_ADD returns, an ERROR request, random mixes on up to
-ten lines of one tag set with counter words whose final values and old values
-were checked, and producer and consumer pairs on up to 60 words of one tag
-set with NACKs and retries. Forwarding faults and reservation faults inserted
-one at a time were caught by the assertions. In that simulation, new input in
-every cycle starves replays, as the base revision specifies.
+The RTL is linted with Verilator at ``-Wall`` for ``WAIT_ENTRIES`` of 32, 119
+and 144 with no warning. The only waiver (``femc_bank.vlt``) covers fields of
+the shared stage records that a unit does not read.
 
-A trial synthesis at the slow corner gave 68,000 cells and 21,100 registers.
-Timed after buffering with ideal wires, every path met 833 ps. The worst, with
-36 ps to spare, reads the valid flops of the set into the way compare, and the
-tag-file read into the way compare follows with about 70 ps, so wire delay in
-layout will use most of that margin. Layout, the port-level
-testbench and the four-state simulation had not been run on the slice when
-this chapter was written.
+The status of the top-level testbench runs on this RTL (Verilator, core period
+0.833 ns, seed 1) is listed below. Cycles are core cycles from time 0.
+
+=============  ======  ==========================================================
+Run            Result  First failure
+=============  ======  ==========================================================
+opcodes        pass
+sync           pass
+fetch_add      fail    sustained FETCH_ADD at 2.151 requests per cycle against
+                       the testbench floor of 3.2
+hazards        pass
+nack           fail    cycle 314, bank 2: LOAD_FE key 0x476 NACKed, because the
+                       testbench and the reference model assume 128 entries
+ecc            pass
+credits        pass
+core_reset     pass
+fabric_reset   pass
+replay         pass
+workload       fail    cycle 969, bank 3: FETCH_ADD key 0x815 NACKed with the
+                       waiter slots held by undrained LOCK lists, and the
+                       FETCH_ADD stream at 2.192 requests per cycle
+random         fail    cycle 472, bank 3: LOAD_FE key 0x60692207a NACKed with
+                       the waiter slots held by FILL waiters not yet replayed
+xcheck         pass    four-state run, no assertion and no unknown output
+=============  ======  ==========================================================
+
+The remaining failures have two causes in the slice. First, a FETCH_ADD
+return takes an entry-mux cycle, so a stream of FETCH_ADDs to distinct words
+costs two cycles each. Second, the FETCH_ADDs parked on a lock are combined
+one replay at a time, and a replay wins the entry mux only in a cycle without
+new input. Under sustained input the LOCK lists of the workload run are
+therefore never drained, and the FILL waiters of the random run are never
+replayed, until the waiter slots run out. The reference model combines the
+FETCH_ADDs at the head of the list when the lock's read returns and frees the
+FILL and LOCK entries at the install or the return, as the specification's
+section 2.2, rules 4 and 5, describe. The slice keeps those entries until the
+last waiter leaves, which also differs from the model in the nack run at 128
+entries (cycle 3133, bank 3: LOAD_FE key 0x4006 is NACKed when it moves from
+its FILL list to a FULL list).
+
+A trial synthesis of the earlier revision at the slow corner gave 68,000
+cells. The placed slice missed 833 ps on the path from the S4 record into the
+replay picker and had almost no margin on the path from the store-data buffer
+through the adder. Both paths are shortened in this revision (sections 8 and
+9), and synthesis and layout have not been rerun on it.

@@ -5,7 +5,7 @@
 module femc_bank
     import femc_bank_pkg::*;
 #(
-    parameter int WAIT_ENTRIES = 128
+    parameter int WAIT_ENTRIES = 119
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -67,6 +67,18 @@ module femc_bank
     assign scan_out       = '0;
 
     // ------------------------------------------------------------------------
+    // Reset pin register
+    // ------------------------------------------------------------------------
+
+    // One flop beside the pin starts the reset tree, so no path from the top
+    // reaches it and the slice leaves reset in the same cycle as the port unit.
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ------------------------------------------------------------------------
     // Input pin registers
     // ------------------------------------------------------------------------
 
@@ -85,7 +97,7 @@ module femc_bank
     logic [71:0] in_ret_data;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             in_valid      <= 1'b0;
             in_rsp_credit <= 1'b0;
             in_rd_credit  <= 1'b0;
@@ -152,7 +164,7 @@ module femc_bank
 
     femc_bank_entry u_entry (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .scan_en            (scan_en),
         .in_valid           (in_valid),
         .in_opcode          (in_opcode),
@@ -195,7 +207,7 @@ module femc_bank
 
     femc_bank_tag u_tag (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .s1_valid     (s1_valid),
         .s1_set       (s1_set),
         .s2_request   (s2_request),
@@ -231,7 +243,7 @@ module femc_bank
         .WAIT_ENTRIES (WAIT_ENTRIES)
     ) u_wait_table (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .scan_en            (scan_en),
         .s2_request         (s2_request),
         .s4_request         (s4_request),
@@ -263,7 +275,7 @@ module femc_bank
 
     femc_bank_waiter u_waiter (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .scan_en        (scan_en),
         .s3_request     (s3_request),
         .s4_request     (s4_request),
@@ -303,7 +315,7 @@ module femc_bank
 
     femc_bank_tracker u_tracker (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .scan_en           (scan_en),
         .tracker_available (tracker_available),
         .tracker_id        (tracker_id),
@@ -328,7 +340,7 @@ module femc_bank
 
     femc_bank_store_data u_store_data (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (reset_n),
         .s2_request (s2_request),
         .lock_id_s2 (lock_id_s2),
         .s4_effect  (s4_effect),
@@ -362,7 +374,7 @@ module femc_bank
 
     femc_bank_decide u_decide (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .s2_request         (s2_request),
         .s3_request         (s3_request),
         .s4_request         (s4_request),
@@ -414,7 +426,7 @@ module femc_bank
 
     femc_bank_dram u_dram (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .scan_en            (scan_en),
         .link_ready         (link_ready),
         .read_credit        (in_rd_credit),
@@ -458,7 +470,7 @@ module femc_bank
 
     femc_bank_response u_response (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .scan_en            (scan_en),
         .response_credit    (in_rsp_credit),
         .response_available (response_available),
@@ -479,7 +491,7 @@ module femc_bank
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             req_credit      <= 1'b0;
             rsp_valid       <= 1'b0;
             dram_rd_valid   <= 1'b0;
@@ -512,46 +524,48 @@ module femc_bank
         end
     end
 
-    // Payload pins hold their last value while the valid pin is low. The
-    // narrow fields are reset so that no control pin is unknown after reset.
+    // Every field is driven to 0 while its valid is low.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            rsp_port     <= '0;
-            rsp_opcode   <= '0;
-            rsp_status   <= '0;
-            rsp_check    <= 1'b0;
-            dram_rd_id   <= '0;
-            dram_rd_meta <= 1'b0;
-            dram_wr_meta <= 1'b0;
+        if (!reset_n || !send_valid) begin
+            rsp_data   <= '0;
+            rsp_tag    <= '0;
+            rsp_port   <= '0;
+            rsp_opcode <= '0;
+            rsp_status <= '0;
+            rsp_key    <= '0;
+            rsp_check  <= 1'b0;
         end else begin
-            if (send_valid) begin
-                rsp_port   <= send.port;
-                rsp_opcode <= send.opcode;
-                rsp_status <= send.status;
-                rsp_check  <= send.check;
-            end
-            if (read_valid) begin
-                dram_rd_id   <= read_id;
-                dram_rd_meta <= read_meta;
-            end
-            if (write_valid) begin
-                dram_wr_meta <= write_meta;
-            end
+            rsp_data   <= send.data;
+            rsp_tag    <= send.tag;
+            rsp_port   <= send.port;
+            rsp_opcode <= send.opcode;
+            rsp_status <= send.status;
+            rsp_key    <= send.key;
+            rsp_check  <= send.check;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (send_valid) begin
-            rsp_data <= send.data;
-            rsp_tag  <= send.tag;
-            rsp_key  <= send.key;
-        end
-        if (read_valid) begin
+        if (!reset_n || !read_valid) begin
+            dram_rd_addr <= '0;
+            dram_rd_id   <= '0;
+            dram_rd_meta <= 1'b0;
+        end else begin
             dram_rd_addr <= read_address;
+            dram_rd_id   <= read_id;
+            dram_rd_meta <= read_meta;
         end
-        if (write_valid) begin
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || !write_valid) begin
+            dram_wr_addr <= '0;
+            dram_wr_data <= '0;
+            dram_wr_meta <= 1'b0;
+        end else begin
             dram_wr_addr <= write_address;
             dram_wr_data <= write_data;
+            dram_wr_meta <= write_meta;
         end
     end
 

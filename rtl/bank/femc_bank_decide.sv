@@ -46,6 +46,7 @@ module femc_bank_decide
     // ------------------------------------------------------------------------
 
     effect_t effect;
+    effect_t s4_record;
 
     assign match_s4.word = (s2_request.key == s4_request.key);
     assign match_s4.line = (s2_request.key[34:3] == s4_request.key[34:3]);
@@ -54,20 +55,32 @@ module femc_bank_decide
         if (!rst_n) begin
             s3_request.valid <= 1'b0;
             s4_request.valid <= 1'b0;
-            s4_effect.valid  <= 1'b0;
+            s4_record.valid  <= 1'b0;
         end else begin
             s3_request.valid <= s2_request.valid;
             s4_request.valid <= s3_request.valid;
-            s4_effect.valid  <= effect.valid;
+            s4_record.valid  <= effect.valid;
         end
     end
 
     always_ff @(posedge clk) begin
         s3_request[$bits(request_t)-2:0] <= s2_request[$bits(request_t)-2:0];
         s4_request[$bits(request_t)-2:0] <= s3_request[$bits(request_t)-2:0];
-        s4_effect[$bits(effect_t)-2:0]   <= effect[$bits(effect_t)-2:0];
+        s4_record[$bits(effect_t)-2:0]   <= effect[$bits(effect_t)-2:0];
         match_s3.word                    <= (s2_request.key == s3_request.key);
         match_s3.line                    <= (s2_request.key[34:3] == s3_request.key[34:3]);
+    end
+
+    // The sum of a FETCH_ADD is added in S4 and replaces the data fields
+    // that S3 marked for it.
+    always_comb begin
+        s4_effect = s4_record;
+        if (s4_record.write_sum) begin
+            s4_effect.write_data = {8'd0, sum_value};
+        end
+        if (s4_record.store_sum) begin
+            s4_effect.store_data = sum_value;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -220,7 +233,8 @@ module femc_bank_decide
                 effect.write_enable    = 1'b1;
                 effect.write_address   = r.key;
                 effect.write_encode    = !lock_view.poisoned;
-                effect.write_data      = lock_view.poisoned ? {lock_view.check, old_value} : {8'd0, sum_value};
+                effect.write_data      = {lock_view.check, old_value};
+                effect.write_sum       = !lock_view.poisoned;
                 effect.tracker_free    = 1'b1;
                 effect.tracker_free_id = lock_view.id;
                 effect.lock_release    = 1'b1;
@@ -228,7 +242,8 @@ module femc_bank_decide
             end else begin
                 effect.store_write = 1'b1;
                 effect.store_id    = lock_view.id;
-                effect.store_data  = lock_view.poisoned ? old_value : sum_value;
+                effect.store_data  = old_value;
+                effect.store_sum   = !lock_view.poisoned;
             end
         end
 
@@ -368,12 +383,12 @@ module femc_bank_decide
             end
         end
 
-        // A waiter that parked on a fill may hold the slot kept for fills, so
-        // it moves to another list only while one slot stays free.
+        // A replayed waiter keeps its own slot when it moves to another list,
+        // so only a new park needs a free slot.
         if (hit && !proceed_sync) begin
             if (from_own) begin
                 stay = 1'b1;
-            end else if ((own_list.exists || entry_two) && (is_new ? slot_two : (!from_fill || slot_one))) begin
+            end else if ((own_list.exists || entry_two) && (!is_new || slot_two)) begin
                 park = is_new;
                 move = is_replay;
                 effect.own_enable    = 1'b1;
@@ -426,14 +441,16 @@ module femc_bank_decide
                 effect.lock_check    = r.data[71:64];
                 effect.store_write   = 1'b1;
                 effect.store_id      = r.tracker;
-                effect.store_data    = uncorrectable ? r.data[63:0] : sum_value;
+                effect.store_data    = r.data[63:0];
+                effect.store_sum     = !uncorrectable;
                 effect.wake_single   = 1'b1;
                 effect.wake_entry    = lock_list.id;
             end else begin
                 effect.write_enable    = 1'b1;
                 effect.write_address   = r.key;
                 effect.write_encode    = !uncorrectable;
-                effect.write_data      = uncorrectable ? r.data : {8'd0, sum_value};
+                effect.write_data      = r.data;
+                effect.write_sum       = !uncorrectable;
                 effect.tracker_free    = 1'b1;
                 effect.tracker_free_id = r.tracker;
                 effect.lock_release    = 1'b1;
@@ -512,32 +529,32 @@ module femc_bank_decide
         end
     end
 
-    tag_decision_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    tag_decision_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         is_new && !r.held |-> (cycle - r.stamp) == 4'd3);
 
-    one_outcome_new: assert property (@(posedge clk) disable iff (!rst_n)
+    one_outcome_new: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         is_new |-> $onehot({effect.response_enable, effect.read_enable && !effect.read_meta, park}));
 
-    one_outcome_replay: assert property (@(posedge clk) disable iff (!rst_n)
+    one_outcome_replay: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         is_replay |-> $onehot({effect.response_enable, effect.read_enable && !effect.read_meta, move,
                                stay && !leave}));
 
-    replay_is_head: assert property (@(posedge clk) disable iff (!rst_n)
+    replay_is_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         is_replay |-> source_list.exists && (source_list.id == r.entry) && (source_list.head == r.slot));
 
-    fill_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    fill_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         is_fill |-> fill_list.exists && fill_list.in_flight && !present);
 
-    return_holds_lock: assert property (@(posedge clk) disable iff (!rst_n)
+    return_holds_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         is_return |-> lock_view.locked && (lock_view.id == r.tracker) && !lock_view.draining);
 
-    reserved_read: assert property (@(posedge clk) disable iff (!rst_n)
+    reserved_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         effect.read_enable |-> r.hold_read && r.hold_tracker);
 
-    reserved_write: assert property (@(posedge clk) disable iff (!rst_n)
+    reserved_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         effect.write_enable |-> r.hold_write);
 
-    reserved_response: assert property (@(posedge clk) disable iff (!rst_n)
+    reserved_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         effect.response_enable |-> r.hold_response);
 
 endmodule

@@ -193,20 +193,20 @@ module femc_bank_dram
         end
     end
 
-    read_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+    read_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (read_credits <= 5'(LINK_CREDITS)) && !(reserve_read && !read_available));
 
-    write_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+    write_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (write_credits <= 5'(LINK_CREDITS)) && !(reserve_write && !write_available));
 
-    return_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+    return_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (credits_owed <= 4'(RETURN_CREDITS)) && (credits_held <= 4'(RETURN_CREDITS)));
 
-    return_slots: assert property (@(posedge clk) disable iff (!rst_n)
+    return_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         5'(credits_held) + (credit_in_flight ? 5'd1 : 5'd0) + 5'(credits_owed) + 5'(fill_count) +
         5'(data_return_count) == 5'(RETURN_CREDITS));
 
-    return_known: assert property (@(posedge clk) disable iff (!rst_n)
+    return_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         return_valid |-> (lookup_kind != 2'd3));
 
 endmodule

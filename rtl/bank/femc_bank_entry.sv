@@ -229,10 +229,10 @@ module femc_bank_entry
     // Checks
     // ------------------------------------------------------------------------
 
-    one_source: assert property (@(posedge clk) disable iff (!rst_n)
+    one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $onehot0({fill_take, input_take, replay_take}));
 
-    quiet_after_reset: assert property (@(posedge clk) disable iff (!rst_n)
+    quiet_after_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !link_ready |-> !s1_valid && !credit_release);
 
 endmodule

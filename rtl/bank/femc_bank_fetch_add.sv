@@ -46,20 +46,30 @@ module femc_bank_fetch_add
     end
 
     // ------------------------------------------------------------------------
-    // S3: add
+    // S3: operands, S4: add
     // ------------------------------------------------------------------------
 
     // A return adds its operand from the buffer to the corrected word. A
-    // combined FETCH_ADD adds its own operand to the running sum.
+    // combined FETCH_ADD adds its own operand to the running sum. The add is
+    // made in S4 from registered operands, because the buffer's read data
+    // arrives late in S3.
     logic        is_return;
     logic [63:0] addend;
+    logic [63:0] s4_old;
+    logic [63:0] s4_addend;
 
     assign is_return     = (s3_request.source == SOURCE_RETURN);
     assign old_value     = is_return ? s3_data : store_read_data;
     assign addend        = is_return ? store_read_data : s3_request.data[63:0];
-    assign sum_value     = old_value + addend;
     assign corrected     = is_return && s3_corrected;
     assign uncorrectable = is_return && s3_uncorrectable;
+
+    always_ff @(posedge clk) begin
+        s4_old    <= old_value;
+        s4_addend <= addend;
+    end
+
+    assign sum_value = s4_old + s4_addend;
 
     // ------------------------------------------------------------------------
     // S4: encode

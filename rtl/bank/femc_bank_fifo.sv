@@ -66,10 +66,10 @@ module femc_bank_fifo #(
     // Checks
     // ------------------------------------------------------------------------
 
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         push |-> (count < ($clog2(DEPTH) + 1)'(DEPTH)) || pop);
 
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         pop |-> head_valid);
 
 endmodule

@@ -166,6 +166,7 @@ package femc_bank_pkg;
         logic [6:0]            slot_free_id;
 
         logic                  store_write;
+        logic                  store_sum;
         logic [5:0]            store_id;
         logic [63:0]           store_data;
 
@@ -175,6 +176,7 @@ package femc_bank_pkg;
         logic                  write_enable;
         logic                  write_meta;
         logic                  write_encode;
+        logic                  write_sum;
         logic [34:0]           write_address;
         logic [71:0]           write_data;
 

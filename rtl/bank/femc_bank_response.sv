@@ -134,14 +134,14 @@ module femc_bank_response
     // Checks
     // ------------------------------------------------------------------------
 
-    response_slot_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+    response_slot_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         pipe_push |-> s4_request.hold_response);
 
-    response_slot_range: assert property (@(posedge clk) disable iff (!rst_n)
+    response_slot_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (pipe_free <= 4'(RESPONSE_DEPTH)) && !(reserve_response && !response_available) &&
         (5'(pipe_free) + 5'(pipe_count) <= 5'(RESPONSE_DEPTH)));
 
-    response_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+    response_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         credits <= 5'(LINK_CREDITS));
 
 endmodule

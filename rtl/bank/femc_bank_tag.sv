@@ -190,7 +190,7 @@ module femc_bank_tag
     // Checks
     // ------------------------------------------------------------------------
 
-    one_way: assert property (@(posedge clk) disable iff (!rst_n)
+    one_way: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s3_request.valid |-> $onehot0(now_hit));
 
 endmodule

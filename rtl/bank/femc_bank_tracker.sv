@@ -214,19 +214,19 @@ module femc_bank_tracker
     // Checks
     // ------------------------------------------------------------------------
 
-    one_lock: assert property (@(posedge clk) disable iff (!rst_n)
+    one_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s2_request.valid |-> $onehot0(s2_hit));
 
-    reserve_free: assert property (@(posedge clk) disable iff (!rst_n)
+    reserve_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         reserve |-> tracker_available);
 
-    return_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    return_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         return_free |-> busy[return_id]);
 
-    write_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+    write_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         write_entry |-> busy[write_id] && s4_request.hold_tracker);
 
-    free_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    free_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s4_effect.valid && s4_effect.tracker_free |-> busy[s4_effect.tracker_free_id]);
 
 endmodule

@@ -5,7 +5,7 @@
 module femc_bank_wait_table
     import femc_bank_pkg::*;
 #(
-    parameter int WAIT_ENTRIES = 128
+    parameter int WAIT_ENTRIES = 119
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -475,10 +475,13 @@ module femc_bank_wait_table
 
     // Flip wakes (FULL and EMPTY lists) go ahead of fill and lock replays.
     // The choice is made from registered state, leaving out the entry chosen
-    // the cycle before, and is checked again in the cycle it is used.
+    // the cycle before, and is checked again in the cycle it is used. Each
+    // group of 32 finds its first waiting entry of each class, and the groups
+    // are then compared, to keep the search short.
     logic [N-1:0]            waiting;
-    logic [2*N-1:0]          ranked;
-    logic [ENTRY_BITS:0]     next_index;
+    logic [GROUPS-1:0]       group_found [2];
+    logic [4:0]              group_index [2][GROUPS];
+    logic [ENTRY_BITS-1:0]   next_entry;
     logic                    next_found;
     logic                    pick_found;
     logic                    pick_spec;
@@ -487,19 +490,57 @@ module femc_bank_wait_table
         for (int entry = 0; entry < N; entry++) begin
             waiting[entry] = valid[entry] && wake_pending[entry] && !in_replay[entry] &&
                              !(pick_found && (pick_entry == ENTRY_BITS'(entry)));
-            ranked[entry]     = waiting[entry] && !kind[entry][1];
-            ranked[N + entry] = waiting[entry] && kind[entry][1];
         end
     end
 
-    femc_bank_find_first #(
-        .WIDTH      (2 * N),
-        .INDEX_BITS (ENTRY_BITS + 1)
-    ) u_pick (
-        .vector (ranked),
-        .index  (next_index),
-        .found  (next_found)
-    );
+    for (genvar group = 0; group < GROUPS; group++) begin : g_pick
+        localparam int FIRST = group * 32;
+        localparam int SIZE  = (FIRST + 32 < N) ? 32 : N - FIRST;
+
+        logic [31:0] flip_vector;
+        logic [31:0] other_vector;
+
+        always_comb begin
+            flip_vector  = '0;
+            other_vector = '0;
+            for (int member = 0; member < SIZE; member++) begin
+                flip_vector[member]  = waiting[FIRST + member] && !kind[FIRST + member][1];
+                other_vector[member] = waiting[FIRST + member] && kind[FIRST + member][1];
+            end
+        end
+
+        femc_bank_find_first #(
+            .WIDTH      (32),
+            .INDEX_BITS (5)
+        ) u_flip (
+            .vector (flip_vector),
+            .index  (group_index[0][group]),
+            .found  (group_found[0][group])
+        );
+
+        femc_bank_find_first #(
+            .WIDTH      (32),
+            .INDEX_BITS (5)
+        ) u_other (
+            .vector (other_vector),
+            .index  (group_index[1][group]),
+            .found  (group_found[1][group])
+        );
+    end
+
+    // Lowest group of the first class that has one
+    always_comb begin
+        next_found = 1'b0;
+        next_entry = '0;
+        for (int class_index = 1; class_index >= 0; class_index--) begin
+            for (int group = GROUPS - 1; group >= 0; group--) begin
+                if (group_found[class_index][group]) begin
+                    next_found = 1'b1;
+                    next_entry = ENTRY_BITS'(group * 32) | ENTRY_BITS'(group_index[class_index][group]);
+                end
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -510,8 +551,7 @@ module femc_bank_wait_table
     end
 
     always_ff @(posedge clk) begin
-        pick_entry <= (next_index >= (ENTRY_BITS + 1)'(N)) ? ENTRY_BITS'(next_index - (ENTRY_BITS + 1)'(N)) :
-                                                             ENTRY_BITS'(next_index);
+        pick_entry <= next_entry;
     end
 
     assign pick_at    = pick_grant ? pick_onehot : '0;
@@ -533,21 +573,21 @@ module femc_bank_wait_table
 
     for (genvar list = 0; list < 4; list++) begin : g_unique
         if (list != KIND_FILL) begin : g_word
-            unique_list: assert property (@(posedge clk) disable iff (!rst_n)
+            unique_list: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                 s2_request.valid && !line_mode |-> $onehot0(s2_hit[list]));
         end else begin : g_line
-            unique_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            unique_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                 s2_request.valid |-> $onehot0(s2_hit[list]));
         end
     end
 
-    free_consistent: assert property (@(posedge clk) disable iff (!rst_n)
+    free_consistent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s4_allocate |-> !valid[s4_effect.own_entry[INDEX_BITS-1:0]]);
 
-    free_count_match: assert property (@(posedge clk) disable iff (!rst_n)
+    free_count_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         free_count == 9'(N - $countones(valid)));
 
-    source_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    source_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s4_effect.valid && s4_effect.source_enable |-> valid[s4_effect.source_entry[INDEX_BITS-1:0]] &&
                                                        in_replay[s4_effect.source_entry[INDEX_BITS-1:0]]);
 

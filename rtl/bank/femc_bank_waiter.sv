@@ -353,33 +353,35 @@ module femc_bank_waiter
         end
     end
 
-    wake_to_replay: assert property (@(posedge clk) disable iff (!rst_n)
+    wake_to_replay: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         watch_active && replay_take && watch_head |-> watch_elapsed == 6'd2 + watch_waited);
 
-    wake_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    wake_within_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         watch_active && replay_take && watch_head && (watch_waited == '0) |-> watch_elapsed <= 6'd7);
 
-    watch_bounded: assert property (@(posedge clk) disable iff (!rst_n)
-        watch_active |-> watch_elapsed < 6'd60);
+    // Only the cycles in which the waiter is not held at the entry mux are
+    // bounded, since new input may hold it there for as long as it comes.
+    watch_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        watch_active |-> 6'(watch_elapsed - watch_waited) <= 6'd7);
 
-    spec_issued: assert property (@(posedge clk) disable iff (!rst_n)
+    spec_issued: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s4_effect.valid && s4_effect.spec_wake |-> r1_spec);
 
-    replay_room: assert property (@(posedge clk) disable iff (!rst_n)
+    replay_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (in_flight + (r1_live ? 4'd1 : 4'd0)) <= 4'(REPLAY_DEPTH));
 
-    slot_allocate_free: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_allocate_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         p_allocate |-> slot_free[s4_effect.own_slot]);
 
-    slot_free_used: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_free_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         p_free |-> !slot_free[s4_effect.slot_free_id]);
 
     // Every slot in use holds a waiter of some list, so an empty wait table
     // holds no slot.
-    no_slot_leak: assert property (@(posedge clk) disable iff (!rst_n)
+    no_slot_leak: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         table_empty |-> (slot_count == 8'(SLOTS)));
 
-    slot_count_match: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_count_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         slot_count == 8'($countones(slot_free)));
 
 endmodule
