@@ -44,11 +44,14 @@ Module                     Function
 ``femc_bank_wait_table``   wait table, search in S2, list views in S3, replay picker
 ``femc_bank_waiter``       waiter data and metadata files, links, free slots, head read
                            path (R1, R2), replay queue
-``femc_bank_tracker``      64-entry read tracker, fetch-and-add locks, return lookup
-``femc_bank_store_data``   store-data buffer
-``femc_bank_fetch_add``    SEC-DED correction of returns, adder, re-encoding
+``femc_bank_tracker``      64-entry read tracker, fetch-and-add locks and their LOCK
+                           lists, return lookup
+``femc_bank_store_data``   store-data buffer of FETCH_ADD operands
+``femc_bank_fetch_add``    FETCH_ADD returns: correction, adder, LOCK-list walk, sum
+                           write and lock release
 ``femc_bank_decide``       S3 decision and the S3 and S4 stage registers
-``femc_bank_dram``         read and write command credits, fill queue, return credits
+``femc_bank_dram``         read and write command credits, fill and FETCH_ADD queues,
+                           return credits
 ``femc_bank_response``     response queue and response credits
 ``femc_bank_fifo``         flop queue with a gated payload array
 ``femc_bank_find_first``   lowest set bit of a vector
@@ -69,20 +72,21 @@ Stage  Work
 S0     input buffer of eight entries, filled from the input register
 S1     entry mux and resource reservation, tag-file read address, search keys
 S2     tag data, forwarding from S4 and S5, way compare, wait-table search with the
-       S4 changes merged, lock compare, free-entry and free-slot candidates,
-       store-data read address, SEC-DED correction of a FETCH_ADD return
-S3     correction of every view by the request in S4, full/empty check, outcome,
-       speculative head read, operands of a FETCH_ADD
-S4     FETCH_ADD sum, tag write, wait-table, link and waiter-file writes, tracker
-       and store-data writes, DRAM command, response, event strobes
+       S4 changes and a lock release merged, lock compare, free-entry and free-slot
+       candidates
+S3     correction of every view by the request in S4 and by a lock release,
+       full/empty check, outcome, speculative head read
+S4     tag write, wait-table, link and waiter-file writes, tracker and store-data
+       writes, DRAM command, response, event strobes
 S5     write-back register of the last tag write
 R1     waiter-file read, started by S3 or by the picker
 R2     read data registered at the register-file pins, then the replay queue
 =====  ==========================================================================
 
-The entry mux serves four sources. A fill-queue entry (a metadata return or a
-FETCH_ADD return) goes first, new input second and a replay last. A source of
-lower priority is taken when those above it are idle or lack a resource.
+The entry mux serves three sources. A metadata return from the fill queue goes
+first, new input second and a replay last. A source of lower priority is taken
+when those above it are idle or lack a resource. FETCH_ADD returns do not pass
+the entry mux (section 9).
 
 3.2 Latencies
 -------------
@@ -112,9 +116,10 @@ below.
 Memory               Wrapper      Row contents                               Written and read
 ===================  ===========  =========================================  =================================
 tag ways 0 to 3      128 x 64     tag [24:0], full/empty bits [32:25]        written in S4, read address in S1
-store-data buffer    64 x 64      FETCH_ADD operand, then the running sum    written in S4, read address in S2
+store-data buffer    64 x 64      FETCH_ADD operand                          written in S4, read when the
+                                                                             return leaves its queue
 waiter data          128 x 64     data of a parked store, FETCH_ADD operand  written in S4 of a new park,
-                                                                             read in R1
+                                                                             read in R1 or by the walk
 waiter metadata      128 x 64     tag [15:0], port [17:16], opcode [20:18],  as waiter data
                                   check byte [28:21], word key [63:29]
 ===================  ===========  =========================================  =================================
@@ -133,18 +138,24 @@ The flop tables of one slice are listed below with their widths.
 Table              Entries       Bits   Fields
 =================  ============  =====  =====================================================
 tag state          512           2      valid, dirty of each set and way
-wait table         WAIT_ENTRIES  57     valid 1, kind 2, key 35, head 7, tail 7,
-                                        wake-pending 1, in-replay 1, blocked 1, fill in
-                                        flight 1, empty list 1
+wait table         WAIT_ENTRIES  58     valid 1, kind 2, key 35, head 7, tail 7,
+                                        wake-pending 1, in-replay 1, blocked 1, lock
+                                        wait 1, fill in flight 1, empty list 1
 waiter links       128           7      next slot of each slot
 free slots         128           1      one bit a slot, with a count
-read tracker       64            63     busy 1, kind 2, lock 1, draining 1, poisoned 1,
-                                        key 35, tag 16, port 2, opcode 4
+read tracker       64            70     busy 1, kind 2, lock 1, LOCK list valid 1,
+                                        LOCK list entry 8, key 35, tag 16, port 2,
+                                        opcode 4
 input buffer       8             134    request fields and the cycle stamp
 replay queue       4             145    metadata and data rows, entry, kind, slot
-fill queue         8             136    kind, key, data, owner tag, port, opcode, tracker
-response queue     8 + 8         133    pipeline half and DRAM return half
+fill queue         8             136    key, data, tracker (metadata returns)
+FETCH_ADD queue    8             136    key, data, owner tag, port, opcode, tracker
+response queue     8 + 8 + 4     133    pipeline, DRAM return and fetch-and-add parts
 =================  ============  =====  =====================================================
+
+The fetch-and-add unit holds about 700 flops of its own: the three stage
+registers of a return, the running sum, the walk's cursor and its two read
+stages.
 
 ``WAIT_ENTRIES`` is 119 by default. The first synthesis counted the slice's
 cells from 32 to 144 entries, and 119 entries come nearest the estimate of
@@ -170,17 +181,22 @@ frees. For the locks it adds a lock that S4 takes on the same word and drops
 one that S4 releases. The free-entry and free-slot vectors include the S4
 changes before the lowest and the highest free position are found.
 
-The store-data buffer is read at the end of S2 and written at the end of S4.
-A lock list can replay its next FETCH_ADD right behind the return that stores
-the running sum, so the write made at the read's own edge and the write made
-by the request one ahead are both forwarded to the value used in S3.
+The fetch-and-add unit changes the same tables outside the pipeline, and its
+changes are merged the same way. A lock release clears the lock from the
+compare in S2 and from the lock view in S3. A LOCK list that the release
+frees is dropped from the search in S2 and from the view in S3, and its entry
+joins the free-entry candidates in S2. A waiter slot freed by the walk joins
+the free-slot candidates in S2. The walk's other changes (the head of its
+claimed list and the empty-list bit) need no forwarding, because no replay of
+the claimed list is in flight and an append reads the empty-list bit from its
+flop in S4.
 
 The request in S3 is corrected by the request one ahead, now in S4. The word
 and line matches between the two were compared in S2 and registered. Entries
 are unique for a kind and a key, so a key match names the entry that the
 request ahead changed. The corrected items are the tag entry of each way, the
 existence, head, tail, in-replay, blocked, fill and empty bits of each list,
-the lock and its draining state, the link of the replayed slot, and the free
+the lock, the link of the replayed slot, and the free
 entry and slot. The free entry is the lowest candidate, or the highest if the
 request ahead took the lowest, or the entry that the request ahead freed.
 
@@ -203,12 +219,14 @@ new STORE_EF, STORE_FULL or STORE_EMPTY    yes      yes          yes           y
 new request with error                     no       no           no            yes
 replay                                     yes      yes          yes           yes
 metadata return                            no       no           yes           no
-FETCH_ADD return                           no       no           yes           yes
 =========================================  =======  ===========  ============  ========
 
 A synchronizing request reserves a read because a miss issues a metadata read.
-A replay reserves everything because a replay from a lock list may release the
-lock and write the sum.
+A replay reserves everything because its opcode is known only from the waiter
+files. The write credit of a FETCH_ADD's sum is taken when its return leaves
+the FETCH_ADD queue, beside any reservation of the entry mux in that cycle.
+Its response slot is in the fetch-and-add part of the response queue and is
+counted by the fetch-and-add unit.
 
 6.2 Credits and queues
 ----------------------
@@ -226,13 +244,14 @@ DRAM returns            8      DRAM controller
 ======================  =====  =================================================
 
 A DRAM return is looked up in the tracker at the pin register. Data returns go
-straight to the return half of the response queue, and metadata and FETCH_ADD
-returns to the fill queue. Both hold eight entries, so the eight return
-credits always find a free slot. A credit goes back each time a slot of
-either frees, and two can free in one cycle, so the owed credits are counted
-and sent one a cycle. The pipeline half of the response queue holds eight
-responses and is reserved at the entry mux. The two halves leave by round
-robin under the port unit's credits.
+straight to the return part of the response queue, metadata returns to the
+fill queue and FETCH_ADD returns to the FETCH_ADD queue. Each holds eight
+entries, so the eight return credits always find a free slot. A credit goes
+back each time a slot of any of them frees, and up to three can free in one
+cycle, so the owed credits are counted and sent one a cycle. The pipeline
+part of the response queue holds eight responses and is reserved at the entry
+mux. The fetch-and-add part holds four. The three parts leave by round robin
+under the port unit's credits.
 
 7 Decision
 ==========
@@ -247,10 +266,7 @@ replays are checked in the order below.
 Condition                                                               Outcome
 ======================================================================  ===============================================
 new request with error                                                  ERROR response
-replay from a draining lock list, FETCH_ADD                             combined with the lock's sum (section 9)
-replay from a draining lock list, other opcode                          lock released, waiter stays at the head and is
-                                                                        woken again
-replay, word locked otherwise                                           stays at the head, blocked
+replay, word locked                                                     stays at the head, blocked
 new request, word locked or lock list present                           parks on the LOCK list
 LOAD, STORE, FETCH_ADD                                                  proceeds (FETCH_ADD takes the lock)
 synchronizing request, line missing                                     parks on the FILL list, or stays blocked if a
@@ -264,7 +280,8 @@ no entry or slot for the park                                           NACK
 A NACK of a new request changes no state. A NACK of a replay takes the waiter
 out of its list and frees its slot. A waiter that leaves a LOCK or FILL list,
 and a NACKed waiter of any list, sets the list's wake-pending bit again while
-waiters remain, so that the next head is replayed.
+waiters remain, so that the next head is replayed. The exception is a
+FETCH_ADD that takes the lock (section 9.2).
 
 7.2 Reserved entry and slot
 ---------------------------
@@ -297,32 +314,91 @@ own decision.
 9 Fetch-and-add
 ===============
 
+9.1 Returns
+-----------
+
 A FETCH_ADD that proceeds takes a tracker entry with its lock bit set, writes
-its operand to the store-data buffer at that entry and issues its read. Later
-requests to the locked word park on the word's LOCK list.
+its operand to the store-data buffer at that entry and issues its read. The
+tracker entry also records the word's LOCK list, when the FETCH_ADD is
+replayed from one or when a later request allocates one while the lock is
+held. Later requests to the locked word park on that list.
 
-The read's return passes the entry mux as a FETCH_ADD return. S2 corrects the
-data, S3 selects the operand from the store-data buffer and S4 adds it. The
-buffer's read data arrives late in S3, so the operands are registered there
-and the sum replaces the write and store data of the S4 record (fields
-``write_sum`` and ``store_sum``). The owner is answered with the old value,
-re-encoded by the slice, and status ECC_CORRECTED when the return was
-corrected. If the word has no LOCK list, the sum is written and the lock is
-released in the same S4. Otherwise the lock enters the draining state, the sum
-replaces the operand in the store-data buffer and the LOCK list is woken.
+The return is looked up at the pin register and goes to the FETCH_ADD queue,
+and from there to the fetch-and-add unit without passing the entry mux. The
+stages of the unit are listed below.
 
-Each FETCH_ADD at the head of a draining LOCK list is combined when it is
-replayed. It is answered with the running sum, which then grows by its
-operand. When the head is not a FETCH_ADD the sum is written, the lock is
-released and the head is replayed again after the write. When the last waiter
-is combined the sum is written and the lock released at once.
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+F0     head of the FETCH_ADD queue taken, write credit of the sum taken,
+       store-data read address
+F1     SEC-DED correction of the returned word, operand from the store-data buffer
+F2     owner answered with the old value, re-encoded, and the sum added from the
+       registered operands
+F3     LOCK list claimed and walked, sum written, lock released
+W1     waiter-file read data of the walk
+W2     read data registered, waiter combined
+=====  ==========================================================================
 
-An uncorrectable return makes the lock poisoned. The 72 returned bits are kept
-(the data in the store-data buffer, the check byte in the tracker's tag field)
-and written back unchanged at the release. The owner and every combined
-FETCH_ADD are answered with status ECC_UNCORRECTABLE and the returned 64 bits.
-A combined FETCH_ADD of a lock whose return was corrected is answered with
-status OK, since its value did not come from DRAM.
+F0 to F3 advance together. F2 waits for a slot in the fetch-and-add part of
+the response queue, and F3 waits for its walk and its write. A return whose
+word has no LOCK list is written and released in its first cycle in F3, so
+the unit takes one return per cycle.
+
+9.2 Combining
+-------------
+
+When the tracker entry names a LOCK list, F3 claims it. The claim waits while
+the list's head is in replay, and the picker skips a claimed list. The walk
+then reads one waiter a cycle from the head, following the links. A waiter
+whose opcode is FETCH_ADD is combined in W2. It is answered with the running
+value, its operand is added to the running value, it is removed from the head
+of the list and its slot is freed. The walk reads the next waiter before it
+knows whether the current one is combined, and that read is dropped when the
+walk stops. The walk stops at the first waiter that is not a FETCH_ADD, or
+after the last waiter of the list. It pauses when it reaches the tail and goes
+on if a waiter is appended before the tail is combined.
+
+The walk takes the waiter files' read port after the speculative head read of
+S3 and ahead of the picker. It issues a read only while the fetch-and-add part
+of the response queue has room for every waiter in W1 and W2, so it waits for
+response slots and never stalls the pipeline.
+
+Every combined FETCH_ADD gets the status of the return, so it is
+ECC_CORRECTED when the return was corrected. An uncorrectable return is kept
+as it came. The owner and every combined FETCH_ADD are answered with status
+ECC_UNCORRECTABLE and the returned 64 bits, no operand is added, and the 72
+returned bits are written back unchanged.
+
+A FETCH_ADD replayed from a LOCK list that takes the lock does not wake the
+next waiter of its list. The rest of the list stays parked until the walk at
+the return of that lock.
+
+9.3 Release
+-----------
+
+The release is the cycle in which F3 issues the write of the final sum. The
+write needs a cycle without a write from S4 and uses the credit taken in F0.
+When it has waited three cycles, the entry mux stops taking sources that may
+write in S4 until it is issued, so S4 is free of writes three cycles later.
+The write slot is never held during a claim or a walk, because those may wait
+for a replay to pass the entry mux. The release cycle has the effects below.
+
+=========================================  ====================================================
+Item                                       Effect of the release
+=========================================  ====================================================
+tracker entry and lock                     freed, and cleared from the lock compare in S2 and
+                                           the lock view in S3
+request in S2 or S3 on the word            sees the word unlocked
+claimed LOCK list, emptied by the walk     freed, and dropped from the search in S2 and the
+and not appended in that cycle             view in S3
+claimed LOCK list otherwise                woken, so its remaining waiters replay in order
+LOCK list allocated in S4 on this lock     woken, so the request that saw the lock is replayed
+head held back by a lock                   woken (lock-wait bit, including the request in S4)
+=========================================  ====================================================
+
+The sum is issued to DRAM in the release cycle, so every read of the word by a
+request that sees it unlocked is issued later.
 
 10 Fills
 ========
@@ -368,16 +444,19 @@ Rule  Implementation
 ====  ===========================================================================
 D1    A replayed head that meets a lock or a miss keeps its place and sets its
       blocked bit, and a miss starts the fill (a FILL entry with an empty list if
-      none exists). A lock release searches the word and wakes the blocked FULL,
-      EMPTY and FILL heads on it. A fill install searches the line and wakes the
+      none exists). A FULL, EMPTY or FILL head held by a lock also sets its
+      lock-wait bit, and every lock release wakes the heads with that bit set,
+      since the release carries no search of its word. A head held by another
+      lock replays and is held again. A lock's own LOCK list is woken by its
+      release (section 9.3). A fill install searches the line and wakes the
       blocked FULL, EMPTY and LOCK heads on it.
 D2    Section 7.2.
 D3    Section 5. The S4 changes are merged in S2 and the changes of the request
       one ahead are applied in S3.
-D4    The release passes the pipeline itself. It is the S4 of the FETCH_ADD
-      return that finds no LOCK list, or of the replay that ends the draining of
-      the list, and the sum is issued in that cycle. Requests behind it see the
-      word unlocked through the forwarding of section 5.
+D4    The release is the cycle in which the fetch-and-add unit issues the sum
+      and is compared with the requests in S2 to S4 (section 9.3). A lock hit in
+      S2 and S3 is cancelled, and a LOCK list written in S4 on the released lock
+      is woken for replay.
 D5    The in-replay bit is set when the head is read and cleared by the S4 write
       of that replay's decision. A flip on an entry in replay sets only its
       wake-pending bit, and the picker skips the entry.
@@ -385,9 +464,8 @@ D6    The entry mux stays closed for 16 cycles after reset, so no response,
       command or credit leaves before then. Credit counters start full.
 ====  ===========================================================================
 
-The specification, section 2.2, rule 4, describes D4 as a compare of the
-release with S2 to S4. The slice takes the other form that D4 allows, in which
-the release passes the pipeline, and the two are alike at the ports.
+This is the form of D4 that the specification, section 2.2, rule 4,
+describes.
 
 13 Assertions
 =============
@@ -423,6 +501,19 @@ response_slot_reserved      response              a queued response had a reserv
 return_slots                dram                  return credits and return slots add up to 8
 no_overflow, no_underflow   fifo                  no queue overflows or underflows
 replay_room                 waiter                at most four replays in flight
+return_holds_lock           fetch_add             a return in F3 holds its lock
+combined_answered_once      fetch_add             at the release every combined FETCH_ADD has been
+                                                  answered once and the walk is empty
+answer_room, owner_or_walk  fetch_add             one answer a cycle, always with a free slot
+walk_in_claim               fetch_add             the walk runs only on a claimed list
+release_once                tracker               the sum of a lock is written once, at its
+                                                  release, by a lock that is held
+release_apart               tracker               a release and an S4 tracker free never meet
+claim_is_lock               wait_table            the claimed entry is a valid LOCK list
+claim_not_replayed          wait_table            a claimed list has no replay in flight
+walk_free_used              waiter                a slot freed by the walk is in use and is not
+                                                  freed or allocated by S4
+sum_write_alone             dram                  the sum write never meets an S4 write
 ==========================  ====================  ================================================
 
 14 Decisions beyond the plan
@@ -434,21 +525,27 @@ The decisions below were taken while building the slice.
    three search for the key of the same request. Ports A and B are the FULL
    and EMPTY lists of the word, and port C gives two hit vectors, FILL by line
    and LOCK by word.
-2. A FETCH_ADD return and a metadata return pass the entry mux like requests,
-   so fills, lock releases and the combining of FETCH_ADDs take effect at one
-   point in the bank's order.
-3. FETCH_ADDs are combined one replay at a time, at the rate at which a list
-   replays, with the running sum in the store-data buffer. A hot counter
-   therefore advances by one FETCH_ADD every few cycles, not one a cycle.
+2. A metadata return passes the entry mux like a request, so a fill takes
+   effect at one point in the bank's order. A FETCH_ADD return does not. The
+   fetch-and-add unit answers, combines and releases beside the pipeline, and
+   its changes are merged into S2 and S3 like those of S4.
+3. The write credit of a FETCH_ADD's sum is taken when its return leaves the
+   FETCH_ADD queue, not at the entry mux. Sixteen write credits held for a
+   whole DRAM round trip would limit a FETCH_ADD stream to sixteen per round
+   trip. Taken at the entry mux, the testbench's sustained FETCH_ADD run
+   measured 1.198 requests per cycle against its floor of 3.2.
 4. A new request parks behind an existing LOCK list even after its lock has
    been released, so that requests delayed by one lock keep their order. A
    replay from another list is blocked only by a lock that is held.
 5. A replayed head that needs a fill when no entry is free is NACKed, since no
    fill would wake it.
-6. A wait-table entry has two more bits than planned (fill in flight, empty
-   list), and the tracker three more (draining, poisoned, FETCH_ADD kind).
+6. A wait-table entry has three more bits than planned (fill in flight, empty
+   list, lock wait), and the tracker entry records the word's LOCK list.
 7. New input takes the entry mux only after the quiet cycles of D6, and the
    input buffer accepts requests from the end of reset.
+8. The walk leaves a list that it empties in the wait table, with its
+   empty-list bit set, until the release frees it. Only the release changes
+   whether a LOCK list exists outside S4.
 
 15 Verification status
 ======================
@@ -458,47 +555,49 @@ and 144 with no warning. The only waiver (``femc_bank.vlt``) covers fields of
 the shared stage records that a unit does not read.
 
 The status of the top-level testbench runs on this RTL (Verilator, core period
-0.833 ns, seed 1) is listed below. Cycles are core cycles from time 0.
+0.833 ns, seed 1) is listed below. Cycles are core cycles from time 0. No RTL
+assertion fails in any run.
 
 =============  ======  ==========================================================
-Run            Result  First failure
+Run            Result  Figures and first failure
 =============  ======  ==========================================================
 opcodes        pass
 sync           pass
-fetch_add      fail    sustained FETCH_ADD at 2.151 requests per cycle against
-                       the testbench floor of 3.2
+fetch_add      pass    4.000 requests per cycle with 100 parked addresses
+                       (floor 3.2), hot counter of 64 FETCH_ADDs in 2 DRAM reads
 hazards        pass
 nack           fail    cycle 314, bank 2: LOAD_FE key 0x476 NACKed, because the
                        testbench and the reference model assume 128 entries
 ecc            pass
-credits        pass
+credits        pass    0.978 requests per cycle from port to bank
 core_reset     pass
 fabric_reset   pass
-replay         pass
-workload       fail    cycle 969, bank 3: FETCH_ADD key 0x815 NACKed with the
-                       waiter slots held by undrained LOCK lists, and the
-                       FETCH_ADD stream at 2.192 requests per cycle
-random         fail    cycle 472, bank 3: LOAD_FE key 0x60692207a NACKed with
-                       the waiter slots held by FILL waiters not yet replayed
+replay         pass    30 cycles from a flip's store to the waiter's response
+workload       pass    3.895 requests per cycle sustained (floor 3.8), LOAD stream
+                       3.902 (floor 3.5), FETCH_ADD stream 3.721 (floor 3.2)
+random         fail    cycle 462, bank 3: STORE_EMPTY key 0x7fe233e58 NACKed
+                       with the wait table held by FILL lists whose waiters are
+                       not yet replayed
 xcheck         pass    four-state run, no assertion and no unknown output
 =============  ======  ==========================================================
 
-The remaining failures have two causes in the slice. First, a FETCH_ADD
-return takes an entry-mux cycle, so a stream of FETCH_ADDs to distinct words
-costs two cycles each. Second, the FETCH_ADDs parked on a lock are combined
-one replay at a time, and a replay wins the entry mux only in a cycle without
-new input. Under sustained input the LOCK lists of the workload run are
-therefore never drained, and the FILL waiters of the random run are never
-replayed, until the waiter slots run out. The reference model combines the
-FETCH_ADDs at the head of the list when the lock's read returns and frees the
-FILL and LOCK entries at the install or the return, as the specification's
-section 2.2, rules 4 and 5, describe. The slice keeps those entries until the
-last waiter leaves, which also differs from the model in the nack run at 128
-entries (cycle 3133, bank 3: LOAD_FE key 0x4006 is NACKed when it moves from
-its FILL list to a FULL list).
+The random run NACKs because replays starve. Every synchronizing request of
+that run misses and parks on a FILL list. With 128 entries, bank 3 has 126
+entries in use at its first NACK (cycle 476), 89 of them FILL lists, 78 with
+a wake pending and four replays waiting at the entry mux, which takes new
+input in every cycle. In the base revision new input always wins, so these
+NACKs are legal there. The replay-priority revision removes them.
 
-A trial synthesis of the earlier revision at the slow corner gave 68,000
-cells. The placed slice missed 833 ps on the path from the S4 record into the
-replay picker and had almost no margin on the path from the store-data buffer
-through the adder. Both paths are shortened in this revision (sections 8 and
-9), and synthesis and layout have not been rerun on it.
+The nack run fails at cycle 314 on the entry count alone. Built with 128
+entries, it first fails at cycle 3133 (bank 3: LOAD_FE key 0x4006 is NACKed
+when it moves from its FILL list to a FULL list), because the slice keeps a
+FILL entry until its last waiter leaves while the reference model frees it
+at the install.
+
+A trial synthesis of an earlier revision at the slow corner gave 68,000
+cells. Synthesis and layout have not been run on this revision. The paths
+added by the fetch-and-add unit start at flops: the adders take registered
+operands in F2 and in the walk, the correction reads the F1 register, and the
+walk's head update reads the W2 register. The longest new path is expected to
+run from the speculative head read of S3 through the waiter files' read
+grant to the claim of a LOCK list.

@@ -159,6 +159,7 @@ module femc_bank
     logic       reserve_write;
     logic       reserve_response;
     logic       link_ready;
+    logic       write_slot_hold;
     logic       s1_valid;
     logic [6:0] s1_set;
 
@@ -185,6 +186,7 @@ module femc_bank
         .read_available     (read_available),
         .write_available    (write_available),
         .response_available (response_available),
+        .write_slot_hold    (write_slot_hold),
         .reserve_tracker    (reserve_tracker),
         .reserve_read       (reserve_read),
         .reserve_write      (reserve_write),
@@ -238,6 +240,18 @@ module femc_bank
     logic [6:0]            pick_head;
     logic                  pick_grant;
     logic [7:0]            used_count;
+    logic                  claim_valid;
+    logic                  claim_request;
+    logic [ENTRY_BITS-1:0] claim_entry;
+    logic                  claim_ok;
+    logic [6:0]            claim_head;
+    logic [6:0]            claim_tail;
+    logic                  claim_append;
+    logic                  walk_head_write;
+    logic [6:0]            walk_head_next;
+    logic                  walk_empty;
+    logic                  release_valid;
+    logic [5:0]            release_id;
 
     femc_bank_wait_table #(
         .WAIT_ENTRIES (WAIT_ENTRIES)
@@ -261,6 +275,18 @@ module femc_bank
         .pick_kind          (pick_kind),
         .pick_head          (pick_head),
         .pick_grant         (pick_grant),
+        .claim_valid        (claim_valid),
+        .claim_request      (claim_request),
+        .claim_entry        (claim_entry),
+        .claim_ok           (claim_ok),
+        .claim_head         (claim_head),
+        .claim_tail         (claim_tail),
+        .claim_append       (claim_append),
+        .walk_head_write    (walk_head_write),
+        .walk_head_next     (walk_head_next),
+        .walk_empty         (walk_empty),
+        .release_valid      (release_valid),
+        .release_id         (release_id),
         .used_count         (used_count)
     );
 
@@ -272,6 +298,17 @@ module femc_bank
     logic [6:0]            spec_slot;
     logic [ENTRY_BITS-1:0] spec_entry;
     logic [1:0]            spec_kind;
+    logic                  walk_read;
+    logic [6:0]            walk_slot;
+    logic                  walk_grant;
+    logic [63:0]           walk_data;
+    logic [63:0]           walk_meta;
+    logic                  walk_free;
+    logic [6:0]            walk_free_slot;
+    logic [6:0]            walk_link_slot;
+    logic [6:0]            walk_link;
+    logic [6:0]            walk_cursor;
+    logic [6:0]            walk_cursor_link;
 
     femc_bank_waiter u_waiter (
         .clk            (clk),
@@ -297,14 +334,24 @@ module femc_bank
         .replay_valid   (replay_valid),
         .replay_request (replay_request),
         .replay_take    (replay_take),
-        .table_empty    (used_count == '0)
+        .table_empty    (used_count == '0),
+        .walk_read        (walk_read),
+        .walk_slot        (walk_slot),
+        .walk_grant       (walk_grant),
+        .walk_data        (walk_data),
+        .walk_meta        (walk_meta),
+        .walk_free        (walk_free),
+        .walk_free_slot   (walk_free_slot),
+        .walk_link_slot   (walk_link_slot),
+        .walk_link        (walk_link),
+        .walk_cursor      (walk_cursor),
+        .walk_cursor_link (walk_cursor_link)
     );
 
     // ------------------------------------------------------------------------
     // Read tracker, store-data buffer, fetch-and-add
     // ------------------------------------------------------------------------
 
-    logic [5:0]  lock_id_s2;
     lock_view_t  lock_view;
     logic        return_free;
     logic [1:0]  lookup_kind;
@@ -312,6 +359,10 @@ module femc_bank
     logic [15:0] lookup_tag;
     logic [1:0]  lookup_port;
     logic [3:0]  lookup_opcode;
+    logic [5:0]            lock_id;
+    logic                  lock_held;
+    logic                  list_valid;
+    logic [ENTRY_BITS-1:0] list_entry;
 
     femc_bank_tracker u_tracker (
         .clk               (clk),
@@ -325,7 +376,6 @@ module femc_bank
         .s4_effect         (s4_effect),
         .match_s4          (match_s4),
         .match_s3          (match_s3),
-        .lock_id_s2        (lock_id_s2),
         .lock_view         (lock_view),
         .return_id         (in_ret_id),
         .return_free       (return_free),
@@ -333,39 +383,97 @@ module femc_bank
         .return_key        (lookup_key),
         .return_tag        (lookup_tag),
         .return_port       (lookup_port),
-        .return_opcode     (lookup_opcode)
+        .return_opcode     (lookup_opcode),
+        .walk_id           (lock_id),
+        .walk_list_valid   (list_valid),
+        .walk_list_entry   (list_entry),
+        .walk_locked       (lock_held),
+        .release_valid     (release_valid),
+        .release_id        (release_id)
     );
 
+    logic        store_read_enable;
+    logic [5:0]  store_read_address;
     logic [63:0] store_read_data;
 
     femc_bank_store_data u_store_data (
-        .clk        (clk),
-        .rst_n      (reset_n),
-        .s2_request (s2_request),
-        .lock_id_s2 (lock_id_s2),
-        .s4_effect  (s4_effect),
-        .read_data  (store_read_data)
+        .clk          (clk),
+        .read_enable  (store_read_enable),
+        .read_address (store_read_address),
+        .s4_effect    (s4_effect),
+        .read_data    (store_read_data)
     );
 
-    logic [63:0] old_value;
-    logic [63:0] sum_value;
-    logic        corrected;
-    logic        uncorrectable;
-    logic [7:0]  response_check;
-    logic [7:0]  write_check;
+    logic        fetch_add_valid;
+    request_t    fetch_add_request;
+    logic        fetch_add_take;
+    logic        sum_credit;
+    logic        answer_push;
+    response_t   answer;
+    logic [2:0]  answer_count;
+    logic        sum_write_valid;
+    logic [34:0] sum_write_address;
+    logic [71:0] sum_write_data;
 
     femc_bank_fetch_add u_fetch_add (
-        .clk             (clk),
-        .s2_request      (s2_request),
-        .s3_request      (s3_request),
-        .store_read_data (store_read_data),
-        .old_value       (old_value),
-        .sum_value       (sum_value),
-        .corrected       (corrected),
-        .uncorrectable   (uncorrectable),
-        .s4_effect       (s4_effect),
-        .response_check  (response_check),
-        .write_check     (write_check)
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .return_valid       (fetch_add_valid),
+        .return_request     (fetch_add_request),
+        .return_take        (fetch_add_take),
+        .sum_credit         (sum_credit),
+        .write_slot_hold    (write_slot_hold),
+        .store_read_enable  (store_read_enable),
+        .store_read_address (store_read_address),
+        .store_read_data    (store_read_data),
+        .lock_id            (lock_id),
+        .lock_held          (lock_held),
+        .list_valid         (list_valid),
+        .list_entry         (list_entry),
+        .claim_valid        (claim_valid),
+        .claim_request      (claim_request),
+        .claim_entry        (claim_entry),
+        .claim_ok           (claim_ok),
+        .claim_head         (claim_head),
+        .claim_tail         (claim_tail),
+        .claim_append       (claim_append),
+        .walk_head_write    (walk_head_write),
+        .walk_head_next     (walk_head_next),
+        .walk_empty         (walk_empty),
+        .walk_read          (walk_read),
+        .walk_slot          (walk_slot),
+        .walk_grant         (walk_grant),
+        .walk_data          (walk_data),
+        .walk_meta          (walk_meta),
+        .walk_free          (walk_free),
+        .walk_free_slot     (walk_free_slot),
+        .walk_link_slot     (walk_link_slot),
+        .walk_link          (walk_link),
+        .walk_cursor        (walk_cursor),
+        .walk_cursor_link   (walk_cursor_link),
+        .answer_push        (answer_push),
+        .answer             (answer),
+        .answer_count       (answer_count),
+        .s4_write           (s4_effect.valid && s4_effect.write_enable),
+        .sum_write_valid    (sum_write_valid),
+        .sum_write_address  (sum_write_address),
+        .sum_write_data     (sum_write_data),
+        .release_valid      (release_valid),
+        .release_id         (release_id)
+    );
+
+    // Write check byte of S4 and the response check byte of S4
+    logic [7:0] response_check;
+    logic [7:0] write_check;
+
+    femc_secded_encode u_response_encode (
+        .data  (s4_effect.response_data[63:0]),
+        .check (response_check)
+    );
+
+    femc_secded_encode u_write_encode (
+        .data  (s4_effect.write_data[63:0]),
+        .check (write_check)
     );
 
     // ------------------------------------------------------------------------
@@ -395,10 +503,6 @@ module femc_bank
         .slot_one           (slot_one),
         .slot_two           (slot_two),
         .lock_view          (lock_view),
-        .old_value          (old_value),
-        .sum_value          (sum_value),
-        .corrected          (corrected),
-        .uncorrectable      (uncorrectable),
         .spec_read          (spec_read),
         .spec_slot          (spec_slot),
         .spec_entry         (spec_entry),
@@ -435,6 +539,7 @@ module femc_bank
         .write_available    (write_available),
         .reserve_read       (reserve_read),
         .reserve_write      (reserve_write),
+        .sum_credit         (sum_credit),
         .s4_request         (s4_request),
         .s4_effect          (s4_effect),
         .write_check        (write_check),
@@ -462,7 +567,13 @@ module femc_bank
         .data_return_count  (data_return_count),
         .fill_valid         (fill_valid),
         .fill_request       (fill_request),
-        .fill_take          (fill_take)
+        .fill_take          (fill_take),
+        .fetch_add_valid    (fetch_add_valid),
+        .fetch_add_request  (fetch_add_request),
+        .fetch_add_take     (fetch_add_take),
+        .sum_write_valid    (sum_write_valid),
+        .sum_write_address  (sum_write_address),
+        .sum_write_data     (sum_write_data)
     );
 
     logic      send_valid;
@@ -482,6 +593,9 @@ module femc_bank
         .data_return        (data_return),
         .data_return_popped (data_return_popped),
         .data_return_count  (data_return_count),
+        .sum_push           (answer_push),
+        .sum_response       (answer),
+        .sum_count          (answer_count),
         .send_valid         (send_valid),
         .send               (send)
     );

@@ -29,10 +29,6 @@ module femc_bank_decide
     input  logic                  slot_one,
     input  logic                  slot_two,
     input  lock_view_t            lock_view,
-    input  logic [63:0]           old_value,
-    input  logic [63:0]           sum_value,
-    input  logic                  corrected,
-    input  logic                  uncorrectable,
 
     output logic                  spec_read,
     output logic [6:0]            spec_slot,
@@ -46,7 +42,6 @@ module femc_bank_decide
     // ------------------------------------------------------------------------
 
     effect_t effect;
-    effect_t s4_record;
 
     assign match_s4.word = (s2_request.key == s4_request.key);
     assign match_s4.line = (s2_request.key[34:3] == s4_request.key[34:3]);
@@ -55,32 +50,20 @@ module femc_bank_decide
         if (!rst_n) begin
             s3_request.valid <= 1'b0;
             s4_request.valid <= 1'b0;
-            s4_record.valid  <= 1'b0;
+            s4_effect.valid  <= 1'b0;
         end else begin
             s3_request.valid <= s2_request.valid;
             s4_request.valid <= s3_request.valid;
-            s4_record.valid  <= effect.valid;
+            s4_effect.valid  <= effect.valid;
         end
     end
 
     always_ff @(posedge clk) begin
         s3_request[$bits(request_t)-2:0] <= s2_request[$bits(request_t)-2:0];
         s4_request[$bits(request_t)-2:0] <= s3_request[$bits(request_t)-2:0];
-        s4_record[$bits(effect_t)-2:0]   <= effect[$bits(effect_t)-2:0];
+        s4_effect[$bits(effect_t)-2:0]   <= effect[$bits(effect_t)-2:0];
         match_s3.word                    <= (s2_request.key == s3_request.key);
         match_s3.line                    <= (s2_request.key[34:3] == s3_request.key[34:3]);
-    end
-
-    // The sum of a FETCH_ADD is added in S4 and replaces the data fields
-    // that S3 marked for it.
-    always_comb begin
-        s4_effect = s4_record;
-        if (s4_record.write_sum) begin
-            s4_effect.write_data = {8'd0, sum_value};
-        end
-        if (s4_record.store_sum) begin
-            s4_effect.store_data = sum_value;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -94,7 +77,6 @@ module femc_bank_decide
     logic is_new;
     logic is_replay;
     logic is_fill;
-    logic is_return;
     logic is_error;
     logic op_load;
     logic op_store;
@@ -107,7 +89,6 @@ module femc_bank_decide
     assign is_new        = r.valid && (r.source == SOURCE_NEW);
     assign is_replay     = r.valid && (r.source == SOURCE_REPLAY);
     assign is_fill       = r.valid && (r.source == SOURCE_FILL);
-    assign is_return     = r.valid && (r.source == SOURCE_RETURN);
     assign is_error      = is_new && r.error;
     assign op_load       = (r.opcode == OP_LOAD);
     assign op_store      = (r.opcode == OP_STORE);
@@ -143,15 +124,11 @@ module femc_bank_decide
 
     // New requests queue behind a LOCK list even after its lock is released,
     // so requests delayed by one lock stay in arrival order.
-    logic combine;
-    logic release_stay;
     logic lock_blocked;
     logic park_lock;
     logic go;
 
-    assign combine      = from_lock && lock_view.locked && lock_view.draining && op_fetch_add;
-    assign release_stay = from_lock && lock_view.locked && lock_view.draining && !op_fetch_add;
-    assign lock_blocked = is_replay && lock_view.locked && !(from_lock && lock_view.draining);
+    assign lock_blocked = is_replay && lock_view.locked;
     assign park_lock    = is_new && !is_error && (lock_view.locked || lock_list.exists);
     assign go           = (is_new && !is_error && !park_lock) || (is_replay && !lock_view.locked);
 
@@ -222,49 +199,12 @@ module femc_bank_decide
             effect.response_status = STATUS_ERROR;
         end
 
-        // Combined FETCH_ADD from the head of a draining lock list
-        if (combine) begin
-            leave = 1'b1;
-            effect.response_enable = 1'b1;
-            effect.response_encode = !lock_view.poisoned;
-            effect.response_status = lock_view.poisoned ? STATUS_UNCORRECTABLE : STATUS_OK;
-            effect.response_data   = {lock_view.check, old_value};
-            if (source_last) begin
-                effect.write_enable    = 1'b1;
-                effect.write_address   = r.key;
-                effect.write_encode    = !lock_view.poisoned;
-                effect.write_data      = {lock_view.check, old_value};
-                effect.write_sum       = !lock_view.poisoned;
-                effect.tracker_free    = 1'b1;
-                effect.tracker_free_id = lock_view.id;
-                effect.lock_release    = 1'b1;
-                wake_blocked_kinds     = 4'b0111;
-            end else begin
-                effect.store_write = 1'b1;
-                effect.store_id    = lock_view.id;
-                effect.store_data  = old_value;
-                effect.store_sum   = !lock_view.poisoned;
-            end
-        end
-
-        // The head of a draining lock list is not a FETCH_ADD: release the
-        // lock and replay the head again, so its own access follows the sum.
-        if (release_stay) begin
-            stay = 1'b1;
-            effect.source_rewake   = 1'b1;
-            effect.write_enable    = 1'b1;
-            effect.write_address   = r.key;
-            effect.write_encode    = !lock_view.poisoned;
-            effect.write_data      = {lock_view.check, old_value};
-            effect.tracker_free    = 1'b1;
-            effect.tracker_free_id = lock_view.id;
-            effect.lock_release    = 1'b1;
-            wake_blocked_kinds     = 4'b0111;
-        end
-
+        // A LOCK list is woken by its own lock's release, so only the heads
+        // of other lists wait for every release.
         if (lock_blocked) begin
             stay = 1'b1;
-            effect.source_blocked = 1'b1;
+            effect.source_blocked   = 1'b1;
+            effect.source_lock_wait = !from_lock;
         end
 
         // New request on a locked word
@@ -277,6 +217,12 @@ module femc_bank_decide
                 effect.own_entry     = lock_list.exists ? lock_list.id : free_entry;
                 effect.own_was_empty = lock_list.exists && lock_list.empty;
                 effect.own_old_tail  = lock_list.tail;
+                if (lock_view.locked && !lock_list.exists) begin
+                    effect.lock_list_set   = 1'b1;
+                    effect.lock_list_valid = 1'b1;
+                    effect.lock_list_id    = lock_view.id;
+                    effect.lock_list_entry = free_entry;
+                end
             end else begin
                 nack = 1'b1;
             end
@@ -305,6 +251,11 @@ module femc_bank_decide
                 effect.store_write   = 1'b1;
                 effect.store_id      = r.tracker;
                 effect.store_data    = r.data[63:0];
+                // The lock records the LOCK list that its return must walk.
+                effect.lock_list_set   = 1'b1;
+                effect.lock_list_valid = lock_list.exists && !(from_lock && source_last);
+                effect.lock_list_id    = r.tracker;
+                effect.lock_list_entry = lock_list.id;
             end
         end
 
@@ -427,37 +378,6 @@ module femc_bank_decide
             end
         end
 
-        // FETCH_ADD return: answer the owner, then drain its lock list or
-        // write the sum and release the lock
-        if (is_return) begin
-            effect.response_enable = 1'b1;
-            effect.response_encode = !uncorrectable;
-            effect.response_data   = uncorrectable ? r.data : {8'd0, old_value};
-            effect.response_status = uncorrectable ? STATUS_UNCORRECTABLE :
-                                     (corrected ? STATUS_CORRECTED : STATUS_OK);
-            if (lock_list.exists) begin
-                effect.lock_drain    = 1'b1;
-                effect.lock_poisoned = uncorrectable;
-                effect.lock_check    = r.data[71:64];
-                effect.store_write   = 1'b1;
-                effect.store_id      = r.tracker;
-                effect.store_data    = r.data[63:0];
-                effect.store_sum     = !uncorrectable;
-                effect.wake_single   = 1'b1;
-                effect.wake_entry    = lock_list.id;
-            end else begin
-                effect.write_enable    = 1'b1;
-                effect.write_address   = r.key;
-                effect.write_encode    = !uncorrectable;
-                effect.write_data      = r.data;
-                effect.write_sum       = !uncorrectable;
-                effect.tracker_free    = 1'b1;
-                effect.tracker_free_id = r.tracker;
-                effect.lock_release    = 1'b1;
-                wake_blocked_kinds     = 4'b0111;
-            end
-        end
-
         // NACK: a new request changes nothing, a replay leaves its list
         if (nack) begin
             leave = is_replay;
@@ -483,11 +403,14 @@ module femc_bank_decide
             effect.source_entry  = r.entry;
             effect.source_next   = next_slot;
             // Lock and fill lists replay one waiter after another. A NACKed
-            // head hands its wake on, since it did not use it.
+            // head hands its wake on, since it did not use it. A FETCH_ADD
+            // that takes the lock leaves the rest of its list to the walk at
+            // the lock's return.
             if (leave || move) begin
                 effect.source_remove = 1'b1;
                 effect.source_free   = source_last;
-                effect.source_rewake = !source_last && (from_lock || from_fill || nack);
+                effect.source_rewake = !source_last && (from_lock || from_fill || nack) &&
+                                       !effect.lock_take;
             end
             if (leave) begin
                 effect.slot_free    = 1'b1;
@@ -544,9 +467,6 @@ module femc_bank_decide
 
     fill_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         is_fill |-> fill_list.exists && fill_list.in_flight && !present);
-
-    return_holds_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        is_return |-> lock_view.locked && (lock_view.id == r.tracker) && !lock_view.draining);
 
     reserved_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         effect.read_enable |-> r.hold_read && r.hold_tracker);

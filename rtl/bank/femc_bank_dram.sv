@@ -16,6 +16,7 @@ module femc_bank_dram
     output logic        write_available,
     input  logic        reserve_read,
     input  logic        reserve_write,
+    output logic        sum_credit,
 
     input  request_t    s4_request,
     input  effect_t     s4_effect,
@@ -49,7 +50,15 @@ module femc_bank_dram
 
     output logic        fill_valid,
     output request_t    fill_request,
-    input  logic        fill_take
+    input  logic        fill_take,
+
+    output logic        fetch_add_valid,
+    output request_t    fetch_add_request,
+    input  logic        fetch_add_take,
+
+    input  logic        sum_write_valid,
+    input  logic [34:0] sum_write_address,
+    input  logic [71:0] sum_write_data
 );
 
     // ------------------------------------------------------------------------
@@ -72,12 +81,17 @@ module femc_bank_dram
             read_credits  <= read_credits + (read_credit ? 5'd1 : 5'd0) + (read_returned ? 5'd1 : 5'd0) -
                              (reserve_read ? 5'd1 : 5'd0);
             write_credits <= write_credits + (write_credit ? 5'd1 : 5'd0) + (write_returned ? 5'd1 : 5'd0) -
-                             (reserve_write ? 5'd1 : 5'd0);
+                             (reserve_write ? 5'd1 : 5'd0) - (fetch_add_take ? 5'd1 : 5'd0);
         end
     end
 
     assign read_available  = (read_credits != '0);
     assign write_available = (write_credits != '0);
+
+    // A FETCH_ADD return takes the write credit of its sum when it leaves
+    // its queue. It needs two, so that it never depends on the entry mux's
+    // reservation in the same cycle.
+    assign sum_credit = (write_credits > 5'd1);
 
     // ------------------------------------------------------------------------
     // Commands from S4
@@ -88,21 +102,30 @@ module femc_bank_dram
     assign read_id       = s4_request.tracker;
     assign read_meta     = s4_effect.read_meta;
 
-    assign write_valid   = s4_effect.valid && s4_effect.write_enable;
-    assign write_address = s4_effect.write_address;
-    assign write_meta    = s4_effect.write_meta;
-    assign write_data    = s4_effect.write_encode ? {write_check, s4_effect.write_data[63:0]} :
-                                                    s4_effect.write_data;
+    // The fetch-and-add unit writes a sum only in a cycle without an S4
+    // write, and uses the write credit that its FETCH_ADD reserved.
+    logic s4_write;
+
+    assign s4_write      = s4_effect.valid && s4_effect.write_enable;
+    assign write_valid   = s4_write || sum_write_valid;
+    assign write_address = sum_write_valid ? sum_write_address : s4_effect.write_address;
+    assign write_meta    = !sum_write_valid && s4_effect.write_meta;
+    assign write_data    = sum_write_valid ? sum_write_data :
+                           (s4_effect.write_encode ? {write_check, s4_effect.write_data[63:0]} :
+                                                     s4_effect.write_data);
 
     // ------------------------------------------------------------------------
     // Returns
     // ------------------------------------------------------------------------
 
-    // Data returns go to the response queue at once. Metadata and FETCH_ADD
-    // returns wait in the fill queue for the entry mux.
+    // Data returns go to the response queue at once, metadata returns wait
+    // in the fill queue for the entry mux, and FETCH_ADD returns wait for
+    // the fetch-and-add unit.
     logic is_data;
+    logic is_meta;
 
     assign is_data           = (lookup_kind == READ_DATA);
+    assign is_meta           = (lookup_kind == READ_META);
     assign return_free       = return_valid && is_data;
     assign data_return_valid = return_valid && is_data;
 
@@ -121,9 +144,10 @@ module femc_bank_dram
     logic [FILL_WIDTH-1:0] fill_push_data;
     logic [FILL_WIDTH-1:0] fill_head;
     logic [3:0]            fill_count;
+    logic                  fill_kind_unused;
 
-    assign fill_push_data = {(lookup_kind == READ_META), lookup_key, return_data, lookup_tag, lookup_port,
-                             lookup_opcode, return_id};
+    assign fill_push_data = {is_meta, lookup_key, return_data, lookup_tag, lookup_port, lookup_opcode,
+                             return_id};
 
     femc_bank_fifo #(
         .WIDTH (FILL_WIDTH),
@@ -132,7 +156,7 @@ module femc_bank_dram
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
-        .push       (return_valid && !is_data),
+        .push       (return_valid && is_meta),
         .push_data  (fill_push_data),
         .pop        (fill_take),
         .head_valid (fill_valid),
@@ -142,7 +166,7 @@ module femc_bank_dram
 
     always_comb begin
         fill_request         = '0;
-        fill_request.source  = fill_head[FILL_WIDTH-1] ? SOURCE_FILL : SOURCE_RETURN;
+        fill_request.source  = SOURCE_FILL;
         fill_request.key     = fill_head[FILL_WIDTH-2 -: 35];
         fill_request.data    = fill_head[FILL_WIDTH-37 -: 72];
         fill_request.tag     = fill_head[FILL_WIDTH-109 -: 16];
@@ -152,12 +176,45 @@ module femc_bank_dram
         fill_request.held    = 1'b1;
     end
 
+    assign fill_kind_unused = fill_head[FILL_WIDTH-1];
+
+    logic [FILL_WIDTH-1:0] fetch_add_head;
+    logic [3:0]            fetch_add_count;
+
+    femc_bank_fifo #(
+        .WIDTH (FILL_WIDTH),
+        .DEPTH (RETURN_CREDITS)
+    ) u_fetch_add_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .push       (return_valid && !is_data && !is_meta),
+        .push_data  (fill_push_data),
+        .pop        (fetch_add_take),
+        .head_valid (fetch_add_valid),
+        .head_data  (fetch_add_head),
+        .count      (fetch_add_count)
+    );
+
+    always_comb begin
+        fetch_add_request         = '0;
+        fetch_add_request.valid   = fetch_add_valid;
+        fetch_add_request.source  = SOURCE_RETURN;
+        fetch_add_request.key     = fetch_add_head[FILL_WIDTH-2 -: 35];
+        fetch_add_request.data    = fetch_add_head[FILL_WIDTH-37 -: 72];
+        fetch_add_request.tag     = fetch_add_head[FILL_WIDTH-109 -: 16];
+        fetch_add_request.port    = fetch_add_head[FILL_WIDTH-125 -: 2];
+        fetch_add_request.opcode  = fetch_add_head[FILL_WIDTH-127 -: 4];
+        fetch_add_request.tracker = fetch_add_head[5:0];
+    end
+
     // ------------------------------------------------------------------------
     // Return credits
     // ------------------------------------------------------------------------
 
-    // A credit goes back for each slot freed in the fill queue or in the
-    // response queue's return half. Two can free in one cycle.
+    // A credit goes back for each slot freed in the fill queue, the
+    // FETCH_ADD queue or the response queue's return half. Three can free
+    // in one cycle.
     logic [3:0] credits_owed;
     logic       send_credit;
 
@@ -167,8 +224,8 @@ module femc_bank_dram
         if (!rst_n) begin
             credits_owed <= '0;
         end else begin
-            credits_owed <= credits_owed + (fill_take ? 4'd1 : 4'd0) + (data_return_popped ? 4'd1 : 4'd0) -
-                            (send_credit ? 4'd1 : 4'd0);
+            credits_owed <= credits_owed + (fill_take ? 4'd1 : 4'd0) + (fetch_add_take ? 4'd1 : 4'd0) +
+                            (data_return_popped ? 4'd1 : 4'd0) - (send_credit ? 4'd1 : 4'd0);
         end
     end
 
@@ -197,14 +254,18 @@ module femc_bank_dram
         (read_credits <= 5'(LINK_CREDITS)) && !(reserve_read && !read_available));
 
     write_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (write_credits <= 5'(LINK_CREDITS)) && !(reserve_write && !write_available));
+        (write_credits <= 5'(LINK_CREDITS)) && !(reserve_write && !write_available) &&
+        !(fetch_add_take && (write_credits < 5'd2)));
 
     return_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (credits_owed <= 4'(RETURN_CREDITS)) && (credits_held <= 4'(RETURN_CREDITS)));
 
     return_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         5'(credits_held) + (credit_in_flight ? 5'd1 : 5'd0) + 5'(credits_owed) + 5'(fill_count) +
-        5'(data_return_count) == 5'(RETURN_CREDITS));
+        5'(fetch_add_count) + 5'(data_return_count) == 5'(RETURN_CREDITS));
+
+    sum_write_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        sum_write_valid |-> !s4_write);
 
     return_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         return_valid |-> (lookup_kind != 2'd3));

@@ -31,6 +31,7 @@ module femc_bank_entry
     input  logic        read_available,
     input  logic        write_available,
     input  logic        response_available,
+    input  logic        write_slot_hold,
     output logic        reserve_tracker,
     output logic        reserve_read,
     output logic        reserve_write,
@@ -134,12 +135,15 @@ module femc_bank_entry
                              (input_request.opcode == OP_STORE_EMPTY));
     end
 
+    // While the fetch-and-add unit holds the write slot, no source that may
+    // write in S4 is taken, so its sum finds S4 free of writes three cycles
+    // later.
     assign input_resources_ok  = response_available &&
                                  (!input_needs_read || (read_available && tracker_available)) &&
-                                 (!input_needs_write || write_available);
-    assign fill_resources_ok   = write_available &&
-                                 ((fill_request.source != SOURCE_RETURN) || response_available);
-    assign replay_resources_ok = response_available && read_available && tracker_available && write_available;
+                                 (!input_needs_write || (write_available && !write_slot_hold));
+    assign fill_resources_ok   = write_available && !write_slot_hold;
+    assign replay_resources_ok = response_available && read_available && tracker_available && write_available &&
+                                 !write_slot_hold;
 
     // ------------------------------------------------------------------------
     // Entry mux
@@ -167,7 +171,7 @@ module femc_bank_entry
     assign reserve_read     = (input_take && input_needs_read) || replay_take;
     assign reserve_tracker  = reserve_read;
     assign reserve_write    = (input_take && input_needs_write) || replay_take || fill_take;
-    assign reserve_response = input_take || replay_take || (fill_take && (fill_request.source == SOURCE_RETURN));
+    assign reserve_response = input_take || replay_take;
 
     // ------------------------------------------------------------------------
     // S1 to S2

@@ -53,6 +53,7 @@ package femc_bank_pkg;
     localparam int LINK_CREDITS   = 16;
     localparam int QUIET_CYCLES   = 16;
     localparam int REPLAY_DEPTH   = 4;
+    localparam int WALK_DEPTH     = 4;
 
     // ------------------------------------------------------------------------
     // Records
@@ -108,9 +109,6 @@ package femc_bank_pkg;
     typedef struct packed {
         logic        locked;
         logic [5:0]  id;
-        logic        draining;
-        logic        poisoned;
-        logic [7:0]  check;
     } lock_view_t;
 
     // Decision of S3, held in S4 while its writes are made
@@ -127,10 +125,10 @@ package femc_bank_pkg;
         logic                  tracker_unused;
         logic                  tracker_free;
         logic [5:0]            tracker_free_id;
-        logic                  lock_release;
-        logic                  lock_drain;
-        logic                  lock_poisoned;
-        logic [7:0]            lock_check;
+        logic                  lock_list_set;
+        logic                  lock_list_valid;
+        logic [5:0]            lock_list_id;
+        logic [ENTRY_BITS-1:0] lock_list_entry;
 
         logic                  own_enable;
         logic                  own_allocate;
@@ -148,6 +146,7 @@ package femc_bank_pkg;
         logic [6:0]            source_next;
         logic                  source_free;
         logic                  source_blocked;
+        logic                  source_lock_wait;
         logic                  source_rewake;
 
         logic                  fill_start;
@@ -166,7 +165,6 @@ package femc_bank_pkg;
         logic [6:0]            slot_free_id;
 
         logic                  store_write;
-        logic                  store_sum;
         logic [5:0]            store_id;
         logic [63:0]           store_data;
 
@@ -176,7 +174,6 @@ package femc_bank_pkg;
         logic                  write_enable;
         logic                  write_meta;
         logic                  write_encode;
-        logic                  write_sum;
         logic [34:0]           write_address;
         logic [71:0]           write_data;
 

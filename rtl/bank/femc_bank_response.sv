@@ -22,6 +22,10 @@ module femc_bank_response
     output logic       data_return_popped,
     output logic [3:0] data_return_count,
 
+    input  logic       sum_push,
+    input  response_t  sum_response,
+    output logic [2:0] sum_count,
+
     output logic       send_valid,
     output response_t  send
 );
@@ -107,25 +111,84 @@ module femc_bank_response
     assign data_return_popped = return_pop;
 
     // ------------------------------------------------------------------------
+    // Fetch-and-add half, slots counted by the fetch-and-add unit
+    // ------------------------------------------------------------------------
+
+    logic             sum_pop;
+    logic             sum_valid;
+    logic [WIDTH-1:0] sum_head;
+    logic [2:0]       sum_count_raw;
+
+    femc_bank_fifo #(
+        .WIDTH (WIDTH),
+        .DEPTH (WALK_DEPTH)
+    ) u_sum_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .push       (sum_push),
+        .push_data  (sum_response),
+        .pop        (sum_pop),
+        .head_valid (sum_valid),
+        .head_data  (sum_head),
+        .count      (sum_count_raw)
+    );
+
+    assign sum_count = sum_count_raw;
+
+    // ------------------------------------------------------------------------
     // Output, round robin under the port unit's credits
     // ------------------------------------------------------------------------
 
     logic [4:0] credits;
-    logic       prefer_return;
+    logic [2:0] last_sent;
+    logic [2:0] ready;
+    logic [2:0] grant;
 
-    assign send_valid = (credits != '0) && (pipe_valid || return_valid);
-    assign return_pop = send_valid && return_valid && (prefer_return || !pipe_valid);
-    assign pipe_pop   = send_valid && !return_pop;
-    assign send       = return_pop ? response_t'(return_head) : response_t'(pipe_head);
+    assign ready      = {sum_valid, return_valid, pipe_valid};
+    assign send_valid = (credits != '0) && (ready != '0);
+
+    // The source after the last one served goes first.
+    always_comb begin
+        logic [5:0] doubled;
+        logic [5:0] rotated;
+
+        grant   = '0;
+        doubled = {ready, ready};
+        rotated = '0;
+        if (last_sent[0]) begin
+            rotated = doubled >> 1;
+        end else if (last_sent[1]) begin
+            rotated = doubled >> 2;
+        end else begin
+            rotated = doubled;
+        end
+        if (rotated[0]) begin
+            grant = last_sent[0] ? 3'b010 : (last_sent[1] ? 3'b100 : 3'b001);
+        end else if (rotated[1]) begin
+            grant = last_sent[0] ? 3'b100 : (last_sent[1] ? 3'b001 : 3'b010);
+        end else if (rotated[2]) begin
+            grant = last_sent[0] ? 3'b001 : (last_sent[1] ? 3'b010 : 3'b100);
+        end
+        if (!send_valid) begin
+            grant = '0;
+        end
+    end
+
+    assign pipe_pop   = grant[0];
+    assign return_pop = grant[1];
+    assign sum_pop    = grant[2];
+    assign send       = grant[1] ? response_t'(return_head) :
+                        (grant[2] ? response_t'(sum_head) : response_t'(pipe_head));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            credits       <= 5'(LINK_CREDITS);
-            prefer_return <= 1'b0;
+            credits   <= 5'(LINK_CREDITS);
+            last_sent <= 3'b100;
         end else begin
             credits <= credits + (response_credit ? 5'd1 : 5'd0) - (send_valid ? 5'd1 : 5'd0);
             if (send_valid) begin
-                prefer_return <= !return_pop;
+                last_sent <= grant;
             end
         end
     end
@@ -140,6 +203,9 @@ module femc_bank_response
     response_slot_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (pipe_free <= 4'(RESPONSE_DEPTH)) && !(reserve_response && !response_available) &&
         (5'(pipe_free) + 5'(pipe_count) <= 5'(RESPONSE_DEPTH)));
+
+    sum_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        sum_push |-> (sum_count_raw < 3'(WALK_DEPTH)) || sum_pop);
 
     response_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         credits <= 5'(LINK_CREDITS));

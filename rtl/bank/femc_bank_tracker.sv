@@ -18,7 +18,6 @@ module femc_bank_tracker
     input  effect_t     s4_effect,
     input  match_t      match_s4,
     input  match_t      match_s3,
-    output logic [5:0]  lock_id_s2,
     output lock_view_t  lock_view,
 
     input  logic [5:0]  return_id,
@@ -27,7 +26,14 @@ module femc_bank_tracker
     output logic [34:0] return_key,
     output logic [15:0] return_tag,
     output logic [1:0]  return_port,
-    output logic [3:0]  return_opcode
+    output logic [3:0]  return_opcode,
+
+    input  logic [5:0]            walk_id,
+    output logic                  walk_list_valid,
+    output logic [ENTRY_BITS-1:0] walk_list_entry,
+    output logic                  walk_locked,
+    input  logic                  release_valid,
+    input  logic [5:0]            release_id
 );
 
     // ------------------------------------------------------------------------
@@ -36,8 +42,9 @@ module femc_bank_tracker
 
     logic [TRACKERS-1:0] busy;
     logic [TRACKERS-1:0] lock;
-    logic [TRACKERS-1:0] draining;
-    logic [TRACKERS-1:0] poisoned;
+    logic [TRACKERS-1:0] list_valid;
+    logic [TRACKERS-1:0] written;
+    logic [ENTRY_BITS-1:0] list_entry [TRACKERS];
     logic [1:0]          kind [TRACKERS];
     logic [34:0]         key [TRACKERS];
     logic [15:0]         tag [TRACKERS];
@@ -46,11 +53,11 @@ module femc_bank_tracker
 
     logic [5:0] write_id;
     logic       write_entry;
-    logic       drain_entry;
+    logic       list_write;
 
     assign write_id    = s4_request.tracker;
     assign write_entry = s4_effect.valid && s4_effect.tracker_write;
-    assign drain_entry = s4_effect.valid && s4_effect.lock_drain;
+    assign list_write  = s4_effect.valid && s4_effect.lock_list_set;
 
     // ------------------------------------------------------------------------
     // Allocation
@@ -72,9 +79,9 @@ module femc_bank_tracker
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy     <= '0;
-            lock     <= '0;
-            draining <= '0;
-            poisoned <= '0;
+            lock       <= '0;
+            list_valid <= '0;
+            written    <= '0;
             for (int entry = 0; entry < TRACKERS; entry++) begin
                 kind[entry] <= READ_DATA;
             end
@@ -86,34 +93,41 @@ module femc_bank_tracker
                 busy[return_id] <= 1'b0;
             end
             if (write_entry) begin
-                kind[write_id]     <= s4_effect.tracker_kind;
-                lock[write_id]     <= s4_effect.lock_take;
-                draining[write_id] <= 1'b0;
-                poisoned[write_id] <= 1'b0;
+                kind[write_id]    <= s4_effect.tracker_kind;
+                lock[write_id]    <= s4_effect.lock_take;
+                written[write_id] <= 1'b0;
+            end
+            if (list_write) begin
+                list_valid[s4_effect.lock_list_id] <= s4_effect.lock_list_valid;
             end
             if (s4_effect.valid && s4_effect.tracker_unused) begin
                 busy[write_id] <= 1'b0;
             end
-            if (drain_entry) begin
-                draining[write_id] <= 1'b1;
-                poisoned[write_id] <= s4_effect.lock_poisoned;
-            end
             if (s4_effect.valid && s4_effect.tracker_free) begin
-                busy[s4_effect.tracker_free_id]     <= 1'b0;
-                lock[s4_effect.tracker_free_id]     <= 1'b0;
-                draining[s4_effect.tracker_free_id] <= 1'b0;
-                poisoned[s4_effect.tracker_free_id] <= 1'b0;
+                busy[s4_effect.tracker_free_id] <= 1'b0;
+                lock[s4_effect.tracker_free_id] <= 1'b0;
+            end
+            if (release_valid) begin
+                busy[release_id]       <= 1'b0;
+                lock[release_id]       <= 1'b0;
+                list_valid[release_id] <= 1'b0;
+                written[release_id]    <= 1'b1;
             end
         end
     end
 
-    // Payload: written when a read is issued, and the check byte of a
-    // poisoned lock replaces the return tag, which is no longer needed then.
+    always_ff @(posedge clk) begin
+        if (list_write) begin
+            list_entry[s4_effect.lock_list_id] <= s4_effect.lock_list_entry;
+        end
+    end
+
+    // Payload, written when a read is issued
     logic payload_clk;
 
     femc_clock_gate u_payload_gate (
         .clk         (clk),
-        .enable      (write_entry || drain_entry),
+        .enable      (write_entry),
         .test_enable (scan_en),
         .gated_clk   (payload_clk)
     );
@@ -124,9 +138,6 @@ module femc_bank_tracker
             tag[write_id]    <= s4_request.tag;
             port[write_id]   <= s4_request.port;
             opcode[write_id] <= s4_request.opcode;
-        end
-        if (drain_entry) begin
-            tag[write_id][7:0] <= s4_effect.lock_check;
         end
     end
 
@@ -140,13 +151,19 @@ module femc_bank_tracker
     assign return_port   = port[return_id];
     assign return_opcode = opcode[return_id];
 
+    assign walk_list_valid = list_valid[walk_id];
+    assign walk_list_entry = list_entry[walk_id];
+    assign walk_locked     = busy[walk_id] && lock[walk_id];
+
     // ------------------------------------------------------------------------
     // S2: lock compare
     // ------------------------------------------------------------------------
 
-    // The lock taken or released by the request now in S4 is written at the
-    // end of this cycle, so it is merged into the compare here.
+    // The lock taken by the request now in S4 and the lock released by the
+    // fetch-and-add unit are written at the end of this cycle, so both are
+    // merged into the compare here.
     logic [TRACKERS-1:0] s2_hit;
+    logic [5:0]          lock_id_s2;
 
     always_comb begin
         for (int entry = 0; entry < TRACKERS; entry++) begin
@@ -155,8 +172,8 @@ module femc_bank_tracker
         if (write_entry && s4_effect.lock_take && match_s4.word) begin
             s2_hit[write_id] = 1'b1;
         end
-        if (s4_effect.valid && s4_effect.lock_release) begin
-            s2_hit[s4_effect.tracker_free_id] = 1'b0;
+        if (release_valid) begin
+            s2_hit[release_id] = 1'b0;
         end
     end
 
@@ -189,23 +206,13 @@ module femc_bank_tracker
     // ------------------------------------------------------------------------
 
     always_comb begin
-        lock_view.locked   = s3_locked;
-        lock_view.id       = s3_lock_id;
-        lock_view.draining = draining[s3_lock_id];
-        lock_view.poisoned = poisoned[s3_lock_id];
-        lock_view.check    = tag[s3_lock_id][7:0];
+        lock_view.locked = s3_locked;
+        lock_view.id     = s3_lock_id;
         if (write_entry && s4_effect.lock_take && match_s3.word) begin
-            lock_view.locked   = 1'b1;
-            lock_view.id       = write_id;
-            lock_view.draining = 1'b0;
-            lock_view.poisoned = 1'b0;
+            lock_view.locked = 1'b1;
+            lock_view.id     = write_id;
         end
-        if (drain_entry && match_s3.word) begin
-            lock_view.draining = 1'b1;
-            lock_view.poisoned = s4_effect.lock_poisoned;
-            lock_view.check    = s4_effect.lock_check;
-        end
-        if (s4_effect.valid && s4_effect.lock_release && match_s3.word) begin
+        if (release_valid && (lock_view.id == release_id)) begin
             lock_view.locked = 1'b0;
         end
     end
@@ -225,6 +232,13 @@ module femc_bank_tracker
 
     write_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         write_entry |-> busy[write_id] && s4_request.hold_tracker);
+
+    // The sum of every lock is written exactly once, at its release.
+    release_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        release_valid |-> busy[release_id] && lock[release_id] && !written[release_id]);
+
+    release_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        release_valid && s4_effect.valid && s4_effect.tracker_free |-> s4_effect.tracker_free_id != release_id);
 
     free_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s4_effect.valid && s4_effect.tracker_free |-> busy[s4_effect.tracker_free_id]);

@@ -30,6 +30,19 @@ module femc_bank_wait_table
     output logic [6:0]            pick_head,
     input  logic                  pick_grant,
 
+    input  logic                  claim_valid,
+    input  logic                  claim_request,
+    input  logic [ENTRY_BITS-1:0] claim_entry,
+    output logic                  claim_ok,
+    output logic [6:0]            claim_head,
+    output logic [6:0]            claim_tail,
+    output logic                  claim_append,
+    input  logic                  walk_head_write,
+    input  logic [6:0]            walk_head_next,
+    input  logic                  walk_empty,
+    input  logic                  release_valid,
+    input  logic [5:0]            release_id,
+
     output logic [7:0]            used_count
 );
 
@@ -45,6 +58,7 @@ module femc_bank_wait_table
     logic [N-1:0] wake_pending;
     logic [N-1:0] in_replay;
     logic [N-1:0] blocked;
+    logic [N-1:0] lock_wait;
     logic [N-1:0] in_flight;
     logic [N-1:0] list_empty;
     logic [1:0]   kind [N];
@@ -66,6 +80,38 @@ module femc_bank_wait_table
     logic [N-1:0] pick_at;
     logic [N-1:0] wake_vector;
     logic [N-1:0] pick_onehot;
+    logic [N-1:0] claim_at;
+
+    // ------------------------------------------------------------------------
+    // Claimed LOCK list of the fetch-and-add walk
+    // ------------------------------------------------------------------------
+
+    // The list claimed by the walk is not replayed. At the release it is
+    // freed if the walk emptied it and nothing was appended, else woken, so
+    // that its remaining waiters replay in order. A LOCK list allocated by
+    // the request in S4 on the lock being released is woken too.
+    logic [INDEX_BITS-1:0] claim_index;
+    logic                  release_free;
+    logic                  release_wake;
+    logic                  release_new;
+
+    assign claim_index       = claim_entry[INDEX_BITS-1:0];
+    assign claim_head        = head[claim_index];
+    assign claim_tail        = tail[claim_index];
+    assign claim_append      = s4_effect.valid && s4_effect.own_enable && !s4_effect.own_allocate &&
+                               (s4_effect.own_entry == claim_entry);
+    assign claim_ok          = !in_replay[claim_index] && !(pick_grant && (pick_entry == claim_entry));
+
+    assign release_free = release_valid && claim_valid && list_empty[claim_index] && !claim_append;
+    assign release_wake = release_valid && claim_valid && !release_free;
+    assign release_new  = release_valid && s4_effect.valid && s4_effect.own_enable && s4_effect.own_allocate &&
+                          s4_effect.lock_list_set && (s4_effect.lock_list_id == release_id);
+
+    always_comb begin
+        for (int entry = 0; entry < N; entry++) begin
+            claim_at[entry] = claim_valid && (claim_entry == ENTRY_BITS'(entry));
+        end
+    end
 
     always_comb begin
         for (int entry = 0; entry < N; entry++) begin
@@ -93,6 +139,7 @@ module femc_bank_wait_table
             wake_pending <= '0;
             in_replay    <= '0;
             blocked      <= '0;
+            lock_wait    <= '0;
             in_flight    <= '0;
             list_empty   <= '0;
         end else begin
@@ -102,15 +149,23 @@ module femc_bank_wait_table
                     list_empty[entry]   <= s4_effect.own_empty;
                     in_flight[entry]    <= 1'b0;
                     blocked[entry]      <= 1'b0;
+                    lock_wait[entry]    <= 1'b0;
                     in_replay[entry]    <= 1'b0;
                     wake_pending[entry] <= 1'b0;
                 end
                 if (append_at[entry]) begin
                     list_empty[entry] <= 1'b0;
                 end
+                if (claim_at[entry] && walk_empty) begin
+                    list_empty[entry] <= 1'b1;
+                end
+                if (claim_at[entry] && release_free) begin
+                    valid[entry] <= 1'b0;
+                end
                 if (source_at[entry]) begin
                     in_replay[entry] <= 1'b0;
                     blocked[entry]   <= s4_effect.source_blocked;
+                    lock_wait[entry] <= s4_effect.source_lock_wait;
                     if (s4_effect.source_free) begin
                         valid[entry] <= 1'b0;
                     end
@@ -137,6 +192,10 @@ module femc_bank_wait_table
                 if (single_at[entry] || wake_vector[entry]) begin
                     wake_pending[entry] <= 1'b1;
                 end
+                if ((claim_at[entry] && release_wake) ||
+                    (release_new && (s4_effect.own_entry == ENTRY_BITS'(entry)))) begin
+                    wake_pending[entry] <= 1'b1;
+                end
                 // A head read by the picker is already after every older
                 // wake in the bank order, so the read answers them all.
                 if (pick_at[entry]) begin
@@ -161,6 +220,9 @@ module femc_bank_wait_table
             end
             if (source_at[entry] && s4_effect.source_remove) begin
                 head[entry] <= s4_effect.source_next;
+            end
+            if (claim_at[entry] && walk_head_write) begin
+                head[entry] <= walk_head_next;
             end
         end
     end
@@ -242,6 +304,9 @@ module femc_bank_wait_table
                 s2_hit[list][s4_free_id[INDEX_BITS-1:0]] = 1'b0;
             end
         end
+        if (release_free) begin
+            s2_hit[KIND_LOCK][claim_index] = 1'b0;
+        end
     end
 
     logic [N-1:0]      s3_hit [4];
@@ -286,6 +351,9 @@ module femc_bank_wait_table
         end
         if (s4_free) begin
             s2_free[s4_free_id[INDEX_BITS-1:0]] = 1'b1;
+        end
+        if (release_free) begin
+            s2_free[claim_index] = 1'b1;
         end
         for (int entry = 0; entry < N; entry++) begin
             s2_free_reversed[entry] = s2_free[N - 1 - entry];
@@ -343,7 +411,8 @@ module femc_bank_wait_table
         if (!rst_n) begin
             free_count <= 9'(N);
         end else begin
-            free_count <= free_count + (p1_free ? 9'd1 : 9'd0) - (p1_allocate ? 9'd1 : 9'd0);
+            free_count <= free_count + (p1_free ? 9'd1 : 9'd0) + (release_free ? 9'd1 : 9'd0) -
+                          (p1_allocate ? 9'd1 : 9'd0);
         end
     end
 
@@ -429,6 +498,9 @@ module femc_bank_wait_table
                     end
                 end
             end
+            if ((2'(list) == KIND_LOCK) && release_free && (view.id == claim_entry)) begin
+                view.exists = 1'b0;
+            end
             if (s4_effect.valid && s4_effect.spec_wake && confirm && (s4_effect.spec_kind == 2'(list)) && match_s3.word) begin
                 view.in_replay = 1'b1;
             end
@@ -441,13 +513,19 @@ module femc_bank_wait_table
     // S3: wakes of blocked heads
     // ------------------------------------------------------------------------
 
+    // A lock release wakes every head that a lock holds back, since the
+    // release carries no search of its word. A head held by another lock
+    // replays and is held again.
     logic [N-1:0] blocked_now;
+    logic [N-1:0] lock_wait_now;
     logic [N-1:0] wake_next;
 
     always_comb begin
-        blocked_now = blocked;
+        blocked_now   = blocked;
+        lock_wait_now = lock_wait;
         if (s4_effect.valid && s4_effect.source_enable) begin
-            blocked_now[s4_effect.source_entry[INDEX_BITS-1:0]] = s4_effect.source_blocked;
+            blocked_now[s4_effect.source_entry[INDEX_BITS-1:0]]   = s4_effect.source_blocked;
+            lock_wait_now[s4_effect.source_entry[INDEX_BITS-1:0]] = s4_effect.source_lock_wait;
         end
         wake_next = '0;
         for (int list = 0; list < 4; list++) begin
@@ -456,8 +534,14 @@ module femc_bank_wait_table
             end
         end
         wake_next = wake_next & blocked_now;
+        if (release_valid) begin
+            wake_next = wake_next | (lock_wait_now & valid);
+        end
         if (s4_free) begin
             wake_next[s4_free_id[INDEX_BITS-1:0]] = 1'b0;
+        end
+        if (release_free) begin
+            wake_next[claim_index] = 1'b0;
         end
     end
 
@@ -488,7 +572,7 @@ module femc_bank_wait_table
 
     always_comb begin
         for (int entry = 0; entry < N; entry++) begin
-            waiting[entry] = valid[entry] && wake_pending[entry] && !in_replay[entry] &&
+            waiting[entry] = valid[entry] && wake_pending[entry] && !in_replay[entry] && !claim_at[entry] &&
                              !(pick_found && (pick_entry == ENTRY_BITS'(entry)));
         end
     end
@@ -557,7 +641,8 @@ module femc_bank_wait_table
     assign pick_at    = pick_grant ? pick_onehot : '0;
     assign pick_spec  = s4_effect.valid && s4_effect.spec_wake && confirm && (s4_effect.spec_entry == pick_entry);
     assign pick_valid = pick_found && valid[pick_entry[INDEX_BITS-1:0]] && wake_pending[pick_entry[INDEX_BITS-1:0]] &&
-                        !in_replay[pick_entry[INDEX_BITS-1:0]] && !pick_spec;
+                        !in_replay[pick_entry[INDEX_BITS-1:0]] && !pick_spec &&
+                        !(claim_valid && (pick_entry == claim_entry));
     assign pick_kind  = kind[pick_entry[INDEX_BITS-1:0]];
     assign pick_head  = head[pick_entry[INDEX_BITS-1:0]];
 
@@ -583,6 +668,13 @@ module femc_bank_wait_table
 
     free_consistent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s4_allocate |-> !valid[s4_effect.own_entry[INDEX_BITS-1:0]]);
+
+    claim_is_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        claim_request || claim_valid |-> valid[claim_index] && (kind[claim_index] == KIND_LOCK));
+
+    claim_not_replayed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        claim_valid |-> !in_replay[claim_index] &&
+                        !(s4_effect.valid && s4_effect.source_enable && (s4_effect.source_entry == claim_entry)));
 
     free_count_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         free_count == 9'(N - $countones(valid)));

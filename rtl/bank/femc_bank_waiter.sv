@@ -32,7 +32,19 @@ module femc_bank_waiter
     output logic                  replay_valid,
     output request_t              replay_request,
     input  logic                  replay_take,
-    input  logic                  table_empty
+    input  logic                  table_empty,
+
+    input  logic                  walk_read,
+    input  logic [6:0]            walk_slot,
+    output logic                  walk_grant,
+    output logic [63:0]           walk_data,
+    output logic [63:0]           walk_meta,
+    input  logic                  walk_free,
+    input  logic [6:0]            walk_free_slot,
+    input  logic [6:0]            walk_link_slot,
+    output logic [6:0]            walk_link,
+    input  logic [6:0]            walk_cursor,
+    output logic [6:0]            walk_cursor_link
 );
 
     // ------------------------------------------------------------------------
@@ -58,7 +70,11 @@ module femc_bank_waiter
             if (p_free) begin
                 slot_free[s4_effect.slot_free_id] <= 1'b1;
             end
-            slot_count <= slot_count + (p_free ? 8'd1 : 8'd0) - (p_allocate ? 8'd1 : 8'd0);
+            if (walk_free) begin
+                slot_free[walk_free_slot] <= 1'b1;
+            end
+            slot_count <= slot_count + (p_free ? 8'd1 : 8'd0) + (walk_free ? 8'd1 : 8'd0) -
+                          (p_allocate ? 8'd1 : 8'd0);
         end
     end
 
@@ -78,6 +94,9 @@ module femc_bank_waiter
         end
         if (p_free) begin
             s2_free[s4_effect.slot_free_id] = 1'b1;
+        end
+        if (walk_free) begin
+            s2_free[walk_free_slot] = 1'b1;
         end
         for (int slot = 0; slot < SLOTS; slot++) begin
             s2_free_reversed[slot] = s2_free[SLOTS - 1 - slot];
@@ -155,6 +174,14 @@ module femc_bank_waiter
         if (link_write && (s4_effect.own_old_tail == s3_request.slot)) begin
             next_slot = s4_effect.own_slot;
         end
+        walk_link = link[walk_link_slot];
+        if (link_write && (s4_effect.own_old_tail == walk_link_slot)) begin
+            walk_link = s4_effect.own_slot;
+        end
+        walk_cursor_link = link[walk_cursor];
+        if (link_write && (s4_effect.own_old_tail == walk_cursor)) begin
+            walk_cursor_link = s4_effect.own_slot;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -195,7 +222,8 @@ module femc_bank_waiter
     );
 
     // ------------------------------------------------------------------------
-    // Read port: speculative head read from S3, else the picker
+    // Read port: speculative head read from S3, then the fetch-and-add
+    // walk, then the picker
     // ------------------------------------------------------------------------
 
     logic [2:0]            queue_count;
@@ -216,10 +244,13 @@ module femc_bank_waiter
     assign confirm   = s4_effect.valid && s4_effect.spec_wake && r1_spec && (in_flight < 4'(REPLAY_DEPTH));
     assign r1_live   = r1_pick || confirm;
 
-    assign pick_grant   = pick_valid && !spec_read &&
+    assign walk_grant   = walk_read && !spec_read;
+    assign pick_grant   = pick_valid && !spec_read && !walk_read &&
                           ((in_flight + (r1_live ? 4'd1 : 4'd0)) < 4'(REPLAY_DEPTH));
-    assign read_enable  = spec_read || pick_grant;
-    assign read_address = spec_read ? spec_slot : pick_head;
+    assign read_enable  = spec_read || walk_grant || pick_grant;
+    assign read_address = spec_read ? spec_slot : (walk_read ? walk_slot : pick_head);
+    assign walk_data    = read_data;
+    assign walk_meta    = read_meta;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -375,6 +406,10 @@ module femc_bank_waiter
 
     slot_free_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         p_free |-> !slot_free[s4_effect.slot_free_id]);
+
+    walk_free_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        walk_free |-> !slot_free[walk_free_slot] && !(p_free && (s4_effect.slot_free_id == walk_free_slot)) &&
+                      !(p_allocate && (s4_effect.own_slot == walk_free_slot)));
 
     // Every slot in use holds a waiter of some list, so an empty wait table
     // holds no slot.
