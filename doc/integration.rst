@@ -10,9 +10,9 @@ of the processor. It sits between the router on its west side and the
 channel's DRAM controller on its east side, with its register port toward the
 fabric on the north side. Inside it are one port unit and four bank slices,
 placed as partitions, and the top's own logic in a strip along the north edge.
-The outline is square, about 320 um on a side at first estimate, and is fixed
-at RTL freeze. Two revisions are delivered with the same outline and pins
-(section 12). The behaviour at the ports is specified in the interface
+The outline is a square of 375.84 um, sized from the first synthesis of each
+level and fixed at RTL freeze. Two revisions are delivered with the same
+outline and pins (section 12). The behaviour at the ports is specified in the interface
 chapter, and these notes cover what the chip must provide around the block.
 
 2 Pins and edges
@@ -74,12 +74,13 @@ The resets must meet the requirements below.
   included, and loses cached full/empty bits not yet written back.
 * The internal releases of the core reset at the two ends of every credit link
   must lie within 8 core cycles of each other. The block's internal release
-  follows the rising edge of ``core_rst_n`` by the two synchronizer cycles and
-  the retiming stages of its reset network, a fixed count given with the top's
-  reset network.
-* After its own release each partner sends neither a transfer nor a credit
-  for 16 core cycles, and starts with the full credit count of the block's
-  side. The block does the same.
+  follows the rising edge of ``core_rst_n`` by five core edges (two
+  synchronizer flops, two retiming flops and a register at each partition's
+  pin).
+* Each partner accepts transfers and credits from the first cycle after its
+  own release. It sends neither a transfer nor a credit for 16 core cycles
+  after that release, and then starts with the full credit count of the
+  block's side. The block does the same.
 * ``fabric_rst_n`` can be asserted alone. It returns the AHB-Lite side to idle
   and does not disturb traffic.
 * During scan shift the resets have no effect, because they act through the
@@ -96,10 +97,11 @@ The router must provide the following.
   stops taking requests once the responses for a withheld port fill its
   buffers, so a router that holds response credits until it can send requests
   would deadlock.
-* At full rate, a credit loop within the router's share: up to 14 cycles from
+* At full rate, a credit loop within the router's share: up to 12 cycles from
   a request credit at its pins to the next flit that uses it, and up to 13
-  cycles from a response flit at its pins to the credit it returns. These
-  shares are plan estimates.
+  cycles from a response flit at its pins to the credit it returns. The
+  block's own part of each loop is counted from its registers in the
+  specification's section on credit loops.
 
 Responses carry the request's 16-bit return tag and may leave in any order.
 
@@ -124,7 +126,8 @@ following.
   block's pins and leaving out cycles without a return credit. Results are
   correct at any round trip. At the budget, a stream of LOADs to one bank is
   limited by the 64 read identifiers to about 0.91 reads per cycle, as the
-  specification derives, until the workload runs measure it.
+  specification derives. The workload runs measure the figure, and it stays
+  an open margin until their results are recorded.
 * A reset of its bank queues with the core domain (section 4).
 
 7 AHB-Lite master
@@ -140,6 +143,12 @@ the block's internal release waits. This departs from the AHB-Lite
 convention that a slave drives HREADYOUT high during reset. A master that is
 itself in reset issues only IDLE transfers, so a compliant master is not
 affected.
+
+A core reset alone does not stall the register port. A register read that the
+core side acknowledged just before a core reset took effect can complete with
+its pre-reset data up to about three fabric cycles after ``core_rst_n`` falls.
+Every later transfer that needs the core side completes with OKAY and data 0
+until the fabric side sees the core side out of reset.
 
 8 Scan
 ======

@@ -6,8 +6,8 @@ Liphook-FEMC is seen by the chip through four network request ports and four
 network response ports on the west edge, one DRAM queue for each of its four
 banks on the east edge, and an AHB-Lite register port with the clocks, resets
 and scan ports on the north edge. This chapter specifies what is seen at those
-ports, fully enough to verify the block from them. Every port belongs to the
-top level ``femc``.
+ports, fully enough to verify the block from them. Sections 1 to 11 cover the
+ports of the top level ``femc``, and section 12 the ports of the partitions.
 
 1 Ports
 =======
@@ -275,12 +275,15 @@ STORE, STORE_EF, STORE_FULL, STORE_EMPTY  0
 any NACK or ERROR                         0
 ========================================  ===========================================================
 
-A FETCH_ADD whose DRAM return is uncorrectable writes the returned 72 bits
-back unchanged. It and every FETCH_ADD combined with it on that word are
-answered with status ECC_UNCORRECTABLE, and a later LOAD of the word reports
-the same status. The full/empty effect of a synchronizing request is decided
-in the bank before its data returns, so the bit changes whatever the ECC
-status of the data.
+A FETCH_ADD that parked on a lock and is combined at the lock's return is
+answered with its own old value and with the status of that return. Its old
+value is the returned word plus the operands of the FETCH_ADDs answered before
+it, the owner's included. A FETCH_ADD whose DRAM return is uncorrectable
+writes the returned 72 bits back unchanged. It and every FETCH_ADD combined
+with it on that word are answered with status ECC_UNCORRECTABLE and the
+returned data, and a later LOAD of the word reports the same status. The
+full/empty effect of a synchronizing request is decided in the bank before its
+data returns, so the bit changes whatever the ECC status of the data.
 
 4 Addressing
 ============
@@ -408,13 +411,19 @@ DRAM read return       DRAM controller  controller       8 per bank
 6.2 Start-up (rule D6)
 ----------------------
 
-After its own reset ends, each end of every credit link sends neither a
-transfer nor a credit for 16 core cycles, and then starts with the full
-credit count of the other end. The releases of the core reset at the two ends
-of a link may differ by up to 8 core cycles, so every end has left reset before
-the first transfer or credit reaches it. The controller's reset ends in the
-first cycle in which its synchronized core reset is released at the port unit
-and the bank slices.
+Each end of every credit link accepts transfers and credits from the first
+cycle after its own reset ends. Only its sending waits. For 16 core cycles
+after its reset ends, an end sends neither a transfer nor a credit, and it
+then starts with the full credit count of the other end. The releases of the
+core reset at the two ends of a link may differ by up to 8 core cycles, so
+every end has left reset before the first transfer or credit reaches it.
+
+The controller's reset ends in the first cycle in which its synchronized core
+reset is released in the port unit and the bank slices. That is five core
+edges after ``core_rst_n`` rises (two synchronizer flops, two retiming flops
+and the reset register at each partition's pin). A flit that arrives during
+the controller's quiet cycles is accepted, and its credit is returned once
+the quiet cycles end.
 
 7 DRAM channels
 ===============
@@ -499,8 +508,11 @@ is given below.
    * - Two FETCH_ADDs to one word
      - Both are applied, in entry-mux order. The first returns the old value v
        and the second v + a1, and the word ends at v + a1 + a2. A FETCH_ADD
-       that meets a lock parks and is combined with the one in flight. Two
-       FETCH_ADDs from different ports in one cycle take either order.
+       that meets a lock parks on the word's LOCK list. At the lock's return
+       the FETCH_ADDs at the head of that list, up to the first other
+       request, are combined and answered in list order, and one sum is
+       written. Two FETCH_ADDs from different ports in one cycle take either
+       order.
    * - A flip and a park in adjacent cycles
      - A request that parks before the flip in the bank's order is woken by
        it, also when it is only one or two cycles ahead. A request that passes
@@ -511,13 +523,18 @@ is given below.
        after the install hits the line. The order between the fill's waiters
        and requests that arrive after the install is free. Plain operations do
        not use the tag cache and are not affected.
+   * - A request to a word that is locked or has a LOCK list
+     - Every new request, plain ones included, parks at the tail of the LOCK
+       list, also after the lock has been released while waiters of the list
+       remain. The list replays one waiter at a time in arrival order.
    * - A lock release and a request (rule D4)
-     - The release takes effect at one point in the bank's order. A request
-       that passes the entry mux after it sees the word unlocked. A request
-       that saw the lock and parks on it is replayed by that release.
+     - The release takes effect in the cycle in which the sum write is issued
+       to DRAM, at one point in the bank's order. A request that passes the
+       entry mux after it sees the word unlocked. A request that saw the lock
+       and parks on it is replayed by that release.
    * - A woken waiter meets a lock or a miss (rule D1)
-     - It keeps its place at the head of its own list and is woken again when
-       the lock is released or the line's fill installs.
+     - It keeps its place at the head of its own list and is woken again by
+       the next lock release or when the line's fill installs.
    * - A second flip while a waiter is being replayed (rule D5)
      - The waiter is replayed once and answered once. The second flip is kept
        as a pending wake.
@@ -562,13 +579,46 @@ head of its list and is not NACKed.
 --------
 
 A request that must park is NACKed when the wait table or the waiter lists
-have no room for it. A NACK changes no state, and its response carries data 0.
-The requester retries with a new request, which is counted again. A request
-can be NACKed when it first arrives, or when it is replayed from a fill or a
-lock and must then park on its word. One wait-table entry and one waiter slot
-are kept for parks on a line fill (rule D2), so a park of any other kind is
-NACKed when it would take the last free entry or the last free slot. A NACK can
-overtake the responses of earlier requests.
+have no room for it. Its response carries data 0, and the requester retries
+with a new request, which is counted again. A NACK can overtake the responses
+of earlier requests. One wait-table entry and one waiter slot are kept for
+parks on a line fill and for the fills that replayed heads start (rule D2).
+The cases that can give a NACK are listed below with the free entries and
+free slots that each needs. A request that needs neither a new entry nor a
+new slot is never NACKed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Case
+     - Free entries
+     - Free slots
+     - State after
+   * - New request that parks on a FULL, EMPTY or LOCK list
+     - 2, if it starts the list
+     - 2
+     - unchanged
+   * - New synchronizing request that parks on its line's fill
+     - 1, if it starts the FILL list
+     - 1
+     - unchanged
+   * - Waiter replayed from a FILL or LOCK list that must move to its word's
+       FULL or EMPTY list
+     - 2, if it starts the list
+     - 1 besides its own
+     - waiter removed
+   * - Replayed head whose line misses and has no FILL entry
+     - 1
+     - none
+     - waiter removed
+
+A NACK of a new request changes no state. A NACKed replay is taken out of its
+list, its slot is freed, and the next waiter of its list is woken. Which
+waiter of a fill is NACKed when the table fills during that fill's replays
+depends on the timing and is free. The bank RTL as committed lets a moving
+waiter keep its own slot with no other slot free, which departs from the third
+case, as the specification's section 2.4 records.
 
 8.7 Response credits withheld
 -----------------------------
@@ -664,8 +714,8 @@ c   Name               Counts
 1   SYNC               LOAD_FE, STORE_EF, STORE_FULL and STORE_EMPTY requests
 2   FETCH_ADD          FETCH_ADD requests
 3   ERROR              requests answered with ERROR
-4   PARK               requests placed on a waiter list
-5   WAKE               waiters that pass the entry mux as replays
+4   PARK               requests placed on a waiter list, and waiters moved to another list
+5   WAKE               flips that find a waiter of the kind that the new value satisfies
 6   NACK               responses with status NACK
 7   FILL               line fills started (metadata reads issued)
 8   ECC_CORRECTED      responses of the bank's words with status ECC_CORRECTED
@@ -677,8 +727,9 @@ Counters are 32 bits wide, wrap, run on the core clock and update while
 COUNT_EN is 1. A request is counted once, in the cycle its bank first decides
 it, so replays are not counted again as requests and a retried request is
 counted again. A waiter that stays at the head of its list after a replay is
-not counted again by PARK. A read returns a snapshot of the counter taken
-during the transfer.
+not counted again by PARK, and a FETCH_ADD combined at a lock's return is not
+counted by WAKE. A read returns a snapshot of the counter taken during the
+transfer.
 
 10 Idle outputs
 ===============
@@ -727,11 +778,13 @@ does is listed below.
    * - AHB-Lite side
      - A transfer that needs the core side, in flight or started during the
        reset, completes with OKAY and read data 0. A CTRL write then has no
-       effect on the core side.
+       effect on the core side. A read that the core side acknowledged just
+       before the reset took effect can instead complete with its pre-reset
+       data, up to about three fabric cycles after ``core_rst_n`` falls.
      - Returns to idle. CTRL is reset to 0x1.
    * - Credit links
-     - No transfer and no credit during reset and for 16 cycles after it
-       (section 6.2).
+     - Nothing accepted during reset. Transfers accepted from the first cycle
+       after it, and nothing sent for 16 cycles (section 6.2).
      - Unaffected.
 
 The bridge returns to idle on both sides without a spurious transfer. A CTRL
@@ -743,10 +796,10 @@ side or is lost, and which one is free.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* On the network and DRAM ports the controller sends no credit and no
-  transfer while its core domain is in reset, and for 16 cycles after
-  (section 6.2). A transfer presented in that time breaks the start-up rule
-  and is ignored.
+* On the network and DRAM ports the controller ignores any transfer or
+  credit presented while its core domain is in reset, which breaks the
+  start-up rule. From the first cycle after its reset ends it accepts them,
+  and it sends its first credit or transfer 16 cycles later (section 6.2).
 * On the AHB-Lite port ``ahb_hreadyout`` is low while the fabric side is in
   reset, so a transfer presented then waits. It is high in the first fabric
   cycle after the fabric side leaves reset, and a transfer in that cycle is
@@ -757,3 +810,64 @@ No port accepts a transfer while the logic behind it is in reset.
 A reset of either domain is held for at least 16 cycles of its own clock with
 that clock running, because every flop resets synchronously after the
 two-flop synchronizer.
+
+12 Partition ports
+==================
+
+12.1 Bank slice
+---------------
+
+The ports of ``femc_bank`` are listed below. The port unit drives and takes
+the same request and response signals as ``bank<b>_req_*`` and
+``bank<b>_rsp_*``, and the top joins the DRAM signals to ``dram_rd<b>_*``,
+``dram_wr<b>_*`` and ``dram_ret<b>_*``. Every port is registered beside its
+pin, and the rule of section 10 holds for every output.
+
+===================  ===  =====  ============================================================
+Port                 Dir  Width  Description
+===================  ===  =====  ============================================================
+``clk``              in   1      core clock
+``rst_n``            in   1      synchronized core reset, registered at the pin
+``scan_en``          in   1      scan shift enable
+``scan_in``          in   8      chain inputs
+``scan_out``         out  8      chain outputs
+``req_valid``        in   1      a request is present
+``req_opcode``       in   4      opcode as received
+``req_key``          in   35     bank-local word key (section 4.2)
+``req_data``         in   72     {check[7:0], data[63:0]}
+``req_tag``          in   16     return tag
+``req_port``         in   2      network port of the request
+``req_error``        in   1      bad opcode or misaligned address, answered with ERROR
+``req_credit``       out  1      one pulse returns one input-buffer entry, 8 credits at reset
+``rsp_valid``        out  1      a response is present
+``rsp_data``         out  72     raw DRAM word {check, data} when ``rsp_check`` is 1, else
+                                 data in [63:0]
+``rsp_tag``          out  16     return tag
+``rsp_port``         out  2      network port of the response
+``rsp_opcode``       out  4      opcode of the request
+``rsp_status``       out  3      status (section 3.2), before the port unit's check
+``rsp_key``          out  35     word key, for the ECC events
+``rsp_check``        out  1      the port unit checks and corrects ``rsp_data``
+``rsp_credit``       in   1      one pulse returns one response-buffer entry, 16 credits at reset
+``dram_rd_*``        out  43     read command as in section 1.5, credit in
+``dram_wr_*``        out  109    write command as in section 1.6, credit in
+``dram_ret_*``       in   79     read return as in section 1.7, credit out
+``ev_plain`` to      out  8      one-cycle event strobes, one for each of counters 0 to 7
+``ev_fill``                      (section 9.5)
+``ev_wait_used``     out  8      wait-table entries in use, every cycle
+===================  ===  =====  ============================================================
+
+12.2 Port unit events
+---------------------
+
+The port unit reports ECC events to the top on the ports below. The port unit
+and top chapter gives their timing.
+
+=========================  ===  =====  ====================================================
+Port                       Dir  Width  Description
+=========================  ===  =====  ====================================================
+``ev_ecc_corrected``       out  4      a response with status 3 leaves network port p
+``ev_ecc_uncorrectable``   out  4      a response with status 4 leaves network port p
+``ev_ecc_bank``            out  8      bank of that response, bits [2p+1:2p]
+``ev_ecc_key``             out  140    word key of that response, bits [35p+34:35p]
+=========================  ===  =====  ====================================================

@@ -16,19 +16,22 @@ queue for each bank. Plain loads, plain stores and fetch-and-add pass straight
 through. Each bank slice accepts one request per core cycle, so the controller
 sustains four requests per cycle when the traffic is spread over the banks.
 
-The block is closed on ASAP7 at 1.2 GHz (core clock period 833 ps) at the SS
+The block is built for ASAP7 at 1.2 GHz (core clock period 833 ps) at the SS
 corner, 0.63 V and 100 C. What is seen at the ports and registers is specified
-in the interface chapter. Until the run records give them, every cell count,
-area and outline in this chapter is a plan estimate.
+in the interface chapter. Cell counts and the outline come from the first
+synthesis of each level. The register files have a typical timing view only,
+so every timing figure that rests on them is an estimate.
 
 1.1 Levels
 ----------
 
 The design has three levels. A level's name is also its top module's name and
-the name of its sign-off configuration. The levels are listed below.
+the name of its sign-off configuration. The levels are listed below with the
+cell estimates of the requirements. The synthesized counts are given in
+section 10.8.
 
 ==============  ====================  ==================================================  ============
-Level           Instances             Contents                                            Cells (plan)
+Level           Instances             Contents                                            Estimate
 ==============  ====================  ==================================================  ============
 ``femc``        1                     AHB-Lite register block, clock-domain bridge,       20,000 own
                                       event counters, reset synchronizers, retiming
@@ -41,7 +44,9 @@ Level           Instances             Contents                                  
 ==============  ====================  ==================================================  ============
 
 The four slices share one layout. The sizing parameter is ``WAIT_ENTRIES``,
-the wait-table entries of one bank, with 128 planned and 32 to 144 accepted.
+the wait-table entries of one bank, which the requirements accept from 32 to
+144. It is 119, the value whose slice comes nearest the estimate of 67,000
+cells at the first synthesis (run records size-1 and size-2, section 10.8).
 It is a default parameter value of ``femc_bank`` and is never overridden at
 instantiation, because the slices share one layout. For the same reason a
 slice holds no bank number. The bank-local key is enough inside a slice, and
@@ -75,20 +80,22 @@ response with no effect. The synchronizing operations are LOAD_FE, STORE_EF,
 STORE_FULL and STORE_EMPTY. A waiter's kind names the state it waits for:
 FULL for a LOAD_FE, EMPTY for a STORE_EF. The wait table also holds entries of
 kind FILL (requests waiting for a line's full/empty byte) and LOCK (requests
-waiting for a fetch-and-add lock).
+waiting behind a fetch-and-add lock).
 
 2.2 Ordering rules
 ------------------
 
-The rules below are the protocol of the bank. The rules marked D1 to D5 settle
-cases found by the second review of the plan (section 2.3). Rule D6, on the
-credit links, is given in section 6.3.
+The rules below are the protocol of the bank as built. The rules marked D1 to
+D5 settle cases found by the second review of the plan (section 2.3), in the
+form that the protocol models and the bank RTL settled. Rule D6, on the credit
+links, is given in section 6.3.
 
 1. A bank handles its requests in the order in which they pass its entry mux.
-   A request sees the full/empty result, the wait-table allocation and the
-   fetch-and-add lock of the request one cycle ahead of it. Wait-table changes
-   (allocate, append, remove and use of a free entry) made by the requests in
-   S3 and in S4 are both forwarded to the request in S2 (D3).
+   A request sees the full/empty result, the wait-table changes and the
+   fetch-and-add lock of every request ahead of it, including the one a cycle
+   ahead. The wait-table changes (allocate, append, remove, free) of the
+   request two ahead are merged into the search in S2, and those of the
+   request one ahead are applied to the request in S3 (D3).
 
 2. A synchronizing request proceeds only if its bit is right and no waiter of
    its own kind is parked on the word. Otherwise it parks at the tail of that
@@ -98,39 +105,57 @@ credit links, is given in section 6.3.
 3. A bit flip wakes the head waiter of the kind that the new value satisfies.
    The woken waiter keeps its place until it proceeds, and if it finds the bit
    wrong when replayed it stays at the head. Each wait-table entry has an
-   in-replay bit, set when its head is read for replay and cleared when S3
-   decides that replay. While the bit is set a flip only sets the entry's
-   wake-pending bit, and the picker skips the entry (D5). A replayed head that
-   finds its word locked by a FETCH_ADD, or its line missing from the tag
-   cache, keeps its place and is marked blocked. A miss starts the line's fill
-   (a FILL entry, possibly with no waiters) if none is in flight. When that
-   lock is released or that fill installs, every blocked head on the word or
-   line gets its wake-pending bit set again (D1).
+   in-replay bit, set when its head is read for replay and cleared by the S4
+   write that carries the decision of that replay, together with the head's
+   removal. While the bit is set a flip only sets the entry's wake-pending
+   bit, and the picker skips the entry (D5). A replayed head that finds its
+   word locked, or its line missing from the tag cache, keeps its place and is
+   marked blocked. A miss starts the line's fill if none is in flight, taking
+   a FILL entry with an empty list if the line has none. Every lock release
+   wakes each FULL, EMPTY or FILL head that a lock held back, and a fill
+   install wakes every blocked head on its line (D1).
 
-4. FETCH_ADD locks its word in its read-tracker entry from the decision stage
-   until its sum is issued to DRAM, so the first FETCH_ADD to a word needs no
-   wait-table entry. Later requests to a locked word park on the lock in
-   arrival order. When the lock's read returns, the FETCH_ADDs at the head of
-   that list are applied in order, each answered with its own old value, and
-   one write carries the final sum. The lock is then released and the
-   remaining waiters replay in order. The release takes effect at one point in
-   the bank's order, in the cycle the sum is issued. In that cycle it is
+4. A FETCH_ADD that proceeds takes the lock of its word in its read-tracker
+   entry, so the first FETCH_ADD to a word needs no wait-table entry. A new
+   request to a locked word, or to a word that still has a LOCK list, parks at
+   the tail of that list, so requests delayed by one lock keep their order. A
+   replayed waiter of another list that meets a held lock stays at its head
+   (rule 3). The lock's DRAM return does not pass the entry mux. The
+   fetch-and-add unit corrects the returned word, answers the owner with the
+   old value, walks the word's LOCK list from its head, and answers each
+   FETCH_ADD it finds there with its own old value, up to the first waiter
+   that is not a FETCH_ADD. It then writes one sum and releases the lock. The
+   remaining waiters of the list replay in order. A FETCH_ADD replayed from a
+   LOCK list that takes the lock does not wake the next waiter, which waits
+   for the walk at the return of that lock.
+
+   The release takes effect at one point in the bank's order, the cycle in
+   which the fetch-and-add unit issues the sum write. In that cycle it is
    compared with the requests in S2, S3 and S4. A lock hit in S2 or S3 is
-   cancelled, and a LOCK entry written by S4 gets its wake-pending bit set. The
-   release is therefore ordered after the request in S4 and before the one in
-   S3. A request that passes the entry mux after it sees the word unlocked,
-   and a request that saw the lock and parks on it is replayed (D4).
+   cancelled, a LOCK list that S4 allocates on the released lock is woken,
+   and a head that S4 marks blocked on a lock is woken. The release is
+   therefore ordered after the request in S4 and before the one in S3. A
+   request that passes the entry mux after it sees the word unlocked, and a
+   request that saw the lock and parks on it is replayed (D4).
 
 5. A synchronizing request whose line misses in the tag cache parks on that
-   line's fill. One metadata read is issued for each line. The fill installs
-   the line, writes back a dirty victim's full/empty byte, and replays the
-   line's waiters in order.
+   line's fill. One metadata read is issued for each line. The fill passes the
+   entry mux, installs the line, writes back a dirty victim's full/empty byte,
+   and wakes the line's FILL list. A FILL or LOCK list replays one waiter at a
+   time in order. A waiter replayed from it that cannot proceed moves to the
+   tail of its word's list of its own kind, or is NACKed (rule 6).
 
-6. A park that needs a new wait-table entry or a waiter-list slot when none is
-   free is NACKed, with no change of state, and the thread retries. One
-   wait-table entry and one waiter slot are kept for parks on a fill and for
-   the fills that rule 3 starts. A park of another kind that would take the
-   last free entry or the last free slot is NACKed (D2).
+6. A park that needs a new wait-table entry or a waiter slot when none is free
+   is NACKed. One wait-table entry and one waiter slot are kept for parks on a
+   fill and for the fills that rule 3 starts. A park of another kind is
+   NACKed when it would take the last free entry or the last free slot,
+   whether or not a fill is in flight. A waiter that moves off a FILL or LOCK
+   list counts as a new park of its new kind. It is NACKed when its new list
+   needs an entry and fewer than two are free, and when no slot other than
+   its own is free (D2). A replayed head that needs a fill is NACKed when the
+   line has no FILL entry and no entry is free, since no fill would wake it.
+   A NACK of a new request changes no state. A NACK of a replay takes the
+   waiter out of its list and frees its slot.
 
 7. Plain LOAD, STORE and FETCH_ADD do not read or change the full/empty bit.
 
@@ -138,18 +163,25 @@ credit links, is given in section 6.3.
    bank queue. In one cycle a write takes effect before a read.
 
 9. A request passes the entry mux only when the read-tracker entry, DRAM
-   command credit and response-queue slot that it may need are reserved. After
-   the entry mux the pipeline never stalls, so an operation that frees a
-   resource is never held behind one that waits for it. Fill returns wait in
-   their own queue.
+   command credit and response-queue slot that it may need are reserved.
+   After the entry mux the pipeline never stalls, so an operation that frees
+   a resource is never held behind one that waits for it. Fill returns and
+   FETCH_ADD returns wait in their own queues. The write credit of a sum is
+   taken when its return leaves the FETCH_ADD queue.
 
-10. A FETCH_ADD whose returned data is uncorrectable writes the returned 72
-    bits back unchanged, and it and every FETCH_ADD combined with it are
-    answered as uncorrectable.
+10. The owner of a lock and every FETCH_ADD combined with it are answered with
+    the status of the return, so a corrected return gives ECC_CORRECTED. An
+    uncorrectable return is written back unchanged (all 72 bits), and the
+    owner and every combined FETCH_ADD are answered with ECC_UNCORRECTABLE
+    and the returned 64 data bits.
 
-At the entry mux a fill return has priority over a replay and over new input.
-In the base revision new input has priority over a replay. Among replays,
-flip wakes go ahead of fill and lock replays.
+11. A FILL entry is freed when its list empties, which is at the install if no
+    waiter is parked on it. A LOCK entry is freed when its last waiter leaves,
+    or at the lock's release when the walk has emptied it.
+
+At the entry mux a fill return has priority over new input and over a
+replay. In the base revision new input has priority over a replay. Among
+replays, flip wakes go ahead of fill and lock replays.
 
 2.3 Cases settled by the rules
 ------------------------------
@@ -158,16 +190,16 @@ The second review of the plan worked six cases through it. The rules that
 answer them are listed below, with the test of each in the design review
 chapter.
 
-===  ===================================================================  ====
+===  ===================================================================  =======
 No.  Case                                                                 Rule
-===  ===================================================================  ====
-1    a woken waiter meets a lock or a miss and is never woken again       D1
-2    a full wait table blocks the fill that the releasing store needs     D2
-3    a park two requests ahead is missed by the S2 search                 D3
-4    a request parks on a lock in the cycle the lock is released          D4
-5    a second flip queues a waiter twice and answers it twice             D5
+===  ===================================================================  =======
+1    a woken waiter meets a lock or a miss and is never woken again       D1 (3)
+2    a full wait table blocks the fill that the releasing store needs     D2 (6)
+3    a park two requests ahead is missed by the S2 search                 D3 (1)
+4    a request parks on a lock in the cycle the lock is released          D4 (4)
+5    a second flip queues a waiter twice and answers it twice             D5 (3)
 6    credits granted just after reset are lost at a skewed release        D6
-===  ===================================================================  ====
+===  ===================================================================  =======
 
 2.4 Protocol models
 -------------------
@@ -179,6 +211,18 @@ stalls and forwarding stated here. Both check ownership, data, order and
 deadlock, and ``make model`` runs them outside CI. What they leave out, what
 they found and the result of each run are recorded in the protocol models
 chapter, and each counterexample becomes a testbench case.
+
+Three of the models' decisions correct the rules of the plan, and the rules
+above include them. A waiter moving off a FILL list counts as a new park for
+the reservation (D2). The release also wakes a head that S4 is marking blocked
+(D4). The in-replay bit clears with the S4 write that removes the head, not
+when S3 decides (D5). The pipeline model leaves combining out, so the changes
+that the fetch-and-add unit makes to the wait table outside the pipeline are
+checked only by the RTL assertions and the testbench.
+
+The bank RTL as committed lets a waiter that moves off a FILL list keep its
+own slot when no other slot is free. It therefore departs from the slot part
+of rule 6, which the reference model follows, and the departure is open.
 
 3 Port unit
 ===========
@@ -193,12 +237,12 @@ the SEC-DED check byte of the store data, and passes the request through the
 iteration matches ports to banks in every cycle. The port unit holds eight
 credits for each bank's input buffer.
 
-Each bank's responses enter a 16-entry flop buffer with four virtual output
-queues, one for each network port. They cross the 4x4 response crossbar
-through a second allocator, have their data checked and corrected where the
-bank marks it raw (``rsp_check``), and leave as 96-bit flits. The bank returns
-its own FETCH_ADD status, because it corrects and re-encodes that data
-itself. The port unit reports every response that leaves with status
+Each bank's responses are checked and corrected where the bank marks them raw
+(``rsp_check``), and then enter a 16-entry flop buffer with four virtual
+output queues, one for each network port. They cross the 4x4 response
+crossbar through a second allocator and leave as 96-bit flits. The bank
+returns its own FETCH_ADD status, because it corrects and re-encodes that
+data itself. The port unit reports every response that leaves with status
 ECC_CORRECTED or ECC_UNCORRECTABLE to the top, with its bank and key, for the
 counters and the error capture.
 
@@ -219,19 +263,19 @@ The pipeline holds one request in each stage. Its stages are listed below.
    * - S0
      - Input buffer of eight entries under credit flow control.
    * - S1
-     - Entry mux (fill return, replay, new input) with resource reservation.
+     - Entry mux (fill return, new input, replay) with resource reservation.
        Tag-SRAM read address and wait-table search keys registered.
    * - S2
      - Tag-SRAM data, way compare and full/empty byte select. Wait-table
-       compare on three ports, with the changes of S3 and S4 forwarded.
+       search with the changes of S4 and of a lock release merged.
        Read-tracker lock compare.
    * - S3
-     - Full/empty check and update. Proceed, park or NACK decision, wait-table
-       allocate or append, and lock. Forwarding of the three older tag writes.
-       Speculative waiter-list head read from the registered port-B hit.
+     - Every view corrected by the request in S4 and by a lock release.
+       Full/empty check and update. Proceed, park or NACK decision.
+       Speculative waiter-list head read from the registered search.
    * - S4
-     - Tag-SRAM write, wait-table, link and waiter-list writes, DRAM command
-       and response.
+     - Tag-SRAM write, wait-table, link and waiter-list writes, tracker and
+       store-data writes, DRAM command and response.
    * - S5
      - Write-back register of the last tag-SRAM write, for forwarding.
    * - R1, R2
@@ -242,9 +286,10 @@ The tag-SRAM read address is captured at the end of S1 and the write at the
 end of S4, so the read data misses the three older requests. Forwarding covers
 them from S3, S4 and S5 on a set-and-way match that carries the whole entry
 (tag and full/empty byte), fills included. The tag-cache decision is made in
-S3. A wake reaches the replay queue two cycles after the flip in S3. Every
+S3. A wake reaches the entry mux two cycles after the flip in S3. Every
 wait-table entry has a wake-pending bit, and a picker reads the next head
-whenever the replay queue has room, so a wake is never dropped.
+whenever the replay queue has room, so a wake is never dropped. FETCH_ADD
+returns do not pass the entry mux (section 4.4).
 
 4.2 Memories
 ------------
@@ -263,7 +308,7 @@ tag ways 0 to 3    ``fakeregfile_128x64``   4      per set and way: tag, eight f
 store-data buffer  ``fakeregfile_64x64``    1      operand of each FETCH_ADD in flight, indexed
                                                    by its read-tracker entry
 waiter data        ``fakeregfile_128x64``   1      data of parked stores and FETCH_ADD operands
-waiter metadata    ``fakeregfile_128x64``   1      return tag, port, opcode, check byte
+waiter metadata    ``fakeregfile_128x64``   1      return tag, port, opcode, check byte, word key
 =================  =======================  =====  ==============================================
 
 4.3 Tables
@@ -273,51 +318,71 @@ The tag cache has 128 sets of four ways. The set is key bits [9:3] (line
 number bits [6:0]) and the tag is key bits [34:10] (line number bits
 [31:7]). A tag-file row holds the tag in [24:0] and the full/empty bit of word
 w in bit 25 + w, with the other bits at 0. Valid and dirty bits are flops, so
-the cache is empty in the first cycle after reset. The flop tables of a slice
-are listed below with their planned widths.
+the cache is empty in the first cycle after reset. The main flop tables of a
+slice are listed below as built.
 
 ==========================  ==============  ======  =============================================
 Table                       Entries         Bits    Fields
 ==========================  ==============  ======  =============================================
 tag valid and dirty         512             2       one pair per set and way
-wait table                  WAIT_ENTRIES    55      valid 1, kind 2, word key 35 (line alone for
+wait table                  119             58      valid 1, kind 2, key 35 (line alone for
                                                     FILL), head 7, tail 7, wake-pending 1,
-                                                    in-replay 1, blocked 1
+                                                    in-replay 1, blocked 1, lock wait 1, fill
+                                                    in flight 1, empty list 1
 waiter links                128             7       next waiter of each slot
-free waiter slots           128             1       one bit per slot
-read tracker                64              60      valid 1, metadata read 1, return tag 16,
-                                                    port 2, opcode 4, word key 35, lock 1
+free waiter slots           128             1       one bit per slot, with a count
+read tracker                64              70      busy 1, kind 2, lock 1, LOCK list valid 1,
+                                                    LOCK list entry 8, key 35, tag 16, port 2,
+                                                    opcode 4
 ==========================  ==============  ======  =============================================
 
-Three search ports compare every wait-table entry in S2. Port A finds the
-request's own kind on its word, port B the kind that its flip would wake, and
-port C its line's FILL entry or its word's LOCK list. The link array is
-written once, when a waiter is appended, and read when the head proceeds, so
-an append writes one register-file row and a replay never carries a stale
-link. The read tracker holds the metadata of each outstanding read and, for a
-FETCH_ADD, the word key and lock bit that the S2 compare checks. The replay
+Three searches compare every wait-table entry in S2 through one key compare
+for each entry. They find the request's own kind on its word, the kind that
+its flip would wake, and its line's FILL entry or its word's LOCK list. The
+link array is written once, when a waiter is appended, and read when the head
+proceeds, so an append writes one register-file row and a replay never
+carries a stale link. The read tracker holds the metadata of each outstanding
+read and, for a FETCH_ADD, the lock and the word's LOCK list. The replay
 queue holds four replayed requests, each with its waiter slot and wait-table
 entry.
 
 4.4 Fetch-and-add
 -----------------
 
-When a FETCH_ADD's read returns, the data is checked and corrected, the
-operand from the store-data buffer is added, and so are the operands of the
-FETCH_ADDs combined from the head of the word's LOCK list. Each is answered
-with its own old value. The final sum is re-encoded and written in one
-command, and the lock is released in that cycle (rule 4). An uncorrectable
-return follows rule 10.
+A FETCH_ADD return is looked up in the tracker at the pin register and goes to
+the FETCH_ADD queue. From there the fetch-and-add unit handles it beside the
+pipeline in the stages listed below.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+F0     head of the FETCH_ADD queue taken with the write credit of its sum
+F1     SEC-DED correction of the returned word, operand from the store-data buffer
+F2     owner answered with the old value, sum added and re-encoded
+F3     LOCK list claimed and walked, sum written, lock released
+W1     waiter-file read of the walk
+W2     read data registered, FETCH_ADD at the head combined and answered
+=====  ==========================================================================
+
+A return whose word has no LOCK list is written and released in its first
+cycle in F3, so the unit takes one return per cycle. The walk reads one waiter
+a cycle and waits for response slots rather than stalling the pipeline. Its
+changes to the wait table and the waiter slots are merged into S2 and S3 like
+those of S4. The release follows rule 4, and the status of the answers rule 10.
 
 4.5 DRAM port and responses
 ---------------------------
 
 The DRAM port of each bank has a read command channel and a write command
 channel, each with its own credits, and a read return channel whose credits
-the bank grants from free response-queue and fill-queue slots. Metadata reads
-and writes use the same channels with the metadata flag. A response queue
-merges the pipeline's responses and the DRAM returns toward the port unit.
-LOAD and LOAD_FE data leave the bank raw and are checked in the port unit.
+the bank grants from free slots of the queues that take the returns. Data
+returns go to the response queue, metadata returns to the fill queue and
+FETCH_ADD returns to the FETCH_ADD queue, with eight slots each, so the eight
+return credits always find a slot. Metadata reads and writes use the same
+channels with the metadata flag. The response queue merges the pipeline's
+responses, the DRAM returns and the fetch-and-add answers toward the port
+unit. LOAD and LOAD_FE data leave the bank raw and are checked in the port
+unit.
 
 5 Top
 =====
@@ -364,8 +429,8 @@ two clocks is a synchronized crossing, bounded at 833 ps.
 Each reset is synchronized in the top by a two-flop wrapper
 (``femc_reset_sync``) and is synchronous in every flop, because the ASAP7 scan
 flops have no asynchronous reset. The port unit and the slices receive the
-core reset through the same number of retiming stages, so they leave reset in
-the same cycle.
+core reset through the same number of retiming stages and register it at
+their own pin, so they leave reset in the same cycle.
 
 A reset of one domain alone clears that domain, the ports behind it accept
 nothing until it ends, and the bridge returns to idle on both sides without a
@@ -378,12 +443,19 @@ section 11.
 6.3 Credit link start-up (D6)
 -----------------------------
 
-After its own reset ends, each end of every credit link (network request and
-response, DRAM read, write and return) sends neither a flit nor a credit for
-16 core cycles, and starts with the full credit count of the other end. The
-releases of ``core_rst_n`` at the two ends of a link may differ by up to 8 core
-cycles. The quiet time exceeds that skew, so no end receives a transfer or a
-credit while it is still in reset.
+Each end of every credit link (network request and response, DRAM read, write
+and return) accepts transfers and credits from the first cycle after its own
+reset ends. It is the sending that waits. For 16 core cycles after its reset
+ends, an end sends neither a transfer nor a credit, and it then starts with
+the full credit count of the other end. The releases of ``core_rst_n`` at the
+two ends of a link may differ by up to 8 core cycles. The quiet time exceeds
+that skew, so no end receives a transfer or a credit while it is still in
+reset.
+
+In the controller the port unit accepts flits during its quiet cycles and
+returns their credits once its links open. The bank slices fill their input
+buffers from the end of reset and keep their entry mux closed for the quiet
+cycles, so no response, command or credit leaves a slice before then.
 
 7 Scan
 ======
@@ -394,8 +466,8 @@ chain stays in one clock domain. A slice has 8 chains, the port unit 4, and
 the top 2 on the core clock and 1 on the fabric clock, so the top has
 ``scan_in[38:0]`` and ``scan_out[38:0]``. Shift runs at 100 MHz. Resets act
 through the flops' D inputs, which the scan mux ignores during shift, so scan
-needs no reset bypass. Chain lengths come from scan insertion and are not yet
-known.
+needs no reset bypass. The chain lengths from the first placement are given in
+the floorplan chapter.
 
 8 Floorplan
 ===========
@@ -403,31 +475,34 @@ known.
 8.1 Outline
 -----------
 
-The outline is square and fixed at RTL freeze. Its side follows from the
-partitions at 60% utilization, the top's strip and the channels. Utilization
-here is the standard-cell area over the partition's area less its register
-files and its notch. The cell areas assume a scan flop of 0.36 um²
-(SDFHx1) and 0.08 um² for other cells. The tables of section 4.3 and
-the input buffer hold about 14,000 flops in a slice, and the port unit's
-buffers about 16,700, which sets the flop share. The derivation is given below.
+The outline is a square of 375.84 um, fixed at RTL freeze. Its side follows
+from the partitions at 60% of their synthesized area, the top's strip, the
+channels and a die margin of 2.16 um. Utilization here is the area of the
+standard cells and register files over the partition's area less its notch,
+with every flop counted at the area of its scan twin. The partitions are
+sized from the first synthesis of each level, as listed below from the
+floorplan chapter.
 
-=================  ======  ========  ==============  ===========  =============  ==============
-Partition          Cells   Flops     Cell area       At 60%       Macros, notch  Area
-=================  ======  ========  ==============  ===========  =============  ==============
-bank slice (each)  67,000  15,000    9,630 um²       16,050 um²   1,920 + 900    18,870 um²
-port unit          35,000  16,700    7,550 um²       12,590 um²   none           12,590 um²
-top strip          20,000  2,500     2,310 um²       3,850 um²    none           3,850 um²
-total                                                                            91,900 um²
-=================  ======  ========  ==============  ===========  =============  ==============
+=================  ======  ==============  ==============  ===========  =====  ==================  ===========
+Partition          Cells   Cell area       Register files  At 60%       Notch  Size                Utilization
+=================  ======  ==============  ==============  ===========  =====  ==================  ===========
+bank slice (each)  67,021  12,843.6 um²    1,919.5 um²     24,605 um²   900    319.248 x 82.08 um  58.3%
+port unit          40,646  9,679.2 um²     none            16,132 um²   none   43.632 x 371.52 um  59.7%
+top strip          8,096   1,266.3 um²     none            2,110 um²    none   319.248 x 8.64 um   45.9%
+=================  ======  ==============  ==============  ===========  =====  ==================  ===========
 
 The register files add 6 x 280.9 um² (128 x 64, 8.36 x 33.6 um) and 234.1 um²
-(64 x 64, 8.36 x 28.0 um) to each slice. The total alone gives a side of
-303 um. With the arrangement of section 8.2 and 5 um channels the square
-closes at about 315 um, with a port-unit column about 43 um wide, a top strip
-about 12 um high and slices of about 267 x 71 um. The first estimate of
-320 um leaves about 12 um of height for wider channels, within the limit of
-10 um for each. The side is recomputed from the first synthesis areas and
-fixed at RTL freeze.
+(64 x 64, 8.36 x 28.0 um) to each slice. The channels between partitions are
+8.64 um wide, and the north strip is 8.64 um high. Partition corners lie on a
+grid of 0.432 um in x and 2.16 um in y, and the slices take the rounding.
+
+The plan's first estimate was a side of 320 um. It assumed 9,630 um² of
+standard cells in a slice (0.08 um² a cell and 15,000 flops at 0.36 um²), left
+the register files out of the utilization and used 5 um channels. The first
+synthesis gave 12,843.6 um² a slice with about 20,500 flops, and the port
+unit 9,679 um². With the partitions at 60% of those areas, register files
+included, a slice needs 25,505 um² with its notch, and the side grew to
+375.84 um.
 
 8.2 Arrangement
 ---------------
@@ -441,16 +516,16 @@ strip along the north edge. Plain channels between partitions are at most
 10 um wide.
 
 All slices are placed R0. Each slice carries a 30 x 30 um notch at its
-south-east corner, a placement and routing blockage on every layer. The notch
-of ``u_bank0`` lies on the die's south-east corner over the chip's monitor
-keep-out, which the top blocks on every layer. A slice's request and response
-pins are on its west edge, its DRAM pins on its east edge above the notch, and
-its clock, reset, scan and event pins on its north edge. The tag and
-waiter-list register files sit near the west end around the entry mux and the
-decision logic, with their pins (on the west side in R0) facing that logic.
-Two 128 x 64 files stacked take 67.2 um, nearly the whole slice height. The
-store-data buffer sits toward the DRAM write path, and the wait table between
-the tag compare and the DRAM issue logic.
+south-east corner, a placement blockage with routing obstructions on M1 to
+M6. The notch of ``u_bank0`` lies on the die's south-east corner over the
+chip's monitor keep-out, which the top blocks on every layer. A slice's
+request and response pins are on its west edge, its DRAM pins on its east edge
+above the notch, and its clock, reset, scan and event pins on its north edge.
+The waiter-list files stand in a column at about a tenth of the slice width,
+beside the entry mux, with the tag files in the two columns east of them. Two
+128 x 64 files stacked take 67.2 um of the slice's 82.08 um. The store-data
+buffer stands at about 40% of the width, beside the fetch-and-add and decision
+registers, because its read data feeds the adder in the same cycle.
 
 8.3 Layers and power
 --------------------
@@ -494,9 +569,11 @@ are delivered, and the base revision ships without the rule.
 
 One request per cycle in each bank gives the required four requests per cycle
 when the traffic is spread over the banks. The virtual output queues remove
-head-of-line blocking in both crossbars. The workload run measures the rate
-against the goal of 4.0 requests per cycle, and the random run records the
-rate at uniformly random addresses.
+head-of-line blocking in both crossbars, and FETCH_ADD returns take no cycle
+of the entry mux. The workload run measures the rate against the goal of 4.0
+requests per cycle, and the random run records the rate at uniformly random
+addresses. The verification chapter does not yet record the measured rates,
+so they are pending.
 
 10.2 Port budgets
 -----------------
@@ -517,41 +594,49 @@ AHB-Lite  2.5 ns   1.25 ns  75 ps        1.18 ns
 
 A link sustains one transfer per cycle when its credit loop, from the cycle a
 credit is spent to the first cycle it can be spent again, is at most its
-credit count. The loops below are counted from the registers that this plan
-places and are estimates until the credits run measures them.
+credit count. The loops are counted from the registers of the RTL, those of
+the port unit as the port unit and top chapter derives them. They are listed
+below with the share left to the partner.
 
-=======================  =======  ======================================  ============
-Link                     Credits  Loop                                    Margin
-=======================  =======  ======================================  ============
-port unit to bank        8        about 5 cycles, inside the block        3 cycles
-bank to port unit        16       about 5 cycles, inside the block        11 cycles
-network request          16       2 cycles in the controller              14 for the router
-network response         16       3 cycles in the controller              13 for the router
-DRAM read or write       16       6 cycles in the bank (S1 to the pins,   10 for the
-                                  credit register to S1)                  DRAM controller
-DRAM return              8        about 4 cycles in the bank              4 for the
-                                                                          DRAM controller
-=======================  =======  ======================================  ============
+=======================  =======  ===========================================  ===============
+Link                     Credits  Loop                                         Margin
+=======================  =======  ===========================================  ===============
+network request          16       4 cycles in the port unit, flit at the pins  12 for the
+                                  to credit at the pins                        router
+network response         16       3 cycles in the port unit, credit at the     13 for the
+                                  pins to flit at the pins                     router
+port unit to bank        8        6 cycles (4 + k with k = 2)                  2 cycles
+bank to port unit        16       8 cycles (5 in the port unit, 3 in the bank  8 cycles
+                                  from credit to response at its pins)
+DRAM read or write       16       6 cycles in the bank (S1 to the pins,        10 for the
+                                  credit register to S1)                       DRAM controller
+DRAM return              8        about 4 cycles in the bank                   4 for the
+                                                                               DRAM controller
+=======================  =======  ===========================================  ===============
 
-The bank input buffer therefore stays three entries deeper than the
-registered loop, so a fill return that takes the entry mux never costs more
-than its own cycle. The sixteen entries of the port unit's buffers serve the
-virtual output queues rather than the loops.
+Here k is the count of cycles from the edge that loads the bank's input
+register to the edge that loads its credit register. A slice writes its input
+buffer in the cycle after its input register and returns the credit when the
+head passes the entry mux in the following cycle, so k is 2. The eight entries
+of the bank's input buffer would cover k up to 4. The sixteen entries of the
+port unit's buffers serve the virtual output queues rather than the loops.
 
 10.4 DRAM round trip and the read tracker
 -----------------------------------------
 
 The 64 read-tracker entries set the DRAM round-trip budget of 64 core cycles
 (53 ns at 833 ps), counted at the pins. One read per cycle keeps as many reads
-outstanding as an entry is held. An entry is held from its reservation in S1
-until its return has been taken, which is the round trip plus about six
-cycles inside the slice (four from S1 to the command at the pins, two from
-the return at the pins to the entry's reuse). At a round trip of 64 cycles the
-64 entries therefore sustain about 64 / 70 = 0.91 reads per cycle in a bank,
-and one read per cycle holds up to a round trip of about 58 cycles. Streams
-with stores and hits are not limited this way. The LOAD-only and
-FETCH_ADD-only workload runs with the DRAM model at 64 cycles measure the
-figure, and the shortfall is an open margin until they do.
+outstanding as an entry is held. A data read holds its entry from its
+reservation in S1 until its return has been looked up, which is the round trip
+plus about six cycles inside the slice (four from S1 to the command at the
+pins, two from the return at the pins to the entry's reuse). At a round trip
+of 64 cycles the 64 entries therefore sustain about 64 / 70 = 0.91 reads per
+cycle in a bank, and one read per cycle holds up to a round trip of about 58
+cycles. A FETCH_ADD holds its entry until its release, which adds the stages
+of the fetch-and-add unit, about four cycles more. Streams with stores and
+hits are not limited this way. The LOAD-only and FETCH_ADD-only workload runs
+with the DRAM model at 64 cycles measure the figure. The verification chapter
+does not yet record it, so the shortfall remains an open margin.
 
 10.5 Wake to replay
 -------------------
@@ -582,47 +667,62 @@ the margin is two cycles.
 10.7 Wait table and waiter slots
 --------------------------------
 
-A slice has ``WAIT_ENTRIES`` wait-table entries and 128 waiter slots. One of
-each is kept for fills (rule 6), so at most ``WAIT_ENTRIES`` - 1 words and
-127 waiters can be parked on FULL, EMPTY and LOCK lists at once. The first
-FETCH_ADD to a word takes no entry, so fetch-and-add throughput does not
-depend on the entry count.
+A slice has 119 wait-table entries and 128 waiter slots. One of each is kept
+for fills (rule 6), so at most 118 FULL, EMPTY and LOCK lists and 127 waiters
+on them can exist at once. The first FETCH_ADD to a word takes no entry, so
+fetch-and-add throughput does not depend on the entry count. A FILL entry is
+held until its last waiter has been replayed (rule 11), so under continuous
+input in the base revision, FILL lists whose waiters wait for replay can hold
+most of the table.
 
 10.8 Cells against the sign-off capacity
 ----------------------------------------
 
 The sign-off command fits about 110,000 synthesized cells in one level on
-ASAP7. The levels are compared with it below.
+ASAP7. The counts of the first synthesis of each level, register files
+included and partitions left out of the top, are compared with it below.
 
-==========  ============  ========  ========================
-Level       Cells (plan)  Capacity  Share
-==========  ============  ========  ========================
-femc_bank   67,000        110,000   61%
-femc_port   35,000        110,000   32%
-femc        20,000 own    110,000   18%, partitions abstract
-==========  ============  ========  ========================
+==========  ========  ===============  ========  ========================
+Level       Estimate  First synthesis  Capacity  Share
+==========  ========  ===============  ========  ========================
+femc_bank   67,000    67,028           110,000   61%
+femc_port   35,000    42,601           110,000   39%
+femc        20,000    7,656 own        110,000   7%, partitions abstract
+==========  ========  ===============  ========  ========================
 
-A wait-table entry costs about 260 cells: 55 flops, three 35-bit compares and
-its write and reduction logic. At 144 entries a slice is about 71,000 cells,
-so every accepted value of ``WAIT_ENTRIES`` fits. The specification's cell
-ceilings are twice the estimates because synthesis settings alone move the
-count by half. Capacity is kept by counting cells at the first synthesis of
-each level and reporting them against these estimates.
+The bank was synthesized with ``WAIT_ENTRIES`` across its range. Its counts
+are listed below from the run records size-1 and size-2.
+
+============  ======  ===============
+WAIT_ENTRIES  Cells   Run
+============  ======  ===============
+32            45,091  size-2
+119           67,028  size-2 (chosen)
+128           68,726  size-1
+144           73,210  size-2
+============  ======  ===============
+
+A wait-table entry costs about 255 cells (58 flops, the key compare and its
+write and reduction logic), so every accepted value of ``WAIT_ENTRIES``
+fits. The port unit and the top were synthesized again after later RTL
+changes, and the outline of section 8.1 is sized from those counts. The
+specification's cell ceilings are twice the estimates because synthesis
+settings alone move the count by half.
 
 10.9 Pins
 ---------
 
 A slice has 267 pins on its west edge and 234 DRAM pins on its east edge. The
-east pins fit in the 40 um above the notch at one pin per 0.17 um, about 3.5
-tracks of M4 (0.048 um pitch), so they are spread over M4 and M6. The top has
+east pins lie on M4 in the 52.08 um above the notch, about one pin per
+0.22 um, or one in four and a half M4 tracks (0.048 um pitch). The top has
 912 network pins on its west edge, 228 in each slice's band, 936 DRAM pins on
 its east edge and 169 pins on its north edge.
 
 11 Known risks
 ==============
 
-Each risk named by the requirements has a planned answer, which the first
-placed runs test. They are listed below.
+Each risk named by the requirements has a planned answer, which the placed
+runs test. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -632,14 +732,15 @@ placed runs test. They are listed below.
      - Plan
    * - Full/empty check, bit update and wait-table allocate in one cycle for
        back-to-back requests to one word
-     - The S2 word match with S3 is computed a cycle early, the free-entry
-       choice is precomputed and masked by the S3 allocation, and the S3
-       cluster is placed compactly.
+     - The word matches between S2 and S3 are compared a cycle early and
+       registered, the free-entry candidates are found in S2 and corrected by
+       the request in S4, and the S3 cluster is placed compactly.
    * - The wait-table search broadcasts every key bit to every entry on three
        ports
-     - Keys registered in S1 drive buffered trees. Entries sit in four groups
-       of 32 with local compare and a two-level reduction, and hit vectors are
-       registered at the end of S2.
+     - Keys registered in S1 drive buffered trees. The three searches share
+       one key compare for each entry, entries sit in groups of 32 with local
+       compare and a two-level reduction, and hit vectors are registered at
+       the end of S2.
    * - The tag-SRAM read feeds the way compare in the same cycle
      - The four tag files are grouped with their pins toward the compare and
        clocked from the register tree. SLVT cells are used only where the
