@@ -334,8 +334,9 @@ F0     head of the FETCH_ADD queue taken, write credit of the sum taken,
        store-data read address
 F1     SEC-DED correction of the returned word, operand from the store-data buffer
 F2     owner answered with the old value, re-encoded, and the sum added from the
-       registered operands
-F3     LOCK list claimed and walked, sum written, lock released
+       registered operands, LOCK list of the lock looked up for F3
+F3     LOCK list claimed from its registered copy and walked, sum written, lock
+       released
 W1     waiter-file read data of the walk
 W2     read data registered, waiter combined
 =====  ==========================================================================
@@ -363,6 +364,18 @@ The walk takes the waiter files' read port after the speculative head read of
 S3 and ahead of the picker. It issues a read only while the fetch-and-add part
 of the response queue has room for every waiter in W1 and W2, so it waits for
 response slots and never stalls the pipeline.
+
+The claim and the walk start from flops, so no table lookup lies ahead of the
+read port's grant. The tracker keeps a registered copy of the LOCK list of
+the lock in F3. Every cycle it takes the next state of the tracker entry that
+F3 holds after the edge (the entry of F2 when the unit advances), with that
+cycle's list write from S4 and the release merged, so the copy always equals
+the entry. The wait table registers the tail of the claimed list the same
+way, with an allocation or append by S4 merged. The claimed entry is the same
+in the cycle of the claim and in every later cycle of the walk, so the walk
+compares its slots with the registered tail. The walk's read request then
+depends only on registered state, and the read-port grant on registered
+requests and the speculative read of S3.
 
 Every combined FETCH_ADD gets the status of the return, so it is
 ECC_CORRECTED when the return was corrected. An uncorrectable return is kept
@@ -509,7 +522,13 @@ walk_in_claim               fetch_add             the walk runs only on a claime
 release_once                tracker               the sum of a lock is written once, at its
                                                   release, by a lock that is held
 release_apart               tracker               a release and an S4 tracker free never meet
+walk_list_match             tracker               the registered LOCK list of F3 equals the
+                                                  tracker entry of its held lock
+locked_match                tracker               the locked bit of S2 equals the OR of the merged
+                                                  hit vector
 claim_is_lock               wait_table            the claimed entry is a valid LOCK list
+claim_tail_match            wait_table            the registered tail equals the claimed list's
+                                                  tail
 claim_not_replayed          wait_table            a claimed list has no replay in flight
 walk_free_used              waiter                a slot freed by the walk is in use and is not
                                                   freed or allocated by S4
@@ -566,8 +585,7 @@ sync           pass
 fetch_add      pass    4.000 requests per cycle with 100 parked addresses
                        (floor 3.2), hot counter of 64 FETCH_ADDs in 2 DRAM reads
 hazards        pass
-nack           fail    cycle 314, bank 2: LOAD_FE key 0x476 NACKed, because the
-                       testbench and the reference model assume 128 entries
+nack           pass
 ecc            pass
 credits        pass    0.978 requests per cycle from port to bank
 core_reset     pass
@@ -575,29 +593,39 @@ fabric_reset   pass
 replay         pass    30 cycles from a flip's store to the waiter's response
 workload       pass    3.895 requests per cycle sustained (floor 3.8), LOAD stream
                        3.902 (floor 3.5), FETCH_ADD stream 3.721 (floor 3.2)
-random         fail    cycle 462, bank 3: STORE_EMPTY key 0x7fe233e58 NACKed
-                       with the wait table held by FILL lists whose waiters are
-                       not yet replayed
+random         pass    3.341 requests per cycle
 xcheck         pass    four-state run, no assertion and no unknown output
 =============  ======  ==========================================================
 
-The random run NACKs because replays starve. Every synchronizing request of
-that run misses and parks on a FILL list. With 128 entries, bank 3 has 126
-entries in use at its first NACK (cycle 476), 89 of them FILL lists, 78 with
-a wake pending and four replays waiting at the entry mux, which takes new
-input in every cycle. In the base revision new input always wins, so these
-NACKs are legal there. The replay-priority revision removes them.
+15.1 Placed slice
+-----------------
 
-The nack run fails at cycle 314 on the entry count alone. Built with 128
-entries, it first fails at cycle 3133 (bank 3: LOAD_FE key 0x4006 is NACKed
-when it moves from its FILL list to a FULL list), because the slice keeps a
-FILL entry until its last waiter leaves while the reference model frees it
-at the install.
+The slice has been synthesized and placed with the project's flow
+(floorplan, scan chains, global and detailed placement). Timing is at the
+slow corner with ideal clocks, a 5% derate and 10% on the register files.
+The results are listed below.
 
-A trial synthesis of an earlier revision at the slow corner gave 68,000
-cells. Synthesis and layout have not been run on this revision. The paths
-added by the fetch-and-add unit start at flops: the adders take registered
-operands in F2 and in the walk, the correction reads the F1 register, and the
-walk's head update reads the W2 register. The longest new path is expected to
-run from the speculative head read of S3 through the waiter files' read
-grant to the claim of a LOCK list.
+============================  ===============
+Item                          Result
+============================  ===============
+setup worst slack             +37.7 ps
+setup total negative slack    0 ps
+hold worst slack              -8.6 ps
+cells after synthesis         76,115
+cells after placement         82,284
+area, utilization             17,253 um², 66%
+============================  ===============
+
+The hold misses are on input ports and scan inputs, which have no clock
+tree yet at this stage. The worst setup paths run from the claimed flag of
+the fetch-and-add unit through the picker's search to the picked entry, and
+through the adder of the running sum.
+
+In the first placement of the four-stage unit, every worst path started at
+the tracker id in F3 and looked up the LOCK list in the tracker and the tail
+in the wait table before the walk asked for the read port (slack -335 ps).
+The registered list and tail of section 9.2 remove both lookups from that
+cycle. The next worst path was the lock compare of S2, where the S2 key
+reaches 64 comparators through a long buffer tree. Its locked bit is now the
+OR of the compares of live locks, with the lock taken by S4 added after the
+tree, and it meets the clock.

@@ -360,6 +360,8 @@ module femc_bank
     logic [1:0]  lookup_port;
     logic [3:0]  lookup_opcode;
     logic [5:0]            lock_id;
+    logic [5:0]            lock_next_id;
+    logic                  lock_advance;
     logic                  lock_held;
     logic                  list_valid;
     logic [ENTRY_BITS-1:0] list_entry;
@@ -385,6 +387,8 @@ module femc_bank
         .return_port       (lookup_port),
         .return_opcode     (lookup_opcode),
         .walk_id           (lock_id),
+        .walk_next_id      (lock_next_id),
+        .walk_advance      (lock_advance),
         .walk_list_valid   (list_valid),
         .walk_list_entry   (list_entry),
         .walk_locked       (lock_held),
@@ -427,6 +431,8 @@ module femc_bank
         .store_read_address (store_read_address),
         .store_read_data    (store_read_data),
         .lock_id            (lock_id),
+        .lock_next_id       (lock_next_id),
+        .lock_advance       (lock_advance),
         .lock_held          (lock_held),
         .list_valid         (list_valid),
         .list_entry         (list_entry),

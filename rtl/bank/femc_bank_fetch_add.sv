@@ -19,6 +19,8 @@ module femc_bank_fetch_add
     input  logic [63:0]           store_read_data,
 
     output logic [5:0]            lock_id,
+    output logic [5:0]            lock_next_id,
+    output logic                  lock_advance,
     input  logic                  lock_held,
     input  logic                  list_valid,
     input  logic [ENTRY_BITS-1:0] list_entry,
@@ -188,7 +190,11 @@ module femc_bank_fetch_add
     logic                  walk_done;
     logic                  claim_now;
 
+    // The tracker registers the list of the lock in F3, and the wait table
+    // the tail of the claimed list, so no lookup lies ahead of the read port.
     assign lock_id       = f3_id;
+    assign lock_next_id  = f2_id;
+    assign lock_advance  = advance;
     assign claim_valid   = claimed;
     assign claim_entry   = claimed ? claimed_entry : list_entry;
     assign claim_request = f3_valid && !claimed && list_valid;

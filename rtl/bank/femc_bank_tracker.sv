@@ -29,6 +29,8 @@ module femc_bank_tracker
     output logic [3:0]  return_opcode,
 
     input  logic [5:0]            walk_id,
+    input  logic [5:0]            walk_next_id,
+    input  logic                  walk_advance,
     output logic                  walk_list_valid,
     output logic [ENTRY_BITS-1:0] walk_list_entry,
     output logic                  walk_locked,
@@ -151,9 +153,48 @@ module femc_bank_tracker
     assign return_port   = port[return_id];
     assign return_opcode = opcode[return_id];
 
-    assign walk_list_valid = list_valid[walk_id];
-    assign walk_list_entry = list_entry[walk_id];
-    assign walk_locked     = busy[walk_id] && lock[walk_id];
+    assign walk_locked = busy[walk_id] && lock[walk_id];
+
+    // ------------------------------------------------------------------------
+    // LOCK list of the return in F3
+    // ------------------------------------------------------------------------
+
+    // The list of the lock in F3 is registered, so the claim and the walk
+    // start from flops. Each cycle takes the next state of the entry that F3
+    // holds after the edge (F2's when the unit advances), with this cycle's
+    // list write and release merged.
+    logic [5:0]            list_ids [2];
+    logic [1:0]            list_valid_next;
+    logic [ENTRY_BITS-1:0] list_entry_next [2];
+
+    assign list_ids[0] = walk_id;
+    assign list_ids[1] = walk_next_id;
+
+    always_comb begin
+        for (int side = 0; side < 2; side++) begin
+            list_valid_next[side] = list_valid[list_ids[side]];
+            list_entry_next[side] = list_entry[list_ids[side]];
+            if (list_write && (s4_effect.lock_list_id == list_ids[side])) begin
+                list_valid_next[side] = s4_effect.lock_list_valid;
+                list_entry_next[side] = s4_effect.lock_list_entry;
+            end
+            if (release_valid && (release_id == list_ids[side])) begin
+                list_valid_next[side] = 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            walk_list_valid <= 1'b0;
+        end else begin
+            walk_list_valid <= list_valid_next[walk_advance];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        walk_list_entry <= list_entry_next[walk_advance];
+    end
 
     // ------------------------------------------------------------------------
     // S2: lock compare
@@ -186,6 +227,28 @@ module femc_bank_tracker
         end
     end
 
+    // The locked bit is the same OR as over s2_hit, with the S4 lock taken
+    // out of the entry vector and added after the tree. That keeps the key
+    // compare, which comes late from the widely spread S2 key, on the
+    // shortest path to the flop.
+    logic [TRACKERS-1:0] s2_live;
+    logic                s2_write_hit;
+    logic                s2_compare_hit;
+
+    always_comb begin
+        s2_live = busy & lock;
+        if (release_valid) begin
+            s2_live[release_id] = 1'b0;
+        end
+        s2_compare_hit = 1'b0;
+        for (int entry = 0; entry < TRACKERS; entry++) begin
+            s2_compare_hit = s2_compare_hit | (s2_live[entry] && (key[entry] == s2_request.key));
+        end
+    end
+
+    assign s2_write_hit = write_entry && s4_effect.lock_take && match_s4.word &&
+                          !(release_valid && (release_id == write_id));
+
     logic       s3_locked;
     logic [5:0] s3_lock_id;
 
@@ -193,7 +256,7 @@ module femc_bank_tracker
         if (!rst_n) begin
             s3_locked <= 1'b0;
         end else begin
-            s3_locked <= |s2_hit;
+            s3_locked <= s2_compare_hit || s2_write_hit;
         end
     end
 
@@ -221,6 +284,9 @@ module femc_bank_tracker
     // Checks
     // ------------------------------------------------------------------------
 
+    locked_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        s2_request.valid |-> (s2_compare_hit || s2_write_hit) == (|s2_hit));
+
     one_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         s2_request.valid |-> $onehot0(s2_hit));
 
@@ -236,6 +302,10 @@ module femc_bank_tracker
     // The sum of every lock is written exactly once, at its release.
     release_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         release_valid |-> busy[release_id] && lock[release_id] && !written[release_id]);
+
+    walk_list_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        walk_locked |-> (walk_list_valid == list_valid[walk_id]) &&
+                        (!walk_list_valid || (walk_list_entry == list_entry[walk_id])));
 
     release_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         release_valid && s4_effect.valid && s4_effect.tracker_free |-> s4_effect.tracker_free_id != release_id);

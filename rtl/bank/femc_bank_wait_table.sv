@@ -94,18 +94,25 @@ module femc_bank_wait_table
     logic                  release_free;
     logic                  release_wake;
     logic                  release_new;
+    logic                  claim_write;
 
     assign claim_index       = claim_entry[INDEX_BITS-1:0];
     assign claim_head        = head[claim_index];
-    assign claim_tail        = tail[claim_index];
-    assign claim_append      = s4_effect.valid && s4_effect.own_enable && !s4_effect.own_allocate &&
-                               (s4_effect.own_entry == claim_entry);
+    assign claim_write       = s4_effect.valid && s4_effect.own_enable && (s4_effect.own_entry == claim_entry);
+    assign claim_append      = claim_write && !s4_effect.own_allocate;
     assign claim_ok          = !in_replay[claim_index] && !(pick_grant && (pick_entry == claim_entry));
 
     assign release_free = release_valid && claim_valid && list_empty[claim_index] && !claim_append;
     assign release_wake = release_valid && claim_valid && !release_free;
     assign release_new  = release_valid && s4_effect.valid && s4_effect.own_enable && s4_effect.own_allocate &&
                           s4_effect.lock_list_set && (s4_effect.lock_list_id == release_id);
+
+    // The walk reads the tail of its list from a flop. The claimed entry
+    // is the same in the cycle of the claim and every cycle after it, so the
+    // tail's next state is registered each cycle.
+    always_ff @(posedge clk) begin
+        claim_tail <= claim_write ? s4_effect.own_slot : tail[claim_index];
+    end
 
     always_comb begin
         for (int entry = 0; entry < N; entry++) begin
@@ -671,6 +678,9 @@ module femc_bank_wait_table
 
     claim_is_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         claim_request || claim_valid |-> valid[claim_index] && (kind[claim_index] == KIND_LOCK));
+
+    claim_tail_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        claim_valid |-> claim_tail == tail[claim_index]);
 
     claim_not_replayed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         claim_valid |-> !in_replay[claim_index] &&
