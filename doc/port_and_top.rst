@@ -161,6 +161,36 @@ which is safe because the entry is freed at the end of the next cycle and no
 flit sent against that credit can reach the buffer before the cycle after.
 The same holds for the response credits returned to the banks.
 
+The bank's response slots form a loop of their own inside the slice. A slot
+is reserved when a request passes the entry mux in S1 and is freed in S4 when
+the answer comes from a DRAM return or the fetch-and-add unit, or when the
+pipeline response leaves the queue, and the free count is registered. A
+request that meets no queue therefore holds its slot for 5 cycles, and the
+eight slots leave three cycles of queueing at the bank's response output.
+That output sends one response per cycle, which is exactly the rate of a
+saturated bank, so no output cycle may be lost. The loops of the sustained
+workload run (every port every cycle, one request per bank, DRAM round trip
+of 64 cycles) are listed below with the occupancy measured over its middle
+eight tenths.
+
+=========================  =======  ======  ================================
+Loop                       Credits  Cycles  Occupancy measured
+=========================  =======  ======  ================================
+port unit to bank          8        6       1 entry in the bank's input
+                                            buffer in every cycle
+bank to port unit          16       8       never out of credits
+bank response slots        8        5       3 to 7 slots in use
+DRAM returns               8        6       8 queued at most
+=========================  =======  ======  ================================
+
+The pipeline and fetch-and-add parts of the response queue are served in
+turn ahead of the DRAM returns. With the three parts served in turn, DRAM
+returns arriving in bursts held the pipeline part long enough to use all
+eight slots in 3.1% of cycles, and the entry mux then took no input. The
+workload rate was 3.895 requests per cycle. With the DRAM returns served last
+the slots never run out and the rate is 4.000. A return that waits only
+delays the DRAM controller's return credit, which its flow control allows.
+
 1.6 Link start-up
 -----------------
 

@@ -137,7 +137,7 @@ module femc_bank_response
     assign sum_count = sum_count_raw;
 
     // ------------------------------------------------------------------------
-    // Output, round robin under the port unit's credits
+    // Output under the port unit's credits
     // ------------------------------------------------------------------------
 
     logic [4:0] credits;
@@ -148,30 +148,19 @@ module femc_bank_response
     assign ready      = {sum_valid, return_valid, pipe_valid};
     assign send_valid = (credits != '0) && (ready != '0);
 
-    // The source after the last one served goes first.
+    // The pipeline and fetch-and-add parts alternate ahead of the DRAM
+    // returns. A pipeline slot held here stalls the entry mux, whereas a
+    // held return only delays a DRAM return credit.
     always_comb begin
-        logic [5:0] doubled;
-        logic [5:0] rotated;
-
-        grant   = '0;
-        doubled = {ready, ready};
-        rotated = '0;
-        if (last_sent[0]) begin
-            rotated = doubled >> 1;
-        end else if (last_sent[1]) begin
-            rotated = doubled >> 2;
-        end else begin
-            rotated = doubled;
-        end
-        if (rotated[0]) begin
-            grant = last_sent[0] ? 3'b010 : (last_sent[1] ? 3'b100 : 3'b001);
-        end else if (rotated[1]) begin
-            grant = last_sent[0] ? 3'b100 : (last_sent[1] ? 3'b001 : 3'b010);
-        end else if (rotated[2]) begin
-            grant = last_sent[0] ? 3'b001 : (last_sent[1] ? 3'b010 : 3'b100);
-        end
+        grant = '0;
         if (!send_valid) begin
             grant = '0;
+        end else if (pipe_valid && (!sum_valid || !last_sent[0])) begin
+            grant = 3'b001;
+        end else if (sum_valid) begin
+            grant = 3'b100;
+        end else begin
+            grant = 3'b010;
         end
     end
 
