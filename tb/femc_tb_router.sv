@@ -1,0 +1,154 @@
+// ============================================================================
+// femc_tb_router.sv : network router link partner for one port
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module femc_tb_router #(
+    parameter int PORT = 0
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         pin_rst_n,
+    input  logic         hold_credits,
+
+    output logic         req_valid,
+    output logic [127:0] req_flit,
+    input  logic         req_credit,
+
+    input  logic         rsp_valid,
+    input  logic [95:0]  rsp_flit,
+    output logic         rsp_credit,
+
+    output int           errors,
+    output int           credits,
+    output longint       sent
+);
+
+    localparam int REQUEST_CREDITS  = 16;
+    localparam int RESPONSE_CREDITS = 16;
+    localparam int QUIET_CYCLES     = 16;
+
+    logic [127:0] queue [$];
+    int           quiet;
+    int           controller_credits;
+    int           credits_due;
+    longint       now = 0;
+
+    function automatic void push(input logic [127:0] flit);
+        queue.push_back(flit);
+    endfunction
+
+    function automatic void flush();
+        queue.delete();
+    endfunction
+
+    // idle-field faults repeat every cycle, so they are counted apart
+    int     idle_errors = 0;
+    string  first_message = "";
+    longint first_cycle = 0;
+
+    function automatic void note_first(string text);
+        if (first_message != "") return;
+        first_message = $sformatf("router %0d cycle %0d: %s", PORT, now, text);
+        first_cycle   = now;
+    endfunction
+
+    function automatic void report(string text);
+        errors++;
+        note_first(text);
+        if (errors - idle_errors <= 20) $display("ERROR router %0d cycle %0d: %s", PORT, now, text);
+    endfunction
+
+    function automatic void report_idle(string text);
+        errors++;
+        idle_errors++;
+        note_first(text);
+        if (idle_errors <= 5) $display("ERROR router %0d cycle %0d: %s", PORT, now, text);
+    endfunction
+
+    initial begin
+        errors = 0;
+        sent   = 0;
+    end
+
+    function automatic int waiting();
+        return queue.size();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Requests toward the controller
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        now <= now + 1;
+        if (!rst_n) begin
+            req_valid <= 1'b0;
+            req_flit  <= '0;
+            credits   <= REQUEST_CREDITS;
+            quiet     <= QUIET_CYCLES;
+            if (pin_rst_n && req_credit) report("request credit arrived while the router is in reset");
+        end else begin
+            int next_credits;
+            next_credits = credits + (req_credit ? 1 : 0);
+            if (quiet > 0) quiet <= quiet - 1;
+            if (quiet == 0 && credits > 0 && queue.size() > 0) begin
+                req_valid <= 1'b1;
+                req_flit  <= queue.pop_front();
+                next_credits--;
+                sent++;
+            end else begin
+                req_valid <= 1'b0;
+                req_flit  <= '0;
+            end
+            if (next_credits > REQUEST_CREDITS) begin
+                report($sformatf("request credits reach %0d", next_credits));
+                next_credits = REQUEST_CREDITS;
+            end
+            credits <= next_credits;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Responses from the controller
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_credit         <= 1'b0;
+            controller_credits <= RESPONSE_CREDITS;
+            credits_due        <= 0;
+            if (pin_rst_n && rsp_valid) report("response arrived while the router is in reset");
+        end else begin
+            int holding;
+            int due;
+            holding = controller_credits;
+            due     = credits_due;
+            if (rsp_valid) begin
+                if (holding == 0) report("response sent without a credit");
+                else holding--;
+                due++;
+            end
+            if (quiet == 0 && !hold_credits && credits_due > 0) begin
+                rsp_credit <= 1'b1;
+                due--;
+                holding++;
+            end else begin
+                rsp_credit <= 1'b0;
+            end
+            controller_credits <= holding;
+            credits_due        <= due;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Idle fields
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst_n && !rsp_valid && rsp_flit != '0) begin
+            report_idle($sformatf("response flit %h while valid is low", rsp_flit));
+        end
+    end
+
+endmodule

@@ -1,0 +1,1713 @@
+// ============================================================================
+// femc_tb_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+    // ========================================================================
+    // Run settings
+    // ========================================================================
+
+    // about twice the cycles that each run takes
+    function automatic longint watchdog_cycles();
+        case (test_name)
+            "nack":         return 12000;
+            "workload":     return 10000;
+            "sync", "fetch_add": return 9000;
+            "replay", "fabric_reset", "ecc": return 7000;
+            default:        return 8000;
+        endcase
+    endfunction
+
+    function automatic real watchdog_ns();
+        return real'(watchdog_cycles()) * core_period_ns + 100.0;
+    endfunction
+
+    function automatic void set_latency(int cycles);
+        dram_latency_min = cycles;
+        dram_latency_max = cycles;
+    endfunction
+
+    task automatic set_link_options();
+        case (test_name)
+            "opcodes", "fetch_add", "credits": set_latency(40);
+            "core_reset":                       set_latency(60);
+            "workload", "random":               set_latency(64);
+            default:                            set_latency(24);
+        endcase
+    endtask
+
+    task automatic run_test();
+        case (test_name)
+            "opcodes":      test_opcodes();
+            "sync":         test_sync();
+            "fetch_add":    test_fetch_add();
+            "hazards":      test_hazards();
+            "nack":         test_nack();
+            "ecc":          test_ecc();
+            "credits":      test_credits();
+            "core_reset":   test_core_reset();
+            "fabric_reset": test_fabric_reset();
+            "replay":       test_replay();
+            "workload":     test_workload();
+            "random":       test_random();
+            "xcheck":       test_xcheck();
+            default:        fail($sformatf("unknown test '%s'", test_name));
+        endcase
+    endtask
+
+    // ========================================================================
+    // Common tasks
+    // ========================================================================
+
+    int data_serial = 0;
+
+    function automatic bit [63:0] fresh_value();
+        data_serial++;
+        return {8'hA5, 24'(data_serial * 7919), 32'(data_serial)};
+    endfunction
+
+    // install a line with every word empty and zero
+    function automatic void prewarm(int port, int bank, bit [31:0] line);
+        void'(send(port, OP_STORE_EMPTY, word_address(bank, line, 0), 64'd0));
+    endfunction
+
+    function automatic void expect_value(int id, bit [3:0] status, bit [63:0] data, string what);
+        if (sb.requests[id].state != ANSWERED) begin
+            fail($sformatf("%s: port %0d tag %h %s not answered", what, sb.requests[id].port,
+                           sb.requests[id].tag, opcode_name(sb.requests[id].opcode)));
+        end else if (sb.requests[id].status != status || sb.requests[id].response_data != data) begin
+            fail($sformatf("%s: port %0d tag %h %s answered status %0d data %h, expected status %0d data %h", what, sb.requests[id].port, sb.requests[id].tag,
+                           opcode_name(sb.requests[id].opcode), sb.requests[id].status,
+                           sb.requests[id].response_data, status, data));
+        end
+    endfunction
+
+    task automatic drain(int limit = 6000);
+        longint start;
+        start = cycle;
+        while (sb.unanswered() != 0 || !routers_empty()) begin
+            wait_cycles(16);
+            if (cycle - start > limit) begin
+                fail($sformatf("%s: %0d requests unanswered after %0d cycles", phase_name,
+                               sb.unanswered(), limit));
+                break;
+            end
+        end
+        quiesce(30);
+    endtask
+
+    function automatic longint sent_total();
+        longint total;
+        total = 0;
+        for (int port = 0; port < PORTS; port++) total += router_sent[port];
+        return total;
+    endfunction
+
+    // Requests accepted per cycle while the queued stream drains, between
+    // the first and last tenth of it so that ramp-up and tail are left out.
+    task automatic measure_rate(longint queued, output real rate);
+        longint base;
+        longint low_mark;
+        longint high_mark;
+        longint start_cycle;
+        longint end_cycle;
+        longint limit;
+        base      = sent_total();
+        low_mark  = base + queued / 10;
+        high_mark = base + queued - queued / 10;
+        limit     = cycle + 20 * queued + 2000;
+        while (sent_total() < low_mark && cycle < limit) @(posedge core_clk);
+        start_cycle = cycle;
+        low_mark    = sent_total();
+        while (sent_total() < high_mark && cycle < limit) @(posedge core_clk);
+        end_cycle = cycle;
+        if (cycle >= limit || end_cycle == start_cycle) begin
+            fail($sformatf("%s: stream of %0d requests did not drain", phase_name, queued));
+            rate = 0.0;
+        end else begin
+            rate = real'(sent_total() - low_mark) / real'(end_cycle - start_cycle);
+        end
+    endtask
+
+    // ========================================================================
+    // opcodes
+    // ========================================================================
+
+    task automatic test_opcodes();
+        bit [31:0] data;
+        bit        response;
+        bit [39:0] word [PORTS][BANKS];
+        bit [11:0] unmapped [6] = '{12'h014, 12'h0F8, 12'h12C, 12'h1EC, 12'h200, 12'hFFC};
+
+        phase("registers after reset");
+        wait_cycles(40);
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_CTRL, 32'd1);
+        check_error_capture();
+        check_counters("after reset", 11'b100_1000_0001);
+        foreach (unmapped[index]) expect_register(unmapped[index], 32'd0);
+
+        ahb_write(REG_ID, 32'h0, response);
+        if (response) fail("write to ID answered ERROR");
+        ahb_write(REG_ERR_STATUS, 32'hFFFF_FFFF, response);
+        ahb_write(12'h104, 32'h1234_5678, response);
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_ERR_STATUS, 32'd0);
+        expect_register(12'h104, 32'd0);
+
+        for (int size = 0; size < 4; size++) begin
+            if (size == 2) continue;
+            ahb_read(REG_ID, data, response, 3'(size));
+            if (!response) fail($sformatf("read of size %0d not answered ERROR", size));
+            ahb_write(REG_CTRL, 32'd0, response, 3'(size));
+            if (!response) fail($sformatf("write of size %0d not answered ERROR", size));
+        end
+        expect_register(REG_CTRL, 32'd1);
+        begin
+            bit aborted;
+            u_ahb.transfer(1'b1, REG_CTRL, 32'd0, 3'd2, data, response, aborted, 1'b0);
+            if (aborted || response) fail("unselected transfer not answered OKAY");
+            u_ahb.transfer(1'b1, REG_CTRL, 32'd0, 3'd2, data, response, aborted, 1'b1, 2'b01);
+            if (aborted || response) fail("BUSY transfer not answered OKAY");
+            u_ahb.transfer(1'b0, REG_ID, 32'd0, 3'd2, data, response, aborted, 1'b1, 2'b11);
+            if (aborted || response || data != ID_VALUE) fail($sformatf("SEQ read of ID gave %h", data));
+        end
+        expect_register(REG_CTRL, 32'd1);
+
+        phase("plain operations and fetch-and-add on every port and bank");
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                word[port][bank] = word_address(bank, line_at(fresh_set(bank), 1), (port + bank) % 8);
+                prewarm(port, bank, word[port][bank][39:8]);
+            end
+        end
+        settle();
+        for (int step = 0; step < 7; step++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    case (step)
+                        0, 2, 4, 6: void'(send(port, OP_LOAD, word[port][bank]));
+                        1:          void'(send(port, OP_STORE, word[port][bank], fresh_value()));
+                        3:          void'(send(port, OP_FETCH_ADD, word[port][bank], 64'h0000_0100_0000_0011));
+                        default:    void'(send(port, OP_FETCH_ADD, word[port][bank], 64'hFFFF_FFFF_FFFF_FFFF));
+                    endcase
+                end
+            end
+        end
+        settle();
+
+        phase("synchronizing operations on every port and bank");
+        for (int step = 0; step < 10; step++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    bit [39:0] address;
+                    address = word[port][bank];
+                    case (step)
+                        0: void'(send(port, OP_STORE_FULL, address, fresh_value()));
+                        1: void'(send(port, OP_LOAD_FE, address));
+                        2: void'(send(port, OP_STORE_EF, address, fresh_value()));
+                        3: void'(send(port, OP_LOAD_FE, address));
+                        4: void'(send(port, OP_STORE_EMPTY, address, fresh_value()));
+                        5: void'(send(port, OP_LOAD, address));
+                        6: void'(send(port, OP_STORE_EF, address, fresh_value()));
+                        7: void'(send(port, OP_STORE_FULL, address, fresh_value()));
+                        8: void'(send(port, OP_LOAD_FE, address));
+                        default: void'(send(port, OP_LOAD, address));
+                    endcase
+                end
+            end
+        end
+        settle();
+
+        phase("undefined opcodes and misaligned addresses");
+        for (int opcode = 7; opcode < 16; opcode++) begin
+            void'(send(opcode % 4, 4'(opcode), word[opcode % 4][opcode % 4], fresh_value()));
+        end
+        for (int opcode = 0; opcode < 7; opcode++) begin
+            void'(send(opcode % 4, 4'(opcode), word[opcode % 4][(opcode + 1) % 4] | 40'(opcode + 1),
+                       fresh_value()));
+        end
+        settle();
+
+        phase("counter enable and clear");
+        write_ctrl(32'd0);
+        expect_register(REG_CTRL, 32'd0);
+        for (int port = 0; port < PORTS; port++) begin
+            void'(send(port, OP_LOAD, word[port][0]));
+            void'(send(port, OP_STORE_FULL, word[port][1], fresh_value()));
+            void'(send(port, OP_FETCH_ADD, word[port][2], 64'd5));
+            void'(send(port, 4'd12, word[port][3]));
+        end
+        settle();
+        check_counters("while counting is off", 11'b000_0000_1111);
+        write_ctrl(32'd1);
+        write_ctrl(32'd3);
+        expect_register(REG_CTRL, 32'd1);
+        check_counters("after clear", 11'b100_1000_0011);
+        write_ctrl(32'd5);
+        expect_register(REG_CTRL, 32'd1);
+        for (int port = 0; port < PORTS; port++) begin
+            void'(send(port, OP_LOAD_FE, word[port][1]));
+            void'(send(port, OP_LOAD, word[port][2]));
+        end
+        settle();
+    endtask
+
+    // ========================================================================
+    // sync
+    // ========================================================================
+
+    task automatic check_same_values(int readers [$], bit [63:0] written [$], string what);
+        bit [63:0] seen [$];
+        foreach (readers[index]) begin
+            int id;
+            id = readers[index];
+            if (sb.requests[id].state != ANSWERED) begin
+                fail($sformatf("%s: tag %h not answered", what, sb.requests[id].tag));
+                return;
+            end
+            if (sb.requests[id].status != ST_OK) begin
+                fail($sformatf("%s: tag %h status %0d", what, sb.requests[id].tag,
+                               sb.requests[id].status));
+            end
+            seen.push_back(sb.requests[id].response_data);
+        end
+        seen.sort();
+        written.sort();
+        if (seen != written) fail($sformatf("%s: values read are not the values written", what));
+    endtask
+
+    task automatic test_sync();
+        bit [39:0] fifo_word [BANKS];
+        bit [39:0] full_word [BANKS];
+        bit [39:0] hot_word  [BANKS];
+        bit [39:0] lock_word [BANKS];
+        bit [39:0] evict_word[BANKS];
+        bit [39:0] twice_word[BANKS];
+        bit [39:0] append_word[BANKS];
+        bit [39:0] filler    [BANKS];
+        int        waiter    [BANKS][2];
+        int        readers   [$];
+        bit [63:0] written   [$];
+
+        phase("parking and waking of both kinds, FIFO across ports");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(fresh_set(bank), 1);
+            fifo_word[bank]   = word_address(bank, line, 2);
+            full_word[bank]   = word_address(bank, line, 5);
+            hot_word[bank]    = word_address(bank, line, 7);
+            append_word[bank] = word_address(bank, line, 1);
+            filler[bank]      = word_address(bank, line_at(fresh_set(bank), 1), 0);
+            prewarm(bank, bank, line);
+            void'(send(bank, OP_STORE_FULL, full_word[bank], fresh_value()));
+        end
+        settle();
+        for (int round = 0; round < 3; round++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                void'(send((bank + round) % 4, OP_LOAD_FE, fifo_word[bank]));
+                void'(send((bank + round) % 4, OP_STORE_EF, full_word[bank], fresh_value()));
+            end
+            wait_cycles(24);
+        end
+        for (int round = 0; round < 4; round++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if (round < 3) void'(send((bank + 3) % 4, OP_STORE_EF, fifo_word[bank], fresh_value()));
+                void'(send((bank + 3) % 4, OP_LOAD_FE, full_word[bank]));
+            end
+            wait_cycles(24);
+        end
+        settle();
+
+        phase("16 LOAD_FE then 16 STORE_EF on one word, one port");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int index = 0; index < 16; index++) void'(send(bank, OP_LOAD_FE, hot_word[bank]));
+            for (int index = 0; index < 16; index++) begin
+                void'(send(bank, OP_STORE_EF, hot_word[bank], fresh_value()));
+            end
+        end
+        settle();
+
+        phase("16 LOAD_FE then 16 STORE_EF on one word from every port");
+        for (int pass = 0; pass < 2; pass++) begin
+            bit [39:0] shared;
+            int        bank;
+            bank = pass + 1;
+            readers.delete();
+            written.delete();
+            // the second pass starts on a line that is not cached
+            shared = word_address(bank, line_at(fresh_set(bank), 1), 3);
+            if (pass == 0) begin
+                prewarm(0, bank, shared[39:8]);
+                settle();
+            end
+            for (int index = 0; index < 4; index++) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    readers.push_back(send(port, OP_LOAD_FE, shared, 64'd0, FREE));
+                end
+            end
+            wait_cycles(40);
+            for (int index = 0; index < 4; index++) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    bit [63:0] value;
+                    value = fresh_value();
+                    written.push_back(value);
+                    void'(send(port, OP_STORE_EF, shared, value, FREE));
+                end
+            end
+            drain();
+            check_same_values(readers, written, "LOAD_FE from every port");
+        end
+
+        phase("appends in every cycle between wake and proceed");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            void'(send(bank, OP_LOAD_FE, append_word[bank]));
+        end
+        wait_cycles(30);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            void'(send((bank + 1) % 4, OP_STORE_EF, append_word[bank], fresh_value()));
+            for (int index = 0; index < 8; index++) begin
+                void'(send((bank + 2) % 4, OP_LOAD_FE, append_word[bank]));
+            end
+        end
+        wait_cycles(60);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int index = 0; index < 8; index++) begin
+                void'(send((bank + 1) % 4, OP_STORE_EF, append_word[bank], fresh_value()));
+            end
+        end
+        settle();
+
+        phase("woken waiter meets a fetch-and-add lock");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            lock_word[bank] = word_address(bank, line_at(fresh_set(bank), 1), 4);
+            prewarm(bank, bank, lock_word[bank][39:8]);
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            waiter[bank][0] = send(bank, OP_LOAD_FE, lock_word[bank], 64'd0, FREE);
+        end
+        wait_cycles(20);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            waiter[bank][1] = send(bank, OP_LOAD_FE, lock_word[bank], 64'd0, FREE);
+        end
+        wait_cycles(30);
+        begin
+            int        store_id [BANKS];
+            int        add_id   [BANKS];
+            bit [63:0] stored   [BANKS];
+            for (int bank = 0; bank < BANKS; bank++) begin
+                stored[bank]   = fresh_value();
+                store_id[bank] = send((bank + 1) % 4, OP_STORE_FULL, lock_word[bank], stored[bank], FREE);
+                add_id[bank]   = send((bank + 1) % 4, OP_FETCH_ADD, lock_word[bank], 64'd1000, FREE);
+            end
+            quiesce(60);
+            for (int bank = 0; bank < BANKS; bank++) begin
+                expect_value(store_id[bank], ST_OK, 64'd0, "STORE_FULL ahead of the lock");
+                expect_value(add_id[bank], ST_OK, stored[bank], "FETCH_ADD that takes the lock");
+                expect_value(waiter[bank][0], ST_OK, stored[bank] + 64'd1000,
+                             "head waiter woken before the lock");
+                if (sb.requests[waiter[bank][1]].state == ANSWERED) begin
+                    fail("second waiter answered with no second flip");
+                end
+            end
+            for (int bank = 0; bank < BANKS; bank++) begin
+                stored[bank] = fresh_value();
+                void'(send(bank, OP_STORE_EF, lock_word[bank], stored[bank], FREE));
+            end
+            drain();
+            for (int bank = 0; bank < BANKS; bank++) begin
+                expect_value(waiter[bank][1], ST_OK, stored[bank], "second waiter");
+            end
+        end
+
+        phase("woken waiter meets an eviction");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            evict_word[bank] = word_address(bank, line_at(fresh_set(bank), 1), 6);
+            prewarm(bank, bank, evict_word[bank][39:8]);
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            void'(send(bank, OP_LOAD_FE, evict_word[bank]));
+            void'(send(bank, OP_LOAD_FE, evict_word[bank]));
+        end
+        wait_cycles(30);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            int port;
+            port = (bank + 1) % 4;
+            void'(send(port, OP_STORE_FULL, evict_word[bank], fresh_value()));
+            for (int tag = 2; tag < 10; tag++) begin
+                void'(send(port, OP_STORE_EMPTY,
+                           word_address(bank, line_at(evict_word[bank][14:8], tag), 0), 64'd0));
+            end
+            for (int index = 0; index < 150; index++) begin
+                void'(send(port, OP_LOAD, word_address(bank, line_at(64 + index % 32, 30), index % 8)));
+            end
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            void'(send(bank, OP_STORE_EF, evict_word[bank], fresh_value()));
+        end
+        settle();
+
+        phase("second flip while the head is in replay");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            twice_word[bank] = word_address(bank, line_at(fresh_set(bank), 1), 0);
+            prewarm(bank, bank, twice_word[bank][39:8]);
+        end
+        settle();
+        begin
+            bit [63:0] full_values [BANKS][$];
+            for (int bank = 0; bank < BANKS; bank++) begin
+                waiter[bank][0] = send(bank, OP_LOAD_FE, twice_word[bank], 64'd0, FREE);
+            end
+            wait_cycles(10);
+            for (int bank = 0; bank < BANKS; bank++) begin
+                waiter[bank][1] = send(bank, OP_LOAD_FE, twice_word[bank], 64'd0, FREE);
+            end
+            wait_cycles(30);
+            for (int bank = 0; bank < BANKS; bank++) begin
+                int port;
+                port = (bank + 1) % 4;
+                full_values[bank].push_back(fresh_value());
+                void'(send(port, OP_STORE_FULL, twice_word[bank], full_values[bank][$], FREE));
+                void'(send(port, OP_STORE_EMPTY, twice_word[bank], fresh_value(), FREE));
+                full_values[bank].push_back(fresh_value());
+                void'(send(port, OP_STORE_FULL, twice_word[bank], full_values[bank][$], FREE));
+                for (int index = 0; index < 20; index++) begin
+                    void'(send(port, OP_LOAD, word_address(bank, filler[bank][39:8], index % 8)));
+                end
+            end
+            wait_cycles(40);
+            for (int bank = 0; bank < BANKS; bank++) begin
+                int port;
+                port = (bank + 1) % 4;
+                full_values[bank].push_back(fresh_value());
+                void'(send(port, OP_STORE_FULL, twice_word[bank], full_values[bank][$], FREE));
+                for (int index = 0; index < 20; index++) begin
+                    void'(send(port, OP_LOAD, word_address(bank, filler[bank][39:8], index % 8)));
+                end
+            end
+            quiesce(60);
+            for (int attempt = 0; attempt < 4; attempt++) begin
+                bit waiting;
+                waiting = 1'b0;
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    if (sb.requests[waiter[bank][0]].state != ANSWERED ||
+                        sb.requests[waiter[bank][1]].state != ANSWERED) begin
+                        waiting = 1'b1;
+                        full_values[bank].push_back(fresh_value());
+                        void'(send((bank + 1) % 4, OP_STORE_EMPTY, twice_word[bank], 64'd0, FREE));
+                        void'(send((bank + 1) % 4, OP_STORE_FULL, twice_word[bank],
+                                   full_values[bank][$], FREE));
+                    end
+                end
+                if (!waiting) break;
+                quiesce(60);
+            end
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bit [63:0] first;
+                bit [63:0] second;
+                if (sb.requests[waiter[bank][0]].state != ANSWERED ||
+                    sb.requests[waiter[bank][1]].state != ANSWERED) begin
+                    fail($sformatf("bank %0d: a waiter is left after repeated flips", bank));
+                    continue;
+                end
+                first  = sb.requests[waiter[bank][0]].response_data;
+                second = sb.requests[waiter[bank][1]].response_data;
+                if (!(first inside {full_values[bank]}) || !(second inside {full_values[bank]}) ||
+                    first == second) begin
+                    fail($sformatf("bank %0d: waiters read %h and %h", bank, first, second));
+                end
+            end
+        end
+        settle();
+
+        // The STORE_EMPTY passes the entry mux the cycle after the STORE_FULL,
+        // before the woken head can, so the head finds its bit wrong and stays.
+        phase("woken waiter finds its bit wrong again");
+        begin
+            bit [39:0] word   [BANKS];
+            bit [63:0] second [BANKS];
+            int        head   [BANKS];
+            for (int bank = 0; bank < BANKS; bank++) begin
+                word[bank] = word_address(bank, line_at(fresh_set(bank), 1), 5);
+                prewarm(bank, bank, word[bank][39:8]);
+            end
+            settle();
+            for (int bank = 0; bank < BANKS; bank++) begin
+                head[bank] = send(bank, OP_LOAD_FE, word[bank], 64'd0, FREE);
+            end
+            wait_cycles(30);
+            for (int bank = 0; bank < BANKS; bank++) begin
+                int port;
+                port = (bank + 1) % 4;
+                void'(send(port, OP_STORE_FULL, word[bank], fresh_value(), FREE));
+                void'(send(port, OP_STORE_EMPTY, word[bank], fresh_value(), FREE));
+            end
+            quiesce(60);
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if (sb.requests[head[bank]].state == ANSWERED) begin
+                    fail($sformatf("bank %0d: head answered although its word was emptied first", bank));
+                end
+                second[bank] = fresh_value();
+                void'(send((bank + 1) % 4, OP_STORE_FULL, word[bank], second[bank], FREE));
+            end
+            settle();
+            for (int bank = 0; bank < BANKS; bank++) begin
+                expect_value(head[bank], ST_OK, second[bank], "head woken twice");
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // fetch_add
+    // ========================================================================
+
+    task automatic test_fetch_add();
+        localparam bit [63:0] STEP = 64'h0000_0001_0000_0003;
+        bit [39:0] counter_word;
+        bit [39:0] parked [$];
+        int        adds [$];
+        bit [63:0] old_values [$];
+        real       rate;
+
+        phase("hot counter of 64 threads");
+        counter_word = word_address(0, line_at(fresh_set(0), 1), 1);
+        for (int thread = 0; thread < 16; thread++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                adds.push_back(send(port, OP_FETCH_ADD, counter_word, STEP, FREE));
+            end
+        end
+        drain();
+        foreach (adds[index]) begin
+            if (sb.requests[adds[index]].status != ST_OK) fail("hot counter: status not OK");
+            old_values.push_back(sb.requests[adds[index]].response_data);
+        end
+        old_values.sort();
+        foreach (old_values[index]) begin
+            if (old_values[index] != STEP * 64'(index)) begin
+                fail($sformatf("hot counter: old value %0d is %h, expected %h", index,
+                               old_values[index], STEP * 64'(index)));
+                break;
+            end
+        end
+        begin
+            int final_id;
+            final_id = send(1, OP_LOAD, counter_word, 64'd0, FREE);
+            drain();
+            expect_value(final_id, ST_OK, STEP * 64, "hot counter total");
+        end
+        $display("hot counter: %0d DRAM reads for 64 FETCH_ADD", dram_reads_of(0, key_of(counter_word)));
+        if (dram_reads_of(0, key_of(counter_word)) > 9) begin
+            fail($sformatf("hot counter: %0d DRAM reads, so FETCH_ADDs were not combined",
+                           dram_reads_of(0, key_of(counter_word))));
+        end
+
+        phase("requests parked on a lock");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [39:0] plain_word;
+            bit [39:0] sync_word;
+            plain_word = word_address(bank, line_at(fresh_set(bank), 1), 2);
+            sync_word  = word_address(bank, line_at(fresh_set(bank), 1), 3);
+            prewarm(bank, bank, sync_word[39:8]);
+            void'(send(bank, OP_STORE, plain_word, fresh_value()));
+            void'(send(bank, OP_FETCH_ADD, plain_word, 64'd5));
+            void'(send(bank, OP_LOAD, plain_word));
+            void'(send(bank, OP_STORE, plain_word, fresh_value()));
+            void'(send(bank, OP_FETCH_ADD, plain_word, 64'd1));
+            void'(send(bank, OP_FETCH_ADD, plain_word, 64'd2));
+            void'(send(bank, OP_LOAD, plain_word));
+            void'(send(bank, OP_FETCH_ADD, sync_word, 64'd7));
+            void'(send(bank, OP_LOAD_FE, sync_word));
+            void'(send(bank, OP_STORE_EF, sync_word, fresh_value()));
+        end
+        settle();
+
+        phase("100 parked addresses and sustained FETCH_ADD");
+        for (int line = 0; line < 13; line++) begin
+            bit [31:0] line_number;
+            line_number = line_at(fresh_set(1), 1);
+            prewarm(1, 1, line_number);
+            for (int word = 0; word < 8; word++) begin
+                if (parked.size() < 100) parked.push_back(word_address(1, line_number, word));
+            end
+        end
+        settle();
+        foreach (parked[index]) void'(send(1, OP_LOAD_FE, parked[index]));
+        quiesce(40);
+        for (int index = 0; index < 250; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                int bank;
+                bank = (port + index) % 4;
+                void'(send(port, OP_FETCH_ADD,
+                           word_address(bank, 32'h0010_0000 + 32'(index), port * 2), 64'(index + 1)));
+            end
+        end
+        measure_rate(1000, rate);
+        $display("FIGURE fetch_add_parked_requests_per_cycle %0.3f", rate);
+        if (rate < 3.2) fail($sformatf("sustained FETCH_ADD at %0.3f requests per cycle", rate));
+        settle();
+        foreach (parked[index]) void'(send(2, OP_STORE_EF, parked[index], fresh_value()));
+        settle();
+
+        phase("a request meets the release of a lock");
+        fork
+            release_sweep(0);
+            release_sweep(1);
+            release_sweep(2);
+            release_sweep(3);
+        join
+        settle();
+    endtask
+
+    // FETCH_ADD then LOAD or STORE to the same word, the second one placed at
+    // every distance around the return of the read.  Trials overlap, each on
+    // its own word.
+    task automatic release_sweep(int port);
+        bit [39:0] words [$];
+        for (int distance = 32 + port; distance <= 64; distance += 4) begin
+            bit [39:0] address;
+            address = word_address(port, 32'h0020_0000 + 32'(distance), 5);
+            words.push_back(address);
+            void'(send(port, OP_FETCH_ADD, address, 64'd3));
+            wait_cycles(distance);
+            if (distance % 8 < 4) void'(send(port, OP_LOAD, address));
+            else void'(send(port, OP_STORE, address, fresh_value()));
+            wait_cycles(8);
+        end
+        wait_cycles(120);
+        foreach (words[index]) void'(send(port, OP_LOAD, words[index]));
+    endtask
+
+    // ========================================================================
+    // hazards
+    // ========================================================================
+
+    task automatic test_hazards();
+        bit [39:0] first_word [PORTS];
+
+        phase("requests in the first cycle after reset");
+        for (int port = 0; port < PORTS; port++) begin
+            first_word[port] = word_address(port, line_at(fresh_set(port), 1), port);
+        end
+        void'(send(0, OP_LOAD_FE, first_word[0]));
+        void'(send(1, OP_STORE_FULL, first_word[1], fresh_value()));
+        void'(send(1, OP_LOAD_FE, first_word[1]));
+        void'(send(2, OP_STORE, first_word[2], fresh_value()));
+        void'(send(2, OP_LOAD, first_word[2]));
+        void'(send(3, OP_FETCH_ADD, first_word[3], 64'd4));
+        void'(send(3, OP_LOAD, first_word[3]));
+        settle();
+        void'(send(3, OP_STORE_EF, first_word[0], fresh_value()));
+        settle();
+
+        phase("pairs on one word, line and set at distances 1 to 4");
+        fork
+            distance_pairs(0);
+            distance_pairs(1);
+            distance_pairs(2);
+            distance_pairs(3);
+        join
+        settle();
+
+        phase("fill that replaces a line against requests to the resident lines");
+        fork
+            fill_sweep(0);
+            fill_sweep(1);
+            fill_sweep(2);
+            fill_sweep(3);
+        join
+        settle();
+
+        phase("requests meeting a fill's install");
+        fork
+            install_sweep(0);
+            install_sweep(1);
+            install_sweep(2);
+            install_sweep(3);
+        join
+        settle();
+        check_install_sweep();
+
+        phase("wait-table changes two requests apart");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            bit [39:0] unrelated;
+            line      = line_at(fresh_set(bank), 1);
+            unrelated = word_address(bank, line_at(fresh_set(bank), 1), 0);
+            prewarm(bank, bank, line);
+            void'(send(bank, OP_STORE, unrelated, fresh_value()));
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            bit [39:0] unrelated;
+            line      = line_at(next_set[bank] - 2, 1);
+            unrelated = word_address(bank, line_at(next_set[bank] - 1, 1), 0);
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, 0)));
+            void'(send(bank, OP_LOAD, unrelated));
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, 0), fresh_value()));
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, 1)));
+            void'(send(bank, OP_LOAD, unrelated));
+            void'(send(bank, OP_LOAD, unrelated));
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, 1), fresh_value()));
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, 2)));
+            void'(send(bank, OP_LOAD, unrelated));
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, 3)));
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, 4), fresh_value()));
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, 5)));
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, 6)));
+        end
+        wait_cycles(40);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(next_set[bank] - 2, 1);
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, 3), fresh_value()));
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, 2), fresh_value()));
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, 6), fresh_value()));
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, 5), fresh_value()));
+        end
+        settle();
+    endtask
+
+    // Send two requests with distance - 1 idle cycles between them.
+    task automatic send_pair(int port, bit [3:0] first_opcode, bit [39:0] first_address,
+                             bit [3:0] second_opcode, bit [39:0] second_address, int distance);
+        void'(send(port, first_opcode, first_address, fresh_value()));
+        wait_cycles(distance);
+        void'(send(port, second_opcode, second_address, fresh_value()));
+        wait_cycles(12);
+    endtask
+
+    task automatic distance_pairs(int port);
+        int        bank;
+        bit [31:0] lines [8][4];
+        bit [31:0] second_lines [8][4];
+        bank = port;
+        for (int distance = 1; distance <= 4; distance++) begin
+            for (int variant = 0; variant < 8; variant++) begin
+                int set;
+                set = fresh_set(bank);
+                lines[variant][distance - 1]        = line_at(set, 1);
+                second_lines[variant][distance - 1] = line_at(set, 2);
+                // variants 5 and 6 start with the first line not cached
+                if (variant != 5 && variant != 6) prewarm(port, bank, lines[variant][distance - 1]);
+                if (variant == 4 || variant == 6) prewarm(port, bank, second_lines[variant][distance - 1]);
+            end
+        end
+        wait_cycles(200);
+        for (int distance = 1; distance <= 4; distance++) begin
+            bit [39:0] x;
+            bit [39:0] y;
+            for (int variant = 0; variant < 8; variant++) begin
+                x = word_address(bank, lines[variant][distance - 1], 0);
+                y = word_address(bank, second_lines[variant][distance - 1], 0);
+                case (variant)
+                    0, 5: send_pair(port, OP_STORE_EF, x, OP_STORE_EF, x, distance);
+                    1:    send_pair(port, OP_LOAD_FE, x, OP_STORE_EF, x, distance);
+                    2:    send_pair(port, OP_STORE_FULL, x, OP_LOAD_FE, x, distance);
+                    3:    send_pair(port, OP_STORE_FULL, x, OP_STORE_FULL, x + 40'd8, distance);
+                    4, 6: send_pair(port, OP_STORE_FULL, x, OP_STORE_FULL, y, distance);
+                    default: send_pair(port, OP_LOAD_FE, x, OP_LOAD_FE, x, distance);
+                endcase
+            end
+        end
+        wait_cycles(150);
+        for (int distance = 1; distance <= 4; distance++) begin
+            for (int variant = 0; variant < 8; variant++) begin
+                bit [39:0] x;
+                bit [39:0] y;
+                x = word_address(bank, lines[variant][distance - 1], 0);
+                y = word_address(bank, second_lines[variant][distance - 1], 0);
+                case (variant)
+                    0, 5: begin
+                        void'(send(port, OP_LOAD_FE, x));
+                        void'(send(port, OP_LOAD_FE, x));
+                    end
+                    3: begin
+                        void'(send(port, OP_LOAD_FE, x));
+                        void'(send(port, OP_LOAD_FE, x + 40'd8));
+                    end
+                    4, 6: begin
+                        void'(send(port, OP_LOAD_FE, x));
+                        void'(send(port, OP_LOAD_FE, y));
+                    end
+                    7: begin
+                        void'(send(port, OP_STORE_EF, x, fresh_value()));
+                        void'(send(port, OP_STORE_EF, x, fresh_value()));
+                    end
+                    default: void'(send(port, OP_LOAD, x));
+                endcase
+            end
+        end
+    endtask
+
+    // Cases from the protocol models, placed around a fill's install: a
+    // FETCH_ADD that takes the lock of a word whose STORE_FULL waits on the
+    // fill (the STORE_FULL must be woken again by the release), and a
+    // STORE_FULL to a line three or so behind its own fill (one fill only).
+    bit [39:0] race_word    [4][6];
+    bit [39:0] race_line    [4][6];
+    bit [63:0] race_value   [4][6];
+    int        race_add     [4][6];
+
+    task automatic install_sweep(int port);
+        int bank;
+        bank = port;
+        for (int trial = 0; trial < 6; trial++) begin
+            int distance;
+            distance = 20 + 4 * trial + port;
+            race_word[port][trial]  = word_address(bank, line_at(fresh_set(bank), 1), 1);
+            race_line[port][trial]  = word_address(bank, line_at(fresh_set(bank), 1), 0);
+            race_value[port][trial] = fresh_value();
+            void'(send(port, OP_STORE_FULL, race_word[port][trial], race_value[port][trial], FREE));
+            void'(send(port, OP_LOAD_FE, race_line[port][trial] + 40'd8));
+            wait_cycles(distance);
+            race_add[port][trial] = send(port, OP_FETCH_ADD, race_word[port][trial], 64'd7, FREE);
+            void'(send(port, OP_STORE_FULL, race_line[port][trial], fresh_value()));
+            wait_cycles(60 - distance);
+        end
+    endtask
+
+    task automatic check_install_sweep();
+        int loads [4][6];
+        int first;
+        first = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            for (int trial = 0; trial < 6; trial++) begin
+                loads[port][trial] = send(port, OP_LOAD, race_word[port][trial], 64'd0, FREE);
+                void'(send(port, OP_STORE_EF, race_line[port][trial] + 40'd8, fresh_value()));
+                void'(send(port, OP_LOAD_FE, race_line[port][trial]));
+            end
+        end
+        settle();
+        for (int port = 0; port < PORTS; port++) begin
+            for (int trial = 0; trial < 6; trial++) begin
+                bit [63:0] old;
+                bit [63:0] stored;
+                old    = sb.requests[race_add[port][trial]].response_data;
+                stored = race_value[port][trial];
+                // the FETCH_ADD goes first or second, and the word shows which
+                if (old == 64'd0) first++;
+                if (old == 64'd0) expect_value(loads[port][trial], ST_OK, stored, "STORE_FULL after the lock");
+                else if (old == stored) expect_value(loads[port][trial], ST_OK, stored + 64'd7, "STORE_FULL before the lock");
+                else fail($sformatf("port %0d trial %0d: FETCH_ADD read %h", port, trial, old));
+                if (dram_fills_of(port, race_line[port][trial][39:8]) != 1) begin
+                    fail($sformatf("bank %0d line %h filled %0d times", port, race_line[port][trial][39:8],
+                                   dram_fills_of(port, race_line[port][trial][39:8])));
+                end
+            end
+        end
+        $display("install sweep: %0d of 24 FETCH_ADDs took the lock ahead of the STORE_FULL", first);
+    endtask
+
+    // Four resident lines of one set are full.  A fifth line's fill is
+    // started, and the resident lines are read at a swept distance so that
+    // one of them meets the victim's replacement.
+    task automatic fill_sweep(int port);
+        int        bank;
+        bit [31:0] sets [$];
+        bank = port;
+        for (int trial = 0; trial < 8; trial++) begin
+            int set;
+            set = fresh_set(bank);
+            sets.push_back(line_at(set, 0));
+            for (int way = 1; way <= 4; way++) begin
+                void'(send(port, OP_STORE_FULL, word_address(bank, line_at(set, way), 0), fresh_value()));
+            end
+        end
+        wait_cycles(150);
+        foreach (sets[trial]) begin
+            int offset;
+            offset = 20 + 2 * trial + port % 2;
+            void'(send(port, OP_STORE_EMPTY, word_address(bank, sets[trial] | 32'(5 << 7), 0),
+                       fresh_value()));
+            wait_cycles(offset);
+            for (int way = 1; way <= 4; way++) begin
+                void'(send(port, OP_LOAD_FE, word_address(bank, sets[trial] | 32'(way << 7), 0)));
+            end
+            wait_cycles(70 - offset);
+        end
+        wait_cycles(100);
+        foreach (sets[trial]) begin
+            for (int way = 1; way <= 5; way++) begin
+                void'(send(port, OP_STORE_EF, word_address(bank, sets[trial] | 32'(way << 7), 0),
+                           fresh_value()));
+                void'(send(port, OP_LOAD_FE, word_address(bank, sets[trial] | 32'(way << 7), 0)));
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // nack
+    // ========================================================================
+
+    task automatic test_nack();
+        bit [39:0] table_words [$];
+        bit [39:0] spare;
+        int        released;
+
+        // a short round trip keeps the fills of this run quick
+        set_latency(12);
+
+        // Every entry but the reserved one holds a FULL list, and the waiter
+        // slots beyond them hold second waiters, so that both limits are met.
+        phase("wait table full of cached FULL waiters");
+        if (WAIT_ENTRIES > WAITER_SLOTS) fail("the nack run needs WAIT_ENTRIES <= 128");
+        for (int line = 0; line < (WAIT_ENTRIES + 7) / 8; line++) begin
+            bit [31:0] line_number;
+            line_number = line_at(fresh_set(2), 1);
+            prewarm(2, 2, line_number);
+            for (int word = 0; word < 8; word++) table_words.push_back(word_address(2, line_number, word));
+        end
+        settle();
+        for (int index = 0; index < WAIT_ENTRIES - 1; index++) begin
+            void'(send(2, OP_LOAD_FE, table_words[index]));
+        end
+        settle();
+        spare = table_words[WAIT_ENTRIES - 1];
+        void'(send(2, OP_LOAD_FE, spare));
+        for (int index = 0; index < WAITER_SLOTS - WAIT_ENTRIES; index++) begin
+            void'(send(2, OP_LOAD_FE, table_words[index]));
+        end
+        settle();
+        void'(send(2, OP_LOAD_FE, table_words[WAITER_SLOTS - WAIT_ENTRIES]));
+        settle();
+        for (int retry = 0; retry < 2; retry++) begin
+            void'(send(2, OP_LOAD_FE, spare));
+            settle();
+        end
+        released = WAITER_SLOTS - WAIT_ENTRIES + 1;
+        void'(send(0, OP_STORE_EF, table_words[released], fresh_value()));
+        settle();
+        void'(send(2, OP_LOAD_FE, spare));
+        void'(send(2, OP_LOAD_FE, table_words[0]));
+        settle();
+        for (int index = 0; index < WAIT_ENTRIES; index++) begin
+            if (index != released) void'(send(1, OP_STORE_EF, table_words[index], fresh_value()));
+        end
+        settle();
+        for (int index = 0; index < WAITER_SLOTS - WAIT_ENTRIES; index++) begin
+            void'(send(1, OP_STORE_EF, table_words[index], fresh_value()));
+        end
+        settle();
+
+        phase("64 LOAD_FE misses fill the read tracker ahead of plain loads");
+        set_latency(64);
+        begin
+            bit [39:0] misses [$];
+            bit [39:0] plain  [$];
+            for (int index = 0; index < 64; index++) begin
+                int set;
+                set = fresh_set(1);
+                misses.push_back(word_address(1, line_at(set, 1), index % 8));
+                plain.push_back(word_address(1, line_at(set, 9), (index + 3) % 8));
+                void'(send(1, OP_STORE, plain[$], fresh_value()));
+            end
+            settle();
+            foreach (misses[index]) void'(send(1, OP_LOAD_FE, misses[index]));
+            foreach (plain[index]) void'(send(1, OP_LOAD, plain[index]));
+            settle();
+            foreach (misses[index]) void'(send(1, OP_STORE_EF, misses[index], fresh_value()));
+            settle();
+        end
+        set_latency(12);
+
+        // Lines are parked two at a time and the last two alone.  Whether a
+        // fill's entry still counts while its last waiter moves off it is
+        // free, so the last park and the NACK after it go to a cached line.
+        // Waiters replayed from a fill move to their words without touching
+        // a pin, several cycles each, so the quiet window covers all sixteen.
+        phase("every entry held by FULL waiters of one set");
+        begin
+            int        set;
+            int        lines;
+            bit [39:0] waiting [$];
+            set = fresh_set(3);
+            lines = (WAIT_ENTRIES + 7) / 8;
+            for (int tag = 1; tag <= lines; tag++) begin
+                for (int word = 0; word < 8; word++) begin
+                    int index;
+                    index = (tag - 1) * 8 + word;
+                    waiting.push_back(word_address(3, line_at(set, tag), word));
+                    if (index < WAIT_ENTRIES - 2) void'(send(3, OP_LOAD_FE, waiting[$]));
+                end
+                if (tag % 2 == 0 || tag >= lines - 1) settle(150);
+            end
+            void'(send(3, OP_LOAD_FE, waiting[WAIT_ENTRIES - 2]));
+            void'(send(3, OP_LOAD_FE, waiting[WAIT_ENTRIES - 1]));
+            settle();
+
+            // a store to a line that is not cached still gets its fill
+            void'(send(0, OP_STORE_EF, waiting[3], fresh_value()));
+            settle();
+            for (int index = 8; index < 18; index++) begin
+                void'(send(0, OP_STORE_EF, waiting[index], fresh_value()));
+                settle();
+            end
+            void'(send(3, OP_LOAD_FE, waiting[WAIT_ENTRIES - 1]));
+            settle();
+            for (int tag = 3; tag <= lines; tag++) begin
+                for (int word = 0; word < 8; word++) begin
+                    int index;
+                    index = (tag - 1) * 8 + word;
+                    if (index >= 18 && index < WAIT_ENTRIES) begin
+                        void'(send(0, OP_STORE_EF, waiting[index], fresh_value()));
+                    end
+                end
+                // each release parks on a fill, so the first batch must fit the free slots
+                if (tag % 2 == 1 || tag == lines) settle();
+            end
+            for (int word = 0; word < 8; word++) begin
+                if (word != 3) void'(send(0, OP_STORE_EF, waiting[word], fresh_value()));
+            end
+            settle();
+        end
+    endtask
+
+    // ========================================================================
+    // ecc
+    // ========================================================================
+
+    task automatic test_ecc();
+        bit [39:0] words [BANKS];
+        bit [63:0] values [BANKS];
+        localparam bit [71:0] SINGLE      = 72'd1 << 17;
+        localparam bit [71:0] CHECK_BIT   = 72'd1 << 66;
+        localparam bit [71:0] DOUBLE      = (72'd1 << 3) | (72'd1 << 40);
+        localparam bit [71:0] CHECK_PAIR  = (72'd1 << 64) | (72'd1 << 65);
+
+        phase("words for error injection");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            words[bank]  = word_address(bank, line_at(fresh_set(bank), 1), 2);
+            values[bank] = fresh_value();
+            void'(send(bank, OP_STORE, words[bank], values[bank]));
+        end
+        settle();
+
+        phase("single error on a LOAD and the error capture");
+        inject_return(2, key_of(words[2]), SINGLE);
+        void'(send(2, OP_LOAD, words[2]));
+        settle();
+        check_error_capture();
+        void'(send(2, OP_LOAD, words[2]));
+        inject_return(0, key_of(words[0]), DOUBLE);
+        void'(send(0, OP_LOAD, words[0]));
+        settle();
+        check_error_capture();
+        void'(send(0, OP_LOAD, words[0]));
+        settle();
+
+        phase("capture released, check-bit errors");
+        write_ctrl(32'd5);
+        check_error_capture();
+        inject_return(1, key_of(words[1]), CHECK_BIT);
+        void'(send(1, OP_LOAD, words[1]));
+        settle();
+        check_error_capture();
+        inject_return(3, key_of(words[3]), CHECK_PAIR);
+        void'(send(3, OP_LOAD, words[3]));
+        settle();
+        write_ctrl(32'd5);
+
+        // every bit of the codeword, one LOAD each
+        phase("single errors on each of the 72 bits");
+        for (int bit_index = 0; bit_index < 72; bit_index++) begin
+            int bank;
+            bank = bit_index % 4;
+            inject_return(bank, key_of(words[bank]), 72'd1 << bit_index);
+            void'(send(bank, OP_LOAD, words[bank]));
+            if (bank == 3) wait_cycles(2);
+        end
+        for (int pair = 0; pair < 8; pair++) begin
+            int bank;
+            bank = pair % 4;
+            inject_return(bank, key_of(words[bank]), (72'd1 << (pair * 9)) | (72'd1 << (pair * 9 + 4)));
+            void'(send(bank, OP_LOAD, words[bank]));
+        end
+        settle();
+        write_ctrl(32'd5);
+
+        phase("errors on LOAD_FE");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [39:0] address;
+            address = word_address(bank, line_at(fresh_set(bank), 1), 5);
+            void'(send(bank, OP_STORE_FULL, address, fresh_value()));
+            void'(send(bank, OP_STORE_FULL, address + 40'd8, fresh_value()));
+            inject_return(bank, key_of(address), SINGLE << bank);
+            inject_return(bank, key_of(address + 40'd8), DOUBLE << bank);
+            void'(send(bank, OP_LOAD_FE, address));
+            void'(send(bank, OP_LOAD_FE, address + 40'd8));
+        end
+        settle();
+
+        phase("errors on FETCH_ADD returns and the LOAD after them");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [39:0] corrected;
+            bit [39:0] uncorrectable;
+            corrected     = word_address(bank, line_at(fresh_set(bank), 1), 1);
+            uncorrectable = word_address(bank, line_at(fresh_set(bank), 1), 6);
+            void'(send(bank, OP_STORE, corrected, fresh_value()));
+            void'(send(bank, OP_STORE, uncorrectable, fresh_value()));
+            inject_return(bank, key_of(corrected), SINGLE << (bank * 9));
+            inject_return(bank, key_of(uncorrectable), DOUBLE << bank);
+            void'(send(bank, OP_FETCH_ADD, corrected, 64'd77));
+            void'(send(bank, OP_FETCH_ADD, uncorrectable, 64'd77));
+            void'(send(bank, OP_LOAD, corrected));
+            void'(send(bank, OP_LOAD, uncorrectable));
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [39:0] uncorrectable;
+            uncorrectable = word_address(bank, line_at(next_set[bank] - 1, 1), 6);
+            void'(send(bank, OP_LOAD, uncorrectable));
+            void'(send(bank, OP_STORE, uncorrectable, fresh_value()));
+            void'(send(bank, OP_LOAD, uncorrectable));
+        end
+        settle();
+
+        phase("error stored in memory");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            corrupt_stored(bank, key_of(words[bank]), 72'd1 << (60 - bank));
+            void'(send(bank, OP_LOAD, words[bank]));
+            void'(send(bank, OP_LOAD, words[bank]));
+        end
+        settle();
+
+        phase("uncorrectable return shared by combined FETCH_ADDs");
+        begin
+            bit [39:0] shared;
+            bit [63:0] value;
+            int        adds [$];
+            shared = word_address(3, line_at(fresh_set(3), 1), 4);
+            value  = fresh_value();
+            void'(send(0, OP_STORE, shared, value));
+            settle();
+            inject_return(3, key_of(shared), DOUBLE);
+            for (int index = 0; index < 3; index++) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    adds.push_back(send(port, OP_FETCH_ADD, shared, 64'd1, FREE));
+                end
+            end
+            adds.push_back(send(1, OP_LOAD, shared, 64'd0, FREE));
+            drain();
+            foreach (adds[index]) begin
+                expect_value(adds[index], ST_ECC_UNCORRECTABLE, value ^ DOUBLE[63:0],
+                             "combined FETCH_ADD on an uncorrectable word");
+            end
+        end
+
+        phase("last capture");
+        write_ctrl(32'd5);
+        inject_return(1, key_of(words[1]), DOUBLE << 7);
+        void'(send(1, OP_LOAD, words[1]));
+        settle();
+    endtask
+
+    // ========================================================================
+    // credits
+    // ========================================================================
+
+    function automatic bit [39:0] private_word(int port, int bank, int index);
+        return word_address(bank, line_at(96 + port * 4 + index / 8, 3), index % 8);
+    endfunction
+
+    task automatic test_credits();
+        real rate;
+        real slowest;
+
+        phase("private words");
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                for (int index = 0; index < 8; index++) begin
+                    void'(send(port, OP_STORE, private_word(port, bank, index), fresh_value()));
+                end
+            end
+        end
+        settle();
+
+        phase("response credits withheld on port 0 at full load");
+        hold_credits[0] = 1'b1;
+        for (int index = 0; index < 300; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                int bank;
+                bank = (port + index) % 4;
+                if (index % 3 == 2) void'(send(port, OP_STORE, private_word(port, bank, index % 8), fresh_value()));
+                else void'(send(port, OP_LOAD, private_word(port, bank, index % 8)));
+            end
+        end
+        wait_cycles(300);
+        hold_credits[0] = 1'b0;
+        settle();
+
+        phase("response credits withheld on every port");
+        foreach (hold_credits[port]) hold_credits[port] = 1'b1;
+        for (int index = 0; index < 200; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_LOAD, private_word(port, (port + index) % 4, index % 8)));
+            end
+        end
+        wait_cycles(200);
+        foreach (hold_credits[port]) hold_credits[port] = 1'b0;
+        settle();
+
+        phase("port p to bank p at full rate with a fill every 20 requests");
+        for (int index = 0; index < 600; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                if (index % 20 == 19) begin
+                    void'(send(port, OP_STORE_EMPTY,
+                               word_address(port, line_at(fresh_set(port), 1), 0), fresh_value()));
+                end else if (index % 2 == 0) begin
+                    void'(send(port, OP_LOAD, private_word(port, port, index % 8)));
+                end else begin
+                    void'(send(port, OP_STORE, private_word(port, port, (index + 3) % 8), fresh_value()));
+                end
+            end
+        end
+        measure_rate(2400, rate);
+        slowest = rate / 4.0;
+        $display("FIGURE port_to_bank_requests_per_cycle %0.3f", slowest);
+        if (slowest < 0.9) fail($sformatf("port to bank rate %0.3f per port", slowest));
+        settle();
+    endtask
+
+    // ========================================================================
+    // core_reset
+    // ========================================================================
+
+    task automatic core_reset_round(int round, bit [39:0] known [PORTS][BANKS]);
+        bit [31:0] register_value;
+        bit        response;
+        bit        aborted;
+
+        phase($sformatf("traffic before core reset %0d", round));
+        hold_credits[round == 0 ? 1 : 3] = 1'b1;
+        for (int index = 0; index < 200; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                int        bank;
+                bit [39:0] address;
+                bank    = (port + index) % 4;
+                address = word_address(bank, line_at(110 + port, 4 + round), index % 8);
+                case (index % 5)
+                    0: void'(send(port, OP_STORE, address, fresh_value(), FREE));
+                    1: void'(send(port, OP_LOAD, address, 64'd0, FREE));
+                    2: void'(send(port, OP_STORE_EF, address, fresh_value(), FREE));
+                    3: void'(send(port, OP_FETCH_ADD, address, 64'd1, FREE));
+                    default: void'(send(port, OP_LOAD_FE, address, 64'd0, FREE));
+                endcase
+            end
+        end
+        wait_cycles(120);
+
+        phase($sformatf("core reset %0d", round));
+        if (round == 0) begin
+            router_offset = '{0, 4, 8, 10};
+            dram_offset   = '{10, 7, 3, 0};
+        end else begin
+            router_offset = '{10, 6, 0, 3};
+            dram_offset   = '{0, 2, 9, 10};
+        end
+        fork
+            pulse_core_reset(24);
+            begin
+                wait_cycles(4);
+                u_ahb.transfer(1'b0, 12'h100, 32'd0, 3'd2, register_value, response, aborted);
+                if (aborted || response || register_value != 32'd0) begin
+                    fail($sformatf("counter read during the core reset: aborted %b, response %b, data %h",
+                                   aborted, response, register_value));
+                end
+            end
+        join
+
+        phase($sformatf("first accesses after core reset %0d", round));
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                void'(send(port, OP_LOAD, known[port][bank]));
+            end
+            void'(send(port, OP_STORE_EF, word_address(port, line_at(fresh_set(port), 1), 1), fresh_value()));
+            void'(send(port, OP_FETCH_ADD, known[port][port], 64'd10));
+            void'(send(port, OP_LOAD, known[port][port]));
+        end
+        settle(80);
+        check_links($sformatf("after core reset %0d", round));
+        check_counters($sformatf("after core reset %0d", round), 11'b000_1000_0111);
+        check_error_capture();
+    endtask
+
+    task automatic test_core_reset();
+        bit [39:0] known [PORTS][BANKS];
+
+        phase("words written before any reset");
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                known[port][bank] = word_address(bank, line_at(fresh_set(bank), 1), port);
+                void'(send(port, OP_STORE, known[port][bank], fresh_value()));
+            end
+        end
+        settle();
+        core_reset_round(0, known);
+        core_reset_round(1, known);
+    endtask
+
+    // ========================================================================
+    // fabric_reset
+    // ========================================================================
+
+    task automatic fabric_traffic(int port);
+        for (int index = 0; index < 400; index++) begin
+            int        bank;
+            bit [39:0] address;
+            bank    = (port + index) % 4;
+            address = word_address(bank, line_at(100 + port, 1), (index / 16) % 8);
+            case ((index / 4) % 4)
+                0: void'(send(port, OP_STORE, address, fresh_value()));
+                1: void'(send(port, OP_LOAD, address));
+                2: void'(send(port, OP_FETCH_ADD, address, 64'd3));
+                default: void'(send(port, OP_LOAD, address));
+            endcase
+            wait_cycles(2);
+        end
+    endtask
+
+    task automatic test_fabric_reset();
+        bit [31:0] data;
+        bit        response;
+        bit        aborted;
+
+        phase("fabric reset in mid-traffic");
+        fork
+            fabric_traffic(0);
+            fabric_traffic(1);
+            fabric_traffic(2);
+            fabric_traffic(3);
+            begin
+                for (int index = 0; index < 6; index++) begin
+                    u_ahb.transfer(1'b0, 12'h100 + 12'(index * 4), 32'd0, 3'd2, data, response, aborted);
+                end
+                fork
+                    u_ahb.transfer(1'b0, 12'h144, 32'd0, 3'd2, data, response, aborted);
+                    begin
+                        @(posedge fabric_clk);
+                        @(posedge fabric_clk);
+                        pulse_fabric_reset(20);
+                    end
+                join
+                phase("register access in the first cycle after the fabric reset");
+                expect_register(REG_ID, ID_VALUE);
+                expect_register(REG_CTRL, 32'd1);
+                check_error_capture();
+                for (int index = 0; index < 4; index++) begin
+                    u_ahb.transfer(1'b0, 12'h180 + 12'(index * 4), 32'd0, 3'd2, data, response, aborted);
+                    if (aborted || response) fail("register read after the fabric reset failed");
+                end
+            end
+        join
+        settle();
+
+        // the core keeps its own copy of COUNT_EN through a fabric reset
+        phase("fabric reset while counting is off");
+        write_ctrl(32'd0);
+        pulse_fabric_reset(20);
+        expect_register(REG_CTRL, 32'd1);
+        for (int port = 0; port < PORTS; port++) begin
+            void'(send(port, OP_LOAD, word_address(port, line_at(100 + port, 1), 0)));
+        end
+        settle();
+        check_counters("after a fabric reset with counting off", 11'b000_0000_0001);
+        write_ctrl(32'd1);
+    endtask
+
+    // ========================================================================
+    // replay
+    // ========================================================================
+
+    task automatic test_replay();
+        bit [39:0] flip_words [BANKS][4];
+        bit [39:0] filler     [BANKS];
+        int        worst;
+
+        phase("flips on four words in consecutive cycles under continuous input");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int index = 0; index < 4; index++) begin
+                flip_words[bank][index] = word_address(bank, line_at(fresh_set(bank), 1), index);
+                prewarm(bank, bank, flip_words[bank][index][39:8]);
+            end
+            filler[bank] = word_address(bank, line_at(fresh_set(bank), 1), 0);
+        end
+        settle();
+        for (int round = 0; round < 2; round++) begin
+            for (int index = 0; index < 4; index++) begin
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    void'(send((bank + 1) % 4, OP_LOAD_FE, flip_words[bank][index]));
+                end
+            end
+        end
+        quiesce(30);
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int index = 0; index < 4; index++) begin
+                void'(send(bank, OP_STORE_EF, flip_words[bank][index], fresh_value()));
+            end
+            for (int index = 0; index < 100; index++) begin
+                void'(send(bank, OP_LOAD, filler[bank] + 40'(8 * (index % 8))));
+            end
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int index = 0; index < 4; index++) begin
+                void'(send(bank, OP_STORE_EF, flip_words[bank][index], fresh_value()));
+            end
+        end
+        settle();
+
+        phase("wake to response with no competing input");
+        worst = 0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            int waiter;
+            int store;
+            int gap;
+            waiter = send(bank, OP_LOAD_FE, flip_words[bank][1]);
+            quiesce(20);
+            store = send(bank, OP_STORE_EF, flip_words[bank][1], fresh_value());
+            settle();
+            gap = int'(sb.requests[waiter].response_cycle - sb.requests[store].response_cycle);
+            if (gap > worst) worst = gap;
+        end
+        $display("FIGURE wake_to_response_cycles %0d", worst);
+        if (worst > dram_latency_max + 16) begin
+            fail($sformatf("waiter answered %0d cycles after the flip's store, more than %0d", worst,
+                           dram_latency_max + 16));
+        end
+    endtask
+
+    // ========================================================================
+    // workload
+    // ========================================================================
+
+    // Word roles of one port and bank: four plain words, two fetch-and-add
+    // counters, two STORE_EF/LOAD_FE pairs and one STORE_FULL cycle, each
+    // used so that its results do not depend on timing.
+    function automatic bit [39:0] role_word(int port, int bank, int role);
+        bit [31:0] sync_line;
+        sync_line = line_at(port * 8, 1);
+        case (role)
+            0, 1, 2, 3: return word_address(bank, line_at(port * 8 + 1, 2), role);
+            4, 5:       return word_address(bank, line_at(port * 8 + 2, 2), role);
+            6:          return word_address(bank, sync_line, 0);
+            7:          return word_address(bank, sync_line, 1);
+            default:    return word_address(bank, sync_line, 2);
+        endcase
+    endfunction
+
+    function automatic void workload_step(int port, int bank, int step);
+        case (step % 16)
+            0:  void'(send(port, OP_STORE, role_word(port, bank, (step / 16) % 4), fresh_value()));
+            1:  void'(send(port, OP_LOAD, role_word(port, bank, (step / 16 + 1) % 4)));
+            2:  void'(send(port, OP_FETCH_ADD, role_word(port, bank, 4), 64'(step)));
+            3:  void'(send(port, OP_STORE_EF, role_word(port, bank, 6), fresh_value()));
+            4:  void'(send(port, OP_LOAD, role_word(port, bank, (step / 16 + 2) % 4)));
+            5:  void'(send(port, OP_LOAD_FE, role_word(port, bank, 6)));
+            6:  void'(send(port, OP_FETCH_ADD, role_word(port, bank, 5), 64'h1_0000_0001));
+            7:  void'(send(port, OP_STORE_FULL, role_word(port, bank, 8), fresh_value()));
+            8:  void'(send(port, OP_STORE, role_word(port, bank, (step / 16 + 3) % 4), fresh_value()));
+            9:  void'(send(port, OP_LOAD_FE, role_word(port, bank, 8)));
+            10: begin
+                if ((step / 16) % 4 == 3) void'(send(port, 4'd9, role_word(port, bank, 0)));
+                else void'(send(port, OP_LOAD, role_word(port, bank, (step / 16) % 4)));
+            end
+            11: void'(send(port, OP_STORE_EMPTY, role_word(port, bank, 8), fresh_value()));
+            12: void'(send(port, OP_FETCH_ADD, role_word(port, bank, 4), 64'd1));
+            13: void'(send(port, OP_STORE_EF, role_word(port, bank, 7), fresh_value()));
+            14: void'(send(port, OP_LOAD, role_word(port, bank, 8)));
+            default: void'(send(port, OP_LOAD_FE, role_word(port, bank, 7)));
+        endcase
+    endfunction
+
+    task automatic test_workload();
+        real rate;
+        int  steps [PORTS][BANKS];
+
+        phase("workload lines");
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                prewarm(port, bank, role_word(port, bank, 6) >> 8);
+                steps[port][bank] = 0;
+            end
+        end
+        settle();
+
+        phase("sustained workload, every port every cycle, one request per bank");
+        for (int index = 0; index < 2000; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                int bank;
+                bank = (port + index) % 4;
+                workload_step(port, bank, steps[port][bank]);
+                steps[port][bank]++;
+            end
+        end
+        measure_rate(8000, rate);
+        $display("FIGURE requests_per_cycle %0.3f", rate);
+        if (rate < 3.8) fail($sformatf("sustained workload at %0.3f requests per cycle", rate));
+        settle();
+
+        phase("LOAD stream, one per bank per cycle");
+        for (int index = 0; index < 300; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_LOAD, role_word(port, (port + index) % 4, index % 4)));
+            end
+        end
+        measure_rate(1200, rate);
+        $display("FIGURE load_requests_per_cycle %0.3f", rate);
+        if (rate < 3.5) fail($sformatf("LOAD stream at %0.3f requests per cycle", rate));
+        settle();
+
+        phase("FETCH_ADD stream, one per bank per cycle");
+        for (int index = 0; index < 300; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_FETCH_ADD,
+                           word_address((port + index) % 4, 32'h0030_0000 + 32'(index), port), 64'd9));
+            end
+        end
+        measure_rate(1200, rate);
+        $display("FIGURE fetch_add_requests_per_cycle %0.3f", rate);
+        if (rate < 3.2) fail($sformatf("FETCH_ADD stream at %0.3f requests per cycle", rate));
+        settle();
+    endtask
+
+    // ========================================================================
+    // xcheck
+    // ========================================================================
+
+    // For the four-state simulator: the register files start unknown, and
+    // no output may be unknown from the end of reset on.
+    task automatic test_xcheck();
+        bit [39:0] words [PORTS];
+        xcheck_armed = 1'b1;
+
+        phase("LOAD_FE in the first cycle after reset");
+        for (int port = 0; port < PORTS; port++) begin
+            words[port] = word_address(port, line_at(fresh_set(port), 1), port);
+        end
+        void'(send(0, OP_LOAD_FE, words[0]));
+        void'(send(1, OP_STORE_FULL, words[1], fresh_value()));
+        void'(send(1, OP_LOAD_FE, words[1]));
+        void'(send(2, OP_STORE, words[2], fresh_value()));
+        void'(send(2, OP_LOAD, words[2]));
+        void'(send(3, OP_FETCH_ADD, words[3], 64'd6));
+        void'(send(3, OP_LOAD, words[3]));
+        settle();
+        void'(send(2, OP_STORE_EF, words[0], fresh_value()));
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                void'(send(port, OP_LOAD, word_address(bank, line_at(fresh_set(bank), 2), port)));
+            end
+        end
+        settle();
+    endtask
+
+    // ========================================================================
+    // random
+    // ========================================================================
+
+    // A synchronizing request that misses parks on its fill, and with new
+    // input in every cycle the fill's replays lose the entry mux until the
+    // stream stops (base revision), so the table fills and NACKs are allowed.
+    // They are retried once the stream has stopped.
+    function automatic int send_sync(int port, bit [3:0] opcode, bit [39:0] address,
+                                     bit [63:0] data);
+        int id;
+        id = send(port, opcode, address, data, FREE);
+        sb.requests[id].allow_nack = 1'b1;
+        return id;
+    endfunction
+
+    task automatic test_random();
+        real       rate;
+        bit [39:0] pairs [PORTS][$];
+        bit [63:0] pair_value [bit [39:0]];
+        int        sync_ids [$];
+        int        loads [$];
+        int        count;
+
+        // returns come back out of order within the budget
+        phase("uniformly random addresses");
+        dram_latency_min = 40;
+        dram_latency_max = 64;
+        void'($urandom(seed));
+        count = 0;
+        for (int index = 0; index < 2000; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                bit [39:0] address;
+                bit [63:0] value;
+                int        pick;
+                address = {$urandom(), $urandom()} & 40'hFF_FFFF_FFF8;
+                value   = fresh_value();
+                pick    = $urandom_range(99, 0);
+                if (pick < 15 && pairs[port].size() > 8) begin
+                    loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
+                    sync_ids.push_back(loads[$]);
+                end else if (pick < 40) begin
+                    void'(send(port, OP_LOAD, address));
+                end else if (pick < 58) begin
+                    void'(send(port, OP_STORE, address, value));
+                end else if (pick < 72) begin
+                    void'(send(port, OP_FETCH_ADD, address, value));
+                end else if (pick < 86) begin
+                    sync_ids.push_back(send_sync(port, OP_STORE_EF, address, value));
+                    pairs[port].push_back(address);
+                    pair_value[address] = value;
+                end else if (pick < 92) begin
+                    sync_ids.push_back(send_sync(port, OP_STORE_FULL, address, value));
+                end else if (pick < 99) begin
+                    sync_ids.push_back(send_sync(port, OP_STORE_EMPTY, address, value));
+                end else begin
+                    void'(send(port, 4'(7 + pick % 9), address));
+                end
+                count++;
+            end
+        end
+        measure_rate(count, rate);
+        $display("FIGURE random_requests_per_cycle %0.3f", rate);
+        if (rate < 2.8) fail($sformatf("random addresses at %0.3f requests per cycle", rate));
+        for (int port = 0; port < PORTS; port++) begin
+            while (pairs[port].size() > 0) begin
+                loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
+                sync_ids.push_back(loads[$]);
+            end
+        end
+        quiesce(80);
+
+        phase("retries of NACKed requests");
+        for (int round = 0; round < 6; round++) begin
+            int retried;
+            retried = 0;
+            foreach (sync_ids[index]) begin
+                int id;
+                id = sync_ids[index];
+                if (sb.requests[id].state == ANSWERED && sb.requests[id].status == ST_NACK) begin
+                    sync_ids[index] = send_sync(sb.requests[id].port, sb.requests[id].opcode,
+                                                sb.requests[id].address, sb.requests[id].data);
+                    foreach (loads[load]) begin
+                        if (loads[load] == id) loads[load] = sync_ids[index];
+                    end
+                    retried++;
+                end
+            end
+            $display("retry round %0d: %0d requests", round, retried);
+            if (retried == 0) break;
+            quiesce(80);
+        end
+        settle(80);
+        foreach (sync_ids[index]) begin
+            if (sb.requests[sync_ids[index]].status != ST_OK) begin
+                fail($sformatf("%s to %h still answered status %0d after retries",
+                               opcode_name(sb.requests[sync_ids[index]].opcode),
+                               sb.requests[sync_ids[index]].address,
+                               sb.requests[sync_ids[index]].status));
+                break;
+            end
+        end
+        foreach (loads[index]) begin
+            expect_value(loads[index], ST_OK, pair_value[sb.requests[loads[index]].address],
+                         "LOAD_FE after its STORE_EF");
+        end
+    endtask
