@@ -40,7 +40,10 @@ check-designs:
 signoff-function: check-designs
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants --out build/signoff/$(LEVEL).function
 
-early: place-$(LEVEL)
+# The top's early check reads each partition's views at every corner.
+early_needs_femc = views-femc_bank views-femc_port
+
+early: place-$(LEVEL) $(early_needs_$(LEVEL))
 	signoff run signoff/$(LEVEL).toml --early $(BUILD_ROOT)/$(LEVEL)/place/place.def --out build/signoff/$(LEVEL).early
 
 early-all:
