@@ -10,7 +10,7 @@ failing case worked through the plan, and the plan was then corrected. The
 findings are listed below with the test or run that covers each. Testbench
 runs are named by their ``+test`` argument, the protocol models are the
 message model and the pipeline model run by ``make model``, and the cell
-counts come from synthesis. The status is filled in from the run records.
+counts come from synthesis. The status is that of the twelve testbench runs and the model runs on commit 2856eae, where all twelve runs pass in Verilator and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ counts come from synthesis. The status is filled in from the run records.
      - Four virtual output queues in every request and response buffer, and a
        separable allocator with one iteration.
      - ``+test=workload``, ``+test=random``
-     - pending
+     - passes: workload 4.000 requests per cycle, random 3.414 (recorded)
    * - 2
      - A fill return takes the entry mux while a registered ready is still on
        its way back, so three requests arrive that the buffer cannot hold.
@@ -39,7 +39,7 @@ counts come from synthesis. The status is filled in from the run records.
      - Credit flow control from the port unit to the bank, with an input
        buffer deeper than the credit loop.
      - ``+test=credits``
-     - pending
+     - passes
    * - 3
      - Two STORE_EF to one empty word three cycles apart: the second reads
        the tag row before the first one's write, finds the word empty and
@@ -48,7 +48,7 @@ counts come from synthesis. The status is filled in from the run records.
      - Write-back register S5, and forwarding from S3, S4 and S5 on a
        set-and-way match carrying the whole entry, fills included.
      - ``+test=hazards``, pipeline model
-     - pending
+     - passes, and the pipeline model
    * - 4
      - Each FETCH_ADD held a LOCK entry for a whole DRAM round trip, so 32
        entries sustained 0.71 per cycle, and a table full of barrier waiters
@@ -59,7 +59,7 @@ counts come from synthesis. The status is filled in from the run records.
        the head of that list are combined with the one in flight.
      - ``+test=fetch_add``, and the pipeline model for small tables because
        the testbench cannot change ``WAIT_ENTRIES``
-     - pending
+     - passes: sustained FETCH_ADD 4.000 per cycle
    * - 5
      - An 80-cycle DRAM round trip with 64 tracker entries gives 0.8 reads per
        cycle in a bank.
@@ -69,7 +69,7 @@ counts come from synthesis. The status is filled in from the run records.
        adds the slice's own cycles to it.
      - ``+test=workload`` with LOAD-only and FETCH_ADD-only streams at that
        latency
-     - pending
+     - open: LOAD stream 3.902 and FETCH_ADD stream 3.721 per cycle, under 4.0 (section 10.4)
    * - 6
      - Misses fill the read tracker with metadata reads, a plain LOAD stalls
        S1 to S4, and the fill return that would free an entry cannot pass the
@@ -79,7 +79,7 @@ counts come from synthesis. The status is filled in from the run records.
        credit and response slot reserved, and fill returns wait in their own
        queue (rule 9).
      - ``+test=nack``, pipeline model
-     - pending
+     - passes, and the pipeline model
    * - 7
      - The router withholds one port's response credits while the bank keeps
        issuing loads for other ports, and their returns meet a full response
@@ -88,7 +88,7 @@ counts come from synthesis. The status is filled in from the run records.
      - The return channel carries credits granted from free response-queue
        and fill-queue slots.
      - ``+test=credits``
-     - pending
+     - passes
    * - 8
      - A waiter's row is read for replay while a second waiter appends behind
        it, so the replay carries a stale link, the second waiter is never
@@ -98,7 +98,7 @@ counts come from synthesis. The status is filled in from the run records.
      - Links in a 128 x 7-bit flop array, written on append and read when the
        head proceeds.
      - ``+test=sync``, pipeline model
-     - pending
+     - passes, and the pipeline model
    * - 9
      - Flips on two words two cycles apart under continuous input: the second
        wake is dropped by the single replay register. In the replay-priority
@@ -109,7 +109,7 @@ counts come from synthesis. The status is filled in from the run records.
        queue empty, a forced replay that also beats a fill return, and flip
        wakes ahead of fill and lock replays.
      - ``+test=replay``, pipeline model
-     - pending
+     - passes in the base revision; the replay-priority case is not built yet
    * - 10
      - Valid and dirty bits kept in the register files are unknown after
        reset, so a LOAD_FE in the first cycle compares unknown ways and a
@@ -117,7 +117,7 @@ counts come from synthesis. The status is filled in from the run records.
      - serious
      - Valid and dirty bits in resettable flops.
      - ``+test=hazards``, four-state run
-     - pending
+     - passes, and the four-state run
    * - 11
      - A core reset with reads outstanding: a stale return for identifier 0
        answers a new load, and full credit counters meet DRAM queues that
@@ -127,7 +127,7 @@ counts come from synthesis. The status is filled in from the run records.
        resets the router's link logic and the DRAM controller's bank queues.
        Each receiver grants its full credit count after reset.
      - ``+test=core_reset``
-     - pending
+     - passes
    * - 12
      - A FETCH_ADD return with two bad bits was summed and re-encoded, so
        every later LOAD of the word returned a wrong value marked good.
@@ -136,7 +136,7 @@ counts come from synthesis. The status is filled in from the run records.
        the FETCH_ADD and those combined with it are answered as
        uncorrectable (rule 10).
      - ``+test=ecc``
-     - pending
+     - passes
    * - 13
      - The slice's cell ceiling of 134,000 lies far above the sign-off
        command's capacity of about 110,000 cells per level, so an oversized
@@ -147,7 +147,7 @@ counts come from synthesis. The status is filled in from the run records.
        the first synthesis of each level, and ``WAIT_ENTRIES`` is set to keep
        within the capacity.
      - synthesis cell count of each level
-     - pending
+     - recorded in runs size-1 to size-3: 67,028 cells at 119 entries first, 75,867 after the fetch-and-add redesign, under 110,000
 
 2 Later review
 ==============
@@ -170,36 +170,36 @@ with its test.
        never woken again, so the word stays full with its waiters parked.
      - D1 (rule 3)
      - ``+test=sync``, lock and eviction variants
-     - pending
+     - passes
    * - 2
      - With every entry and slot held by FULL waiters of one set, a STORE_EF
        to an uncached line is NACKed on every retry, because its fill needs an
        entry, and its waiter is never woken.
      - D2 (rule 6)
      - ``+test=nack``
-     - pending
+     - passes at the testbench's size; the bank keeps a moving waiter's slot with none free, which departs from the models' rule (open)
    * - 3
      - LOAD_FE X, an unrelated request and STORE_EF X in successive cycles:
        the S2 search misses the park made two requests ahead, so the flip
        wakes nobody. Two parks two cycles apart can also take one entry.
      - D3 (rule 1)
      - ``+test=hazards``
-     - pending
+     - passes
    * - 4
      - A request parks on a lock in the cycle that lock is released with an
        empty list, and no owner remains to replay it.
      - D4 (rule 4)
      - ``+test=fetch_add``
-     - pending
+     - passes
    * - 5
      - A second flip queues a waiter that is already being replayed, which
        can answer it twice and give it another waiter's value.
      - D5 (rule 3)
      - ``+test=sync``
-     - pending
+     - passes
    * - 6
      - Credits sent just after reset are lost when the two ends of a link
        leave reset in different cycles.
      - D6 (start-up rule)
      - ``+test=core_reset``
-     - pending
+     - passes

@@ -18,9 +18,10 @@ sustains four requests per cycle when the traffic is spread over the banks.
 
 The block is built for ASAP7 at 1.2 GHz (core clock period 833 ps) at the SS
 corner, 0.63 V and 100 C. What is seen at the ports and registers is specified
-in the interface chapter. Cell counts and the outline come from the first
-synthesis of each level. The register files have a typical timing view only,
-so every timing figure that rests on them is an estimate.
+in the interface chapter. Cell counts come from the first synthesis of each
+level, and the outline from the synthesis of run size-3. The register files
+have a typical timing view only, so every timing figure that rests on them
+is an estimate.
 
 1.1 Levels
 ----------
@@ -475,20 +476,21 @@ the floorplan chapter.
 8.1 Outline
 -----------
 
-The outline is a square of 375.84 um, fixed at RTL freeze. Its side follows
+The outline is a square of 393.12 um. It is recomputed from each new synthesis
+until RTL freeze, which has not yet been declared, and is then fixed. Its side follows
 from the partitions at 60% of their synthesized area, the top's strip, the
 channels and a die margin of 2.16 um. Utilization here is the area of the
 standard cells and register files over the partition's area less its notch,
 with every flop counted at the area of its scan twin. The partitions are
-sized from the first synthesis of each level, as listed below from the
-floorplan chapter.
+sized from the synthesis of each level in run size-3, as listed below from
+the floorplan chapter. Cell counts leave out the register files.
 
 =================  ======  ==============  ==============  ===========  =====  ==================  ===========
 Partition          Cells   Cell area       Register files  At 60%       Notch  Size                Utilization
 =================  ======  ==============  ==============  ===========  =====  ==================  ===========
-bank slice (each)  67,021  12,843.6 um²    1,919.5 um²     24,605 um²   900    319.248 x 82.08 um  58.3%
-port unit          40,646  9,679.2 um²     none            16,132 um²   none   43.632 x 371.52 um  59.7%
-top strip          8,096   1,266.3 um²     none            2,110 um²    none   319.248 x 8.64 um   45.9%
+bank slice (each)  75,867  14,568.5 um²    1,919.5 um²     27,480 um²   900    338.256 x 86.4 um   58.2%
+port unit          41,172  9,690.4 um²     none            16,151 um²   none   41.904 x 388.8 um   59.5%
+top strip          7,665   1,254.1 um²     none            2,090 um²    none   338.256 x 8.64 um   42.9%
 =================  ======  ==============  ==============  ===========  =====  ==================  ===========
 
 The register files add 6 x 280.9 um² (128 x 64, 8.36 x 33.6 um) and 234.1 um²
@@ -501,8 +503,10 @@ standard cells in a slice (0.08 um² a cell and 15,000 flops at 0.36 um²), left
 the register files out of the utilization and used 5 um channels. The first
 synthesis gave 12,843.6 um² a slice with about 20,500 flops, and the port
 unit 9,679 um². With the partitions at 60% of those areas, register files
-included, a slice needs 25,505 um² with its notch, and the side grew to
-375.84 um.
+included, a slice needed 25,505 um² with its notch, and the side grew to
+375.84 um. After the fetch-and-add redesign a slice synthesized at
+14,568.5 um², so it needs 28,380 um² with its notch, and run size-3 set the
+side to 393.12 um.
 
 8.2 Arrangement
 ---------------
@@ -523,7 +527,7 @@ request and response pins are on its west edge, its DRAM pins on its east edge
 above the notch, and its clock, reset, scan and event pins on its north edge.
 The waiter-list files stand in a column at about a tenth of the slice width,
 beside the entry mux, with the tag files in the two columns east of them. Two
-128 x 64 files stacked take 67.2 um of the slice's 82.08 um. The store-data
+128 x 64 files stacked take 67.2 um of the slice's 86.4 um. The store-data
 buffer stands at about 40% of the width, beside the fetch-and-add and decision
 registers, because its read data feeds the adder in the same cycle.
 
@@ -713,8 +717,8 @@ settings alone move the count by half.
 ---------
 
 A slice has 267 pins on its west edge and 234 DRAM pins on its east edge. The
-east pins lie on M4 in the 52.08 um above the notch, about one pin per
-0.22 um, or one in four and a half M4 tracks (0.048 um pitch). The top has
+east pins lie on M4 in the 56.4 um above the notch (run size-3), about one
+pin per 0.24 um, or one in five M4 tracks (0.048 um pitch). The top has
 912 network pins on its west edge, 228 in each slice's band, 936 DRAM pins on
 its east edge and 169 pins on its north edge.
 

@@ -15,3 +15,9 @@ top-4,femc,place,85.4,0.0,-10.1,n/a,n/a,122511,8261,placed on the bank-3 and por
 bank-4,femc_bank,place,-69.0,-4153.9,-6.9,n/a,n/a,15508,72969,ECO cluster region and 68 spares; store-data buffer still at 84% of the width
 bank-5,femc_bank,place,-7.3,-14.7,-7.0,n/a,n/a,15579,73158,store-data buffer moved to 40% of the width beside the decision logic
 top-5,femc,place,78.8,0.0,-10.1,n/a,n/a,122511,8286,placed on the bank-5 views
+bank-6,femc_bank,place,-335.3,-181648.0,n/a,n/a,n/a,n/a,n/a,FETCH_ADD returns beside the entry mux (76764 cells after synthesis); F3 id through lock-list lookup and walk claim
+bank-7,femc_bank,place,37.7,0.0,-8.6,n/a,n/a,17253,82284,lock list and claimed tail registered; S2 lock compare restructured; slice at 65.3% of its outline
+size-3,femc_bank,synth,n/a,n/a,n/a,n/a,n/a,14756,75874,outline regenerated: die 393.12 um; slice 338.256 x 86.4 um; port unit 41.904 x 388.8 um
+bank-8,femc_bank,place,17.2,0.0,-6.7,n/a,n/a,17261,82791,placed on the size-3 outline (75867 standard cells after synthesis)
+port-5,femc_port,place,72.6,0.0,-10.8,n/a,n/a,10090,43459,placed on the size-3 outline (41172 cells after synthesis)
+top-6,femc,place,73.3,0.0,-7.5,n/a,n/a,134686,8268,placed on the bank-8 and port-5 views; die 393.12 um
