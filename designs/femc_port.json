@@ -87,7 +87,10 @@
  },
  "spec": "doc/specification.rst",
  "model": "model/femc_ref.py",
- "macros": [],
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeregfile_64x64"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "flow/flow.mk",

@@ -73,7 +73,7 @@ def main():
             bench(port + top, "dut.u_bank0"), REGISTER_FILES, "flow/flow.mk"),
         "designs/femc_port.json": design(
             "femc_port", common + port, partition_clock, partition_reset,
-            bench(bank + top, "dut.u_port"), [], "flow/flow.mk"),
+            bench(bank + top, "dut.u_port"), REGISTER_FILES, "flow/flow.mk"),
     }
     for name, table in written.items():
         path = ROOT / name
