@@ -38,7 +38,7 @@ The testbench uses no DPI, writes no file and reads no signal inside ``dut``.
 The core clock period is taken from ``+period_ns`` and the fabric clock runs
 at 2.5 ns. Each run is chosen with ``+test=NAME``, ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason, and has a watchdog of about twice its length
-(7,000 to 12,000 core cycles).
+(7,000 to 24,000 core cycles).
 
 1.2 Link partners
 -----------------
@@ -73,9 +73,9 @@ no transfer beyond the credits held            router and DRAM models
 credit counts never above the initial count    router and DRAM models
 read identifier not reused while outstanding   DRAM model
 no flit or credit reaches a partner in reset   router and DRAM models
-nothing sent within 16 cycles of reset release top module
+nothing sent in the 16 cycles after reset      top module
 valid and credit low during a core reset       top module
-``ahb_hreadyout`` low during a fabric reset,   AHB master
+``ahb_hreadyout`` low in a fabric reset,       AHB master
 zero-wait OKAY on an idle bus
 =============================================  ==========================================
 
@@ -86,8 +86,9 @@ reset, NACKs, counters) or with a fault wrapper around the design that changed
 one output at a time (an idle flit bit, a data bit, a dropped or an extra
 credit, a repeated response, an early credit after reset, an ERROR on an idle
 bus, a register bit). The wrapper was run from the build folder and is not
-kept. Not yet seen failing are the checks of read identifier reuse, of a
-transfer beyond the DRAM command credits, of a transfer reaching a partner in
+kept. The check of a transfer beyond the DRAM command credits was seen to
+fail with a mutant of the sign-off command (section 6). Not yet seen failing
+are the checks of read identifier reuse, of a transfer reaching a partner in
 reset, of ``ahb_hreadyout`` during a fabric reset and of the first cycle of an
 AHB ERROR response.
 
@@ -126,8 +127,9 @@ description, run by the sign-off command in Verilator. A thirteenth run,
    * - ``fetch_add``
      - hot counter of 64 threads with old values 0, k, 2k and so on, and at
        most 9 DRAM reads for it (combining); requests parked on a lock; 100
-       parked addresses with sustained FETCH_ADD on every bank; LOAD or STORE
-       placed at every distance from 32 to 64 cycles after a FETCH_ADD
+       parked addresses in every bank with sustained FETCH_ADD; LOAD or STORE
+       placed at every distance from 32 to 64 cycles after a FETCH_ADD; a hot
+       counter in every bank with LOADs queued between its FETCH_ADDs
      - review finding 4; second review case 4
    * - ``hazards``
      - requests in the first cycle that the links allow after reset; pairs on
@@ -148,11 +150,17 @@ description, run by the sign-off command in Verilator. A thirteenth run,
      - single, check-bit and double errors on LOAD, LOAD_FE and FETCH_ADD
        returns and in stored words, the LOAD after each FETCH_ADD, an
        uncorrectable return shared by combined FETCH_ADDs, ECC counters and the
-       error capture across releases
+       error capture across releases; an ECC event from every port to every
+       bank with the capture read after each; uncorrectable FETCH_ADD returns
+       in every bank whose check-bit pairs set each syndrome bit
      - review finding 12
    * - ``credits``
      - response credits withheld on one port and then on every port at full
-       load; port p to bank p at full rate with a fill every 20 requests
+       load; responses of every pair of ports queued in every bank and
+       released together or one cycle apart; STOREs only with every port's
+       response credits withheld; DRAM write credits returned 300 cycles
+       after each write; port p to bank p at full rate with a fill every 20
+       requests
      - review findings 2 and 7
    * - ``core_reset``
      - two core resets in mid-traffic with DRAM reads and response credits out
@@ -281,6 +289,11 @@ WAIT_HIGH                                  at least the model's high-water mark,
                                            ``WAIT_ENTRIES``
 =========================================  ===================================================
 
+The ecc run also reads the request, NACK, FILL and ECC counters of every bank
+after the ECC events of each port and after the uncorrectable FETCH_ADD
+returns, so that an event counted in the wrong bank is seen in the phase that
+caused it.
+
 PARK, WAKE and WAIT_HIGH are held to bounds because fills and locks, which the
 model completes at once, add parks, replays and entries in the controller.
 The testbench holds its own copy of ``WAIT_ENTRIES`` in ``femc_tb_pkg``,
@@ -350,7 +363,72 @@ Two plusargs help diagnosis and change no check: ``+transcript`` prints the
 transcript of section 4, and ``+dram_trace`` prints every DRAM command, return
 and return credit with its cycle.
 
-6 Not covered
+6 Mutation check
+================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, and needs 26 and 14 of them caught. The results before
+and after the checks of this section are listed below.
+
+=====================  ===========  ===========  =====
+Draw                   Before       After        Bar
+=====================  ===========  ===========  =====
+all modules            24 of 30     27 of 30     26
+control logic          15 of 20     16 of 20     14
+=====================  ===========  ===========  =====
+
+The checks added for the survivors are listed below.
+
+=================================================  ==========  ==========================================
+Check                                              Run         Mutant behaviour it shows
+=================================================  ==========  ==========================================
+ECC event from every port to every bank, error     ecc         ECC event counted in, or captured with,
+capture and counters read after each                           the wrong bank
+responses of one bank for two ports, released      credits     a response arbiter granting two ports in
+together or one cycle apart, every bank and pair               one cycle, so one response is lost
+of ports
+STOREs only with every port's response credits     credits     a bank taking requests while its own
+withheld                                                       response queue is full
+DRAM write credits returned 300 cycles late        credits     a STORE taken without a write credit
+100 parked addresses in every bank                 fetch_add   wait-table entries up to 99 in every bank
+hot counter in every bank with LOADs between       fetch_add   combining walks over lock lists
+its FETCH_ADDs
+=================================================  ==========  ==========================================
+
+The survivors of the last run are listed below with the reason each one is
+left.
+
+=======  ================================================  ==========================================
+Mutant   Change                                            Reason
+=======  ================================================  ==========================================
+6        bit 3 of the syndrome dropped from the            equivalent: the result differs only for
+         uncorrectable flag of bank 1's FETCH_ADD          the syndrome 0x08, a single check-bit
+         decoder                                           error, which is reported as corrected
+11       bit 10 of bank 0's response tag set while its     not seen at a top port: the port unit
+         valid is low                                      writes its response buffer only with
+                                                           valid, so the idle tag is dropped there
+17       bit 0 of the transfer state ignored in the        equivalent: only TRANSFER_ERROR has
+         idle arm of the AHB slave's COUNT_EN copy         bit 0 set, and neither arm changes the
+                                                           copy (state 3 is never entered)
+93       the TRANSFER_ERROR arm skipped for                ``ahb_hrdata`` becomes 0 during the
+         ``ahb_hrdata``                                    second cycle of an ERROR response while
+                                                           the core side is in reset, and the
+                                                           interface chapter does not define read
+                                                           data in an ERROR response
+99       bank 0's wait-table head rewritten by a           not yet shown: the combining walks of the
+         combining walk when the walk does not write it    fetch_add run, hot counters with LOADs
+                                                           between the FETCH_ADDs included, never
+                                                           give a claim without a head write that
+                                                           moves a list
+100      bank 0's entry 99 keeps its blocked flag when     not yet shown: entry 99 is reached by the
+         it is allocated                                   100 parked addresses, but never while a
+                                                           blocked flag is left from an earlier use
+106      bank 3's claim taken as valid in every cycle      not yet shown: the claimed entry outside
+                                                           a walk has not been made to differ from a
+                                                           real claim in any response
+=======  ================================================  ==========================================
+
+7 Not covered
 =============
 
 The testbench does not cover the items below.

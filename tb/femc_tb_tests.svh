@@ -12,7 +12,9 @@
             "nack":         return 12000;
             "workload":     return 10000;
             "sync", "fetch_add": return 9000;
-            "replay", "fabric_reset", "ecc": return 7000;
+            "replay", "fabric_reset": return 7000;
+            "ecc":          return 20000;
+            "credits":      return 24000;
             default:        return 8000;
         endcase
     endfunction
@@ -623,17 +625,19 @@
         end
         settle();
 
-        phase("100 parked addresses and sustained FETCH_ADD");
-        for (int line = 0; line < 13; line++) begin
-            bit [31:0] line_number;
-            line_number = line_at(fresh_set(1), 1);
-            prewarm(1, 1, line_number);
-            for (int word = 0; word < 8; word++) begin
-                if (parked.size() < 100) parked.push_back(word_address(1, line_number, word));
+        phase("100 parked addresses in every bank and sustained FETCH_ADD");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int line = 0; line < 13; line++) begin
+                bit [31:0] line_number;
+                line_number = line_at(fresh_set(bank), 1);
+                prewarm(bank, bank, line_number);
+                for (int word = 0; word < 8; word++) begin
+                    if (line * 8 + word < 100) parked.push_back(word_address(bank, line_number, word));
+                end
             end
         end
         settle();
-        foreach (parked[index]) void'(send(1, OP_LOAD_FE, parked[index]));
+        foreach (parked[index]) void'(send(bank_of(parked[index]), OP_LOAD_FE, parked[index]));
         quiesce(40);
         for (int index = 0; index < 250; index++) begin
             for (int port = 0; port < PORTS; port++) begin
@@ -647,8 +651,54 @@
         $display("FIGURE fetch_add_parked_requests_per_cycle %0.3f", rate);
         if (rate < 3.2) fail($sformatf("sustained FETCH_ADD at %0.3f requests per cycle", rate));
         settle();
-        foreach (parked[index]) void'(send(2, OP_STORE_EF, parked[index], fresh_value()));
+        foreach (parked[index]) void'(send((bank_of(parked[index]) + 2) % PORTS, OP_STORE_EF, parked[index], fresh_value()));
         settle();
+
+        // Combining walks over lock lists that hold LOADs and STOREs
+        // between the FETCH_ADDs, in every bank.
+        phase("hot counters with parked LOAD and STORE in every bank");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [39:0] hot_word;
+            int        hot_adds [$];
+            int        hot_loads [$];
+            hot_word = word_address(bank, line_at(fresh_set(bank), 1), 5);
+            void'(send(bank, OP_STORE, hot_word, 64'd0, FREE));
+            drain();
+            for (int thread = 0; thread < 6; thread++) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    if ((thread + port) % 3 == 2) hot_loads.push_back(send(port, OP_LOAD, hot_word, 64'd0, FREE));
+                    else hot_adds.push_back(send(port, OP_FETCH_ADD, hot_word, STEP, FREE));
+                end
+            end
+            drain();
+            old_values.delete();
+            foreach (hot_adds[index]) begin
+                if (sb.requests[hot_adds[index]].status != ST_OK) fail("hot counter with loads: status not OK");
+                old_values.push_back(sb.requests[hot_adds[index]].response_data);
+            end
+            old_values.sort();
+            foreach (old_values[index]) begin
+                if (old_values[index] != STEP * 64'(index)) begin
+                    fail($sformatf("hot counter of bank %0d: old value %0d is %h, expected %h", bank,
+                                   index, old_values[index], STEP * 64'(index)));
+                    break;
+                end
+            end
+            foreach (hot_loads[index]) begin
+                bit [63:0] seen;
+                seen = sb.requests[hot_loads[index]].response_data;
+                if (sb.requests[hot_loads[index]].status != ST_OK || seen % STEP != 0 ||
+                    seen > STEP * 64'(hot_adds.size())) begin
+                    fail($sformatf("hot counter of bank %0d: LOAD saw %h", bank, seen));
+                end
+            end
+            begin
+                int final_id;
+                final_id = send((bank + 1) % PORTS, OP_LOAD, hot_word, 64'd0, FREE);
+                drain();
+                expect_value(final_id, ST_OK, STEP * 64'(hot_adds.size()), "hot counter with loads");
+            end
+        end
 
         phase("a request meets the release of a lock");
         fork
@@ -1197,6 +1247,47 @@
             end
         end
 
+        // The ECC event carries its bank through the response crossbar of
+        // the requesting port, so every port must see errors of every bank.
+        phase("ECC events from every port to every bank");
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bit        uncorrectable;
+                bit [71:0] mask;
+                uncorrectable = ((port + bank) % 2) == 1;
+                mask = uncorrectable ? (72'd1 << (port * 16 + bank)) | (72'd1 << (64 + port * 2 + bank % 2))
+                                     : 72'd1 << (port * 16 + bank * 4 + 2);
+                write_ctrl(32'd5);
+                inject_return(bank, key_of(words[bank]), mask);
+                void'(send(port, OP_LOAD, words[bank]));
+                settle();
+                check_error_capture();
+            end
+            check_counters($sformatf("ECC events on port %0d", port), 11'b011_1100_1111);
+        end
+
+        phase("uncorrectable FETCH_ADD returns with every syndrome bit");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(fresh_set(bank), 1);
+            for (int word = 0; word < 8; word++) begin
+                void'(send(word % PORTS, OP_STORE, word_address(bank, line, word), fresh_value()));
+            end
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(next_set[bank] - 1, 1);
+            for (int word = 0; word < 8; word++) begin
+                inject_return(bank, key_of(word_address(bank, line, word)),
+                              (72'd1 << (64 + word)) | (72'd1 << (64 + (word + 1) % 8)));
+                void'(send((word + bank) % PORTS, OP_FETCH_ADD, word_address(bank, line, word),
+                           64'd3));
+            end
+        end
+        settle();
+        check_counters("uncorrectable FETCH_ADD returns", 11'b011_1100_1111);
+
         phase("last capture");
         write_ctrl(32'd5);
         inject_return(1, key_of(words[1]), DOUBLE << 7);
@@ -1250,6 +1341,65 @@
         wait_cycles(200);
         foreach (hold_credits[port]) hold_credits[port] = 1'b0;
         settle();
+
+        // STORE acknowledgements need no DRAM return, so with every port
+        // stopped they fill each bank's own response queue.
+        phase("response credits withheld on every port, STOREs only");
+        foreach (hold_credits[port]) hold_credits[port] = 1'b1;
+        for (int index = 0; index < 60; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_STORE, private_word(port, (port + index) % 4, index % 8),
+                           fresh_value()));
+            end
+        end
+        wait_cycles(200);
+        foreach (hold_credits[port]) hold_credits[port] = 1'b0;
+        settle();
+
+        // Responses of one bank queue for two ports, and both ports open
+        // together or one cycle apart, so each bank's arbiter meets every
+        // pair of requests under every pointer with no other bank competing.
+        // The credits return in step, so the one-cycle offset is needed to
+        // reach the odd pointer positions.
+        for (int bank = 0; bank < BANKS; bank++) begin
+            phase($sformatf("bank %0d responses for two ports released together", bank));
+            for (int first = 0; first < PORTS; first++) begin
+                for (int second = first + 1; second < PORTS; second++) begin
+                    for (int offset = 0; offset < 2; offset++) begin
+                        foreach (hold_credits[port]) hold_credits[port] = 1'b1;
+                        for (int index = 0; index < 24; index++) begin
+                            void'(send(first, OP_LOAD, private_word(first, bank, index % 8)));
+                            void'(send(second, OP_LOAD, private_word(second, bank, index % 8)));
+                        end
+                        wait_cycles(80);
+                        hold_credits[first] = 1'b0;
+                        wait_cycles(offset);
+                        foreach (hold_credits[port]) hold_credits[port] = 1'b0;
+                        settle();
+                    end
+                end
+            end
+        end
+
+        // Write commands wait for their credits, so STOREs back up behind
+        // the DRAM queue instead of being taken without a write credit.
+        phase("DRAM write credits returned late");
+        dram_credit_delay = 300;
+        for (int index = 0; index < 40; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_STORE, private_word(port, (port + index / 10) % 4, index % 8),
+                           fresh_value()));
+            end
+        end
+        wait_cycles(100);
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                void'(send(port, OP_LOAD, private_word(port, bank, port)));
+            end
+        end
+        drain();
+        settle();
+        dram_credit_delay = 3;
 
         phase("port p to bank p at full rate with a fill every 20 requests");
         for (int index = 0; index < 600; index++) begin
