@@ -56,8 +56,9 @@ In CI the sign-off command's function checks (lock, design, bench and mutants)
 and its early checks run at every level; what they do not pass is listed in
 `signoff/pending`. Open items:
 
-- The mutant check catches 24 of 30 mutants drawn over all modules at the top,
-  against a bar of 26 (15 of 20 in control logic, bar 14).
+- The mutant check meets its bars at the top (27 of 30 over all modules, 16 of
+  20 in control logic) and in the port unit, but catches 23 of 30 in the bank
+  slice's own draw, against a bar of 26 (`signoff/pending`).
 - The LOAD-only and FETCH_ADD-only streams reach 3.902 and 3.721 requests per
   cycle. The 64-entry read tracker holds an entry for the round trip plus the
   slice's own cycles (specification, section 10.4).
