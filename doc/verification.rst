@@ -137,14 +137,16 @@ description, run by the sign-off command in Verilator. A thirteenth run,
        fill; a fill replacing a resident line swept against requests to all
        four resident lines; a FETCH_ADD and a STORE_FULL swept around a fill's
        install; LOAD_FE, unrelated, STORE_EF in successive cycles and two parks
-       two cycles apart
+       two cycles apart; dirty lines of a set below 64 replaced and their bits
+       read back
      - review findings 3 and 10; second review case 3
    * - ``nack``
      - FULL waiters on cached words in every entry but the reserved one and
        second waiters in every slot but the reserved one, NACK of the next
        entry and of the last slot, retries; 64 LOAD_FE misses ahead of 64 plain loads; every
        entry held by FULL waiters of one set, then a STORE_EF to a line that is
-       not cached
+       not cached; with 72 entries held in every bank, 60 rounds of a woken
+       LOAD_FE head that meets a FETCH_ADD lock and then a miss
      - review finding 6; second review case 2
    * - ``ecc``
      - single, check-bit and double errors on LOAD, LOAD_FE and FETCH_ADD
@@ -152,7 +154,9 @@ description, run by the sign-off command in Verilator. A thirteenth run,
        uncorrectable return shared by combined FETCH_ADDs, ECC counters and the
        error capture across releases; an ECC event from every port to every
        bank with the capture read after each; uncorrectable FETCH_ADD returns
-       in every bank whose check-bit pairs set each syndrome bit
+       in every bank whose check-bit pairs set each syndrome bit; triple
+       errors of syndrome weight five on FETCH_ADD returns; FETCH_ADD old
+       values and sums on each of the 64 data bits
      - review finding 12
    * - ``credits``
      - response credits withheld on one port and then on every port at full
@@ -426,6 +430,49 @@ Mutant   Change                                            Reason
 106      bank 3's claim taken as valid in every cycle      not yet shown: the claimed entry outside
                                                            a walk has not been made to differ from a
                                                            real claim in any response
+=======  ================================================  ==========================================
+
+The bank slice has its own draw over the slice's modules, run through the
+four slices of the top-level testbench. Its bars are the same. Its results
+are listed below.
+
+=====================  ===========  ===========  =====
+Draw                   Before       After        Bar
+=====================  ===========  ===========  =====
+all modules            23 of 30     23 of 30     26
+control logic          16 of 20     16 of 20     14
+=====================  ===========  ===========  =====
+
+The checks added in the hazards, nack and ecc runs for this draw (section 2)
+did not catch any of its survivors. The survivors are listed below with what
+is known of each.
+
+=======  ================================================  ==========================================
+Mutant   Change                                            Reason
+=======  ================================================  ==========================================
+6        one bit of a partial count of the syndrome        not yet shown: triple errors of syndrome
+         stuck at 0 in the fetch-and-add decoder's         weight five on FETCH_ADD returns do not
+         corrected flag                                    reach the changed count
+8        link start-up count of 17 cycles instead of 16    not seen at a top port: the port unit's
+                                                           own quiet time and the crossbar stage
+                                                           hold the first request until after the
+                                                           slice's seventeenth cycle
+14       data bit 27 in one row of the check code of the   not seen at a top port: the port unit
+         owner's answer                                    checks an answer's check byte only for
+                                                           words read from DRAM, and the sums
+                                                           written back use another encoder
+19       a fill entry never freed at an install with an    not yet shown: the nack run's rounds of
+         empty list                                        woken heads meeting a lock do not give a
+                                                           replayed head a miss
+21       entry 72's blocked flag cleared in every cycle    not yet shown, for the same reason
+22       a fill entry marked in flight at its install      not yet shown
+26       the reset of one set's dirty bits written to      equivalent at the ports: a dirty bit is
+         the set 64 away                                   used only with its valid bit, and both
+                                                           are written together on every tag write
+97, 98,  control logic of the combining walk and of the    not yet shown
+106      wait-table head and blocked flags
+100      dirty bits cleared in every cycle after reset     not yet shown: the hazards run's dirty
+                                                           lines replaced and read back pass with it
 =======  ================================================  ==========================================
 
 7 Not covered

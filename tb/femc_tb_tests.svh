@@ -9,7 +9,7 @@
     // about twice the cycles that each run takes
     function automatic longint watchdog_cycles();
         case (test_name)
-            "nack":         return 12000;
+            "nack":         return 26000;
             "workload":     return 10000;
             "sync", "fetch_add": return 9000;
             "replay", "fabric_reset": return 7000;
@@ -818,6 +818,34 @@
             void'(send(bank, OP_STORE_EF, word_address(bank, line, 5), fresh_value()));
         end
         settle();
+
+        // Eight lines of one set each get a FULL and an EMPTY word, so the
+        // first four are written back dirty when the last four replace them.
+        // The set stays below 64 and its partner set 64 higher is unused.
+        phase("dirty lines replaced and their bits read back");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (next_set[bank] >= 64) fail($sformatf("bank %0d has no set below 64 left", bank));
+        end
+        for (int tag = 1; tag <= 8; tag++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bit [31:0] line;
+                line = line_at(next_set[bank], tag);
+                void'(send(bank, OP_STORE_FULL, word_address(bank, line, (tag + bank) % 8), fresh_value()));
+                void'(send(bank, OP_STORE_EMPTY, word_address(bank, line, (tag + bank + 1) % 8), fresh_value()));
+            end
+            settle();
+        end
+        for (int tag = 1; tag <= 8; tag++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bit [31:0] line;
+                line = line_at(next_set[bank], tag);
+                void'(send((bank + tag) % PORTS, OP_LOAD_FE, word_address(bank, line, (tag + bank) % 8)));
+                void'(send((bank + tag) % PORTS, OP_STORE_EF, word_address(bank, line, (tag + bank + 1) % 8),
+                           fresh_value()));
+            end
+            settle();
+        end
+        for (int bank = 0; bank < BANKS; bank++) void'(fresh_set(bank));
     endtask
 
     // Send two requests with distance - 1 idle cycles between them.
@@ -1113,6 +1141,61 @@
             end
             settle();
         end
+
+        // Entries 0 to 71 stay held while the rounds run, so the woken head
+        // that meets the miss sits in entry 72. The fill it starts has an
+        // empty list, and its entry must be freed at the install or the
+        // table runs out of entries well before the last round.
+        phase("fills started by blocked heads, 60 rounds in every bank");
+        set_latency(24);
+        begin
+            bit [39:0] held [$];
+            for (int bank = 0; bank < BANKS; bank++) begin
+                for (int line = 0; line < 9; line++) begin
+                    bit [31:0] line_number;
+                    line_number = line_at(fresh_set(bank), 1);
+                    prewarm(bank, bank, line_number);
+                    for (int word = 0; word < 8; word++) held.push_back(word_address(bank, line_number, word));
+                end
+            end
+            settle();
+            foreach (held[index]) void'(send(bank_of(held[index]), OP_LOAD_FE, held[index]));
+            settle();
+            fork
+                blocked_rounds(0);
+                blocked_rounds(1);
+                blocked_rounds(2);
+                blocked_rounds(3);
+            join
+            settle();
+            foreach (held[index]) void'(send((bank_of(held[index]) + 1) % PORTS, OP_STORE_EF, held[index], fresh_value()));
+            settle();
+        end
+    endtask
+
+    // A LOAD_FE head is woken while a FETCH_ADD holds its word, and four
+    // fills to its set replace the line before the lock is released, so the
+    // head meets a miss when it replays.
+    task automatic blocked_rounds(int bank);
+        int        set;
+        bit [39:0] head_word;
+        set       = fresh_set(bank);
+        head_word = word_address(bank, line_at(set, 1), 0);
+        for (int tag = 1; tag <= 4; tag++) prewarm(bank, bank, line_at(set, tag));
+        void'(send(bank, OP_STORE_EMPTY, head_word, 64'd0, FREE));
+        wait_cycles(120);
+        for (int round = 0; round < 60; round++) begin
+            void'(send(bank, OP_LOAD_FE, head_word, 64'd0, FREE));
+            wait_cycles(20);
+            for (int tag = 0; tag < 4; tag++) begin
+                void'(send(bank, OP_STORE_EMPTY, word_address(bank, line_at(set, 8 + round * 4 + tag), 1),
+                           fresh_value()));
+            end
+            wait_cycles(8);
+            void'(send(bank, OP_STORE_FULL, head_word, fresh_value(), FREE));
+            void'(send(bank, OP_FETCH_ADD, head_word, 64'd1, FREE));
+            wait_cycles(110);
+        end
     endtask
 
     // ========================================================================
@@ -1287,6 +1370,86 @@
         end
         settle();
         check_counters("uncorrectable FETCH_ADD returns", 11'b011_1100_1111);
+
+        // A data bit and two check bits outside its column give a syndrome
+        // of weight five that matches no column.
+        phase("triple errors on FETCH_ADD returns");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(fresh_set(bank), 1);
+            for (int word = 0; word < 8; word++) begin
+                void'(send(word % PORTS, OP_STORE, word_address(bank, line, word), fresh_value()));
+            end
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(next_set[bank] - 1, 1);
+            for (int word = 0; word < 8; word++) begin
+                bit [71:0] mask;
+                bit [63:0] data;
+                bit [3:0]  status;
+                status = ST_OK;
+                for (int first = 0; first < 8 && status != ST_ECC_UNCORRECTABLE; first++) begin
+                    for (int second = first + 1; second < 8 && status != ST_ECC_UNCORRECTABLE; second++) begin
+                        mask = (72'd1 << (bank * 8 + word)) | (72'd1 << (64 + first)) |
+                               (72'd1 << (64 + second));
+                        secded_decode(secded_encode(64'd0) ^ mask, data, status);
+                        if ($countones(secded_check(data) ^ mask[71:64] ^ secded_check(64'd0)) != 5) begin
+                            status = ST_OK;
+                        end
+                    end
+                end
+                if (status != ST_ECC_UNCORRECTABLE) fail("no triple error of syndrome weight five found");
+                inject_return(bank, key_of(word_address(bank, line, word)), mask);
+                void'(send((word + bank) % PORTS, OP_FETCH_ADD, word_address(bank, line, word),
+                           64'd9));
+            end
+        end
+        settle();
+        check_counters("triple errors on FETCH_ADD returns", 11'b011_1100_1111);
+
+        // Old values and sums with each data bit set, so every row of the
+        // check code is used on both paths of the fetch-and-add unit.
+        phase("FETCH_ADD old values and sums on every data bit");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int line = 0; line < 2; line++) begin
+                bit [31:0] line_number;
+                line_number = line_at(fresh_set(bank), 1);
+                for (int word = 0; word < 8; word++) begin
+                    int bit_index;
+                    bit_index = bank * 16 + line * 8 + word;
+                    void'(send(word % PORTS, OP_STORE, word_address(bank, line_number, word),
+                               64'd1 << bit_index));
+                end
+            end
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int line = 0; line < 2; line++) begin
+                bit [31:0] line_number;
+                line_number = line_at(next_set[bank] - 2 + line, 1);
+                for (int word = 0; word < 8; word++) begin
+                    int        bit_index;
+                    bit [39:0] address;
+                    bit_index = bank * 16 + line * 8 + word;
+                    address   = word_address(bank, line_number, word);
+                    void'(send((word + 1) % PORTS, OP_FETCH_ADD, address, 64'd1 << ((bit_index + 32) % 64)));
+                    void'(send((word + 1) % PORTS, OP_FETCH_ADD, address, 64'd0));
+                end
+            end
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int line = 0; line < 2; line++) begin
+                for (int word = 0; word < 8; word++) begin
+                    void'(send((word + 3) % PORTS, OP_LOAD,
+                               word_address(bank, line_at(next_set[bank] - 2 + line, 1), word)));
+                end
+            end
+        end
+        settle();
+        check_counters("FETCH_ADD on every data bit", 11'b011_1100_1111);
 
         phase("last capture");
         write_ctrl(32'd5);
