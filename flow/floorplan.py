@@ -121,6 +121,21 @@ def unlisted(netlist, pins):
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
+# The register files' pins are 24 nm stubs on M4 at one edge. Where the M3
+# and M5 tracks cross them off their centre, the router's access wires run on
+# into the files' own M4 rails (325 markers at the east tag ways). Each file
+# therefore lies at one phase of the common grid of sites and M3 and M5
+# tracks (0.432 um): the phase at which the store buffer and the west tag
+# ways routed clean.
+TRACK_GRID = 0.432
+PIN_PHASES = {"R0": 0.108, "MY": 0.324}
+
+
+def pin_phase(x, orientation):
+    phase = PIN_PHASES[orientation]
+    return round(data.snap(x - phase, TRACK_GRID) + phase, 4)
+
+
 def bank_plan(netlist, outline):
     width = outline["femc_bank"]["width"]
     height = outline["femc_bank"]["height"]
@@ -147,10 +162,10 @@ def bank_plan(netlist, outline):
     # decision logic, which placement puts near 30 to 40% of the width.
     upper = data.snap(height - 33.6, data.ROW_HEIGHT, up=False)
     store_y = data.snap(height - 28.0, data.ROW_HEIGHT, up=False)
-    waiter_x = data.snap(INPUT_SHARE * width, data.SITE_WIDTH)
-    tag_west_x = data.snap(waiter_x + MACRO_WIDTH + 2 * BACK_HALO, data.SITE_WIDTH)
-    tag_east_x = data.snap(tag_west_x + MACRO_WIDTH + COMPARE_SHARE * width, data.SITE_WIDTH)
-    store_x = data.snap(STORE_SHARE * width, data.SITE_WIDTH)
+    waiter_x = pin_phase(INPUT_SHARE * width, "R0")
+    tag_west_x = pin_phase(waiter_x + MACRO_WIDTH + 2 * BACK_HALO, "MY")
+    tag_east_x = pin_phase(tag_west_x + MACRO_WIDTH + COMPARE_SHARE * width, "R0")
+    store_x = pin_phase(STORE_SHARE * width, "R0")
     places = [
         (roles["waiter_data"], waiter_x, 0.0, "R0"),
         (roles["waiter_meta"], waiter_x, upper, "R0"),
@@ -198,8 +213,12 @@ def port_plan(netlist, outline):
         network = spread(netlist.bits(["net_" + name.format(p=index) for name in NETWORK]), low, high, M4_TRACK)
         pins += edge_pins(network, "west", width, height)
         pins += edge_pins(bank_link_places(netlist, f"bank{index}_", low, high), "east", width, height)
-    north = [name for name in netlist.ports if not name.startswith(("net_", "bank"))]
-    pins += north_pins(netlist, north, width, height)
+    # Clock, reset, scan and event pins face the top's strip across the
+    # channel. On the north edge they would have to turn east within the
+    # 2.16 um die margin, which holds too few horizontal tracks for them.
+    strip_low = outline["instances"]["u_bank3"][1] + bank_height - origin_y + PIN_END_CLEARANCE
+    strip = [name for name in netlist.ports if not name.startswith(("net_", "bank"))]
+    pins += edge_pins(spread(netlist.bits(strip), strip_low, height - PIN_END_CLEARANCE, M4_TRACK), "east", width, height)
     return {
         "die": (0.0, 0.0, width, height),
         "core": (0.0, 0.0, width, height),

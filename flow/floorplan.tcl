@@ -24,9 +24,11 @@ set dbu [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# place_macro moves each macro by less than a track pitch, so that its pins
+# lie on the routing tracks of their layer.
 foreach place $macro_places {
     lassign $place name x y orientation
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
 }
 

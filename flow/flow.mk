@@ -38,6 +38,8 @@ femc_TOP_LAYER       = M7
 # The top reads each placed partition as a macro with its abstract and views.
 femc_BLOCK_LEFS      = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/views/$(block).lef)
 femc_BLOCK_LIBS_SS   = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/views/$(block)_SS.lib)
+femc_BLOCK_LIBS_ALL  = $(foreach block,$(PARTITIONS),$(foreach corner,SS TT FF,$(BUILD_ROOT)/$(block)/views/$(block)_$(corner).lib))
+femc_BLOCK_GDS       = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/final/final.gds)
 
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
             THREADS=$(FLOW_THREADS) SDC_FILE=constraints/$(1).sdc GRID=$($(1)_GRID) \
@@ -55,7 +57,7 @@ endef
 # A stage that fails leaves no output behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 FORCE:
-.PHONY: FORCE place-all synth-all check-floorplan outline
+.PHONY: FORCE place-all final-all synth-all check-floorplan outline
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -110,6 +112,50 @@ $(BUILD_ROOT)/$(1)/place/place.png: $(BUILD_ROOT)/$(1)/place/place.odb flow/imag
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" IMAGE_DEF=$(BUILD_ROOT)/$(1)/place/place.def \
 	    IMAGE_PNG=$$@ $$(IMAGE) flow/image.tcl > $(BUILD_ROOT)/$(1)/place/image.log 2>&1
 
+# Clock trees and repair at both corners
+$(BUILD_ROOT)/$(1)/cts/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/place/place.odb
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/place/inputs.md5 flow/cts.tcl flow/libraries.tcl constraints/$(1).sdc,)
+
+$(BUILD_ROOT)/$(1)/cts/cts.odb: $(BUILD_ROOT)/$(1)/cts/inputs.md5
+	$$(call stage_env,$(1)) $$(PNR) flow/cts.tcl > $(BUILD_ROOT)/$(1)/cts/cts.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/cts/cts.log; exit 1; }
+	cat $(BUILD_ROOT)/$(1)/cts/reports/summary.rpt
+
+# Global routing
+$(BUILD_ROOT)/$(1)/groute/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/cts/cts.odb
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/cts/inputs.md5 flow/groute.tcl,)
+
+$(BUILD_ROOT)/$(1)/groute/groute.odb: $(BUILD_ROOT)/$(1)/groute/inputs.md5
+	$$(call stage_env,$(1)) $$(PNR) flow/groute.tcl > $(BUILD_ROOT)/$(1)/groute/groute.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/groute/groute.log; exit 1; }
+	cat $(BUILD_ROOT)/$(1)/groute/reports/summary.rpt
+
+# Detailed routing
+$(BUILD_ROOT)/$(1)/route/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/groute/groute.odb
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/groute/inputs.md5 flow/route.tcl,)
+
+$(BUILD_ROOT)/$(1)/route/route.odb: $(BUILD_ROOT)/$(1)/route/inputs.md5
+	$$(call stage_env,$(1)) $$(PNR) flow/route.tcl > $(BUILD_ROOT)/$(1)/route/route.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/route/route.log; exit 1; }
+	grep '^route:' $(BUILD_ROOT)/$(1)/route/route.log
+
+# Hand-off files
+$(BUILD_ROOT)/$(1)/final/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/route/route.odb
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/route/inputs.md5 flow/final.tcl $$($(1)_BLOCK_GDS),)
+
+$(BUILD_ROOT)/$(1)/final/final.odb: $(BUILD_ROOT)/$(1)/final/inputs.md5
+	$$(call stage_env,$(1)) BLOCK_GDS="$$($(1)_BLOCK_GDS)" $$(PNR) flow/final.tcl > $(BUILD_ROOT)/$(1)/final/final.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/final/final.log; exit 1; }
+	cat $(BUILD_ROOT)/$(1)/final/reports/summary.rpt
+	$$(PYTHON) scripts/vt_share.py $(BUILD_ROOT)/$(1)/final/final.def > $(BUILD_ROOT)/$(1)/final/vt_share.rpt; status=$$$$?; \
+	    cat $(BUILD_ROOT)/$(1)/final/vt_share.rpt; exit $$$$status
+
+cts-$(1): $(BUILD_ROOT)/$(1)/cts/cts.odb
+groute-$(1): $(BUILD_ROOT)/$(1)/groute/groute.odb
+route-$(1): $(BUILD_ROOT)/$(1)/route/route.odb
+final-$(1): $(BUILD_ROOT)/$(1)/final/final.odb
+.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1)
+
 synth-$(1): $(BUILD_ROOT)/$(1)/synth/synth.v
 floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan/floorplan.odb
 place-$(1): $(BUILD_ROOT)/$(1)/place/place.odb $(BUILD_ROOT)/$(1)/place/place.png
@@ -128,7 +174,7 @@ $(BUILD_ROOT)/$(1)/views/views.sdc: constraints/$(1).sdc
 	mkdir -p $$(dir $$@)
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(BUILD_ROOT)/$(1)/views/$(1)_%.lib: $(BUILD_ROOT)/$(1)/place/place.odb $(BUILD_ROOT)/$(1)/views/views.sdc flow/views.tcl
+$(BUILD_ROOT)/$(1)/views/$(1)_%.lib: $(BUILD_ROOT)/$(1)/final/final.odb $(BUILD_ROOT)/$(1)/views/views.sdc flow/views.tcl
 	$$(call stage_env,$(1)) SDC_FILE=$(BUILD_ROOT)/$(1)/views/views.sdc CORNER=$$* \
 	    $$(PNR) flow/views.tcl > $(BUILD_ROOT)/$(1)/views/views_$$*.log 2>&1 \
 	    || { tail -20 $(BUILD_ROOT)/$(1)/views/views_$$*.log; exit 1; }
@@ -141,13 +187,15 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
-$(BUILD_ROOT)/femc/floorplan/inputs.md5: $(femc_BLOCK_LEFS) $(femc_BLOCK_LIBS_SS)
+$(BUILD_ROOT)/femc/floorplan/inputs.md5: $(femc_BLOCK_LEFS) $(femc_BLOCK_LIBS_ALL)
+$(BUILD_ROOT)/femc/final/inputs.md5: $(femc_BLOCK_GDS)
 
 # ----------------------------------------------------------------------------
 # Whole flow and checks
 # ----------------------------------------------------------------------------
 synth-all: $(foreach level,$(LEVELS),synth-$(level))
 place-all: $(foreach level,$(LEVELS),place-$(level))
+final-all: $(foreach level,$(LEVELS),final-$(level))
 
 # Outline from the synthesized area of every level; the result is committed.
 outline: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/synth/synth.v)

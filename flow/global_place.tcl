@@ -14,7 +14,7 @@ source $platform/setRC.tcl
 # Placement without timing, to find where the flops lie
 # ----------------------------------------------------------------------------
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-global_placement -density $::env(PLACE_DENSITY) -skip_io
+global_placement -density $::env(PLACE_DENSITY) -routability_driven
 
 # ----------------------------------------------------------------------------
 # Spare cells in the ECO cluster

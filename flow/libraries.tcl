@@ -23,20 +23,38 @@ foreach block [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS)
 }
 
 # ----------------------------------------------------------------------------
-# Timing libraries of the corner
+# Timing libraries
 # ----------------------------------------------------------------------------
-foreach flavour {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+# CORNERS names several corners for the stages that repair setup and hold
+# together; every other stage reads the one corner in CORNER.
+proc read_corner_libraries {corner args} {
+    global lib_dir
+    foreach flavour {RVT LVT SLVT} {
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+    # The register files have a typical view only; the constraints derate it.
+    read_liberty {*}$args $lib_dir/fakeregfile_128x64.lib
+    read_liberty {*}$args $lib_dir/fakeregfile_64x64.lib
+    set level_views [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
+    foreach view [split $level_views] {
+        if {$view ne ""} {
+            read_liberty {*}$args [string map [list _SS.lib _${corner}.lib] $view]
+        }
+    }
 }
-# The register files have a typical view only; the constraints derate it.
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
-foreach view [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
-    read_liberty $view
+
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner_name $corners {
+        read_corner_libraries $corner_name -corner $corner_name
+    }
+} else {
+    read_corner_libraries $corner
 }
 
 # ----------------------------------------------------------------------------

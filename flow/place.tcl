@@ -66,9 +66,20 @@ foreach net [$block getNets] {
 puts "place: $straight nets join a port straight to a partition pin"
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# A partition drives and receives every port through a buffer of its own, so
+# that the top's wire and load never reach its flops directly.
+if {$::env(GRID) eq "partition"} {
+    buffer_ports
+}
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+# The wait table's search fans every key bit out to all entries, so the
+# placer swells cells where global routes crowd.
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
 # Repair without a clock tree

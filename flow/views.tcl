@@ -1,15 +1,15 @@
 # ============================================================================
-# views.tcl : abstract and timing view of a placed partition
+# views.tcl : abstract and timing view of a routed partition
 # ============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl
 set views $build/views
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
 
-read_db $build/$stage/$stage.odb
+read_db $build/final/final.odb
+read_spef $build/final/final.spef
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.

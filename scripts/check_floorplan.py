@@ -188,6 +188,9 @@ def expected_edge(level, name, outline):
     if match:
         band = outline["instances"][f"u_bank{match.group(1)}"][1] - origin
         return ("east" if name.startswith("bank") else "west"), (band, band + outline["femc_bank"]["height"])
+    if level == "femc_port":
+        strip = outline["instances"]["u_bank3"][1] + outline["femc_bank"]["height"] - origin
+        return "east", (strip, outline["femc_port"]["height"])
     match = re.match(r"dram_(?:rd|wr|ret)(\d)_", name)
     if match and level == "femc":
         band = outline["instances"][f"u_bank{match.group(1)}"][1]

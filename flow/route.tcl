@@ -1,0 +1,41 @@
+# ============================================================================
+# route.tcl : detailed routing, repair on extracted wires, fillers
+# ============================================================================
+
+set ::env(CORNERS) "SS FF"
+source $::env(FLOW_DIR)/libraries.tcl
+set stage_dir $build/route
+file mkdir $stage_dir
+
+read_db $build/groute/groute.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 0
+set markers [finish_route]
+puts "route: $markers router markers after the first pass"
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 10 -hold_margin 5 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set markers [finish_route]
+set opens [check_wiring]
+puts "route: $markers router markers, $opens wiring faults"
+
+write_db $stage_dir/route.odb

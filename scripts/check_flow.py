@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_flow.py : routed levels against the flow's own criteria
+# ============================================================================
+"""Fails a routed level on what CI must stop.
+
+Usage: check_flow.py [--build DIR] [--pending FILE] LEVEL...
+
+Per level, from build/LEVEL/route/route.log and build/LEVEL/final/: an
+unconstrained endpoint or a constraint that matches nothing, an illegal
+placement or macro, an unconnected supply, an unrouted net or wiring fault, a
+router DRC marker, and negative setup or hold slack. A miss whose key
+(LEVEL:flow:ITEM) stands in signoff/pending is printed as LISTED and does not
+fail. A missing file or an unparsed report fails.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def figure(pattern, text, name):
+    match = re.search(pattern, text, re.MULTILINE)
+    if not match:
+        raise ValueError(f"no {name} in the report")
+    return float(match.group(1))
+
+
+def check_level(build, level):
+    """Yields (item, passed, detail)."""
+    route_log = build / level / "route" / "route.log"
+    final_dir = build / level / "final"
+    summary = final_dir / "reports" / "summary.rpt"
+    check_setup = final_dir / "reports" / "check_setup.rpt"
+    supplies = final_dir / "reports" / "supplies.rpt"
+    final_log = final_dir / "final.log"
+    for path in (route_log, summary, check_setup, supplies, final_log):
+        if not path.exists():
+            yield "files", False, f"{path} is missing"
+            return
+
+    # Router markers and wiring
+    matches = re.findall(r"^route: (\d+) router markers, (\d+) wiring faults", route_log.read_text(), re.MULTILINE)
+    if not matches:
+        yield "routing", False, "route.log has no final marker count"
+    else:
+        markers, opens = (int(value) for value in matches[-1])
+        yield "drc", markers == 0, f"{markers} router markers"
+        yield "wiring", opens == 0, f"{opens} opens or wiring faults"
+
+    # Slack at both corners
+    text = summary.read_text()
+    try:
+        setup = figure(r"^worst slack max (-?[\d.]+)", text, "setup slack")
+        hold = figure(r"^worst slack min (-?[\d.]+)", text, "hold slack")
+    except ValueError as error:
+        yield "slack", False, str(error)
+    else:
+        yield "setup", setup >= 0, f"worst setup slack {setup} ps"
+        yield "hold", hold >= 0, f"worst hold slack {hold} ps"
+
+    # Constraints
+    lines = [line for line in check_setup.read_text().splitlines() if line.strip() and "sha256=" not in line]
+    yield "constrained", not lines, "check_setup is clean" if not lines else f"check_setup: {lines[0].strip()}"
+    log = final_log.read_text(errors="replace")
+    unmatched = re.findall(r"^\[WARNING STA-\d+\].*(?:not found|matches nothing|no match).*$", log, re.MULTILINE)
+    yield "sdc", not unmatched, "every constraint matches" if not unmatched else unmatched[0][:160]
+
+    # Supplies
+    faults = re.findall(r"^supply (\S+): (\S+)", supplies.read_text(), re.MULTILINE)
+    if not faults:
+        yield "supplies", False, "supplies.rpt has no result"
+    for net, verdict in faults:
+        yield f"supply_{net}", verdict == "connected", f"{net} {verdict}"
+
+    # Placement
+    illegal = re.findall(r"^\[ERROR DPL-\d+\].*$", log, re.MULTILINE)
+    yield "placement", not illegal, "placement is legal" if not illegal else illegal[0][:160]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
+    parser.add_argument("levels", nargs="+")
+    args = parser.parse_args()
+
+    listed = pending_keys(Path(args.pending))
+    failures = 0
+    for level in args.levels:
+        for item, passed, detail in check_level(Path(args.build), level):
+            key = f"{level}:flow:{item}"
+            if passed:
+                verdict = "PASS"
+            elif key in listed:
+                verdict = "LISTED"
+            else:
+                verdict = "FAIL"
+                failures += 1
+            print(f"{verdict:6} {key:32} {detail}")
+    print(f"check_flow: {failures} failure(s)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
