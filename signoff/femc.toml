@@ -48,3 +48,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Coverage
+[[coverage.exclude]]
+module = "femc_bridge_core"
+text   = ["if (word == WORD_CTRL) begin"]
+reason = "the fabric side sends a write across the bridge only for CTRL and holds the word and the write flag together, so a core-side write always names CTRL"

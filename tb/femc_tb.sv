@@ -45,6 +45,15 @@ module femc_tb;
         forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
     end
 
+    // The design's assertions wait for the first reset. From a random start
+    // state the synchronized resets read high until the pins' reset has
+    // passed their two flops, so the state they guard is still random.
+    initial begin
+        $assertoff(0, dut);
+        wait (core_rst_n && fabric_rst_n);
+        $asserton(0, dut);
+    end
+
     // ========================================================================
     // Controller ports
     // ========================================================================

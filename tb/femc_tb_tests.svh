@@ -9,11 +9,13 @@
     // about twice the cycles that each run takes
     function automatic longint watchdog_cycles();
         case (test_name)
-            "nack":         return 26000;
+            "nack":         return 34000;
             "workload":     return 10000;
             "sync", "fetch_add": return 9000;
             "replay", "fabric_reset": return 7000;
-            "ecc":          return 20000;
+            "ecc":          return 26000;
+            "hazards":      return 15000;
+            "core_reset":   return 11000;
             "credits":      return 24000;
             default:        return 8000;
         endcase
@@ -821,29 +823,37 @@
 
         // Eight lines of one set each get a FULL and an EMPTY word, so the
         // first four are written back dirty when the last four replace them.
-        // The set stays below 64 and its partner set 64 higher is unused.
+        // The first set stays below 64 and its partner set 64 higher is
+        // unused. The second pass takes one of the top four sets in each
+        // bank, so that dirty bits are written back from both halves.
         phase("dirty lines replaced and their bits read back");
         for (int bank = 0; bank < BANKS; bank++) begin
             if (next_set[bank] >= 64) fail($sformatf("bank %0d has no set below 64 left", bank));
         end
-        for (int tag = 1; tag <= 8; tag++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+            int dirty_set [BANKS];
             for (int bank = 0; bank < BANKS; bank++) begin
-                bit [31:0] line;
-                line = line_at(next_set[bank], tag);
-                void'(send(bank, OP_STORE_FULL, word_address(bank, line, (tag + bank) % 8), fresh_value()));
-                void'(send(bank, OP_STORE_EMPTY, word_address(bank, line, (tag + bank + 1) % 8), fresh_value()));
+                dirty_set[bank] = (pass == 0) ? next_set[bank] : 124 + bank;
             end
-            settle();
-        end
-        for (int tag = 1; tag <= 8; tag++) begin
-            for (int bank = 0; bank < BANKS; bank++) begin
-                bit [31:0] line;
-                line = line_at(next_set[bank], tag);
-                void'(send((bank + tag) % PORTS, OP_LOAD_FE, word_address(bank, line, (tag + bank) % 8)));
-                void'(send((bank + tag) % PORTS, OP_STORE_EF, word_address(bank, line, (tag + bank + 1) % 8),
-                           fresh_value()));
+            for (int tag = 1; tag <= 8; tag++) begin
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    bit [31:0] line;
+                    line = line_at(dirty_set[bank], tag);
+                    void'(send(bank, OP_STORE_FULL, word_address(bank, line, (tag + bank) % 8), fresh_value()));
+                    void'(send(bank, OP_STORE_EMPTY, word_address(bank, line, (tag + bank + 1) % 8), fresh_value()));
+                end
+                settle();
             end
-            settle();
+            for (int tag = 1; tag <= 8; tag++) begin
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    bit [31:0] line;
+                    line = line_at(dirty_set[bank], tag);
+                    void'(send((bank + tag) % PORTS, OP_LOAD_FE, word_address(bank, line, (tag + bank) % 8)));
+                    void'(send((bank + tag) % PORTS, OP_STORE_EF, word_address(bank, line, (tag + bank + 1) % 8),
+                               fresh_value()));
+                end
+                settle();
+            end
         end
         for (int bank = 0; bank < BANKS; bank++) void'(fresh_set(bank));
     endtask
@@ -1043,6 +1053,28 @@
             void'(send(2, OP_LOAD_FE, table_words[index]));
         end
         settle();
+
+        // A LOCK list would take the last free entry, so a LOAD that meets
+        // the lock of the FETCH_ADD just ahead of it is NACKed.
+        begin
+            bit [39:0] locked;
+            bit [63:0] value;
+            int        add;
+            int        load;
+            locked = word_address(2, line_at(fresh_set(2), 1), 4);
+            value  = fresh_value();
+            void'(send(2, OP_STORE, locked, value));
+            settle();
+            add  = send(2, OP_FETCH_ADD, locked, 64'd3, FREE);
+            load = send(2, OP_LOAD, locked, 64'd0, FREE);
+            sb.requests[load].allow_nack = 1'b1;
+            settle();
+            expect_value(add, ST_OK, value, "FETCH_ADD with one free entry");
+            expect_value(load, ST_NACK, 64'd0, "LOAD on a lock with one free entry");
+            load = send(2, OP_LOAD, locked, 64'd0, FREE);
+            settle();
+            expect_value(load, ST_OK, value + 64'd3, "LOAD retried after the lock");
+        end
         spare = table_words[WAIT_ENTRIES - 1];
         void'(send(2, OP_LOAD_FE, spare));
         for (int index = 0; index < WAITER_SLOTS - WAIT_ENTRIES; index++) begin
@@ -1171,6 +1203,187 @@
             foreach (held[index]) void'(send((bank_of(held[index]) + 1) % PORTS, OP_STORE_EF, held[index], fresh_value()));
             settle();
         end
+
+        // Each bank parks waiters until its lowest free entry is the one
+        // that a case needs, then runs the case there: a head that replays
+        // and stays (entry 38), a LOCK list that the walk empties (85), a
+        // head blocked on a lock and then on a miss (72), whose own fill has
+        // an empty list in bank 3 (85), and a fill whose line gets more
+        // misses while it is in flight (96). Bank 3 then parks up to the
+        // reserved entry and parks a miss on it, which needs that entry to
+        // be free as counted.
+        phase("cases at chosen wait-table entries");
+        fork
+            begin
+                bit [39:0] held [$];
+                bit [39:0] spare [$];
+                hold_entries(0, 38, held, spare);
+                stay_at_head(0);
+                hold_entries(0, 85 - 38, held, spare);
+                emptied_lock_list(0);
+                release_entries(held);
+            end
+            begin
+                bit [39:0] held [$];
+                bit [39:0] spare [$];
+                hold_entries(1, 72, held, spare);
+                lock_then_miss(1, 1'b1);
+                release_entries(held);
+            end
+            begin
+                bit [39:0] held [$];
+                bit [39:0] spare [$];
+                hold_entries(2, 96, held, spare);
+                misses_during_fill(2);
+                release_entries(held);
+            end
+            begin
+                bit [39:0] held [$];
+                bit [39:0] spare [$];
+                hold_entries(3, 84, held, spare);
+                lock_then_miss(3, 1'b0);
+                hold_entries(3, WAIT_ENTRIES - 1 - 84, held, spare);
+                void'(send(3, OP_LOAD_FE, spare[0]));
+                wait_cycles(40);
+                void'(send(3, OP_STORE_EMPTY, word_address(3, line_at(fresh_set(3), 1), 0), fresh_value()));
+                wait_cycles(80);
+                release_entries(held);
+            end
+        join
+        settle();
+    endtask
+
+    // Parks FULL waiters on cached words of the bank, three cycles apart, so
+    // that each takes the lowest free entry. Back-to-back parks would take
+    // the highest free entry every second time.
+    task automatic hold_entries(int bank, int count, ref bit [39:0] held [$], ref bit [39:0] spare [$]);
+        bit [39:0] words [$];
+        for (int line = 0; line < (count + 8) / 8; line++) begin
+            bit [31:0] line_number;
+            line_number = line_at(fresh_set(bank), 1);
+            prewarm(bank, bank, line_number);
+            for (int word = 0; word < 8; word++) words.push_back(word_address(bank, line_number, word));
+        end
+        wait_cycles(120);
+        for (int index = 0; index < count; index++) begin
+            void'(send(bank, OP_LOAD_FE, words[index]));
+            held.push_back(words[index]);
+            wait_cycles(3);
+        end
+        for (int index = count; index < words.size(); index++) spare.push_back(words[index]);
+        wait_cycles(40);
+    endtask
+
+    task automatic release_entries(ref bit [39:0] held [$]);
+        foreach (held[index]) void'(send(bank_of(held[index]), OP_STORE_EF, held[index], fresh_value()));
+    endtask
+
+    // The STORE_EMPTY passes the entry mux before the woken head, which
+    // stays at the head of its list behind a second waiter.
+    task automatic stay_at_head(int bank);
+        bit [39:0] word;
+        bit [63:0] value [2];
+        int        waiter [2];
+        word = word_address(bank, line_at(fresh_set(bank), 1), 3);
+        prewarm(bank, bank, word[39:8]);
+        wait_cycles(80);
+        waiter[0] = send(bank, OP_LOAD_FE, word, 64'd0, FREE);
+        wait_cycles(3);
+        waiter[1] = send(bank, OP_LOAD_FE, word, 64'd0, FREE);
+        wait_cycles(30);
+        void'(send(bank, OP_STORE_FULL, word, fresh_value(), FREE));
+        void'(send(bank, OP_STORE_EMPTY, word, fresh_value(), FREE));
+        wait_cycles(40);
+        for (int index = 0; index < 2; index++) begin
+            value[index] = fresh_value();
+            void'(send(bank, OP_STORE_FULL, word, value[index], FREE));
+            wait_cycles(80);
+        end
+        for (int index = 0; index < 2; index++) begin
+            expect_value(waiter[index], ST_OK, value[index], "waiter that stayed at the head");
+        end
+    endtask
+
+    // Two FETCH_ADDs park on the lock and are both combined at its return,
+    // which frees their LOCK list. A LOAD afterwards must find no list.
+    task automatic emptied_lock_list(int bank);
+        bit [39:0] word;
+        bit [63:0] value;
+        int        load;
+        word  = word_address(bank, line_at(fresh_set(bank), 1), 5);
+        value = fresh_value();
+        void'(send(bank, OP_STORE, word, value));
+        wait_cycles(40);
+        void'(send(bank, OP_FETCH_ADD, word, 64'd1));
+        void'(send(bank, OP_FETCH_ADD, word, 64'd2));
+        void'(send(bank, OP_FETCH_ADD, word, 64'd4));
+        wait_cycles(120);
+        load = send(bank, OP_LOAD, word);
+        void'(send(bank, OP_FETCH_ADD, word, 64'd8));
+        wait_answered(load, 400);
+        expect_value(load, ST_OK, value + 64'd7, "LOAD after a combined LOCK list");
+    endtask
+
+    // The woken head meets the lock of the FETCH_ADD that follows the flip.
+    // Fills of four other lines of the full set replace its line while the
+    // lock is held, so the head misses when the release wakes it, and only
+    // the install of its own fill can wake it again.
+    task automatic lock_then_miss(int bank, bit with_pair);
+        int        set;
+        bit [39:0] word;
+        bit [63:0] value;
+        int        head;
+        int        add;
+        set  = fresh_set(bank);
+        word = word_address(bank, line_at(set, 1), 2);
+        for (int tag = 1; tag <= 4; tag++) prewarm(bank, bank, line_at(set, tag));
+        wait_cycles(80);
+        head = send(bank, OP_LOAD_FE, word, 64'd0, FREE);
+        wait_cycles(6);
+        // Installs in consecutive cycles take the same rotating way, so the
+        // misses go two cycles apart and replace all four resident lines.
+        for (int tag = 5; tag <= 8; tag++) begin
+            void'(send(bank, OP_STORE_EMPTY, word_address(bank, line_at(set, tag), 1), fresh_value()));
+            wait_cycles(2);
+        end
+        wait_cycles(4);
+        value = fresh_value();
+        void'(send(bank, OP_STORE_FULL, word, value, FREE));
+        add = send(bank, OP_FETCH_ADD, word, 64'd7, FREE);
+        // about when the head's own fill is in flight with an empty list
+        if (with_pair) begin
+            wait_cycles(52);
+            void'(send(bank, OP_STORE_FULL, word_address(bank, line_at(set, 1), 6), fresh_value()));
+            void'(send(bank, OP_STORE_EMPTY, word_address(bank, line_at(set, 1), 7), fresh_value()));
+        end
+        wait_answered(head, 600);
+        expect_value(add, ST_OK, value, "FETCH_ADD behind the flip");
+        expect_value(head, ST_OK, value + 64'd7, "head woken after a lock and a miss");
+    endtask
+
+    // Eight misses on one line in consecutive cycles park on one fill, which
+    // must be the line's only metadata read. Every word is then read back
+    // through its full/empty bit.
+    task automatic misses_during_fill(int bank);
+        bit [31:0] line;
+        line = line_at(fresh_set(bank), 1);
+        for (int word = 0; word < 8; word++) begin
+            void'(send(bank, OP_STORE_FULL, word_address(bank, line, word), fresh_value()));
+        end
+        wait_cycles(150);
+        if (dram_fills_of(bank, line) != 1) begin
+            fail($sformatf("bank %0d line %h: %0d metadata reads for eight misses during one fill",
+                           bank, line, dram_fills_of(bank, line)));
+        end
+        for (int word = 0; word < 8; word++) begin
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, word)));
+        end
+        wait_cycles(60);
+        for (int word = 0; word < 8; word++) begin
+            void'(send(bank, OP_STORE_EF, word_address(bank, line, word), fresh_value()));
+            void'(send(bank, OP_LOAD_FE, word_address(bank, line, word)));
+        end
+        wait_cycles(100);
     endtask
 
     // A LOAD_FE head is woken while a FETCH_ADD holds its word, and four
@@ -1408,6 +1621,33 @@
         end
         settle();
         check_counters("triple errors on FETCH_ADD returns", 11'b011_1100_1111);
+
+        // Syndromes of weight five with one half byte all ones, so that a
+        // partial count of four in the decoder's weight is needed. Only
+        // 0x1F, 0x2F and 0x4F of them are data columns.
+        phase("FETCH_ADD returns whose syndrome has a full half byte");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(fresh_set(bank), 1);
+            for (int word = 0; word < 8; word++) begin
+                void'(send(word % PORTS, OP_STORE, word_address(bank, line, word), fresh_value()));
+            end
+        end
+        settle();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(next_set[bank] - 1, 1);
+            for (int word = 0; word < 8; word++) begin
+                bit [7:0] syndrome;
+                syndrome = (word < 4) ? (8'hF0 | (8'd1 << word)) : (8'h0F | (8'd1 << word));
+                inject_return(bank, key_of(word_address(bank, line, word)), {syndrome, 64'd0});
+                void'(send((word + bank) % PORTS, OP_FETCH_ADD, word_address(bank, line, word),
+                           64'd5));
+                void'(send((word + bank) % PORTS, OP_LOAD, word_address(bank, line, word)));
+            end
+        end
+        settle();
+        check_counters("FETCH_ADD returns with a full half byte", 11'b011_1100_1111);
 
         // Old values and sums with each data bit set, so every row of the
         // check code is used on both paths of the fetch-and-add unit.
@@ -1660,6 +1900,34 @@
         settle();
         core_reset_round(0, known);
         core_reset_round(1, known);
+
+        // A core reset of one to three cycles, placed at every core cycle of
+        // a register read, so that the fabric side sees the core leave and
+        // come back at every point of the handshake. The register reads 0
+        // before and after the resets.
+        phase("short core resets across a register read");
+        for (int width = 1; width <= 3; width++) begin
+            for (int delay = 0; delay < 15; delay++) begin
+                bit [31:0] value;
+                bit        response;
+                bit        aborted;
+                fork
+                    begin
+                        u_ahb.transfer(1'b0, REG_ERR_STATUS, 32'd0, 3'd2, value, response, aborted);
+                        if (aborted || response || value != 32'd0) begin
+                            fail($sformatf("ERR_STATUS read across a %0d-cycle core reset %0d cycles in: aborted %b, response %b, data %h",
+                                           width, delay, aborted, response, value));
+                        end
+                    end
+                    begin
+                        wait_cycles(delay);
+                        pulse_core_reset(width);
+                    end
+                join
+                wait_cycles(30);
+            end
+        end
+        settle();
     endtask
 
     // ========================================================================
