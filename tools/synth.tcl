@@ -78,7 +78,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------------
 # Synthesize
 # ----------------------------------------------------------------------------
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Stages and hints for equivalence checking leave the netlist as it is.
+set stages_dir [setting SYNTH_STAGES]
+if {$stages_dir ne ""} {
+    synthesize -effort [setting SYNTH_EFFORT medium] -stages $stages_dir
+} else {
+    synthesize -effort [setting SYNTH_EFFORT medium]
+}
 
 # ----------------------------------------------------------------------------
 # Results
@@ -89,3 +95,6 @@ report_cell_usage -flat     > $out_dir/cells.rpt
 report_design_area          > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 write_register_record -flat $out_dir/registers.tsv
+if {$stages_dir ne ""} {
+    write_hints $stages_dir
+}
