@@ -58,6 +58,11 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Hold from an asynchronous reset pin has no meaning.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# Each reset pin starts on the clock of its synchronizer, so that the timer
+# sees the first stage's D pin as constrained; the bound above still sets the
+# required time.
+set_input_delay 0 -clock core_clk   [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 
 # ----------------------------------------------------------------------------
 # Mode select

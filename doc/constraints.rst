@@ -160,3 +160,52 @@ from a copy of the partition's constraints without the ``set_driving_cell``
 lines (``build/LEVEL/views/views.sdc``). With several corners loaded every
 view would carry the slow corner's clock-to-output, which hides hold misses
 at the top.
+
+7 Clock balance across partitions
+=================================
+
+The top's clock tree ends at each partition's clock pin, and the partition's
+registers sit behind its own tree. Seen from the top, a partition's
+registers are clocked at the top's arrival on the clock pin plus the
+partition's mean insertion delay. That sum is called the partition's
+arrival here.
+
+The budgets of section 3.2 count from the mean arrival on each side of a
+pin, so they hold across a link only while both sides are clocked together.
+The bound on the difference follows from setup at the slow corner and hold
+at the fast corner:
+
+- A link between partitions leaves 92 ps for the top's wire across the
+  channel and the skew between its ends. A skew of 30 ps leaves 62 ps for
+  the wire, which is one repeater and at most 10 um of metal.
+- At the fast corner an ``SDFHx1`` drives its output about 35 ps after its
+  clock into a light load, and its hold time is below zero. A capture
+  register clocked up to 30 ps after the launching one therefore meets hold
+  on a direct link without hold buffers.
+
+The bound is 30 ps at every corner. The sign-off command lets a level's
+registers on port paths lie up to 5% of the period from their mean
+arrival, or 30 ps where that is more (41.7 ps at 833 ps), but it does not
+see a partition's registers from the top, because it takes each partition
+as a macro.
+
+The comparisons are listed below. Each is made at SS and at FF by
+``flow/clock_report.tcl``, on the routed database with its extracted
+parasitics, or after clock tree synthesis with estimated ones.
+
+============================  ==========================================  =======
+Interface                     Compared                                    Limit
+============================  ==========================================  =======
+partition and top registers   the partition's arrival against each top    30 ps
+                              register on ``core_clk`` that drives one
+                              of its pins or is driven by one
+bank slice and port unit      the two partitions' arrivals                30 ps
+============================  ==========================================  =======
+
+Every arrival is taken midway between the early and the late arrival,
+as the sign-off command's mean arrival is. The partition's insertion delay
+is the mean over its registers from its own clock report at the same
+corner, and register files and clock gates are left out of it. The same
+script reports at every level the insertion delay of each clock (least,
+mean and greatest, at the registers and at the register files) and the
+timer's skew between related registers.

@@ -23,6 +23,10 @@ add_pdn_connect -grid partition -layers {M5 M6}
 # Register files
 # ----------------------------------------------------------------------------
 # The M5 straps run across the register files' M4 rails and tie to them.
+# Over the files they stand five times closer than over the cells: at the
+# core's pitch the store-data buffer's ground dropped 2.4% (run bank-ir-1).
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
     -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}

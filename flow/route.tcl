@@ -16,6 +16,11 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# Nets kept from repair at placement are freed: the router leaves the wires of
+# a dont_touch net as they are, so their shorts would stay.
+foreach net [get_nets *] {
+    unset_dont_touch $net
+}
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 0
 set markers [finish_route]
 puts "route: $markers router markers after the first pass"
