@@ -8,9 +8,12 @@ LEVEL  ?= femc_bank
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/flat.mk
 include tools/sim.mk
+include tools/equiv.mk
+include tools/scan.mk
 
-.PHONY: help test ci model early early-all check-slvt check-designs signoff-function
+.PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-clocks signoff-function signoff
 
 help:
 	@echo "make test         what CI runs (scripts/ci.py)"
@@ -18,6 +21,8 @@ help:
 	@echo "make model        the protocol models (outside CI)"
 	@echo "make place-all    synthesis, floorplan and placement of every level"
 	@echo "make early-all    sign-off's early checks on every placed level"
+	@echo "make final-all    every level to GDS, partitions first"
+	@echo "make signoff      every level to GDS, then the whole sign-off and the own checks"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -51,6 +56,27 @@ early-all:
 	$(MAKE) early LEVEL=femc_port
 	$(MAKE) early LEVEL=femc
 
+# Routed levels: slack, router markers, wiring, supplies and constraints
+check-flow: final-all
+	$(PYTHON) scripts/check_flow.py $(LEVELS)
+
+# Routed layout against the floorplan: layers, keep-outs, pin sides, utilization
+check-routed: final-all
+	$(PYTHON) scripts/check_routed.py $(LEVELS)
+
+# Static IR drop shares from each level's whole sign-off report
+check-ir:
+	$(PYTHON) scripts/ir_split.py
+
+# Skew, insertion and the balance of partitions at the top, one corner a session
+check-clocks: final-all
+	@status=0; \
+	$(foreach corner,SS FF,$(foreach level,$(LEVELS), \
+	    $(call stage_env,$(level)) CORNER=$(corner) REPORT_STAGE=final PARTITION_STAGE=final \
+	        $(PNR) flow/clock_report.tcl > $(BUILD_ROOT)/$(level)/final/clock_$(corner).log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(BUILD_ROOT)/$(level)/final/reports/clock_$(corner).rpt || status=1;)) \
+	exit $$status
+
 check-slvt: place-all
 	$(PYTHON) scripts/vt_share.py $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/place/place.def)
 
@@ -67,3 +93,23 @@ pictures: place-all
 	        IMAGE_PNG=doc/images/$${level}_place.png IMAGE_RESOLUTION=0.25 $(IMAGE) flow/image.tcl \
 	        > $(BUILD_ROOT)/$$level/place/image_small.log 2>&1 || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of every level, partitions first, then the own checks
+# ----------------------------------------------------------------------------
+# Every step runs even when an earlier one fails; the target fails at the end
+# if any did. One whole run at a time: a slice takes most of the memory.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS   ?= check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
+                equiv-all scan-shift-all flat-timing
+
+signoff: final-all
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1; \
+	    code=$$?; tail -1 build/signoff_$$level.log; [ $$code -eq 0 ] || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -32,9 +32,13 @@ File                       Contents
 ``femc_tb_router.sv``      router link partner of one network port
 ``femc_tb_dram.sv``        DRAM controller bank queue and memory of one bank
 ``femc_tb_ahb.sv``         AHB-Lite master on the fabric clock
+``femc_tb_latency.sv``     latency monitor, bound into every ``femc_bank`` (section 6.2)
 =========================  ================================================================
 
 The testbench uses no DPI, writes no file and reads no signal inside ``dut``.
+The latency monitor is the exception: it reads the slice's internal signals,
+so it is not part of the testbench that the design description lists for the
+sign-off command and is compiled beside it only for the project's own runs.
 The core clock period is taken from ``+period_ns`` and the fabric clock runs
 at 2.5 ns. Each run is chosen with ``+test=NAME``, ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason, and has a watchdog of about twice its length
@@ -87,7 +91,7 @@ one output at a time (an idle flit bit, a data bit, a dropped or an extra
 credit, a repeated response, an early credit after reset, an ERROR on an idle
 bus, a register bit). The wrapper was run from the build folder and is not
 kept. The check of a transfer beyond the DRAM command credits was seen to
-fail with a mutant of the sign-off command (section 6). Not yet seen failing
+fail with a mutant of the sign-off command (section 6.3). Not yet seen failing
 are the checks of read identifier reuse, of a transfer reaching a partner in
 reset, of ``ahb_hreadyout`` during a fabric reset and of the first cycle of an
 AHB ERROR response.
@@ -137,17 +141,19 @@ description, run by the sign-off command in Verilator. A thirteenth run,
        fill; a fill replacing a resident line swept against requests to all
        four resident lines; a FETCH_ADD and a STORE_FULL swept around a fill's
        install; LOAD_FE, unrelated, STORE_EF in successive cycles and two parks
-       two cycles apart; dirty lines of a set below 64 replaced and their bits
-       read back
+       two cycles apart; dirty lines of a set below 64, and of one of the top
+       four sets, replaced and their bits read back
      - review findings 3 and 10; second review case 3
    * - ``nack``
      - FULL waiters on cached words in every entry but the reserved one and
        second waiters in every slot but the reserved one, NACK of the next
-       entry and of the last slot, retries; 64 LOAD_FE misses ahead of 64 plain loads; every
+       entry and of the last slot, retries; a LOAD on a fresh lock with one
+       entry free; 64 LOAD_FE misses ahead of 64 plain loads; every
        entry held by FULL waiters of one set, then a STORE_EF to a line that is
-       not cached; with 72 entries held in every bank, 60 rounds of a woken
-       LOAD_FE head that meets a FETCH_ADD lock and then a miss
-     - review finding 6; second review case 2
+       not cached; with 72 waiters held in every bank, 60 rounds of a woken
+       LOAD_FE head that meets a FETCH_ADD lock; cases placed at chosen
+       wait-table entries (section 6.3)
+     - review finding 6; second review cases 1 and 2
    * - ``ecc``
      - single, check-bit and double errors on LOAD, LOAD_FE and FETCH_ADD
        returns and in stored words, the LOAD after each FETCH_ADD, an
@@ -155,8 +161,9 @@ description, run by the sign-off command in Verilator. A thirteenth run,
        error capture across releases; an ECC event from every port to every
        bank with the capture read after each; uncorrectable FETCH_ADD returns
        in every bank whose check-bit pairs set each syndrome bit; triple
-       errors of syndrome weight five on FETCH_ADD returns; FETCH_ADD old
-       values and sums on each of the 64 data bits
+       errors of syndrome weight five on FETCH_ADD returns; FETCH_ADD returns
+       whose syndrome has weight five with one half byte all ones; FETCH_ADD
+       old values and sums on each of the 64 data bits
      - review finding 12
    * - ``credits``
      - response credits withheld on one port and then on every port at full
@@ -363,12 +370,132 @@ Target                  Action
 ``sim-4state``          chosen runs in the four-state simulator
 ======================  ==========================================================
 
-Two plusargs help diagnosis and change no check: ``+transcript`` prints the
-transcript of section 4, and ``+dram_trace`` prints every DRAM command, return
-and return credit with its cycle.
+Three plusargs help diagnosis and change no check: ``+transcript`` prints the
+transcript of section 4, ``+dram_trace`` prints every DRAM command, return
+and return credit with its cycle, and ``+latency_trace`` prints every wake
+and every delayed decision that the latency monitor counts. Two more lower
+the monitor's bounds (section 6.2).
 
-6 Mutation check
-================
+6 Coverage, latencies and mutants
+=================================
+
+6.1 Coverage
+------------
+
+The sign-off command measures the lines and branches of each level's RTL
+that the twelve runs reach, with one figure for all instances of a module,
+and needs 90% of each. The figures before and after the cases added for
+them are listed below.
+
+==============  ===================  ===================  ===================  ===================
+Level           Lines before         Lines after          Branches before      Branches after
+==============  ===================  ===================  ===================  ===================
+``femc_bank``   99.64% (1105/1109)   100% (1109/1109)     99.32% (438/441)     99.77% (440/441)
+``femc_port``   100% (294/294)       100% (294/294)       100% (85/85)         100% (85/85)
+``femc``        99.62% (1571/1577)   100% (1573/1573)     99.16% (591/596)     99.83% (593/594)
+==============  ===================  ===================  ===================  ===================
+
+The items that were not reached at first are listed below with what was
+done about each.
+
+==================================================  =====================================================
+Item                                                Outcome
+==================================================  =====================================================
+``femc_bank_decide``: NACK of a park on a locked    reached in the nack run, where a LOAD meets the lock
+word when the LOCK list would take the last free    of the FETCH_ADD just ahead of it while one entry is
+entry                                               free; its NACK and the retry's value are checked
+``femc_bank_wait_table``: S3 view of an append to   reached in the nack run, where two requests to the
+an empty FILL list by the request one ahead         line of a blocked head's own fill arrive while that
+                                                    fill is in flight
+``femc_ahb_slave``: acknowledge still high while    reached in the core_reset run by core resets of one
+the link settles                                    to three cycles at every cycle of a register read;
+                                                    the read must return 0 without ERROR
+``femc_bridge_core``: core-side write to a word     excluded in the top's configuration: the fabric side
+other than CTRL                                     sends a write across only for CTRL and holds the word
+                                                    and the write flag together; the exclusion also takes
+                                                    the reached CTRL arm out of the count
+``femc_bank_tracker``: payload clock running        not reached: the gate opens without an enable only
+without a payload write                             with ``scan_en`` at 1, which the runs hold at 0
+==================================================  =====================================================
+
+6.2 Wake-to-replay and tag-cache decision latency
+-------------------------------------------------
+
+The requirements limit the wake-to-replay latency to 7 cycles and the
+tag-cache decision to 5 cycles after the bank's input register. The
+specification (sections 10.5 and 10.6) counts the wake from the flip in S3,
+as cycle 0, to the cycle in which the waiter passes the entry mux, and the
+decision from the input register to S3. It gives the counts only for a
+waiter or request that no other source holds at the entry mux, and states
+that in the base revision every cycle won by new input or a fill return adds
+one. It does not say which cycles of a longer wait count against the limit.
+The monitor ``femc_tb_latency`` therefore counts as listed below, in every
+slice, over every event of every run.
+
+=========================  ============================  ===========================================
+Figure                     Counted                       Cycles left out
+=========================  ============================  ===========================================
+``wake_to_replay_cycles``  from the S3 cycle of a flip   every cycle in which a replay is at the
+                           that finds a list of the      entry mux, waiting or passing, because the
+                           kind it wakes, to the first   mux then serves new input, a fill return
+                           cycle in which a waiter of    or an older replay first
+                           that list passes the entry
+                           mux
+``tag_decision_cycles``    from the cycle a new request  cycles behind older requests in the input
+                           is in the slice's input       buffer, and cycles at its head during the
+                           register to the cycle of its  start-up quiet time, without a response
+                           decision in S3                slot, DRAM credit or tracker entry, or lost
+                                                         to a fill return or to the sum write of the
+                                                         fetch-and-add unit
+=========================  ============================  ===========================================
+
+A flip whose head has already passed the entry mux, and is decided after the
+flip, counts 0. The monitor also fails a run when a new request is not in S3
+exactly two cycles after it passes the entry mux, and it counts a cycle in
+which the head of the input buffer could pass and does not. A run fails at
+the first count above its limit. The raw counts, with nothing left out, are
+printed as ``wake_to_replay_raw_cycles`` and ``tag_decision_raw_cycles``, and
+the longest wait of a request behind fill returns and sum writes as
+``tag_decision_lost_cycles``.
+
+The monitor reads signals inside the slices, so the sign-off command does
+not compile it (section 1.1). It is compiled after ``tb/femc_tb.sv`` in the
+same Verilator or four-state build of the simulation targets of section 5.
+The worst figures of each run, from ``make sim`` at this revision (seed 1),
+are listed below.
+
+================  ======  ================  ===========  =========  ================  ===========  ========
+Run               Wakes   Wake, bounded     Wake, raw    Requests   Decision,         Decision,    Lost to
+                                                                    bounded           raw          fills
+================  ======  ================  ===========  =========  ================  ===========  ========
+``opcodes``       0       none              none         328        3                 3            0
+``sync``          310     2                 165          1209       3                 11           8
+``fetch_add``     404     2                 192          2164       3                 3            0
+``hazards``       177     2                 58           1724       3                 33           30
+``nack``          1215    2                 228          3950       3                 73           60
+``ecc``           0       none              none         661        3                 3            0
+``credits``       0       none              none         7248       3                 296          1
+``core_reset``    0       none              none         964        3                 7            1
+``fabric_reset``  0       none              none         1604       3                 3            0
+``replay``        36      2                 102          488        3                 3            0
+``workload``      0       none              none         10416      3                 15           0
+``random``        487     2                 490          12343      3                 33           15
+================  ======  ================  ===========  =========  ================  ===========  ========
+
+Both limits hold with a margin, 2 of 7 and 3 of 5. The raw figures show what
+the base revision's priority costs. A woken waiter waited up to 490 cycles at
+the entry mux in the random run, and a burst of fill returns held a new
+request at the head of the input buffer for 60 cycles in the nack run, since
+a fill return always wins the entry mux.
+
+Each check was seen to fail once on a bound lowered by a plusarg. With
+``+wake_replay_bound=1`` the replay run stops at cycle 319 on a waiter of
+bank 0 that passed the entry mux 2 counted cycles after its flip. With
+``+tag_decision_bound=2`` it stops at cycle 88 on the first request of port 0,
+decided 3 cycles after the input register.
+
+6.3 Mutation check
+------------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, and needs 26 and 14 of them caught. The results before
@@ -424,13 +551,16 @@ Mutant   Change                                            Reason
                                                            between the FETCH_ADDs included, never
                                                            give a claim without a head write that
                                                            moves a list
-100      bank 0's entry 99 keeps its blocked flag when     not yet shown: entry 99 is reached by the
-         it is allocated                                   100 parked addresses, but never while a
-                                                           blocked flag is left from an earlier use
+100      bank 0's entry 99 keeps its blocked flag when     time only, as mutant 106 of the slice's
+         it is allocated                                   draw below
 106      bank 3's claim taken as valid in every cycle      not yet shown: the claimed entry outside
                                                            a walk has not been made to differ from a
                                                            real claim in any response
 =======  ================================================  ==========================================
+
+The top's draw was run again after the slice's checks below and still gives
+27 of 30 and 16 of 20, with the same survivors. The port unit's own draw
+gives 29 of 30 and 19 of 20 with the same testbench.
 
 The bank slice has its own draw over the slice's modules, run through the
 four slices of the top-level testbench. Its bars are the same. Its results
@@ -439,40 +569,62 @@ are listed below.
 =====================  ===========  ===========  =====
 Draw                   Before       After        Bar
 =====================  ===========  ===========  =====
-all modules            23 of 30     23 of 30     26
-control logic          16 of 20     16 of 20     14
+all modules            23 of 30     27 of 30     26
+control logic          16 of 20     18 of 20     14
 =====================  ===========  ===========  =====
 
-The checks added in the hazards, nack and ecc runs for this draw (section 2)
-did not catch any of its survivors. The survivors are listed below with what
-is known of each.
+Several survivors sit in one wait-table entry or one tag set. Entries are
+taken lowest first, but a park in the cycle after another park takes the
+highest free entry, so the nack run parks its holding waiters three cycles
+apart and then places each case at the entry it needs. The checks added for
+this draw are listed below.
+
+=================================================  ==========  ==========================================
+Check                                              Run         Mutant behaviour it shows
+=================================================  ==========  ==========================================
+FETCH_ADD returns with syndromes 0xF1, 0xF2,       ecc         6: a weight-five syndrome counted as one,
+0xF4, 0xF8 and 0x8F, which are not data columns                so an uncorrectable return is reported
+                                                               as corrected
+a blocked head's own fill installed with an empty  nack        19: entry 85 left valid after that
+list at entry 85, then the table filled to the                 install, so the reserved entry that a
+reserved entry and a miss parked on it                         later fill park needs is taken
+a woken head at entry 72 that meets a FETCH_ADD    nack        21: the head is never woken by the
+lock, then a miss after four fills replace its                 install of its own fill
+line
+eight misses on one line during one fill, and      nack        22: entry 96 loses its in-flight flag,
+one metadata read required for them                            and further fills of the line start
+a woken head at entry 38 that finds its bit        nack        98: the head moves to the next waiter,
+wrong and stays ahead of a second waiter                       so the first waiter is never answered
+dirty lines of set 124 replaced and read back      hazards     100: dirty bits of set 124 cleared, so
+                                                               the full/empty byte is not written back
+=================================================  ==========  ==========================================
+
+The four fills of the lock-then-miss case are sent two cycles apart, because
+fill installs in consecutive cycles take the same rotating way (section 7).
+The survivors of the last run are listed below. None of them changes what the
+top ports see, other than the time of a response.
 
 =======  ================================================  ==========================================
 Mutant   Change                                            Reason
 =======  ================================================  ==========================================
-6        one bit of a partial count of the syndrome        not yet shown: triple errors of syndrome
-         stuck at 0 in the fetch-and-add decoder's         weight five on FETCH_ADD returns do not
-         corrected flag                                    reach the changed count
 8        link start-up count of 17 cycles instead of 16    not seen at a top port: the port unit's
                                                            own quiet time and the crossbar stage
                                                            hold the first request until after the
                                                            slice's seventeenth cycle
-14       data bit 27 in one row of the check code of the   not seen at a top port: the port unit
-         owner's answer                                    checks an answer's check byte only for
-                                                           words read from DRAM, and the sums
-                                                           written back use another encoder
-19       a fill entry never freed at an install with an    not yet shown: the nack run's rounds of
-         empty list                                        woken heads meeting a lock do not give a
-                                                           replayed head a miss
-21       entry 72's blocked flag cleared in every cycle    not yet shown, for the same reason
-22       a fill entry marked in flight at its install      not yet shown
-26       the reset of one set's dirty bits written to      equivalent at the ports: a dirty bit is
-         the set 64 away                                   used only with its valid bit, and both
+14       data bit 27 in one row of the check code of the   not seen at a top port: the bank marks
+         owner's answer                                    its FETCH_ADD answers as not to be
+                                                           checked, and the port unit drops their
+                                                           check byte
+26       the reset of the dirty bits of set 110 written    equivalent at the ports: a dirty bit is
+         to set 46                                         used only with its valid bit, and both
                                                            are written together on every tag write
-97, 98,  control logic of the combining walk and of the    not yet shown
-106      wait-table head and blocked flags
-100      dirty bits cleared in every cycle after reset     not yet shown: the hazards run's dirty
-                                                           lines replaced and read back pass with it
+97       the walk reads one waiter more in the cycle in    time only: the extra read takes the
+         which it ends                                     waiter files' read port for one cycle and
+                                                           its data is dropped, so a picker read
+                                                           waits one cycle
+106      entry 61 keeps its blocked flag when it is        time only: a stale flag makes a fill
+         allocated                                         install wake the list's head, which
+                                                           replays, finds its bit unchanged and stays
 =======  ================================================  ==========================================
 
 7 Not covered
@@ -482,8 +634,12 @@ The testbench does not cover the items below.
 
 * The replay-priority revision's case of flips at cycles 0 and 1 with a fill
   return at cycle 6 (review finding 9) needs the revised design.
-* The wake-to-replay and tag-cache decision latencies are internal. The replay
-  run bounds only the time from a flip's response to its waiter's response.
+* The wake-to-replay and tag-cache decision latencies are measured only by
+  the simulation targets, because the sign-off command's testbench may not
+  read signals inside the design.
+* Fill installs in consecutive cycles to one full set take the same
+  rotating way, so the first installed line is replaced at once and its
+  waiters need a second fill. This costs time only and is not checked.
 * Order between ports in one cycle, and every case that the interface chapter
   leaves free, is checked only by multisets, sequences and exactly-once rules.
 * Whether a fill's entry still counts while its last waiter moves off it is
@@ -497,3 +653,479 @@ The testbench does not cover the items below.
   to 64 cycles). The other runs use one fixed round trip.
 * The reference model completes fills and replays at once, so it checks only
   transcripts of words whose outcome does not depend on their timing.
+
+8 Own layout checks
+===================
+
+Three scripts check the layout targets that the sign-off command does not
+measure. Each prints PASS or FAIL for every item and exits with 1 when any
+item fails. A database, report or view that is missing fails its item.
+
+8.1 Clock report
+----------------
+
+``flow/clock_report.tcl`` runs in the router's session with the
+environment of a flow stage (``LEVEL``, ``BUILD_DIR``, ``FLOW_DIR``,
+``PLATFORM_DIR``, ``THREADS``, ``SDC_FILE``, ``BLOCK_LEFS`` and
+``BLOCK_LIBS``), at the corner named by ``CORNER`` (SS or FF, one corner a
+session). It reads ``build/LEVEL/final/final.odb`` with ``final.spef``, or
+the database of the stage named by ``REPORT_STAGE`` (``cts``, ``place``)
+with estimated parasitics, and writes
+``build/LEVEL/STAGE/reports/clock_CORNER.rpt``. The partitions are run
+first, because the top reads their reports of the stage named by
+``PARTITION_STAGE`` (``final`` unless set).
+
+For every clock the report gives the insertion delay (least, mean and
+greatest) at the registers and at the register files, and the timer's setup
+and hold skew between related registers. The items are listed below.
+
+=========================================  ====================================================
+Item                                       Rule
+=========================================  ====================================================
+every sink has a propagated arrival        each register and macro clock pin has an arrival
+                                           from its clock
+insertion of PARTITION (top)               the partition's report exists for the same corner
+                                           and gives its mean insertion at the registers
+INSTANCE against the top's registers       every top register on ``core_clk`` that drives or
+(top)                                      is driven by one of the instance's pins lies within
+                                           30 ps of the partition's arrival
+INSTANCE against OTHER (top)               the arrivals of two partitions that share a net
+                                           differ by 30 ps at most
+``u_bankN`` talks to ``u_port`` (top)      the slice shares a net with the port unit
+=========================================  ====================================================
+
+The bound and the partition's arrival are defined in the constraints
+chapter, section 7. The environment variable ``BALANCE_LIMIT`` can only
+lower the bound. A partition's own report measures its insertion behind the
+driver that its constraints put on the clock port, so the balance table also
+lists the top's slew at each partition's clock pin, and the report shows the
+clock tree path of each partition's timing view, which grows with that
+slew.
+
+8.2 Routed layout
+-----------------
+
+``scripts/check_routed.py LEVEL...`` reads ``build/LEVEL/final/final.def``
+(``--def FILE`` names another for one level). The items are listed below.
+
+=========================================  ====================================================
+Item                                       Rule
+=========================================  ====================================================
+wires on every net with two or more        the DEF is routed, so that the items below do not
+connections                                pass on an empty layout
+every via known                            each via is defined in the DEF or the technology
+signal and clock wires at or below M6      no wire or via of a signal or clock net above M6 in
+(M7 at the top)                            a partition or above M7 at the top
+no cell, signal wire or via, supply wire   nothing overlaps the slice's notch (308.256 to
+or via, or pin in the notch or keep-out    338.256 um in x, 0 to 30 um in y) or the top's
+                                           monitor keep-out (363.12 to 393.12 um, 0 to 30 um)
+                                           on any layer
+pin sides and bands, pin layers            as the floorplan check judges them at placement
+routed utilization                         cells, taps and register files of a partition over
+                                           its area less the notch, at most 78%
+=========================================  ====================================================
+
+A wire counts at its layer's default width, or at its own width on a supply
+net. A signal wire runs on by half its width past its end points, a supply
+wire ends flush, and a via counts as the box around its cuts and
+enclosures. Shapes that only touch the edge of a keep-out pass. Fill and
+decap cells are left out of the utilization, and the partitions at the top
+are left out of the cell item. The 60% target of RTL freeze is judged on the
+synthesized area at placement by the floorplan check.
+
+8.3 Static drop split
+---------------------
+
+``scripts/ir_split.py`` reads ``build/signoff/LEVEL/report.json`` of a whole
+sign-off run at each level (``--reports DIR`` names another folder and
+``--report LEVEL=FILE`` one file). It runs no analysis. The items are listed
+below.
+
+=========================================  ====================================================
+Item                                       Rule
+=========================================  ====================================================
+share in the limits                        each level's limits file sets ``ir_drop_pct``
+shares add up within the rail limit        the top's share and the largest partition share add
+                                           to 3% at most
+register files at 4 mW                     ``[power] macro_mw`` of the bank slice's limits
+                                           gives 4 mW for both register files
+register file power in the run             the slice's ``macro_power_mw`` is at least 28 mW
+                                           (seven files)
+ir_drop_pct within its share               the level's figure is present and within its share
+drop of each rail                          the report gives ``drop/VDD`` and ``drop/VSS``
+VDD and VSS: top and worst partition       the top's drop and the worst partition's drop on the
+                                           rail add to 3% at most
+=========================================  ====================================================
+
+8.4 Bad inputs
+--------------
+
+Each script was run once on an input that must fail, with the results below.
+
+=========================================  ====================================================
+Input                                      Result
+=========================================  ====================================================
+clock report on the placed top, partition  every balance item fails (no tree, so arrivals
+reports of the placed partitions           spread over nanoseconds), the sink item passes
+clock report on the placed top without     both insertion items and every balance item fail
+the partitions' reports
+``tests/cases/routed_bank_faults.def``     all 10 items fail, as the comment at the head of the
+                                           file lists
+``tests/cases/ir_split_*.json``            3 items fail: the slice's VDD drop of 1.7% over its
+                                           share, VDD at 1.4% + 1.7% = 3.1%, and 20 mW of
+                                           register file power
+=========================================  ====================================================
+
+8.5 Results
+-----------
+
+The tables of this section come from an earlier routed build of all three
+levels, before the port unit's supply bridges and the reset input delays.
+On the current build (``make check-clocks`` at the revision of RTL freeze)
+the balance fails at SS only, on four items: ``u_bank2`` and ``u_bank3``
+against the top's registers (30.1 and 30.6 ps), and ``u_bank0`` and
+``u_bank1`` against ``u_port`` (34.8 and 32.1 ps); every FF item passes,
+the worst at 29.3 ps. The clock insertion of the earlier build at the
+registers is listed below in ps.
+
+==================  ==========  ===========  ==========  ===========
+Sinks               SS mean     SS spread    FF mean     FF spread
+==================  ==========  ===========  ==========  ===========
+femc_bank           469.3       44.6         247.3       28.2
+femc_bank files     470.0       14.6         247.1       9.3
+femc_port           486.2       38.4         267.3       27.9
+femc, core_clk      749.4       33.0         403.6       17.8
+femc, fabric_clk    134.6       8.5          69.5        5.7
+==================  ==========  ===========  ==========  ===========
+
+The partition balance at the top is listed below. Each figure is the worst
+gap in ps, against the limit of 30 ps.
+
+==================================  ==========  ==========  ======
+Interface                           SS          FF          Result
+==================================  ==========  ==========  ======
+``u_bank0`` and top registers       37.8        18.6        fail
+``u_bank1`` and top registers       32.2        11.4        fail
+``u_bank2`` and top registers       37.9        17.3        fail
+``u_bank3`` and top registers       31.0        10.4        fail
+``u_port`` and top registers        39.0        31.6        fail
+slices and ``u_port``               11.7-17.3   11.1-18.0   pass
+==================================  ==========  ==========  ======
+
+At SS the slices are seen 26 to 33 ps after the mean of the top registers
+that they talk to, and the port unit 31 ps after it. The worst registers are
+the last reset retiming stages and the event and ECC address retiming
+flops. At the top's slew the partitions' views give a clock tree path 4 to
+14 ps above the mean insertion of their own reports, so the top's timing
+sees the partitions later still. The routed check passed every item at
+every level, with a routed utilization of 65.5% in the slice and 70.8% in
+the port unit.
+
+The static drop split was run with the whole sign-off report of the slice
+only, since the port unit and the top had none yet. It fails on the missing
+reports and on the slice, whose drop is 1.65% on VDD and 2.42% on VSS
+against its share of 1.5%, both worst at the store-data buffer. The
+register files draw 74.1 mW in that run, above the 28 mW that the
+configuration adds, and both are set to 4 mW.
+
+9 Scan shift
+============
+
+Every scan flop of the controller is a kit SDFH or SDFL flop whose QN output
+drives SI of the next stage. Each stage therefore inverts the bit it passes
+on, and a chain of odd length returns its pattern inverted. The flow orders
+the flops of each level into chains by place and writes the chain list
+``build/LEVEL/place/chains.txt`` (a ``chain N CLOCK LENGTH`` line for each
+chain, followed by its stages in order) and the clock edge of every flop in
+``scan_flops.tsv`` beside it. The scan shift test takes the length, stage
+order, clock edges and inversion of every chain from these two files, and the
+netlist of the level must shift accordingly.
+
+9.1 Chains
+----------
+
+The chains at each level's scan ports are listed below. At the top, bits 0 to
+35 are the partitions' own chains, reached through the top's ports.
+
+=============  ========================  =====================================  ==============
+Level          Scan bits                 Chains                                 Clock
+=============  ========================  =====================================  ==============
+``femc_bank``  7:0                       chains 0 to 7 of the slice             ``clk``
+``femc_port``  3:0                       chains 0 to 3 of the port unit         ``clk``
+``femc``       7:0, 15:8, 23:16, 31:24   chains 0 to 7 of ``u_bank0`` to        ``core_clk``
+                                         ``u_bank3``
+``femc``       35:32                     chains 0 to 3 of ``u_port``            ``core_clk``
+``femc``       37:36                     two chains of the top's own flops      ``core_clk``
+``femc``       38                        one chain of the top's own flops       ``fabric_clk``
+=============  ========================  =====================================  ==============
+
+9.2 Testbench
+-------------
+
+``scripts/scan_shift.py`` copies the netlist, the chain list and the flop list
+of one level into ``build/scan/LEVEL_STAGE/inputs`` and writes the files below
+next to them. The hand-written testbench ``tb/scan/scan_shift_tb.sv`` includes
+the three ``.svh`` files.
+
+===================  ==========================================================
+File                 Contents
+===================  ==========================================================
+``scan_chains.svh``  number of chains, and the length, latency and inversion of
+                     each, from the chain lists
+``scan_dut.svh``     the level's netlist as ``dut``, bound as in the next table
+``scan_probes.svh``  a read of every listed stage's QN by its instance name
+``cells.v``          the platform's cell models of every cell type in the
+                     netlists, with LVT and SLVT cells as renamed copies of the
+                     RVT models
+``files.f``          the file list: ``cells.v``, the clock gate and register
+                     file models of ``rtl/models``, the netlists and the
+                     testbench
+===================  ==========================================================
+
+At the top, the partitions' netlists of the same stage are added, so the top
+runs flat and every chain is driven and observed at the top's own ports. The
+netlists start with every flop and register file unknown, and the cell models
+run without their specify blocks. The ports are driven as listed below for the
+whole run.
+
+==================================  ===========================================
+Port                                Value
+==================================  ===========================================
+``scan_en``                         1 from time 0
+``clk``, ``core_clk``,              one 100 MHz clock (10 ns), the same for
+``fabric_clk``                      every clock port
+``rst_n``, ``core_rst_n``,          0 (asserted), or 1 with ``SCAN_RESET=1``
+``fabric_rst_n``
+``scan_in``                         the stimulus below, changed 1 ns after each
+                                    rising edge
+every other input                   X
+==================================  ===========================================
+
+The resets need no bypass in shift. The kit's scan flops have no asynchronous
+clear, and the reset synchronizers (``femc_reset_sync``) and the flops beside
+the partitions' reset pins are ordinary flops in the chains. A reset acts only
+through D, which the scan multiplexer ignores while ``scan_en`` is high, so
+either reset value must leave the shift unchanged. The functional inputs are
+held at X, so any path from them into a chain would reach ``scan_out`` as an
+unknown.
+
+The run has three phases of N + 16 cycles each, where N is the latency of the
+longest chain. In the pattern phase a one walks across ``scan_in``, then a
+zero, for twice the number of chains in cycles, and each chain then gets a
+pseudo-random stream of its own (xorshift32, seeded from the chain number and
+``SCAN_SEED``). An all-zeros phase and an all-ones phase follow. Chains of
+equal length are told apart only by their different streams.
+
+9.3 Checks
+----------
+
+``scan_out`` is sampled 1 ns before each rising edge. In every cycle from the
+one in which a chain has filled to the end of the run, its ``scan_out`` bit
+must equal the bit driven one latency earlier, inverted when the chain's
+length is odd. A mismatch or an X fails the chain. The latency of a chain of
+rising-edge stages equals its length. A falling-edge stage catches its bit
+half a cycle after the rising edge, so it adds no cycle behind ``scan_in`` or
+a rising-edge stage, and one cycle behind another falling-edge stage. The
+current netlists contain SDFH flops only, so this rule was run only on a small
+hand-made netlist of eight chains with mixed edges, which is not kept.
+
+The QN of every listed stage is also read by name in the last 16 cycles of the
+pattern phase and in the last cycle of the all-zeros phase. Stage k (counted
+from 0) must hold the bit that reached it through k + 1 stages, inverted
+k + 1 times. The all-zeros fill leaves alternate stages at 1, which shows any
+two listed stages an odd distance apart in the wrong order. The random cycles
+show an even distance, and a pair of stages escapes them with a chance of
+1 in 65,536. This read matters because two stages of one chain exchanged in
+the netlist keep its length and inversion, and can't be seen at ``scan_out``.
+
+A run passes when the log ends in ``SCAN PASS`` and the simulator exits with
+0. The log gives a line for every chain with its length, latency, inversion,
+the cycles in which it showed X while filling, the cycles checked and the
+errors.
+
+9.4 Running
+-----------
+
+The targets are in ``tools/scan.mk``, which holds the simulator's command
+line. Each run uses one simulator thread and appends its level, stage, verdict
+and run time to ``build/scan/summary.txt``. The targets are listed below.
+
+================================================  =============================================
+Target                                            Action
+================================================  =============================================
+``make scan-shift LEVEL=L``                       the final netlist
+                                                  ``build/L/final/final.v``
+``make scan-shift LEVEL=L SCAN_STAGE=place``      the placed netlist ``build/L/place/place.v``
+``make scan-shift-all``                           the final netlists of all three levels
+``make scan-shift-faults``                        the faults of section 9.5 on the slice, each
+                                                  of which must fail
+================================================  =============================================
+
+The chain list and flop list are read from the stage's own folder when the
+flow writes them there, and from ``place/`` otherwise, because the later
+stages do not change the chains. A placement run after the final netlist was
+written replaces them, so the script prints a note when the chain list is
+newer than the netlist under test.
+
+9.5 Check on bad inputs
+-----------------------
+
+``scan_shift.py`` can put one fault into its copies of the inputs. The faults
+of ``make scan-shift-faults`` were run on the slice's final netlist, and every
+one failed as listed below.
+
+=============================================  ==============================  ==========================================
+Fault                                          Option                          Result
+=============================================  ==============================  ==========================================
+SI nets of stages 100 and 105 of chain 2       ``--swap-si 2 100 2 105``       chain 2 fails from its first filled cycle
+swapped, which leaves a chain of 2,899                                         (4,378 errors), the five looped stages
+stages and a loop of five                                                      read X
+SI nets of stage 100 of chains 0 and 1         ``--swap-si 0 100 1 100``       chains 0 and 1 fail in the random part
+swapped, which crosses two chains of equal                                     (1,455 errors each)
+length
+chain 5 listed one stage short (2,903)         ``--drop-stage 5``              chain 5 fails (4,392 errors, one an X)
+stages 40 and 41 of chain 3 exchanged in the   ``--swap-listed 3 40 41``       24 stage errors, ``scan_out`` passes
+list
+stages 40 and 42 of chain 3 exchanged in the   ``--swap-listed 3 40 42``       6 stage errors, ``scan_out`` passes
+list
+=============================================  ==============================  ==========================================
+
+The SI fault on stages 10 and 20 of the top's chain 38 failed the run of the
+placed flat top in the same way (2,504 errors on chain 38, 465 stage errors).
+
+9.6 Results
+-----------
+
+The results of the runs are listed below. Run times are wall-clock times of
+compile and run together, with one simulator thread.
+
+=============  ======  ======  =======  =======  =============  ======
+Level          Stage   Chains  Stages   Cycles   Run time       Result
+=============  ======  ======  =======  =======  =============  ======
+``femc_bank``  final   8       23,230   8,760    10 s           pass
+``femc_port``  final   4       19,966   15,024   7 s            pass
+``femc``       final   39      114,820  15,024   99 to 103 s    pass
+``femc_bank``  place   8       23,230   8,760    9 to 11 s      pass
+``femc_port``  place   4       19,966   15,024   7 s            pass
+``femc``       place   39      114,820  15,024   100 to 230 s   pass
+=============  ======  ======  =======  =======  =============  ======
+
+The run time of the flat top depends on the load of the machine, and its
+simulation needed up to 4.2 GB. The slice's placed netlist also passed with
+the resets held released (``SCAN_RESET=1``).
+
+9.7 Not covered
+---------------
+
+The scan shift test leaves the items below to other checks.
+
+* Timing. The runs are zero-delay, without SDF, so hold along the chains and
+  the 10 ns shift period are left to timing analysis. The simulator keeps a
+  bit launched on a clock edge from reaching a flop whose clock arrives
+  through buffers on the same edge. A simulator that does not will report
+  false mismatches on a netlist with a clock tree.
+* Capture. ``scan_en`` stays high, so the D paths, the clock gates' functional
+  enables and the change of ``scan_en`` between shift and capture are not
+  exercised.
+* The register files, which are in no chain.
+
+10 Flat timing
+==============
+
+The sign-off command times the top with each partition as a macro, from the
+partition's Liberty view, so paths inside a partition are never seen with
+the clock arrival, slews and loads that the top gives them. The flat check
+times the whole controller at once. It reads the final netlist of every
+level, links the top with the partitions' netlists in place of their
+macros, and reads the top's extracted parasitics and each partition's
+parasitics once for every copy (``read_spef -path``). Clocks are propagated
+through the top's tree and on through each partition's own tree.
+
+10.1 Runs
+---------
+
+``flow/flat_timing.tcl`` runs in the router's session, one corner a session
+(``CORNER`` is SS or FF), with both modes loaded as two scenes. The modes
+are those of sign-off: ``constraints/femc.sdc`` read with ``MODE`` set to
+``func`` and to ``shift``, after ``::clock_tree_built`` is set. The register
+files have a typical view only, and only the bank's constraints derate them,
+so the script sets the same 10% derates on them in both modes.
+
+``make flat-timing`` copies the final netlist and parasitics of the three
+levels and the partitions' abstracts and views into ``build/flat/inputs``,
+and runs the sessions below, one thread each. It never starts the flow, so
+the final files of every level must exist. The partitions and the top with
+views are timed first, so that the flat summary can show their figures in
+columns beside each copy. Only the two flat sessions decide the result.
+
+=====================================  ======================  ==========================
+Session                                Constraints             Output
+=====================================  ======================  ==========================
+each partition alone, SS and FF        the partition's own     ``build/flat/PARTITION/``
+top with the partitions' views, SS     ``femc.sdc``            ``build/flat/femc_views/``
+and FF
+top flat, SS and FF                    ``femc.sdc``            ``build/flat/femc/``
+=====================================  ======================  ==========================
+
+Each session writes ``CORNER/summary.txt`` with one table for each mode,
+``units.tsv`` with the same figures, the path reports ``MODE.setup.rpt`` and
+``MODE.hold.rpt``, the 20 worst paths through a partition boundary
+(``MODE.boundary_setup.rpt``, ``MODE.boundary_hold.rpt``), the constraint
+check (``MODE.check_setup.rpt``) and the annotation report
+(``parasitics.rpt``, with the loaded nets among them in
+``unannotated.rpt``).
+
+10.2 Summary table
+------------------
+
+The rows of the summary are listed below. The worst slack is given inside
+each unit (from and to cells of one partition copy, or of the top's own
+cells) and for paths through the input and output pins of each copy.
+
+=============================  ================================================================
+Row                            Content
+=============================  ================================================================
+worst slack, TNS               worst setup and hold slack and their sums over failing endpoints
+failing endpoints              endpoints with negative slack (counted up to 10,000 a group)
+state                          met, pending (listed in ``signoff/pending``) or FAIL
+from input ports, to output    worst slack of paths from the level's inputs or to its outputs
+ports
+inside UNIT                    worst slack of paths that start and end in the unit
+into, out of INSTANCE          worst slack of paths through the copy's input or output pins
+setup alone, hold alone        the partition timed alone, or the top timed with the views for
+                               the top's own cells, its ports and all paths
+loaded nets unannotated        drivers without parasitics whose net reaches another pin or port
+unloaded drivers unannotated   drivers of nets with no load, counted only
+unconstrained endpoints        endpoints that ``check_setup`` names and to which no path is timed
+endpoints bounded only         register inputs reached only through ``set_max_delay`` (the first
+                               stages of the reset synchronizers), counted only
+inputs that drive nothing      unused input ports, which ``check_setup`` also names, counted only
+=============================  ================================================================
+
+10.3 Pass rule
+--------------
+
+A flat session fails, and ``make flat-timing`` exits with 1, on any of the
+following:
+
+* negative setup or hold slack in either mode that no row of
+  ``signoff/pending`` covers,
+* a loaded net without parasitics,
+* an unconstrained endpoint,
+* a session that stops before its summary is written, or a line of the
+  annotation or constraint report that the script does not read.
+
+A pending row of this check has the key ``femc:flat:ITEM``, where ``ITEM``
+is ``setup/MODE/CORNER`` or ``hold/MODE/CORNER`` and may contain ``*``, and
+then a reason. ``femc:flat`` alone covers every item. A row of this check
+without a reason stops the session. The summary ends with PASS, with OPEN
+and the pending items, or with FAIL and the reasons.
+
+10.4 Not covered
+----------------
+
+* The typical corner, which sign-off also times, and a second RC set, which
+  the kit does not have.
+* Crosstalk. Coupling capacitance is counted to ground.
+* Whether a pending row still covers a failure. A row is read per corner,
+  and nothing reports a row that no longer matches.

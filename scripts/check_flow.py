@@ -38,6 +38,25 @@ def figure(pattern, text, name):
     return float(match.group(1))
 
 
+def unused_inputs(netlist, level):
+    """Input ports of the level's module that no instance pin or assign uses."""
+    text = netlist.read_text(errors="replace")
+    match = re.search(r"^module\s+" + re.escape(level) + r"\b(.*?)^endmodule", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        raise ValueError(f"{netlist} has no module {level}")
+    body = match.group(1)
+    unused = set()
+    for declaration in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", body, re.MULTILINE):
+        high, low, name = declaration.groups()
+        bits = [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)] if high else [name]
+        for bit in bits:
+            pattern = re.escape(bit) if high else re.escape(bit) + r"(?![\w\[])"
+            uses = [m for m in re.finditer(pattern, body) if not body[max(0, m.start() - 40):m.start()].rstrip().endswith("input")]
+            if not uses:
+                unused.add(bit)
+    return unused
+
+
 def check_level(build, level):
     """Yields (item, passed, detail)."""
     route_log = build / level / "route" / "route.log"
@@ -73,7 +92,27 @@ def check_level(build, level):
 
     # Constraints
     lines = [line for line in check_setup.read_text().splitlines() if line.strip() and "sha256=" not in line]
-    yield "constrained", not lines, "check_setup is clean" if not lines else f"check_setup: {lines[0].strip()}"
+    # The timer lists an input port that drives nothing as an unconstrained
+    # endpoint. Such ports are named in an item of their own and do not fail;
+    # every other line of the report fails the item.
+    unused = unused_inputs(final_dir / "final.v", level)
+    kept, idle, heading = [], [], None
+    for line in lines:
+        if not line.startswith((" ", "\t")):
+            heading = line
+            continue
+        name = line.strip()
+        if heading and "unconstrained endpoints" in heading and name in unused:
+            idle.append(name)
+        else:
+            kept.append(f"{heading.strip() if heading else ''} {name}")
+    headings_alone = [line for line in lines if not line.startswith((" ", "\t"))
+                      and not any(k.startswith(line.strip()) for k in kept)
+                      and "unconstrained endpoints" not in line]
+    kept.extend(headings_alone)
+    yield "constrained", not kept, "check_setup is clean" if not kept else f"check_setup: {kept[0].strip()}"
+    if idle:
+        yield "unused_inputs", True, f"{len(idle)} input ports drive nothing (not endpoints): {', '.join(idle[:4])}" + (" ..." if len(idle) > 4 else "")
     log = final_log.read_text(errors="replace")
     unmatched = re.findall(r"^\[WARNING STA-\d+\].*(?:not found|matches nothing|no match).*$", log, re.MULTILINE)
     yield "sdc", not unmatched, "every constraint matches" if not unmatched else unmatched[0][:160]

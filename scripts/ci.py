@@ -22,12 +22,16 @@ STEPS = [
     ("model_checker",  "make check-model", []),
     ("xcheck",         "make xcheck", []),
     *[(f"function_{level}", f"make signoff-function LEVEL={level}", ["designs"]) for level in LEVELS],
-    ("place_femc_bank", "make place-femc_bank", []),
-    ("place_femc_port", "make place-femc_port", []),
-    ("place_femc",      "make place-femc", ["place_femc_bank", "place_femc_port"]),
-    *[(f"early_{level}", f"make early LEVEL={level}", [f"place_{level}"]) for level in LEVELS],
-    ("floorplan", "make check-floorplan", ["place_femc"]),
-    ("slvt_share", "make check-slvt", ["place_femc"]),
+    ("route_femc_bank", "make final-femc_bank views-femc_bank", []),
+    ("route_femc_port", "make final-femc_port views-femc_port", []),
+    ("route_femc",      "make final-femc", ["route_femc_bank", "route_femc_port"]),
+    *[(f"early_{level}", f"make early LEVEL={level}", [f"route_{level}"]) for level in LEVELS],
+    ("flow_checks", "make check-flow", ["route_femc"]),
+    ("floorplan", "make check-floorplan", ["route_femc"]),
+    ("slvt_share", "make check-slvt", ["route_femc"]),
+    ("routed_checks", "make check-routed", ["route_femc"]),
+    *[(f"equiv_{level}", f"make equiv-{level}", [f"route_{level}"]) for level in LEVELS],
+    ("scan_shift", "make scan-shift-all", ["route_femc"]),
 ]
 
 
