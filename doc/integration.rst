@@ -11,7 +11,7 @@ channel's DRAM controller on its east side, with its register port toward the
 fabric on the north side. Inside it are one port unit and four bank slices,
 placed as partitions, and the top's own logic in a strip along the north edge.
 The outline is a square of 393.12 um, sized from the synthesis of each level
-in run size-3. It will be fixed at RTL freeze, which has not yet been declared. Two revisions are delivered with the
+in run size-3, and is fixed since RTL freeze (die area 154,543.3 um²). Two revisions are delivered with the
 same outline and pins (section 12). The behaviour at the ports is specified in the interface
 chapter, and these notes cover what the chip must provide around the block.
 

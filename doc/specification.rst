@@ -476,8 +476,12 @@ the floorplan chapter.
 8.1 Outline
 -----------
 
-The outline is a square of 393.12 um. It is recomputed from each new synthesis
-until RTL freeze, which has not yet been declared, and is then fixed. Its side follows
+The outline is a square of 393.12 um (die area 154,543.3 um²). It was
+recomputed from each new synthesis until RTL freeze and is now fixed: RTL
+freeze is declared at the revision that routed every level to GDS and ran the
+whole sign-off command at each, with no RTL change called for by those runs.
+Later RTL changes need a reason from a report, a review or a failing test.
+Its side follows
 from the partitions at 60% of their synthesized area, the top's strip, the
 channels and a die margin of 2.16 um. Utilization here is the area of the
 standard cells and register files over the partition's area less its notch,

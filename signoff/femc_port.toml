@@ -71,3 +71,12 @@ output_ns = [0.0, 2.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["net_req0_flit[124]", "net_req0_flit[125]", "net_req0_flit[126]", "net_req0_flit[127]",
+          "net_req1_flit[124]", "net_req1_flit[125]", "net_req1_flit[126]", "net_req1_flit[127]",
+          "net_req2_flit[124]", "net_req2_flit[125]", "net_req2_flit[126]", "net_req2_flit[127]",
+          "net_req3_flit[124]", "net_req3_flit[125]", "net_req3_flit[126]", "net_req3_flit[127]"]
+reason = "request flit bits 127:124 are reserved and ignored (interface chapter, request flit format)"

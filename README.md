@@ -20,65 +20,87 @@ the south-east corner, and the top's own logic in the north strip.
 
 ## Targets and results
 
-The results below come from placement (no clock tree or routing yet) at the
-slow corner with 5% OCV, 10% on the register files and the specification's
-uncertainty, and from the testbench. Placement and synthesis figures are from
-runs size-3, bank-8, port-5 and top-6 at commit d32f17d (`runs/runs.csv`);
-testbench figures are from commit 2856eae. Register-file timing rests on a
-typical-only view, so every timing figure is an estimate.
+The results below come from the routed build of every level at the revision
+of RTL freeze (`make final-all`, then the whole sign-off command on each
+level with `-j 4`), and from `make sim` at the same revision. Register-file
+timing rests on a typical-only view, so timing figures near register files
+are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 833 ps | placed WNS +17.2 ps bank, +72.6 ps port unit, +73.3 ps top; TNS 0 | bank-8, port-5, top-6 |
-| Fabric clock | 2.5 ns | met in the top's placement | top-6 |
+| Core clock, slow corner | 833 ps | routed WNS +11.4 ps bank, +8.6 ps port unit, -3.0 ps top (listed miss); sign-off slack +15.7 ps bank, +25.1 ps port unit | final reports; whole runs |
+| Hold, fast corner | met | routed +8.8 ps bank, +5.3 ps port unit, +10.2 ps top; sign-off +8.7 ps bank, +1.8 ps port unit | final reports; whole runs |
+| Flat timing (all levels at once) | met | SS: setup -17.2 ps, hold -2.0 ps; FF: setup +110.4 ps, hold -2.7 ps (func); shift setup met, hold as func | `make flat-timing` |
+| Router DRC markers | 0 | 0 at every level | route logs |
 | Sustained throughput | 4.0 requests per cycle | 4.000 | `+test=workload` |
 | Random addresses | recorded | 3.414 requests per cycle | `+test=random` |
-| LOAD-only and FETCH_ADD-only streams | one per bank per cycle | 3.902 and 3.721 | `+test=workload` |
-| Wake-to-replay | at most 7 cycles | held by the bank's assertions in every run | testbench |
-| Tag-cache decision | at most 5 cycles after the input register | 3 cycles, by construction and assertion | testbench |
-| SLVT share | at most 35% of cells | 10.8% bank, 3.2% port unit, 9.9% top (placed) | bank-8, port-5, top-6 |
-| Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; placed 59% bank, 62% port unit | size-3 |
-| Outline | square, fixed at RTL freeze | 393.12 um (not yet frozen) | size-3 |
-| Cells | about 325,000 placed | 383,000 placed without taps (bank 82,791 each, port unit 43,459, top 8,268) | bank-8, port-5, top-6 |
-| Synthesized cells per level | within about 110,000 | bank 75,874, port unit 41,172, top 7,670 | size-3 |
-| `WAIT_ENTRIES` | 32 to 144, nearest 67,000 cells per slice | 119 (67,028 cells at first synthesis) | size-2 |
-| Layers | partitions M1 to M6, top M1 to M7 | held by the floorplan check | `make check-floorplan` |
-| Scan | 8, 4 and 2 + 1 chains | stitched and balanced | `make check-floorplan` |
-| Static IR drop | 1.5% per level | not run | |
-| Sign-off | SIGNOFF PASS at every level | not signed off | |
+| Wake-to-replay | at most 7 cycles | 2 cycles (latency monitor, every run) | `make sim` |
+| Tag-cache decision | at most 5 cycles after the input register | 3 cycles (latency monitor, every run) | `make sim` |
+| SLVT share | at most 35% of cells | 8.5% bank, 5.6% top (routed) | `make check-slvt` |
+| Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; routed 65.4% bank, 71.1% port unit | `make check-routed` |
+| Outline | square, fixed at RTL freeze | 393.12 um side, die area 154,543.3 um² (frozen) | `flow/outline.json` |
+| Static IR drop | 1.5% per level | bank within its share (whole run passes); top 2.18% VDD, 2.34% VSS (listed miss) | whole runs |
+| Clock balance across partitions | 30 ps | FF met (29.3 ps worst); SS fails 4 items, worst 34.8 ps | `make check-clocks` |
+| Scan | 8, 4 and 2 + 1 chains, shift through every chain | 39 chains shift a pattern on the final netlists of all levels | `make scan-shift-all` |
+| Equivalence | final netlist equal to RTL | proved at every level (35 s, 12 s, 2 s) | `make equiv-all` |
+| Coverage | 90% lines and branches | bank 100% lines, 99.77% branches; see verification chapter | whole runs |
+| Mutants | 26 of 30, 14 of 20 | bank 27 of 30, 18 of 20; top 27 of 30, 16 of 20; port unit 29 of 30, 19 of 20 | whole runs |
+| Sign-off | SIGNOFF PASS at every level | not signed off (below) | |
 
 ## Status
 
-Not signed off. The design is synthesized and placed at every level, and the
-whole sign-off command has not been run yet: there is no clock tree, routing,
-GDS, hold repair, fast-corner timing, equivalence proof or IR analysis so far.
-In CI the sign-off command's function checks (lock, design, bench and mutants)
-and its early checks run at every level; what they do not pass is listed in
-`signoff/pending`. Open items:
+RTL freeze is declared at this revision: the outline is fixed at 393.12 um
+(die area 154,543.3 um²), and later RTL changes need a reason from a report,
+a review or a failing test. Every level is routed to GDS with no router
+marker. Not signed off. The whole sign-off command was run on each level:
 
-- The mutant check meets its bars at the top (27 of 30 over all modules, 16 of
-  20 in control logic) and in the port unit, but catches 23 of 30 in the bank
-  slice's own draw, against a bar of 26 (`signoff/pending`).
-- The LOAD-only and FETCH_ADD-only streams reach 3.902 and 3.721 requests per
-  cycle. The 64-entry read tracker holds an entry for the round trip plus the
-  slice's own cycles (specification, section 10.4).
-- A waiter moving off a fill list keeps its slot when none other is free,
-  which departs from the fill-reservation rule that the protocol models
-  require (specification, section 2.4).
-- The cell count is above the estimate (75,874 synthesized cells per slice
-  against 67,000) since the fetch-and-add return path was rebuilt.
-- The replay-priority revision is not built yet.
+- `femc_bank`: SIGNOFF FAIL, 26 checks passed; the only failure was a pending
+  row for the mutant check that no longer failed (27 of 30 caught), and that
+  row is now removed. Its figures are recorded in `runs/signoff.csv`.
+- `femc_port`: SIGNOFF FAIL, 25 passed; failed `structure` on the 16 reserved
+  request flit bits, which are now listed as unread inputs (the structure
+  check alone then passes), and `record`, which needs a whole run with
+  `--record`; that run was not made.
+- `femc`: the first whole run was stopped by the machine running out of
+  memory beside another run, after 22 checks had passed and `ir` had failed;
+  a run of its own was started and has not finished at this revision.
+
+Open items by class:
+
+- Timing: top setup -3.0 ps on output ports driven straight from the
+  partitions (`signoff/pending`); flat timing misses setup by 17.2 ps (port
+  unit outputs, SS) and hold by 2.0 to 2.7 ps (inputs into `u_bank3`); clock
+  balance over 30 ps at SS on four interfaces.
+- Power: the top's static drop is 2.18% and 2.34% against 1.5%, worst inside
+  `u_bank0` (`signoff/pending`).
+- Sign-off records: no whole run of the port unit with `--record`, and no
+  complete whole run of the top.
+- Function: the LOAD-only and FETCH_ADD-only streams reach 3.902 and 3.721
+  requests per cycle; a waiter moving off a fill list keeps its slot when none
+  other is free, which departs from the fill-reservation rule of the protocol
+  models (specification, section 2.4); the replay-priority revision is not
+  built yet.
+- Size: 75,867 synthesized cells per slice against the estimate of 67,000.
+- Own checks' weaknesses, listed in the verification chapter: the scan shift
+  test is zero-delay and exercises no capture; the slice's equivalence proof
+  treats x of the wait table as free; the latency monitor runs only in the
+  project's own simulation targets.
+- CI (`make test`) now routes every level; it has not yet been run on a clean
+  clone at this revision, so its run time is not measured.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: design files, the reference-model checker's test, the four-state run, the function checks at every level, synthesis and placement of every level, the early sign-off checks, the floorplan and SLVT-share checks |
+| `make test` | what CI runs: design files, the reference-model checker's test, the four-state run, the function checks at every level, every level routed to GDS with its views, the early sign-off checks, the flow, floorplan, SLVT-share and routed-layout checks, equivalence at every level and the scan shift test |
 | `make sim` | every testbench run in the two-state simulator |
 | `make model` | the protocol models (outside CI; Debian package `rumur`) |
 | `make place-all` | synthesis, floorplan, scan and placement of every level, under `build/` |
 | `make early-all` | the sign-off command's early checks on every placed level |
 | `make pictures` | the layout pictures in `doc/images/` |
+| `make final-all` | every level to GDS, partitions first, with the partitions' views per corner |
+| `make signoff` | every level to GDS, then the whole sign-off command on each level and the own checks (outside CI) |
+| `make check-clocks`, `make flat-timing`, `make equiv-all`, `make scan-shift-all`, `make check-routed`, `make check-ir` | the own checks (verification chapter, sections 8 to 10) |
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`), so that CI and release runs begin empty.
