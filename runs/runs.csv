@@ -21,3 +21,6 @@ size-3,femc_bank,synth,n/a,n/a,n/a,n/a,n/a,14756,75874,outline regenerated: die 
 bank-8,femc_bank,place,17.2,0.0,-6.7,n/a,n/a,17261,82791,placed on the size-3 outline (75867 standard cells after synthesis)
 port-5,femc_port,place,72.6,0.0,-10.8,n/a,n/a,10090,43459,placed on the size-3 outline (41172 cells after synthesis)
 top-6,femc,place,73.3,0.0,-7.5,n/a,n/a,134686,8268,placed on the bank-8 and port-5 views; die 393.12 um
+bank-route-3,femc_bank,final,11.4,0.0,8.8,0,0,18538,n/a,routed at RTL freeze; whole sign-off fails only on a stale pending mutant row
+port-route-3,femc_port,final,8.6,0.0,5.3,0,0,11586,n/a,routed at RTL freeze; whole sign-off fails on unread reserved flit bits (now listed) and a missing record
+top-route-3,femc,final,-3.0,-4.5,10.2,0,0,135175,n/a,port unit supply bridged to the top grid; reset pins constrained; flat SS setup -17.2 hold -2.0
