@@ -17,7 +17,7 @@ clock-domain bridge and the retiming flops.
 The routed top of run top-route-3 (`doc/images/femc_final.png`, with the
 routed slice and port unit beside it as `femc_bank_final.png` and
 `femc_port_final.png`); excerpts of the whole sign-off runs are in
-`runs/signoff-freeze.rst`. The placed top of run top-6 shows the port unit on the west, the four slices
+`runs/signoff-freeze.rst`. The picture shows the port unit on the west, the four slices
 stacked from south to north with bank 0's notch over the monitor keep-out at
 the south-east corner, and the top's own logic in the north strip.
 
