@@ -1087,7 +1087,7 @@ Row                            Content
 =============================  ================================================================
 worst slack, TNS               worst setup and hold slack and their sums over failing endpoints
 failing endpoints              endpoints with negative slack (counted up to 10,000 a group)
-state                          met, pending (listed in ``signoff/pending``) or FAIL
+state                          met, pending (listed in ``flow/pending``) or FAIL
 from input ports, to output    worst slack of paths from the level's inputs or to its outputs
 ports
 inside UNIT                    worst slack of paths that start and end in the unit
@@ -1109,7 +1109,7 @@ A flat session fails, and ``make flat-timing`` exits with 1, on any of the
 following:
 
 * negative setup or hold slack in either mode that no row of
-  ``signoff/pending`` covers,
+  ``flow/pending`` covers,
 * a loaded net without parasitics,
 * an unconstrained endpoint,
 * a session that stops before its summary is written, or a line of the

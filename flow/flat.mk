@@ -10,7 +10,7 @@ FLAT_VIEWS    = $(foreach block,$(PARTITIONS),$(FLAT_INPUTS)/$(block).lef)
 FLAT_LIBS     = $(foreach block,$(PARTITIONS),$(FLAT_INPUTS)/$(block)_SS.lib)
 
 flat_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1 FLAT_INPUTS=$(FLAT_INPUTS) \
-           PENDING_FILE=signoff/pending
+           PENDING_FILE=flow/pending
 
 .PHONY: flat-timing
 

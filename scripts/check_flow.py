@@ -10,7 +10,7 @@ Per level, from build/LEVEL/route/route.log and build/LEVEL/final/: an
 unconstrained endpoint or a constraint that matches nothing, an illegal
 placement or macro, an unconnected supply, an unrouted net or wiring fault, a
 router DRC marker, and negative setup or hold slack. A miss whose key
-(LEVEL:flow:ITEM) stands in signoff/pending is printed as LISTED and does not
+(LEVEL:flow:ITEM) stands in flow/pending is printed as LISTED and does not
 fail. A missing file or an unparsed report fails.
 """
 
@@ -132,7 +132,7 @@ def check_level(build, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build"))
-    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
+    parser.add_argument("--pending", default=str(ROOT / "flow" / "pending"))
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 

@@ -71,7 +71,7 @@ marker. Not signed off. The whole sign-off command was run on each level:
 Open items by class:
 
 - Timing: top setup -3.0 ps on output ports driven straight from the
-  partitions (`signoff/pending`); flat timing misses setup by 17.2 ps (port
+  partitions (`flow/pending`); flat timing misses setup by 17.2 ps (port
   unit outputs, SS) and hold by 2.0 to 2.7 ps (inputs into `u_bank3`); clock
   balance over 30 ps at SS on four interfaces.
 - Power: the top's static drop is 2.18% and 2.34% against 1.5%, worst inside
