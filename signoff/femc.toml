@@ -54,3 +54,57 @@ reason = "scan chains are stitched by location after the first global placement"
 module = "femc_bridge_core"
 text   = ["if (word == WORD_CTRL) begin"]
 reason = "the fabric side sends a write across the bridge only for CTRL and holds the word and the write flag together, so a core-side write always names CTRL"
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+          "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+          "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+          "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are decoded from ahb_haddr[11:2]; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; CTRL, the only writable register, has bits 2:0 (interface chapter, register block)"
+
+# Clock-domain crossings (the bridge of the register block and the resets)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.bridge_request", "u_bridge_core.bridge_acknowledge"]
+reason = "request and acknowledge of the register bridge, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_reset_sync.stage1"]
+reason = "asynchronous fabric reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_bridge_core.core_ready"]
+reason = "the core side's ready flag, low while the core domain is in reset, reaches the fabric side only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.bridge_write_data", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_word"]
+to     = ["u_bridge_core.write_data", "u_bridge_core.write", "u_bridge_core.word"]
+reason = "held stable from the request until the acknowledge; the core side takes them when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_core.bridge_read_data"]
+to     = ["u_ahb_slave.ahb_hrdata"]
+reason = "held stable by the core side from its acknowledge until the next request; the fabric side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in", "u_port.scan_in"]
+modes  = ["func"]
+reason = "scan data into the partitions' chains; in func scan_en is 0 and the partitions' scan multiplexers ignore it, and in shift it is timed at the shift period"

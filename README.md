@@ -65,8 +65,16 @@ marker. Not signed off. The whole sign-off command was run on each level:
   check alone then passes), and `record`, which needs a whole run with
   `--record`; that run was not made.
 - `femc`: the first whole run was stopped by the machine running out of
-  memory beside another run, after 22 checks had passed and `ir` had failed;
-  a run of its own was started and has not finished at this revision.
+  memory beside another run. A run of its own followed (with `--record`).
+  Both failed `structure` on 32 unused AHB input bits and `crossings` on 87
+  crossings without an entry; both are now listed in the configuration
+  (reserved address, transfer-type and write-data bits; the register
+  bridge's synchronizers and qualified data, the reset synchronizers, scan
+  data), and a run of these two checks alone passes. `slack` passes with the
+  partitions' views. `electrical` fails on slew at partition output pins
+  (worst 0.84 ns against 0.32 ns at `u_port/net_rsp0_flit[65]`) and on 1,783
+  ports without a buffer, and `ir` on the drop below; all are listed in
+  `signoff/pending`.
 
 Open items by class:
 
@@ -74,6 +82,9 @@ Open items by class:
   partitions (`flow/pending`); flat timing misses setup by 17.2 ps (port
   unit outputs, SS) and hold by 2.0 to 2.7 ps (inputs into `u_bank3`); clock
   balance over 30 ps at SS on four interfaces.
+- Electrical: slew at the top's partition output pins (158 to 204 pins over
+  0.32 ns per corner) and 1,783 top ports without a buffer
+  (`signoff/pending`).
 - Power: the top's static drop is 2.18% and 2.34% against 1.5%, worst inside
   `u_bank0` (`signoff/pending`).
 - Sign-off records: no whole run of the port unit with `--record`, and no
