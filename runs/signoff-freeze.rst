@@ -143,3 +143,52 @@ The checks it had finished are below. A run of its own followed.
             fail drop/VDD: 2.1763 % (at most 1.5), 15.2 mV at u_bank0 (183.845, 49.054)
             fail drop/VSS: 2.3393 % (at most 1.5), 16.4 mV at u_bank0 (184.091, 49.053)
     PASS  sdc          23 of 23 items passed, 1464 s
+
+Top (``femc``), run of its own
+-------------------------------
+
+Checks finished when these excerpts were taken; the drc check was still
+running and no verdict had been printed. Structure and crossings were
+then listed in the configuration (a run of those two checks passes).
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 26 s
+    FAIL  structure    5 of 6 items passed, 30 s
+            fail unread_input: 32 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[0], ahb_haddr[1], ahb_htrans[0], ahb_hwdata[10], ahb_hwdata[11] and 27 more
+    PASS  design       14 of 14 items passed, 53 s
+    FAIL  crossings    1 of 2 items passed, 131 s
+            fail unlisted/func: 87 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_core_reset_sync.stage1 (core_clk), fabric_rst_n (asynchronous) to u_fabric_reset_sync.stage1 (fabric
+    PASS  placement    4 of 4 items passed, 142 s
+    PASS  parasitics   3 of 3 items passed, 179 s
+    FAIL  electrical   6 of 13 items passed, 181 s
+            fail slew/func/SS: 204 pins over; worst u_port/net_rsp0_flit[65] 0.8387 ns (at most 0.32), u_port/net_rsp0_flit[33] 0.7193 ns (at most 0.32)
+            fail slew/func/TT: 164 pins over; worst u_port/net_rsp0_flit[65] 0.8066 ns (at most 0.32), u_port/net_rsp0_flit[39] 0.6916 ns (at most 0.32)
+            fail slew/func/FF: 158 pins over; worst u_port/net_rsp0_flit[65] 0.7886 ns (at most 0.32), u_port/net_rsp0_flit[39] 0.676 ns (at most 0.32)
+            fail slew/shift/SS: 204 pins over; worst u_port/net_rsp0_flit[65] 0.8387 ns (at most 0.32), u_port/net_rsp0_flit[33] 0.7193 ns (at most 0.32)
+            fail slew/shift/TT: 164 pins over; worst u_port/net_rsp0_flit[65] 0.8066 ns (at most 0.32), u_port/net_rsp0_flit[39] 0.6916 ns (at most 0.32)
+            fail slew/shift/FF: 158 pins over; worst u_port/net_rsp0_flit[65] 0.7886 ns (at most 0.32), u_port/net_rsp0_flit[39] 0.676 ns (at most 0.32)
+            fail port_buffers: 1783 ports meet logic with no buffer or pad between: ahb_haddr[10], ahb_haddr[11], ahb_haddr[2], ahb_haddr[3], ahb_haddr[4] and 1778 more
+    PASS  slack        36 of 36 items passed, 181 s
+    PASS  corners      11 of 11 items passed, 187 s
+    PASS  equiv        6 of 6 items passed, 384 s
+    PASS  grid         7 of 7 items passed, 609 s
+    PASS  clocks       13 of 13 items passed, 779 s
+    PASS  constrained  19 of 19 items passed, 781 s
+    PASS  exceptions   3 of 3 items passed, 790 s
+    PASS  rtl          6 of 6 items passed, 803 s
+    PASS  bench        16 of 16 items passed, 806 s
+    PASS  sdc          23 of 23 items passed, 809 s
+    PASS  macros       11 of 11 items passed, 837 s
+    PASS  gatesim      24 of 24 items passed, 839 s
+    PASS  power        4 of 4 items passed, 855 s
+    PASS  coverage     4 of 4 items passed, 870 s
+    PASS  routing      6 of 6 items passed, 929 s
+            fail drop/VDD: 2.1763 % (at most 1.5), 15.2 mV at u_bank0 (183.845, 49.054) [open: static drop 2.18% (15.2 mV) against 1.5% at the top, worst inside u_bank0 near (183.8, 49.1) um, whole run at
+            fail drop/VSS: 2.3393 % (at most 1.5), 16.4 mV at u_bank0 (184.091, 49.053) [open: static drop 2.34% (16.4 mV) against 1.5% at the top, worst inside u_bank0 near (184.1, 49.1) um, same cause a
+    PASS  lvs          7 of 7 items passed, 2465 s
+    PASS  mutants      2 of 2 items passed, 2691 s
