@@ -30,7 +30,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_LAYER = {"femc_bank": "M6", "femc_port": "M6", "femc": "M7"}
 CHAIN_PLAN = {"femc_bank": {"clk": 8}, "femc_port": {"clk": 4}, "femc": {"core_clk": 2, "fabric_clk": 1}}
 BANK_ORIENT = {"waiter_data": "N", "waiter_meta": "N", "tag0": "FN", "tag1": "FN", "tag2": "N", "tag3": "N", "store": "N"}
-PASS_THROUGH = {"BUF": 0, "HB": 0, "INV": 1}
+PASS_THROUGH = {"BUF": 0, "HB": 0, "INV": 1, "CKINV": 1}
 
 
 class Def:
