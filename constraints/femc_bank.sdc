@@ -24,6 +24,12 @@ set dram_budget   440
 set scan_budget   350
 set shift_budget  2000
 
+# The DRAM and scan pins join die ports straight across the die margin,
+# where no row can hold a delay cell, and the top's tree may clock this
+# partition's registers up to 30 ps before or after its own (the skew bound
+# at port registers). Those pins keep that much hold in hand.
+set top_hold_margin 30
+
 # ----------------------------------------------------------------------------
 # Clock core_clk
 # ----------------------------------------------------------------------------
@@ -110,3 +116,7 @@ if {$mode eq "shift"} {
     set_false_path -setup -from [get_ports $scan_in_ports]
     set_false_path -setup -to   [get_ports $scan_out_ports]
 }
+
+# Pins joined straight to die ports, in every mode
+set_input_delay  {*}$outside -min -$top_hold_margin [get_ports [concat $dram_in scan_in*]]
+set_output_delay {*}$outside -min -$top_hold_margin [get_ports [concat $dram_out scan_out*]]

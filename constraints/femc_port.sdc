@@ -24,10 +24,10 @@ set net_budget    350
 set scan_budget   350
 set shift_budget  2000
 
-# The top joins the network pins straight to its die ports, with no cell to
-# pad hold, and its tree may clock this partition's registers up to 30 ps
-# after its own (the skew bound at port registers). These inputs keep that
-# much hold in hand.
+# The network and scan pins join die ports straight across the die margin,
+# where no row can hold a delay cell, and the top's tree may clock this
+# partition's registers up to 30 ps before or after its own (the skew bound
+# at port registers). Those pins keep that much hold in hand.
 set top_hold_margin 30
 
 # ----------------------------------------------------------------------------
@@ -83,7 +83,7 @@ if {$mode eq "shift"} {
 } else {
     # Network request and response ports (west)
     set_input_delay  {*}$outside -max $net_budget   [get_ports $network_in]
-    set_input_delay  {*}$outside -min -$top_hold_margin [get_ports $network_in]
+    set_input_delay  {*}$outside -min 0             [get_ports $network_in]
     set_output_delay {*}$outside -max $net_budget   [get_ports $network_out]
     set_output_delay {*}$outside -min 0             [get_ports $network_out]
 
@@ -111,3 +111,7 @@ if {$mode eq "shift"} {
     set_false_path -setup -from [get_ports $scan_in_ports]
     set_false_path -setup -to   [get_ports $scan_out_ports]
 }
+
+# Pins joined straight to die ports, in every mode
+set_input_delay  {*}$outside -min -$top_hold_margin [get_ports [concat $network_in scan_in*]]
+set_output_delay {*}$outside -min -$top_hold_margin [get_ports [concat $network_out scan_out*]]

@@ -81,6 +81,16 @@ end of the top's tree and their own, so the top must balance its registers
 to the partitions' insertion delay for the two means to agree; that is
 checked at the top after clock tree synthesis.
 
+A partition pin that the top joins straight to a die port (the network
+and DRAM ports and the scan chains' ends) keeps 30 ps of hold in hand, as a
+``-min`` input or output delay of -30 ps in every mode. No row lies in the
+die margin to hold a delay cell, and the top's tree may clock a partition's
+registers up to 30 ps before or after the top's own, which is the skew
+bound at port registers. The hold delay is therefore placed inside the
+partition, behind its pin buffer. Links between partitions and to the top's
+registers keep a ``-min`` of 0, since the top can pad them in a channel
+beside the pins.
+
 The reset of each partition comes from the last flop of the top's reset
 retiming chain, placed beside the partition's pin, so its outside part is a
 clock-to-output (about 60 ps at the slow corner) and a short wire. It is

@@ -2,12 +2,11 @@
 # final.tcl : hand-off layout, netlist, parasitics and GDS
 # ============================================================================
 
-set ::env(CORNERS) "SS FF"
 source $::env(FLOW_DIR)/libraries.tcl
 set stage_dir $build/final
 file mkdir $stage_dir
 
-read_db $build/route/route.odb
+read_db $build/eco/eco.odb
 source $platform/setRC.tcl
 
 # ----------------------------------------------------------------------------
@@ -34,18 +33,18 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $stage_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/final.spef
 
-# The kit has one set of extraction rules, read for each corner. The SDC
-# follows the parasitics, because its port budgets count from the clock pins'
-# extracted latencies.
-read_spef -corner SS $stage_dir/final.spef
-read_spef -corner FF $stage_dir/final.spef
+# One corner a session: with SS and FF loaded together, the port unit's
+# output budgets read 10 ps worse than SS alone. FF follows in a session of
+# its own (corner_report.tcl). The SDC follows the parasitics, because its
+# port budgets count from the clock pins' extracted latencies.
+read_spef $stage_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_sdc $stage_dir/final.sdc
 
 # ----------------------------------------------------------------------------
-# Reports at both corners on extracted wires
+# Reports at SS on extracted wires
 # ----------------------------------------------------------------------------
 set reports $stage_dir/reports
 file mkdir $reports

@@ -139,22 +139,34 @@ $(BUILD_ROOT)/$(1)/route/route.odb: $(BUILD_ROOT)/$(1)/route/inputs.md5
 	    || { tail -20 $(BUILD_ROOT)/$(1)/route/route.log; exit 1; }
 	grep '^route:' $(BUILD_ROOT)/$(1)/route/route.log
 
+# Setup repair at SS alone
+$(BUILD_ROOT)/$(1)/eco/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/route/route.odb
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/route/inputs.md5 flow/eco.tcl,)
+
+$(BUILD_ROOT)/$(1)/eco/eco.odb: $(BUILD_ROOT)/$(1)/eco/inputs.md5
+	$$(call stage_env,$(1)) $$(PNR) flow/eco.tcl > $(BUILD_ROOT)/$(1)/eco/eco.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/eco/eco.log; exit 1; }
+	grep '^eco:' $(BUILD_ROOT)/$(1)/eco/eco.log
+
 # Hand-off files
-$(BUILD_ROOT)/$(1)/final/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/route/route.odb
-	$$(call update_stamp,$(BUILD_ROOT)/$(1)/route/inputs.md5 flow/final.tcl $$($(1)_BLOCK_GDS),)
+$(BUILD_ROOT)/$(1)/final/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/eco/eco.odb
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/eco/inputs.md5 flow/final.tcl flow/corner_report.tcl $$($(1)_BLOCK_GDS),)
 
 $(BUILD_ROOT)/$(1)/final/final.odb: $(BUILD_ROOT)/$(1)/final/inputs.md5
 	$$(call stage_env,$(1)) BLOCK_GDS="$$($(1)_BLOCK_GDS)" $$(PNR) flow/final.tcl > $(BUILD_ROOT)/$(1)/final/final.log 2>&1 \
 	    || { tail -20 $(BUILD_ROOT)/$(1)/final/final.log; exit 1; }
-	cat $(BUILD_ROOT)/$(1)/final/reports/summary.rpt
+	$$(call stage_env,$(1)) CORNER=FF $$(PNR) flow/corner_report.tcl > $(BUILD_ROOT)/$(1)/final/corner_FF.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/final/corner_FF.log; exit 1; }
+	cat $(BUILD_ROOT)/$(1)/final/reports/summary.rpt $(BUILD_ROOT)/$(1)/final/reports/summary_FF.rpt
 	$$(PYTHON) scripts/vt_share.py $(BUILD_ROOT)/$(1)/final/final.def > $(BUILD_ROOT)/$(1)/final/vt_share.rpt; status=$$$$?; \
 	    cat $(BUILD_ROOT)/$(1)/final/vt_share.rpt; exit $$$$status
 
 cts-$(1): $(BUILD_ROOT)/$(1)/cts/cts.odb
 groute-$(1): $(BUILD_ROOT)/$(1)/groute/groute.odb
 route-$(1): $(BUILD_ROOT)/$(1)/route/route.odb
+eco-$(1): $(BUILD_ROOT)/$(1)/eco/eco.odb
 final-$(1): $(BUILD_ROOT)/$(1)/final/final.odb
-.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 
 synth-$(1): $(BUILD_ROOT)/$(1)/synth/synth.v
 floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan/floorplan.odb

@@ -68,11 +68,40 @@ puts "place: $straight nets join a port straight to a partition pin"
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# A partition drives and receives every port through a buffer of its own, so
-# that the top's wire and load never reach its flops directly.
-if {$::env(GRID) eq "partition"} {
-    buffer_ports
+# Every port is driven and received through a buffer that is legalized
+# beside its pin and locked there. Left to the placer, a buffer follows its
+# logic, and the pin's own wire (up to 47 fF over 166 um in the port unit)
+# then reaches the top as the view's pin load and output slew. At the top
+# the straight joins are dont_touch, so only its own ports get buffers.
+buffer_ports
+set core [$block getCoreArea]
+set port_buffers {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    set pin [$term getBBox]
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend port_buffers [list $inst $x $y]
 }
+detailed_placement
+set moved 0.0
+foreach entry $port_buffers {
+    lassign $entry inst x y
+    lassign [$inst getLocation] placed_x placed_y
+    set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
+    $inst setPlacementStatus LOCKED
+}
+puts [format "place: %d port buffers locked at their pins, moved at most %.2f um" [llength $port_buffers] [expr {$moved / [$block getDefUnits]}]]
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

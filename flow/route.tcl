@@ -18,12 +18,25 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # ----------------------------------------------------------------------------
 # Nets kept from repair at placement are freed: the router leaves the wires of
 # a dont_touch net as they are, so their shorts would stay.
+set kept {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept $net
+    }
+}
 foreach net [get_nets *] {
     unset_dont_touch $net
 }
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 0
 set markers [finish_route]
 puts "route: $markers router markers after the first pass"
+
+# The straight joins at the top are kept from repair again. A hold or slew
+# buffer on one lands in the nearest channel, up to 60 um from its pins.
+foreach net $kept {
+    $net setDoNotTouch 1
+}
+puts "route: [llength $kept] nets kept from repair"
 
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics

@@ -59,36 +59,41 @@ def unused_inputs(netlist, level):
 
 def check_level(build, level):
     """Yields (item, passed, detail)."""
-    route_log = build / level / "route" / "route.log"
+    route_log = build / level / "eco" / "eco.log"
     final_dir = build / level / "final"
     summary = final_dir / "reports" / "summary.rpt"
+    summary_fast = final_dir / "reports" / "summary_FF.rpt"
     check_setup = final_dir / "reports" / "check_setup.rpt"
     supplies = final_dir / "reports" / "supplies.rpt"
     final_log = final_dir / "final.log"
-    for path in (route_log, summary, check_setup, supplies, final_log):
+    for path in (route_log, summary, summary_fast, check_setup, supplies, final_log):
         if not path.exists():
             yield "files", False, f"{path} is missing"
             return
 
     # Router markers and wiring
-    matches = re.findall(r"^route: (\d+) router markers, (\d+) wiring faults", route_log.read_text(), re.MULTILINE)
+    matches = re.findall(r"^eco: (\d+) router markers, (\d+) wiring faults", route_log.read_text(), re.MULTILINE)
     if not matches:
-        yield "routing", False, "route.log has no final marker count"
+        yield "routing", False, "eco.log has no final marker count"
     else:
         markers, opens = (int(value) for value in matches[-1])
         yield "drc", markers == 0, f"{markers} router markers"
         yield "wiring", opens == 0, f"{opens} opens or wiring faults"
 
-    # Slack at both corners
-    text = summary.read_text()
+    # Slack at SS and FF, each read in a session of its own
     try:
-        setup = figure(r"^worst slack max (-?[\d.]+)", text, "setup slack")
-        hold = figure(r"^worst slack min (-?[\d.]+)", text, "hold slack")
+        setups, holds = {}, {}
+        for corner, path in (("SS", summary), ("FF", summary_fast)):
+            text = path.read_text()
+            setups[corner] = figure(r"^worst slack max (-?[\d.]+)", text, f"setup slack at {corner}")
+            holds[corner] = figure(r"^worst slack min (-?[\d.]+)", text, f"hold slack at {corner}")
     except ValueError as error:
         yield "slack", False, str(error)
     else:
-        yield "setup", setup >= 0, f"worst setup slack {setup} ps"
-        yield "hold", hold >= 0, f"worst hold slack {hold} ps"
+        setup_corner = min(setups, key=setups.get)
+        hold_corner = min(holds, key=holds.get)
+        yield "setup", setups[setup_corner] >= 0, f"worst setup slack {setups[setup_corner]} ps at {setup_corner}"
+        yield "hold", holds[hold_corner] >= 0, f"worst hold slack {holds[hold_corner]} ps at {hold_corner}"
 
     # Constraints
     lines = [line for line in check_setup.read_text().splitlines() if line.strip() and "sha256=" not in line]

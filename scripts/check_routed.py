@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import (LAYER_ORDER, PLACED_UTILIZATION_MAX, ROOT, TOP_LAYER, Report, check_pins,  # noqa: E402
+from check_floorplan import (LAYER_ORDER, PLACED_UTILIZATION_MAX, ROOT, TOP_LAYER, Def, Report, check_pins,  # noqa: E402
                              data, section, unescape)
 
 ROUTE_START = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
@@ -21,6 +21,8 @@ CONNECTION = re.compile(r"\( (?!-?\d+ |\* )\S+ \S+ \)")
 OPTION_WORDS = {"+": 1, ";": 1, "TAPER": 1, "SHAPE": 2, "STYLE": 2, "MASK": 2, "TAPERRULE": 2, "USE": 2, "WEIGHT": 2,
                 "SOURCE": 2, "NONDEFAULTRULE": 2, "PROPERTY": 3}
 NOT_COUNTED = ("FILLER", "DECAP")
+CLOCK_PORTS = {"clk", "core_clk", "fabric_clk"}
+PORT_BUFFER_REACH = 10.0
 ORIENT = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
@@ -288,6 +290,56 @@ def check_utilization(report, level, design, outline, sizes):
                  + (f", unknown masters {sorted(unknown)[:5]}" if unknown else ""))
 
 
+def port_buffers(design):
+    """Each port's cell pins, and whether it meets one buffer near its pin."""
+    result = {}
+    for name, (_, x, y) in design.pins.items():
+        net = design.net_of.get(("PIN", name))
+        cells = [(inst, pin) for inst, pin in design.nets.get(net, []) if inst in design.components]
+        masters = [design.components[inst][0] for inst, _ in cells]
+        if name in CLOCK_PORTS or not cells or all(master.startswith("TIE") for master in masters):
+            result[name] = ("exempt", cells)
+            continue
+        if len(cells) == 1 and masters[0].startswith("BUF"):
+            _, cell_x, cell_y, _ = design.components[cells[0][0]]
+            distance = abs(cell_x - x) + abs(cell_y - y)
+            result[name] = ("buffered" if distance <= PORT_BUFFER_REACH else f"buffer {distance:.1f} um away", cells)
+        else:
+            result[name] = ("unbuffered", cells)
+    return result
+
+
+def check_port_buffers(report, level, path, build):
+    """Partitions meet each port with a buffer at the pin; the top also through its partitions' buffers."""
+    design = Def(path)
+    own = port_buffers(design)
+    partition_pins = {}
+    if level == "femc":
+        for block in ("femc_bank", "femc_port"):
+            block_def = build / block / "final" / "final.def"
+            if not block_def.exists():
+                report.check(f"{block} routed DEF for its port buffers", False, f"{block_def} missing")
+                return
+            partition_pins[block] = port_buffers(Def(block_def))
+    problems = []
+    straight = 0
+    for name, (verdict, cells) in sorted(own.items()):
+        if verdict in ("buffered", "exempt"):
+            continue
+        joins = [(inst, pin) for inst, pin in cells if design.components[inst][0] in partition_pins]
+        if joins and len(joins) == len(cells):
+            straight += 1
+            inner = [partition_pins[design.components[inst][0]].get(pin, ("missing", []))[0] for inst, pin in joins]
+            if all(state in ("buffered", "exempt") for state in inner):
+                continue
+            problems.append(f"{name} through {joins[0][0]}/{joins[0][1]}: {inner[0]}")
+        else:
+            problems.append(f"{name}: {verdict}")
+    detail = f"{len(own)} ports" + (f", {straight} through a partition's buffer" if level == "femc" else "")
+    report.check(f"a buffer within {PORT_BUFFER_REACH:g} um of each port", not problems,
+                 detail + (f", {len(problems)} not: " + "; ".join(problems[:5]) if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default=str(ROOT / "build"))
@@ -317,6 +369,7 @@ def main():
         check_keep_out(report, level, design, outline, sizes)
         check_pins(report, level, design, outline)
         check_utilization(report, level, design, outline, sizes)
+        check_port_buffers(report, level, path, build)
         failed += report.failed
     print(f"{'PASS' if failed == 0 else 'FAIL'}: {failed} failed")
     sys.exit(1 if failed else 0)
