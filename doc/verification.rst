@@ -723,6 +723,12 @@ or via, or pin in the notch or keep-out    338.256 um in x, 0 to 30 um in y) or 
 pin sides and bands, pin layers            as the floorplan check judges them at placement
 routed utilization                         cells, taps and register files of a partition over
                                            its area less the notch, at most 78%
+a buffer within 10 um of each port         every signal port but a clock meets exactly one
+                                           buffer, placed within 10 um of its pin (Manhattan,
+                                           pin to cell origin); a port that only tie cells
+                                           drive is exempt; at the top, a port joined straight
+                                           to partition pins passes when each of those pins
+                                           passes in its partition's routed DEF
 =========================================  ====================================================
 
 A wire counts at its layer's default width, or at its own width on a supply
@@ -769,7 +775,7 @@ clock report on the placed top, partition  every balance item fails (no tree, so
 reports of the placed partitions           spread over nanoseconds), the sink item passes
 clock report on the placed top without     both insertion items and every balance item fail
 the partitions' reports
-``tests/cases/routed_bank_faults.def``     all 10 items fail, as the comment at the head of the
+``tests/cases/routed_bank_faults.def``     all 11 items fail, as the comment at the head of the
                                            file lists
 ``tests/cases/ir_split_*.json``            3 items fail: the slice's VDD drop of 1.7% over its
                                            share, VDD at 1.4% + 1.7% = 3.1%, and 20 mW of

@@ -3,8 +3,9 @@
 # net_unrouted has no wires, net_bogus_via uses an undefined via, net_high
 # runs on M7, net_notch crosses the notch on M4, u_notch_buffer stands in the
 # notch, a VDD strap crosses the notch on M6, dram_rd_valid sits on the east
-# edge below the notch band, ev_fill is on M7, and 80 register files put the
-# utilization over 78%.
+# edge below the notch band, ev_fill is on M7, 80 register files put the
+# utilization over 78%, and the buffers of req_valid, dram_rd_valid and
+# ev_fill stand 160, 18 and 207 um from their pins.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
