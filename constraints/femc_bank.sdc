@@ -20,7 +20,10 @@ source /opt/signoff/sdc.tcl
 set core_period   [expr {$mode eq "shift" ? 10000 : 833}]
 set link_budget   450
 set reset_budget  200
-set dram_budget   440
+# The DRAM ports take the top's budget plus 40 ps: the top's tree has put
+# the slices' clock pins up to 15 ps away from where their views balance,
+# which a margin of 20 ps did not cover at sign-off.
+set dram_budget   460
 set scan_budget   350
 set shift_budget  2000
 

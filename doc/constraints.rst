@@ -75,7 +75,11 @@ and the clock skew between the two partitions' clock pins.
 
 A partition port that continues to a top port takes the top's budget plus
 20 ps, which covers the port buffer and the wire between the die edge and
-the partition's pin (2.16 um of margin). The top's budget is counted from
+the partition's pin (2.16 um of margin). The slices' DRAM ports take 40 ps
+over the top's budget (460 ps). With 20 ps, the DRAM return inputs missed
+setup at the top by 0.5 ps at sign-off, and by up to 14 ps in the flow's
+own report of a later top build, because the top's tree places the slices'
+clock pins some picoseconds away from where their views balance. The top's budget is counted from
 the mean arrival at the top's registers. A partition's registers sit at the
 end of the top's tree and their own, so the top must balance its registers
 to the partitions' insertion delay for the two means to agree; that is
@@ -104,7 +108,7 @@ Partition        Ports                                      Budget
 ===============  =========================================  =========
 femc_bank        ``req_*``, ``rsp_*`` (port unit link)      450 ps
 femc_bank        ``ev_*`` (to the top's retiming flops)     450 ps
-femc_bank        ``dram_*`` (top ports)                     440 ps
+femc_bank        ``dram_*`` (top ports)                     460 ps
 femc_bank        ``rst_n``                                  200 ps
 femc_bank        ``scan_in``, ``scan_out``, ``scan_en``     350 ps
 femc_port        ``bank*_req_*``, ``bank*_rsp_*``           450 ps

@@ -51,19 +51,32 @@ foreach chain $scan_chains {
 # ----------------------------------------------------------------------------
 # A top port faces its partition pin across the 2.16 um margin, where no row
 # lies; a repair buffer on such a net would land in the nearest channel and
-# turn a straight join into a long detour.
+# turn a straight join into a long detour. The scan ports of the inner slices
+# lie far from their pins and stay free for repair.
 set straight 0
+set facing [expr {10 * [$block getDefUnits]}]
 foreach net [$block getNets] {
-    if {[llength [$net getBTerms]] == 0} {
+    if {[llength [$net getBTerms]] != 1} {
         continue
     }
     set terms [$net getITerms]
-    if {[llength $terms] && [llength [lsearch -all -inline -not [lmap term $terms {[[$term getInst] getMaster] isBlock}] 1]] == 0} {
-        set_dont_touch [get_nets [$net getName]]
+    if {[llength $terms] == 0 || [llength [lsearch -all -inline -not [lmap term $terms {[[$term getInst] getMaster] isBlock}] 1]] > 0} {
+        continue
+    }
+    set port [[lindex [$net getBTerms] 0] getBBox]
+    set far 0
+    foreach term $terms {
+        set pin [$term getBBox]
+        if {abs([$pin xCenter] - [$port xCenter]) + abs([$pin yCenter] - [$port yCenter]) > $facing} {
+            set far 1
+        }
+    }
+    if {!$far} {
+        $net setDoNotTouch 1
         incr straight
     }
 }
-puts "place: $straight nets join a port straight to a partition pin"
+puts "place: $straight nets join a port straight to a facing partition pin"
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -24,3 +24,8 @@ top-6,femc,place,73.3,0.0,-7.5,n/a,n/a,134686,8268,placed on the bank-8 and port
 bank-route-3,femc_bank,final,11.4,0.0,8.8,0,0,18538,n/a,routed at RTL freeze; whole sign-off fails only on a stale pending mutant row
 port-route-3,femc_port,final,8.6,0.0,5.3,0,0,11586,n/a,routed at RTL freeze; whole sign-off fails on unread reserved flit bits (now listed) and a missing record
 top-route-3,femc,final,-3.0,-4.5,10.2,0,0,135175,n/a,port unit supply bridged to the top grid; reset pins constrained; flat SS setup -17.2 hold -2.0
+bank-route-4,femc_bank,final,10.7,0.0,8.2,0,0,n/a,n/a,port buffers locked at the pins; 30 ps hold margin on DRAM and scan pins; SS-only setup ECO stage
+port-route-4,femc_port,final,-6.7,n/a,5.1,0,0,12068,n/a,port buffers locked at the pins (view pin loads from 47 fF to under 1.2 fF); -6.7 ps on the SPEF read back, +7.6 ps on the ECO session's extraction
+top-route-4,femc,final,-14.0,-254.1,1.1,0,0,n/a,n/a,on bank-route-4 and port-route-4; straight joins kept from routing repair; sign-off slew items pass; DRAM return inputs miss setup
+bank-route-5,femc_bank,final,9.0,0.0,8.2,0,0,18463,n/a,DRAM budget 440 to 460 ps for the top's DRAM return inputs
+top-route-5,femc,final,-5.6,-63.3,8.0,0,0,134981,n/a,on bank-route-5 and port-route-4; scan joins to inner slices repaired; sign-off setup -9.2 ps on DRAM return inputs; flat SS setup -8.0 hold met
