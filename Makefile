@@ -23,6 +23,7 @@ help:
 	@echo "make early-all    sign-off's early checks on every placed level"
 	@echo "make final-all    every level to GDS, partitions first"
 	@echo "make signoff      every level to GDS, then the whole sign-off and the own checks"
+	@echo "make pictures-final  routed pictures of every level in doc/images"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -92,6 +93,18 @@ pictures: place-all
 	    PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD_ROOT)/$$level/place/place.def \
 	        IMAGE_PNG=doc/images/$${level}_place.png IMAGE_RESOLUTION=0.25 $(IMAGE) flow/image.tcl \
 	        > $(BUILD_ROOT)/$$level/place/image_small.log 2>&1 || exit 1; \
+	done
+
+# Routed pictures, from each level's final DEF
+.PHONY: pictures-final
+pictures-final: final-all
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(femc_BLOCK_LEFS)" IMAGE_DEF=$(BUILD_ROOT)/femc/final/final.def \
+	    IMAGE_PNG=doc/images/femc_final.png IMAGE_RESOLUTION=0.8 $(IMAGE) flow/image.tcl > $(BUILD_ROOT)/femc/final/image.log 2>&1
+	for level in femc_bank femc_port; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD_ROOT)/$$level/final/final.def \
+	        IMAGE_PNG=doc/images/$${level}_final.png IMAGE_RESOLUTION=0.25 $(IMAGE) flow/image.tcl \
+	        > $(BUILD_ROOT)/$$level/final/image.log 2>&1 || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------

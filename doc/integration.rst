@@ -32,7 +32,10 @@ north  169    AHB-Lite, scan, clocks and resets
 south  0      none
 =====  =====  ===================================================================
 
-Every port is registered close to its pin. The partner's share of each cycle
+Every port but a clock is received or driven through a buffer placed
+within 10 um of its pin, inside the partition that the pin joins or, for
+the AHB-Lite, reset and scan ports, in the top's north strip. Every port is
+registered close to its pin. The partner's share of each cycle
 is the port budget: 330 ps on the network ports, 420 ps on the DRAM ports and
 1.25 ns on the AHB-Lite port, counted from the mean clock arrival at the
 block's port registers. The block is timed with a BUFx4_ASAP7_75t_R driving

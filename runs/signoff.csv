@@ -18,3 +18,22 @@ femc_bank,setup_slack_ns,0.015724
 femc_bank,synth_cells,75867
 femc_bank,timed_endpoints,98026
 femc_bank,wire_length_um,841023
+femc_port,bench_fetch_add_parked_requests_per_cycle,4
+femc_port,bench_fetch_add_requests_per_cycle,3.721
+femc_port,bench_load_requests_per_cycle,3.902
+femc_port,bench_port_to_bank_requests_per_cycle,0.954
+femc_port,bench_random_requests_per_cycle,3.414
+femc_port,bench_requests_per_cycle,4
+femc_port,bench_wake_to_response_cycles,30
+femc_port,cell_area_um2,11963.2
+femc_port,core_area_um2,16292.3
+femc_port,die_area_um2,16292.3
+femc_port,excepted_endpoints,8
+femc_port,exceptions,4
+femc_port,hold_slack_ns,0.002035
+femc_port,period_ns,0.833
+femc_port,power_mw,16.8965
+femc_port,setup_slack_ns,0.027617
+femc_port,synth_cells,41172
+femc_port,timed_endpoints,82626
+femc_port,wire_length_um,551998
