@@ -6,18 +6,18 @@ femc_bank,bench_port_to_bank_requests_per_cycle,0.954
 femc_bank,bench_random_requests_per_cycle,3.414
 femc_bank,bench_requests_per_cycle,4
 femc_bank,bench_wake_to_response_cycles,30
-femc_bank,cell_area_um2,16515.8
+femc_bank,cell_area_um2,16440.7
 femc_bank,core_area_um2,29225.3
 femc_bank,die_area_um2,29225.3
 femc_bank,excepted_endpoints,16
 femc_bank,exceptions,4
-femc_bank,hold_slack_ns,0.008672
+femc_bank,hold_slack_ns,0.008715
 femc_bank,period_ns,0.833
-femc_bank,power_mw,92.8673
-femc_bank,setup_slack_ns,0.015724
+femc_bank,power_mw,93.0191
+femc_bank,setup_slack_ns,0.000685
 femc_bank,synth_cells,75867
 femc_bank,timed_endpoints,98026
-femc_bank,wire_length_um,841023
+femc_bank,wire_length_um,849373
 femc_port,bench_fetch_add_parked_requests_per_cycle,4
 femc_port,bench_fetch_add_requests_per_cycle,3.721
 femc_port,bench_load_requests_per_cycle,3.902
