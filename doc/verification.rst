@@ -785,54 +785,49 @@ the partitions' reports
 8.5 Results
 -----------
 
-The tables of this section come from an earlier routed build of all three
-levels, before the port unit's supply bridges and the reset input delays.
-On the current build (``make check-clocks`` at the revision of RTL freeze)
-the balance fails at SS only, on four items: ``u_bank2`` and ``u_bank3``
-against the top's registers (30.1 and 30.6 ps), and ``u_bank0`` and
-``u_bank1`` against ``u_port`` (34.8 and 32.1 ps); every FF item passes,
-the worst at 29.3 ps. The clock insertion of the earlier build at the
-registers is listed below in ps.
+The tables of this section come from runs bank-route-5, port-route-4 and
+top-route-5 (``make check-clocks``, ``make check-routed``). Every clock
+balance item passes at SS and FF, the worst at 24.5 ps (SS, ``u_bank2``
+against the top's registers) and 26.1 ps (FF, ``u_port`` against the top's
+registers). The clock insertion at the registers is listed below in ps.
 
 ==================  ==========  ===========  ==========  ===========
 Sinks               SS mean     SS spread    FF mean     FF spread
 ==================  ==========  ===========  ==========  ===========
-femc_bank           469.3       44.6         247.3       28.2
-femc_bank files     470.0       14.6         247.1       9.3
-femc_port           486.2       38.4         267.3       27.9
-femc, core_clk      749.4       33.0         403.6       17.8
-femc, fabric_clk    134.6       8.5          69.5        5.7
+femc_bank           448.5       41.9         239.1       28.7
+femc_bank files     444.2       16.1         237.7       11.9
+femc_port           503.9       31.1         283.6       30.1
+femc, core_clk      751.8       27.2         405.0       15.0
+femc, fabric_clk    190.4       4.4          98.8        3.8
 ==================  ==========  ===========  ==========  ===========
 
-The partition balance at the top is listed below. Each figure is the worst
-gap in ps, against the limit of 30 ps.
+The arrival of each partition's registers at the top (the top's arrival at
+the clock pin plus the partition's own mean insertion) is compared below
+with the mean of the top registers that share a net with it, at SS.
 
-==================================  ==========  ==========  ======
-Interface                           SS          FF          Result
-==================================  ==========  ==========  ======
-``u_bank0`` and top registers       37.8        18.6        fail
-``u_bank1`` and top registers       32.2        11.4        fail
-``u_bank2`` and top registers       37.9        17.3        fail
-``u_bank3`` and top registers       31.0        10.4        fail
-``u_port`` and top registers        39.0        31.6        fail
-slices and ``u_port``               11.7-17.3   11.1-18.0   pass
-==================================  ==========  ==========  ======
+==========  ===========  ===========  ==================  ==========
+Instance    At pin       Arrival      Top registers mean  Worst gap
+==========  ===========  ===========  ==================  ==========
+u_bank0     311.5        760.0        741.5               23.0
+u_bank1     303.4        751.9        744.0               19.1
+u_bank2     308.2        756.7        737.0               24.5
+u_bank3     302.9        751.4        738.7               13.4
+u_port      260.0        763.9        751.1               21.5
+==========  ===========  ===========  ==================  ==========
 
-At SS the slices are seen 26 to 33 ps after the mean of the top registers
-that they talk to, and the port unit 31 ps after it. The worst registers are
-the last reset retiming stages and the event and ECC address retiming
-flops. At the top's slew the partitions' views give a clock tree path 4 to
-14 ps above the mean insertion of their own reports, so the top's timing
-sees the partitions later still. The routed check passed every item at
-every level, with a routed utilization of 65.5% in the slice and 70.8% in
-the port unit.
+The slices' views give a clock tree path of 445.4 to 515.8 ps at SS and the
+port unit's 491.9 to 558.4 ps, against their own mean insertion of 448.5
+and 503.9 ps, so the top's timing with views places the partitions'
+registers differently from the flat run. That is why the top misses setup
+by 9.2 ps on DRAM return inputs with views and meets them flat (section 10).
 
-The static drop split was run with the whole sign-off report of the slice
-only, since the port unit and the top had none yet. It fails on the missing
-reports and on the slice, whose drop is 1.65% on VDD and 2.42% on VSS
-against its share of 1.5%, both worst at the store-data buffer. The
-register files draw 74.1 mW in that run, above the 28 mW that the
-configuration adds, and both are set to 4 mW.
+The routed check passed every item at every level, with a routed
+utilization of 65.3% in the slice and 73.8% in the port unit. The port
+buffer item judged 536 ports in the slice, 2,147 in the port unit and
+2,017 at the top, 1,848 of them through a partition's buffer.
+
+The static drop split reads whole sign-off reports; its result is given in
+the README with the top's whole run.
 
 9 Scan shift
 ============
@@ -1135,3 +1130,22 @@ and the pending items, or with FAIL and the reasons.
 * Crosstalk. Coupling capacitance is counted to ground.
 * Whether a pending row still covers a failure. A row is read per corner,
   and nothing reports a row that no longer matches.
+
+10.5 Results
+------------
+
+The flat runs of top-route-5 (on bank-route-5 and port-route-4) are listed
+below in ps, for the functional mode. Shift mode meets setup by 548.1 ps
+and hold by 17.8 ps at SS.
+
+==========  ============  ============  ====================================
+Corner      Setup         Hold          Worst setup path
+==========  ============  ============  ====================================
+SS          -8.0 (1)      +17.8         ``u_port`` response crossbar to
+                                        ``net_rsp0_flit[1]`` (listed)
+FF          +158.9        +5.1          met
+==========  ============  ============  ====================================
+
+Paths from input ports meet setup by 13.3 ps at SS in the flat run, the
+same DRAM return inputs that miss by 9.2 ps when the top is timed with the
+slices' views.
