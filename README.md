@@ -14,81 +14,94 @@ clock-domain bridge and the retiming flops.
 
 ![Routed top level](doc/images/femc_final.png)
 
-The routed top of run top-route-3 (`doc/images/femc_final.png`, with the
+The routed top of run top-route-5 (`doc/images/femc_final.png`, with the
 routed slice and port unit beside it as `femc_bank_final.png` and
 `femc_port_final.png`); excerpts of the whole sign-off runs are in
-`runs/signoff-freeze.rst`. The picture shows the port unit on the west, the four slices
-stacked from south to north with bank 0's notch over the monitor keep-out at
-the south-east corner, and the top's own logic in the north strip.
+`runs/signoff-route5.rst`, and the changes since RTL freeze in
+`runs/top-ports.rst`. The picture shows the port unit on the west, the four
+slices stacked from south to north with bank 0's notch over the monitor
+keep-out at the south-east corner, and the top's own logic in the north
+strip.
 
 ## Targets and results
 
-The results below come from the routed build of every level at the revision
-of RTL freeze (`make final-all`, then the whole sign-off command on each
-level with `-j 4`), and from `make sim` at the same revision. Register-file
-timing rests on a typical-only view, so timing figures near register files
-are estimates.
+The results below come from the routed build of runs bank-route-5,
+port-route-4 and top-route-5 (`make final-all`, then the whole sign-off
+command on each level with `-j 3` or `-j 4`), and from `make sim`.
+Register-file timing rests on a typical-only view, so timing figures near
+register files are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 833 ps | routed WNS +11.4 ps bank, +8.6 ps port unit, -3.0 ps top (listed miss); sign-off slack +15.7 ps bank, +25.1 ps port unit | final reports; whole runs |
-| Hold, fast corner | met | routed +8.8 ps bank, +5.3 ps port unit, +10.2 ps top; sign-off +8.7 ps bank, +1.8 ps port unit | final reports; whole runs |
-| Flat timing (all levels at once) | met | SS: setup -17.2 ps, hold -2.0 ps; FF: setup +110.4 ps, hold -2.7 ps (func); shift setup met, hold as func | `make flat-timing` |
-| Router DRC markers | 0 | 0 at every level | route logs |
+| Core clock, slow corner | 833 ps | sign-off slack +0.7 ps bank, +27.6 ps port unit, -9.2 ps top (listed miss); routed +9.0 ps bank, -6.7 ps port unit and -5.6 ps top on the SPEF read back (listed) | whole runs; final reports |
+| Hold, fast corner | met | sign-off +8.7 ps bank, +2.0 ps port unit, +8.7 ps top; routed +8.2, +5.1 and +8.0 ps | whole runs; final reports |
+| Flat timing (all levels at once) | met | SS func: setup -8.0 ps (1 endpoint, listed), hold +17.8 ps; FF func: setup +158.9 ps, hold +5.1 ps; shift met | `make flat-timing` |
+| Slew, capacitance, port buffers | met | met at the slice and port unit; top: slew met, 1,848 ports through a partition's pin buffer (tool row, below) | whole runs; `make check-routed` |
+| Router DRC markers | 0 | 0 at every level | route and ECO logs |
 | Sustained throughput | 4.0 requests per cycle | 4.000 | `+test=workload` |
 | Random addresses | recorded | 3.414 requests per cycle | `+test=random` |
 | Wake-to-replay | at most 7 cycles | 2 cycles (latency monitor, every run) | `make sim` |
 | Tag-cache decision | at most 5 cycles after the input register | 3 cycles (latency monitor, every run) | `make sim` |
-| SLVT share | at most 35% of cells | 8.5% bank, 5.6% top (routed) | `make check-slvt` |
-| Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; routed 65.4% bank, 71.1% port unit | `make check-routed` |
+| SLVT share | at most 35% of cells | 11.1% bank, 9.0% port unit, 7.2% top (placed) | `make check-slvt` |
+| Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; routed 65.3% bank, 73.8% port unit | `make check-routed` |
 | Outline | square, fixed at RTL freeze | 393.12 um side, die area 154,543.3 um² (frozen) | `flow/outline.json` |
-| Static IR drop | 1.5% per level | bank within its share (whole run passes); top 2.18% VDD, 2.34% VSS (listed miss) | whole runs |
-| Clock balance across partitions | 30 ps | FF met (29.3 ps worst); SS fails 4 items, worst 34.8 ps | `make check-clocks` |
+| Static IR drop | 1.5% per level | bank 0.65%, port unit 0.30% (whole runs); top 2.18% VDD, 2.34% VSS at the single node that the check gives each slice (tool row, below) | whole runs |
+| Clock balance across partitions | 30 ps | met at SS and FF (worst 24.5 ps and 26.1 ps) | `make check-clocks` |
 | Scan | 8, 4 and 2 + 1 chains, shift through every chain | 39 chains shift a pattern on the final netlists of all levels | `make scan-shift-all` |
-| Equivalence | final netlist equal to RTL | proved at every level (35 s, 12 s, 2 s) | `make equiv-all` |
-| Coverage | 90% lines and branches | bank 100% lines, 99.77% branches; see verification chapter | whole runs |
-| Mutants | 26 of 30, 14 of 20 | bank 27 of 30, 18 of 20; top 27 of 30, 16 of 20; port unit 29 of 30, 19 of 20 | whole runs |
-| Sign-off | SIGNOFF PASS at every level | not signed off (below) | |
+| Equivalence | final netlist equal to RTL | proved at every level (42 s, 16 s, 3 s) | `make equiv-all` |
+| Coverage | 90% lines and branches | bank 100% lines, 99.77% branches; port unit 100% and 100%; top passes | whole runs |
+| Mutants | 26 of 30, 14 of 20 | bank 27 of 30, 18 of 20; port unit 29 of 30, 19 of 20; top 26 of 30, 16 of 20 | whole runs |
+| Sign-off | SIGNOFF PASS at every level | PASS at the slice and the port unit; OPEN at the top (three items listed) | |
 
 ## Status
 
-RTL freeze is declared at this revision: the outline is fixed at 393.12 um
-(die area 154,543.3 um²), and later RTL changes need a reason from a report,
-a review or a failing test. Every level is routed to GDS with no router
-marker. Not signed off. The whole sign-off command was run on each level:
+RTL freeze was declared at the revision before these runs: the outline is
+fixed at 393.12 um (die area 154,543.3 um²). The layout changed since then
+without an RTL change: every partition port buffer is locked beside its pin,
+the network, DRAM and scan pins keep 30 ps of hold in hand, the slices'
+DRAM budget is 460 ps, a setup ECO at SS alone follows routing, and the
+straight joins between die ports and partition pins stay kept from repair
+(`runs/top-ports.rst`).
 
-- `femc_bank`: SIGNOFF FAIL, 26 checks passed; the only failure was a pending
-  row for the mutant check that no longer failed (27 of 30 caught), and that
-  row is now removed. Its figures are recorded in `runs/signoff.csv`.
-- `femc_port`: SIGNOFF FAIL, 25 passed; failed `structure` on the 16 reserved
-  request flit bits, which are now listed as unread inputs (the structure
-  check alone then passes), and `record`, which needs a whole run with
-  `--record`; that run was not made.
-- `femc`: the first whole run was stopped by the machine running out of
-  memory beside another run. A run of its own followed (with `--record`).
-  Both failed `structure` on 32 unused AHB input bits and `crossings` on 87
-  crossings without an entry; both are now listed in the configuration
-  (reserved address, transfer-type and write-data bits; the register
-  bridge's synchronizers and qualified data, the reset synchronizers, scan
-  data), and a run of these two checks alone passes. `slack` passes with the
-  partitions' views. `electrical` fails on slew at partition output pins
-  (worst 0.84 ns against 0.32 ns at `u_port/net_rsp0_flit[65]`) and on 1,783
-  ports without a buffer, and `ir` on the drop below; all are listed in
-  `signoff/pending`.
+Not signed off at the top. The whole sign-off command was run on each level
+of this build:
+
+- `femc_bank` (bank-route-5): SIGNOFF PASS, 27 checks passed, figures
+  recorded in `runs/signoff.csv`.
+- `femc_port` (port-route-4): SIGNOFF PASS, 26 checks passed, figures
+  recorded.
+- `femc` (top-route-5): SIGNOFF OPEN, 26 checks passed. Every check passed but three, each
+  open in `signoff/pending`: `slack` (setup -9.2 ps at SS on DRAM return
+  inputs into the slices, timed with the slices' views), `electrical`
+  (1,848 ports through a partition's pin buffer, a 'tool:' row) and `ir`
+  (the single node that the check gives each slice, a 'tool:' row).
 
 Open items by class:
 
-- Timing: top setup -3.0 ps on output ports driven straight from the
-  partitions (`flow/pending`); flat timing misses setup by 17.2 ps (port
-  unit outputs, SS) and hold by 2.0 to 2.7 ps (inputs into `u_bank3`); clock
-  balance over 30 ps at SS on four interfaces.
-- Electrical: slew at the top's partition output pins (158 to 204 pins over
-  0.32 ns per corner) and 1,783 top ports without a buffer
-  (`signoff/pending`).
-- Power: the top's static drop is 2.18% and 2.34% against 1.5%, worst inside
-  `u_bank0` (`signoff/pending`).
-- Sign-off records: no whole run of the port unit with `--record`, and no
-  complete whole run of the top.
+- Timing: the top misses setup by 9.2 ps at sign-off on DRAM return inputs
+  into the slices (34 endpoints), with the slices timed by their views; the
+  flat run meets those paths (+13.3 ps) and misses by 8.0 ps on one port
+  unit output (`net_rsp0_flit[1]`). The flow's own routed reports miss by
+  6.7 ps in the port unit and 5.6 ps at the top, read from the SPEF
+  written back; the port unit's sign-off slack check passes. All are listed
+  in `signoff/pending` and `flow/pending`.
+- Placement weakness: the slices' DRAM return data registers stand 40 to
+  215 um from their pins (median 210 um), against the rule that every port
+  is registered close to its pin; the DRAM input budget carries that wire.
+- Electrical: the sign-off command reads each partition by its timing view,
+  so 1,848 top ports joined straight to partition pins count as meeting
+  logic although each meets its partition's own buffer within 10 um. That
+  item stays open in a row whose reason starts with 'tool:'; the routed
+  check `make check-routed` ("a buffer within 10 um of each port") stands
+  in for it and passes at every level.
+- Power: the top's static drop check gives each hardened partition a single
+  supply node, so each slice's whole current (93 mW) enters the grid at one
+  point, and the worst drop (2.18% VDD, 2.34% VSS against 1.5%) lies exactly
+  on `u_bank0`'s node, at the same place in every top build. The slices'
+  own runs, with their current spread over their cells, drop 0.65% and the
+  port unit's 0.30%; the top's own cells alone drop 0.47%. The item stays
+  open in a 'tool:' row, and no own check measures the top grid under the
+  partitions' spread current yet.
 - Function: the LOAD-only and FETCH_ADD-only streams reach 3.902 and 3.721
   requests per cycle; a waiter moving off a fill list keeps its slot when none
   other is free, which departs from the fill-reservation rule of the protocol
@@ -98,9 +111,11 @@ Open items by class:
 - Own checks' weaknesses, listed in the verification chapter: the scan shift
   test is zero-delay and exercises no capture; the slice's equivalence proof
   treats x of the wait table as free; the latency monitor runs only in the
-  project's own simulation targets.
-- CI (`make test`) now routes every level; it has not yet been run on a clean
-  clone at this revision, so its run time is not measured.
+  project's own simulation targets; the flow's final reports read up to 14
+  ps worse from the written SPEF than from the session's own extraction.
+- CI (`make test`, through `.ci/run` with an empty HOME) passed all 20 of
+  its steps on a clean clone of the revision before these notes, in 999 s
+  on this machine beside a whole sign-off run.
 
 ## Use
 
@@ -111,7 +126,7 @@ Open items by class:
 | `make model` | the protocol models (outside CI; Debian package `rumur`) |
 | `make place-all` | synthesis, floorplan, scan and placement of every level, under `build/` |
 | `make early-all` | the sign-off command's early checks on every placed level |
-| `make pictures` | the layout pictures in `doc/images/` |
+| `make pictures`, `make pictures-final` | the placed and the routed layout pictures in `doc/images/` |
 | `make final-all` | every level to GDS, partitions first, with the partitions' views per corner |
 | `make signoff` | every level to GDS, then the whole sign-off command on each level and the own checks (outside CI) |
 | `make check-clocks`, `make flat-timing`, `make equiv-all`, `make scan-shift-all`, `make check-routed`, `make check-ir` | the own checks (verification chapter, sections 8 to 10) |
