@@ -117,14 +117,16 @@ pictures-final: final-all
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails; the target fails at the end
 # if any did. One whole run at a time: a slice takes most of the memory.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 OWN_CHECKS   ?= check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
                 check-ir-flat equiv-all scan-shift-all flat-timing
 
 signoff: final-all
 	@status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_$$level.log 2>&1; \
 	    code=$$?; tail -1 build/signoff_$$level.log; [ $$code -eq 0 ] || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
