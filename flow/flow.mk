@@ -161,6 +161,9 @@ $(BUILD_ROOT)/$(1)/final/final.odb: $(BUILD_ROOT)/$(1)/final/inputs.md5
 	$$(PYTHON) scripts/vt_share.py $(BUILD_ROOT)/$(1)/final/final.def > $(BUILD_ROOT)/$(1)/final/vt_share.rpt; status=$$$$?; \
 	    cat $(BUILD_ROOT)/$(1)/final/vt_share.rpt; exit $$$$status
 
+# The final stage writes the DEF, GDS and netlist beside its database.
+$(BUILD_ROOT)/$(1)/final/final.gds $(BUILD_ROOT)/$(1)/final/final.def: $(BUILD_ROOT)/$(1)/final/final.odb ;
+
 cts-$(1): $(BUILD_ROOT)/$(1)/cts/cts.odb
 groute-$(1): $(BUILD_ROOT)/$(1)/groute/groute.odb
 route-$(1): $(BUILD_ROOT)/$(1)/route/route.odb
