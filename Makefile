@@ -12,6 +12,7 @@ include flow/flat.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/scan.mk
+include eco/eco.mk
 
 .PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff
 
