@@ -1,6 +1,82 @@
+--- a/rtl/bank/femc_bank.sv
++++ b/rtl/bank/femc_bank.sv
+@@ -149,6 +149,8 @@
+     logic                    replay_valid;
+     request_t                replay_request;
+     logic                    replay_take;
++    logic                    replay_backlog;
++    logic                    replay_first;
+     logic                    tracker_available;
+     logic [TRACKER_BITS-1:0] tracker_id;
+     logic                    read_available;
+@@ -181,6 +183,7 @@
+         .replay_valid       (replay_valid),
+         .replay_request     (replay_request),
+         .replay_take        (replay_take),
++        .replay_backlog     (replay_backlog),
+         .tracker_available  (tracker_available),
+         .tracker_id         (tracker_id),
+         .read_available     (read_available),
+@@ -191,6 +194,7 @@
+         .reserve_read       (reserve_read),
+         .reserve_write      (reserve_write),
+         .reserve_response   (reserve_response),
++        .replay_first       (replay_first),
+         .link_ready         (link_ready),
+         .s1_valid           (s1_valid),
+         .s1_set             (s1_set),
+@@ -334,6 +338,7 @@
+         .replay_valid   (replay_valid),
+         .replay_request (replay_request),
+         .replay_take    (replay_take),
++        .replay_backlog (replay_backlog),
+         .table_empty    (used_count == '0),
+         .walk_read        (walk_read),
+         .walk_slot        (walk_slot),
+@@ -591,6 +596,7 @@
+         .rst_n              (reset_n),
+         .scan_en            (scan_en),
+         .response_credit    (in_rsp_credit),
++        .pipe_first         (replay_first),
+         .response_available (response_available),
+         .reserve_response   (reserve_response),
+         .s4_request         (s4_request),
 --- a/rtl/bank/femc_bank_entry.sv
 +++ b/rtl/bank/femc_bank_entry.sv
-@@ -149,18 +149,35 @@
+@@ -23,6 +23,7 @@
+     output logic        fill_take,
+ 
+     input  logic        replay_valid,
++    input  logic        replay_backlog,
+     input  request_t    replay_request,
+     output logic        replay_take,
+ 
+@@ -36,6 +37,7 @@
+     output logic                    reserve_read,
+     output logic                    reserve_write,
+     output logic                    reserve_response,
++    output logic                    replay_first,
+ 
+     output logic        link_ready,
+     output logic        s1_valid,
+@@ -124,6 +126,7 @@
+     logic input_needs_write;
+     logic input_resources_ok;
+     logic fill_resources_ok;
++    logic replay_needs_ok;
+     logic replay_resources_ok;
+ 
+     always_comb begin
+@@ -142,25 +145,46 @@
+                                  (!input_needs_read || (read_available && tracker_available)) &&
+                                  (!input_needs_write || (write_available && !write_slot_hold));
+     assign fill_resources_ok   = write_available && !write_slot_hold;
+-    assign replay_resources_ok = response_available && read_available && tracker_available && write_available &&
+-                                 !write_slot_hold;
++    assign replay_needs_ok     = response_available && read_available && tracker_available && write_available;
++    assign replay_resources_ok = replay_needs_ok && (!write_slot_hold || replay_first);
+ 
+     // ------------------------------------------------------------------------
      // Entry mux
      // ------------------------------------------------------------------------
  
@@ -8,18 +84,22 @@
 -    logic input_ready;
 -    logic replay_ready;
 +    // Fill return first, then new input, then a replay. A replay that has
-+    // lost the mux REPLAY_LOSS_LIMIT cycles in a row goes first, and holds
-+    // fills and new input until it is taken.
++    // lost the mux REPLAY_LOSS_LIMIT cycles in a row goes first, and so does
++    // a replay path of three waiters, so that every wake finds room in it.
++    // The count clears only when the replay source empties, because a
++    // waiter behind another has spent its losses there already. A forced
++    // replay holds new input, passes the write slot of a waiting sum, and
++    // lets a fill return through only while no tracker entry is free, since
++    // fill returns free them.
 +    logic                 input_ready;
 +    logic                 replay_ready;
-+    logic                 replay_first;
 +    logic [LOSS_BITS-1:0] replay_losses;
  
 -    assign fill_take    = link_ready && fill_valid && fill_resources_ok;
-+    assign replay_first = replay_valid && (replay_losses == LOSS_BITS'(REPLAY_LOSS_LIMIT));
++    assign replay_first = replay_valid && ((replay_losses == LOSS_BITS'(REPLAY_LOSS_LIMIT)) || replay_backlog);
  
 -    assign input_ready  = link_ready && !fill_take && input_resources_ok;
-+    assign fill_take    = link_ready && !replay_first && fill_valid && fill_resources_ok;
++    assign fill_take    = link_ready && !(replay_first && tracker_available) && fill_valid && fill_resources_ok;
 +
 +    assign input_ready  = link_ready && !replay_first && !fill_take && input_resources_ok;
      assign input_take   = input_valid && input_ready;
@@ -31,9 +111,9 @@
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
 +            replay_losses <= '0;
-+        end else if (!replay_valid || replay_take) begin
++        end else if (!replay_valid) begin
 +            replay_losses <= '0;
-+        end else if (link_ready && !replay_first) begin
++        end else if (link_ready && !replay_first && !replay_take) begin
 +            replay_losses <= replay_losses + 1'b1;
 +        end
 +    end
@@ -41,7 +121,7 @@
      assign credit_release = input_take;
      assign s1_valid       = fill_take || input_take || replay_take;
  
-@@ -236,6 +253,12 @@
+@@ -236,6 +260,12 @@
      one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
          $onehot0({fill_take, input_take, replay_take}));
  
@@ -49,7 +129,7 @@
 +        replay_losses <= LOSS_BITS'(REPLAY_LOSS_LIMIT));
 +
 +    replay_first_wins: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+        replay_first |-> !fill_take && !input_take);
++        replay_first |-> !input_take && !(fill_take && tracker_available));
 +
      quiet_after_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
          !link_ready |-> !s1_valid && !credit_release);
@@ -67,3 +147,50 @@
      // ------------------------------------------------------------------------
      // Records
      // ------------------------------------------------------------------------
+--- a/rtl/bank/femc_bank_response.sv
++++ b/rtl/bank/femc_bank_response.sv
+@@ -10,6 +10,7 @@
+     input  logic       scan_en,
+ 
+     input  logic       response_credit,
++    input  logic       pipe_first,
+     output logic       response_available,
+     input  logic       reserve_response,
+ 
+@@ -150,12 +151,13 @@
+ 
+     // The pipeline and fetch-and-add parts alternate ahead of the DRAM
+     // returns. A pipeline slot held here stalls the entry mux, whereas a
+-    // held return only delays a DRAM return credit.
++    // held return only delays a DRAM return credit. While a forced replay
++    // waits, the pipeline part goes first, so a slot frees in every cycle.
+     always_comb begin
+         grant = '0;
+         if (!send_valid) begin
+             grant = '0;
+-        end else if (pipe_valid && (!sum_valid || !last_sent[0])) begin
++        end else if (pipe_valid && (!sum_valid || !last_sent[0] || pipe_first)) begin
+             grant = 3'b001;
+         end else if (sum_valid) begin
+             grant = 3'b100;
+--- a/rtl/bank/femc_bank_waiter.sv
++++ b/rtl/bank/femc_bank_waiter.sv
+@@ -32,6 +32,7 @@
+     output logic                  replay_valid,
+     output request_t              replay_request,
+     input  logic                  replay_take,
++    output logic                  replay_backlog,
+     input  logic                  table_empty,
+ 
+     input  logic                  walk_read,
+@@ -244,6 +245,10 @@
+     assign confirm   = s4_effect.valid && s4_effect.spec_wake && r1_spec && (in_flight < 4'(REPLAY_DEPTH));
+     assign r1_live   = r1_pick || confirm;
+ 
++    // Three waiters on their way to the entry mux force the next replay, so
++    // that a speculative wake still finds room in the replay path.
++    assign replay_backlog = (in_flight >= 4'(REPLAY_DEPTH - 1));
++
+     assign walk_grant   = walk_read && !spec_read;
+     assign pick_grant   = pick_valid && !spec_read && !walk_read &&
+                           ((in_flight + (r1_live ? 4'd1 : 4'd0)) < 4'(REPLAY_DEPTH));
