@@ -177,13 +177,103 @@ class Lock:
 
 
 # -----------------------------------------------------------------------------
+# Entry mux
+# -----------------------------------------------------------------------------
+
+BASE, REPLAY_PRIORITY = "base", "replay_priority"
+REVISIONS = (BASE, REPLAY_PRIORITY)
+REPLAY_LOSS_LIMIT = 4
+REPLAY_DEPTH = 4
+
+SOURCE_FILL, SOURCE_NEW, SOURCE_REPLAY = "fill", "new", "replay"
+
+
+@dataclass
+class MuxCycle:
+    """What the entry mux of a bank is offered in one cycle."""
+    fill: bool = False
+    new: bool = False
+    new_reads: bool = True
+    new_writes: bool = False
+    replay: bool = False
+    path_full: bool = False
+    response: bool = True
+    read_credit: bool = True
+    write_credit: bool = True
+    tracker: bool = True
+    write_slot_hold: bool = False
+
+
+class EntryMux:
+    """Entry-mux order of one bank, called once for each cycle after link
+    start-up.  The loss count belongs to the replay source, not to a waiter,
+    so it carries over from one replay to the next until the source empties.
+    """
+
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ModelError(f"unknown revision {revision!r}")
+        self.revision = revision
+        self.losses = 0
+        self.forced = False
+
+    def reset(self):
+        self.losses = 0
+        self.forced = False
+
+    def step(self, cycle):
+        """Return the source taken in this cycle, or None."""
+        self.forced = (self.revision == REPLAY_PRIORITY and cycle.replay and
+                       (self.losses == REPLAY_LOSS_LIMIT or cycle.path_full))
+
+        fill_ready = (cycle.fill and cycle.write_credit and
+                      not cycle.write_slot_hold)
+        new_ready = (cycle.new and cycle.response and
+                     (not cycle.new_reads or
+                      (cycle.read_credit and cycle.tracker)) and
+                     (not cycle.new_writes or
+                      (cycle.write_credit and not cycle.write_slot_hold)))
+        replay_ready = (cycle.replay and cycle.response and
+                        cycle.read_credit and cycle.tracker and
+                        cycle.write_credit and
+                        (self.forced or not cycle.write_slot_hold))
+
+        # A forced replay that lacks a tracker entry lets a fill return
+        # through, because fill returns free tracker entries.
+        if self.forced:
+            if replay_ready:
+                taken = SOURCE_REPLAY
+            elif fill_ready and not cycle.tracker:
+                taken = SOURCE_FILL
+            else:
+                taken = None
+        elif fill_ready:
+            taken = SOURCE_FILL
+        elif new_ready:
+            taken = SOURCE_NEW
+        elif replay_ready:
+            taken = SOURCE_REPLAY
+        else:
+            taken = None
+
+        if self.revision == REPLAY_PRIORITY:
+            if not cycle.replay:
+                self.losses = 0
+            elif taken != SOURCE_REPLAY and not self.forced:
+                self.losses += 1
+        return taken
+
+
+# -----------------------------------------------------------------------------
 # Bank slice
 # -----------------------------------------------------------------------------
 
 class Bank:
     def __init__(self, number, controller, wait_entries=WAIT_ENTRIES,
-                 waiter_slots=WAITER_SLOTS, explicit=False, ways=TAG_WAYS):
+                 waiter_slots=WAITER_SLOTS, explicit=False, ways=TAG_WAYS,
+                 revision=BASE):
         self.number = number
+        self.entry_mux = EntryMux(revision)
         self.ways = ways
         self.controller = controller
         self.wait_entries = wait_entries
@@ -204,6 +294,7 @@ class Bank:
         self.flip_queue = deque()
         self.other_queue = deque()
         self.counters = [0] * len(COUNTER_NAMES)
+        self.entry_mux.reset()
 
     def count(self, name, amount=1):
         if self.controller.count_enable:
@@ -549,13 +640,15 @@ class Bank:
 
 class Controller:
     def __init__(self, wait_entries=WAIT_ENTRIES, waiter_slots=WAITER_SLOTS,
-                 explicit=False, ways=TAG_WAYS):
+                 explicit=False, ways=TAG_WAYS, revision=BASE):
         self.count_enable = True
         self.ctrl = 1
         self.responses = []
         self.error_capture = None
         self.serial = 0
-        self.banks = [Bank(b, self, wait_entries, waiter_slots, explicit, ways)
+        self.revision = revision
+        self.banks = [Bank(b, self, wait_entries, waiter_slots, explicit, ways,
+                           revision)
                       for b in range(BANKS)]
 
     # new request, decided by its bank at once

@@ -2,9 +2,11 @@
 # test_model.py : reference model cases and transcript checker self-test
 # =============================================================================
 
+import random
 import sys
 import tempfile
 import unittest
+from collections import deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
@@ -408,6 +410,131 @@ class EccTest(unittest.TestCase):
         lost = model.core_reset()
         self.assertEqual([(r.port, r.tag) for r in lost], [(0, 1)])
         self.assertEqual(model.banks[0].counters, [0] * 11)
+
+
+# -----------------------------------------------------------------------------
+# Entry mux of the two revisions
+# -----------------------------------------------------------------------------
+
+def wake_counts(revision, flips, cycles=80, fill=lambda c: False,
+                hold=lambda c: False, response=lambda c: True):
+    """Raw wake-to-replay count of each flip under new input in every cycle.
+
+    A flip in S3 in cycle f puts its waiter in R2 in cycle f + 2, behind the
+    waiters already in the replay path.  Returns {flip: count} and the cycles
+    in which a speculative read would not be confirmed for want of room.
+    """
+    mux = ref.EntryMux(revision)
+    path = deque()
+    counts = {}
+    refused = []
+    for cycle in range(cycles):
+        if cycle - 2 in flips:
+            path.append(cycle - 2)
+        in_flight = len(path)
+        taken = mux.step(ref.MuxCycle(
+            fill=fill(cycle), new=True, new_reads=False, new_writes=True,
+            replay=bool(path), path_full=in_flight == ref.REPLAY_DEPTH,
+            response=response(cycle), write_slot_hold=hold(cycle)))
+        if taken == ref.SOURCE_REPLAY:
+            flip = path.popleft()
+            counts[flip] = cycle - flip
+        if cycle - 1 in flips:
+            left = in_flight - (1 if taken == ref.SOURCE_REPLAY else 0)
+            if left >= ref.REPLAY_DEPTH:
+                refused.append(cycle)
+    return counts, refused
+
+
+class EntryMuxTest(unittest.TestCase):
+    def test_default_is_base(self):
+        model = ref.Controller()
+        self.assertEqual({b.entry_mux.revision for b in model.banks},
+                         {ref.BASE})
+        with self.assertRaises(ref.ModelError):
+            ref.EntryMux("faster")
+
+    def test_base_order(self):
+        mux = ref.EntryMux(ref.BASE)
+        busy = ref.MuxCycle(fill=True, new=True, replay=True)
+        self.assertEqual(mux.step(busy), ref.SOURCE_FILL)
+        self.assertEqual(mux.step(ref.MuxCycle(new=True, replay=True)),
+                         ref.SOURCE_NEW)
+        self.assertEqual(mux.step(ref.MuxCycle(replay=True)),
+                         ref.SOURCE_REPLAY)
+        counts, _ = wake_counts(ref.BASE, [0], cycles=200)
+        self.assertEqual(counts, {})
+
+    def test_four_losses(self):
+        mux = ref.EntryMux(ref.REPLAY_PRIORITY)
+        taken = []
+        losses = []
+        for cycle in range(8):
+            taken.append(mux.step(ref.MuxCycle(new=True, replay=cycle >= 2)))
+            losses.append(mux.losses)
+        self.assertEqual(taken, [ref.SOURCE_NEW] * 6 + [ref.SOURCE_REPLAY] * 2)
+        self.assertEqual(losses, [0, 0, 1, 2, 3, 4, 4, 4])
+        mux.step(ref.MuxCycle(new=True))
+        self.assertEqual(mux.losses, 0)
+
+    def test_loss_without_competitor(self):
+        mux = ref.EntryMux(ref.REPLAY_PRIORITY)
+        for _ in range(6):
+            self.assertIsNone(mux.step(ref.MuxCycle(replay=True,
+                                                    tracker=False)))
+        self.assertEqual(mux.losses, ref.REPLAY_LOSS_LIMIT)
+        self.assertTrue(mux.forced)
+
+    def test_forced_replay_beats_fill_and_sum(self):
+        mux = ref.EntryMux(ref.REPLAY_PRIORITY)
+        mux.losses = ref.REPLAY_LOSS_LIMIT
+        cycle = ref.MuxCycle(fill=True, new=True, replay=True,
+                             write_slot_hold=True)
+        self.assertEqual(mux.step(cycle), ref.SOURCE_REPLAY)
+
+    def test_forced_replay_without_resources(self):
+        mux = ref.EntryMux(ref.REPLAY_PRIORITY)
+        mux.losses = ref.REPLAY_LOSS_LIMIT
+        waiting = ref.MuxCycle(fill=True, new=True, replay=True,
+                               response=False)
+        self.assertIsNone(mux.step(waiting))
+        no_tracker = ref.MuxCycle(fill=True, new=True, replay=True,
+                                  tracker=False)
+        self.assertEqual(mux.step(no_tracker), ref.SOURCE_FILL)
+        self.assertEqual(mux.losses, ref.REPLAY_LOSS_LIMIT)
+
+    def test_full_path_goes_first(self):
+        mux = ref.EntryMux(ref.REPLAY_PRIORITY)
+        cycle = ref.MuxCycle(new=True, replay=True, path_full=True)
+        self.assertEqual(mux.step(cycle), ref.SOURCE_REPLAY)
+        self.assertEqual(mux.losses, 0)
+
+    def test_consecutive_flips(self):
+        # four waiters fill the replay path in cycle 5, which then goes first
+        counts, _ = wake_counts(ref.REPLAY_PRIORITY, range(4))
+        self.assertEqual(counts, {0: 5, 1: 6, 2: 6, 3: 6})
+
+        counts, refused = wake_counts(ref.REPLAY_PRIORITY, range(8))
+        self.assertEqual(counts, {0: 5, 1: 5, 2: 5, 3: 5, 4: 5, 5: 6, 6: 6, 7: 6})
+        self.assertEqual(refused, [])
+
+    def test_bound_under_competition(self):
+        generator = random.Random(7)
+        for _ in range(300):
+            flips = sorted(generator.sample(range(40), generator.randint(1, 12)))
+            fills = {c for c in range(80) if generator.random() < 0.3}
+            holds = {c for c in range(80) if generator.random() < 0.2}
+            counts, refused = wake_counts(ref.REPLAY_PRIORITY, flips,
+                                          fill=fills.__contains__,
+                                          hold=holds.__contains__)
+            self.assertEqual(sorted(counts), flips)
+            self.assertLessEqual(max(counts.values()), 6, (flips, counts))
+            self.assertEqual(refused, [])
+
+    def test_response_slot_wait(self):
+        counts, _ = wake_counts(ref.REPLAY_PRIORITY, [0],
+                                response=lambda cycle: cycle != 6)
+        self.assertEqual(counts, {0: 7})
 
 
 # -----------------------------------------------------------------------------
