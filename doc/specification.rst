@@ -181,8 +181,9 @@ links, is given in section 6.3.
     or at the lock's release when the walk has emptied it.
 
 At the entry mux a fill return has priority over new input and over a
-replay. In the base revision new input has priority over a replay. Among
-replays, flip wakes go ahead of fill and lock replays.
+replay. In the base revision new input has priority over a replay. In the
+replay-priority revision a replay that has lost four times goes first
+(section 9). Among replays, flip wakes go ahead of fill and lock replays.
 
 2.3 Cases settled by the rules
 ------------------------------
@@ -562,18 +563,266 @@ revision a replay waits whenever new input is valid, so under barrier hot
 spots replays starve. In the replay-priority revision a replay wins the entry
 mux after four consecutive losses. Each slice gets a small loss counter, a
 new priority term and a hold on the existing input ready, the signal that lets
-the entry mux take the input buffer's head. The counter clears only when the
-replay queue is empty. A replay that has lost four times also beats a fill
-return, which then waits in its own queue.
+the entry mux take the input buffer's head.
 
 The entry mux, the input ready and the replay register form one small module,
 placed as one cluster beside the waiter-list files, with spare cells (scan
 flops on the existing clock leaves and chains among them) placed in it after
-global placement. The ECO is an RTL patch applied by make to a copy, a script
-on the routed slice database that adds or moves at most 300 cells, a proof of
+global placement. Two signals join it to its neighbours: the full flag of the
+replay path from the waiter read path, and the forced flag to the response
+queue. The ECO is an RTL patch applied by make to a copy, a script on the
+routed slice database that adds or moves at most 300 cells, a proof of
 equivalence to the patched RTL, and a sign-off run with a frozen table.
 Macros, the clock tree, the port unit and the top stay frozen. Both revisions
 are delivered, and the base revision ships without the rule.
+
+9.1 Rule
+--------
+
+The replay source is the waiter offered to the entry mux as a replay, which
+is the head of the replay queue, or the waiter in R2 while the queue is
+empty. The replay path is R2 and the replay queue together, and holds at most
+four waiters. The rule is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Rule
+   * - Loss
+     - A cycle after link start-up in which the replay source holds a waiter,
+       no replay is forced and the entry mux does not take the replay,
+       whether it takes a fill return, new input or nothing.
+   * - Loss count
+     - Three bits, 0 at reset. Each loss adds one.
+   * - Saturation
+     - The count stops at ``REPLAY_LOSS_LIMIT`` (4). A cycle with a forced
+       replay is never a loss.
+   * - Clearing
+     - The count returns to 0 at the end of every cycle in which the replay
+       source is empty. A replay that passes leaves it unchanged, so the next
+       waiter of the path starts from the count that the path has reached.
+   * - Forced replay
+     - The replay source goes first while the count is 4, and while the
+       replay path holds four waiters.
+   * - Resources of a forced replay
+     - A response slot, DRAM read and write credits and a read-tracker entry,
+       as for every replay (rule 9 of section 2.2). The write slot that a waiting sum
+       holds does not stop it.
+   * - Other sources while a replay is forced
+     - New input is not taken. A fill return is taken only in a cycle in
+       which no read-tracker entry is free. The response queue sends its
+       pipeline part ahead of the fetch-and-add answers.
+   * - Speculative head read
+     - S4 confirms the read when fewer than four waiters are left in the
+       replay path after this cycle's pass.
+
+The count belongs to the replay source and not to one waiter, because a
+waiter that reaches the path behind another has spent its four cycles there
+already. Counted for each waiter, the second of two flips in consecutive
+cycles would count 10 cycles. A sum holds the write slot for up to three
+cycles, which the bound of section 9.3 cannot absorb, so a forced replay
+passes it and the sum waits while forced replays write in S4. Fill returns
+free read-tracker entries and return credits, so a forced replay that held
+them back while it waited for an entry could wait forever. The
+pipeline part of the response queue goes first so that a slot frees in every
+cycle of a run of forced replays. A full replay path goes first, and the
+confirmation counts the pass of its own cycle, because a wake that is not
+confirmed waits for the picker behind later speculative reads and the
+fetch-and-add walk.
+
+9.2 Entry-mux order
+-------------------
+
+The order of the sources at the entry mux is listed below for both
+revisions. Each source is taken only with the resources that rule 9 names,
+and the write slot held by a waiting sum stops every source that may write in
+S4 except a forced replay.
+
+=====  ==============  ==========================  ==============================
+Order  Base revision   Replay priority, no         Replay priority, replay forced
+                       replay forced
+=====  ==============  ==========================  ==============================
+1      fill return     fill return                 replay
+2      new input       new input                   fill return, while no
+                                                   read-tracker entry is free
+3      replay          replay                      none, new input is held
+=====  ==============  ==========================  ==============================
+
+9.3 Wake-to-replay bound
+------------------------
+
+The raw count runs from the flip in S3 (cycle 0) to the cycle in which the
+first waiter of the woken kind passes the entry mux, with new input valid in
+every cycle and fill returns and sum writes competing. The cycles of a waiter
+with nothing ahead of it in the replay path are listed below.
+
+=====  =================================================================  =====
+Cycle  Event                                                              Count
+=====  =================================================================  =====
+0      flip decided in S3, speculative head read issued ahead of the
+       picker and the fetch-and-add walk
+1      S4 confirms the read (R1)
+2      waiter in R2 at the entry mux, loss 1
+3-5    losses 2 to 4
+6      forced replay passes                                               6
+7      forced replay passes after one cycle without a response slot or    7
+       a DRAM write credit
+=====  =================================================================  =====
+
+A waiter with others ahead of it in the replay path also reaches R2 in cycle
+2. Let s be the first cycle of the stretch in which the replay source holds a
+waiter without a break up to this waiter's pass. The count is 0 in cycle s,
+every cycle from s on is a loss or a pass until the count is 4, and every
+later cycle is a pass. R2 takes at most one waiter a cycle, so at most 2 - s
+waiters reach the path ahead of this one, and it passes by cycle
+s + 4 + (2 - s) = 6. A full path goes first, so every wake is confirmed in a
+cycle in which the forced replay passes.
+
+Every source that can still hold a forced replay is listed below, with the
+cycles it adds within the budgets of the credit loops (section 10.3) and of
+the DRAM round trip (section 10.4).
+
+=====================  =====  ===================================================
+Source                 Added  Reason
+=====================  =====  ===================================================
+new input              0      Not taken while a replay is forced.
+fill return            0      Not taken while a replay is forced and a
+                              read-tracker entry is free.
+sum write slot         0      Does not apply to a forced replay.
+response slot          1      A slot freed in cycle 4 can go to new input in
+                              cycle 5. From cycle 6 the pipeline part is sent
+                              first, so a slot frees in every cycle.
+DRAM write credit      1      A FETCH_ADD return takes a credit only while two
+                              are left, so the next credit returned goes to the
+                              replay. Writes issued in every cycle return one
+                              in every cycle.
+DRAM read credit       0      One reservation a cycle at most, and a loop of at
+                              most 16 cycles on 16 credits.
+read-tracker entry     0      One read a cycle holds 74 of the 80 entries at
+                              the 64-cycle round trip.
+link start-up          0      Nothing passes the entry mux during the quiet
+                              cycles, so no flip happens then, and the link
+                              stays open until the next reset.
+=====================  =====  ===================================================
+
+The response slot and the write credit are waited for in the same cycles, so
+together they add one cycle, and the raw count of a confirmed wake is at most
+7, against the limit of 7. Beyond the budgets each missing credit or entry
+adds the cycles until its link partner returns one. Without a free
+read-tracker entry, fill returns pass the forced replay, each freeing its
+entry three cycles later.
+
+A wake is refused only when it finds four waiters in the replay path in a
+cycle in which the forced replay cannot pass, which needs flips in at least
+five consecutive cycles and a missing slot, credit or entry in that cycle.
+Its waiter then waits for the picker behind later speculative reads, and its
+count has no bound (section 12). Each row of the table above is to be covered
+by a directed case of the barrier hot-spot test.
+
+9.4 RTL change against the rule
+-------------------------------
+
+The RTL change of the revision builds the loss count, the forced term and
+the hold on new input and fill returns. It differs from the rule in five
+items, each of which lets the raw count exceed 7 in the case listed below.
+The first row was measured in the four-state simulator by the testbench runs
+named in it, on the slice as the change builds it. The other rows are worked
+cycle by cycle from the RTL, with the items above them corrected. The counts
+of section 9.3 hold for the rule, not for the change as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 40 18
+
+   * - Item
+     - RTL change
+     - Case
+     - Raw count
+   * - Clearing
+     - at every replay pass
+     - flips on four words in consecutive cycles under continuous input,
+       each waiter starting its four losses anew
+     - 6, 10, 14 and 18 in the replay run, 192 in the fetch-and-add run,
+       228 in the nack run and 28 in the random run
+   * - Sum write slot
+     - stops a forced replay
+     - a sum waits with S4 writes in cycles 3 to 5 and holds the slot in
+       cycles 6 to 8
+     - 9
+   * - Fill return while forced
+     - always held
+     - every read-tracker entry busy, eight fill returns in the fill queue
+       holding every return credit, so no data return can free an entry
+     - no pass, the slice stops
+   * - Response order while forced
+     - pipeline part and answers alternate
+     - pipeline part full, an answer sent in every other cycle, flips in
+       cycles 0 and 1
+     - 8 for the second flip
+   * - Full replay path
+     - not forced, confirmation before the pass
+     - five flips in consecutive cycles, the fifth and sixth wakes refused
+       and read by the picker after later speculative reads
+     - 8
+
+9.5 Ports
+---------
+
+The revision changes no pin, width, credit count or transfer timing of the
+slice, the port unit or the top. What the port unit and the router see is
+listed below, and the interface chapter gives it in full (section 8.8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Item
+     - Base revision
+     - Replay-priority revision
+   * - Input ready
+     - the head passes when its resources are reserved and no fill return
+       goes first
+     - also low in every cycle of a forced replay. The hold changes only the
+       cycle in which the slice takes its input buffer's head.
+   * - Request credit to the port unit
+     - one pulse, registered, in the cycle after the head passes (k = 2)
+     - the same, so no pulse follows a cycle of a forced replay
+   * - Credit counts and pins
+     - 8 for each slice, 16 for each network port
+     - unchanged
+   * - Requests of the bank that pass after a flip and before its first
+       waiter
+     - no bound
+     - at most seven, fill returns included, within the budgets of
+       section 9.3
+   * - Response order of one slice
+     - pipeline part and fetch-and-add answers alternate
+     - pipeline part first while a replay is forced
+
+The port unit holds more requests for a slice during a run of forced
+replays and returns network credits later, by its own rules. A run lasts
+while the replay path holds a waiter after the fourth loss.
+
+9.6 Telling the revisions apart
+-------------------------------
+
+Both revisions have the same outline, pins, abstract, identifier register
+(``ID`` reads 0x46454D43) and counters, so software cannot read which one it
+runs on. They are told apart as listed below.
+
+==================  ==================================  ==========================================
+Where               Base revision                       Replay-priority revision
+==================  ==================================  ==========================================
+RTL                 no ``REPLAY_LOSS_LIMIT``            ``REPLAY_LOSS_LIMIT`` = 4 in the bank
+                                                        package, loss count in ``u_entry``
+slice netlist       no loss count                       three flops ``u_entry/replay_losses`` in
+                                                        each slice
+sign-off            ``femc_bank``, ``femc``             ``femc_bank_replay``, ``femc_replay``
+behaviour           a woken waiter waits while new      a woken waiter passes within 7 cycles
+                    input or fill returns come          (raw count of the barrier hot-spot test)
+==================  ==================================  ==========================================
 
 10 Sizes and margins
 ====================
@@ -644,17 +893,17 @@ round trip, because it is reserved when the request passes the entry mux and
 freed only after the return has been looked up. The cycles of a request that
 passes the entry mux in cycle 0 are listed below for a round trip of 64.
 
-=========================================  ======  ==============================
-Event                                      Cycle   Tracker entry
-=========================================  ======  ==============================
-passes the entry mux (S1)                  0       reserved
-read command at the pins (after S4)        4
-return at the pins                         68
-return looked up, data read answered       69      freed for a data read
-FETCH_ADD return in the fetch-and-add unit 70      held
-F1, F2, F3                                 71-73   held
-sum write passes the entry mux             73      freed, lock released
-=========================================  ======  ==============================
+==========================================  ======  ==============================
+Event                                       Cycle   Tracker entry
+==========================================  ======  ==============================
+passes the entry mux (S1)                   0       reserved
+read command at the pins (after S4)         4
+return at the pins                          68
+return looked up, data read answered        69      freed for a data read
+FETCH_ADD return in the fetch-and-add unit  70      held
+F1, F2, F3                                  71-73   held
+sum write passes the entry mux              73      freed, lock released
+==========================================  ======  ==============================
 
 A data read therefore holds its entry for 70 cycles and a FETCH_ADD for 74.
 One read per cycle in a bank needs as many entries as the longer hold, so the
@@ -681,25 +930,29 @@ the requirement of 4.0 requests per cycle, and fails at a longer round trip
 
 Cycle 0 is the flip in S3. The speculative head read is issued in S3, the read
 data is registered at the register files' pins in R2, and the waiter is at the
-entry mux in cycle 2. The counts are listed below against the limit of 7.
+entry mux in cycle 2. The raw counts are listed below against the limit of 7.
 
-=========================================  =======  ======
-Case                                       Latency  Margin
-=========================================  =======  ======
-no competing input or fill return          2        5
-replay-priority revision, input in every   6        1
-cycle (losses in cycles 2 to 5)
-=========================================  =======  ======
+================  ===========================================  =========  ======
+Revision          Competing at the entry mux                   Raw count  Margin
+================  ===========================================  =========  ======
+either            nothing                                      2          5
+base              new input or fill returns in every cycle     no bound   none
+replay priority   new input in every cycle (losses in cycles   6          1
+                  2 to 5)
+replay priority   as above, and the forced replay waits one    7          0
+                  cycle for a response slot or write credit
+================  ===========================================  =========  ======
 
 The requirement counts every cycle from the flip to the cycle in which the
-first waiter enters the pipeline. In the base revision the entry mux lets new
-input and fill returns win over a waiting replay, which is the behaviour the
-requirements give that revision, and each cycle so lost adds one. The base
-revision therefore meets the limit of 7 cycles only while no new input or fill
-return competes. The latency monitor reports two figures. The bounded figure
-leaves out the cycles lost at the entry mux and is 2. The raw figure counts
-every cycle and reached 490 in the random run, where input arrives in most
-cycles. The replay-priority revision is judged on the raw count.
+first waiter enters the pipeline. The base revision meets the limit of 7
+cycles only while no new input or fill return competes at the entry mux.
+Its entry mux lets both win over a waiting replay, which is the behaviour the
+requirements give that revision, and each cycle so lost adds one. The latency
+monitor reports two figures. The bounded figure leaves out the cycles lost at
+the entry mux and is 2. The raw figure counts every cycle and reached 413 in
+the four-state random run, where input arrives in most cycles. The
+replay-priority revision is judged on the raw count, whose bound section 9.3
+derives.
 
 10.6 Tag-cache decision
 -----------------------
@@ -853,3 +1106,27 @@ in the present runs, so they are kept in the base revision.
      - Held for 68 cycles in the workload run with nothing delayed, and for
        2 cycles in the random run with one entry-mux cycle lost. The
        workload run stays at 4.000 requests per cycle.
+
+The replay-priority revision adds the behaviours below. The first cost was
+measured on the RTL change as it stands (section 9.4), the others follow
+from the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Behaviour
+     - Cost
+   * - New input waits at the input buffer's head in every cycle of a forced
+       replay, and a parked request takes its second entry-mux cycle while
+       the stream of new input lasts rather than after it.
+     - The random run falls from 3.451 to 2.412 requests per cycle
+       (four-state, seed 1), below the run's own floor of 2.8. The
+       requirements record that rate without a goal.
+   * - A sum waits while forced replays write in S4, with its lock and
+       read-tracker entry held.
+     - One cycle for each forced replay that writes. Not measured.
+   * - A wake that finds the replay path full in a cycle in which the forced
+       replay cannot pass is refused and waits for the picker.
+     - No bound on its raw count. Needs flips in five consecutive cycles and
+       a missing slot, credit or entry in that cycle. Not measured.
