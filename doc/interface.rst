@@ -538,6 +538,10 @@ is given below.
    * - A second flip while a waiter is being replayed (rule D5)
      - The waiter is replayed once and answered once. The second flip is kept
        as a pending wake.
+   * - A woken waiter and later requests to its bank
+     - In the base revision later requests pass the entry mux ahead of the
+       waiter for as long as they come. In the replay-priority revision at
+       most seven pass between the flip and the waiter (section 8.8).
    * - NACK
      - See section 8.6.
    * - Response credits withheld
@@ -551,11 +555,25 @@ is given below.
 The wake-to-replay latency is counted in core cycles. Cycle 0 is the cycle in
 which the request that flips the word is in the decision stage (S3), and the
 count ends with the cycle in which the first waiter of the woken kind passes
-the entry mux (S1). Its limit is 7 cycles. In the base revision the latency is
-2 when neither new input nor a fill return competes at the entry mux, and each
-cycle won by one of them adds one. In the replay-priority revision it is at
-most 6 with new input in every cycle, for a flip whose wake finds the replay
-queue empty.
+the entry mux (S1). Every cycle in between is counted. Its limit is 7 cycles.
+The latency of each revision is listed below.
+
+================  ===============================================  ==============
+Revision          Traffic at the bank                              Latency
+================  ===============================================  ==============
+both              neither new input nor a fill return competes     2
+base              new input or fill returns compete                2, and one more
+                                                                   for each cycle
+                                                                   they win
+replay priority   new input in every cycle, fill returns and sum   at most 7
+                  writes competing
+================  ===============================================  ==============
+
+The base revision meets the limit only while no new input or fill return
+competes. The replay-priority figure holds within the credit budgets of
+section 6 and the round-trip budget of section 7.3, for a wake that the bank
+confirms, as the specification's section 9.3 derives. Section 8.8 gives the
+rule as seen at the ports.
 
 8.4 Tag-cache decision latency
 ------------------------------
@@ -631,6 +649,94 @@ so no response and no DRAM return is lost. Once the buffers are full the banks
 stop taking requests, and traffic for the other ports waits too. Every request
 is answered once the credits return. The router must therefore return response
 credits whatever the state of its request path.
+
+8.8 Replay-priority revision
+----------------------------
+
+The replay-priority revision changes the order at a bank's entry mux, and no
+port, width, credit count or transfer. A replay that has lost the entry mux
+four times in a row, or whose replay path is full, goes first, and the
+bank's input buffer waits while it does. The specification's section 9 gives
+the rule.
+
+The request credit of a slice (``req_credit``, seen by the port unit) keeps
+its timing, counted from the cycle t in which a request is valid at the
+slice's pins, as listed below.
+
+===================================================  ====================
+Event                                                Cycle
+===================================================  ====================
+request valid at the slice's pins (``req_valid``)     t
+request in the slice's input register                t + 1
+earliest pass of the entry mux                       t + 2
+credit pulse at the slice's pins (``req_credit``)    one after the pass,
+                                                     t + 3 at the earliest
+===================================================  ====================
+
+The pass waits for older requests of the input buffer, for the resources of
+the request and for fill returns in both revisions, and in the
+replay-priority revision also for every cycle in which a replay is forced. No
+credit pulse follows a cycle of a forced replay. The credit links are
+compared below.
+
+=====================  =======  ================================================
+Link                   Credits  Replay-priority revision
+=====================  =======  ================================================
+port unit to bank      8        count and pulse timing unchanged, pulses
+                                delayed by forced replays
+network request        16       unchanged, returned by the port unit from its
+                                own buffers, so later while they hold requests
+                                for a slice that replays
+network response       16       unchanged
+bank to port unit      16       unchanged
+DRAM read and write    16       unchanged
+DRAM read return       8        unchanged
+=====================  =======  ================================================
+
+The order rules of section 8.1 hold in both revisions. The replay-priority
+revision bounds how far requests overtake a woken waiter, as listed below.
+Let R be a request that flips a word, and W the first waiter that R wakes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Item
+     - Base revision
+     - Replay-priority revision
+   * - Requests and fill returns that pass the bank's entry mux after R and
+       before W
+     - any number
+     - at most seven
+   * - A request from R's port to R's bank that follows R by eight or more
+       requests of that port
+     - decided before or after W
+     - decided after W
+   * - Responses of one bank while a replay is forced
+     - pipeline responses and fetch-and-add answers alternate
+     - pipeline responses go first
+
+The bound holds while W's line stays in the tag cache, within the budgets of
+sections 6 and 7.3, and for a wake that the bank confirms, which every wake
+is unless flips come in five consecutive cycles and a replay misses a credit
+or slot in the fifth.
+
+The two revisions have the same ports and identifier register. They are told
+apart by the case below, sent from one port to one bank with W parked first.
+
+======  ===============================  =======================================
+Order   Request                          Response
+======  ===============================  =======================================
+1       LOAD_FE to word w, empty         parks as W
+2       STORE_EF to w, value v           OK, flips w to full (R)
+3-9     seven requests to other words
+        of the same bank
+10      STORE_FULL to w, value u         OK
+======  ===============================  =======================================
+
+The replay-priority revision answers W with v. The base revision answers W
+with v or u, and with u when new input reaches the bank in every cycle from
+R on, because W then replays only after the stream.
 
 9 AHB-Lite registers
 ====================
