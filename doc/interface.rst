@@ -717,9 +717,10 @@ Let R be a request that flips a word, and W the first waiter that R wakes.
      - pipeline responses go first
 
 The bound holds while W's line stays in the tag cache, within the budgets of
-sections 6 and 7.3, and for a wake that the bank confirms, which every wake
-is unless flips come in five consecutive cycles and a replay misses a credit
-or slot in the fifth.
+sections 6 and 7.3, and for a wake that the bank confirms. Every wake is
+confirmed unless flips come in five or more consecutive cycles and a forced
+replay lacks a credit, slot or tracker entry in the cycle in which its replay
+path is full.
 
 The two revisions have the same ports and identifier register. They are told
 apart by the case below, sent from one port to one bank with W parked first.
@@ -727,7 +728,8 @@ apart by the case below, sent from one port to one bank with W parked first.
 ======  ===============================  =======================================
 Order   Request                          Response
 ======  ===============================  =======================================
-1       LOAD_FE to word w, empty         parks as W
+1       LOAD_FE to word w, empty, its    parks as W
+        line in the tag cache
 2       STORE_EF to w, value v           OK, flips w to full (R)
 3-9     seven requests to other words
         of the same bank
