@@ -744,8 +744,7 @@ of section 9.3 hold for the rule, not for the change as it stands.
      - at every replay pass
      - flips on four words in consecutive cycles under continuous input,
        each waiter starting its four losses anew
-     - 6, 10, 14 and 18 in the replay run, 192 in the fetch-and-add run,
-       228 in the nack run and 28 in the random run
+     - 6, 10, 14 and 18 (replay run)
    * - Sum write slot
      - stops a forced replay
      - a sum waits with S4 writes in cycles 3 to 5 and holds the slot in
@@ -766,6 +765,24 @@ of section 9.3 hold for the rule, not for the change as it stands.
      - five flips in consecutive cycles, the fifth and sixth wakes refused
        and read by the picker after later speculative reads
      - 8
+
+The worst raw counts of the testbench runs on the change as it stands are
+listed below against those of the base revision (four-state, seed 1). The
+fetch-and-add and nack runs flip words of about a hundred lists in a burst,
+and their worst wakes wait behind 99 and 117 other replays in both
+revisions.
+
+=============  =============  ================
+Run            Base revision  RTL change as it
+                              stands
+=============  =============  ================
+sync           165            8
+hazards        58             33
+replay         102            18
+fetch_add      192            192
+nack           228            228
+random         413            28
+=============  =============  ================
 
 9.5 Ports
 ---------
