@@ -196,7 +196,7 @@ class MuxCycle:
     new_reads: bool = True
     new_writes: bool = False
     replay: bool = False
-    path_full: bool = False
+    path: int = 0
     response: bool = True
     read_credit: bool = True
     write_credit: bool = True
@@ -208,6 +208,8 @@ class EntryMux:
     """Entry-mux order of one bank, called once for each cycle after link
     start-up.  The loss count belongs to the replay source, not to a waiter,
     so it carries over from one replay to the next until the source empties.
+    A replay path (R2 and the replay queue) of three waiters also goes first,
+    so that the next wake still finds room in it.
     """
 
     def __init__(self, revision=BASE):
@@ -224,7 +226,8 @@ class EntryMux:
     def step(self, cycle):
         """Return the source taken in this cycle, or None."""
         self.forced = (self.revision == REPLAY_PRIORITY and cycle.replay and
-                       (self.losses == REPLAY_LOSS_LIMIT or cycle.path_full))
+                       (self.losses == REPLAY_LOSS_LIMIT or
+                        cycle.path >= REPLAY_DEPTH - 1))
 
         fill_ready = (cycle.fill and cycle.write_credit and
                       not cycle.write_slot_hold)

@@ -422,7 +422,7 @@ def wake_counts(revision, flips, cycles=80, fill=lambda c: False,
 
     A flip in S3 in cycle f puts its waiter in R2 in cycle f + 2, behind the
     waiters already in the replay path.  Returns {flip: count} and the cycles
-    in which a speculative read would not be confirmed for want of room.
+    in which S4 would not confirm a speculative read for want of room.
     """
     mux = ref.EntryMux(revision)
     path = deque()
@@ -434,15 +434,13 @@ def wake_counts(revision, flips, cycles=80, fill=lambda c: False,
         in_flight = len(path)
         taken = mux.step(ref.MuxCycle(
             fill=fill(cycle), new=True, new_reads=False, new_writes=True,
-            replay=bool(path), path_full=in_flight == ref.REPLAY_DEPTH,
+            replay=bool(path), path=in_flight,
             response=response(cycle), write_slot_hold=hold(cycle)))
         if taken == ref.SOURCE_REPLAY:
             flip = path.popleft()
             counts[flip] = cycle - flip
-        if cycle - 1 in flips:
-            left = in_flight - (1 if taken == ref.SOURCE_REPLAY else 0)
-            if left >= ref.REPLAY_DEPTH:
-                refused.append(cycle)
+        if cycle - 1 in flips and in_flight >= ref.REPLAY_DEPTH:
+            refused.append(cycle)
     return counts, refused
 
 
@@ -503,19 +501,21 @@ class EntryMuxTest(unittest.TestCase):
         self.assertEqual(mux.step(no_tracker), ref.SOURCE_FILL)
         self.assertEqual(mux.losses, ref.REPLAY_LOSS_LIMIT)
 
-    def test_full_path_goes_first(self):
+    def test_three_waiters_go_first(self):
         mux = ref.EntryMux(ref.REPLAY_PRIORITY)
-        cycle = ref.MuxCycle(new=True, replay=True, path_full=True)
-        self.assertEqual(mux.step(cycle), ref.SOURCE_REPLAY)
-        self.assertEqual(mux.losses, 0)
+        self.assertEqual(mux.step(ref.MuxCycle(new=True, replay=True, path=2)),
+                         ref.SOURCE_NEW)
+        self.assertEqual(mux.step(ref.MuxCycle(new=True, replay=True, path=3)),
+                         ref.SOURCE_REPLAY)
+        self.assertEqual(mux.losses, 1)
 
     def test_consecutive_flips(self):
-        # four waiters fill the replay path in cycle 5, which then goes first
+        # three waiters in the replay path in cycle 4 go first
         counts, _ = wake_counts(ref.REPLAY_PRIORITY, range(4))
-        self.assertEqual(counts, {0: 5, 1: 6, 2: 6, 3: 6})
+        self.assertEqual(counts, {0: 4, 1: 4, 2: 6, 3: 6})
 
         counts, refused = wake_counts(ref.REPLAY_PRIORITY, range(8))
-        self.assertEqual(counts, {0: 5, 1: 5, 2: 5, 3: 5, 4: 5, 5: 6, 6: 6, 7: 6})
+        self.assertEqual(counts, {0: 4, 1: 4, 2: 4, 3: 4, 4: 4, 5: 4, 6: 6, 7: 6})
         self.assertEqual(refused, [])
 
     def test_bound_under_competition(self):
