@@ -655,9 +655,9 @@ credits whatever the state of its request path.
 
 The replay-priority revision changes the order at a bank's entry mux, and no
 port, width, credit count or transfer. A replay that has lost the entry mux
-four times in a row, or whose replay path is full, goes first, and the
-bank's input buffer waits while it does. The specification's section 9 gives
-the rule.
+four times in a row, or whose replay path holds three waiters, goes first,
+and the bank's input buffer waits while it does. The specification's
+section 9 gives the rule.
 
 The request credit of a slice (``req_credit``, seen by the port unit) keeps
 its timing, counted from the cycle t in which a request is valid at the
@@ -719,8 +719,7 @@ Let R be a request that flips a word, and W the first waiter that R wakes.
 The bound holds while W's line stays in the tag cache, within the budgets of
 sections 6 and 7.3, and for a wake that the bank confirms. Every wake is
 confirmed unless flips come in five or more consecutive cycles and a forced
-replay lacks a credit, slot or tracker entry in the cycle in which its replay
-path is full.
+replay lacks a credit, slot or tracker entry among them.
 
 The two revisions have the same ports and identifier register. They are told
 apart by the case below, sent from one port to one bank with W parked first.

@@ -568,9 +568,9 @@ the entry mux take the input buffer's head.
 The entry mux, the input ready and the replay register form one small module,
 placed as one cluster beside the waiter-list files, with spare cells (scan
 flops on the existing clock leaves and chains among them) placed in it after
-global placement. Two signals join it to its neighbours: the full flag of the
-replay path from the waiter read path, and the forced flag to the response
-queue. The ECO is an RTL patch applied by make to a copy, a script on the
+global placement. Two signals join it to its neighbours: a flag from the
+waiter read path that the replay path holds three waiters, and the forced flag
+to the response queue. The ECO is an RTL patch applied by make to a copy, a script on the
 routed slice database that adds or moves at most 300 cells, a proof of
 equivalence to the patched RTL, and a sign-off run with a frozen table.
 Macros, the clock tree, the port unit and the top stay frozen. Both revisions
@@ -605,7 +605,7 @@ four waiters. The rule is given below.
        waiter of the path starts from the count that the path has reached.
    * - Forced replay
      - The replay source goes first while the count is 4, and while the
-       replay path holds four waiters.
+       replay path holds three or more waiters.
    * - Resources of a forced replay
      - A response slot, DRAM read and write credits and a read-tracker entry,
        as for every replay (rule 9 of section 2.2). The write slot that a waiting sum
@@ -615,8 +615,8 @@ four waiters. The rule is given below.
        which no read-tracker entry is free. The response queue sends its
        pipeline part ahead of the fetch-and-add answers.
    * - Speculative head read
-     - S4 confirms the read when fewer than four waiters are left in the
-       replay path after this cycle's pass.
+     - S4 confirms the read while the replay path holds fewer than four
+       waiters, as in the base revision.
 
 The count belongs to the replay source and not to one waiter, because a
 waiter that reaches the path behind another has spent its four cycles there
@@ -627,8 +627,8 @@ passes it and the sum waits while forced replays write in S4. Fill returns
 free read-tracker entries and return credits, so a forced replay that held
 them back while it waited for an entry could wait forever. The
 pipeline part of the response queue goes first so that a slot frees in every
-cycle of a run of forced replays. A full replay path goes first, and the
-confirmation counts the pass of its own cycle, because a wake that is not
+cycle of a run of forced replays. A replay path of three waiters goes first,
+so that forced passes keep room for the next wake. A wake that is not
 confirmed waits for the picker behind later speculative reads and the
 fetch-and-add walk.
 
@@ -677,8 +677,8 @@ waiter without a break up to this waiter's pass. The count is 0 in cycle s,
 every cycle from s on is a loss or a pass until the count is 4, and every
 later cycle is a pass. R2 takes at most one waiter a cycle, so at most 2 - s
 waiters reach the path ahead of this one, and it passes by cycle
-s + 4 + (2 - s) = 6. A full path goes first, so every wake is confirmed in a
-cycle in which the forced replay passes.
+s + 4 + (2 - s) = 6. A path of three waiters goes first, so flips in every
+cycle find room while the forced replays pass.
 
 Every source that can still hold a forced replay is listed below, with the
 cycles it adds within the budgets of the credit loops (section 10.3) and of
@@ -714,9 +714,9 @@ adds the cycles until its link partner returns one. Without a free
 read-tracker entry, fill returns pass the forced replay, each freeing its
 entry three cycles later.
 
-A wake is refused only when it finds four waiters in the replay path in a
-cycle in which the forced replay cannot pass, which needs flips in at least
-five consecutive cycles and a missing slot, credit or entry in that cycle.
+A wake is refused only when it finds four waiters in the replay path. That
+needs flips in at least five consecutive cycles and a cycle among them in
+which a forced replay lacks a slot, credit or entry.
 Its waiter then waits for the picker behind later speculative reads, and its
 count has no bound (section 12). Each row of the table above is to be covered
 by a directed case of the barrier hot-spot test.
@@ -760,8 +760,8 @@ of section 9.3 hold for the rule, not for the change as it stands.
      - pipeline part full, an answer sent in every other cycle, flips in
        cycles 0 and 1
      - 8 for the second flip
-   * - Full replay path
-     - not forced, confirmation before the pass
+   * - Replay path of three waiters
+     - not forced
      - five flips in consecutive cycles, the fifth and sixth wakes refused
        and read by the picker after later speculative reads
      - 8
@@ -1143,7 +1143,8 @@ from the rule.
    * - A sum waits while forced replays write in S4, with its lock and
        read-tracker entry held.
      - One cycle for each forced replay that writes. Not measured.
-   * - A wake that finds the replay path full in a cycle in which the forced
-       replay cannot pass is refused and waits for the picker.
+   * - A wake that finds four waiters in the replay path is refused and waits
+       for the picker.
      - No bound on its raw count. Needs flips in five consecutive cycles and
-       a missing slot, credit or entry in that cycle. Not measured.
+       a forced replay that lacks a slot, credit or entry among them. Not
+       measured.
