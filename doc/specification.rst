@@ -625,9 +625,9 @@ cycles would count 10 cycles. A sum holds the write slot for up to three
 cycles, which the bound of section 9.3 cannot absorb, so a forced replay
 passes it and the sum waits while forced replays write in S4. Fill returns
 free read-tracker entries and return credits, so a forced replay that held
-them back while it waited for an entry could wait forever. The
-pipeline part of the response queue goes first so that a slot frees in every
-cycle of a run of forced replays. A replay path of three waiters goes first,
+them back while it waited for an entry could wait forever. The pipeline part
+of the response queue goes first so that a slot frees in every cycle of a run
+of forced replays. A replay path of three waiters goes first,
 so that forced passes keep room for the next wake. A wake that is not
 confirmed waits for the picker behind later speculative reads and the
 fetch-and-add walk.
@@ -716,9 +716,9 @@ entry three cycles later.
 
 A wake is refused only when it finds four waiters in the replay path. That
 needs flips in at least five consecutive cycles and a cycle among them in
-which a forced replay lacks a slot, credit or entry.
-Its waiter then waits for the picker behind later speculative reads, and its
-count has no bound (section 12). Each row of the table above is to be covered
+which a forced replay lacks a slot, credit or entry. Its waiter then waits for
+the picker behind later speculative reads, and its count has no bound
+(section 12). Each row of the table above is to be covered
 by a directed case of the barrier hot-spot test.
 
 9.4 RTL change against the rule
