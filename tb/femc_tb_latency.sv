@@ -9,6 +9,7 @@ package femc_tb_latency_pkg;
     // worst figures over the four slices
     int     wake_worst      = -1;
     int     wake_raw_worst  = -1;
+    string  wake_raw_where  = "";
     longint wake_count      = 0;
     longint wake_in_flight  = 0;
     int     tag_worst       = -1;
@@ -61,8 +62,10 @@ module femc_tb_latency
 
     longint cycle = 0;
 
+    // the first 20 are printed, the rest only counted
     function automatic void violation(string text);
         violations++;
+        if (violations > 20) return;
         $display("ERROR cycle %0d: %m: %s", cycle, text);
         $error("latency bound exceeded");
     endfunction
@@ -71,23 +74,39 @@ module femc_tb_latency
     // Wake to replay
     // ========================================================================
 
-    // A flip is seen in S4, one cycle after its decision in S3. The bounded
-    // count takes only the cycles in which no replay is at the entry mux.
-    // A cycle in which a replay waits there belongs to the mux's priority
-    // (new input and fill returns first in the base revision, then older
-    // replays) and is left out.
-    longint flip_cycle     [256][$];
-    longint flip_held      [256][$];
-    longint flip_ahead     [256][$];
-    longint flip_empty     [256][$];
-    longint last_take      [256];
-    longint held_total     = 0;
-    longint ahead_total    = 0;
-    longint empty_total    = 0;
-    bit     held_previous  = 1'b0;
-    bit     ahead_previous = 1'b0;
-    bit     empty_previous = 1'b0;
-    bit     trace;
+    // A flip is seen in S4, one cycle after its decision in S3. Every cycle
+    // falls in one class below, and the classes of the cycles from a flip
+    // to its replay add up to the raw count. The bounded count takes only
+    // the cycles in which no replay is at the entry mux. A cycle in which a
+    // replay waits there belongs to the mux's priority (new input and fill
+    // returns first in the base revision, then older replays) or to a
+    // resource that the replay lacks, and is left out.
+    localparam int CLASSES = 10;
+
+    localparam int NO_REPLAY      = 0;
+    localparam int REPLAY_TAKEN   = 1;
+    localparam int LOST_FILL      = 2;
+    localparam int LOST_INPUT     = 3;
+    localparam int LOST_SLOT      = 4;
+    localparam int SHORT_RESPONSE = 5;
+    localparam int SHORT_READ     = 6;
+    localparam int SHORT_TRACKER  = 7;
+    localparam int SHORT_WRITE    = 8;
+    localparam int LOST_OTHER     = 9;
+
+    typedef bit [CLASSES-1:0][31:0] class_counts_t;
+
+    string class_name [CLASSES] = '{"no replay at the mux", "replays taken", "fill returns",
+                                    "new input", "sum write slot", "response slot short",
+                                    "read credit short", "tracker short", "write credit short",
+                                    "other"};
+
+    longint        flip_cycle  [256][$];
+    class_counts_t flip_counts [256][$];
+    longint        last_take   [256];
+    class_counts_t class_total = '0;
+    int            class_previous = -1;
+    bit            trace;
 
     initial trace = $test$plusargs("latency_trace");
 
@@ -95,23 +114,30 @@ module femc_tb_latency
         foreach (last_take[entry]) last_take[entry] = -10;
     end
 
+    function automatic string split_text(class_counts_t counts);
+        string text;
+        text = "";
+        for (int index = 0; index < CLASSES; index++) begin
+            if (counts[index] == 0) continue;
+            text = {text, (text == "") ? "" : ", ", $sformatf("%0d %s", counts[index], class_name[index])};
+        end
+        return text;
+    endfunction
+
     always @(posedge clk) begin
         if (reset_n !== 1'b1) begin
             foreach (flip_cycle[entry]) begin
                 flip_cycle[entry].delete();
-                flip_held[entry].delete();
-                flip_ahead[entry].delete();
-                flip_empty[entry].delete();
+                flip_counts[entry].delete();
                 last_take[entry] = -10;
             end
-            held_previous  = 1'b0;
-            ahead_previous = 1'b0;
-            empty_previous = 1'b0;
+            class_previous = -1;
         end else begin
             // flips decided in the cycle before
             if (s4_effect.valid && s4_effect.event_wake) begin
-                int     entry;
-                longint flip;
+                int            entry;
+                longint        flip;
+                class_counts_t counts;
                 entry = s4_effect.spec_wake ? int'(s4_effect.spec_entry) : int'(s4_effect.wake_entry);
                 flip  = cycle - 1;
                 wake_count++;
@@ -121,10 +147,10 @@ module femc_tb_latency
                     if (wake_worst < 0) wake_worst = 0;
                     if (wake_raw_worst < 0) wake_raw_worst = 0;
                 end else begin
+                    counts = class_total;
+                    if (class_previous >= 0) counts[class_previous] = counts[class_previous] - 1;
                     flip_cycle[entry].push_back(flip);
-                    flip_held[entry].push_back(held_total - (held_previous ? 1 : 0));
-                    flip_ahead[entry].push_back(ahead_total - (ahead_previous ? 1 : 0));
-                    flip_empty[entry].push_back(empty_total - (empty_previous ? 1 : 0));
+                    flip_counts[entry].push_back(counts);
                 end
             end
 
@@ -133,34 +159,47 @@ module femc_tb_latency
                 int entry;
                 entry = int'(replay_request.entry);
                 while (flip_cycle[entry].size() != 0) begin
-                    longint raw;
-                    longint held;
-                    longint ahead;
-                    longint bounded;
-                    raw     = cycle - flip_cycle[entry].pop_front();
-                    held    = held_total - flip_held[entry].pop_front();
-                    ahead   = ahead_total - flip_ahead[entry].pop_front();
-                    bounded = empty_total - flip_empty[entry].pop_front();
-                    if (trace) begin
-                        $display("LATENCY %m cycle %0d wake of entry %0d: %0d cycles, %0d held, %0d ahead, %0d bounded",
-                                 cycle, entry, raw, held, ahead, bounded);
+                    longint        raw;
+                    longint        bounded;
+                    class_counts_t counts;
+                    class_counts_t start;
+                    raw   = cycle - flip_cycle[entry].pop_front();
+                    start = flip_counts[entry].pop_front();
+                    for (int index = 0; index < CLASSES; index++) begin
+                        counts[index] = class_total[index] - start[index];
                     end
-                    if (raw > wake_raw_worst) wake_raw_worst = int'(raw);
+                    bounded = counts[NO_REPLAY];
+                    if (trace) begin
+                        $display("LATENCY %m cycle %0d wake of entry %0d: %0d cycles, %0d bounded (%s)",
+                                 cycle, entry, raw, bounded, split_text(counts));
+                    end
+                    if (raw > wake_raw_worst) begin
+                        wake_raw_worst = int'(raw);
+                        wake_raw_where = $sformatf("%m cycle %0d entry %0d (%s)", cycle, entry,
+                                                   split_text(counts));
+                    end
                     if (bounded > wake_worst) wake_worst = int'(bounded);
                     if (bounded > wake_bound) begin
-                        violation($sformatf("entry %0d replayed %0d cycles after its flip, %0d of them bounded (limit %0d)",
-                                            entry, raw, bounded, wake_bound));
+                        violation($sformatf("entry %0d replayed %0d cycles after its flip, %0d of them bounded (limit %0d): %s",
+                                            entry, raw, bounded, wake_bound, split_text(counts)));
                     end
                 end
                 last_take[entry] = cycle;
             end
 
-            held_previous  = replay_valid && !replay_take;
-            ahead_previous = replay_take;
-            empty_previous = !replay_valid;
-            if (held_previous) held_total++;
-            if (ahead_previous) ahead_total++;
-            if (empty_previous) empty_total++;
+            // class of this cycle
+            if (!replay_valid)             class_previous = NO_REPLAY;
+            else if (replay_take)          class_previous = REPLAY_TAKEN;
+            else if (fill_take)            class_previous = LOST_FILL;
+            else if (input_take)           class_previous = LOST_INPUT;
+            else if (!link_ready)          class_previous = LOST_OTHER;
+            else if (write_slot_hold)      class_previous = LOST_SLOT;
+            else if (!response_available)  class_previous = SHORT_RESPONSE;
+            else if (!read_available)      class_previous = SHORT_READ;
+            else if (!tracker_available)   class_previous = SHORT_TRACKER;
+            else if (!write_available)     class_previous = SHORT_WRITE;
+            else                           class_previous = LOST_OTHER;
+            class_total[class_previous] = class_total[class_previous] + 1;
         end
     end
 
@@ -285,6 +324,7 @@ module femc_tb_latency
             $display("latency: %0d wakes (%0d with the head already in the pipeline), %0d tag-cache decisions",
                      wake_count, wake_in_flight, tag_count);
             if (wake_worst >= 0) begin
+                if (wake_raw_where != "") $display("latency: longest wake in %s", wake_raw_where);
                 $display("FIGURE wake_to_replay_cycles %0d", wake_worst);
                 $display("FIGURE wake_to_replay_raw_cycles %0d", wake_raw_worst);
             end
