@@ -17,6 +17,8 @@
             "hazards":      return 15000;
             "core_reset":   return 11000;
             "credits":      return 24000;
+            "barrier_hotspot": return 7000;
+            "replay_hold":  return 7000;
             default:        return 8000;
         endcase
     endfunction
@@ -61,6 +63,8 @@
             "workload":     test_workload();
             "random":       test_random();
             "xcheck":       test_xcheck();
+            "barrier_hotspot": test_barrier_hotspot();
+            "replay_hold":  test_replay_hold();
             default:        fail($sformatf("unknown test '%s'", test_name));
         endcase
     endtask
@@ -2578,4 +2582,183 @@
             expect_value(loads[index], ST_OK, pair_value[sb.requests[loads[index]].address],
                          "LOAD_FE after its STORE_EF");
         end
+    endtask
+
+    // ========================================================================
+    // barrier_hotspot
+    // ========================================================================
+
+    localparam int HOTSPOT_ROUNDS  = 4;
+    localparam int HOTSPOT_PERIODS = 5;
+    localparam int MISS_SETS       = 8;
+
+    bit [31:0] barrier_line   [BANKS];
+    int        miss_set       [BANKS][MISS_SETS];
+    int        miss_serial    [BANKS];
+    int        shared_readers [BANKS][$];
+    bit [63:0] shared_written [BANKS][$];
+
+    // Each port waits on its own word of the bank's barrier line, so the
+    // model predicts it. Word 4 is shared: ports 0 and 1 wait on it for
+    // full and ports 2 and 3 for empty, and its values are checked as a
+    // multiset.
+    function automatic bit [39:0] barrier_word(int port, int bank);
+        return word_address(bank, barrier_line[bank], port);
+    endfunction
+
+    function automatic bit [39:0] shared_word(int bank);
+        return word_address(bank, barrier_line[bank], 4);
+    endfunction
+
+    function automatic bit [39:0] counter_word(int port, int bank);
+        return word_address(bank, 32'h0040_0000 + 32'(port), 0);
+    endfunction
+
+    // A STORE_FULL to a line never used before, so it parks on a fill and
+    // the line is dirty when a later miss of the set replaces it.
+    function automatic void send_miss(int port, int bank);
+        int        serial;
+        bit [31:0] line;
+        serial = miss_serial[bank];
+        miss_serial[bank]++;
+        line = line_at(miss_set[bank][serial % MISS_SETS], 2 + serial / MISS_SETS);
+        void'(send(port, OP_STORE_FULL, word_address(bank, line, port), fresh_value()));
+    endfunction
+
+    // A bank sees one step from all four ports in four consecutive cycles.
+    // The sums of the FETCH_ADDs of step 2 come back during the STOREs of
+    // steps 10 to 12, so they wait for the write slot.
+    function automatic void hotspot_step(int port, int bank, int step);
+        case (step % 16)
+            1:  void'(send(port, OP_LOAD_FE, barrier_word(port, bank)));
+            2:  void'(send(port, OP_FETCH_ADD, counter_word(port, bank), 64'(step)));
+            4:  void'(send(port, OP_LOAD, private_word(port, bank, 0)));
+            5:  send_miss(port, bank);
+            7: begin
+                if (port < 2) begin
+                    shared_readers[bank].push_back(send(port, OP_LOAD_FE, shared_word(bank), 64'd0, FREE));
+                end else begin
+                    bit [63:0] value;
+                    value = fresh_value();
+                    void'(send(port, OP_STORE_EF, shared_word(bank), value, FREE));
+                    shared_written[bank].push_back(value);
+                end
+            end
+            9:  void'(send(port, OP_STORE_EF, barrier_word(port, bank), fresh_value()));
+            13: void'(send(port, OP_LOAD, private_word(port, bank, 1)));
+            14: void'(send(port, OP_FETCH_ADD, counter_word(port, bank), 64'd1));
+            default: void'(send(port, OP_STORE, private_word(port, bank, step % 4), fresh_value()));
+        endcase
+    endfunction
+
+    // In the base revision the waiters of each round starve until its
+    // stream stops, so a round parks at most about 80 waiters in a bank,
+    // well inside the table, and every barrier word ends empty.
+    task automatic test_barrier_hotspot();
+        int  steps [PORTS][BANKS];
+        real rate;
+        real rate_sum;
+
+        phase("barrier lines");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            barrier_line[bank] = line_at(fresh_set(bank), 1);
+            prewarm(bank, bank, barrier_line[bank]);
+            foreach (miss_set[bank][index]) miss_set[bank][index] = fresh_set(bank);
+            miss_serial[bank] = 0;
+            for (int port = 0; port < PORTS; port++) steps[port][bank] = 0;
+        end
+        settle();
+
+        rate_sum = 0.0;
+        for (int round = 0; round < HOTSPOT_ROUNDS; round++) begin
+            phase($sformatf("barrier hot spot, round %0d: every port every cycle, one request per bank", round));
+            for (int index = 0; index < HOTSPOT_PERIODS * 64; index++) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    int bank;
+                    bank = (port + index) % 4;
+                    hotspot_step(port, bank, steps[port][bank]);
+                    steps[port][bank]++;
+                end
+            end
+            measure_rate(HOTSPOT_PERIODS * 256, rate);
+            $display("round %0d: %0.3f requests per cycle", round, rate);
+            rate_sum += rate;
+            settle();
+        end
+        $display("FIGURE barrier_requests_per_cycle %0.3f", rate_sum / HOTSPOT_ROUNDS);
+
+        for (int bank = 0; bank < BANKS; bank++) begin
+            check_same_values(shared_readers[bank], shared_written[bank],
+                              $sformatf("shared barrier word of bank %0d", bank));
+        end
+    endtask
+
+    // ========================================================================
+    // replay_hold
+    // ========================================================================
+
+    // Each port streams one request a cycle into its own bank around a
+    // flip, so that the woken waiter reaches the entry mux with new input
+    // behind it and, after its fourth loss, meets a held write slot or a
+    // resource that has run out. Each case is swept over the number of
+    // requests ahead of the flip, one count per bank.
+    bit [39:0] held_word [BANKS];
+
+    function automatic void hold_filler(int bank, bit [3:0] opcode, int index);
+        if (opcode == OP_LOAD) void'(send(bank, OP_LOAD, private_word(bank, bank, index % 8)));
+        else void'(send(bank, OP_STORE, private_word(bank, bank, index % 8), fresh_value()));
+    endfunction
+
+    task automatic hold_round(string what, int first, bit [3:0] opcode, int after,
+                              bit fetch_add_first, int release_after = 0);
+        phase($sformatf("%s, flip after %0d to %0d requests", what, first, first + BANKS - 1));
+        for (int bank = 0; bank < BANKS; bank++) begin
+            void'(send(bank, OP_LOAD_FE, held_word[bank]));
+        end
+        quiesce(20);
+        if (release_after > 0) foreach (hold_credits[port]) hold_credits[port] = 1'b1;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (fetch_add_first) void'(send(bank, OP_FETCH_ADD, counter_word(bank, bank), 64'd3));
+            for (int index = 0; index < first + bank; index++) hold_filler(bank, opcode, index);
+            void'(send(bank, OP_STORE_EF, held_word[bank], fresh_value()));
+            for (int index = 0; index < after; index++) hold_filler(bank, opcode, index);
+        end
+        if (release_after > 0) begin
+            wait_cycles(release_after);
+            foreach (hold_credits[port]) hold_credits[port] = 1'b0;
+        end
+        // late credits leave the pins quiet for longer than a settle waits
+        drain();
+        settle();
+    endtask
+
+    task automatic test_replay_hold();
+        phase("waited words");
+        for (int bank = 0; bank < BANKS; bank++) begin
+            bit [31:0] line;
+            line = line_at(fresh_set(bank), 1);
+            held_word[bank] = word_address(bank, line, 0);
+            prewarm(bank, bank, line);
+        end
+        settle();
+
+        // The sum waits three cycles for S4 without a write and then holds
+        // the slot for up to three more, so it is swept across the cycles
+        // around the waiter's fourth loss.
+        for (int first = 24; first < 32; first += BANKS) begin
+            hold_round("sum write slot held", first, OP_STORE, 24, 1'b1);
+        end
+
+        // With every port's response credits withheld a slice takes about
+        // 40 STOREs before its response slots run out.
+        hold_round("response slots short", 30, OP_STORE, 40, 1'b0, 150);
+
+        dram_credit_delay = 80;
+        hold_round("read credits short", 8, OP_LOAD, 24, 1'b0);
+        hold_round("write credits short", 5, OP_STORE, 24, 1'b0);
+        dram_credit_delay = 3;
+
+        set_latency(200);
+        hold_round("tracker entries short", 70, OP_LOAD, 24, 1'b0);
+        set_latency(24);
     endtask
