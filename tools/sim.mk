@@ -13,7 +13,7 @@ SIM_SEED      ?= 1
 PYTHON        ?= python3
 
 SIM_TESTS := opcodes sync fetch_add hazards nack ecc credits core_reset \
-             fabric_reset replay workload random
+             fabric_reset replay workload random barrier_hotspot replay_hold
 
 # packages ahead of the modules that import them
 SIM_RTL_DIRS := rtl/common rtl/bank rtl/port rtl/top
@@ -40,7 +40,7 @@ $(SIM_BUILD):
 	mkdir -p $@
 
 # ----------------------------------------------------------------------------
-# Verilator: two-state build and the twelve runs
+# Verilator: two-state build and the runs
 # ----------------------------------------------------------------------------
 
 sim-build: $(SIM_BINARY)
@@ -98,7 +98,8 @@ check-model:
 # Poppy: four-state runs
 # ----------------------------------------------------------------------------
 
-SIM_4STATE_TESTS ?= opcodes
+SIM_4STATE_TESTS    ?= opcodes
+SIM_4STATE_FILELIST ?= $(SIM_FILELIST)
 
 # Outputs that are unknown after reset fail the xcheck run.  The register
 # files start unknown, as on silicon.
@@ -110,9 +111,11 @@ xcheck: $(SIM_FILELIST)
 	echo "xcheck: $$last (simulator exit $$status)"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
-sim-4state: $(SIM_FILELIST)
+# SIM_4STATE_FILELIST names another copy of the sources, such as the
+# patched copy of a revision, with SIM_BUILD for its logs.
+sim-4state: $(SIM_4STATE_FILELIST) | $(SIM_BUILD)
 	@failed=0; for test in $(SIM_4STATE_TESTS); do \
-	    poppy sim -f $(SIM_FILELIST) --top femc_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    poppy sim -f $(SIM_4STATE_FILELIST) --top femc_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	        +test=$$test +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/$$test.4state.log 2>&1; \
 	    status=$$?; last=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/$$test.4state.log | tail -1); \
 	    echo "$$test (four-state): $$last (simulator exit $$status)"; \
