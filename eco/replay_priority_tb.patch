@@ -1,0 +1,68 @@
+--- a/tb/femc_tb_latency.sv
++++ b/tb/femc_tb_latency.sv
+@@ -41,6 +41,7 @@
+     input logic        write_available,
+     input logic        write_slot_hold,
+     input logic        fill_take,
++    input logic        replay_first,
+ 
+     input logic        replay_valid,
+     input logic        replay_take,
+@@ -76,11 +77,9 @@
+ 
+     // A flip is seen in S4, one cycle after its decision in S3. Every cycle
+     // falls in one class below, and the classes of the cycles from a flip
+-    // to its replay add up to the raw count. The bounded count takes only
+-    // the cycles in which no replay is at the entry mux. A cycle in which a
+-    // replay waits there belongs to the mux's priority (new input and fill
+-    // returns first in the base revision, then older replays) or to a
+-    // resource that the replay lacks, and is left out.
++    // to its replay add up to the raw count, which the replay-priority
++    // revision holds to the limit. The bounded count, printed beside it,
++    // takes only the cycles in which no replay is at the entry mux.
+     localparam int CLASSES = 10;
+ 
+     localparam int NO_REPLAY      = 0;
+@@ -179,9 +178,9 @@
+                                                    split_text(counts));
+                     end
+                     if (bounded > wake_worst) wake_worst = int'(bounded);
+-                    if (bounded > wake_bound) begin
+-                        violation($sformatf("entry %0d replayed %0d cycles after its flip, %0d of them bounded (limit %0d): %s",
+-                                            entry, raw, bounded, wake_bound, split_text(counts)));
++                    if (raw > wake_bound) begin
++                        violation($sformatf("entry %0d replayed %0d cycles after its flip (limit %0d): %s",
++                                            entry, raw, wake_bound, split_text(counts)));
+                     end
+                 end
+                 last_take[entry] = cycle;
+@@ -210,9 +209,9 @@
+     // Counted from the cycle a request is in the input register to its
+     // decision in S3. Cycles spent behind older requests in the input
+     // buffer, at its head without a credit, slot or tracker entry, or lost
+-    // there to a fill return or to the sum write of the fetch-and-add unit
+-    // are left out. A cycle in which the head could pass and does not is
+-    // counted.
++    // there to a fill return, to the sum write of the fetch-and-add unit or
++    // to a replay that has lost four times are left out. A cycle in which
++    // the head could pass and does not is counted.
+     typedef struct {
+         longint      arrival;
+         logic [15:0] tag;
+@@ -296,7 +295,7 @@
+                     head_lost     = 0;
+                 end else if (!link_ready || !resources_ok) begin
+                     head_flow++;
+-                end else if (fill_take || (write_slot_hold && input_needs_write)) begin
++                end else if (fill_take || replay_first || (write_slot_hold && input_needs_write)) begin
+                     head_lost++;
+                 end
+             end else if (input_valid) begin
+@@ -357,6 +356,7 @@
+     .write_available    (write_available),
+     .write_slot_hold    (write_slot_hold),
+     .fill_take          (fill_take),
++    .replay_first       (u_entry.replay_first),
+     .replay_valid       (replay_valid),
+     .replay_take        (replay_take),
+     .replay_request     (replay_request),
