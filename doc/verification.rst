@@ -109,7 +109,9 @@ error capture registers, the ID register and all 44 event counters.
 
 The twelve runs below are the entries of the testbench in the design
 description, run by the sign-off command in Verilator. A thirteenth run,
-``xcheck``, is for the four-state simulator only.
+``xcheck``, is for the four-state simulator only. Two more runs,
+``barrier_hotspot`` and ``replay_hold``, judge the replay-priority revision
+and are described in section 11.
 
 .. list-table::
    :header-rows: 1
@@ -239,19 +241,20 @@ The LOAD and FETCH_ADD streams of the workload run are held to the goal of
 4.0 requests per cycle itself, because the read tracker is sized for them
 (the specification, sections 10.1 and 10.4).
 
-=======================================  ============  ==================================
-Figure                                   Run           Floor
-=======================================  ============  ==================================
-``requests_per_cycle``                   workload      3.8 (the goal of 4.0 is judged by
-                                                       the sign-off command), and the
-                                                       activity for power
-``load_requests_per_cycle``              workload      4.0
-``fetch_add_requests_per_cycle``         workload      4.0
-``random_requests_per_cycle``            random        2.8
-``fetch_add_parked_requests_per_cycle``  fetch_add     3.2
-``port_to_bank_requests_per_cycle``      credits       0.9 per port
-``wake_to_response_cycles``              replay        at most the DRAM round trip + 16
-=======================================  ============  ==================================
+=======================================  ================  ==================================
+Figure                                   Run               Floor
+=======================================  ================  ==================================
+``requests_per_cycle``                   workload          3.8 (the goal of 4.0 is judged by
+                                                           the sign-off command), and the
+                                                           activity for power
+``load_requests_per_cycle``              workload          4.0
+``fetch_add_requests_per_cycle``         workload          4.0
+``random_requests_per_cycle``            random            2.8
+``fetch_add_parked_requests_per_cycle``  fetch_add         3.2
+``port_to_bank_requests_per_cycle``      credits           0.9 per port
+``wake_to_response_cycles``              replay            at most the DRAM round trip + 16
+``barrier_requests_per_cycle``           barrier_hotspot   none, recorded
+=======================================  ================  ==================================
 
 A rate is the number of request flits accepted at the network ports per core
 cycle, counted while the middle 80% of the queued stream is sent.
@@ -372,13 +375,14 @@ their options. The main targets are listed below.
 ======================  ==========================================================
 Target                  Action
 ======================  ==========================================================
-``sim``                 build in Verilator and run the twelve runs, with times and
+``sim``                 build in Verilator and run the fourteen runs, with times and
                         figures in ``build/tb/summary.txt``
 ``sim-NAME``            one run
 ``sim-transcript``      every run with ``+transcript``, checked by the model
 ``check-model``         the model's and the checker's own tests
 ``xcheck``              the four-state ``xcheck`` run
-``sim-4state``          chosen runs in the four-state simulator
+``sim-4state``          chosen runs in the four-state simulator, on the base sources
+                        or on another copy's file list (section 11.2)
 ======================  ==========================================================
 
 Four plusargs help diagnosis and change no check: ``+transcript`` prints the
@@ -475,6 +479,16 @@ printed as ``wake_to_replay_raw_cycles`` and ``tag_decision_raw_cycles``, and
 the longest wait of a request behind fill returns and sum writes as
 ``tag_decision_lost_cycles``.
 
+Every cycle of a wake is put in one class, and the classes of a wake add up
+to its raw count. A cycle in which no replay is at the entry mux is the
+bounded class. A cycle in which a replay passes it is counted as a replay
+taken, whichever entry it belongs to. A cycle in which the replay at the mux
+waits is counted as lost to a fill return, to new input or to the sum's
+write slot, or as a cycle without a response slot, DRAM read credit, tracker
+entry or DRAM write credit, in that order. The longest raw wake of a run is
+printed with its slice, cycle and classes, and so is every wake above the
+limit (the first 20 of them).
+
 The monitor reads signals inside the slices, so the sign-off command does
 not compile it (section 1.1). It is compiled after ``tb/femc_tb.sv`` in the
 same Verilator or four-state build of the simulation targets of section 5.
@@ -486,23 +500,25 @@ a loaded machine and was stopped, so ``make sim`` was not run at this
 revision. The sign-off command's own two-state build of the same bench runs
 every run, without the monitor (section 1.1).
 
-================  ======  ================  ===========  =========  ================  ===========  ========
-Run               Wakes   Wake, bounded     Wake, raw    Requests   Decision,         Decision,    Lost to
-                                                                    bounded           raw          fills
-================  ======  ================  ===========  =========  ================  ===========  ========
-``opcodes``       0       none              none         328        3                 3            0
-``sync``          310     2                 165          1209       3                 11           8
-``fetch_add``     404     2                 192          2164       3                 3            0
-``hazards``       177     2                 58           1724       3                 33           30
-``nack``          1342    2                 228          4214       3                 67           64
-``ecc``           0       none              none         661        3                 3            0
-``credits``       0       none              none         7744       3                 295          1
-``core_reset``    0       none              none         1672       3                 7            1
-``fabric_reset``  0       none              none         1604       3                 3            0
-``replay``        36      2                 102          488        3                 3            0
-``workload``      0       none              none         10416      3                 3            0
-``random``        448     2                 413          12369      3                 34           12
-================  ======  ================  ===========  =========  ================  ===========  ========
+====================  ======  ================  ===========  =========  ================  ===========  ========
+Run                   Wakes   Wake, bounded     Wake, raw    Requests   Decision,         Decision,    Lost to
+                                                                        bounded           raw          fills
+====================  ======  ================  ===========  =========  ================  ===========  ========
+``opcodes``           0       none              none         328        3                 3            0
+``sync``              310     2                 165          1209       3                 11           8
+``fetch_add``         404     2                 192          2164       3                 3            0
+``hazards``           177     2                 58           1724       3                 33           30
+``nack``              1342    2                 228          4214       3                 67           64
+``ecc``               0       none              none         661        3                 3            0
+``credits``           0       none              none         7744       3                 295          1
+``core_reset``        0       none              none         1672       3                 7            1
+``fabric_reset``      0       none              none         1604       3                 3            0
+``replay``            36      2                 102          488        3                 3            0
+``workload``          0       none              none         10416      3                 3            0
+``random``            448     2                 413          12369      3                 34           12
+``barrier_hotspot``   868     2                 325          5124       3                 13           7
+``replay_hold``       24      2                 165          1396       3                 128          3
+====================  ======  ================  ===========  =========  ================  ===========  ========
 
 Both limits hold with a margin on the bounded counts, 2 of 7 and 3 of 5. The
 requirement counts wake to replay raw, and the base revision meets 7 cycles
@@ -732,7 +748,9 @@ two-state run).
 The testbench does not cover the items below.
 
 * The replay-priority revision's case of flips at cycles 0 and 1 with a fill
-  return at cycle 6 (review finding 9) needs the revised design.
+  return at cycle 6 (review finding 9) is not placed by a directed case. The
+  runs of section 11 give flips in consecutive cycles and fill returns on
+  the revised design, at times that the runs do not choose.
 * The wake-to-replay and tag-cache decision latencies and the entry-mux
   costs are measured only by the simulation targets, because the sign-off
   command's testbench may not read signals inside the design.
@@ -1312,3 +1330,229 @@ Paths from input ports meet setup by 37.1 ps at SS and hold by 12.0 ps at FF,
 and paths to output ports meet setup by 21.0 ps at SS. In top-route-5,
 before the port registers were placed at their pins, the flat run missed
 setup by 8.0 ps on ``net_rsp0_flit[1]`` out of the port unit.
+
+11 Replay-priority revision
+===========================
+
+In the replay-priority revision a replay that has lost the entry mux four
+times in a row goes first (specification, section 9), and the
+wake-to-replay limit of 7 cycles is judged on the raw count. The revision
+is simulated from the copy that ``make eco-source`` makes in
+``build/eco/source``, with the RTL patch and then the testbench patch
+applied. The testbench patch changes the latency monitor in two ways. A
+wake whose raw count exceeds 7 cycles fails the run, in every run. A cycle
+in which the head of the input buffer is held by a replay that has lost
+four times is left out of the tag-decision count, as a cycle lost to a fill
+return already is.
+
+11.1 Runs
+---------
+
+Two runs were added for the revision. Both pass on the base revision,
+where the monitor judges only the bounded count, and both are in the
+simulation targets' list of runs but not in the design description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``barrier_hotspot``
+     - Four rounds of 320 cycles in which every port sends one request in
+       every cycle, to each bank in turn, so that every bank has new input
+       in every cycle. Each port parks LOAD_FE and STORE_EF waiters on its
+       own word of the bank's barrier line and flips it, ports 0 and 1 wait
+       for full and ports 2 and 3 for empty on a fifth word of the line,
+       STORE_FULL misses to new lines of eight sets keep fill returns coming
+       back, and FETCH_ADD sums return while each bank takes twelve STOREs
+       in a row, so they wait for the write slot. The fifth words are
+       checked as multisets of the values written and read, and every other
+       response by the model. A round parks at most about 80 waiters in a
+       bank, so the base revision, whose waiters wait for the end of the
+       round, never NACKs.
+   * - ``replay_hold``
+     - Each port streams one request per cycle into its own bank around a
+       STORE_EF that flips a word with one parked LOAD_FE, so the woken
+       waiter reaches the entry mux with new input behind it. Each case is
+       swept over the number of requests ahead of the flip, one count per
+       bank, so that the waiter's fourth loss falls just before or just
+       after the cycle in which the write slot is held or a resource has
+       run out.
+
+The cases of ``replay_hold`` are listed below.
+
+=======================  ==================================================  ==========
+Case                     Set-up                                              Requests
+                                                                             ahead
+=======================  ==================================================  ==========
+sum write slot held      a FETCH_ADD ahead of the STOREs, its sum returning  24 to 31
+                         while S4 writes in every cycle
+response slots short     response credits withheld at every port for 150     30 to 33
+                         cycles, STOREs
+read credits short       DRAM command credits returned 80 cycles after each  8 to 11
+                         command, LOADs
+write credits short      the same, STOREs                                    5 to 8
+tracker entries short    DRAM round trip of 200 cycles, LOADs                70 to 73
+=======================  ==================================================  ==========
+
+The counts depend on the pipeline's timing. Each range was cut from a wider
+sweep so that it holds the last count at which the waiter passes within 7
+cycles and the first at which it does not. A change of the slice's timing
+can move that boundary out of the range, and the case then passes without
+showing anything, which ``+latency_trace`` makes visible.
+
+11.2 Running
+------------
+
+The runs were made in the four-state simulator with seed 1 and two threads,
+one run of each revision at a time, with the commands below.
+
+====================  ========================================================================
+Sources               Command
+====================  ========================================================================
+base                  ``make sim-4state SIM_THREADS=2 SIM_4STATE_TESTS="..."``
+replay priority       ``make sim-4state SIM_THREADS=2 SIM_4STATE_TESTS="..."
+                      SIM_4STATE_FILELIST=build/eco/source/files.f SIM_BUILD=build/eco/tb``
+bad input             ``make eco-limit-fault``
+====================  ========================================================================
+
+``SIM_4STATE_TESTS`` held the twelve runs of section 2 and the two runs
+above. ``build/eco/source/files.f`` is made by ``make eco-files``, and by
+the run itself when it is missing. The fourteen runs took 13 s of wall time
+for each revision.
+
+11.3 Results
+------------
+
+The base revision passes every run. The replay-priority revision fails
+eight runs on the raw count, and the random run also on its rate. The raw
+and bounded worst wakes are listed below, with the number of wakes above 7
+cycles in the replay-priority revision. Runs without a wake (``opcodes``,
+``ecc``, ``credits``, ``core_reset``, ``fabric_reset`` and ``workload``)
+pass in both revisions.
+
+====================  ======  =======  ======  ======  =======  ======  =======  ==========
+Run                   Base                     Replay priority
+--------------------  -----------------------  --------------------------------------------
+\                     Wakes   Bounded  Raw     Wakes   Bounded  Raw     Above 7  Result
+====================  ======  =======  ======  ======  =======  ======  =======  ==========
+``sync``              310     2        165     310     2        8       1        fail
+``fetch_add``         404     2        192     404     2        192     388      fail
+``hazards``           177     2        58      177     2        33      80       fail
+``nack``              1342    2        228     1342    2        228     929      fail
+``replay``            36      2        102     36      2        18      12       fail
+``random``            448     2        413     64      2        28      50       fail
+``barrier_hotspot``   868     2        325     482     2        28      345      fail
+``replay_hold``       24      2        165     24      2        131     9        fail
+====================  ======  =======  ======  ======  =======  ======  =======  ==========
+
+The rates of the two revisions are compared below in requests per cycle.
+
+========================================  ======  ===============  ======
+Figure                                    Base    Replay priority  Floor
+========================================  ======  ===============  ======
+``requests_per_cycle`` (workload)         4.000   4.000            3.8
+``load_requests_per_cycle``               4.000   4.000            4.0
+``fetch_add_requests_per_cycle``          4.000   4.000            4.0
+``fetch_add_parked_requests_per_cycle``   4.000   4.000            3.2
+``port_to_bank_requests_per_cycle``       0.954   0.913            0.9
+``random_requests_per_cycle``             3.451   2.412            2.8
+``barrier_requests_per_cycle``            3.800   3.351            none
+========================================  ======  ===============  ======
+
+The tag-cache decision keeps its bounded count of 3 in every run of both
+revisions. Its raw count reaches 129 cycles in ``replay_hold`` and 295 in
+``credits``, where resources are withheld on purpose. The sum's write slot
+was held for 192 cycles in ``barrier_hotspot`` on the base revision and 114
+on the replay-priority revision (``write_slot_hold_cycles``).
+
+11.4 Causes
+-----------
+
+The first wake above the limit in each failing run is listed below, with
+its classes (section 6.2).
+
+====================  =====  ====  =====  ===================================================
+Run                   Cycle  Bank  Raw    Classes
+====================  =====  ====  =====  ===================================================
+``sync``              1031   2     8      1 replay taken, 7 new input
+``fetch_add``         1193   0     10     1 no replay, 1 replay taken, 8 new input
+``hazards``           1121   0     10     1 no replay, 1 replay taken, 8 new input
+``nack``              845    2     10     1 no replay, 1 replay taken, 8 new input
+``replay``            228    0     10     1 no replay, 1 replay taken, 8 new input
+``random``            200    2     13     2 replays taken, 3 fill returns, 8 new input
+``barrier_hotspot``   220    0     9      2 no replay, 4 new input, 3 sum write slot
+``replay_hold``       234    3     9      2 no replay, 4 new input, 3 sum write slot
+====================  =====  ====  =====  ===================================================
+
+Three causes were found for the wakes above the limit.
+
+The loss counter clears whenever a replay is taken. A replay that waits in
+the queue behind another one therefore starts again from zero and loses four
+more times, so two flips in consecutive cycles give 6 and 10 cycles, and
+four give 6, 10, 14 and 18 (the replay run). The count grows with the
+queue, up to 228 cycles in the nack run. The
+specification's section 9 and the fix of review finding 9 clear the
+counter only when the replay queue is empty. A copy of the patched RTL
+whose counter clears only then was run from the build folder and not kept.
+It passes ``sync``, ``hazards``, ``replay``, ``random`` and ``core_reset``
+on the raw count (6 cycles at most), and leaves 8 cycles in ``fetch_add``
+and ``nack`` (six replays ahead and two cycles of new input), 9 in
+``barrier_hotspot`` and 131 in ``replay_hold``.
+
+The forced replay does not beat the fetch-and-add unit's hold of the write
+slot, because the replay's own resource term includes it. A sum whose hold
+starts in the cycle of the fourth loss keeps the replay out for up to three
+more cycles, so the count reaches 2 + 4 + 3 = 9 cycles. ``barrier_hotspot``
+meets this at cycle 220 of its first round, and ``replay_hold`` at 27
+requests ahead of the flip (9 cycles) and 28 (8 cycles).
+
+A forced replay also waits for every resource that it reserves. The cases
+of ``replay_hold`` are listed below with the first count that fails.
+
+=======================  ========  =====  ====  =====  ==============================================
+Case                     Requests  Cycle  Bank  Raw    Classes
+=======================  ========  =====  ====  =====  ==============================================
+sum write slot held      27        234    3     9      2 no replay, 4 new input, 3 sum write slot
+response slots short     32        699    2     114    2 no replay, 4 new input, 108 response slot
+read credits short       9         934    1     76     2 no replay, 4 new input, 70 read credit
+write credits short      8         1240   3     77     2 no replay, 4 new input, 71 write credit
+tracker entries short    73        1649   3     131    2 no replay, 4 new input, 125 tracker
+=======================  ========  =====  ====  =====  ==============================================
+
+The random run's rate falls from 3.451 to 2.412 requests per cycle, below
+its floor of 2.8. In the base revision the waiters of its fill misses wait
+for the end of the stream, the wait table fills and the NACKed requests
+are retried afterwards (12,369 requests in all). In the replay-priority
+revision they are replayed during the stream and none is NACKed (8,104
+requests), so the replays take entry-mux cycles from new input while the
+rate is measured. The copy with the counter cleared only on an empty queue
+gives 2.427.
+
+11.5 Check on a bad input
+-------------------------
+
+``make eco-limit-fault`` copies the patched sources, raises
+``REPLAY_LOSS_LIMIT`` to 12 and runs ``barrier_hotspot``. The target
+passes only when the run ends with the monitor's failure and the log holds
+a wake above the limit, so a run that does not compile or stops early
+fails it. The run failed with 392 wakes above 7 cycles and a raw worst of
+121 cycles, against 345 and 28 at the limit of 4. Because the patched RTL
+also fails the run, the raw check was seen to pass a run with wakes only
+on the copy whose counter clears on an empty queue (section 11.4).
+
+11.6 Not covered
+----------------
+
+* The monitor is not compiled into the sign-off command's bench (section
+  1.1), so in that bench the two runs check responses and counters only,
+  and print neither wake figure.
+* The two-state build of the simulation targets was not run. Verilator's
+  lint pass read both benches, base and patched, without error. The time
+  of the two runs in the sign-off command's two-state build is not known.
+* A cycle's class belongs to the slice, not to a wake, so a cycle counted
+  as new input for a wake may be one in which another entry's replay was
+  at the entry mux.
+* Values on the shared words of ``barrier_hotspot`` are checked as
+  multisets, so the order between ports there is not checked.
