@@ -1426,7 +1426,10 @@ for each revision.
 ------------
 
 The base revision passes every run. The replay-priority revision fails
-eight runs on the raw count, and the random run also on its rate. The raw
+eight runs on the raw count, and the random run also on its rate. Every
+response of both revisions matched the scoreboard, and the transcripts of
+``barrier_hotspot`` and ``replay_hold`` passed the model's check (section 4)
+in both revisions, as did ``xcheck``. The raw
 and bounded worst wakes are listed below, with the number of wakes above 7
 cycles in the replay-priority revision. Runs without a wake (``opcodes``,
 ``ecc``, ``credits``, ``core_reset``, ``fabric_reset`` and ``workload``)
