@@ -1,0 +1,92 @@
+# ============================================================================
+# femc_bank_replay.toml : sign-off of the replay-priority bank slice
+# ============================================================================
+include = "signoff/femc_bank.limits.toml"
+design  = "designs/femc_bank_replay.json"
+
+[files]
+synth = "build/eco/femc_bank/synth/synth.v"
+def   = "build/eco/femc_bank/final/final.def"
+gds   = "build/eco/femc_bank/final/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/femc_bank.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/femc_bank.sdc"]
+vars = { MODE = "shift" }
+
+# Register files
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/eco/source/rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["build/eco/source/rtl/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Frozen against the base revision's routed slice
+[frozen]
+start  = "build/femc_bank/final/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_entry.*", "FILLER_*"]
+reason = "u_entry.* is the ECO cluster (entry mux, input ready and loss counter). Its remapped gates are removed or moved, and its new flops join existing clock leaves. FILLER_* are the fillers taken out where new cells are placed."
+
+# Port budgets, derived from the top's in the constraints chapter, section 3.2
+[[timing.port]]
+name      = ["req_*", "rsp_*", "ev_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["dram_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+optional  = true
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Raw wake to replay in the barrier hot-spot run, every cycle from the flip
+# to the waiter's entry into the pipeline
+[[goal]]
+figure = "bench_wake_to_replay_raw_cycles"
+max    = 7
+
+# Cells that the ECO adds or moves in the slice
+[[goal]]
+figure = "eco_cells_added_moved"
+value  = "cells_added + cells_moved"
+max    = 300
