@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/scan.mk
 include eco/eco.mk
+include eco/top.mk
 
 .PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff
 
@@ -23,6 +24,7 @@ help:
 	@echo "make place-all    synthesis, floorplan and placement of every level"
 	@echo "make early-all    sign-off's early checks on every placed level"
 	@echo "make final-all    every level to GDS, partitions first"
+	@echo "make eco-top      the replay-priority top on the revised slice, under build/eco"
 	@echo "make signoff      every level to GDS, then the whole sign-off and the own checks"
 	@echo "make pictures-final  routed pictures of every level in doc/images"
 

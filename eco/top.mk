@@ -1,0 +1,87 @@
+# ============================================================================
+# top.mk : replay-priority top on the revised slice
+# ============================================================================
+
+ECO_BANK = $(ECO_ROOT)/femc_bank
+ECO_TOP  = $(ECO_ROOT)/femc
+
+.PHONY: eco-views eco-top eco-check-clocks
+
+# ----------------------------------------------------------------------------
+# Partitions under the revised top
+# ----------------------------------------------------------------------------
+# The port unit is the same layout in both revisions, so its base views and
+# GDS serve.
+eco_BLOCK_LEFS    = $(ECO_BANK)/views/femc_bank.lef $(BUILD_ROOT)/femc_port/views/femc_port.lef
+eco_BLOCK_LIBS_SS = $(ECO_BANK)/views/femc_bank_SS.lib $(BUILD_ROOT)/femc_port/views/femc_port_SS.lib
+eco_BLOCK_GDS     = $(ECO_BANK)/final/final.gds $(BUILD_ROOT)/femc_port/final/final.gds
+eco_BANK_VIEWS    = $(ECO_BANK)/views/femc_bank.lef $(foreach corner,SS TT FF,$(ECO_BANK)/views/femc_bank_$(corner).lib)
+eco_PORT_VIEWS    = $(BUILD_ROOT)/femc_port/views/femc_port.lef \
+                    $(foreach corner,SS TT FF,$(BUILD_ROOT)/femc_port/views/femc_port_$(corner).lib)
+
+eco_top_env = $(call stage_env,femc) BUILD_DIR=$(ECO_TOP) \
+              BLOCK_LEFS="$(eco_BLOCK_LEFS)" BLOCK_LIBS="$(eco_BLOCK_LIBS_SS)"
+
+# ----------------------------------------------------------------------------
+# Views of the revised slice
+# ----------------------------------------------------------------------------
+# The slice's files exist only once the ECO stage has run, so they are read
+# by the stamp's recipe rather than named as prerequisites.
+$(ECO_BANK)/views/inputs.md5: FORCE eco-femc_bank $(BUILD_ROOT)/femc_bank/views/views.sdc
+	$(call update_stamp,$(ECO_BANK)/final/final.odb $(ECO_BANK)/final/final.spef \
+	    $(BUILD_ROOT)/femc_bank/views/views.sdc flow/views.tcl flow/libraries.tcl,)
+
+$(ECO_BANK)/views/femc_bank_%.lib: $(ECO_BANK)/views/inputs.md5
+	$(call stage_env,femc_bank) BUILD_DIR=$(ECO_BANK) SDC_FILE=$(BUILD_ROOT)/femc_bank/views/views.sdc CORNER=$* \
+	    $(PNR) flow/views.tcl > $(ECO_BANK)/views/views_$*.log 2>&1 \
+	    || { tail -20 $(ECO_BANK)/views/views_$*.log; exit 1; }
+
+$(ECO_BANK)/views/femc_bank.lef: $(ECO_BANK)/views/femc_bank_SS.lib
+
+eco-views: $(eco_BANK_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Frozen top
+# ----------------------------------------------------------------------------
+# The base top's routed database is taken as it stands. The final stage reads
+# its start from eco/eco.odb, and finds every gap already filled.
+$(ECO_TOP)/eco/eco.odb: $(BUILD_ROOT)/femc/final/final.odb
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_TOP)/final/inputs.md5: FORCE $(ECO_TOP)/eco/eco.odb $(eco_BANK_VIEWS) $(eco_PORT_VIEWS) \
+                             $(BUILD_ROOT)/femc_port/final/final.gds
+	$(call update_stamp,$(ECO_TOP)/eco/eco.odb flow/final.tcl flow/corner_report.tcl flow/libraries.tcl \
+	    $(eco_BANK_VIEWS) $(eco_PORT_VIEWS) $(eco_BLOCK_GDS),)
+
+# Layout, netlist, parasitics, GDS and SS reports, then the FF reports
+$(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/inputs.md5
+	$(eco_top_env) BLOCK_GDS="$(eco_BLOCK_GDS)" $(PNR) flow/final.tcl > $(ECO_TOP)/final/final.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/final/final.log; exit 1; }
+	$(eco_top_env) CORNER=FF $(PNR) flow/corner_report.tcl > $(ECO_TOP)/final/corner_FF.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/final/corner_FF.log; exit 1; }
+	cat $(ECO_TOP)/final/reports/summary.rpt $(ECO_TOP)/final/reports/summary_FF.rpt
+	$(PYTHON) scripts/vt_share.py $(ECO_TOP)/final/final.def > $(ECO_TOP)/final/vt_share.rpt; status=$$?; \
+	    cat $(ECO_TOP)/final/vt_share.rpt; exit $$status
+
+$(ECO_TOP)/final/final.gds $(ECO_TOP)/final/final.def: $(ECO_TOP)/final/final.odb ;
+
+eco-top: $(ECO_TOP)/final/final.odb
+
+# ----------------------------------------------------------------------------
+# Clock insertion and partition balance
+# ----------------------------------------------------------------------------
+# As check-clocks, on the revised slice and top. The port unit's reports are
+# made again in its base folder, where the top's balance looks for them.
+eco_clock_report = CORNER=$$corner REPORT_STAGE=final PARTITION_STAGE=final $(PNR) flow/clock_report.tcl \
+                       > $(1)/final/clock_$$corner.log 2>&1 || status=1; \
+                   grep -E '^(PASS|FAIL)' $(1)/final/reports/clock_$$corner.rpt || status=1
+
+eco-check-clocks: eco-top
+	@status=0; \
+	for corner in SS FF; do \
+	    $(call stage_env,femc_bank) BUILD_DIR=$(ECO_BANK) $(call eco_clock_report,$(ECO_BANK)); \
+	    $(call stage_env,femc_port) $(call eco_clock_report,$(BUILD_ROOT)/femc_port); \
+	    $(eco_top_env) $(call eco_clock_report,$(ECO_TOP)); \
+	done; \
+	exit $$status
