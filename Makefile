@@ -15,7 +15,8 @@ include tools/scan.mk
 include eco/eco.mk
 include eco/top.mk
 
-.PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff
+.PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff \
+        equiv-femc_bank_replay signoff-eco-goals
 
 help:
 	@echo "make test         what CI runs (scripts/ci.py)"
@@ -49,6 +50,11 @@ check-designs:
 signoff-function: check-designs
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).function
 
+# The revised slice's frozen table and goals: cells added and moved, and the
+# raw wake to replay of the barrier hot-spot run
+signoff-eco-goals: check-designs eco-source eco-femc_bank
+	signoff run signoff/femc_bank_replay.toml --only frozen,bench,goals --out build/signoff/femc_bank_replay.goals
+
 # The top's early check reads each partition's views at every corner.
 early_needs_femc = views-femc_bank views-femc_port
 
@@ -67,6 +73,11 @@ check-flow: final-all
 # Routed layout against the floorplan: layers, keep-outs, pin sides, utilization
 check-routed: final-all
 	$(PYTHON) scripts/check_routed.py $(LEVELS)
+
+# The revised slice's final netlist against the patched RTL, by the own proof
+equiv-femc_bank_replay: eco-source eco-femc_bank
+	$(MAKE) --no-print-directory equiv-femc_bank BUILD_ROOT=$(ECO_ROOT) \
+	    femc_bank_RTL="$(call rtl_files,$(ECO_SOURCE)/rtl/common/*.sv) $(call rtl_files,$(ECO_SOURCE)/rtl/bank/*.sv)"
 
 # Static IR drop shares from each level's whole sign-off report
 check-ir:
@@ -116,21 +127,28 @@ pictures-final: final-all
 	done
 
 # ----------------------------------------------------------------------------
-# Whole sign-off of every level, partitions first, then the own checks
+# Whole sign-off of both revisions, partitions first, then the own checks
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails; the target fails at the end
-# if any did. One whole run at a time: a slice takes most of the memory.
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_ARGS ?=
-OWN_CHECKS   ?= check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
-                check-ir-flat equiv-all scan-shift-all flat-timing
+# if any did. One whole run at a time: a slice takes most of the memory. A
+# top's run reads its partitions' reports, so the order of SIGNOFF_CONFIGS
+# matters. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# The replay-priority revision (patched sources, the ECO on the routed slice
+# and the frozen top on it) is built inside the recipe, so that a failure
+# there still leaves the base revision's runs to be made.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_ARGS    ?=
+SIGNOFF_CONFIGS ?= $(LEVELS) femc_bank_replay femc_replay
+OWN_CHECKS      ?= check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
+                   check-ir-flat equiv-all scan-shift-all flat-timing \
+                   eco-check-clocks equiv-femc_bank_replay
 
 signoff: final-all
 	@status=0; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_$$level.log 2>&1; \
-	    code=$$?; tail -1 build/signoff_$$level.log; [ $$code -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory eco-source eco-femc_bank eco-top || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1; \
+	    code=$$?; tail -1 build/signoff_$$config.log; [ $$code -eq 0 ] || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
