@@ -141,7 +141,7 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_CONFIGS ?= $(LEVELS) femc_bank_replay femc_replay
 OWN_CHECKS      ?= check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
                    check-ir-flat equiv-all scan-shift-all flat-timing \
-                   eco-check-clocks equiv-femc_bank_replay
+                   eco-check-top eco-check-clocks equiv-femc_bank_replay
 
 signoff: final-all
 	@status=0; \

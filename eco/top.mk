@@ -5,7 +5,7 @@
 ECO_BANK = $(ECO_ROOT)/femc_bank
 ECO_TOP  = $(ECO_ROOT)/femc
 
-.PHONY: eco-views eco-top eco-check-clocks
+.PHONY: eco-views eco-top eco-check-top eco-check-clocks
 
 # ----------------------------------------------------------------------------
 # Partitions under the revised top
@@ -67,6 +67,15 @@ $(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/inputs.md5
 $(ECO_TOP)/final/final.gds $(ECO_TOP)/final/final.def: $(ECO_TOP)/final/final.odb ;
 
 eco-top: $(ECO_TOP)/final/final.odb
+
+# The top's own layout stays the base top's: placement, pins, outline and
+# wiring, so the DEF must match it byte for byte.
+eco-check-top: eco-top
+	@if cmp -s $(BUILD_ROOT)/femc/final/final.def $(ECO_TOP)/final/final.def; then \
+	    echo "PASS eco-check-top: $(ECO_TOP)/final/final.def equals the base top's"; \
+	else \
+	    echo "FAIL eco-check-top: $(ECO_TOP)/final/final.def differs from $(BUILD_ROOT)/femc/final/final.def"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Clock insertion and partition balance

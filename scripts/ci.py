@@ -29,7 +29,7 @@ STEPS = [
     ("eco_femc_bank", "make eco-source eco-femc_bank", ["route_femc_bank"]),
     ("eco_goals", "make signoff-eco-goals", ["designs", "eco_femc_bank"]),
     ("equiv_femc_bank_replay", "make equiv-femc_bank_replay", ["eco_femc_bank"]),
-    ("eco_top", "make eco-check-clocks", ["eco_femc_bank", "route_femc"]),
+    ("eco_top", "make eco-check-top eco-check-clocks", ["eco_femc_bank", "route_femc"]),
     *[(f"early_{level}", f"make early LEVEL={level}", [f"route_{level}"]) for level in LEVELS],
     ("flow_checks", "make check-flow", ["route_femc"]),
     ("floorplan", "make check-floorplan", ["route_femc"]),

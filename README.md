@@ -132,23 +132,25 @@ Open items by class:
   targets compiles for over 90 minutes, so their figures come from the
   four-state simulator.
 - CI: `make test`, through `.ci/run` with an empty HOME, passed all 21 of
-  its steps on a clean clone of commit 8cb0ec5 (the layout and testbench of
-  this build), beside the top's whole sign-off run. Its function steps ran
-  the bench, coverage and mutant groups of every level on the present
+  its steps on a clean clone of commit 8cb0ec5 (the layout and testbench
+  of this build), beside the top's whole sign-off run. Its function steps
+  ran the bench, coverage and mutant groups of every level on the present
   testbench in 666 s (slice), 467 s (port unit) and 696 s (top). CI now
   has 25 steps: four more for the replay-priority revision (the ECO stage,
   the revised slice's frozen table, bench and goals, its own equivalence
-  proof, and the revised top with its clock check). They are estimated to
-  bring the run from about 21 to about 27 minutes, most of it in the proof
-  (about 7 minutes) and the bench's build, and have not run in CI yet. The revised levels'
-  coverage and mutant groups and their whole sign-off runs
-  (`femc_bank_replay`, `femc_replay`) run only in `make signoff`.
+  proof, and the revised top with its DEF compared to the base top's and
+  its clock check). They are estimated to bring the run from about 21 to
+  about 27 minutes, most of it in the proof (about 7 minutes) and in the
+  slice's frozen comparison (about 3 minutes) and bench, and have not run
+  in CI yet. The revised levels' coverage and mutant groups and their
+  whole sign-off runs (`femc_bank_replay`, `femc_replay`) run only in
+  `make signoff`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: design files, the reference-model checker's test, the four-state run, the function checks at every level (lock, design files, benches, coverage and mutants), every level routed to GDS with its views, the early sign-off checks, the flow, floorplan, SLVT-share and routed-layout checks, equivalence at every level and the scan shift test; for the replay-priority revision the ECO stage, the slice's frozen table, bench and goals, its equivalence proof and the revised top's clock check |
+| `make test` | what CI runs: design files, the reference-model checker's test, the four-state run, the function checks at every level (lock, design files, benches, coverage and mutants), every level routed to GDS with its views, the early sign-off checks, the flow, floorplan, SLVT-share and routed-layout checks, equivalence at every level and the scan shift test; for the replay-priority revision the ECO stage, the slice's frozen table, bench and goals, its equivalence proof and the revised top's DEF and clock checks |
 | `make sim` | every testbench run in the two-state simulator |
 | `make model` | the protocol models (outside CI; Debian package `rumur`) |
 | `make place-all` | synthesis, floorplan, scan and placement of every level, under `build/` |
@@ -156,7 +158,7 @@ Open items by class:
 | `make pictures`, `make pictures-final` | the placed and the routed layout pictures in `doc/images/` |
 | `make final-all` | every level to GDS, partitions first, with the partitions' views per corner |
 | `make signoff` | every level of both revisions to GDS, then the whole sign-off command on each level of both and the own checks (outside CI) |
-| `make eco-top`, `make eco-check-clocks` | the replay-priority top under `build/eco/femc`: the base top's routed database on the revised slice's views and GDS, with no placement or routing, and its clock balance |
+| `make eco-top`, `make eco-check-top`, `make eco-check-clocks` | the replay-priority top under `build/eco/femc`: the base top's routed database on the revised slice's views and GDS, with no placement or routing; its DEF against the base top's, byte for byte; its clock balance |
 | `make check-clocks`, `make flat-timing`, `make equiv-all`, `make scan-shift-all`, `make check-routed`, `make check-ir` | the own checks (verification chapter, sections 8 to 10) |
 | `make check-ir-flat` | the static drop of the flat top, with every partition cell drawing the power of its own level's whole sign-off run (after those runs; verification chapter, section 8.4) |
 
