@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/scan.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff
 
@@ -25,6 +26,7 @@ help:
 	@echo "make final-all    every level to GDS, partitions first"
 	@echo "make signoff      every level to GDS, then the whole sign-off and the own checks"
 	@echo "make pictures-final  routed pictures of every level in doc/images"
+	@echo "make handoff      hand-off files of both revisions in build/handoff (REVISIONS=base for one)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
