@@ -27,6 +27,7 @@ help:
 	@echo "make signoff      every level to GDS, then the whole sign-off and the own checks"
 	@echo "make pictures-final  routed pictures of every level in doc/images"
 	@echo "make handoff      hand-off files of both revisions in build/handoff (REVISIONS=base for one)"
+	@echo "make handoff-check  read every hand-off file back"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

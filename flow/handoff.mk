@@ -7,6 +7,7 @@ REVISIONS       ?= base replay
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 HANDOFF_THREADS ?= 4
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # Layout of each level in each revision; both revisions share the port unit.
 base_root_femc_bank   = $(BUILD_ROOT)
@@ -19,9 +20,9 @@ replay_root_femc      = $(ECO_ROOT)
 base_title   = base
 replay_title = replay-priority
 
-.PHONY: handoff $(foreach revision,base replay,handoff-$(revision) handoff-inputs-$(revision))
+.PHONY: handoff handoff-check $(foreach revision,base replay,handoff-$(revision) handoff-inputs-$(revision) handoff-check-$(revision))
 
-ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-check,$(MAKECMDGOALS)),)
 ifneq ($(filter-out base replay,$(REVISIONS)),)
 $(error REVISIONS holds $(filter-out base replay,$(REVISIONS)); the revisions are base and replay)
 endif
@@ -139,8 +140,13 @@ $(HANDOFF_ROOT)/$(1)/manifest.rst: $(call handoff_files_of,$(1)) scripts/handoff
 	@$$(PYTHON) scripts/handoff_manifest.py --revision $(1) --out $$@ $(call handoff_entries_of,$(1))
 
 handoff-$(1): $(HANDOFF_ROOT)/$(1)/manifest.rst
+
+handoff-check-$(1): handoff-$(1)
+	$$(KLAYOUT_PYTHON) scripts/handoff_check.py --router "$$(PNR)" --platform $(PLATFORM_DIR) \
+	    --threads $(HANDOFF_THREADS) $(HANDOFF_ROOT)/$(1)
 endef
 
 $(foreach revision,base replay,$(eval $(call handoff_revision_rules,$(revision))))
 
 handoff: $(foreach revision,$(REVISIONS),handoff-$(revision))
+handoff-check: $(foreach revision,$(REVISIONS),handoff-check-$(revision))
