@@ -34,8 +34,10 @@ endif
 # The base revision's layouts are brought up to date by their own rules. The
 # replay-priority revision's come from its ECO stage, which this file does not
 # run, so its inputs are only looked for: one that is missing drops out of the
-# prerequisites and the revision's input check stops the build by name.
-handoff_input = $(foreach file,$(1),$(if $(filter $(ECO_ROOT)/%,$(file)),$(wildcard $(file)),$(file)))
+# prerequisites and the revision's input check stops the build by name. Files
+# of the handoff/ folders have rules here at either root.
+handoff_external_file = $(and $(filter $(ECO_ROOT)/%,$(1)),$(if $(findstring /handoff/,$(1)),,$(1)))
+handoff_input = $(foreach file,$(1),$(if $(call handoff_external_file,$(file)),$(wildcard $(file)),$(file)))
 
 # The final stage writes its netlist beside the database.
 $(foreach level,$(LEVELS),$(eval $(BUILD_ROOT)/$(level)/final/final.v: $(BUILD_ROOT)/$(level)/final/final.odb ;))
