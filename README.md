@@ -151,6 +151,7 @@ Open items by class:
 | `make signoff` | every level to GDS, then the whole sign-off command on each level and the own checks (outside CI) |
 | `make check-clocks`, `make flat-timing`, `make equiv-all`, `make scan-shift-all`, `make check-routed`, `make check-ir` | the own checks (verification chapter, sections 8 to 10) |
 | `make check-ir-flat` | the static drop of the flat top, with every partition cell drawing the power of its own level's whole sign-off run (after those runs; verification chapter, section 8.4) |
+| `make handoff`, `make handoff-check` | the hand-off files of both revisions in `build/handoff` (`REVISIONS=base` for one), and their read-back (integration notes, section 14) |
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`), so that CI and release runs begin empty.
