@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. integration.rst : what the chip provides around the block
+.. ===========================================================================
+
 =================
 Integration notes
 =================
@@ -10,59 +14,194 @@ of the processor. It sits between the router on its west side and the
 channel's DRAM controller on its east side, with its register port toward the
 fabric on the north side. Inside it are one port unit and four bank slices,
 placed as partitions, and the top's own logic in a strip along the north edge.
-The outline is a square of 393.12 um, sized from the synthesis of each level
-in run size-3, and is fixed since RTL freeze (die area 154,543.3 um²). Two revisions are delivered with the
-same outline and pins (section 12). The behaviour at the ports is specified in the interface
+Two revisions are delivered with the same outline, pins and abstract
+(section 13). The behaviour at the ports is specified in the interface
 chapter, and these notes cover what the chip must provide around the block.
 
-2 Pins and edges
-================
+The figures of these notes come from the routed base build of runs
+bank-route-9, port-route-7 and top-route-10 and from its hand-off files
+(run record "Hand-off of the base revision"), unless a table names another
+run. That build was made again at commit 5e65769 with the same figures.
 
-The pins are grouped by edge as listed below. Pin layers and exact positions
-are given by the LEF view.
+2 Outline and keep-out
+======================
 
-=====  =====  ===================================================================
-Edge   Pins   Groups and placement
-=====  =====  ===================================================================
-west   912    network request and response ports, port p in the band of slice p
-              and port 0 at the south
-east   936    DRAM read, write and return ports, bank b in the band of slice b
-              and bank 0 above the monitor keep-out
-north  169    AHB-Lite, scan, clocks and resets
-south  0      none
-=====  =====  ===================================================================
+The block is a square placed in R0, and its abstract leaves a monitor
+keep-out open at the south-east corner. The figures are listed below.
+
+=====================  ===================================  =================
+Figure                 Value                                Source
+=====================  ===================================  =================
+Outline                393.12 x 393.12 um, from (0, 0)      run size-3
+Area                   154,543.3 um²                        run size-3
+Die margin             2.16 um on every side, no rows       run size-3
+Monitor keep-out       (363.12, 0) to (393.12, 30) um       top-route-10
+Blocked in the layout  M1 to M9, Pad and placement          top-route-10
+Open in the abstract   the keep-out on every layer, and     hand-off abstract
+                       M8, M9 and Pad over the whole block
+=====================  ===================================  =================
+
+The keep-out is kept free for the chip's thermal and process monitor on
+every layer the block uses. Slice ``u_bank0`` carries a notch there on M1 to
+M6 (360.96 to 390.96 um in x, 2.16 to 32.16 um in y), and the top blocks the
+keep-out on every layer. The chip places its monitor in this area and routes
+to it across the south or east edge, or from M8 and M9.
+
+3 Pins
+======
+
+3.1 Edges and layers
+--------------------
+
+Every signal pin lies on one edge, on the layer listed below. A pin is a
+0.192 um long and 0.024 um wide shape on its own track, and the abstract
+gives each position.
+
+=====  =====  ====  ===============================================================
+Edge   Layer  Pins  Groups
+=====  =====  ====  ===============================================================
+west   M4     912   network requests (520) and responses (392) of ports 0 to 3
+east   M4     944   DRAM read commands (180), write commands (440) and read
+                    returns (324) of banks 0 to 3
+north  M5     169   AHB-Lite (86), scan (79), clocks and resets (4)
+south         0     none
+=====  =====  ====  ===============================================================
+
+The supply pins are the M7 straps of section 11. The east edge holds 944
+pins, eight more than the specification's count of pins, because the DRAM
+read identifiers grew to 7 bits.
+
+3.2 Bands
+---------
+
+Each port and each bank has its own band, level with the slice it feeds, so
+that the router's and the DRAM controller's wires run straight. The bands are
+listed below as the span of the pin centres.
+
+=================  =====  ====================  ====
+Group              Edge   Span (um)             Pins
+=================  =====  ====================  ====
+network port 0     west   y 3.420 to 87.276     228
+network port 1     west   y 98.460 to 182.316   228
+network port 2     west   y 193.500 to 277.356  228
+network port 3     west   y 288.540 to 372.396  228
+DRAM bank 0        east   y 33.372 to 87.372    236
+DRAM bank 1        east   y 128.412 to 182.412  236
+DRAM bank 2        east   y 223.452 to 277.452  236
+DRAM bank 3        east   y 318.492 to 372.492  236
+clocks and resets  north  x 54.780 to 60.732    4
+AHB-Lite           north  x 62.748 to 231.756   86
+scan               north  x 233.772 to 388.908  79
+=================  =====  ====================  ====
 
 Every port but a clock is received or driven through a buffer placed
 within 10 um of its pin, inside the partition that the pin joins or, for
-the AHB-Lite, reset and scan ports, in the top's north strip. Every port is
-registered close to its pin. The partner's share of each cycle
-is the port budget: 330 ps on the network ports, 420 ps on the DRAM ports and
-1.25 ns on the AHB-Lite port, counted from the mean clock arrival at the
-block's port registers. The block is timed with a BUFx4_ASAP7_75t_R driving
-each input and 5 fF on each output.
+the AHB-Lite, reset and scan ports, in the top's north strip
+(``make check-routed``). Every port is registered close to its pin, so no
+path runs from an input to an output.
 
-3 Clocks
+4 Clocks
 ========
+
+4.1 Periods
+-----------
 
 The block takes two clocks, listed below.
 
-==============  ==================  ===========  ==========  ===================
-Clock           Source              Functional   Scan shift  Partners
-==============  ==================  ===========  ==========  ===================
-``core_clk``    channel core clock  833 ps       10 ns       router ports, DRAM
-                                                             controller
-``fabric_clk``  fabric clock        2.5 ns       10 ns       AHB-Lite master
-==============  ==================  ===========  ==========  ===================
+==============  ==================  ===========  ==========  =========  =========
+Clock           Source              Functional   Scan shift  Setup      Hold
+                                                             uncert.    uncert.
+==============  ==================  ===========  ==========  =========  =========
+``core_clk``    channel core clock  833 ps       10 ns       25 ps      8 ps
+``fabric_clk``  fabric clock        2.5 ns       10 ns       75 ps      8 ps
+==============  ==================  ===========  ==========  =========  =========
 
 The two clocks are asynchronous to each other, and every crossing inside the
 block is synchronized. The router's link logic and the DRAM controller's bank
 queues must run on the same ``core_clk`` as the block, because their ports are
-timed against it. The insertion delay of each clock is given in the Liberty
-view. Setup uncertainty is 25 ps on the core clock and 75 ps on the
-fabric clock, and hold uncertainty is 8 ps.
+timed against it.
 
-4 Resets
-========
+4.2 Arrival at the registers
+----------------------------
+
+The port budgets of section 5 count from the mean arrival of the clock at the
+block's registers, so the chip must balance its partners' registers to that
+arrival. The insertion from each clock pin to the registers is listed below
+in ps, midway between the early and the late arrival (``make check-clocks``
+on top-route-10).
+
+==============  ======  =====  =====  =====  ============================
+Clock           Corner  Least  Mean   Most   Registers
+==============  ======  =====  =====  =====  ============================
+``core_clk``    SS      731.6  759.9  769.1  1,860 of the top
+``core_clk``    FF      387.1  405.8  410.7  1,860 of the top
+``fabric_clk``  SS      187.4  189.0  190.7  74 of the top
+``fabric_clk``  FF      96.6   98.3   100.2  74 of the top
+==============  ======  =====  =====  =====  ============================
+
+The partitions' registers lie within 30 ps of the top's registers that
+share a net with them, the worst at 24.3 ps at SS and 26.8 ps at FF, and
+within 21.1 ps of the top's mean arrival. The top's timing view gives the
+chip's timer the clock tree paths listed below, for an input slew of 20 ps,
+with the load of each clock pin.
+
+==============  ======  ====================  ============
+Clock           Corner  Clock tree path (ps)  Pin load
+==============  ======  ====================  ============
+``core_clk``    SS      700.2 to 785.7        1.44 fF
+``core_clk``    FF      386.6 to 449.3        1.66 fF
+``fabric_clk``  SS      168.6 to 178.8        6.09 fF
+``fabric_clk``  FF      92.1 to 98.4          6.30 fF
+==============  ======  ====================  ============
+
+5 Port budgets
+==============
+
+The partner's share of each cycle is the port budget. It is set as the
+maximum input and output delay of every port of a group, counted from the
+mean clock arrival at the block's port registers, and the minimum delay is 0.
+The budgets and the time they leave inside the block, before on-chip
+variation, are listed below.
+
+================================  ==========  =====  =============  =======  =======
+Ports                             Clock       Edge   Budget,        Budget,  Inside
+                                                     func           shift    (func)
+================================  ==========  =====  =============  =======  =======
+``net_*``                         core_clk    west   330 ps         2.0 ns   478 ps
+``dram_*``                        core_clk    east   420 ps         2.0 ns   388 ps
+``ahb_*``                         fabric_clk  north  1.25 ns        2.0 ns   1.18 ns
+``scan_in``, ``scan_out``         both        north  330 ps,        2.0 ns
+                                                     hold only
+``core_rst_n``, ``fabric_rst_n``  their own   north  833 ps bound,
+                                                     no hold
+================================  ==========  =====  =============  =======  =======
+
+The block was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF
+on each output. The hand-off constraints give each budget against the
+register clock pin whose arrival lies nearest the mean, so they read in any
+timer without the sign-off command's script that the project's constraints
+source.
+
+The block meets its budgets on the hand-off files, and the sign-off command
+found the margins below on the routed levels (slack in ps).
+
+=========  ======================  ======================  ======================
+Level      Hand-off, SS func       Hand-off, FF func       Sign-off setup, hold
+           setup, hold             setup, hold             (run)
+=========  ======================  ======================  ======================
+femc_bank  +7.0, +21.8             +127.3, +8.4            +2.6, +8.3
+                                                           (bank-route-9)
+femc_port  +12.5, +15.5            +126.8, +5.0            +24.6, +2.4
+                                                           (port-route-6)
+femc       +13.0, +24.9            +174.7, +8.4            +4.2, +9.1
+                                                           (top-route-10)
+=========  ======================  ======================  ======================
+
+6 Resets and link start-up
+==========================
+
+6.1 Resets
+----------
 
 The resets must meet the requirements below.
 
@@ -75,21 +214,40 @@ The resets must meet the requirements below.
   reset with it, every time it is asserted. A core reset drops every request
   and DRAM command in flight, acknowledged stores still in the DRAM queues
   included, and loses cached full/empty bits not yet written back.
-* The internal releases of the core reset at the two ends of every credit link
-  must lie within 8 core cycles of each other. The block's internal release
-  follows the rising edge of ``core_rst_n`` by five core edges (two
-  synchronizer flops, two retiming flops and a register at each partition's
-  pin).
-* Each partner accepts transfers and credits from the first cycle after its
-  own release. It sends neither a transfer nor a credit for 16 core cycles
-  after that release, and then starts with the full credit count of the
-  block's side. The block does the same.
+* The block's internal release follows the rising edge of ``core_rst_n`` by
+  five core edges (two synchronizer flops, two retiming flops and a register
+  at each partition's pin).
 * ``fabric_rst_n`` can be asserted alone. It returns the AHB-Lite side to idle
   and does not disturb traffic.
 * During scan shift the resets have no effect, because they act through the
   flops' D inputs.
 
-5 Network router
+6.2 Start-up of the links
+-------------------------
+
+Every credit link starts by the same rule (rule D6 of the specification).
+Each end accepts transfers and credits from the first cycle after its own
+release. It sends neither a transfer nor a credit for 16 core cycles after
+that release, and then starts with the full credit count of the other end.
+The releases of the two ends of a link must lie within 8 core cycles of each
+other. The links are listed below.
+
+==================  ===============  ===============  =========  ===========
+Link                Sender           Receiver         Credits    Block's end
+==================  ===============  ===============  =========  ===========
+network request     router           block            16 a port  receiver
+network response    block            router           16 a port  sender
+DRAM read command   block            DRAM controller  16 a bank  sender
+DRAM write command  block            DRAM controller  16 a bank  sender
+DRAM read return    DRAM controller  block            8 a bank   receiver
+==================  ===============  ===============  =========  ===========
+
+The block's end is released five core edges after ``core_rst_n`` rises
+(section 6.1), so the partner's release must lie within 8 core cycles of
+that edge. A flit or credit that reaches the block during its quiet cycles
+is accepted, and its credit is returned once the quiet cycles end.
+
+7 Network router
 ================
 
 The router must provide the following.
@@ -108,7 +266,7 @@ The router must provide the following.
 
 Responses carry the request's 16-bit return tag and may leave in any order.
 
-6 DRAM controller
+8 DRAM controller
 =================
 
 The DRAM controller holds one queue for each bank and must provide the
@@ -133,9 +291,9 @@ following.
   derives. A bank can have up to 80 reads outstanding, about 64 at the
   budget and one read per cycle. A longer round trip lowers the rate in
   proportion.
-* A reset of its bank queues with the core domain (section 4).
+* A reset of its bank queues with the core domain (section 6).
 
-7 AHB-Lite master
+9 AHB-Lite master
 =================
 
 The register port is a 32-bit AHB-Lite slave with a 12-bit address, on the
@@ -155,60 +313,113 @@ its pre-reset data up to about three fabric cycles after ``core_rst_n`` falls.
 Every later transfer that needs the core side completes with OKAY and data 0
 until the fabric side sees the core side out of reset.
 
-8 Scan
-======
-
-The block has 39 scan chains on ``scan_in[38:0]`` and ``scan_out[38:0]``.
-Chains 0 to 37 are on the core clock (0 to 31 in the slices, 32 to 35 in the
-port unit, 36 and 37 in the top), and chain 38 is on the fabric clock. Each chain stays in one
-clock domain. Shift runs at 100 MHz with ``scan_en`` at 1 and both clocks at
-10 ns, and ``scan_en`` is also the test enable of every clock gate. Capture
-runs with ``scan_en`` at 0 and uses the functional mode's timing. The chain
-lengths come from scan insertion and are listed with the netlist. The chip
-must hold ``scan_en`` at 0 in functional mode.
-
-9 Power
+10 Scan
 =======
 
-The block has one supply, ``VDD`` and ``VSS``. The partitions route on M1 to
-M6 and the top on M1 to M7. The block's supply pins are its M7 straps, which
-run over the whole die, and the chip's M8 and M9 grid must connect to them.
-M8 and M9 are not used by the block. The static IR-drop limit of 3% per rail
-is shared inside the block as 1.5% in the top grid and 1.5% in each
-partition, measured from the M7 pins, so the chip's grid down to those pins is
-budgeted by the chip. IR analysis assumes 4 mW for each of the 28 register
-files. Power figures will come from the activity of the workload run and are not
-yet available.
+The block has 39 scan chains on ``scan_in[38:0]`` and ``scan_out[38:0]``.
+Shift runs at 100 MHz with ``scan_en`` at 1 and both clocks at 10 ns, and
+``scan_en`` is also the test enable of every clock gate. Capture runs with
+``scan_en`` at 0 and uses the functional mode's timing. Each chain stays in
+one clock domain, and every stage drives the next from QN, so a chain of odd
+length returns its pattern inverted. The chip must hold ``scan_en`` at 0 in
+functional mode. The chains are listed below (placements of runs
+bank-route-9, port-route-7 and top-route-10).
 
-10 Monitor keep-out
-===================
+============  ==========  ==========================  ==============
+Chains        Clock       Logic                       Flops a chain
+============  ==========  ==========================  ==============
+8b to 8b+7    core_clk    bank slice b (b = 0 to 3)   3,183 to 3,184
+32 to 35      core_clk    port unit                   4,991 to 4,992
+36, 37        core_clk    top                         930
+38            fabric_clk  top                         74
+============  ==========  ==========================  ==============
 
-A 30 x 30 um area at the south-east corner of the block is kept free on every
-layer the block uses, for the chip's thermal and process monitor. The
-bank-0 slice carries a notch there, and the top blocks the area on every
-layer. The chip places its monitor in this area and routes to it.
+11 Power grid
+=============
 
-11 Hand-off views
+11.1 Grid and supply pins
+-------------------------
+
+The block has one supply, ``VDD`` and ``VSS``. The grids of the levels are
+listed below.
+
+==========  ===========================  ===================================  ==========
+Level       Rails                        Straps                               Pins
+==========  ===========================  ===================================  ==========
+partitions  M1, M2 following the rows    M5 0.12 um and M6 0.288 um, both at  M6
+                                         a 5.4 um pitch
+top         M1, M2 in the strip and the  as the partitions, and M7 0.544 um   M7
+            channels                     at a 10.8 um pitch
+==========  ===========================  ===================================  ==========
+
+The block's supply pins are its vertical M7 straps, listed below from the
+hand-off abstract. Straps of the two nets stand in pairs, VSS 0.64 um west of
+VDD.
+
+===  ======  ===========================  ===============================
+Net  Straps  x of the west edges (um)     y (um)
+===  ======  ===========================  ===============================
+VDD  36      4.528 + 10.8 k, k = 0 to 35  2.151 to 390.969, but 30.072 to
+                                          390.969 for the two east straps
+VSS  36      3.888 + 10.8 k, k = 0 to 35  as VDD
+===  ======  ===========================  ===============================
+
+The chip's M8 straps run horizontally over the block and must be tied to
+every M7 strap they cross with V7 vias, and its M9 straps run vertically
+above them. The block draws nothing on M8 and M9, and its abstract leaves
+both open. The two east strap pairs stop above the monitor keep-out.
+
+11.2 Power
+----------
+
+The sign-off command's power check, with the activity of the workload run,
+gave 394.2 mW for the whole block on the build of top-route-8, with
+94.0 mW in each slice and 16.1 mW in the port unit. Each of the 28 register
+files is counted at 4 mW. Power has not been measured on the present build.
+
+12 Static IR drop
 =================
 
-The views below are built by make from the routed databases, for each level
-and for each revision. None of them is committed to the repository.
+The static drop limit of 3% on each rail is split between the levels as
+listed below. It is measured from the block's M7 pins, so the chip's grid
+down to those pins is budgeted by the chip, outside the 3%.
 
-==========  ===================================================================
-View        Contents
-==========  ===================================================================
-GDS         merged layout of the top with its partitions and register files
-LEF         abstract of the top: outline, pins, keep-out and routing blockages
-Liberty     timing model of the top at the slow and fast corners
-netlist     Verilog netlist of each level, with scan inserted
-SPEF        extracted parasitics of each level at each corner
-SDC         constraints by mode: functional and scan shift
-==========  ===================================================================
+===================  ======  =======================================
+Share                Limit   Measured from
+===================  ======  =======================================
+top grid             1.5%    the M7 pins to the partitions' M6 pins
+each partition       1.5%    its M6 pins to its cells
+rail, all levels     3%      the M7 pins to every cell
+===================  ======  =======================================
 
-12 Revisions
+The figures are listed below. None has been measured yet on the present
+build but the port unit's, which passed in a whole run that was cut
+(port-route-7, figure not recorded).
+
+=======================  ================  =======================  ==========================
+Figure                   Drop              Check                    Run
+=======================  ================  =======================  ==========================
+slice                    0.65%             sign-off, whole run      bank-route-8
+port unit                0.26%             sign-off, whole run      port-route-6
+top, each slice at one   2.20% VDD,        sign-off, open row       top-route-8
+node                     2.37% VSS         (section 15)
+all levels, flat         1.50% VDD,        ``make check-ir-flat``   top-route-8 with
+                         1.58% VSS                                  bank-route-8, port-route-6
+top grid's share, flat   0.43% VDD,        ``make check-ir-flat``   as above
+                         0.44% VSS
+=======================  ================  =======================  ==========================
+
+The flat figures are static, at the typical corner (0.7 V), with every cell
+drawing the power of its level's sign-off run and each register file on one
+node. The worst drop of the flat run lies on a slice's 64 x 64 register file.
+
+13 Revisions
 ============
 
-Two revisions are delivered. They are listed below.
+13.1 Difference
+---------------
+
+Two revisions are delivered. They differ as listed below.
 
 ================  ===========================================================
 Revision          Difference
@@ -219,9 +430,143 @@ replay priority   a replay wins after four consecutive losses, and then also
 ================  ===========================================================
 
 The replay-priority revision is a functional ECO on the routed bank slice,
-adding or moving at most 300 cells in each slice. Its outline, pins, LEF,
-macros, clock tree, port unit and top are those of the base revision, so the
-chip can take either without a change around the block. The base revision
-ships until the rule is approved. The two revisions return the same
-identifier, and software sees them differ only in the wake-to-replay latency
-under continuous input. Each revision comes with its own sign-off results.
+adding or moving at most 300 cells in each slice. Its outline, pins,
+abstract, macros, clock tree, port unit and top are those of the base
+revision, so the chip can take either without a change around the block.
+The base revision ships without the rule. The replay-priority revision has
+not been built yet, so every figure of these notes is the base revision's.
+
+13.2 Telling them apart
+-----------------------
+
+The two revisions return the same identifier (0x46454D43 in ID), so software
+sees them differ only in the wake-to-replay latency under continuous input.
+The ways to tell them apart are listed below.
+
+=======================  ==========================  ===============================
+Where                    Base                        Replay priority
+=======================  ==========================  ===============================
+wake-to-replay latency   2 cycles without competing  6 cycles with new input in
+                         input, unbounded with it    every cycle (specification,
+                         (413 in the random run)     section 10.5), against 7
+hand-off folder          ``build/handoff/base``      ``build/handoff/replay``
+manifest title           base revision               replay-priority revision
+slice netlist            no loss count               the loss count's three flops
+                                                     in ``u_entry``
+manifest hashes          those of the base manifest  the slice's files and the top's
+                                                     GDS differ, and the port unit's
+                                                     files are equal
+sign-off configurations  femc_bank, femc_port, femc  femc_bank_replay, femc_port,
+                                                     femc_replay
+=======================  ==========================  ===============================
+
+14 Hand-off folder
+==================
+
+``make handoff`` builds the hand-off files of both revisions from the
+routed databases into ``build/handoff/REVISION/LEVEL``, and
+``make handoff REVISIONS=base`` builds one revision alone. The base
+revision's layouts are brought up to date by make first. The
+replay-priority revision's slice and top are taken from its ECO stage, and
+the target stops with the name of each missing file until that stage has
+run. None of the files is committed. The files of each level are listed
+below.
+
+=====================  ==========================================================
+File                   Contents
+=====================  ==========================================================
+``LEVEL.gds``          layout, the top's with the partitions merged; the register
+                       files have an abstract only in the kit and are empty cells
+``LEVEL.lef``          abstract; the partitions' are those that the top was built
+                       on, and the top's leaves the keep-out and M8 and M9 open
+``LEVEL_CORNER.lib``   timing view at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+                       FF (0.77 V, 0 C)
+``LEVEL.v``            routed netlist with scan, without fillers and taps
+``LEVEL_CORNER.spef``  parasitics of each corner, extracted in a session of its
+                       own from the kit's single extraction model, so every net
+                       has the same total capacitance at every corner
+``LEVEL_MODE.sdc``     constraints of func and shift, written from the routed
+                       layout
+``manifest.rst``       what each file is, its stage, source and date, the commit
+                       and the start of each file's SHA-256
+=====================  ==========================================================
+
+The partitions' timing views are written with ``scan_en`` free, so they hold
+the arcs of both modes, and a mode's constant on ``scan_en`` stops at their
+pins when the top is timed. ``make handoff-check`` reads every file back:
+the abstracts and timing views into the router, the netlists timed with each
+corner's parasitics and each mode's constraints, the layouts in KLayout, and
+the hashes against the manifest. On the base revision it passed all 172
+items, and it failed 25 items on a copy of the folder with a fault in each
+kind of file (run record "Hand-off of the base revision").
+
+15 Checks not signed off
+========================
+
+15.1 Open rows
+--------------
+
+No level of the present build is signed off yet, because its whole sign-off
+runs were cut before they finished (run record "Sign-off of the 80-entry
+slice and the clock trim"). The sign-off command's pending list holds the
+rows below, whose reasons start with 'tool:'. Each has an own check that
+stands in for it.
+
+================================  ===========================================  =========================================
+Row                               Reason                                       Own check that stands in
+================================  ===========================================  =========================================
+``femc:ir:drop/VDD``              the check gives each hardened partition one  ``make check-ir-flat``, every partition
+                                  supply node, so a slice's whole current      cell drawing its own power: 1.50% for all
+                                  (94 mW of the block's 394 mW) enters at one  levels against 3%, and 0.43% for the top
+                                  point, and the worst drop lies on that node  grid against 1.5% (top-route-8)
+                                  of ``u_bank0`` (2.20%, top-route-8)
+``femc:ir:drop/VSS``              as for VDD, at the same node of              as for VDD: 1.58% for all levels, and
+                                  ``u_bank0`` (2.37%, top-route-8)             0.44% for the top grid (top-route-8)
+``femc:electrical:port_buffers``  the check reads each partition by its        ``make check-routed``, a buffer within
+                                  timing view, so a port joined straight to    10 um of each port: passes at every
+                                  a partition pin counts as meeting logic,     level, and the top's own ports have
+                                  although the partition buffers that pin      buffers (top-route-10)
+                                  beside it (1,856 ports, top-route-10)
+================================  ===========================================  =========================================
+
+The flat drop check needs the power of every level's whole sign-off run, so
+its figures are those of the build of top-route-8 until the whole runs of
+the present build finish.
+
+15.2 Checks not yet run on the present build
+--------------------------------------------
+
+The sign-off command's checks below have not run on the present build in a
+whole run. The last column names what covers part of the same ground
+meanwhile.
+
+====================================  ==================  ===========================================
+Checks                                Levels              Covered meanwhile
+====================================  ==================  ===========================================
+coverage, mutants                     femc_bank; mutants  CI's function steps ran the sign-off
+                                      also at femc_port   command's bench, coverage and mutant groups
+                                      and femc            at every level on the present testbench,
+                                                          and all passed
+gatesim                               every level         none, though the scan shift test runs the
+                                                          netlists without delays
+                                                          (``make scan-shift-all``)
+drc                                   every level         the router's own count, 0 markers at every
+                                                          level
+routing                               femc_bank           ``make check-routed``, ``make check-flow``
+ir                                    femc_bank, femc     ``make check-ir-flat``, on the build of
+                                                          top-route-8
+sdc, clocks, constrained, exceptions  femc_bank,          ``make check-clocks``, and the hand-off
+                                      femc_port           read-back, which times every mode at every
+                                                          corner without a warning
+every other check of the top          femc                lock and design in CI's function steps,
+                                                          ``make equiv-all`` (every level's own
+                                                          proof), ``make flat-timing``,
+                                                          ``make check-floorplan``,
+                                                          ``make check-routed``
+====================================  ==================  ===========================================
+
+The other checks of the top not yet run in a whole run are lock, design,
+size, structure, grid, placement, crossings, equiv, lvs, macros, parasitics,
+corners, rtl, power, levels and goals. The replay-priority revision has its
+own sign-off configurations, none of which has run, because its layouts are
+not built yet.
