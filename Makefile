@@ -14,6 +14,7 @@ include tools/equiv.mk
 include tools/scan.mk
 include eco/eco.mk
 include eco/top.mk
+include flow/handoff.mk
 
 .PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff \
         equiv-femc_bank_replay signoff-eco-goals
@@ -28,6 +29,8 @@ help:
 	@echo "make eco-top      the replay-priority top on the revised slice, under build/eco"
 	@echo "make signoff      every level to GDS, then the whole sign-off and the own checks"
 	@echo "make pictures-final  routed pictures of every level in doc/images"
+	@echo "make handoff      hand-off files of both revisions in build/handoff (REVISIONS=base for one)"
+	@echo "make handoff-check  read every hand-off file back"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
