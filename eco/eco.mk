@@ -60,4 +60,4 @@ eco-limit-fault: $(ECO_SOURCE)/stamp
 	    SIM_BUILD=$(ECO_FAULT)/runs SIM_4STATE_TESTS=barrier_hotspot SIM_THREADS=2
 	grep -E '^FIGURE wake_to_replay(_raw)?_cycles' $(ECO_FAULT)/runs/barrier_hotspot.4state.log
 	grep -E '^BENCH FAIL latency' $(ECO_FAULT)/runs/barrier_hotspot.4state.log
-	grep -q 'cycles after its flip (limit 7)' $(ECO_FAULT)/runs/barrier_hotspot.4state.log
+	grep -q 'within the budgets (limit 7)' $(ECO_FAULT)/runs/barrier_hotspot.4state.log

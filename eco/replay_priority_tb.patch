@@ -1,6 +1,6 @@
 --- a/tb/femc_tb_latency.sv
 +++ b/tb/femc_tb_latency.sv
-@@ -41,6 +41,7 @@
+@@ -42,6 +42,7 @@
      input logic        write_available,
      input logic        write_slot_hold,
      input logic        fill_take,
@@ -8,7 +8,7 @@
  
      input logic        replay_valid,
      input logic        replay_take,
-@@ -76,11 +77,9 @@
+@@ -86,16 +87,15 @@
  
      // A flip is seen in S4, one cycle after its decision in S3. Every cycle
      // falls in one class below, and the classes of the cycles from a flip
@@ -17,26 +17,34 @@
 -    // replay waits there belongs to the mux's priority (new input and fill
 -    // returns first in the base revision, then older replays) or to a
 -    // resource that the replay lacks, and is left out.
-+    // to its replay add up to the raw count, which the replay-priority
-+    // revision holds to the limit. The bounded count, printed beside it,
-+    // takes only the cycles in which no replay is at the entry mux.
++    // to its replay add up to the raw count. The bounded count, printed
++    // beside it, takes only the cycles in which no replay is at the entry
++    // mux.
+     //
+     // A cycle in which the replay lacks a response slot, a command credit or
+     // a tracker entry while the link partner that returns it is beyond its
+-    // budget is also counted apart, as late. The raw count less those
+-    // cycles is the count within the budgets.
++    // budget is counted apart, as late. The limit judges the raw count less
++    // those cycles, which is the raw count itself while every partner keeps
++    // to its budget.
      localparam int CLASSES = 10;
  
      localparam int NO_REPLAY      = 0;
-@@ -179,9 +178,9 @@
+@@ -212,9 +212,9 @@
                                                     split_text(counts));
                      end
                      if (bounded > wake_worst) wake_worst = int'(bounded);
 -                    if (bounded > wake_bound) begin
 -                        violation($sformatf("entry %0d replayed %0d cycles after its flip, %0d of them bounded (limit %0d): %s",
 -                                            entry, raw, bounded, wake_bound, split_text(counts)));
-+                    if (raw > wake_bound) begin
-+                        violation($sformatf("entry %0d replayed %0d cycles after its flip (limit %0d): %s",
-+                                            entry, raw, wake_bound, split_text(counts)));
++                    if (kept > wake_bound) begin
++                        violation($sformatf("entry %0d replayed %0d cycles after its flip, %0d of them late, %0d within the budgets (limit %0d): %s",
++                                            entry, raw, late, kept, wake_bound, split_text(counts)));
                      end
                  end
                  last_take[entry] = cycle;
-@@ -210,9 +209,9 @@
+@@ -253,9 +253,9 @@
      // Counted from the cycle a request is in the input register to its
      // decision in S3. Cycles spent behind older requests in the input
      // buffer, at its head without a credit, slot or tracker entry, or lost
@@ -49,7 +57,7 @@
      typedef struct {
          longint      arrival;
          logic [15:0] tag;
-@@ -296,7 +295,7 @@
+@@ -339,7 +339,7 @@
                      head_lost     = 0;
                  end else if (!link_ready || !resources_ok) begin
                      head_flow++;
@@ -58,7 +66,7 @@
                      head_lost++;
                  end
              end else if (input_valid) begin
-@@ -357,6 +356,7 @@
+@@ -401,6 +401,7 @@
      .write_available    (write_available),
      .write_slot_hold    (write_slot_hold),
      .fill_take          (fill_take),

@@ -215,6 +215,12 @@ module femc_tb;
     int     router_credits[PORTS];
     longint router_sent   [PORTS];
     int     dram_errors   [BANKS];
+
+    // partners beyond their budgets, for the latency monitor
+    logic   response_late [PORTS];
+    logic   read_late     [BANKS];
+    logic   write_late    [BANKS];
+    logic   return_late   [BANKS];
     int     ahb_errors;
 
     always @(posedge core_clk) begin
@@ -239,7 +245,8 @@ module femc_tb;
             .rsp_credit   (net_rsp_credit[index]),
             .errors       (router_errors[index]),
             .credits      (router_credits[index]),
-            .sent         (router_sent[index])
+            .sent         (router_sent[index]),
+            .credit_late  (response_late[index])
         );
 
         femc_tb_dram #(.BANK(index)) u_dram (
@@ -263,7 +270,10 @@ module femc_tb;
             .ret_id            (dram_ret_id[index]),
             .ret_data          (dram_ret_data[index]),
             .ret_credit        (dram_ret_credit[index]),
-            .errors            (dram_errors[index])
+            .errors            (dram_errors[index]),
+            .read_late         (read_late[index]),
+            .write_late        (write_late[index]),
+            .return_late       (return_late[index])
         );
     end
 

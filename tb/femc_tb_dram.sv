@@ -33,7 +33,10 @@ module femc_tb_dram
     output logic [71:0]              ret_data,
     input  logic                     ret_credit,
 
-    output int                       errors
+    output int                       errors,
+    output logic                     read_late,
+    output logic                     write_late,
+    output logic                     return_late
 );
 
     localparam int READ_CREDITS   = 16;
@@ -41,8 +44,15 @@ module femc_tb_dram
     localparam int RETURN_CREDITS = 8;
     localparam int QUIET_CYCLES   = 16;
 
+    // the DRAM controller's share of the command credit loops
+    // (specification, 10.3) and the round-trip budget (interface, 7.3)
+    localparam int CREDIT_BUDGET     = 10;
+    localparam int ROUND_TRIP_BUDGET = 64;
+
     typedef struct {
         longint                  due;
+        longint                  issued;
+        longint                  starved;
         logic [DRAM_ID_BITS-1:0] id;
         logic [71:0]             data;
     } read_return_t;
@@ -55,6 +65,8 @@ module femc_tb_dram
     read_return_t returns     [$];
     longint       read_due    [$];
     longint       write_due   [$];
+    longint       read_issued [$];
+    longint       write_issued[$];
     bit           id_busy     [1 << DRAM_ID_BITS];
 
     longint now;
@@ -64,6 +76,7 @@ module femc_tb_dram
     int     return_credits;
     longint meta_reads;
     longint fill_mark;
+    longint starved;
 
     bit trace;
 
@@ -73,6 +86,7 @@ module femc_tb_dram
         now           = 0;
         meta_reads    = 0;
         fill_mark     = 0;
+        starved       = 0;
         foreach (id_busy[index]) id_busy[index] = 1'b0;
     end
 
@@ -158,9 +172,14 @@ module femc_tb_dram
             controller_read_credits  <= READ_CREDITS;
             controller_write_credits <= WRITE_CREDITS;
             return_credits           <= RETURN_CREDITS;
+            read_late                <= 1'b0;
+            write_late               <= 1'b0;
+            return_late              <= 1'b0;
             returns.delete();
             read_due.delete();
             write_due.delete();
+            read_issued.delete();
+            write_issued.delete();
             foreach (id_busy[index]) id_busy[index] = 1'b0;
             if (pin_rst_n && (rd_valid || wr_valid || ret_credit)) begin
                 report("command or return credit arrived while the queue is in reset");
@@ -185,6 +204,7 @@ module femc_tb_dram
                 if (write_credits == 0) report("write command without a credit");
                 else write_credits--;
                 write_due.push_back(now + credit_delay);
+                write_issued.push_back(now);
                 if (wr_meta) begin
                     if (wr_addr[2:0] != 3'd0 || wr_data[71:8] != '0) begin
                         report($sformatf("metadata write %h data %h", wr_addr, wr_data));
@@ -201,12 +221,15 @@ module femc_tb_dram
                 if (read_credits == 0) report("read command without a credit");
                 else read_credits--;
                 read_due.push_back(now + credit_delay);
+                read_issued.push_back(now);
                 if (id_busy[rd_id]) report($sformatf("read id %0d reused while outstanding", rd_id));
                 id_busy[rd_id] = 1'b1;
                 delay = (latency_max > latency_min) ?
                         int'($urandom_range(latency_max, latency_min)) : latency_min;
-                item.due = now + delay;
-                item.id  = rd_id;
+                item.due     = now + delay;
+                item.issued  = now;
+                item.starved = starved;
+                item.id      = rd_id;
                 if (rd_meta) begin
                     if (rd_addr[2:0] != 3'd0) report($sformatf("metadata read %h", rd_addr));
                     item.data = {64'd0, peek_meta(rd_addr[34:3])};
@@ -251,6 +274,7 @@ module femc_tb_dram
             // command credits come back after the queue slot frees
             if (quiet == 0 && read_due.size() > 0 && read_due[0] <= now) begin
                 void'(read_due.pop_front());
+                void'(read_issued.pop_front());
                 rd_credit <= 1'b1;
                 read_credits++;
             end else begin
@@ -258,10 +282,27 @@ module femc_tb_dram
             end
             if (quiet == 0 && write_due.size() > 0 && write_due[0] <= now) begin
                 void'(write_due.pop_front());
+                void'(write_issued.pop_front());
                 wr_credit <= 1'b1;
                 write_credits++;
             end else begin
                 wr_credit <= 1'b0;
+            end
+
+            // Late in the next cycle: a command credit owed for longer than
+            // its budget, or a read out for longer than the round trip,
+            // leaving out the cycles without a return credit.
+            if (credits_back == 0) starved++;
+            read_late  <= read_issued.size() != 0 && now + 1 - read_issued[0] > CREDIT_BUDGET;
+            write_late <= write_issued.size() != 0 && now + 1 - write_issued[0] > CREDIT_BUDGET;
+            begin
+                bit late;
+                late = 1'b0;
+                foreach (returns[index]) begin
+                    if (now + 1 - returns[index].issued - (starved - returns[index].starved) >
+                        ROUND_TRIP_BUDGET) late = 1'b1;
+                end
+                return_late <= late;
             end
             controller_read_credits  <= read_credits;
             controller_write_credits <= write_credits;

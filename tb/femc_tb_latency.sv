@@ -9,6 +9,7 @@ package femc_tb_latency_pkg;
     // worst figures over the four slices
     int     wake_worst      = -1;
     int     wake_raw_worst  = -1;
+    int     wake_kept_worst = -1;
     string  wake_raw_where  = "";
     longint wake_count      = 0;
     longint wake_in_flight  = 0;
@@ -54,10 +55,19 @@ module femc_tb_latency
 
     int wake_bound;
     int tag_bound;
+    int bank;
 
+    // The slice holds no bank number, so the monitor takes it from its own
+    // instance name to find the DRAM partner of its bank.
     initial begin
+        string path;
         if (!$value$plusargs("wake_replay_bound=%d", wake_bound)) wake_bound = 7;
         if (!$value$plusargs("tag_decision_bound=%d", tag_bound)) tag_bound = 5;
+        path = $sformatf("%m");
+        bank = 0;
+        for (int index = 0; index + 6 < path.len(); index++) begin
+            if (path.substr(index, index + 5) == "u_bank") bank = path.getc(index + 6) - "0";
+        end
     end
 
     longint cycle = 0;
@@ -81,6 +91,11 @@ module femc_tb_latency
     // replay waits there belongs to the mux's priority (new input and fill
     // returns first in the base revision, then older replays) or to a
     // resource that the replay lacks, and is left out.
+    //
+    // A cycle in which the replay lacks a response slot, a command credit or
+    // a tracker entry while the link partner that returns it is beyond its
+    // budget is also counted apart, as late. The raw count less those
+    // cycles is the count within the budgets.
     localparam int CLASSES = 10;
 
     localparam int NO_REPLAY      = 0;
@@ -103,9 +118,12 @@ module femc_tb_latency
 
     longint        flip_cycle  [256][$];
     class_counts_t flip_counts [256][$];
+    longint        flip_late   [256][$];
     longint        last_take   [256];
     class_counts_t class_total = '0;
     int            class_previous = -1;
+    longint        late_total = 0;
+    bit            late_previous = 1'b0;
     bit            trace;
 
     initial trace = $test$plusargs("latency_trace");
@@ -129,9 +147,11 @@ module femc_tb_latency
             foreach (flip_cycle[entry]) begin
                 flip_cycle[entry].delete();
                 flip_counts[entry].delete();
+                flip_late[entry].delete();
                 last_take[entry] = -10;
             end
             class_previous = -1;
+            late_previous  = 1'b0;
         end else begin
             // flips decided in the cycle before
             if (s4_effect.valid && s4_effect.event_wake) begin
@@ -146,11 +166,13 @@ module femc_tb_latency
                     wake_in_flight++;
                     if (wake_worst < 0) wake_worst = 0;
                     if (wake_raw_worst < 0) wake_raw_worst = 0;
+                    if (wake_kept_worst < 0) wake_kept_worst = 0;
                 end else begin
                     counts = class_total;
                     if (class_previous >= 0) counts[class_previous] = counts[class_previous] - 1;
                     flip_cycle[entry].push_back(flip);
                     flip_counts[entry].push_back(counts);
+                    flip_late[entry].push_back(late_total - (late_previous ? 1 : 0));
                 end
             end
 
@@ -159,20 +181,31 @@ module femc_tb_latency
                 int entry;
                 entry = int'(replay_request.entry);
                 while (flip_cycle[entry].size() != 0) begin
+                    longint        flip;
                     longint        raw;
                     longint        bounded;
+                    longint        late;
+                    longint        kept;
                     class_counts_t counts;
                     class_counts_t start;
-                    raw   = cycle - flip_cycle[entry].pop_front();
+                    flip  = flip_cycle[entry].pop_front();
+                    raw   = cycle - flip;
                     start = flip_counts[entry].pop_front();
+                    late  = late_total - flip_late[entry].pop_front();
+                    kept  = raw - late;
                     for (int index = 0; index < CLASSES; index++) begin
                         counts[index] = class_total[index] - start[index];
                     end
                     bounded = counts[NO_REPLAY];
                     if (trace) begin
-                        $display("LATENCY %m cycle %0d wake of entry %0d: %0d cycles, %0d bounded (%s)",
-                                 cycle, entry, raw, bounded, split_text(counts));
+                        $display("LATENCY %m cycle %0d wake of entry %0d: %0d cycles, %0d bounded, %0d late (%s)",
+                                 cycle, entry, raw, bounded, late, split_text(counts));
                     end
+                    if (late != 0) begin
+                        $display("latency: %m cycle %0d wake of entry %0d: %0d cycles, %0d of them with a link partner beyond its budget, %0d within the budgets",
+                                 cycle, entry, raw, late, kept);
+                    end
+                    if (kept > wake_kept_worst) wake_kept_worst = int'(kept);
                     if (raw > wake_raw_worst) begin
                         wake_raw_worst = int'(raw);
                         wake_raw_where = $sformatf("%m cycle %0d entry %0d (%s)", cycle, entry,
@@ -200,6 +233,16 @@ module femc_tb_latency
             else if (!write_available)     class_previous = SHORT_WRITE;
             else                           class_previous = LOST_OTHER;
             class_total[class_previous] = class_total[class_previous] + 1;
+
+            case (class_previous)
+                SHORT_RESPONSE: late_previous = femc_tb.response_late[0] || femc_tb.response_late[1] ||
+                                                femc_tb.response_late[2] || femc_tb.response_late[3];
+                SHORT_READ:     late_previous = femc_tb.read_late[bank];
+                SHORT_TRACKER:  late_previous = femc_tb.return_late[bank];
+                SHORT_WRITE:    late_previous = femc_tb.write_late[bank];
+                default:        late_previous = 1'b0;
+            endcase
+            if (late_previous) late_total++;
         end
     end
 
@@ -327,6 +370,7 @@ module femc_tb_latency
                 if (wake_raw_where != "") $display("latency: longest wake in %s", wake_raw_where);
                 $display("FIGURE wake_to_replay_cycles %0d", wake_worst);
                 $display("FIGURE wake_to_replay_raw_cycles %0d", wake_raw_worst);
+                $display("FIGURE wake_to_replay_in_budget_cycles %0d", wake_kept_worst);
             end
             if (tag_worst >= 0) begin
                 $display("FIGURE tag_decision_cycles %0d", tag_worst);

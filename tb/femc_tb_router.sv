@@ -22,17 +22,21 @@ module femc_tb_router #(
 
     output int           errors,
     output int           credits,
-    output longint       sent
+    output longint       sent,
+    output logic         credit_late
 );
 
     localparam int REQUEST_CREDITS  = 16;
     localparam int RESPONSE_CREDITS = 16;
     localparam int QUIET_CYCLES     = 16;
+    // the router's share of the response credit loop (specification, 10.3)
+    localparam int CREDIT_BUDGET    = 13;
 
     logic [127:0] queue [$];
     int           quiet;
     int           controller_credits;
     int           credits_due;
+    longint       owed_since [$];
     longint       now = 0;
 
     function automatic void push(input logic [127:0] flit);
@@ -113,11 +117,15 @@ module femc_tb_router #(
     // Responses from the controller
     // ------------------------------------------------------------------------
 
+    // A credit owed for longer than the budget marks the router late in
+    // the next cycle, until it is returned.
     always @(posedge clk) begin
         if (!rst_n) begin
             rsp_credit         <= 1'b0;
             controller_credits <= RESPONSE_CREDITS;
             credits_due        <= 0;
+            credit_late        <= 1'b0;
+            owed_since.delete();
             if (pin_rst_n && rsp_valid) report("response arrived while the router is in reset");
         end else begin
             int holding;
@@ -128,16 +136,19 @@ module femc_tb_router #(
                 if (holding == 0) report("response sent without a credit");
                 else holding--;
                 due++;
+                owed_since.push_back(now);
             end
             if (quiet == 0 && !hold_credits && credits_due > 0) begin
                 rsp_credit <= 1'b1;
                 due--;
                 holding++;
+                void'(owed_since.pop_front());
             end else begin
                 rsp_credit <= 1'b0;
             end
             controller_credits <= holding;
             credits_due        <= due;
+            credit_late        <= owed_since.size() != 0 && now + 1 - owed_since[0] > CREDIT_BUDGET;
         end
     end
 

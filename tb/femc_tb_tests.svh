@@ -2701,7 +2701,10 @@
     // flip, so that the woken waiter reaches the entry mux with new input
     // behind it and, after its fourth loss, meets a held write slot or a
     // resource that has run out. Each case is swept over the number of
-    // requests ahead of the flip, one count per bank.
+    // requests ahead of the flip, one count per bank. The resources run out
+    // only because the testbench's partners are held beyond their budgets,
+    // and the latency monitor counts the cycles that this costs a wake as
+    // late.
     bit [39:0] held_word [BANKS];
 
     function automatic void hold_filler(int bank, bit [3:0] opcode, int index);
@@ -2751,14 +2754,18 @@
 
         // With every port's response credits withheld a slice takes about
         // 40 STOREs before its response slots run out.
-        hold_round("response slots short", 30, OP_STORE, 40, 1'b0, 150);
+        hold_round("response slots short, the routers withhold credits 150 cycles against a budget of 13",
+                   30, OP_STORE, 40, 1'b0, 150);
 
         dram_credit_delay = 80;
-        hold_round("read credits short", 8, OP_LOAD, 24, 1'b0);
-        hold_round("write credits short", 5, OP_STORE, 24, 1'b0);
+        hold_round("read credits short, the DRAM returns credits after 80 cycles against a budget of 10",
+                   8, OP_LOAD, 24, 1'b0);
+        hold_round("write credits short, the DRAM returns credits after 80 cycles against a budget of 10",
+                   5, OP_STORE, 24, 1'b0);
         dram_credit_delay = 3;
 
         set_latency(200);
-        hold_round("tracker entries short", 70, OP_LOAD, 24, 1'b0);
+        hold_round("tracker entries short, DRAM round trip of 200 cycles against a budget of 64",
+                   70, OP_LOAD, 24, 1'b0);
         set_latency(24);
     endtask
