@@ -44,9 +44,10 @@ eco-files: $(ECO_FILELIST)
 # Raw wake check on a bad input
 # ----------------------------------------------------------------------------
 # A copy of the patched sources with a loss limit of 12 must fail
-# barrier_hotspot on the raw wake-to-replay check. The target passes only
-# when that run ends with the check's failure, so a run that does not
-# compile or stops early fails it.
+# barrier_hotspot on the raw wake-to-replay check, both in the latency
+# monitor and at the DRAM pins, which is the check of the sign-off bench.
+# The target passes only when that run ends with both failures, so a run
+# that does not compile or stops early fails it.
 ECO_FAULT = $(ECO_ROOT)/fault/loss_limit
 
 eco-limit-fault: $(ECO_SOURCE)/stamp
@@ -59,5 +60,7 @@ eco-limit-fault: $(ECO_SOURCE)/stamp
 	! $(MAKE) --no-print-directory sim-4state SIM_4STATE_FILELIST=$(ECO_FAULT)/files.f \
 	    SIM_BUILD=$(ECO_FAULT)/runs SIM_4STATE_TESTS=barrier_hotspot SIM_THREADS=2
 	grep -E '^FIGURE wake_to_replay(_raw)?_cycles' $(ECO_FAULT)/runs/barrier_hotspot.4state.log
+	grep -E '^barrier words: ' $(ECO_FAULT)/runs/barrier_hotspot.4state.log
 	grep -E '^BENCH FAIL latency' $(ECO_FAULT)/runs/barrier_hotspot.4state.log
 	grep -q 'within the budgets (limit 7)' $(ECO_FAULT)/runs/barrier_hotspot.4state.log
+	grep -q 'at the DRAM pins (limit 7)' $(ECO_FAULT)/runs/barrier_hotspot.4state.log

@@ -8,7 +8,7 @@
  
      input logic        replay_valid,
      input logic        replay_take,
-@@ -86,16 +87,15 @@
+@@ -87,16 +88,15 @@
  
      // A flip is seen in S4, one cycle after its decision in S3. Every cycle
      // falls in one class below, and the classes of the cycles from a flip
@@ -31,7 +31,7 @@
      localparam int CLASSES = 10;
  
      localparam int NO_REPLAY      = 0;
-@@ -212,9 +212,9 @@
+@@ -218,9 +218,9 @@
                                                     split_text(counts));
                      end
                      if (bounded > wake_worst) wake_worst = int'(bounded);
@@ -44,7 +44,7 @@
                      end
                  end
                  last_take[entry] = cycle;
-@@ -253,9 +253,9 @@
+@@ -259,9 +259,9 @@
      // Counted from the cycle a request is in the input register to its
      // decision in S3. Cycles spent behind older requests in the input
      // buffer, at its head without a credit, slot or tracker entry, or lost
@@ -57,7 +57,7 @@
      typedef struct {
          longint      arrival;
          logic [15:0] tag;
-@@ -339,7 +339,7 @@
+@@ -345,7 +345,7 @@
                      head_lost     = 0;
                  end else if (!link_ready || !resources_ok) begin
                      head_flow++;
@@ -66,7 +66,7 @@
                      head_lost++;
                  end
              end else if (input_valid) begin
-@@ -401,6 +401,7 @@
+@@ -407,6 +407,7 @@
      .write_available    (write_available),
      .write_slot_hold    (write_slot_hold),
      .fill_take          (fill_take),
@@ -74,3 +74,25 @@
      .replay_valid       (replay_valid),
      .replay_take        (replay_take),
      .replay_request     (replay_request),
+--- a/tb/femc_tb_tests.svh
++++ b/tb/femc_tb_tests.svh
+@@ -2703,6 +2703,7 @@
+ 
+     task automatic check_pin_wakes();
+         int unmatched;
++        int limit;
+         pin_worst = -1;
+         foreach (pin_wakes[index]) begin
+             if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
+@@ -2713,6 +2714,11 @@
+             fail("no wake of a barrier word seen at the DRAM pins");
+             return;
+         end
++        if (!$value$plusargs("wake_replay_bound=%d", limit)) limit = 7;
++        if (pin_worst > limit) begin
++            fail($sformatf("raw wake-to-replay count of %0d cycles at the DRAM pins (limit %0d)",
++                           pin_worst, limit));
++        end
+         if (!slice_monitors) begin
+             $display("FIGURE wake_to_replay_raw_cycles %0d", pin_worst);
+             return;

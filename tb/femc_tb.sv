@@ -397,6 +397,48 @@ module femc_tb;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Wakes seen at the DRAM pins
+    // ------------------------------------------------------------------------
+
+    // A run names words on which a LOAD_FE always parks before the STORE_EF
+    // that flips them. The STORE_EF writes the word two cycles after its
+    // decision in S3, and the woken LOAD_FE reads it four cycles after it
+    // passes the entry mux, so the raw wake-to-replay count is the gap
+    // between the two commands less two. No signal inside the design is
+    // read, so the count holds on a netlist too.
+    bit           pin_watched [bit [36:0]];
+    longint       pin_write   [bit [36:0]];
+    wake_record_t pin_wakes   [$];
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            pin_write.delete();
+        end else begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bit [36:0] written;
+                bit [36:0] read;
+                written = {bank[1:0], dram_wr_addr[bank]};
+                read    = {bank[1:0], dram_rd_addr[bank]};
+                if (dram_wr_valid[bank] === 1'b1 && !dram_wr_meta[bank] && pin_watched.exists(written)) begin
+                    pin_write[written] = cycle;
+                end
+                if (dram_rd_valid[bank] === 1'b1 && !dram_rd_meta[bank] && pin_write.exists(read)) begin
+                    wake_record_t wake;
+                    wake.bank = bank;
+                    wake.flip = pin_write[read] - 2;
+                    wake.raw  = int'(cycle - pin_write[read] - 2);
+                    pin_wakes.push_back(wake);
+                    pin_write.delete(read);
+                end
+            end
+        end
+    end
+
+    function automatic void pin_watch(int bank, bit [39:0] address);
+        pin_watched[{bank[1:0], key_of(address)}] = 1'b1;
+    endfunction
+
     function automatic void note_request(int port, bit [127:0] flit);
         bit [15:0] tag;
         int        id;

@@ -68,6 +68,7 @@ module femc_tb_latency
         for (int index = 0; index + 6 < path.len(); index++) begin
             if (path.substr(index, index + 5) == "u_bank") bank = path.getc(index + 6) - "0";
         end
+        femc_tb_pkg::slice_monitors = 1'b1;
     end
 
     longint cycle = 0;
@@ -188,6 +189,7 @@ module femc_tb_latency
                     longint        kept;
                     class_counts_t counts;
                     class_counts_t start;
+                    femc_tb_pkg::wake_record_t record;
                     flip  = flip_cycle[entry].pop_front();
                     raw   = cycle - flip;
                     start = flip_counts[entry].pop_front();
@@ -205,6 +207,10 @@ module femc_tb_latency
                         $display("latency: %m cycle %0d wake of entry %0d: %0d cycles, %0d of them with a link partner beyond its budget, %0d within the budgets",
                                  cycle, entry, raw, late, kept);
                     end
+                    record.bank = bank;
+                    record.flip = flip;
+                    record.raw  = int'(raw);
+                    femc_tb_pkg::monitor_wakes.push_back(record);
                     if (kept > wake_kept_worst) wake_kept_worst = int'(kept);
                     if (raw > wake_raw_worst) begin
                         wake_raw_worst = int'(raw);

@@ -54,6 +54,22 @@ package femc_tb_pkg;
     localparam bit [11:0] REG_ERR_ADDR_HI = 12'h010;
     localparam bit [31:0] ID_VALUE        = 32'h4645_4D43;
 
+    // ========================================================================
+    // Figures of the slice monitors
+    // ========================================================================
+
+    // The monitors read signals inside the slices and are compiled only for
+    // the project's own runs. Tests use these figures only when a monitor
+    // has set slice_monitors.
+    typedef struct {
+        int     bank;
+        longint flip;
+        int     raw;
+    } wake_record_t;
+
+    bit           slice_monitors = 1'b0;
+    wake_record_t monitor_wakes [$];
+
     // scoreboard modes: predicted by the model, or checked by the test
     typedef enum int {EXACT, FREE} mode_t;
 

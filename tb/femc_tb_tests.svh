@@ -2663,6 +2663,7 @@
         for (int bank = 0; bank < BANKS; bank++) begin
             barrier_line[bank] = line_at(fresh_set(bank), 1);
             prewarm(bank, bank, barrier_line[bank]);
+            for (int port = 0; port < PORTS; port++) pin_watch(bank, barrier_word(port, bank));
             foreach (miss_set[bank][index]) miss_set[bank][index] = fresh_set(bank);
             miss_serial[bank] = 0;
             for (int port = 0; port < PORTS; port++) steps[port][bank] = 0;
@@ -2690,6 +2691,49 @@
         for (int bank = 0; bank < BANKS; bank++) begin
             check_same_values(shared_readers[bank], shared_written[bank],
                               $sformatf("shared barrier word of bank %0d", bank));
+        end
+        check_pin_wakes();
+    endtask
+
+    // The sign-off bench has no latency monitor, so it takes the raw figure
+    // from the wakes of the ports' own barrier words at the DRAM pins. With
+    // the monitor compiled, each of those wakes must be one that the
+    // monitor ended with the same flip cycle and raw count.
+    int pin_worst;
+
+    task automatic check_pin_wakes();
+        int unmatched;
+        pin_worst = -1;
+        foreach (pin_wakes[index]) begin
+            if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
+        end
+        $display("barrier words: %0d wakes seen at the DRAM pins, raw worst %0d cycles",
+                 pin_wakes.size(), pin_worst);
+        if (pin_wakes.size() == 0) begin
+            fail("no wake of a barrier word seen at the DRAM pins");
+            return;
+        end
+        if (!slice_monitors) begin
+            $display("FIGURE wake_to_replay_raw_cycles %0d", pin_worst);
+            return;
+        end
+        $display("FIGURE wake_to_replay_pin_cycles %0d", pin_worst);
+        unmatched = 0;
+        foreach (pin_wakes[index]) begin
+            bit found;
+            found = 1'b0;
+            foreach (monitor_wakes[other]) begin
+                if (monitor_wakes[other].bank == pin_wakes[index].bank &&
+                    monitor_wakes[other].flip == pin_wakes[index].flip &&
+                    monitor_wakes[other].raw == pin_wakes[index].raw) found = 1'b1;
+            end
+            if (!found) begin
+                unmatched++;
+                if (unmatched <= 5) begin
+                    fail($sformatf("wake in bank %0d after the flip of cycle %0d, %0d cycles at the DRAM pins, not counted so by the latency monitor",
+                                   pin_wakes[index].bank, pin_wakes[index].flip, pin_wakes[index].raw));
+                end
+            end
         end
     endtask
 
