@@ -226,6 +226,11 @@ module femc_tb_latency
                 last_take[entry] = cycle;
             end
 
+            // passes of the entry mux
+            if (input_take)  femc_tb_pkg::entries_taken[0]++;
+            if (replay_take) femc_tb_pkg::entries_taken[1]++;
+            if (fill_take)   femc_tb_pkg::entries_taken[2]++;
+
             // class of this cycle
             if (!replay_valid)             class_previous = NO_REPLAY;
             else if (replay_take)          class_previous = REPLAY_TAKEN;

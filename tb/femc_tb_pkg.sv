@@ -68,6 +68,8 @@ package femc_tb_pkg;
     } wake_record_t;
 
     bit           slice_monitors = 1'b0;
+    // entry-mux passes of the four slices: new input, replays, fill returns
+    longint       entries_taken [3] = '{0, 0, 0};
     wake_record_t monitor_wakes [$];
 
     // scoreboard modes: predicted by the model, or checked by the test

@@ -117,6 +117,10 @@
         return total;
     endfunction
 
+    // entry-mux passes of the four slices over the last measured stream
+    longint window_entries [3];
+    longint window_cycles;
+
     // Requests accepted per cycle while the queued stream drains, between
     // the first and last tenth of it so that ramp-up and tail are left out.
     task automatic measure_rate(longint queued, output real rate);
@@ -126,15 +130,19 @@
         longint start_cycle;
         longint end_cycle;
         longint limit;
+        longint first_entries [3];
         base      = sent_total();
         low_mark  = base + queued / 10;
         high_mark = base + queued - queued / 10;
         limit     = cycle + 20 * queued + 2000;
         while (sent_total() < low_mark && cycle < limit) @(posedge core_clk);
-        start_cycle = cycle;
-        low_mark    = sent_total();
+        start_cycle   = cycle;
+        low_mark      = sent_total();
+        first_entries = entries_taken;
         while (sent_total() < high_mark && cycle < limit) @(posedge core_clk);
         end_cycle = cycle;
+        foreach (window_entries[index]) window_entries[index] = entries_taken[index] - first_entries[index];
+        window_cycles = end_cycle - start_cycle;
         if (cycle >= limit || end_cycle == start_cycle) begin
             fail($sformatf("%s: stream of %0d requests did not drain", phase_name, queued));
             rate = 0.0;
@@ -2539,6 +2547,15 @@
         end
         measure_rate(count, rate);
         $display("FIGURE random_requests_per_cycle %0.3f", rate);
+        if (slice_monitors && window_cycles > 0) begin
+            $display("pipeline entries per cycle: %0.3f new input, %0.3f replays, %0.3f fill returns",
+                     real'(window_entries[0]) / real'(window_cycles),
+                     real'(window_entries[1]) / real'(window_cycles),
+                     real'(window_entries[2]) / real'(window_cycles));
+            $display("FIGURE random_pipeline_entries_per_cycle %0.3f",
+                     real'(window_entries[0] + window_entries[1] + window_entries[2]) /
+                     real'(window_cycles));
+        end
         if (rate < 2.8) fail($sformatf("random addresses at %0.3f requests per cycle", rate));
         for (int port = 0; port < PORTS; port++) begin
             while (pairs[port].size() > 0) begin
