@@ -1669,6 +1669,13 @@ the four-state simulator without the monitors ``barrier_hotspot`` takes
 3,257 cycles and 0.9 s, against 83,478 cycles and 12.4 s for the twelve
 runs of the base description. ``fabric_reset`` takes 2,484 cycles.
 
+The sign-off command's design check (``--only design``) passed all 14 of
+its items on the base configuration with the changed bench, and on a trial
+configuration in the build folder with the files above and
+``barrier_hotspot`` in place of ``fabric_reset``. Its items include the
+count of runs and the places where the bench reaches inside the design,
+none in both. The trial configuration was not kept.
+
 11.7 Check on a bad input
 -------------------------
 
