@@ -1,6 +1,6 @@
 --- a/tb/femc_tb_latency.sv
 +++ b/tb/femc_tb_latency.sv
-@@ -41,6 +41,7 @@
+@@ -42,6 +42,7 @@
      input logic        write_available,
      input logic        write_slot_hold,
      input logic        fill_take,
@@ -8,7 +8,7 @@
  
      input logic        replay_valid,
      input logic        replay_take,
-@@ -76,11 +77,9 @@
+@@ -87,16 +88,15 @@
  
      // A flip is seen in S4, one cycle after its decision in S3. Every cycle
      // falls in one class below, and the classes of the cycles from a flip
@@ -17,26 +17,34 @@
 -    // replay waits there belongs to the mux's priority (new input and fill
 -    // returns first in the base revision, then older replays) or to a
 -    // resource that the replay lacks, and is left out.
-+    // to its replay add up to the raw count, which the replay-priority
-+    // revision holds to the limit. The bounded count, printed beside it,
-+    // takes only the cycles in which no replay is at the entry mux.
++    // to its replay add up to the raw count. The bounded count, printed
++    // beside it, takes only the cycles in which no replay is at the entry
++    // mux.
+     //
+     // A cycle in which the replay lacks a response slot, a command credit or
+     // a tracker entry while the link partner that returns it is beyond its
+-    // budget is also counted apart, as late. The raw count less those
+-    // cycles is the count within the budgets.
++    // budget is counted apart, as late. The limit judges the raw count less
++    // those cycles, which is the raw count itself while every partner keeps
++    // to its budget.
      localparam int CLASSES = 10;
  
      localparam int NO_REPLAY      = 0;
-@@ -179,9 +178,9 @@
+@@ -218,9 +218,9 @@
                                                     split_text(counts));
                      end
                      if (bounded > wake_worst) wake_worst = int'(bounded);
 -                    if (bounded > wake_bound) begin
 -                        violation($sformatf("entry %0d replayed %0d cycles after its flip, %0d of them bounded (limit %0d): %s",
 -                                            entry, raw, bounded, wake_bound, split_text(counts)));
-+                    if (raw > wake_bound) begin
-+                        violation($sformatf("entry %0d replayed %0d cycles after its flip (limit %0d): %s",
-+                                            entry, raw, wake_bound, split_text(counts)));
++                    if (kept > wake_bound) begin
++                        violation($sformatf("entry %0d replayed %0d cycles after its flip, %0d of them late, %0d within the budgets (limit %0d): %s",
++                                            entry, raw, late, kept, wake_bound, split_text(counts)));
                      end
                  end
                  last_take[entry] = cycle;
-@@ -210,9 +209,9 @@
+@@ -264,9 +264,9 @@
      // Counted from the cycle a request is in the input register to its
      // decision in S3. Cycles spent behind older requests in the input
      // buffer, at its head without a credit, slot or tracker entry, or lost
@@ -49,7 +57,7 @@
      typedef struct {
          longint      arrival;
          logic [15:0] tag;
-@@ -296,7 +295,7 @@
+@@ -350,7 +350,7 @@
                      head_lost     = 0;
                  end else if (!link_ready || !resources_ok) begin
                      head_flow++;
@@ -58,7 +66,7 @@
                      head_lost++;
                  end
              end else if (input_valid) begin
-@@ -357,6 +356,7 @@
+@@ -412,6 +412,7 @@
      .write_available    (write_available),
      .write_slot_hold    (write_slot_hold),
      .fill_take          (fill_take),
@@ -66,3 +74,37 @@
      .replay_valid       (replay_valid),
      .replay_take        (replay_take),
      .replay_request     (replay_request),
+--- a/tb/femc_tb_tests.svh
++++ b/tb/femc_tb_tests.svh
+@@ -2556,7 +2556,10 @@
+                      real'(window_entries[0] + window_entries[1] + window_entries[2]) /
+                      real'(window_cycles));
+         end
+-        if (rate < 2.8) fail($sformatf("random addresses at %0.3f requests per cycle", rate));
++        // Replays and their fills take entry-mux cycles during the stream in
++        // this revision, so the floor sits about 18% under its measured
++        // 2.42, as 2.8 does under the base revision's 3.41.
++        if (rate < 2.0) fail($sformatf("random addresses at %0.3f requests per cycle", rate));
+         for (int port = 0; port < PORTS; port++) begin
+             while (pairs[port].size() > 0) begin
+                 loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
+@@ -2720,6 +2723,7 @@
+ 
+     task automatic check_pin_wakes();
+         int unmatched;
++        int limit;
+         pin_worst = -1;
+         foreach (pin_wakes[index]) begin
+             if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
+@@ -2730,6 +2734,11 @@
+             fail("no wake of a barrier word seen at the DRAM pins");
+             return;
+         end
++        if (!$value$plusargs("wake_replay_bound=%d", limit)) limit = 7;
++        if (pin_worst > limit) begin
++            fail($sformatf("raw wake-to-replay count of %0d cycles at the DRAM pins (limit %0d)",
++                           pin_worst, limit));
++        end
+         if (!slice_monitors) begin
+             $display("FIGURE wake_to_replay_raw_cycles %0d", pin_worst);
+             return;

@@ -215,6 +215,12 @@ module femc_tb;
     int     router_credits[PORTS];
     longint router_sent   [PORTS];
     int     dram_errors   [BANKS];
+
+    // partners beyond their budgets, for the latency monitor
+    logic   response_late [PORTS];
+    logic   read_late     [BANKS];
+    logic   write_late    [BANKS];
+    logic   return_late   [BANKS];
     int     ahb_errors;
 
     always @(posedge core_clk) begin
@@ -239,7 +245,8 @@ module femc_tb;
             .rsp_credit   (net_rsp_credit[index]),
             .errors       (router_errors[index]),
             .credits      (router_credits[index]),
-            .sent         (router_sent[index])
+            .sent         (router_sent[index]),
+            .credit_late  (response_late[index])
         );
 
         femc_tb_dram #(.BANK(index)) u_dram (
@@ -263,7 +270,10 @@ module femc_tb;
             .ret_id            (dram_ret_id[index]),
             .ret_data          (dram_ret_data[index]),
             .ret_credit        (dram_ret_credit[index]),
-            .errors            (dram_errors[index])
+            .errors            (dram_errors[index]),
+            .read_late         (read_late[index]),
+            .write_late        (write_late[index]),
+            .return_late       (return_late[index])
         );
     end
 
@@ -386,6 +396,48 @@ module femc_tb;
             fail("unknown AHB response");
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Wakes seen at the DRAM pins
+    // ------------------------------------------------------------------------
+
+    // A run names words on which a LOAD_FE always parks before the STORE_EF
+    // that flips them. The STORE_EF writes the word two cycles after its
+    // decision in S3, and the woken LOAD_FE reads it four cycles after it
+    // passes the entry mux, so the raw wake-to-replay count is the gap
+    // between the two commands less two. No signal inside the design is
+    // read, so the count holds on a netlist too.
+    bit           pin_watched [bit [36:0]];
+    longint       pin_write   [bit [36:0]];
+    wake_record_t pin_wakes   [$];
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            pin_write.delete();
+        end else begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bit [36:0] written;
+                bit [36:0] read;
+                written = {bank[1:0], dram_wr_addr[bank]};
+                read    = {bank[1:0], dram_rd_addr[bank]};
+                if (dram_wr_valid[bank] === 1'b1 && !dram_wr_meta[bank] && pin_watched.exists(written)) begin
+                    pin_write[written] = cycle;
+                end
+                if (dram_rd_valid[bank] === 1'b1 && !dram_rd_meta[bank] && pin_write.exists(read)) begin
+                    wake_record_t wake;
+                    wake.bank = bank;
+                    wake.flip = pin_write[read] - 2;
+                    wake.raw  = int'(cycle - pin_write[read] - 2);
+                    pin_wakes.push_back(wake);
+                    pin_write.delete(read);
+                end
+            end
+        end
+    end
+
+    function automatic void pin_watch(int bank, bit [39:0] address);
+        pin_watched[{bank[1:0], key_of(address)}] = 1'b1;
+    endfunction
 
     function automatic void note_request(int port, bit [127:0] flit);
         bit [15:0] tag;

@@ -117,6 +117,10 @@
         return total;
     endfunction
 
+    // entry-mux passes of the four slices over the last measured stream
+    longint window_entries [3];
+    longint window_cycles;
+
     // Requests accepted per cycle while the queued stream drains, between
     // the first and last tenth of it so that ramp-up and tail are left out.
     task automatic measure_rate(longint queued, output real rate);
@@ -126,15 +130,19 @@
         longint start_cycle;
         longint end_cycle;
         longint limit;
+        longint first_entries [3];
         base      = sent_total();
         low_mark  = base + queued / 10;
         high_mark = base + queued - queued / 10;
         limit     = cycle + 20 * queued + 2000;
         while (sent_total() < low_mark && cycle < limit) @(posedge core_clk);
-        start_cycle = cycle;
-        low_mark    = sent_total();
+        start_cycle   = cycle;
+        low_mark      = sent_total();
+        first_entries = entries_taken;
         while (sent_total() < high_mark && cycle < limit) @(posedge core_clk);
         end_cycle = cycle;
+        foreach (window_entries[index]) window_entries[index] = entries_taken[index] - first_entries[index];
+        window_cycles = end_cycle - start_cycle;
         if (cycle >= limit || end_cycle == start_cycle) begin
             fail($sformatf("%s: stream of %0d requests did not drain", phase_name, queued));
             rate = 0.0;
@@ -2539,6 +2547,15 @@
         end
         measure_rate(count, rate);
         $display("FIGURE random_requests_per_cycle %0.3f", rate);
+        if (slice_monitors && window_cycles > 0) begin
+            $display("pipeline entries per cycle: %0.3f new input, %0.3f replays, %0.3f fill returns",
+                     real'(window_entries[0]) / real'(window_cycles),
+                     real'(window_entries[1]) / real'(window_cycles),
+                     real'(window_entries[2]) / real'(window_cycles));
+            $display("FIGURE random_pipeline_entries_per_cycle %0.3f",
+                     real'(window_entries[0] + window_entries[1] + window_entries[2]) /
+                     real'(window_cycles));
+        end
         if (rate < 2.8) fail($sformatf("random addresses at %0.3f requests per cycle", rate));
         for (int port = 0; port < PORTS; port++) begin
             while (pairs[port].size() > 0) begin
@@ -2663,6 +2680,7 @@
         for (int bank = 0; bank < BANKS; bank++) begin
             barrier_line[bank] = line_at(fresh_set(bank), 1);
             prewarm(bank, bank, barrier_line[bank]);
+            for (int port = 0; port < PORTS; port++) pin_watch(bank, barrier_word(port, bank));
             foreach (miss_set[bank][index]) miss_set[bank][index] = fresh_set(bank);
             miss_serial[bank] = 0;
             for (int port = 0; port < PORTS; port++) steps[port][bank] = 0;
@@ -2691,6 +2709,49 @@
             check_same_values(shared_readers[bank], shared_written[bank],
                               $sformatf("shared barrier word of bank %0d", bank));
         end
+        check_pin_wakes();
+    endtask
+
+    // The sign-off bench has no latency monitor, so it takes the raw figure
+    // from the wakes of the ports' own barrier words at the DRAM pins. With
+    // the monitor compiled, each of those wakes must be one that the
+    // monitor ended with the same flip cycle and raw count.
+    int pin_worst;
+
+    task automatic check_pin_wakes();
+        int unmatched;
+        pin_worst = -1;
+        foreach (pin_wakes[index]) begin
+            if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
+        end
+        $display("barrier words: %0d wakes seen at the DRAM pins, raw worst %0d cycles",
+                 pin_wakes.size(), pin_worst);
+        if (pin_wakes.size() == 0) begin
+            fail("no wake of a barrier word seen at the DRAM pins");
+            return;
+        end
+        if (!slice_monitors) begin
+            $display("FIGURE wake_to_replay_raw_cycles %0d", pin_worst);
+            return;
+        end
+        $display("FIGURE wake_to_replay_pin_cycles %0d", pin_worst);
+        unmatched = 0;
+        foreach (pin_wakes[index]) begin
+            bit found;
+            found = 1'b0;
+            foreach (monitor_wakes[other]) begin
+                if (monitor_wakes[other].bank == pin_wakes[index].bank &&
+                    monitor_wakes[other].flip == pin_wakes[index].flip &&
+                    monitor_wakes[other].raw == pin_wakes[index].raw) found = 1'b1;
+            end
+            if (!found) begin
+                unmatched++;
+                if (unmatched <= 5) begin
+                    fail($sformatf("wake in bank %0d after the flip of cycle %0d, %0d cycles at the DRAM pins, not counted so by the latency monitor",
+                                   pin_wakes[index].bank, pin_wakes[index].flip, pin_wakes[index].raw));
+                end
+            end
+        end
     endtask
 
     // ========================================================================
@@ -2701,7 +2762,10 @@
     // flip, so that the woken waiter reaches the entry mux with new input
     // behind it and, after its fourth loss, meets a held write slot or a
     // resource that has run out. Each case is swept over the number of
-    // requests ahead of the flip, one count per bank.
+    // requests ahead of the flip, one count per bank. The resources run out
+    // only because the testbench's partners are held beyond their budgets,
+    // and the latency monitor counts the cycles that this costs a wake as
+    // late.
     bit [39:0] held_word [BANKS];
 
     function automatic void hold_filler(int bank, bit [3:0] opcode, int index);
@@ -2751,14 +2815,18 @@
 
         // With every port's response credits withheld a slice takes about
         // 40 STOREs before its response slots run out.
-        hold_round("response slots short", 30, OP_STORE, 40, 1'b0, 150);
+        hold_round("response slots short, the routers withhold credits 150 cycles against a budget of 13",
+                   30, OP_STORE, 40, 1'b0, 150);
 
         dram_credit_delay = 80;
-        hold_round("read credits short", 8, OP_LOAD, 24, 1'b0);
-        hold_round("write credits short", 5, OP_STORE, 24, 1'b0);
+        hold_round("read credits short, the DRAM returns credits after 80 cycles against a budget of 10",
+                   8, OP_LOAD, 24, 1'b0);
+        hold_round("write credits short, the DRAM returns credits after 80 cycles against a budget of 10",
+                   5, OP_STORE, 24, 1'b0);
         dram_credit_delay = 3;
 
         set_latency(200);
-        hold_round("tracker entries short", 70, OP_LOAD, 24, 1'b0);
+        hold_round("tracker entries short, DRAM round trip of 200 cycles against a budget of 64",
+                   70, OP_LOAD, 24, 1'b0);
         set_latency(24);
     endtask
