@@ -425,6 +425,32 @@ and the reset register at each partition's pin). A flit that arrives during
 the controller's quiet cycles is accepted, and its credit is returned once
 the quiet cycles end.
 
+6.3 Credit and round-trip budgets
+---------------------------------
+
+The router and the DRAM controller must meet the budgets below, counted in
+core cycles at the block's pins. Within them the block runs at full rate,
+and the replay-priority revision keeps its wake-to-replay bound (section
+8.3). Beyond them the results stay correct, but the rate falls and a wake
+waits for each cycle that the partner is late.
+
+===================  ===============  ==============================================  ==========
+Budget               Partner          Counted                                         Cycles
+===================  ===============  ==============================================  ==========
+request credit       router           from a request credit to the flit that          12
+                                      spends it
+response credit      router           from a response flit to the credit that it      13
+                                      returns
+DRAM command credit  DRAM controller  from a read or write command to the credit      10
+                                      that it returns
+DRAM round trip      DRAM controller  from a read command to its return, as in        64 (53 ns)
+                                      section 7.3
+===================  ===============  ==============================================  ==========
+
+The request credit serves the rate alone. The specification derives the
+credit budgets as the partner's share of each credit loop and sizes the
+read tracker for the round trip (its sections 10.3 and 10.4).
+
 7 DRAM channels
 ===============
 
@@ -457,13 +483,13 @@ power-up the metadata of every line is whatever the DRAM holds. The
 testbench's DRAM model starts with every full/empty byte at 0 (all empty) and
 every word at 0 with check byte 0.
 
-7.3 Round-trip budget
----------------------
+7.3 Round trip
+--------------
 
 The loaded read round trip is counted from the cycle in which a read command
 is valid at the pins to the cycle in which its return is valid at the pins,
 leaving out cycles in which the DRAM controller holds no return credit. Its
-budget is 64 core cycles (53 ns). Results are correct at any round trip. The
+budget is given in section 6.3. Results are correct at any round trip. The
 throughput that a bank sustains at that budget is derived in the
 specification's section on sizes and margins.
 
@@ -570,8 +596,8 @@ replay priority   new input in every cycle, fill returns and sum   at most 7
 ================  ===============================================  ==============
 
 The base revision meets the limit only while no new input or fill return
-competes. The replay-priority figure holds within the credit budgets of
-section 6 and the round-trip budget of section 7.3, for a wake that the bank
+competes. The replay-priority figure holds while the router and the DRAM
+controller keep the budgets of section 6.3, for a wake that the bank
 confirms, as the specification's section 9.3 derives. Section 8.8 gives the
 rule as seen at the ports.
 
@@ -717,7 +743,7 @@ Let R be a request that flips a word, and W the first waiter that R wakes.
      - pipeline responses go first
 
 The bound holds while W's line stays in the tag cache, within the budgets of
-sections 6 and 7.3, and for a wake that the bank confirms. Every wake is
+section 6.3, and for a wake that the bank confirms. Every wake is
 confirmed unless flips come in five or more consecutive cycles and a forced
 replay lacks a credit, slot or tracker entry among them.
 
