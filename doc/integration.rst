@@ -67,9 +67,8 @@ north  M5     169   AHB-Lite (86), scan (79), clocks and resets (4)
 south         0     none
 =====  =====  ====  ===============================================================
 
-The supply pins are the M7 straps of section 11. The east edge holds 944
-pins, eight more than the specification's count of pins, because the DRAM
-read identifiers grew to 7 bits.
+The supply pins are the M7 straps of section 11. The 944 east pins carry
+the 7-bit read identifiers of the 80-entry read tracker.
 
 3.2 Bands
 ---------
@@ -258,10 +257,10 @@ The router must provide the following.
   stops taking requests once the responses for a withheld port fill its
   buffers, so a router that holds response credits until it can send requests
   would deadlock.
-* At full rate, a credit loop within the router's share: up to 12 cycles from
-  a request credit at its pins to the next flit that uses it, and up to 13
-  cycles from a response flit at its pins to the credit it returns. The
-  block's own part of each loop is counted from its registers in the
+* Request and response credits within the router's budgets of the
+  interface chapter (section 6.3), at which the block runs at full rate and
+  the replay-priority revision keeps its wake-to-replay bound. The block's
+  own part of each loop is counted from its registers in the
   specification's section on credit loops.
 
 Responses carry the request's 16-bit return tag and may leave in any order.
@@ -283,14 +282,15 @@ following.
 * A metadata store of one byte for each line, read and written by commands
   with the metadata flag. Its contents after power-up are whatever the DRAM
   holds, and software initializes the full/empty bits it relies on.
-* A loaded read round trip of at most 64 core cycles (53 ns), counted at the
-  block's pins and leaving out cycles without a return credit. Results are
-  correct at any round trip. Each bank uses 80 read identifiers (0 to 79,
-  7 bits), so that one read per cycle holds at the budget with the cycles
-  that an identifier is held inside the slice, as the specification
-  derives. A bank can have up to 80 reads outstanding, about 64 at the
-  budget and one read per cycle. A longer round trip lowers the rate in
-  proportion.
+* Command credits and a loaded read round trip within the DRAM
+  controller's budgets of the interface chapter (section 6.3), the round
+  trip counted at the block's pins and leaving out cycles without a return
+  credit. Results are correct at any round trip. Each bank uses 80 read
+  identifiers (0 to 79, 7 bits), so that one read per cycle holds at the
+  budget with the cycles that an identifier is held inside the slice, as
+  the specification derives. A bank can have up to 80 reads outstanding,
+  about 64 at the budget and one read per cycle. A longer round trip lowers
+  the rate in proportion.
 * A reset of its bank queues with the core domain (section 6).
 
 9 AHB-Lite master

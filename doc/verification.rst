@@ -1430,31 +1430,26 @@ without showing anything, which ``+latency_trace`` makes visible.
 ---------------------------------------
 
 The specification's section 9.3 derives the bound of 7 cycles with new
-input in every cycle and fill returns and sum writes competing, within the
-budgets of the credit loops (its section 10.3) and of the DRAM round trip
-(its section 10.4). Beyond them, it states, each missing credit or entry
-adds the cycles until the link partner returns one. The requirement judges
-the raw count with new input in every cycle and fill returns and sum
-writes competing, and names no partner that holds credits or data beyond
-those budgets. The interface chapter gives the credit counts (section 6)
-and the round trip (section 7.3), but not the credit budgets in cycles,
-which come from the specification's section 10.3.
+input in every cycle and fill returns and sum writes competing, while the
+link partners keep their budgets (interface chapter, section 6.3). Beyond
+them, it states, each missing credit or entry adds the cycles until the
+link partner returns one. The requirement judges the raw count with new
+input in every cycle and fill returns and sum writes competing, and names
+no partner that holds credits or data beyond those budgets.
 
 Each partner model marks the cycles in which it owes something for longer
 than its budget, as listed below with the cycles that ``replay_hold``
 holds it for.
 
-===========  ==========================================  =======  ===============  ============
-Partner      Owed                                        Budget   Source           Held in
-                                                                                   ``replay_hold``
-===========  ==========================================  =======  ===============  ============
-router       a response credit                           13       specification,   150
-                                                                  10.3
-DRAM model   a read or write command credit              10       specification,   80
-                                                                  10.3
-DRAM model   a read return, leaving out the cycles       64       interface, 7.3   200
+===========  ==========================================  =======  ============
+Partner      Owed                                        Budget   Held in
+                                                                  ``replay_hold``
+===========  ==========================================  =======  ============
+router       a response credit                           13       150
+DRAM model   a read or write command credit              10       80
+DRAM model   a read return, leaving out the cycles       64       200
              without a return credit
-===========  ==========================================  =======  ===============  ============
+===========  ==========================================  =======  ============
 
 The latency monitor counts a cycle of a wake as late when its class is a
 missing response slot and a router is late, or a missing DRAM read credit,
