@@ -88,6 +88,20 @@ first, new input second and a replay last. A source of lower priority is taken
 when those above it are idle or lack a resource. FETCH_ADD returns do not pass
 the entry mux (section 9).
 
+In the replay-priority revision the replay goes first once it is forced.
+A loss count (``replay_losses``, three bits) counts the cycles in which an
+offered replay is neither forced nor taken, and clears only in a cycle in
+which no replay is offered. A replay is forced while the count is 4
+(``REPLAY_LOSS_LIMIT``) or while R2 and the replay queue hold three
+waiters. A forced replay holds new input, and with it the request credit,
+passes the write slot of a waiting sum, and lets a fill return through
+only while no read-tracker entry is free. The response queue then sends
+the pipeline part ahead of the fetch-and-add answers. The specification
+gives the rule and its bound (section 9). The revision's RTL and testbench
+are kept as patches that make applies to a copy of the sources, and they
+pass every testbench run in the four-state simulator (verification
+chapter, section 11.4).
+
 3.2 Latencies
 -------------
 

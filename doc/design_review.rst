@@ -111,11 +111,15 @@ and in the four-state simulator, except where a row names a later run.
        revision the seven-cycle limit was reached with no margin.
      - serious
      - A wake-pending bit per entry with a picker, a four-entry replay queue,
-       a speculative head read in S3, a loss counter cleared only with the
-       queue empty, a forced replay that also beats a fill return, and flip
-       wakes ahead of fill and lock replays.
-     - ``+test=replay``, pipeline model
-     - passes in the base revision; the replay-priority case is not built yet
+       a speculative head read in S3, and flip wakes ahead of fill and lock
+       replays. In the replay-priority revision a loss count cleared only
+       when no replay is offered, a replay forced after four losses or by
+       three waiters in the replay path, and a forced replay that passes the
+       sum's write slot, beats a fill return while a tracker entry is free
+       and sends the pipeline's responses first.
+     - ``+test=replay``, pipeline model; ``+test=barrier_hotspot`` and
+       ``+test=replay_hold`` for the replay-priority revision
+     - passes in both revisions in the four-state simulator; replay-priority raw wake at most 6 cycles within the link budgets
    * - 10
      - Valid and dirty bits kept in the register files are unknown after
        reset, so a LOAD_FE in the first cycle compares unknown ways and a
