@@ -541,7 +541,8 @@ waited up to 413 cycles at the entry mux in the random run (490 in the
 two-state run of the 64-entry revision), and a burst of fill returns held a
 new request at the head of the input buffer for 64 cycles in the nack run,
 since a fill return always wins the entry mux. The replay-priority revision
-is to be judged on the raw count.
+is judged on the raw count less the cycles in which a link partner is
+beyond its budget (section 11.2).
 
 Each check was seen to fail once on a bound lowered by a plusarg. With
 ``+wake_replay_bound=1`` the replay run stops at cycle 319 on a waiter of
@@ -760,10 +761,16 @@ two-state run).
 
 The testbench does not cover the items below.
 
-* The replay-priority revision's case of flips at cycles 0 and 1 with a fill
-  return at cycle 6 (review finding 9) is not placed by a directed case. The
-  runs of section 11 give flips in consecutive cycles and fill returns on
-  the revised design, at times that the runs do not choose.
+* No run places a fill return against a forced replay of the
+  replay-priority revision on purpose, as in review finding 9's case of
+  flips at cycles 0 and 1 with a fill return at cycle 6. The replay run
+  places the flips, and ``barrier_hotspot`` brings fill returns at times
+  that it does not choose. In the revision's RTL such a fill return passes
+  only while every read-tracker entry is busy, and the assertion
+  ``replay_first_wins`` checks in every cycle of every run that no new
+  input, and no fill return while an entry is free, passes a forced
+  replay. The assertion failed the replay run on a copy, run from the
+  build folder, whose input ready ignored the forced replay.
 * The wake-to-replay and tag-cache decision latencies and the entry-mux
   costs are measured only by the simulation targets, because the sign-off
   command's testbench may not read signals inside the design. The
