@@ -425,8 +425,9 @@ Two revisions are delivered. They differ as listed below.
 Revision          Difference
 ================  ===========================================================
 base              new input always wins the entry mux over a replay
-replay priority   a replay wins after four consecutive losses, and then also
-                  beats a fill return
+replay priority   a replay wins after four consecutive losses or while three
+                  waiters are in its path, and then also beats a fill return
+                  while a read-tracker entry is free
 ================  ===========================================================
 
 The replay-priority revision is a functional ECO on the routed bank slice,
