@@ -187,7 +187,7 @@ with its test.
        entry, and its waiter is never woken.
      - D2 (rule 6)
      - ``+test=nack``
-     - passes at the testbench's size; the bank keeps a moving waiter's slot with none free, which departs from the models' rule (open)
+     - passes at the testbench's size; the bank NACKs a moving waiter with no other slot free, as the models do, and the nack run repeats the pipeline model's counterexample (closed)
    * - 3
      - LOAD_FE X, an unrelated request and STORE_EF X in successive cycles:
        the S2 search misses the park made two requests ahead, so the flip

@@ -660,9 +660,8 @@ new slot is never NACKed.
 A NACK of a new request changes no state. A NACKed replay is taken out of its
 list, its slot is freed, and the next waiter of its list is woken. Which
 waiter of a fill is NACKed when the table fills during that fill's replays
-depends on the timing and is free. The bank RTL as committed lets a moving
-waiter keep its own slot with no other slot free, which departs from the third
-case, as the specification's section 2.4 records.
+depends on the timing and is free. A moving waiter with no other slot free
+is NACKed, as the third case gives (specification, section 2.4).
 
 8.7 Response credits withheld
 -----------------------------

@@ -68,17 +68,17 @@ Routed figures come from the final reports (SPEF read back). Sign-off
 figures of the top come from ``--only slack`` runs, flat figures from
 ``make flat-timing``.
 
-=====================================  ============  ============  ============
-Figure                                 route-5       route-6       route-8
-=====================================  ============  ============  ============
-slice routed setup / hold (ps)         +9.0 / +8.2   +5.3 / +6.7   +11.8 / +7.2
-port unit routed setup / hold (ps)     -6.7 / +5.1   (unchanged)   +12.5 / +5.2
-top routed setup / hold (ps)           -5.6 / +8.0   -14.2 / -5.8  +32.2 / +5.0
-top sign-off setup (ps)                -9.2          +1.0          +19.3
-top sign-off hold (ps)                 +8.7          -1.2          +6.8
-flat SS func setup / hold (ps)         -8.0 / +17.8  not run       +12.5 / +15.5
-flat FF func setup / hold (ps)         +158.9 / +5.1 not run       +196.8 / +5.0
-=====================================  ============  ============  ============
+=====================================  ==============  ==============  ==============
+Figure                                 route-5         route-6         route-8
+=====================================  ==============  ==============  ==============
+slice routed setup / hold (ps)         +9.0 / +8.2     +5.3 / +6.7     +11.8 / +7.2
+port unit routed setup / hold (ps)     -6.7 / +5.1     (unchanged)     +12.5 / +5.2
+top routed setup / hold (ps)           -5.6 / +8.0     -14.2 / -5.8    +32.2 / +5.0
+top sign-off setup (ps)                -9.2            +1.0            +19.3
+top sign-off hold (ps)                 +8.7            -1.2            +6.8
+flat SS func setup / hold (ps)         -8.0 / +17.8    not run         +12.5 / +15.5
+flat FF func setup / hold (ps)         +158.9 / +5.1   not run         +196.8 / +5.0
+=====================================  ==============  ==============  ==============
 
 Top-route-7 (on bank-route-7 and port-route-5) read +25.3 ps setup and
 +9.0 ps hold at sign-off and failed only the routed-layout check above.

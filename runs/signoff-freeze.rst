@@ -12,7 +12,7 @@ the revision of RTL freeze. Lines are copied from the command's output;
 passed notes are left out.
 
 Slice (``femc_bank``, with ``--record``)
---------------------------------------
+----------------------------------------
 
 ::
 

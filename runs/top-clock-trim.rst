@@ -65,20 +65,20 @@ against their neighbours.
 The partitions' arrival against the top's registers is compared below, in
 ps (mean is the mean of the top registers on the partition's pins).
 
-=========================  ============  ============  ============  ============
-Figure                     SS route-8    SS route-9    FF route-8    FF route-9
-=========================  ============  ============  ============  ============
-top registers, mean        774.0         783.6         419.5         421.4
-top registers, spread      33.7          33.1          17.1          16.7
-u_bank0 arrival / mean     772.8 / 754.1 778.2 / 775.4 421.5 / 411.1 422.4 / 418.6
-u_bank1 arrival / mean     774.1 / 761.9 777.2 / 777.2 417.7 / 413.8 416.8 / 417.9
-u_bank2 arrival / mean     774.3 / 752.4 775.5 / 767.9 422.1 / 409.2 422.4 / 414.2
-u_bank3 arrival / mean     785.2 / 768.4 787.5 / 784.3 424.6 / 417.0 422.8 / 423.1
-u_port arrival / mean      782.1 / 769.9 786.1 / 784.0 437.5 / 418.5 436.0 / 421.8
-worst, against registers   25.2          12.5          22.3          15.4
-worst, against top mean    11.2          8.1           18.0          14.6
-worst, slice to port unit  9.3           10.6          19.8          19.2
-=========================  ============  ============  ============  ============
+=========================  ==============  ==============  ==============  ==============
+Figure                     SS route-8      SS route-9      FF route-8      FF route-9
+=========================  ==============  ==============  ==============  ==============
+top registers, mean        774.0           783.6           419.5           421.4
+top registers, spread      33.7            33.1            17.1            16.7
+u_bank0 arrival / mean     772.8 / 754.1   778.2 / 775.4   421.5 / 411.1   422.4 / 418.6
+u_bank1 arrival / mean     774.1 / 761.9   777.2 / 777.2   417.7 / 413.8   416.8 / 417.9
+u_bank2 arrival / mean     774.3 / 752.4   775.5 / 767.9   422.1 / 409.2   422.4 / 414.2
+u_bank3 arrival / mean     785.2 / 768.4   787.5 / 784.3   424.6 / 417.0   422.8 / 423.1
+u_port arrival / mean      782.1 / 769.9   786.1 / 784.0   437.5 / 418.5   436.0 / 421.8
+worst, against registers   25.2            12.5            22.3            15.4
+worst, against top mean    11.2            8.1             18.0            14.6
+worst, slice to port unit  9.3             10.6            19.8            19.2
+=========================  ==============  ==============  ==============  ==============
 
 The top's final reports and the worst slack of the paths across the
 partitions' pins are listed below, in ps.

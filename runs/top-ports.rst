@@ -2,9 +2,9 @@
 .. top-ports.rst : partition pin buffers, straight joins and DRAM budgets
 .. ===========================================================================
 
-==========================================================
+===========================================================
 Pin buffers and straight joins, top-route-4 and top-route-5
-==========================================================
+===========================================================
 
 The whole sign-off run of the top at RTL freeze (top-route-3) failed its
 electrical check on slew at 158 to 204 partition pins per corner, worst

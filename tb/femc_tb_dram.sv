@@ -44,8 +44,7 @@ module femc_tb_dram
     localparam int RETURN_CREDITS = 8;
     localparam int QUIET_CYCLES   = 16;
 
-    // the DRAM controller's share of the command credit loops
-    // (specification, 10.3) and the round-trip budget (interface, 7.3)
+    // the DRAM controller's credit and round-trip budgets (interface, 6.3)
     localparam int CREDIT_BUDGET     = 10;
     localparam int ROUND_TRIP_BUDGET = 64;
 

@@ -29,7 +29,7 @@ module femc_tb_router #(
     localparam int REQUEST_CREDITS  = 16;
     localparam int RESPONSE_CREDITS = 16;
     localparam int QUIET_CYCLES     = 16;
-    // the router's share of the response credit loop (specification, 10.3)
+    // the router's response credit budget (interface, 6.3)
     localparam int CREDIT_BUDGET    = 13;
 
     logic [127:0] queue [$];
