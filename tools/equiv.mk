@@ -6,6 +6,7 @@ EQUIV_STAGE   ?= final
 EQUIV_THREADS ?= 3
 EQUIV_ROOT    ?= $(BUILD_ROOT)/equiv
 EQUIV_SWAP    ?=
+EQUIV_GOLDEN  ?=
 
 EQUIV_REF      = gatesyn ref
 EQUIV_CHECK    = eqcheck
@@ -88,6 +89,43 @@ equiv-$(1): equiv-dir-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# One level's netlist against another netlist
+# ----------------------------------------------------------------------------
+# A layout ECO keeps the names of the routed netlist, which the hints of a
+# new synthesis do not share, so the hinted check finds no relation between
+# the registers. The ECO's netlist is then compared with the new synthesis
+# (EQUIV_GOLDEN), and equiv-LEVEL EQUIV_STAGE=synth compares that with the
+# RTL. Both claims are of mode replace, so together they make the same claim.
+define equiv_netlist_rules
+
+equiv-netlist-$(1): work = $$(realpath $(EQUIV_ROOT)/$(1))/netlist-$(EQUIV_STAGE)$(if $(EQUIV_SWAP),-swap)
+equiv-netlist-$(1): equiv-dir-$(1)
+	@test "$$(dir $$(work))" != "/" || { echo "equiv-netlist-$(1): no folder $(EQUIV_ROOT)/$(1)"; exit 1; }
+	@test -n "$(EQUIV_GOLDEN)" || { echo "equiv-netlist-$(1): EQUIV_GOLDEN names no netlist"; exit 1; }
+	@test -f "$(EQUIV_GOLDEN)" || { echo "equiv-netlist-$(1): $(EQUIV_GOLDEN) is missing"; exit 1; }
+	@test -f $(BUILD_ROOT)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).v \
+	    || { echo "equiv-netlist-$(1): $(BUILD_ROOT)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).v is missing"; exit 1; }
+	rm -rf $$(work)
+	mkdir -p $$(work)/golden $$(work)/net $$(work)/out
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(EQUIV_GOLDEN) $(1) $$(work)/golden/golden.v --remove-port scan_out
+	$(PYTHON) $(EQUIV_TOOLS)/netlist_copy.py $(BUILD_ROOT)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).v $(1) \
+	    $$(work)/net/net.v --remove-port scan_out $(if $(EQUIV_SWAP),--swap $(EQUIV_SWAP))
+	cd $$(work) && $(PYTHON) $(EQUIV_TOOLS)/write_job.py --template $(EQUIV_TOOLS)/netlist_job.yaml.in \
+	    --top $(1) --reference golden/golden.v --netlist net/net.v --hints none \
+	    --platform $(PLATFORM_DIR) --clocks "$($(1)_EQUIV_CLOCKS)" \
+	    --threads $(EQUIV_THREADS) --wall $($(1)_EQUIV_WALL) --out out job.yaml
+	@cd $$(work) && start=$$$$(date +%s); \
+	    timeout -k 30 $$$$(( $($(1)_EQUIV_WALL) + 300 )) $(EQUIV_CHECK) --config job.yaml > out/eqcheck.txt 2>&1; \
+	    status=$$$$?; seconds=$$$$(( $$$$(date +%s) - start )); \
+	    grep -h 'Verdict:' out/eqcheck.txt | sed 's/^.*Verdict: //' | cut -c1-300; \
+	    echo "equiv-netlist-$(1) $(EQUIV_STAGE): exit $$$$status in $$$$seconds s (log $$(work)/out/eqcheck.txt)"; \
+	    test $$$$status -eq 0
+.PHONY: equiv-netlist-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_netlist_rules,$(level))))
 
 # One level at a time, to stay within the thread budget
 .NOTPARALLEL: equiv-all
