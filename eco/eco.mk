@@ -25,3 +25,23 @@ $(ECO_SOURCE)/stamp: $(ECO_SOURCE)/inputs.md5
 	touch $@
 
 eco-source: $(ECO_SOURCE)/stamp
+
+# ----------------------------------------------------------------------------
+# Slice of the new revision: synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# The new netlist is written under the revision's build root, where the
+# sign-off configuration of the revision and the equivalence check read it.
+ECO_BANK      = $(ECO_ROOT)/femc_bank
+ECO_BANK_RTL  = $(addprefix $(ECO_SOURCE)/,$(COMMON_RTL) $(call rtl_files,rtl/bank/*.sv))
+
+.PHONY: eco-synth-femc_bank
+
+$(ECO_BANK)/synth/synth.v: $(ECO_SOURCE)/stamp constraints/femc_bank.sdc tools/synth.tcl
+	mkdir -p $(dir $@)
+	SYNTH_TOP=femc_bank SYNTH_OUT=$(ECO_BANK)/synth SYNTH_SDC=constraints/femc_bank.sdc \
+	    SYNTH_FILES="$(ECO_BANK_RTL)" SYNTH_THREADS=$(FLOW_THREADS) SYNTH_KEEP="$(femc_bank_KEEP)" \
+	    SYNTH_PARAMS="$(femc_bank_PARAMS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(SYNTH) > $(ECO_BANK)/synth/synth.log 2>&1 || { tail -20 $(ECO_BANK)/synth/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_share.py $@ > $(ECO_BANK)/synth/vt_share.rpt; status=$$?; cat $(ECO_BANK)/synth/vt_share.rpt; exit $$status
+
+eco-synth-femc_bank: $(ECO_BANK)/synth/synth.v
