@@ -45,3 +45,85 @@ $(ECO_BANK)/synth/synth.v: $(ECO_SOURCE)/stamp constraints/femc_bank.sdc tools/s
 	$(PYTHON) scripts/vt_share.py $@ > $(ECO_BANK)/synth/vt_share.rpt; status=$$?; cat $(ECO_BANK)/synth/vt_share.rpt; exit $$status
 
 eco-synth-femc_bank: $(ECO_BANK)/synth/synth.v
+
+# ----------------------------------------------------------------------------
+# Slice of the new revision: ECO stage on the routed base slice
+# ----------------------------------------------------------------------------
+# The stage runs one router session at a time with its own thread count.
+ECO_THREADS  ?= 4
+ECO_MODES     = layout func shift
+ECO_TIMING    = $(foreach corner,SS FF,$(foreach mode,$(ECO_MODES),$(corner)_$(mode)))
+ECO_BASE      = $(BUILD_ROOT)/femc_bank
+
+eco_env = $(call stage_env,femc_bank) BUILD_DIR=$(ECO_BANK) BASE_DIR=$(ECO_BASE) THREADS=$(ECO_THREADS)
+
+.PHONY: eco-stage-femc_bank eco-timing eco-views eco-equiv-femc_bank eco-equiv-direct eco-scan-shift
+
+$(ECO_BANK)/final/inputs.md5: FORCE $(ECO_BASE)/final/final.odb
+	$(call update_stamp,$(ECO_BASE)/final/inputs.md5 eco/replay_priority.tcl flow/libraries.tcl constraints/femc_bank.sdc,)
+
+$(ECO_BANK)/final/final.odb: $(ECO_BANK)/final/inputs.md5
+	$(eco_env) $(PNR) eco/replay_priority.tcl > $(ECO_BANK)/final/final.log 2>&1 \
+	    || { tail -20 $(ECO_BANK)/final/final.log; exit 1; }
+	grep -E '^(eco:|worst slack)' $(ECO_BANK)/final/final.log
+
+$(ECO_BANK)/final/final.def $(ECO_BANK)/final/final.v $(ECO_BANK)/final/final.spef $(ECO_BANK)/final/final.gds \
+$(ECO_BANK)/final/renamed.tsv: $(ECO_BANK)/final/final.odb ;
+
+# Chain list of the new netlist, read by the scan shift test
+$(ECO_BANK)/final/chains.txt: $(ECO_BANK)/final/final.v $(ECO_BANK)/final/renamed.tsv eco/scan_list.py
+	$(PYTHON) eco/scan_list.py --base $(ECO_BASE)/place --eco $(ECO_BANK)/final
+
+# Timing at SS and FF in every mode, before and after the ECO, one session each
+$(ECO_BANK)/final/reports/summary_%.rpt: $(ECO_BANK)/final/final.odb eco/timing_report.tcl
+	$(eco_env) CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) REPORT_DIR=$(ECO_BANK)/final/reports \
+	    $(PNR) eco/timing_report.tcl > $(ECO_BANK)/final/report_$*.log 2>&1 || { tail -20 $(ECO_BANK)/final/report_$*.log; exit 1; }
+
+$(ECO_BANK)/base/reports/summary_%.rpt: $(ECO_BASE)/final/final.odb eco/timing_report.tcl
+	mkdir -p $(ECO_BANK)/base
+	$(eco_env) BUILD_DIR=$(ECO_BASE) CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	    REPORT_DIR=$(ECO_BANK)/base/reports $(PNR) eco/timing_report.tcl > $(ECO_BANK)/base/report_$*.log 2>&1 \
+	    || { tail -20 $(ECO_BANK)/base/report_$*.log; exit 1; }
+
+eco-timing: $(foreach tag,$(ECO_TIMING),$(ECO_BANK)/base/reports/summary_$(tag).rpt $(ECO_BANK)/final/reports/summary_$(tag).rpt)
+	@printf '%-10s %12s %12s %12s %12s\n' corner_mode "setup base" "setup eco" "hold base" "hold eco"
+	@for tag in $(ECO_TIMING); do \
+	    printf '%-10s %12s %12s %12s %12s\n' $$tag \
+	        $$(awk '/worst slack max/ {print $$4}' $(ECO_BANK)/base/reports/summary_$$tag.rpt) \
+	        $$(awk '/worst slack max/ {print $$4}' $(ECO_BANK)/final/reports/summary_$$tag.rpt) \
+	        $$(awk '/worst slack min/ {print $$4}' $(ECO_BANK)/base/reports/summary_$$tag.rpt) \
+	        $$(awk '/worst slack min/ {print $$4}' $(ECO_BANK)/final/reports/summary_$$tag.rpt); \
+	done
+
+# Views for the top, one session a corner, from constraints without set_driving_cell
+$(ECO_BANK)/views/views.sdc: constraints/femc_bank.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO_BANK)/views/femc_bank_%.lib: $(ECO_BANK)/final/final.odb $(ECO_BANK)/views/views.sdc flow/views.tcl
+	$(eco_env) SDC_FILE=$(ECO_BANK)/views/views.sdc CORNER=$* $(PNR) flow/views.tcl > $(ECO_BANK)/views/views_$*.log 2>&1 \
+	    || { tail -20 $(ECO_BANK)/views/views_$*.log; exit 1; }
+
+$(ECO_BANK)/views/femc_bank.lef: $(ECO_BANK)/views/femc_bank_SS.lib
+
+eco-views: $(ECO_BANK)/views/femc_bank.lef $(foreach corner,SS TT FF,$(ECO_BANK)/views/femc_bank_$(corner).lib)
+
+# Equivalence of the ECO netlist with the patched RTL, through the new
+# synthesis: the hinted check of the ECO netlist against the RTL alone
+# (eco-equiv-direct) found no relation between the registers in its budget.
+eco_equiv = $(MAKE) --no-print-directory BUILD_ROOT=$(ECO_ROOT) ECO_ROOT=$(ECO_ROOT) femc_bank_RTL="$(ECO_BANK_RTL)"
+
+eco-equiv-femc_bank: $(ECO_SOURCE)/stamp $(ECO_BANK)/final/final.v $(ECO_BANK)/synth/synth.v
+	$(eco_equiv) equiv-femc_bank EQUIV_STAGE=synth
+	$(eco_equiv) equiv-netlist-femc_bank EQUIV_GOLDEN=$(ECO_BANK)/synth/synth.v
+
+eco-equiv-direct: $(ECO_SOURCE)/stamp $(ECO_BANK)/final/final.v $(ECO_BANK)/synth/synth.v
+	$(eco_equiv) equiv-femc_bank
+
+# Scan shift through every chain of the ECO netlist
+eco-scan-shift: $(ECO_BANK)/final/chains.txt
+	$(MAKE) --no-print-directory scan-shift LEVEL=femc_bank SCAN_ROOT=$(ECO_ROOT) SCAN_BUILD=$(ECO_ROOT)/scan \
+	    SCAN_DIR=$(ECO_ROOT)/scan/femc_bank_final
+
+# The stage with its chain list, views and reports
+eco-stage-femc_bank: $(ECO_BANK)/final/chains.txt eco-views eco-timing
