@@ -51,13 +51,14 @@ eco-synth-femc_bank: $(ECO_BANK)/synth/synth.v
 # ----------------------------------------------------------------------------
 # The stage runs one router session at a time with its own thread count.
 ECO_THREADS  ?= 4
+ECO_LIMIT    ?= 300
 ECO_MODES     = layout func shift
 ECO_TIMING    = $(foreach corner,SS FF,$(foreach mode,$(ECO_MODES),$(corner)_$(mode)))
 ECO_BASE      = $(BUILD_ROOT)/femc_bank
 
 eco_env = $(call stage_env,femc_bank) BUILD_DIR=$(ECO_BANK) BASE_DIR=$(ECO_BASE) THREADS=$(ECO_THREADS)
 
-.PHONY: eco-stage-femc_bank eco-timing eco-views eco-equiv-femc_bank eco-equiv-direct eco-scan-shift
+.PHONY: eco-stage-femc_bank eco-timing eco-views eco-count eco-count-case eco-equiv-femc_bank eco-equiv-direct eco-scan-shift
 
 $(ECO_BANK)/final/inputs.md5: FORCE $(ECO_BASE)/final/final.odb
 	$(call update_stamp,$(ECO_BASE)/final/inputs.md5 eco/replay_priority.tcl flow/libraries.tcl constraints/femc_bank.sdc,)
@@ -108,6 +109,20 @@ $(ECO_BANK)/views/femc_bank.lef: $(ECO_BANK)/views/femc_bank_SS.lib
 
 eco-views: $(ECO_BANK)/views/femc_bank.lef $(foreach corner,SS TT FF,$(ECO_BANK)/views/femc_bank_$(corner).lib)
 
+# Cells added, moved, removed and resized against the limit of the slice
+eco-count: $(ECO_BANK)/final/final.def
+	@mkdir -p $(ECO_BANK)/final/reports
+	$(PYTHON) eco/count_changes.py $(ECO_BASE)/final/final.def $(ECO_BANK)/final/final.def --limit $(ECO_LIMIT) \
+	    > $(ECO_BANK)/final/reports/changes.rpt; status=$$?; cat $(ECO_BANK)/final/reports/changes.rpt; exit $$status
+
+# The count on a layout over the limit: the target passes only if the count fails
+eco-count-case:
+	@$(PYTHON) eco/count_changes.py tests/cases/eco_count/base.def tests/cases/eco_count/over_limit.def \
+	    --limit $(ECO_LIMIT) > $(BUILD_ROOT)/eco_count_case.txt 2>&1; status=$$?; cat $(BUILD_ROOT)/eco_count_case.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL' $(BUILD_ROOT)/eco_count_case.txt; then \
+	    echo "eco-count-case: the count failed as it must"; \
+	else echo "eco-count-case: the count did not fail (exit $$status)"; exit 1; fi
+
 # Equivalence of the ECO netlist with the patched RTL, through the new
 # synthesis: the hinted check of the ECO netlist against the RTL alone
 # (eco-equiv-direct) found no relation between the registers in its budget.
@@ -125,5 +140,5 @@ eco-scan-shift: $(ECO_BANK)/final/chains.txt
 	$(MAKE) --no-print-directory scan-shift LEVEL=femc_bank SCAN_ROOT=$(ECO_ROOT) SCAN_BUILD=$(ECO_ROOT)/scan \
 	    SCAN_DIR=$(ECO_ROOT)/scan/femc_bank_final
 
-# The stage with its chain list, views and reports
-eco-stage-femc_bank: $(ECO_BANK)/final/chains.txt eco-views eco-timing
+# The stage with its chain list, views, reports and count
+eco-stage-femc_bank: $(ECO_BANK)/final/chains.txt eco-views eco-timing eco-count
