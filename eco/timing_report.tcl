@@ -19,6 +19,7 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $r
 report_worst_slack -max -digits 1 > $reports/summary_$tag.rpt
 report_worst_slack -min -digits 1 >> $reports/summary_$tag.rpt
 report_tns -digits 1 >> $reports/summary_$tag.rpt
+report_design_area >> $reports/summary_$tag.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_$tag.rpt
 
 # Paths through the patch's nets, where the slice has them
