@@ -55,7 +55,7 @@ signoff-function: check-designs
 
 # The revised slice's frozen table and goals: cells added and moved, and the
 # raw wake to replay of the barrier hot-spot run
-signoff-eco-goals: check-designs eco-source eco-femc_bank
+signoff-eco-goals: check-designs eco-source eco-stage-femc_bank
 	signoff run signoff/femc_bank_replay.toml --only frozen,bench,goals --out build/signoff/femc_bank_replay.goals
 
 # The top's early check reads each partition's views at every corner.
@@ -78,9 +78,8 @@ check-routed: final-all
 	$(PYTHON) scripts/check_routed.py $(LEVELS)
 
 # The revised slice's final netlist against the patched RTL, by the own proof
-equiv-femc_bank_replay: eco-source eco-femc_bank
-	$(MAKE) --no-print-directory equiv-femc_bank BUILD_ROOT=$(ECO_ROOT) \
-	    femc_bank_RTL="$(call rtl_files,$(ECO_SOURCE)/rtl/common/*.sv) $(call rtl_files,$(ECO_SOURCE)/rtl/bank/*.sv)"
+# in two steps through the new synthesis (eco/eco.mk)
+equiv-femc_bank_replay: eco-equiv-femc_bank
 
 # Static IR drop shares from each level's whole sign-off report
 check-ir:
@@ -144,11 +143,11 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_CONFIGS ?= $(LEVELS) femc_bank_replay femc_replay
 OWN_CHECKS      ?= check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
                    check-ir-flat equiv-all scan-shift-all flat-timing \
-                   eco-check-top eco-check-clocks equiv-femc_bank_replay
+                   eco-check-top eco-check-clocks equiv-femc_bank_replay eco-scan-shift
 
 signoff: final-all
 	@status=0; \
-	$(MAKE) --no-print-directory eco-source eco-femc_bank eco-top || status=1; \
+	$(MAKE) --no-print-directory eco-source eco-stage-femc_bank eco-top || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1; \
 	    code=$$?; tail -1 build/signoff_$$config.log; [ $$code -eq 0 ] || status=1; \

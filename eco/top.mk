@@ -2,14 +2,14 @@
 # top.mk : replay-priority top on the revised slice
 # ============================================================================
 
-ECO_BANK = $(ECO_ROOT)/femc_bank
 ECO_TOP  = $(ECO_ROOT)/femc
 
-.PHONY: eco-views eco-top eco-check-top eco-check-clocks
+.PHONY: eco-top eco-check-top eco-check-clocks
 
 # ----------------------------------------------------------------------------
 # Partitions under the revised top
 # ----------------------------------------------------------------------------
+# The revised slice's views come from the ECO stage (eco/eco.mk).
 # The port unit is the same layout in both revisions, so its base views and
 # GDS serve.
 eco_BLOCK_LEFS    = $(ECO_BANK)/views/femc_bank.lef $(BUILD_ROOT)/femc_port/views/femc_port.lef
@@ -21,24 +21,6 @@ eco_PORT_VIEWS    = $(BUILD_ROOT)/femc_port/views/femc_port.lef \
 
 eco_top_env = $(call stage_env,femc) BUILD_DIR=$(ECO_TOP) \
               BLOCK_LEFS="$(eco_BLOCK_LEFS)" BLOCK_LIBS="$(eco_BLOCK_LIBS_SS)"
-
-# ----------------------------------------------------------------------------
-# Views of the revised slice
-# ----------------------------------------------------------------------------
-# The slice's files exist only once the ECO stage has run, so they are read
-# by the stamp's recipe rather than named as prerequisites.
-$(ECO_BANK)/views/inputs.md5: FORCE eco-femc_bank $(BUILD_ROOT)/femc_bank/views/views.sdc
-	$(call update_stamp,$(ECO_BANK)/final/final.odb $(ECO_BANK)/final/final.spef \
-	    $(BUILD_ROOT)/femc_bank/views/views.sdc flow/views.tcl flow/libraries.tcl,)
-
-$(ECO_BANK)/views/femc_bank_%.lib: $(ECO_BANK)/views/inputs.md5
-	$(call stage_env,femc_bank) BUILD_DIR=$(ECO_BANK) SDC_FILE=$(BUILD_ROOT)/femc_bank/views/views.sdc CORNER=$* \
-	    $(PNR) flow/views.tcl > $(ECO_BANK)/views/views_$*.log 2>&1 \
-	    || { tail -20 $(ECO_BANK)/views/views_$*.log; exit 1; }
-
-$(ECO_BANK)/views/femc_bank.lef: $(ECO_BANK)/views/femc_bank_SS.lib
-
-eco-views: $(eco_BANK_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Frozen top

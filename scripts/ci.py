@@ -26,7 +26,7 @@ STEPS = [
     ("route_femc_port", "make final-femc_port views-femc_port", []),
     ("route_femc",      "make final-femc", ["route_femc_bank", "route_femc_port"]),
     # Replay-priority revision, ahead of the base checks because its chain is the longest
-    ("eco_femc_bank", "make eco-source eco-femc_bank", ["route_femc_bank"]),
+    ("eco_femc_bank", "make eco-source eco-stage-femc_bank", ["route_femc_bank"]),
     ("eco_goals", "make signoff-eco-goals", ["designs", "eco_femc_bank"]),
     ("equiv_femc_bank_replay", "make equiv-femc_bank_replay", ["eco_femc_bank"]),
     ("eco_top", "make eco-check-top eco-check-clocks", ["eco_femc_bank", "route_femc"]),
