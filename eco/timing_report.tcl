@@ -23,7 +23,15 @@ report_design_area >> $reports/summary_$tag.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_$tag.rpt
 
 # Paths through the patch's nets, where the slice has them
-set patch_pins [get_pins -quiet -of_objects [get_nets -quiet {u_entry.replay_* u_entry.fill_empty_held}]]
+set patch_nets {}
+if {[file exists $build/final/eco_cells.tsv]} {
+    set handle [open $build/final/eco_cells.tsv]
+    foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+        lappend patch_nets [lindex [split $line "\t"] 2]
+    }
+    close $handle
+}
+set patch_pins [get_pins -quiet -of_objects [get_nets -quiet $patch_nets]]
 if {[llength $patch_pins]} {
     report_checks -path_delay max -through $patch_pins -group_path_count 5 -digits 1 > $reports/patch_setup_$tag.rpt
     report_checks -path_delay min -through $patch_pins -group_path_count 5 -digits 1 > $reports/patch_hold_$tag.rpt
