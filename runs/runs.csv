@@ -48,4 +48,5 @@ top-route-9,femc,final,14.1,0.0,10.2,0,0,135084,n/a,on bank-route-8 and port-rou
 bank-route-9,femc_bank,final,7.0,0.0,8.4,0,0,20054,101826,bank-15 routed (global route -47.7 ps, recovered by repair on extracted wires); sign-off slack +2.6 ps setup and +8.3 ps hold (--only slack)
 port-route-7,femc_port,final,12.5,0.0,5.2,0,0,11980,64336,port-route-6 rebuilt after the clock trim joined the tree stage's inputs; same figures
 top-route-10,femc,final,13.0,0.0,8.5,0,0,135006,12558,on bank-route-9 and port-route-7 with the partition clock trim; sign-off slack +4.2 ps setup and +9.1 ps hold (--only slack); flat timing met at SS and FF
-bank-replay-1,femc_bank,eco,6.1,0.0,8.4,n/a,0,20053,101822,replay-priority ECO on bank-route-9: 22 spare gates and 3 spare flops; 14 cells counted against 300; 0 router markers; equivalent to the patched RTL through its synthesis
+bank-replay-1,femc_bank,eco,6.1,0.0,8.4,n/a,0,20053,101822,first replay-priority RTL patch as an ECO on bank-route-9: 22 spare gates and 3 spare flops; 14 cells counted against 300; 0 router markers; equivalent to the patched RTL through its synthesis
+bank-replay-2,femc_bank,eco,4.8,0.0,8.4,n/a,0,20056,101838,revised replay-priority RTL patch as an ECO on bank-route-9: 27 spare gates and 3 spare flops (SLVT in place); 16 cells added (11 by repair); 31 cells counted against 300 (sign-off: 22 added or moved); 0 router markers; equivalent to the patched RTL through its synthesis; frozen table passes
