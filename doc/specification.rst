@@ -571,11 +571,24 @@ placed as one cluster beside the waiter-list files, with spare cells (scan
 flops on the existing clock leaves and chains among them) placed in it after
 global placement. Two signals join it to its neighbours: a flag from the
 waiter read path that the replay path holds three waiters, and the forced flag
-to the response queue. The ECO is an RTL patch applied by make to a copy, a script on the
-routed slice database that adds or moves at most 300 cells, a proof of
-equivalence to the patched RTL, and a sign-off run with a frozen table.
-Macros, the clock tree, the port unit and the top stay frozen. Both revisions
-are delivered, and the base revision ships without the rule.
+to the response queue. The ECO is an RTL patch applied by make to a copy, a
+script on the routed slice database that adds or moves at most 300 cells, a
+proof of equivalence to the patched RTL, and a sign-off run with a frozen
+table. Macros, the clock tree, the port unit and the top stay frozen. Both
+revisions are delivered, and the base revision ships without the rule.
+
+On the routed slice the script maps the patch onto 27 spare gates and 3
+spare flops of the cluster. The flops take the counter's register names and
+the SLVT flop of the same footprint, on the clock leaf and scan stage that
+they had. The script adds 16 cells, 5 gates for terms far from the cluster
+or too late for a spare gate and 11 buffers of timing repair. It removes the
+inverter of the input buffer's empty detect and three tie cells, and three
+spare gates move by less than 0.3 um. The change counts 31 cells against the
+limit of 300. The slice keeps 4.8 ps of setup slack at the slow corner
+(7.0 ps in the base revision) and 8.4 ps of hold slack at the fast corner,
+and the top's layout is unchanged. The router also rewired short pieces of
+two clock leaf nets inside the cluster, whose cells and sinks stay (run
+record of the replay-priority ECO, sections 2 to 4).
 
 9.1 Rule
 --------
