@@ -25,11 +25,13 @@ STEPS = [
     ("route_femc_bank", "make final-femc_bank views-femc_bank", []),
     ("route_femc_port", "make final-femc_port views-femc_port", []),
     ("route_femc",      "make final-femc", ["route_femc_bank", "route_femc_port"]),
-    # Replay-priority revision, ahead of the base checks because its chain is the longest
+    # Replay-priority revision, ahead of the base checks because its chain is the longest.
+    # Its steps run one after another: each make rewrites the same stamps of the ECO
+    # stage, and a stamp's update is not safe against a second make at the same moment.
     ("eco_femc_bank", "make eco-source eco-stage-femc_bank", ["route_femc_bank"]),
-    ("eco_goals", "make signoff-eco-goals", ["designs", "eco_femc_bank"]),
     ("equiv_femc_bank_replay", "make equiv-femc_bank_replay", ["eco_femc_bank"]),
-    ("eco_top", "make eco-check-top eco-check-clocks", ["eco_femc_bank", "route_femc"]),
+    ("eco_top", "make eco-check-top eco-check-clocks", ["equiv_femc_bank_replay", "route_femc"]),
+    ("eco_goals", "make signoff-eco-goals", ["designs", "eco_top"]),
     *[(f"early_{level}", f"make early LEVEL={level}", [f"route_{level}"]) for level in LEVELS],
     ("flow_checks", "make check-flow", ["route_femc"]),
     ("floorplan", "make check-floorplan", ["route_femc"]),
