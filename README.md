@@ -139,10 +139,11 @@ Open items by class:
   has 25 steps: four more for the replay-priority revision (the ECO stage,
   the revised slice's frozen table, bench and goals, its own equivalence
   proof, and the revised top with its DEF compared to the base top's and
-  its clock check). They are estimated to bring the run from about 21 to
-  about 27 minutes, most of it in the proof (about 7 minutes) and in the
-  slice's frozen comparison (about 3 minutes) and bench, and have not run
-  in CI yet. The revised levels' coverage and mutant groups and their
+  its clock check). They run one after another, because each rewrites the
+  ECO stage's stamps. Run by hand from a clean ECO build after the routed
+  base, the stage took 106 s, the proof 136 s and the revised top 20 s; the
+  slice's frozen table and goals took 165 s without the bench, whose runs
+  were not timed. The four steps have not run in CI yet. The revised levels' coverage and mutant groups and their
   whole sign-off runs (`femc_bank_replay`, `femc_replay`) run only in
   `make signoff`.
 
