@@ -313,8 +313,10 @@ module femc_bank_tracker
     release_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         release_valid |-> busy[release_id] && lock[release_id] && !written[release_id]);
 
+    // F3's identifier has no reset, and before the first return it may hold
+    // a value past the last entry, where the table reads nothing.
     walk_list_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        walk_locked |-> (walk_list_valid == list_valid[walk_id]) &&
+        walk_locked && (walk_id < TRACKER_BITS'(TRACKERS)) |-> (walk_list_valid == list_valid[walk_id]) &&
                         (!walk_list_valid || (walk_list_entry == list_entry[walk_id])));
 
     release_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
