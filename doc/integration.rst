@@ -373,9 +373,9 @@ both open. The two east strap pairs stop above the monitor keep-out.
 ----------
 
 The sign-off command's power check, with the activity of the workload run,
-gave 394.2 mW for the whole block on the build of top-route-8, with
-94.0 mW in each slice and 16.1 mW in the port unit. Each of the 28 register
-files is counted at 4 mW. Power has not been measured on the present build.
+gave 397.4 mW for the whole block on the build of top-route-10, with
+94.8 mW in each slice, 16.2 mW in the port unit and 2.0 mW in the top's own
+cells. Each of the 28 register files is counted at 4 mW.
 
 12 Static IR drop
 =================
@@ -392,22 +392,21 @@ each partition       1.5%    its M6 pins to its cells
 rail, all levels     3%      the M7 pins to every cell
 ===================  ======  =======================================
 
-The figures are listed below. None has been measured yet on the present
-build but the port unit's, which passed in a whole run that was cut
-(port-route-7, figure not recorded).
+The figures of the build of runs bank-route-9, port-route-7 and
+top-route-10 are listed below.
 
-=======================  ================  =======================  ==========================
-Figure                   Drop              Check                    Run
-=======================  ================  =======================  ==========================
-slice                    0.65%             sign-off, whole run      bank-route-8
-port unit                0.26%             sign-off, whole run      port-route-6
-top, each slice at one   2.20% VDD,        sign-off, open row       top-route-8
-node                     2.37% VSS         (section 15)
-all levels, flat         1.50% VDD,        ``make check-ir-flat``   top-route-8 with
-                         1.58% VSS                                  bank-route-8, port-route-6
-top grid's share, flat   0.43% VDD,        ``make check-ir-flat``   as above
+=======================  ================  =======================
+Figure                   Drop              Check
+=======================  ================  =======================
+slice                    0.67%             sign-off, whole run
+port unit                0.26%             sign-off, whole run
+top, each slice at one   2.22% VDD,        sign-off, open row
+node                     2.39% VSS         (section 15)
+all levels, flat         1.50% VDD,        ``make check-ir-flat``
+                         1.58% VSS
+top grid's share, flat   0.43% VDD,        ``make check-ir-flat``
                          0.44% VSS
-=======================  ================  =======================  ==========================
+=======================  ================  =======================
 
 The flat figures are static, at the typical corner (0.7 V), with every cell
 drawing the power of its level's sign-off run and each register file on one
@@ -507,67 +506,37 @@ kind of file (run record "Hand-off of the base revision").
 15.1 Open rows
 --------------
 
-No level of the present build is signed off yet, because its whole sign-off
-runs were cut before they finished (run record "Sign-off of the 80-entry
-slice and the clock trim"). The sign-off command's pending list holds the
-rows below, whose reasons start with 'tool:'. Each has an own check that
-stands in for it.
+The slice and the port unit of the base revision are signed off (SIGNOFF
+PASS, run record "Sign-off of the base revision from a clean checkout").
+The top is open only on the rows below, whose reasons start with 'tool:'.
+Each has an own check that stands in for it. The figures are those of the
+build of runs bank-route-9, port-route-7 and top-route-10.
 
 ================================  ===========================================  =========================================
 Row                               Reason                                       Own check that stands in
 ================================  ===========================================  =========================================
 ``femc:ir:drop/VDD``              the check gives each hardened partition one  ``make check-ir-flat``, every partition
                                   supply node, so a slice's whole current      cell drawing its own power: 1.50% for all
-                                  (94 mW of the block's 394 mW) enters at one  levels against 3%, and 0.43% for the top
-                                  point, and the worst drop lies on that node  grid against 1.5% (top-route-8)
-                                  of ``u_bank0`` (2.20%, top-route-8)
+                                  (95 mW of the block's 397 mW) enters at one  levels against 3%, and 0.43% for the top
+                                  point, and the worst drop lies on that node  grid against 1.5%
+                                  of ``u_bank0`` (2.22%)
 ``femc:ir:drop/VSS``              as for VDD, at the same node of              as for VDD: 1.58% for all levels, and
-                                  ``u_bank0`` (2.37%, top-route-8)             0.44% for the top grid (top-route-8)
+                                  ``u_bank0`` (2.39%)                          0.44% for the top grid
 ``femc:electrical:port_buffers``  the check reads each partition by its        ``make check-routed``, a buffer within
                                   timing view, so a port joined straight to    10 um of each port: passes at every
                                   a partition pin counts as meeting logic,     level, and the top's own ports have
-                                  although the partition buffers that pin      buffers (top-route-10)
-                                  beside it (1,856 ports, top-route-10)
+                                  although the partition buffers that pin      buffers
+                                  beside it (1,856 ports)
 ================================  ===========================================  =========================================
 
-The flat drop check needs the power of every level's whole sign-off run, so
-its figures are those of the build of top-route-8 until the whole runs of
-the present build finish.
+15.2 Replay-priority revision
+-----------------------------
 
-15.2 Checks not yet run on the present build
---------------------------------------------
-
-The sign-off command's checks below have not run on the present build in a
-whole run. The last column names what covers part of the same ground
-meanwhile.
-
-====================================  ==================  ===========================================
-Checks                                Levels              Covered meanwhile
-====================================  ==================  ===========================================
-coverage, mutants                     femc_bank; mutants  CI's function steps ran the sign-off
-                                      also at femc_port   command's bench, coverage and mutant groups
-                                      and femc            at every level on the present testbench,
-                                                          and all passed
-gatesim                               every level         none, though the scan shift test runs the
-                                                          netlists without delays
-                                                          (``make scan-shift-all``)
-drc                                   every level         the router's own count, 0 markers at every
-                                                          level
-routing                               femc_bank           ``make check-routed``, ``make check-flow``
-ir                                    femc_bank, femc     ``make check-ir-flat``, on the build of
-                                                          top-route-8
-sdc, clocks, constrained, exceptions  femc_bank,          ``make check-clocks``, and the hand-off
-                                      femc_port           read-back, which times every mode at every
-                                                          corner without a warning
-every other check of the top          femc                lock and design in CI's function steps,
-                                                          ``make equiv-all`` (every level's own
-                                                          proof), ``make flat-timing``,
-                                                          ``make check-floorplan``,
-                                                          ``make check-routed``
-====================================  ==================  ===========================================
-
-The other checks of the top not yet run in a whole run are lock, design,
-size, structure, grid, placement, crossings, equiv, lvs, macros, parasitics,
-corners, rtl, power, levels and goals. The replay-priority revision has its
-own sign-off configurations, none of which has run, because its layouts are
-not built yet.
+The replay-priority revision is not signed off. Its slice passed the sign-off
+command's lock, design, frozen, bench and goals groups (run record "Sign-off
+groups of the replay-priority slice"). Its other groups, the whole run of
+its top and the mutants of its patched RTL have not run. Meanwhile its
+slice is covered by the ECO stage's own timing reports (+4.8 ps setup at SS,
++8.4 ps hold at FF), the two-step equivalence proof, the scan shift test of
+its netlist, and ``make eco-check-top``, which shows that the revised top's
+layout equals the base top's.

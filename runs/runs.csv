@@ -50,3 +50,6 @@ port-route-7,femc_port,final,12.5,0.0,5.2,0,0,11980,64336,port-route-6 rebuilt a
 top-route-10,femc,final,13.0,0.0,8.5,0,0,135006,12558,on bank-route-9 and port-route-7 with the partition clock trim; sign-off slack +4.2 ps setup and +9.1 ps hold (--only slack); flat timing met at SS and FF
 bank-replay-1,femc_bank,eco,6.1,0.0,8.4,n/a,0,20053,101822,first replay-priority RTL patch as an ECO on bank-route-9: 22 spare gates and 3 spare flops; 14 cells counted against 300; 0 router markers; equivalent to the patched RTL through its synthesis
 bank-replay-2,femc_bank,eco,4.8,0.0,8.4,n/a,0,20056,101838,revised replay-priority RTL patch as an ECO on bank-route-9: 27 spare gates and 3 spare flops (SLVT in place); 16 cells added (11 by repair); 31 cells counted against 300 (sign-off: 22 added or moved); 0 router markers; equivalent to the patched RTL through its synthesis; frozen table passes
+release-bank,femc_bank,final,7.0,0.0,8.4,0,0,20054,101826,make signoff on a clean checkout of 0a1ac24: same layout as bank-route-9; whole sign-off SIGNOFF PASS (setup +2.6 ps SS; hold +8.3 ps FF)
+release-port,femc_port,final,12.5,0.0,5.2,0,0,11980,64336,make signoff on a clean checkout of 0a1ac24: same layout as port-route-7; whole sign-off SIGNOFF PASS (setup +24.6 ps SS; hold +2.4 ps FF)
+release-top,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff on a clean checkout of 0a1ac24: same layout as top-route-10; whole run failed gatesim on an assertion and was killed out of memory; rerun on 4aa0e8e: SIGNOFF FAIL on levels only (partition runs predate the assertion change); 3 tool rows open; setup +4.2 ps hold +9.1 ps

@@ -1,46 +1,46 @@
 name,figure,value
 femc,bench_fetch_add_parked_requests_per_cycle,4
-femc,bench_fetch_add_requests_per_cycle,3.721
-femc,bench_load_requests_per_cycle,3.902
+femc,bench_fetch_add_requests_per_cycle,4
+femc,bench_load_requests_per_cycle,4
 femc,bench_port_to_bank_requests_per_cycle,0.954
 femc,bench_random_requests_per_cycle,3.414
 femc,bench_requests_per_cycle,4
 femc,bench_wake_to_response_cycles,30
-femc,cell_area_um2,1667.14
+femc,cell_area_um2,1701.73
 femc,core_area_um2,134033
 femc,die_area_um2,154543
 femc,excepted_endpoints,282
 femc,exceptions,12
-femc,hold_slack_ns,0.006788
+femc,hold_slack_ns,0.00905
 femc,max_delays_ns,0.833
 femc,period_ns,0.833
-femc,power_mw,394.21
-femc,setup_slack_ns,0.019327
-femc,synth_cells,7665
-femc,timed_endpoints,13764
-femc,wire_length_um,109602
+femc,power_mw,397.4
+femc,setup_slack_ns,0.004245
+femc,synth_cells,7740
+femc,timed_endpoints,13780
+femc,wire_length_um,115602
 femc_bank,bench_fetch_add_parked_requests_per_cycle,4
-femc_bank,bench_fetch_add_requests_per_cycle,3.721
-femc_bank,bench_load_requests_per_cycle,3.902
+femc_bank,bench_fetch_add_requests_per_cycle,4
+femc_bank,bench_load_requests_per_cycle,4
 femc_bank,bench_port_to_bank_requests_per_cycle,0.954
 femc_bank,bench_random_requests_per_cycle,3.414
 femc_bank,bench_requests_per_cycle,4
 femc_bank,bench_wake_to_response_cycles,30
-femc_bank,cell_area_um2,16682.8
+femc_bank,cell_area_um2,18031.4
 femc_bank,core_area_um2,29225.3
 femc_bank,die_area_um2,29225.3
 femc_bank,excepted_endpoints,16
 femc_bank,exceptions,4
-femc_bank,hold_slack_ns,0.00747
+femc_bank,hold_slack_ns,0.008333
 femc_bank,period_ns,0.833
-femc_bank,power_mw,94.0265
-femc_bank,setup_slack_ns,0.013356
-femc_bank,synth_cells,75867
-femc_bank,timed_endpoints,98026
-femc_bank,wire_length_um,844868
+femc_bank,power_mw,94.8079
+femc_bank,setup_slack_ns,0.002641
+femc_bank,synth_cells,81693
+femc_bank,timed_endpoints,107372
+femc_bank,wire_length_um,887786
 femc_port,bench_fetch_add_parked_requests_per_cycle,4
-femc_port,bench_fetch_add_requests_per_cycle,3.721
-femc_port,bench_load_requests_per_cycle,3.902
+femc_port,bench_fetch_add_requests_per_cycle,4
+femc_port,bench_load_requests_per_cycle,4
 femc_port,bench_port_to_bank_requests_per_cycle,0.954
 femc_port,bench_random_requests_per_cycle,3.414
 femc_port,bench_requests_per_cycle,4
@@ -52,7 +52,7 @@ femc_port,excepted_endpoints,8
 femc_port,exceptions,4
 femc_port,hold_slack_ns,0.002368
 femc_port,period_ns,0.833
-femc_port,power_mw,16.1287
+femc_port,power_mw,16.1658
 femc_port,setup_slack_ns,0.024623
 femc_port,synth_cells,41172
 femc_port,timed_endpoints,82626

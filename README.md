@@ -16,59 +16,68 @@ clock-domain bridge and the retiming flops.
 
 The routed top of run top-route-10 (`doc/images/femc_final.png`, with the
 routed slice of bank-route-9 and port unit of port-route-7 beside it as
-`femc_bank_final.png` and `femc_port_final.png`). The picture shows the port
-unit on the west, the four slices stacked from south to north with bank 0's
-notch over the monitor keep-out at the south-east corner, and the top's own
-logic in the north strip. Run records are in `runs/` (the 80-entry read
-tracker in `runs/bank-tracker.rst`, the partition clock trim in
-`runs/top-clock-trim.rst`, the whole sign-off runs in
-`runs/signoff-route9.rst`).
+`femc_bank_final.png` and `femc_port_final.png`). The port unit lies on the
+west, the four slices are stacked from south to north with bank 0's notch
+over the monitor keep-out at the south-east corner, and the top's own logic
+lies in the north strip.
+
+Two revisions are built from this repository. The base revision is the
+design as frozen. The replay-priority revision is a functional ECO on the
+base revision's routed slice: after four consecutive losses at the entry mux
+a waiting replay goes first (specification, section 9). Its RTL and
+testbench changes are patches in `eco/`, applied by make to a copy, and its
+layout is a scripted stage on the routed slice database
+(`eco/replay_priority.tcl`). The port unit and the top's own layout are the
+same in both revisions.
 
 ## Targets and results
 
-The figures below come from the layout built from commit a633d89 (runs
-bank-route-9, port-route-7 and top-route-10, `make final-all`; later
-commits change only documents, the testbench, the simulator's build options
-and `signoff/pending`), from the sign-off command's runs on that build
-(`runs/signoff-route9.rst`), from the own checks on it, and from the
-sign-off command's bench and the four-state simulator for the testbench
-figures. The whole sign-off runs of this build did not finish, so the
-coverage, mutant and drop figures of the slice and the top, and the
-sign-off verdicts, are still those of the previous build (bank-route-8,
-port-route-6, top-route-8, `runs/signoff-route8.rst`) where marked. Register-file timing rests on a
-typical-only view, so timing figures near register files are estimates.
+The base revision's figures come from one `make signoff SIGNOFF_ARGS=--record`
+run on a clean checkout of commit 0a1ac24 with an empty `build/`
+(`runs/signoff-release-base.rst`), whose layout equals that of commit
+a633d89 (runs bank-route-9, port-route-7, top-route-10; the same DEF and
+pictures). Its top-level whole run was ended by the machine's out-of-memory
+killer, and the top's whole run was made again on commit 4aa0e8e, which
+changes one RTL assertion and leaves every netlist unchanged
+(`runs/signoff-release-base.rst`, section 2). The
+replay-priority figures come from run bank-replay-2 (`runs/bank-replay-eco.rst`),
+the sign-off groups of `runs/signoff-replay-part.rst`, and the four-state
+testbench runs of the verification chapter, section 11. Register-file timing
+rests on a typical-only view, so timing figures near register files are
+estimates.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner | 833 ps | sign-off setup slack +2.6 ps bank, +24.6 ps port unit, +4.2 ps top; routed +7.0, +12.5 and +13.0 ps | whole runs; final reports |
-| Hold, fast corner | met | sign-off +8.3 ps bank, +2.4 ps port unit, +9.1 ps top; routed +8.4, +5.2 and +8.5 ps | whole runs; final reports |
-| Flat timing (all levels at once) | met | SS func: setup +8.0 ps, hold +15.5 ps; FF func: setup +169.3 ps, hold +5.2 ps; SS shift: setup +552.3 ps, hold +15.5 ps; FF shift: setup +700.0 ps, hold +5.2 ps | `make flat-timing` |
-| Slew, capacitance, port buffers | met | met at the slice and port unit; top: slew met, 1,856 ports through a partition's pin buffer (tool row, below) | whole runs; `make check-routed` |
-| Router DRC markers | 0 | 0 at every level | route logs; whole runs |
-| Sustained throughput | 4.0 requests per cycle | 4.000 | `+test=workload` |
-| LOAD-only and FETCH_ADD-only streams at the 64-cycle DRAM round trip | 4.0 requests per cycle | 4.000 and 4.000 (3.902 and 3.721 with `+dram_latency=80`, where the run fails) | `+test=workload` |
-| Random addresses | recorded | 3.414 requests per cycle (sign-off bench), 3.451 (four-state run) | `+test=random` |
-| Wake-to-replay | at most 7 cycles from the flip to the pipeline | bounded 2 cycles, raw 413 cycles (random run). The base revision meets 7 cycles only while no new input or fill return competes, because its entry mux lets new input win, as the requirements give the base revision | latency monitor, four-state runs |
-| Tag-cache decision | at most 5 cycles after the input register | 3 cycles (latency monitor, every run) | four-state runs |
-| SLVT share | at most 35% of cells | 12.6% bank, 10.2% port unit, 6.5% top (routed) | `make check-slvt`; final reports |
-| Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; routed 70.8% bank, 73.5% port unit (cells, taps and macros) | `make check-routed` |
-| Outline | square, fixed at RTL freeze | 393.12 um side, die area 154,543.3 um² (frozen) | `flow/outline.json`; goal `die_area_um2` |
-| Static IR drop | 1.5% per level | port unit passed on this build (cut whole run); not yet run on this build at the slice and the top. Previous build: bank 0.65%, port unit 0.26%; top 2.20% VDD and 2.37% VSS at the single node that the check gives each slice (tool row, below); flat check 1.50% VDD and 1.58% VSS for all levels, top grid's share 0.43% and 0.44% | whole runs; `make check-ir-flat` |
-| Clock balance across partitions | 30 ps | met at SS and FF (worst 24.3 ps and 26.5 ps) | `make check-clocks` |
-| Scan | 8, 4 and 2 + 1 chains, shift through every chain | 39 chains shift a pattern on the final netlists of all levels | `make scan-shift-all` |
-| Equivalence | final netlist equal to RTL | the sign-off command's equivalence check passed at the slice and the port unit on this build; the own proof runs in CI at every level | `make equiv-all`; CI |
-| Coverage | 90% lines and branches | port unit passed on this build (cut whole run); previous build: bank 100% lines, 99.77% branches; port unit 100% and 100%; top 100% and 99.83% | whole runs |
-| Mutants | 26 of 30, 14 of 20 | not yet run on this build by a whole run (CI runs the mutant group at every level); previous build: bank 27 of 30, 18 of 20; port unit 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | whole runs |
-| Sign-off | SIGNOFF PASS at every level | not yet signed off on this build: every check that finished in the cut whole runs passed; previous build: PASS at the slice and the port unit, OPEN (two 'tool:' rows) at the top | |
+| Target | Specification | Base revision | Replay priority | Source |
+|---|---|---|---|---|
+| Core clock, slow corner | 833 ps | sign-off setup slack +2.6 ps slice, +24.6 ps port unit, +4.2 ps top | slice +4.8 ps (ECO stage's report; sign-off not run) | whole runs; `make eco-timing` |
+| Hold, fast corner | met | sign-off +8.3 ps slice, +2.4 ps port unit, +9.1 ps top | slice +8.4 ps (ECO stage's report) | whole runs; `make eco-timing` |
+| Flat timing (all levels at once) | met | SS func setup +8.0 ps, hold +15.5 ps; FF func +169.3 ps, +5.2 ps; SS shift +552.3 ps, +15.5 ps; FF shift +700.0 ps, +5.2 ps | not run | `make flat-timing` |
+| Slew, capacitance, port buffers | met | met at the slice and port unit; top: 1,856 ports through a partition's pin buffer ('tool:' row) | not run by the sign-off command | whole runs; `make check-routed` |
+| Router DRC markers, sign-off DRC and LVS | 0, pass | 0; DRC and LVS pass at the slice and port unit and the top | 0 router markers | whole runs |
+| Sustained throughput | 4.0 requests per cycle | 4.000 | 4.000 | `+test=workload` |
+| LOAD-only and FETCH_ADD-only streams at the 64-cycle DRAM round trip | 4.0 requests per cycle | 4.000 and 4.000 (3.902 and 3.721 with `+dram_latency=80`, where the run fails) | 4.000 and 4.000 | `+test=workload` |
+| Random addresses | recorded | 3.414 requests per cycle (sign-off bench) | 2.494 (sign-off bench), because replays now take entry-mux slots during the stream (specification, section 10.1) | `+test=random` |
+| Wake-to-replay | at most 7 cycles from the flip to the pipeline | bounded 2 cycles, raw 413 (random run), 325 (barrier hot spot). The base revision meets 7 cycles only while no new input or fill return competes, because its entry mux lets new input win, as the requirements give the base revision | raw 6 cycles in every run, with new input in every cycle and fills and sums competing, when link partners keep their budgets (interface, section 6.3); sign-off goal 6 | latency monitor; barrier hot-spot run at the DRAM pins |
+| ECO size | at most 300 cells added or moved per slice | | 16 added, 3 moved (project count); 22 added or moved (sign-off count, renamed flops as new) | `make eco-count`; sign-off goal |
+| Tag-cache decision | at most 5 cycles after the input register | 3 cycles | 3 cycles, with the cycles in which a forced replay holds the input head left out | latency monitor |
+| SLVT share | at most 35% of cells | 12.6% slice, 10.2% port unit, 6.5% top (routed) | unchanged | `make check-slvt` |
+| Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; routed 70.8% slice, 73.5% port unit | unchanged | `make check-routed` |
+| Outline | square, fixed at RTL freeze | 393.12 um side, die area 154,543.3 um² | unchanged (revised top's DEF equals the base top's) | goal `die_area_um2`; `make eco-check-top` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 0.67%, port unit 0.26%; top 2.22% VDD and 2.39% VSS at the single node that the check gives each slice ('tool:' rows); flat check 1.50% VDD and 1.58% VSS for all levels, top grid's share 0.43% and 0.44% | not run | whole runs; `make check-ir-flat` |
+| Clock balance across partitions | 30 ps | worst 24.3 ps at SS, 26.8 ps at FF | passes (`make eco-check-clocks`) | `make check-clocks` |
+| Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | 8 chains of the revised slice, 25,467 stages | `make scan-shift-all`; `make eco-scan-shift` |
+| Equivalence | final netlist equal to RTL | sign-off and own proof pass at every level | own proof in two steps (patched RTL to its synthesis, ECO netlist to that synthesis); the one-step proof ends undecided (listed miss) | `make equiv-all`; `make equiv-femc_bank_replay` |
+| Coverage | 90% lines and branches | slice 100% and 99.78%, port unit 100% and 100%, top 100% and 99.83% | not run | whole runs |
+| Mutants | 26 of 30, 14 of 20 | slice 26 of 30 and 18 of 20, port unit 30 of 30 and 20 of 20, top 26 of 30 and 16 of 20 | not run | whole runs |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the port unit; top SIGNOFF FAIL, on the levels check alone (the partitions' runs predate commit 4aa0e8e), with the three 'tool:' rows open | lock, design, frozen, bench and goals pass at the slice; the rest not run | whole runs |
 
 ## Sizes
 
 The planned sizes were corrected to the RTL as built (specification,
-section 10.8). The slice synthesizes at 81,700 cells against the estimate of
+section 10.8). The slice synthesizes at 81,693 cells against the estimate of
 67,000, because its fetch-and-add path was rebuilt, registers are kept for
 equivalence and the read tracker has 80 entries. The port unit synthesizes
 at 41,172 against 35,000, most of it the flop input buffers of both
-crossbars. The top has 7,670 cells of its own against 20,000, because the
+crossbars. The top has 7,665 cells of its own against 20,000, because the
 slices face the router and the DRAM controller directly in this floorplan
 and few long buses need retiming. Routed, the design holds 484,198 cells
 (taps and fillers left out) against about 325,000.
@@ -76,76 +85,84 @@ and few long buses need retiming. Routed, the design holds 484,198 cells
 ## Status
 
 RTL freeze was declared at the revision before the first full runs, with the
-outline fixed at 393.12 um. Two RTL changes were made after it, each named
-in the specification with its reason:
+outline fixed at 393.12 um. Two functional RTL changes were made after it,
+each named in the specification with its reason: the read tracker has 80
+entries and a 7-bit identifier, so that one read per cycle holds at the
+64-cycle round trip (section 10.4), and a waiter that moves off a FILL or
+LOCK list is NACKed when no other slot is free (section 2.4). One assertion
+of the tracker was narrowed after the release run (commit 4aa0e8e): F3's
+identifier has no reset, and from a random power-up state it can lie past
+the 80th entry, which fired the assertion in every gate-level run of the
+top. The synthesized netlists did not change.
 
-- The read tracker has 80 entries and the DRAM read identifier 7 bits, so
-  that one read per cycle holds at the 64-cycle round trip (section 10.4).
-  The LOAD-only and FETCH_ADD-only streams had reached 3.902 and 3.721.
-- A replayed waiter that moves off a FILL or LOCK list needs one free slot
-  besides its own and is NACKed otherwise, as rule 6, the reference model
-  and both protocol models require (section 2.4). The nack run repeats the
-  pipeline model's counterexample at full size and failed on the former RTL.
+The base revision is not yet signed off as a whole. The slice and the port
+unit passed their whole runs (SIGNOFF PASS) on commit 0a1ac24. The top's
+whole run on commit 4aa0e8e passed every check (gate-level runs, DRC, LVS,
+slack in both modes at both corners, coverage, mutants, goals) but three:
+the two drop items and the port buffer item stand in 'tool:' rows as
+before, and its levels check fails because the partitions' runs were made
+before the assertion change of commit 4aa0e8e, which their bench files
+include. Whole runs of the slice and the port unit on that commit, then the
+top's, and one `make signoff` from a clean checkout of it are the next
+work. The `make signoff` run on commit 0a1ac24 failed on the top's killed
+run and on `make check-ir`, which reads that run's report; every other own
+check passed (`runs/signoff-release-base.rst`, section 3). On the top's
+second report `make check-ir` fails on the top's single-node figure, the
+cause of the drop rows (VSS 2.39% at the top plus 0.62% in the slice, 3.0%
+against 3%), while the flat check reads 1.58%.
 
-The top's clock tree now places each partition's arrival by a trim after the
-tree, and `make check-clocks` fails in CI above the 30 ps bound that the
-constraints chapter derives (`runs/top-clock-trim.rst`).
-
-This build is not signed off yet. The whole sign-off runs of the slice and
-the port unit were cut before they finished, and every check that finished
-passed (the slice 16 checks, the port unit 19, `runs/signoff-route9.rst`).
-The slack and electrical groups passed at the slice and at the top but for
-the top's 'tool:' row. Whole runs of every level on this build, and one
-`make signoff` from a clean checkout, are still to be done.
+The replay-priority revision is built from committed files by
+`make eco-stage-femc_bank eco-top`: 16 cells added and 3 moved on the
+slice, 0 router markers, setup +4.8 ps at SS and hold +8.4 ps at FF by the
+stage's own reports, proved equal to the patched RTL in two steps, and its
+top equal to the base top's layout. Its hand-off files and the base
+revision's are built by `make handoff` and read back by
+`make handoff-check`, which passed for both. It is not signed off.
 
 Open items by class:
 
 - Electrical: the sign-off command reads each partition by its timing view,
   so 1,856 top ports joined straight to partition pins count as meeting
-  logic although each meets its partition's own buffer within 10 um. That
+  logic although each meets its partition's own buffer within 10 um. The
   item stays open in a row whose reason starts with 'tool:'; the routed
   check `make check-routed` ("a buffer within 10 um of each port") stands
-  in for it and passes at every level.
+  in and passes at every level.
 - Power: the top's static drop check gives each hardened partition a single
   supply node, so each slice's whole current enters the grid at one point,
-  and the worst drop lies on `u_bank0`'s node. The item stays open in a
-  'tool:' row. The own flat check (`make check-ir-flat`, every partition
+  and the worst drop lies on `u_bank0`'s node. The item stays open in
+  'tool:' rows. The own flat check (`make check-ir-flat`, every partition
   cell drawing its own power) stands in. It is static, at the typical
   corner, with no chip grid above M7 and each register file on one node.
-- Timing margin: the slice's sign-off setup slack is +2.6 ps and the top's
-  +4.2 ps. The slice's placement flipped between two arrangements as its
-  netlist changed, and only one of them routes (`runs/bank-tracker.rst`),
-  so a later slice change should be judged by the count of nets across the
-  east tag ways before anything else.
-- Function: the replay-priority revision is not built yet. The entry-mux
-  costs of the slice were measured and are listed as known limitations
-  (specification, section 12); two of them never occur in the present runs
-  and are unmeasured.
+- Timing margin: the slice's sign-off setup slack is +2.6 ps. The slice's
+  placement flipped between two arrangements as its netlist changed, and
+  only one of them routes (`runs/bank-tracker.rst`).
+- Replay-priority revision: its slice's slack, electrical, layout, deck,
+  coverage, mutant and gate-level groups, the revised top's whole run, and
+  the mutants of the patched RTL are not yet run by the sign-off command.
+  Its one-step equivalence proof ends undecided; the two-step proof stands
+  in. Its random-address rate is 2.494 against the base revision's 3.414,
+  and its floor in the testbench is 2.0 against 2.8 (verification chapter,
+  section 11). The router rewired five nets outside the touched set, two of
+  them clock leaves (`runs/bank-replay-eco.rst`).
 - Proof depth: the sign-off command's comparison of synthesis against the
   RTL rests some compare points of the slice and the port unit on random
-  cycles rather than a proof (its rtl check passes with that note); the
-  final netlists' own equivalence proof covers every level.
+  cycles rather than a proof (its rtl check passes with that note).
 - Own checks' weaknesses, listed in the verification chapter: the scan shift
   test is zero-delay and exercises no capture; the slice's equivalence proof
   treats x of the wait table as free; the latency and cost monitors run only
-  in the project's own simulation targets; the two-state build of those
-  targets compiles for over 90 minutes, so their figures come from the
-  four-state simulator.
-- CI: `make test`, through `.ci/run` with an empty HOME, passed all 21 of
-  its steps on a clean clone of commit 8cb0ec5 (the layout and testbench
-  of this build), beside the top's whole sign-off run. Its function steps
-  ran the bench, coverage and mutant groups of every level on the present
-  testbench in 666 s (slice), 467 s (port unit) and 696 s (top). CI now
-  has 25 steps: four more for the replay-priority revision (the ECO stage,
-  the revised slice's frozen table, bench and goals, its own equivalence
-  proof, and the revised top with its DEF compared to the base top's and
-  its clock check). They run one after another, because each rewrites the
-  ECO stage's stamps. Run by hand from a clean ECO build after the routed
-  base, the stage took 106 s, the proof 136 s and the revised top 20 s; the
-  slice's frozen table and goals took 165 s without the bench, whose runs
-  were not timed. The four steps have not run in CI yet. The revised levels' coverage and mutant groups and their
-  whole sign-off runs (`femc_bank_replay`, `femc_replay`) run only in
-  `make signoff`.
+  in the project's own simulation targets, and the sign-off bench measures
+  the raw wake at the DRAM pins for the per-port barrier words only; the
+  two-state build of the project's own targets compiles for over 90
+  minutes, so their figures come from the four-state simulator.
+- CI: `make test`, through `.ci/run`'s steps with an empty HOME, passed all 25
+  steps on a clean clone of commit 4aa0e8e. They were run in two parts,
+  as memory allowed beside the top's whole run: 21 steps without the
+  function checks (835 s, two at a time), then the three function steps
+  and the revised slice's goal step one at a time (584 s, 393 s, 656 s and
+  340 s). In the second part the kernel's out-of-memory killer ended one
+  mutant-proof process of the top's function step, which still passed. The
+  revised levels' whole sign-off runs (`femc_bank_replay`, `femc_replay`)
+  run only in `make signoff`.
 
 ## Use
 
