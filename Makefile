@@ -16,7 +16,7 @@ include eco/eco.mk
 include eco/top.mk
 include flow/handoff.mk
 
-.PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff \
+.PHONY: help test ci model early early-all check-slvt check-designs check-flow check-routed check-ir check-ir-flat check-clocks signoff-function signoff signoff-base signoff-replay \
         equiv-femc_bank_replay signoff-eco-goals
 
 help:
@@ -28,6 +28,7 @@ help:
 	@echo "make final-all    every level to GDS, partitions first"
 	@echo "make eco-top      the replay-priority top on the revised slice, under build/eco"
 	@echo "make signoff      every level to GDS, then the whole sign-off and the own checks"
+	@echo "make signoff-base, signoff-replay  the same for one revision (base first)"
 	@echo "make pictures-final  routed pictures of every level in doc/images"
 	@echo "make handoff      hand-off files of both revisions in build/handoff (REVISIONS=base for one)"
 	@echo "make handoff-check  read every hand-off file back"
@@ -138,12 +139,21 @@ pictures-final: final-all
 # The replay-priority revision (patched sources, the ECO on the routed slice
 # and the frozen top on it) is built inside the recipe, so that a failure
 # there still leaves the base revision's runs to be made.
+#
+# make signoff runs both parts below in one call. Each part can also be run
+# alone, in the same checkout and build/: signoff-base signs off the base
+# revision (about 5 hours at -j 4, most of it the top's DRC), and
+# signoff-replay the replay-priority revision, whose top reads the port
+# unit's report of signoff-base.
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_ARGS    ?=
-SIGNOFF_CONFIGS ?= $(LEVELS) femc_bank_replay femc_replay
-OWN_CHECKS      ?= check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
-                   check-ir-flat equiv-all scan-shift-all flat-timing \
-                   eco-check-top eco-check-clocks equiv-femc_bank_replay eco-scan-shift
+BASE_CONFIGS     = $(LEVELS)
+REPLAY_CONFIGS   = femc_bank_replay femc_replay
+BASE_CHECKS      = check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
+                   check-ir-flat equiv-all scan-shift-all flat-timing
+REPLAY_CHECKS    = eco-check-top eco-check-clocks equiv-femc_bank_replay eco-scan-shift
+SIGNOFF_CONFIGS ?= $(BASE_CONFIGS) $(REPLAY_CONFIGS)
+OWN_CHECKS      ?= $(BASE_CHECKS) $(REPLAY_CHECKS)
 
 signoff: final-all
 	@status=0; \
@@ -156,3 +166,9 @@ signoff: final-all
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+signoff-base:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS="$(BASE_CONFIGS)" OWN_CHECKS="$(BASE_CHECKS)"
+
+signoff-replay:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS="$(REPLAY_CONFIGS)" OWN_CHECKS="$(REPLAY_CHECKS)"
