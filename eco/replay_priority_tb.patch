@@ -76,7 +76,7 @@
      .replay_request     (replay_request),
 --- a/tb/femc_tb_tests.svh
 +++ b/tb/femc_tb_tests.svh
-@@ -2556,7 +2556,10 @@
+@@ -2570,7 +2570,10 @@
                       real'(window_entries[0] + window_entries[1] + window_entries[2]) /
                       real'(window_cycles));
          end
@@ -88,7 +88,7 @@
          for (int port = 0; port < PORTS; port++) begin
              while (pairs[port].size() > 0) begin
                  loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
-@@ -2720,6 +2723,7 @@
+@@ -2734,6 +2737,7 @@
  
      task automatic check_pin_wakes();
          int unmatched;
@@ -96,7 +96,7 @@
          pin_worst = -1;
          foreach (pin_wakes[index]) begin
              if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
-@@ -2730,6 +2734,11 @@
+@@ -2744,6 +2748,11 @@
              fail("no wake of a barrier word seen at the DRAM pins");
              return;
          end

@@ -2440,16 +2440,30 @@
         if (rate < 4.0) fail($sformatf("LOAD stream at %0.3f requests per cycle", rate));
         settle();
 
+        // Each FETCH_ADD adds its own operand, and every word is read back
+        // after the stream. At this round trip a slice holds more than 64
+        // reads, so the operands of read-tracker entries 64 and up pass
+        // through the store-data buffer's flop rows (specification 10.4),
+        // and a sum built from another entry's operand shows in the LOAD.
         phase("FETCH_ADD stream, one per bank per cycle");
         for (int index = 0; index < 300; index++) begin
             for (int port = 0; port < PORTS; port++) begin
                 void'(send(port, OP_FETCH_ADD,
-                           word_address((port + index) % 4, 32'h0030_0000 + 32'(index), port), 64'd9));
+                           word_address((port + index) % 4, 32'h0030_0000 + 32'(index), port),
+                           64'(index * PORTS + port + 1)));
             end
         end
         measure_rate(1200, rate);
         $display("FIGURE fetch_add_requests_per_cycle %0.3f", rate);
         if (rate < 4.0) fail($sformatf("FETCH_ADD stream at %0.3f requests per cycle", rate));
+        settle();
+
+        phase("FETCH_ADD stream read back");
+        for (int index = 0; index < 300; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_LOAD, word_address((port + index) % 4, 32'h0030_0000 + 32'(index), port)));
+            end
+        end
         settle();
     endtask
 
