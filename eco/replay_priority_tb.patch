@@ -76,7 +76,47 @@
      .replay_request     (replay_request),
 --- a/tb/femc_tb_tests.svh
 +++ b/tb/femc_tb_tests.svh
-@@ -2570,7 +2570,10 @@
+@@ -1317,6 +1317,39 @@
+             end
+             settle();
+         end
++
++        // The picker searches each group of 32 entries on its own, and each
++        // entry decodes its own allocation. The forced replays of this
++        // revision empty the table before the other runs bring a woken list
++        // to the upper entries, so three banks park waiters up to an entry
++        // and run a case there: a fill list at entry 52 woken by its
++        // install, a FULL head at entry 90 woken again by a lock's release,
++        // and a second waiter appended to the FULL list at entry 114.
++        phase("replays and an append at wait-table entries 52, 90 and 114");
++        fork
++            begin
++                bit [39:0] held [$];
++                bit [39:0] spare [$];
++                hold_entries(0, 52, held, spare);
++                misses_during_fill(0);
++                release_entries(held);
++            end
++            begin
++                bit [39:0] held [$];
++                bit [39:0] spare [$];
++                hold_entries(2, 90, held, spare);
++                lock_then_miss(2, 1'b0);
++                release_entries(held);
++            end
++            begin
++                bit [39:0] held [$];
++                bit [39:0] spare [$];
++                hold_entries(3, 114, held, spare);
++                stay_at_head(3);
++                release_entries(held);
++            end
++        join
++        settle();
+     endtask
+ 
+     // Parks FULL waiters on cached words of the bank, three cycles apart, so
+@@ -2570,7 +2603,10 @@
                       real'(window_entries[0] + window_entries[1] + window_entries[2]) /
                       real'(window_cycles));
          end
@@ -88,7 +128,7 @@
          for (int port = 0; port < PORTS; port++) begin
              while (pairs[port].size() > 0) begin
                  loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
-@@ -2734,6 +2737,7 @@
+@@ -2734,6 +2770,7 @@
  
      task automatic check_pin_wakes();
          int unmatched;
@@ -96,7 +136,7 @@
          pin_worst = -1;
          foreach (pin_wakes[index]) begin
              if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
-@@ -2744,6 +2748,11 @@
+@@ -2744,6 +2781,11 @@
              fail("no wake of a barrier word seen at the DRAM pins");
              return;
          end
