@@ -1361,7 +1361,8 @@ times in a row goes first (specification, section 9), and the
 wake-to-replay limit of 7 cycles is judged on the raw count. The revision
 is simulated from the copy that ``make eco-source`` makes in
 ``build/eco/source``, with the RTL patch and then the testbench patch
-applied. The testbench patch changes four checks, listed below.
+applied. The testbench patch changes four checks, listed below, and adds
+the wait-table cases of section 11.8.
 
 =====================================  =========================================  ===============================
 Check                                  Base revision                              Replay-priority revision
@@ -1698,7 +1699,56 @@ below.
    FIGURE wake_to_replay_raw_cycles 14
    BENCH FAIL latency: 236 bounds exceeded
 
-11.8 Not covered
+11.8 Wait-table cases for the mutation check
+--------------------------------------------
+
+The sign-off command's mutant check draws the same mutants for both
+revisions. Three mutants that the base revision's ``random`` and
+``fetch_add`` runs catch survive in the replay-priority revision, which
+then catches 25 of 30 against a bar of 26. Each changes one or two
+wait-table entries, and the forced replays empty the table before those runs bring a
+woken list to it. The testbench patch therefore adds a last phase to the
+``nack`` run, in which banks 0, 2 and 3 park waiters three cycles apart up
+to the entry and run a case of section 6.3 there. The phase adds 1,120
+cycles to the run, which ends at cycle 17,858 against a watchdog of 34,000.
+The cases are listed below.
+
+=================================================  ==========  ==========================================
+Case                                               Run         Mutant behaviour it shows
+=================================================  ==========  ==========================================
+eight misses on one line parked on a fill list at  nack        9: with no fill or lock list waiting
+entry 52 of bank 0, woken by the install                       below it, the picker names entry 53 for
+                                                               entry 52 (and 55 for 54), so the list is
+                                                               never replayed
+a woken head at entry 90 of bank 2 that meets a    nack        25: entry 90 is left out of the picker's
+FETCH_ADD lock and is woken by its release                     search for FULL and EMPTY lists, so the
+                                                               head never replays after the release
+a second LOAD_FE appended to the FULL list at      nack        102: an append to entry 114 allocates it
+entry 114 of bank 3, both waiters answered in                  again, so the list's head moves to the
+order                                                          second waiter and the first is never
+                                                               answered
+=================================================  ==========  ==========================================
+
+Each mutant was run in the check's own two-state bench, built with every
+mutant compiled in and the patched testbench, with ``+test=nack``. The
+first failure of each run is listed below. Without a mutant the run passes,
+and so do the other eleven runs of the sign-off list.
+
+=======  ======  =========================================================================
+Mutant   Errors  First failure
+=======  ======  =========================================================================
+9        24      LOAD_FEs on the words of the fill list read the values of later
+                 STORE_EFs, and the eight STORE_FULLs on the list are never answered
+25       2       port 2 tag 0432 LOAD_FE not answered within 600 cycles
+102      3       port 3 tag 0446 LOAD_FE not answered, and tag 0447 answered with the
+                 value meant for tag 0446
+none     0       BENCH PASS
+=======  ======  =========================================================================
+
+All twelve runs of the sign-off list also pass in the four-state simulator
+on the replay-priority revision with the new phase.
+
+11.9 Not covered
 ----------------
 
 * The two-state build of the simulation targets was not run, so the time
@@ -1719,3 +1769,9 @@ below.
   at the entry mux.
 * Values on the shared words of ``barrier_hotspot`` are checked as
   multisets, so the order between ports there is not checked.
+* The sign-off command's mutant check was not run again with the cases of
+  section 11.8, so the replay-priority revision's new count is not
+  recorded. Each case was only run against its own mutant.
+* The cases of section 11.8 reach their entries only while entries are
+  taken lowest first. A change of the allocation order moves them off
+  those entries without a failure.
