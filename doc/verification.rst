@@ -709,6 +709,28 @@ Mutant   Change                                            Reason
                                                            replays, finds its bit unchanged and stays
 =======  ================================================  ==========================================
 
+The read tracker grew to 80 entries after these draws (specification,
+section 10.4), and the store-data buffer gained 16 flop rows for the
+operands of entries 64 to 79. The changed RTL gives changed draws. The
+whole runs on commit 4aa0e8e caught 26 of 30 in both the slice's and the
+top's draw over all modules, each with one new survivor in those rows: the
+slice's mutant 13 never writes them, and the top's mutant 24 writes an
+operand into the neighbouring row. The workload run's FETCH_ADD stream is
+the only run that keeps more than 64 reads out in a slice, and it added the
+same operand every time and never read the words back. It now adds a
+distinct operand per request and reads every word back, and both mutants
+fail it with 160 wrong sums. The other survivors are those of the tables
+above under new numbers (the slice's 14 is now 15, and the top's 11 is now
+12). The draws of the whole runs on commit d615dfc are listed below.
+
+=====================  ===========  ===========  =================================
+Draw                   All          Control      Survivors
+=====================  ===========  ===========  =================================
+slice                  27 of 30     18 of 20     8, 15, 26; 97, 106
+port unit              30 of 30     20 of 20     none
+top                    27 of 30     16 of 20     6, 12, 17; 93, 99, 100, 106
+=====================  ===========  ===========  =================================
+
 6.4 Entry-mux costs
 -------------------
 
@@ -1748,6 +1770,10 @@ none     0       BENCH PASS
 All twelve runs of the sign-off list also pass in the four-state simulator
 on the replay-priority revision with the new phase.
 
+With these cases the check (``--only mutants`` on the revised slice)
+catches 27 of 30 and 18 of 20, with the base revision's survivors, mutants
+8, 15, 26, 97 and 106.
+
 11.9 Not covered
 ----------------
 
@@ -1769,9 +1795,6 @@ on the replay-priority revision with the new phase.
   at the entry mux.
 * Values on the shared words of ``barrier_hotspot`` are checked as
   multisets, so the order between ports there is not checked.
-* The sign-off command's mutant check was not run again with the cases of
-  section 11.8, so the replay-priority revision's new count is not
-  recorded. Each case was only run against its own mutant.
 * The cases of section 11.8 reach their entries only while entries are
   taken lowest first. A change of the allocation order moves them off
   those entries without a failure.

@@ -53,3 +53,6 @@ bank-replay-2,femc_bank,eco,4.8,0.0,8.4,n/a,0,20056,101838,revised replay-priori
 release-bank,femc_bank,final,7.0,0.0,8.4,0,0,20054,101826,make signoff on a clean checkout of 0a1ac24: same layout as bank-route-9; whole sign-off SIGNOFF PASS (setup +2.6 ps SS; hold +8.3 ps FF)
 release-port,femc_port,final,12.5,0.0,5.2,0,0,11980,64336,make signoff on a clean checkout of 0a1ac24: same layout as port-route-7; whole sign-off SIGNOFF PASS (setup +24.6 ps SS; hold +2.4 ps FF)
 release-top,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff on a clean checkout of 0a1ac24: same layout as top-route-10; whole run failed gatesim on an assertion and was killed out of memory; rerun on 4aa0e8e: SIGNOFF FAIL on levels only (partition runs predate the assertion change); 3 tool rows open; setup +4.2 ps hold +9.1 ps
+final-bank,femc_bank,final,7.0,0.0,8.4,0,0,20054,101826,make signoff-base on a clean checkout of d615dfc: same layout as bank-route-9; whole sign-off SIGNOFF PASS (setup +2.6 ps SS; hold +8.3 ps FF; mutants 27 of 30 and 18 of 20)
+final-port,femc_port,final,12.5,0.0,5.2,0,0,11980,64336,make signoff-base on a clean checkout of d615dfc: same layout as port-route-7; whole sign-off SIGNOFF PASS (setup +24.6 ps SS; hold +2.4 ps FF)
+final-top,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff-base on a clean checkout of d615dfc: same layout as top-route-10; first whole run killed out of memory; second run in the same checkout SIGNOFF OPEN with the 3 tool rows only (setup +4.2 ps SS; hold +9.1 ps FF; mutants 27 of 30 and 16 of 20)

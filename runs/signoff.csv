@@ -14,7 +14,7 @@ femc,exceptions,12
 femc,hold_slack_ns,0.00905
 femc,max_delays_ns,0.833
 femc,period_ns,0.833
-femc,power_mw,397.4
+femc,power_mw,397.769
 femc,setup_slack_ns,0.004245
 femc,synth_cells,7740
 femc,timed_endpoints,13780
@@ -33,7 +33,7 @@ femc_bank,excepted_endpoints,16
 femc_bank,exceptions,4
 femc_bank,hold_slack_ns,0.008333
 femc_bank,period_ns,0.833
-femc_bank,power_mw,94.8079
+femc_bank,power_mw,94.9022
 femc_bank,setup_slack_ns,0.002641
 femc_bank,synth_cells,81693
 femc_bank,timed_endpoints,107372
@@ -52,7 +52,7 @@ femc_port,excepted_endpoints,8
 femc_port,exceptions,4
 femc_port,hold_slack_ns,0.002368
 femc_port,period_ns,0.833
-femc_port,power_mw,16.1658
+femc_port,power_mw,16.1633
 femc_port,setup_slack_ns,0.024623
 femc_port,synth_cells,41172
 femc_port,timed_endpoints,82626

@@ -32,27 +32,26 @@ same in both revisions.
 
 ## Targets and results
 
-The base revision's figures come from one `make signoff SIGNOFF_ARGS=--record`
-run on a clean checkout of commit 0a1ac24 with an empty `build/`
-(`runs/signoff-release-base.rst`), whose layout equals that of commit
-a633d89 (runs bank-route-9, port-route-7, top-route-10; the same DEF and
-pictures). Its top-level whole run was ended by the machine's out-of-memory
-killer, and the top's whole run was made again on commit 4aa0e8e, which
-changes one RTL assertion and leaves every netlist unchanged
-(`runs/signoff-release-base.rst`, section 2). The
-replay-priority figures come from run bank-replay-2 (`runs/bank-replay-eco.rst`),
-the sign-off groups of `runs/signoff-replay-part.rst`, and the four-state
-testbench runs of the verification chapter, section 11. Register-file timing
-rests on a typical-only view, so timing figures near register files are
-estimates.
+The base revision's figures come from one `make signoff-base
+SIGNOFF_ARGS=--record` run on a clean checkout of commit d615dfc with an
+empty `build/` (`runs/signoff-base-final.rst`). It rebuilt the layouts of
+runs bank-route-9, port-route-7 and top-route-10 byte for byte. The top's
+whole run in it was ended by the machine's out-of-memory killer, and was
+made again in the same checkout and build, alone. The replay-priority
+figures come from run bank-replay-2 (`runs/bank-replay-eco.rst`), the
+sign-off groups of `runs/signoff-replay-part.rst` and of the slice's layout
+run in section 4 of `runs/signoff-base-final.rst`, and the four-state
+testbench runs of the verification chapter, section 11. Register-file
+timing rests on a typical-only view, so timing figures near register files
+are estimates.
 
 | Target | Specification | Base revision | Replay priority | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 833 ps | sign-off setup slack +2.6 ps slice, +24.6 ps port unit, +4.2 ps top | slice +4.8 ps (ECO stage's report; sign-off not run) | whole runs; `make eco-timing` |
-| Hold, fast corner | met | sign-off +8.3 ps slice, +2.4 ps port unit, +9.1 ps top | slice +8.4 ps (ECO stage's report) | whole runs; `make eco-timing` |
+| Core clock, slow corner | 833 ps | sign-off setup slack +2.6 ps slice, +24.6 ps port unit, +4.2 ps top | slice +2.8 ps (sign-off slack group; +4.8 ps by the ECO stage's report) | whole runs; `make eco-timing` |
+| Hold, fast corner | met | sign-off +8.3 ps slice, +2.4 ps port unit, +9.1 ps top | slice +8.3 ps (sign-off slack group; +8.4 ps by the ECO stage's report) | whole runs; `make eco-timing` |
 | Flat timing (all levels at once) | met | SS func setup +8.0 ps, hold +15.5 ps; FF func +169.3 ps, +5.2 ps; SS shift +552.3 ps, +15.5 ps; FF shift +700.0 ps, +5.2 ps | not run | `make flat-timing` |
-| Slew, capacitance, port buffers | met | met at the slice and port unit; top: 1,856 ports through a partition's pin buffer ('tool:' row) | not run by the sign-off command | whole runs; `make check-routed` |
-| Router DRC markers, sign-off DRC and LVS | 0, pass | 0; DRC and LVS pass at the slice and port unit and the top | 0 router markers | whole runs |
+| Slew, capacitance, port buffers | met | met at the slice and port unit; top: 1,856 ports through a partition's pin buffer ('tool:' row) | met at the slice (sign-off electrical group); revised top not run | whole runs; `make check-routed` |
+| Router DRC markers, sign-off DRC and LVS | 0, pass | 0; DRC and LVS pass at the slice and port unit and the top | 0 router markers; DRC and LVS pass at the slice (sign-off groups); revised top not run | whole runs |
 | Sustained throughput | 4.0 requests per cycle | 4.000 | 4.000 | `+test=workload` |
 | LOAD-only and FETCH_ADD-only streams at the 64-cycle DRAM round trip | 4.0 requests per cycle | 4.000 and 4.000 (3.902 and 3.721 with `+dram_latency=80`, where the run fails) | 4.000 and 4.000 | `+test=workload` |
 | Random addresses | recorded | 3.414 requests per cycle (sign-off bench) | 2.494 (sign-off bench), because replays now take entry-mux slots during the stream (specification, section 10.1) | `+test=random` |
@@ -67,8 +66,8 @@ estimates.
 | Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | 8 chains of the revised slice, 25,467 stages | `make scan-shift-all`; `make eco-scan-shift` |
 | Equivalence | final netlist equal to RTL | sign-off and own proof pass at every level | own proof in two steps (patched RTL to its synthesis, ECO netlist to that synthesis); the one-step proof ends undecided (listed miss) | `make equiv-all`; `make equiv-femc_bank_replay` |
 | Coverage | 90% lines and branches | slice 100% and 99.78%, port unit 100% and 100%, top 100% and 99.83% | not run | whole runs |
-| Mutants | 26 of 30, 14 of 20 | slice 26 of 30 and 18 of 20, port unit 30 of 30 and 20 of 20, top 26 of 30 and 16 of 20 | not run | whole runs |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the port unit; top SIGNOFF FAIL, on the levels check alone (the partitions' runs predate commit 4aa0e8e), with the three 'tool:' rows open | lock, design, frozen, bench and goals pass at the slice; the rest not run | whole runs |
+| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 20 of 20, top 27 of 30 and 16 of 20 | slice 27 of 30 and 18 of 20 (`--only mutants`) | whole runs |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the port unit; top SIGNOFF OPEN, with only the three 'tool:' rows open (commit d615dfc) | lock, design, frozen, bench and goals pass at the slice; the rest not run | whole runs |
 
 ## Sizes
 
@@ -90,26 +89,22 @@ each named in the specification with its reason: the read tracker has 80
 entries and a 7-bit identifier, so that one read per cycle holds at the
 64-cycle round trip (section 10.4), and a waiter that moves off a FILL or
 LOCK list is NACKed when no other slot is free (section 2.4). One assertion
-of the tracker was narrowed after the release run (commit 4aa0e8e): F3's
-identifier has no reset, and from a random power-up state it can lie past
-the 80th entry, which fired the assertion in every gate-level run of the
-top. The synthesized netlists did not change.
+of the tracker was narrowed after the first clean sign-off run (commit
+4aa0e8e): F3's identifier has no reset, and from a random power-up state it
+can lie past the 80th entry, which fired the assertion in every gate-level
+run of the top. The synthesized netlists did not change.
 
-The base revision is not yet signed off as a whole. The slice and the port
-unit passed their whole runs (SIGNOFF PASS) on commit 0a1ac24. The top's
-whole run on commit 4aa0e8e passed every check (gate-level runs, DRC, LVS,
-slack in both modes at both corners, coverage, mutants, goals) but three:
-the two drop items and the port buffer item stand in 'tool:' rows as
-before, and its levels check fails because the partitions' runs were made
-before the assertion change of commit 4aa0e8e, which their bench files
-include. Whole runs of the slice and the port unit on that commit, then the
-top's, and one `make signoff` from a clean checkout of it are the next
-work. The `make signoff` run on commit 0a1ac24 failed on the top's killed
-run and on `make check-ir`, which reads that run's report; every other own
-check passed (`runs/signoff-release-base.rst`, section 3). On the top's
-second report `make check-ir` fails on the top's single-node figure, the
-cause of the drop rows (VSS 2.39% at the top plus 0.62% in the slice, 3.0%
-against 3%), while the flat check reads 1.58%.
+The base revision is signed off from a clean checkout of commit d615dfc
+(`runs/signoff-base-final.rst`): SIGNOFF PASS at the slice and the port
+unit, and SIGNOFF OPEN at the top with only its three 'tool:' rows open, each with its own check passing. Every own check passes but `make check-ir`, which adds the top's
+single-node drop to the slice's (VSS 2.39% + 0.62% = 3.01% against 3%) and
+stands as a listed miss in the pending list, with the flat check
+(`make check-ir-flat`) standing in. The top's first whole run in that
+checkout was ended by the out-of-memory killer during its mutant proofs
+(about 47 GB with a side job of a few GB), and was made again alone, with a
+16 GB swap file added to the machine. The `make signoff-base` call
+therefore ended in failure, and check-ir and check-ir-flat were run again
+once the top's report existed.
 
 The replay-priority revision is built from committed files by
 `make eco-stage-femc_bank eco-top`: 16 cells added and 3 moved on the
@@ -117,7 +112,14 @@ slice, 0 router markers, setup +4.8 ps at SS and hold +8.4 ps at FF by the
 stage's own reports, proved equal to the patched RTL in two steps, and its
 top equal to the base top's layout. Its hand-off files and the base
 revision's are built by `make handoff` and read back by
-`make handoff-check`, which passed for both. It is not signed off.
+`make handoff-check`, which passed for both. It is not yet signed off. Its
+slice passes the sign-off command's slack, electrical, LVS, DRC, clock,
+corner and parasitics groups (setup +2.8 ps at SS, hold +8.3 ps at FF) and
+its mutant check (27 of 30, 18 of 20) after the wait-table cases of the
+verification chapter, section 11.8, and earlier its lock, design, frozen,
+bench and goals groups. Its whole runs (`make signoff-replay`, about four
+hours, in the checkout of the base revision's run) and release 1.0 are the
+next work.
 
 Open items by class:
 
@@ -133,13 +135,18 @@ Open items by class:
   'tool:' rows. The own flat check (`make check-ir-flat`, every partition
   cell drawing its own power) stands in. It is static, at the typical
   corner, with no chip grid above M7 and each register file on one node.
+- Own check: `make check-ir` fails on the top's single-node figure, the
+  cause of the drop rows above (row `own:check-ir:femc` of the pending
+  list); `make check-ir-flat` stands in and passes.
+- Memory: the top's whole run at `-j 4` needs about 45 GB at its mutant
+  proofs, all of this machine's 47 GB. Nothing may run beside it, and a
+  16 GB swap file was added for the run of commit d615dfc.
 - Timing margin: the slice's sign-off setup slack is +2.6 ps. The slice's
   placement flipped between two arrangements as its netlist changed, and
   only one of them routes (`runs/bank-tracker.rst`).
-- Replay-priority revision: its slice's slack, electrical, layout, deck,
-  coverage, mutant and gate-level groups, the revised top's whole run, and
-  the mutants of the patched RTL are not yet run by the sign-off command.
-  Its one-step equivalence proof ends undecided; the two-step proof stands
+- Replay-priority revision: the whole runs of its slice and top are not yet
+  made; coverage, gate-level runs and static drop of the revision have not
+  been run by the sign-off command. Its one-step equivalence proof ends undecided; the two-step proof stands
   in. Its random-address rate is 2.494 against the base revision's 3.414,
   and its floor in the testbench is 2.0 against 2.8 (verification chapter,
   section 11). The router rewired five nets outside the touched set, two of
@@ -155,7 +162,9 @@ Open items by class:
   two-state build of the project's own targets compiles for over 90
   minutes, so their figures come from the four-state simulator.
 - CI: `make test`, through `.ci/run`'s steps with an empty HOME, passed all 25
-  steps on a clean clone of commit 4aa0e8e. They were run in two parts,
+  steps on a clean clone of commit 4aa0e8e; it was not run by hand on the
+  later commits, whose changes are to the testbench, the replay-priority
+  patch and documents. They were run in two parts,
   as memory allowed beside the top's whole run: 21 steps without the
   function checks (835 s, two at a time), then the three function steps
   and the revised slice's goal step one at a time (584 s, 393 s, 656 s and
@@ -175,7 +184,8 @@ Open items by class:
 | `make early-all` | the sign-off command's early checks on every placed level |
 | `make pictures`, `make pictures-final` | the placed and the routed layout pictures in `doc/images/` |
 | `make final-all` | every level to GDS, partitions first, with the partitions' views per corner |
-| `make signoff` | every level of both revisions to GDS, then the whole sign-off command on each level of both and the own checks (outside CI) |
+| `make signoff` | every level of both revisions to GDS, then the whole sign-off command on each level of both and the own checks (outside CI, over 8 hours at `-j 4`) |
+| `make signoff-base`, `make signoff-replay` | the same for one revision, in the same checkout and `build/`, base first (about 5 and 4 hours) |
 | `make eco-top`, `make eco-check-top`, `make eco-check-clocks` | the replay-priority top under `build/eco/femc`: the base top's routed database on the revised slice's views and GDS, with no placement or routing; its DEF against the base top's, byte for byte; its clock balance |
 | `make check-clocks`, `make flat-timing`, `make equiv-all`, `make scan-shift-all`, `make check-routed`, `make check-ir` | the own checks (verification chapter, sections 8 to 10) |
 | `make check-ir-flat` | the static drop of the flat top, with every partition cell drawing the power of its own level's whole sign-off run (after those runs; verification chapter, section 8.4) |
