@@ -136,7 +136,8 @@ pictures-final: final-all
 # if any did. One whole run at a time: a slice takes most of the memory. A
 # top's run reads its partitions' reports, so the order of SIGNOFF_CONFIGS
 # matters. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
-# The replay-priority revision (patched sources, the ECO on the routed slice
+# The replay-priority revision (patched sources, their synthesis, which the
+# revised slice's run reads as its synthesis netlist, the ECO on the routed slice
 # and the frozen top on it) is built inside the recipe, so that a failure
 # there still leaves the base revision's runs to be made.
 #
@@ -157,7 +158,7 @@ OWN_CHECKS      ?= $(BASE_CHECKS) $(REPLAY_CHECKS)
 
 signoff: final-all
 	@status=0; \
-	$(MAKE) --no-print-directory eco-source eco-stage-femc_bank eco-top || status=1; \
+	$(MAKE) --no-print-directory eco-source eco-synth-femc_bank eco-stage-femc_bank eco-top || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1; \
 	    code=$$?; tail -1 build/signoff_$$config.log; [ $$code -eq 0 ] || status=1; \
