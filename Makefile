@@ -152,7 +152,7 @@ BASE_CONFIGS     = $(LEVELS)
 REPLAY_CONFIGS   = femc_bank_replay femc_replay
 BASE_CHECKS      = check-flow check-floorplan check-routed check-slvt check-clocks check-ir \
                    check-ir-flat equiv-all scan-shift-all flat-timing
-REPLAY_CHECKS    = eco-check-top eco-check-clocks equiv-femc_bank_replay eco-scan-shift
+REPLAY_CHECKS    = eco-check-top eco-check-clocks eco-check-ir-flat equiv-femc_bank_replay eco-scan-shift
 SIGNOFF_CONFIGS ?= $(BASE_CONFIGS) $(REPLAY_CONFIGS)
 OWN_CHECKS      ?= $(BASE_CHECKS) $(REPLAY_CHECKS)
 

@@ -4,7 +4,7 @@
 
 ECO_TOP  = $(ECO_ROOT)/femc
 
-.PHONY: eco-top eco-check-top eco-check-clocks
+.PHONY: eco-top eco-check-top eco-check-clocks eco-check-ir-flat
 
 # ----------------------------------------------------------------------------
 # Partitions under the revised top
@@ -76,3 +76,22 @@ eco-check-clocks: eco-top
 	    $(eco_top_env) $(call eco_clock_report,$(ECO_TOP)); \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat static drop of the revised top
+# ----------------------------------------------------------------------------
+# As check-ir-flat, on the revised top and slice with the power of their own
+# whole sign-off runs, and the port unit's of the base revision (the same
+# layout). Run after the whole runs of femc_bank_replay and femc_replay.
+ECO_IR_FLAT = $(ECO_ROOT)/ir_flat
+
+eco-check-ir-flat: eco-top
+	rm -rf $(ECO_IR_FLAT)/inputs
+	mkdir -p $(ECO_IR_FLAT)/inputs
+	ln -s $(abspath $(ECO_TOP)/final/final.def) $(ECO_IR_FLAT)/inputs/femc.def
+	ln -s $(abspath $(ECO_BANK)/final/final.def) $(ECO_IR_FLAT)/inputs/femc_bank.def
+	ln -s $(abspath $(BUILD_ROOT)/femc_port/final/final.def) $(ECO_IR_FLAT)/inputs/femc_port.def
+	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_replay/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc.tsv
+	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_bank_replay/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc_bank.tsv
+	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_port/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc_port.tsv
+	$(PYTHON) scripts/ir_flat.py --inputs $(ECO_IR_FLAT)/inputs --out $(ECO_IR_FLAT) --tool "$(DROP)"
