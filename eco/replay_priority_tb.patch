@@ -76,7 +76,7 @@
      .replay_request     (replay_request),
 --- a/tb/femc_tb_tests.svh
 +++ b/tb/femc_tb_tests.svh
-@@ -1317,6 +1317,39 @@
+@@ -1317,6 +1317,59 @@
              end
              settle();
          end
@@ -113,10 +113,30 @@
 +            end
 +        join
 +        settle();
++
++        // A head that a lock's release or a fill's install wakes is found
++        // by the picker's search, which takes FULL and EMPTY lists by their
++        // kind, entry by entry and group by group. Flip wakes, which the
++        // forced replays confirm at once, never reach that search, so heads
++        // woken by a release are run at entry 65 of bank 2 and at the
++        // lowest entry of bank 1, where no other case of this revision
++        // brings one.
++        phase("heads woken by a release at wait-table entries 65 and 0");
++        fork
++            begin
++                bit [39:0] held [$];
++                bit [39:0] spare [$];
++                hold_entries(2, 65, held, spare);
++                lock_then_miss(2, 1'b0);
++                release_entries(held);
++            end
++            lock_then_miss(1, 1'b0);
++        join
++        settle();
      endtask
  
      // Parks FULL waiters on cached words of the bank, three cycles apart, so
-@@ -2570,7 +2603,10 @@
+@@ -2570,7 +2623,10 @@
                       real'(window_entries[0] + window_entries[1] + window_entries[2]) /
                       real'(window_cycles));
          end
@@ -128,7 +148,7 @@
          for (int port = 0; port < PORTS; port++) begin
              while (pairs[port].size() > 0) begin
                  loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
-@@ -2734,6 +2770,7 @@
+@@ -2734,6 +2790,7 @@
  
      task automatic check_pin_wakes();
          int unmatched;
@@ -136,7 +156,7 @@
          pin_worst = -1;
          foreach (pin_wakes[index]) begin
              if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
-@@ -2744,6 +2781,11 @@
+@@ -2744,6 +2801,11 @@
              fail("no wake of a barrier word seen at the DRAM pins");
              return;
          end
