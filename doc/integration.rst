@@ -433,8 +433,10 @@ The replay-priority revision is a functional ECO on the routed bank slice,
 adding or moving at most 300 cells in each slice. Its outline, pins,
 abstract, macros, clock tree, port unit and top are those of the base
 revision, so the chip can take either without a change around the block.
-The base revision ships without the rule. The replay-priority revision has
-not been built yet, so every figure of these notes is the base revision's.
+The base revision ships without the rule. Figures of these notes are the
+base revision's unless named; those of the revised top equal them, since
+its layout, grid and timing views differ only inside the slice (run record
+"Release 1.0: sign-off of both revisions").
 
 13.2 Telling them apart
 -----------------------
@@ -507,10 +509,13 @@ kind of file (run record "Hand-off of the base revision").
 --------------
 
 The slice and the port unit of the base revision are signed off (SIGNOFF
-PASS, run record "Sign-off of the base revision from a clean checkout").
-The top is open only on the rows below, whose reasons start with 'tool:'.
-Each has an own check that stands in for it. The figures are those of the
-build of runs bank-route-9, port-route-7 and top-route-10.
+PASS, run record "Sign-off of the final base revision"). The base top is
+open only on the rows below, whose reasons start with 'tool:'. Each has an
+own check that stands in for it. The figures are those of the build of
+runs bank-route-9, port-route-7 and top-route-10. The revised top has the
+same three rows (``femc_replay:ir:drop/VDD``, ``femc_replay:ir:drop/VSS``,
+``femc_replay:electrical:port_buffers``) with the same figures to within
+0.01%, and ``make eco-check-ir-flat`` stands in for its drop rows.
 
 ================================  ===========================================  =========================================
 Row                               Reason                                       Own check that stands in
@@ -532,11 +537,15 @@ Row                               Reason                                       O
 15.2 Replay-priority revision
 -----------------------------
 
-The replay-priority revision is not signed off. Its slice passed the sign-off
-command's lock, design, frozen, bench and goals groups (run record "Sign-off
-groups of the replay-priority slice"). Its other groups, the whole run of
-its top and the mutants of its patched RTL have not run. Meanwhile its
-slice is covered by the ECO stage's own timing reports (+4.8 ps setup at SS,
-+8.4 ps hold at FF), the two-step equivalence proof, the scan shift test of
-its netlist, and ``make eco-check-top``, which shows that the revised top's
-layout equals the base top's.
+The revised slice is signed off (SIGNOFF PASS). The revised top's whole
+run on the release commit failed on one more check than the base top's:
+its mutant check caught 25 of 30 mutants against 26. A wait-table entry of
+bank 2 left out of the picker's search (mutant 0) was never reached in
+this revision, whose forced replays confirm every flip wake at once. A
+testbench case for it was added after the run (verification chapter,
+section 11.8), and with it the check passes (26 of 30), but the whole run
+of the revised top has not been made again. No own check stands in for a
+mutant check. The revised top's layout is the base top's byte for byte
+(``make eco-check-top``), its clock balance passes
+(``make eco-check-clocks``), and the ECO's netlist is proved equal to the
+patched RTL (``make equiv-femc_bank_replay``).

@@ -1774,6 +1774,26 @@ With these cases the check (``--only mutants`` on the revised slice)
 catches 27 of 30 and 18 of 20, with the base revision's survivors, mutants
 8, 15, 26, 97 and 106.
 
+The revised top's whole run draws its own mutants, and caught 25 of 30
+against 26 and 14 of 20 against 14 (run record "Release 1.0: sign-off of
+both revisions"). Mutant 0 of that draw reads bank 2's wait-table entry 65
+as a FILL or LOCK list in the picker's search for FULL and EMPTY lists,
+and mutant 105 leaves bank 1's entries 0 to 31 out of that search. The
+search serves only wakes that a lock's release, a fill's install or a
+rewake set, since this revision confirms every flip wake at once, and no
+run brought such a wake to those entries. The ``nack`` run therefore ends
+with a further phase, "heads woken by a release at wait-table entries 65
+and 0": bank 2 parks waiters up to entry 65 and bank 1 parks none, and
+each runs the case of entry 90 above (a head that meets a FETCH_ADD lock
+and a miss, woken by the release and the install). The case is written
+from the mutants' text and the table's allocation order. With it the
+check (``--only mutants`` on the revised top) catches 26 of 30 and 14 of
+20. Mutant 0 fails the ``nack`` run in the new phase ("port 2 tag 04e1
+LOAD_FE not answered within 600 cycles"), and the unmutated run passes,
+ending at cycle 19,831 against a watchdog of 34,000. Mutant 105 still
+survives: bank 1's head of the new phase does not show it, and the cause
+was not traced.
+
 11.9 Not covered
 ----------------
 
@@ -1798,3 +1818,17 @@ catches 27 of 30 and 18 of 20, with the base revision's survivors, mutants
 * The cases of section 11.8 reach their entries only while entries are
   taken lowest first. A change of the allocation order moves them off
   those entries without a failure.
+* In the sign-off command's coverage of the revised slice (run record
+  "Release 1.0: sign-off of both revisions"), the NACKs of a request that
+  misses the tag cache while the wait table lacks free entries are not
+  reached (two branches and four lines of the slice's decision logic), nor
+  a speculative wake that the wait table does not confirm (one branch, two
+  lines). Forced replays keep the wait table from filling while a miss
+  arrives. Lines and branches stay above the 90% limit (99.47% and
+  99.12%), and the base revision's runs reach all of them.
+* In the revised top's mutant check, mutant 13 (the port unit's request
+  arbiter of input 2 starting its rotation one place off) survives: it
+  lowers the random-address rate to 2.001, over this revision's floor of
+  2.0, and no run checks the arbiter's order. Mutant 105 (bank 1's first
+  group of 32 entries left out of the picker's search for FULL and EMPTY
+  lists) survives the case of section 11.8 aimed at it.

@@ -56,3 +56,5 @@ release-top,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff on a clean che
 final-bank,femc_bank,final,7.0,0.0,8.4,0,0,20054,101826,make signoff-base on a clean checkout of d615dfc: same layout as bank-route-9; whole sign-off SIGNOFF PASS (setup +2.6 ps SS; hold +8.3 ps FF; mutants 27 of 30 and 18 of 20)
 final-port,femc_port,final,12.5,0.0,5.2,0,0,11980,64336,make signoff-base on a clean checkout of d615dfc: same layout as port-route-7; whole sign-off SIGNOFF PASS (setup +24.6 ps SS; hold +2.4 ps FF)
 final-top,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff-base on a clean checkout of d615dfc: same layout as top-route-10; first whole run killed out of memory; second run in the same checkout SIGNOFF OPEN with the 3 tool rows only (setup +4.2 ps SS; hold +9.1 ps FF; mutants 27 of 30 and 16 of 20)
+release-bank-replay,femc_bank,eco,4.8,0.0,8.4,n/a,0,20056,101838,make signoff-replay on a clean checkout of 2950507 in the build of the base call: same layout as bank-replay-2; whole sign-off SIGNOFF PASS (setup +2.8 ps SS; hold +8.3 ps FF; mutants 27 of 30 and 18 of 20; raw wake-to-replay 6; 22 cells added or moved)
+release-top-replay,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff-replay on a clean checkout of 2950507: the base top's layout on the revised slice; SIGNOFF FAIL on mutants (25 of 30 against 26) with the 3 tool rows open (setup +4.2 ps SS; hold +9.1 ps FF)

@@ -28,46 +28,60 @@ a waiting replay goes first (specification, section 9). Its RTL and
 testbench changes are patches in `eco/`, applied by make to a copy, and its
 layout is a scripted stage on the routed slice database
 (`eco/replay_priority.tcl`). The port unit and the top's own layout are the
-same in both revisions.
+same in both revisions, so every port-unit figure below serves both.
+
+## Release 1.0
+
+Release 1.0 holds both revisions. Its figures come from one build folder
+filled by the two parts of `make signoff`, each with
+`SIGNOFF_ARGS=--record`, since the whole target takes over eight hours at
+`-j 4`, more than one working session on this machine:
+
+- base revision: `make signoff-base` on a clean checkout of commit d615dfc
+  with an empty `build/` (run record "Sign-off of the final base
+  revision");
+- replay-priority revision: `make signoff-replay` on a clean checkout of
+  commit 2950507, in the same `build/` (run record "Release 1.0: sign-off
+  of both revisions").
+
+The base revision's RTL, testbench, constraints and flow are the same at
+both commits. The replay-priority layouts were built by the first call,
+byte-identical to run bank-replay-2's, and the second call rebuilt no
+layout stage.
 
 ## Targets and results
 
-The base revision's figures come from one `make signoff-base
-SIGNOFF_ARGS=--record` run on a clean checkout of commit d615dfc with an
-empty `build/` (`runs/signoff-base-final.rst`). It rebuilt the layouts of
-runs bank-route-9, port-route-7 and top-route-10 byte for byte. The top's
-whole run in it was ended by the machine's out-of-memory killer, and was
-made again in the same checkout and build, alone. The replay-priority
-figures come from run bank-replay-2 (`runs/bank-replay-eco.rst`), the
-sign-off groups of `runs/signoff-replay-part.rst` and of the slice's layout
-run in section 4 of `runs/signoff-base-final.rst`, and the four-state
-testbench runs of the verification chapter, section 11. Register-file
-timing rests on a typical-only view, so timing figures near register files
-are estimates.
+Base figures are those of commit d615dfc, replay-priority figures those of
+commit 2950507, each from the sign-off command's whole run of that level in
+the calls above unless the last column names an own check, which ran in
+the same call. Register-file timing rests on a typical-only view, so timing
+figures near register files are estimates.
 
-| Target | Specification | Base revision | Replay priority | Source |
+| Target | Specification | Base revision (d615dfc) | Replay priority (2950507) | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 833 ps | sign-off setup slack +2.6 ps slice, +24.6 ps port unit, +4.2 ps top | slice +2.8 ps (sign-off slack group; +4.8 ps by the ECO stage's report) | whole runs; `make eco-timing` |
-| Hold, fast corner | met | sign-off +8.3 ps slice, +2.4 ps port unit, +9.1 ps top | slice +8.3 ps (sign-off slack group; +8.4 ps by the ECO stage's report) | whole runs; `make eco-timing` |
-| Flat timing (all levels at once) | met | SS func setup +8.0 ps, hold +15.5 ps; FF func +169.3 ps, +5.2 ps; SS shift +552.3 ps, +15.5 ps; FF shift +700.0 ps, +5.2 ps | not run | `make flat-timing` |
-| Slew, capacitance, port buffers | met | met at the slice and port unit; top: 1,856 ports through a partition's pin buffer ('tool:' row) | met at the slice (sign-off electrical group); revised top not run | whole runs; `make check-routed` |
-| Router DRC markers, sign-off DRC and LVS | 0, pass | 0; DRC and LVS pass at the slice and port unit and the top | 0 router markers; DRC and LVS pass at the slice (sign-off groups); revised top not run | whole runs |
-| Sustained throughput | 4.0 requests per cycle | 4.000 | 4.000 | `+test=workload` |
-| LOAD-only and FETCH_ADD-only streams at the 64-cycle DRAM round trip | 4.0 requests per cycle | 4.000 and 4.000 (3.902 and 3.721 with `+dram_latency=80`, where the run fails) | 4.000 and 4.000 | `+test=workload` |
-| Random addresses | recorded | 3.414 requests per cycle (sign-off bench) | 2.494 (sign-off bench), because replays now take entry-mux slots during the stream (specification, section 10.1) | `+test=random` |
-| Wake-to-replay | at most 7 cycles from the flip to the pipeline | bounded 2 cycles, raw 413 (random run), 325 (barrier hot spot). The base revision meets 7 cycles only while no new input or fill return competes, because its entry mux lets new input win, as the requirements give the base revision | raw 6 cycles in every run, with new input in every cycle and fills and sums competing, when link partners keep their budgets (interface, section 6.3); sign-off goal 6 | latency monitor; barrier hot-spot run at the DRAM pins |
-| ECO size | at most 300 cells added or moved per slice | | 16 added, 3 moved (project count); 22 added or moved (sign-off count, renamed flops as new) | `make eco-count`; sign-off goal |
-| Tag-cache decision | at most 5 cycles after the input register | 3 cycles | 3 cycles, with the cycles in which a forced replay holds the input head left out | latency monitor |
-| SLVT share | at most 35% of cells | 12.6% slice, 10.2% port unit, 6.5% top (routed) | unchanged | `make check-slvt` |
+| Core clock, setup at SS | 833 ps | slack +2.6 ps slice, +24.6 ps port unit, +4.2 ps top | +2.8 ps slice, +24.6 ps port unit (same layout), +4.2 ps top | whole runs |
+| Hold at SS, TT and FF | met | slice +21.6, +12.9, +8.3 ps; port unit +14.5, +11.0, +2.4 ps; top +25.0, +14.8, +9.1 ps | slice +21.6, +12.9, +8.3 ps; top +25.0, +14.8, +9.1 ps | whole runs |
+| Setup at TT and FF | met | slice +83.1, +121.3 ps; port unit +94.1, +123.9 ps; top +116.1, +169.3 ps | slice +82.9, +120.4 ps; top +116.1, +169.3 ps | whole runs |
+| Flat timing (all levels at once) | met | SS func setup +8.0 ps, hold +15.5 ps; FF func +169.3 ps, +5.2 ps; SS shift +552.3 ps, +15.5 ps; FF shift +700.0 ps, +5.2 ps | not run; the revised top's clock balance passes | `make flat-timing`; `make eco-check-clocks` |
+| Slew, capacitance, port buffers | met | met at the slice and port unit; top: 1,856 ports through a partition's pin buffer ('tool:' row) | met at the slice; top: the same 1,856 ports ('tool:' row) | whole runs; `make check-routed` |
+| Router DRC markers, sign-off DRC and LVS | 0, pass | 0; DRC and LVS pass at every level | 0; DRC and LVS pass at the slice and the top | whole runs |
+| Sustained throughput | 4.0 requests per cycle | 4.000 | 4.000 | sign-off bench, `workload` |
+| LOAD-only and FETCH_ADD-only streams at the 64-cycle DRAM round trip | 4.0 requests per cycle | 4.000 and 4.000 | 4.000 and 4.000 | sign-off bench, `workload` |
+| Random addresses | recorded | 3.414 requests per cycle | 2.494, because replays now take entry-mux slots during the stream (specification, section 10.1) | sign-off bench, `random` |
+| Wake-to-replay | at most 7 cycles from the flip to the pipeline | bounded 2 cycles; raw 413 (random run) and 325 (barrier hot spot): the base revision lets new input win the entry mux, as the requirements give it | raw 6 cycles with new input in every cycle and fills and sums competing, when link partners keep their budgets (interface, section 6.3); sign-off goal met at the slice and the top | sign-off bench, `barrier_hotspot`; latency monitor |
+| ECO size | at most 300 cells added or moved per slice | | 16 added and 3 moved (project count); 22 (sign-off count, renamed spare flops as added) | `make eco-count`; sign-off goal |
+| Tag-cache decision | at most 5 cycles after the input register | 3 cycles | 3 cycles, with the cycles in which a forced replay holds the input head left out | latency monitor (verification chapter, section 11) |
+| SLVT share | at most 35% of cells | 12.6% slice, 10.2% port unit, 6.5% top (routed) | 12.6% slice (101,838 cells routed) | the final stages' SLVT reports; `scripts/vt_share.py` on the ECO's DEF |
 | Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; routed 70.8% slice, 73.5% port unit | unchanged | `make check-routed` |
-| Outline | square, fixed at RTL freeze | 393.12 um side, die area 154,543.3 um² | unchanged (revised top's DEF equals the base top's) | goal `die_area_um2`; `make eco-check-top` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 0.67%, port unit 0.26%; top 2.22% VDD and 2.39% VSS at the single node that the check gives each slice ('tool:' rows); flat check 1.50% VDD and 1.58% VSS for all levels, top grid's share 0.43% and 0.44% | not run | whole runs; `make check-ir-flat` |
-| Clock balance across partitions | 30 ps | worst 24.3 ps at SS, 26.8 ps at FF | passes (`make eco-check-clocks`) | `make check-clocks` |
-| Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | 8 chains of the revised slice, 25,467 stages | `make scan-shift-all`; `make eco-scan-shift` |
-| Equivalence | final netlist equal to RTL | sign-off and own proof pass at every level | own proof in two steps (patched RTL to its synthesis, ECO netlist to that synthesis); the one-step proof ends undecided (listed miss) | `make equiv-all`; `make equiv-femc_bank_replay` |
-| Coverage | 90% lines and branches | slice 100% and 99.78%, port unit 100% and 100%, top 100% and 99.83% | not run | whole runs |
-| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 20 of 20, top 27 of 30 and 16 of 20 | slice 27 of 30 and 18 of 20 (`--only mutants`) | whole runs |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the port unit; top SIGNOFF OPEN, with only the three 'tool:' rows open (commit d615dfc) | lock, design, frozen, bench and goals pass at the slice; the rest not run | whole runs |
+| Outline | square, fixed at RTL freeze | 393.12 um side, die area 154,543.3 um² | unchanged; the revised top's DEF equals the base top's | goal `die_area_um2`; `make eco-check-top` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 0.67%, port unit 0.26%; top 2.22% VDD and 2.39% VSS at the single node that the check gives each slice ('tool:' rows); flat check 1.50% VDD and 1.58% VSS for all levels, top grid's share 0.43% and 0.44% | slice 0.675% VDD, 0.617% VSS; top 2.23% VDD and 2.39% VSS at the single node ('tool:' rows); flat check 1.50% VDD and 1.58% VSS, top grid's share 0.43% and 0.44% | whole runs; `make check-ir-flat`; `make eco-check-ir-flat` |
+| Clock balance across partitions | 30 ps | worst 24.3 ps at SS, 26.8 ps at FF | worst 24.3 ps at SS, 26.8 ps at FF | `make check-clocks`; `make eco-check-clocks` |
+| Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | the revised slice's 8 chains, 25,467 stages; the top's own chains are the base top's | `make scan-shift-all`; `make eco-scan-shift` |
+| Equivalence | final netlist equal to RTL | sign-off and own proof pass at every level | sign-off's equivalence and RTL groups pass at the slice and the top; own proof in two steps (patched RTL to its synthesis, ECO netlist to that synthesis), whose one-step form ends undecided (listed miss) | whole runs; `make equiv-all`; `make equiv-femc_bank_replay` |
+| Coverage | 90% lines and branches | slice 100% and 99.78%, port unit 100% and 100%, top 100% and 99.83% | slice 99.47% and 99.12%; top 99.62% and 99.34% | whole runs |
+| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 20 of 20, top 27 of 30 and 16 of 20 | slice 27 of 30 and 18 of 20; top 25 of 30 (bar 26) and 14 of 20 in the whole run, 26 of 30 and 14 of 20 on commit ea932d9 with a new testbench case (`--only mutants`) | whole runs |
+| Power (TT, workload run) | recorded | slice 94.9 mW, port unit 16.2 mW, top 397.8 mW | slice 95.0 mW; top 398.2 mW | whole runs |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the port unit; top SIGNOFF OPEN with only its three 'tool:' rows open | SIGNOFF PASS at the slice; top SIGNOFF FAIL on its mutant check alone, with the three 'tool:' rows open; the mutant check passes on commit ea932d9 | whole runs |
 
 ## Sizes
 
@@ -81,76 +95,74 @@ slices face the router and the DRAM controller directly in this floorplan
 and few long buses need retiming. Routed, the design holds 484,198 cells
 (taps and fillers left out) against about 325,000.
 
-## Status
+## Closed and open at release 1.0
 
-RTL freeze was declared at the revision before the first full runs, with the
-outline fixed at 393.12 um. Two functional RTL changes were made after it,
-each named in the specification with its reason: the read tracker has 80
-entries and a 7-bit identifier, so that one read per cycle holds at the
-64-cycle round trip (section 10.4), and a waiter that moves off a FILL or
-LOCK list is NACKed when no other slot is free (section 2.4). One assertion
-of the tracker was narrowed after the first clean sign-off run (commit
-4aa0e8e): F3's identifier has no reset, and from a random power-up state it
-can lie past the 80th entry, which fired the assertion in every gate-level
-run of the top. The synthesized netlists did not change.
+Closed:
 
-The base revision is signed off from a clean checkout of commit d615dfc
-(`runs/signoff-base-final.rst`): SIGNOFF PASS at the slice and the port
-unit, and SIGNOFF OPEN at the top with only its three 'tool:' rows open, each with its own check passing. Every own check passes but `make check-ir`, which adds the top's
-single-node drop to the slice's (VSS 2.39% + 0.62% = 3.01% against 3%) and
-stands as a listed miss in the pending list, with the flat check
-(`make check-ir-flat`) standing in. The top's first whole run in that
-checkout was ended by the out-of-memory killer during its mutant proofs
-(about 47 GB with a side job of a few GB), and was made again alone, with a
-16 GB swap file added to the machine. The `make signoff-base` call
-therefore ended in failure, and check-ir and check-ir-flat were run again
-once the top's report existed.
+- Base revision: SIGNOFF PASS at the slice and the port unit; the top is
+  open only on its three 'tool:' rows, each with its own check passing.
+  Every own check passes but `make check-ir` (listed miss, below).
+- Replay-priority revision: SIGNOFF PASS at the slice, with the raw
+  wake-to-replay goal (6 cycles against 7) and the ECO-size goal (22
+  against 300). The ECO adds 16 cells and moves 3 by the project's count,
+  keeps every other cell, the register files, the clock tree, the pins and
+  the outline, and is proved equal to the patched RTL. Its own checks
+  pass: the top's layout equals the base top's, clock balance, equivalence,
+  scan shift through the revised slice's 8 chains, and the flat drop.
+- Hand-off: `make handoff` builds the files of both revisions and
+  `make handoff-check` reads them back (integration notes, section 14).
+  They were built in the repository's own build folder from the same
+  layouts, and not in the release build.
 
-The replay-priority revision is built from committed files by
-`make eco-stage-femc_bank eco-top`: 16 cells added and 3 moved on the
-slice, 0 router markers, setup +4.8 ps at SS and hold +8.4 ps at FF by the
-stage's own reports, proved equal to the patched RTL in two steps, and its
-top equal to the base top's layout. Its hand-off files and the base
-revision's are built by `make handoff` and read back by
-`make handoff-check`, which passed for both. It is not yet signed off. Its
-slice passes the sign-off command's slack, electrical, LVS, DRC, clock,
-corner and parasitics groups (setup +2.8 ps at SS, hold +8.3 ps at FF) and
-its mutant check (27 of 30, 18 of 20) after the wait-table cases of the
-verification chapter, section 11.8, and earlier its lock, design, frozen,
-bench and goals groups. Its whole runs (`make signoff-replay`, about four
-hours, in the checkout of the base revision's run) and release 1.0 are the
-next work.
+Open, by class:
 
-Open items by class:
-
+- Mutants and the revised top's whole run: in the release call the
+  revised top's mutant check caught 25 of 30 against 26. Mutant 0, a
+  wait-table entry of bank 2 left out of the picker's search, survived
+  because every flip wake is confirmed at once in this revision. Commit
+  ea932d9 adds a testbench case for it (verification chapter, section
+  11.8), and the check then passes with 26 of 30 and 14 of 20 (run record
+  "Release 1.0: sign-off of both revisions", section 5). The revised top's
+  whole run was not made again on that commit, so it has no whole run that
+  ends with only 'tool:' rows open. Mutant 13, the port unit's arbiter
+  rotation one place off, lowers the random-address rate to 2.001 against
+  this revision's floor of 2.0 and is not caught; mutant 105 of the
+  control draw survives the case aimed at it.
 - Electrical: the sign-off command reads each partition by its timing view,
   so 1,856 top ports joined straight to partition pins count as meeting
   logic although each meets its partition's own buffer within 10 um. The
-  item stays open in a row whose reason starts with 'tool:'; the routed
-  check `make check-routed` ("a buffer within 10 um of each port") stands
-  in and passes at every level.
+  item stays open in 'tool:' rows at both tops; the routed check
+  `make check-routed` ("a buffer within 10 um of each port") stands in and
+  passes at every level.
 - Power: the top's static drop check gives each hardened partition a single
   supply node, so each slice's whole current enters the grid at one point,
-  and the worst drop lies on `u_bank0`'s node. The item stays open in
-  'tool:' rows. The own flat check (`make check-ir-flat`, every partition
-  cell drawing its own power) stands in. It is static, at the typical
-  corner, with no chip grid above M7 and each register file on one node.
+  and the worst drop lies on `u_bank0`'s node. The items stay open in
+  'tool:' rows at both tops. The own flat checks (`make check-ir-flat`,
+  `make eco-check-ir-flat`, every partition cell drawing its own power)
+  stand in. They are static, at the typical corner, with no chip grid
+  above M7 and each register file on one node.
 - Own check: `make check-ir` fails on the top's single-node figure, the
   cause of the drop rows above (row `own:check-ir:femc` of the pending
   list); `make check-ir-flat` stands in and passes.
+- Release procedure: `make signoff` takes over eight hours at `-j 4`, so
+  release 1.0 was signed off by its two parts in two calls on two commits
+  with one build folder, and not by one call from one clean checkout. The
+  replay part's make call ended in failure on the revised top's run.
 - Memory: the top's whole run at `-j 4` needs about 45 GB at its mutant
-  proofs, all of this machine's 47 GB. Nothing may run beside it, and a
-  16 GB swap file was added for the run of commit d615dfc.
-- Timing margin: the slice's sign-off setup slack is +2.6 ps. The slice's
-  placement flipped between two arrangements as its netlist changed, and
-  only one of them routes (`runs/bank-tracker.rst`).
-- Replay-priority revision: the whole runs of its slice and top are not yet
-  made; coverage, gate-level runs and static drop of the revision have not
-  been run by the sign-off command. Its one-step equivalence proof ends undecided; the two-step proof stands
-  in. Its random-address rate is 2.494 against the base revision's 3.414,
-  and its floor in the testbench is 2.0 against 2.8 (verification chapter,
-  section 11). The router rewired five nets outside the touched set, two of
-  them clock leaves (`runs/bank-replay-eco.rst`).
+  proofs, all of this machine's 47 GB. Nothing may run beside it; a 16 GB
+  swap file was added for the release runs.
+- Timing margin: the slice's sign-off setup slack is +2.6 ps (+2.8 ps in
+  the revised slice). The slice's placement flipped between two
+  arrangements as its netlist changed, and only one of them routes (run
+  record "80-entry read tracker, bank-9 to bank-15").
+- Replay-priority revision: its coverage misses the NACKs of a miss with a
+  full wait table and an unconfirmed speculative wake (verification
+  chapter, section 11.9); flat timing was not run on it; its one-step
+  equivalence proof ends undecided, and the two-step proof stands in; its
+  random-address rate is 2.494 against the base revision's 3.414, with a
+  testbench floor of 2.0 against 2.8; the router rewired five nets outside
+  the touched set, two of them clock leaves (run record "Replay-priority
+  ECO on the routed slice, bank-replay-1 and -2").
 - Proof depth: the sign-off command's comparison of synthesis against the
   RTL rests some compare points of the slice and the port unit on random
   cycles rather than a proof (its rtl check passes with that note).
@@ -164,14 +176,9 @@ Open items by class:
 - CI: `make test`, through `.ci/run`'s steps with an empty HOME, passed all 25
   steps on a clean clone of commit 4aa0e8e; it was not run by hand on the
   later commits, whose changes are to the testbench, the replay-priority
-  patch and documents. They were run in two parts,
-  as memory allowed beside the top's whole run: 21 steps without the
-  function checks (835 s, two at a time), then the three function steps
-  and the revised slice's goal step one at a time (584 s, 393 s, 656 s and
-  340 s). In the second part the kernel's out-of-memory killer ended one
-  mutant-proof process of the top's function step, which still passed. The
-  revised levels' whole sign-off runs (`femc_bank_replay`, `femc_replay`)
-  run only in `make signoff`.
+  patch, make targets outside CI and documents. The revised levels' whole
+  sign-off runs (`femc_bank_replay`, `femc_replay`) run only in
+  `make signoff`.
 
 ## Use
 
@@ -186,7 +193,7 @@ Open items by class:
 | `make final-all` | every level to GDS, partitions first, with the partitions' views per corner |
 | `make signoff` | every level of both revisions to GDS, then the whole sign-off command on each level of both and the own checks (outside CI, over 8 hours at `-j 4`) |
 | `make signoff-base`, `make signoff-replay` | the same for one revision, in the same checkout and `build/`, base first (about 5 and 4 hours) |
-| `make eco-top`, `make eco-check-top`, `make eco-check-clocks` | the replay-priority top under `build/eco/femc`: the base top's routed database on the revised slice's views and GDS, with no placement or routing; its DEF against the base top's, byte for byte; its clock balance |
+| `make eco-top`, `make eco-check-top`, `make eco-check-clocks`, `make eco-check-ir-flat` | the replay-priority top under `build/eco/femc`: the base top's routed database on the revised slice's views and GDS, with no placement or routing; its DEF against the base top's, byte for byte; its clock balance; its flat static drop (after the whole runs) |
 | `make check-clocks`, `make flat-timing`, `make equiv-all`, `make scan-shift-all`, `make check-routed`, `make check-ir` | the own checks (verification chapter, sections 8 to 10) |
 | `make check-ir-flat` | the static drop of the flat top, with every partition cell drawing the power of its own level's whole sign-off run (after those runs; verification chapter, section 8.4) |
 | `make handoff`, `make handoff-check` | the hand-off files of both revisions in `build/handoff` (`REVISIONS=base` for one), and their read-back (integration notes, section 14) |
