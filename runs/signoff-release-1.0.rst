@@ -258,9 +258,18 @@ phase's head in bank 1 did not show it, and the cause was not traced.
 Mutants 13 and 95 survive as before, so the check passes with 26 of 30
 and 14 of 20.
 
-The revised slice's bench and mutant groups on the new testbench are
-being run as this record is written; the whole runs of section 2 and 3
-used the testbench of commit 2950507.
+The revised slice's groups that read the testbench were run again on the
+same commit with ``--only bench,mutants -j 4``, and passed: all 15 bench
+items (531 s), with the same figures as in section 2, and the mutant check
+with 27 of 30 and 18 of 20 and the same survivors (1,064 s)::
+
+    PASS  bench        15 of 15 items passed, 531 s
+    PASS  mutants      2 of 2 items passed, 1064 s
+    SIGNOFF PARTIAL femc_bank_replay (not signed off): 2 passed; not run: ...
+
+The whole runs of sections 2 and 3 used the testbench of commit 2950507.
+The revised top's bench, coverage and gate-level groups have not been run
+on the new testbench.
 
 6 Not run or open
 =================
