@@ -49,6 +49,12 @@ both commits. The replay-priority layouts were built by the first call,
 byte-identical to run bank-replay-2's, and the second call rebuilt no
 layout stage.
 
+Release 1.0 is not signed off at every level: in the second call the
+revised top's whole run failed on its mutant check alone, besides its
+three 'tool:' rows. The testbench case of commit ea932d9 makes that check
+pass, but the revised top's whole run has not been made again on it (see
+"Closed and open at release 1.0").
+
 ## Targets and results
 
 Base figures are those of commit d615dfc, replay-priority figures those of
