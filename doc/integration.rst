@@ -543,8 +543,9 @@ its mutant check caught 25 of 30 mutants against 26. A wait-table entry of
 bank 2 left out of the picker's search (mutant 0) was never reached in
 this revision, whose forced replays confirm every flip wake at once. A
 testbench case for it was added after the run (verification chapter,
-section 11.8), and with it the check passes (26 of 30), but the whole run
-of the revised top has not been made again. No own check stands in for a
+section 11.8), and with it the check passes (26 of 30), as do the revised
+top's bench, coverage and gate-level groups, but the whole run of the
+revised top has not been made again in one piece. No own check stands in for a
 mutant check. The revised top's layout is the base top's byte for byte
 (``make eco-check-top``), its clock balance passes
 (``make eco-check-clocks``), and the ECO's netlist is proved equal to the

@@ -267,17 +267,31 @@ with 27 of 30 and 18 of 20 and the same survivors (1,064 s)::
     PASS  mutants      2 of 2 items passed, 1064 s
     SIGNOFF PARTIAL femc_bank_replay (not signed off): 2 passed; not run: ...
 
+The revised top's four groups that read the testbench were then run on
+the same commit with ``--only bench,coverage,gatesim,mutants -j 4``, and
+passed, with the coverage of section 3 (99.62% and 99.34%) and the mutant
+figures above::
+
+    PASS  coverage     4 of 4 items passed, 1409 s
+    PASS  bench        16 of 16 items passed, 1419 s
+    PASS  gatesim      24 of 24 items passed, 1966 s
+    PASS  mutants      2 of 2 items passed, 2393 s
+    SIGNOFF PARTIAL femc_replay (not signed off): 4 passed; not run: ...
+
 The whole runs of sections 2 and 3 used the testbench of commit 2950507.
-The revised top's bench, coverage and gate-level groups have not been run
-on the new testbench.
+On commit ea932d9 every group of the revised top has passed or stands in
+a 'tool:' row, the layout groups in the whole run of section 3 (the
+layout and views did not change) and the testbench groups here, but not
+in one whole run.
 
 6 Not run or open
 =================
 
 - The revised top's whole run in the call failed on its mutant check (25
   of 30 against 26). With the case of commit ea932d9 the check passes
-  (section 5), but the whole run was not made again on that commit, so no
-  whole run of the revised top ends with only 'tool:' rows open.
+  (section 5), and so do the revised top's bench, coverage and gate-level
+  groups there, but the whole run was not made again on that commit, so no
+  single whole run of the revised top ends with only 'tool:' rows open.
 - The three 'tool:' rows of the revised top, each with its own check
   passing, as in the base top.
 - ``make signoff-replay`` ended in failure on the revised top's run. The

@@ -52,7 +52,8 @@ layout stage.
 Release 1.0 is not signed off at every level: in the second call the
 revised top's whole run failed on its mutant check alone, besides its
 three 'tool:' rows. The testbench case of commit ea932d9 makes that check
-pass, but the revised top's whole run has not been made again on it (see
+pass, and the revised top's bench, coverage and gate-level groups pass on
+it too, but its whole run has not been made again in one piece (see
 "Closed and open at release 1.0").
 
 ## Targets and results
@@ -128,9 +129,11 @@ Open, by class:
   because every flip wake is confirmed at once in this revision. Commit
   ea932d9 adds a testbench case for it (verification chapter, section
   11.8), and the check then passes with 26 of 30 and 14 of 20 (run record
-  "Release 1.0: sign-off of both revisions", section 5). The revised top's
-  whole run was not made again on that commit, so it has no whole run that
-  ends with only 'tool:' rows open. Mutant 13, the port unit's arbiter
+  "Release 1.0: sign-off of both revisions", section 5), as do the
+  revised top's bench, coverage and gate-level groups and the revised
+  slice's bench and mutant groups. The revised top's whole run was not
+  made again on that commit, so it has no single whole run that ends with
+  only 'tool:' rows open. Mutant 13, the port unit's arbiter
   rotation one place off, lowers the random-address rate to 2.001 against
   this revision's floor of 2.0 and is not caught; mutant 105 of the
   control draw survives the case aimed at it.
