@@ -356,9 +356,10 @@ W2     read data registered, waiter combined
 =====  ==========================================================================
 
 F0 to F3 advance together. F2 waits for a slot in the fetch-and-add part of
-the response queue, and F3 waits for its walk and its write. A return whose
-word has no LOCK list is written and released in its first cycle in F3, so
-the unit takes one return per cycle.
+the response queue, and F3 waits for its walk and its write. F3 empties in the
+cycle of its write even while F2 waits, so each sum is written and each lock
+released once. A return whose word has no LOCK list is written and
+released in its first cycle in F3, so the unit takes one return per cycle.
 
 9.2 Combining
 -------------
@@ -529,6 +530,8 @@ return_slots                dram                  return credits and return slot
 no_overflow, no_underflow   fifo                  no queue overflows or underflows
 replay_room                 waiter                at most four replays in flight
 return_holds_lock           fetch_add             a return in F3 holds its lock
+write_ends_f3               fetch_add             after its write F3 is empty or holds the next
+                                                  return
 combined_answered_once      fetch_add             at the release every combined FETCH_ADD has been
                                                   answered once and the walk is empty
 answer_room, owner_or_walk  fetch_add             one answer a cycle, always with a free slot

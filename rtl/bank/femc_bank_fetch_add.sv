@@ -65,7 +65,9 @@ module femc_bank_fetch_add
     // ------------------------------------------------------------------------
 
     // F1 holds the return while the operand is read, F2 the corrected word
-    // and the operand, F3 the sum until its write. The stages move together.
+    // and the operand, F3 the sum until its write. The stages move together,
+    // except that F3 empties in the cycle of its write even when F2 cannot
+    // answer its owner, so the write and the release are issued once.
     logic        advance;
     logic        f3_done;
 
@@ -110,6 +112,8 @@ module femc_bank_fetch_add
             f1_valid <= return_take;
             f2_valid <= f1_valid;
             f3_valid <= f2_valid;
+        end else if (f3_done) begin
+            f3_valid <= 1'b0;
         end
     end
 
@@ -390,6 +394,10 @@ module femc_bank_fetch_add
 
     return_holds_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         f3_valid |-> lock_held);
+
+    // After its write F3 is empty or holds the next return.
+    write_ends_f3: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        f3_done |=> !f3_valid || $past(advance && f2_valid));
 
     combined_answered_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         f3_done |-> (combined_count == answered_count) && !w1_valid && !w2_valid && !walking);
