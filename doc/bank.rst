@@ -239,8 +239,12 @@ A synchronizing request reserves a read because a miss issues a metadata read.
 A replay reserves everything because its opcode is known only from the waiter
 files. The write credit of a FETCH_ADD's sum is taken when its return leaves
 the FETCH_ADD queue, beside any reservation of the entry mux in that cycle.
-Its response slot is in the fetch-and-add part of the response queue and is
-counted by the fetch-and-add unit.
+The return takes the last credit only while no head at the entry mux may
+reserve a write, which is while the fill queue and the replay source are
+empty and the input buffer's head is not a write. That view is built from
+registers, so the return does not wait for the mux's choice, and the two
+never spend the same credit. Its response slot is in the fetch-and-add part
+of the response queue and is counted by the fetch-and-add unit.
 
 6.2 Credits and queues
 ----------------------
@@ -525,7 +529,13 @@ unique_list, unique_fill    wait_table            one entry for a kind and a key
 one_lock                    tracker               one lock for a word
 ``reserved_*``              decide                a command or response has its reservation
 response_slot_reserved      response              a queued response had a reserved slot
-``*_credit_range``          dram, response        no credit counter over- or underflows
+``*_credit_range``          dram, response        no credit counter over- or underflows, and a
+                                                  return takes the last write credit only while
+                                                  no head may reserve a write
+write_wanted_covers         dram                  every write reservation has a head that may
+                                                  write
+write_spend_held            dram                  the entry mux and a return spend no more write
+                                                  credits than are held
 return_slots                dram                  return credits and return slots add up to 8
 no_overflow, no_underflow   fifo                  no queue overflows or underflows
 replay_room                 waiter                at most four replays in flight

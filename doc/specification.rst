@@ -708,10 +708,11 @@ sum write slot         0      Does not apply to a forced replay.
 response slot          1      A slot freed in cycle 4 can go to new input in
                               cycle 5. From cycle 6 the pipeline part is sent
                               first, so a slot frees in every cycle.
-DRAM write credit      1      A FETCH_ADD return takes a credit only while two
-                              are left, so the next credit returned goes to the
-                              replay. Writes issued in every cycle return one
-                              in every cycle.
+DRAM write credit      1      A waiting replay is a head that may write, so a
+                              FETCH_ADD return takes a credit only while two
+                              are left, and the next credit returned goes to
+                              the replay. Writes issued in every cycle return
+                              one in every cycle.
 DRAM read credit       0      One reservation a cycle at most, and a loop of at
                               most 16 cycles on 16 credits.
 read-tracker entry     0      One read a cycle holds 74 of the 80 entries at
@@ -720,6 +721,14 @@ link start-up          0      Nothing passes the entry mux during the quiet
                               cycles, so no flip happens then, and the link
                               stays open until the next reset.
 =====================  =====  ===================================================
+
+The write credits follow the rule of section 10.3. From cycle 2 to the pass
+the replay source holds a waiter, so in those cycles a return takes a credit
+only while two are left. Before cycle 2 a return may take the last credit,
+but only in a cycle in which the entry mux spends none, so that cycle spends
+one credit, as a store would, and the sum's loop is a store's. The credits
+run out only after a cycle in which the entry mux and a return both spend,
+which needs two credits left under either part of the rule.
 
 The response slot and the write credit are waited for in the same cycles, so
 together they add one cycle, and the raw count of a confirmed wake is at most
@@ -936,8 +945,8 @@ network response         16       3 cycles in the port unit, credit at the     1
 port unit to bank        8        6 cycles (4 + k with k = 2)                  2 cycles
 bank to port unit        16       8 cycles (5 in the port unit, 3 in the bank  8 cycles
                                   from credit to response at its pins)
-DRAM read or write       16       6 cycles in the bank (S1 to the pins,        10 for the
-                                  credit register to S1)                       DRAM controller
+DRAM read or write       16       6 cycles in the bank (S1 or F0 to the        10 for the
+                                  pins, credit register to S1 or F0)           DRAM controller
 DRAM return              8        about 4 cycles in the bank                   4 for the
                                                                                DRAM controller
 =======================  =======  ===========================================  ===============
@@ -948,6 +957,15 @@ buffer in the cycle after its input register and returns the credit when the
 head passes the entry mux in the following cycle, so k is 2. The eight entries
 of the bank's input buffer would cover k up to 4. The sixteen entries of the
 port unit's buffers serve the virtual output queues rather than the loops.
+
+A FETCH_ADD return takes the write credit of its sum in F0, and a sum
+without a LOCK list is written from F3 three cycles later, so its loop equals
+a store's and a stream of returns needs all sixteen credits. The entry mux
+and the fetch-and-add unit share the count. A return takes the last credit
+only while no head at the entry mux may reserve a write, which is while there
+is no fill return, no replay and no write at the head of the input buffer.
+The entry mux then spends no credit in that cycle, so the two never spend the
+same one, and the return decides from registers alone.
 
 10.4 DRAM round trip and the read tracker
 -----------------------------------------

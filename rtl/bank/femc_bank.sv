@@ -160,6 +160,7 @@ module femc_bank
     logic                    reserve_response;
     logic                    link_ready;
     logic                    write_slot_hold;
+    logic                    write_wanted;
     logic                    s1_valid;
     logic [6:0]              s1_set;
 
@@ -187,6 +188,7 @@ module femc_bank
         .write_available    (write_available),
         .response_available (response_available),
         .write_slot_hold    (write_slot_hold),
+        .write_wanted       (write_wanted),
         .reserve_tracker    (reserve_tracker),
         .reserve_read       (reserve_read),
         .reserve_write      (reserve_write),
@@ -546,6 +548,7 @@ module femc_bank
         .write_available    (write_available),
         .reserve_read       (reserve_read),
         .reserve_write      (reserve_write),
+        .write_wanted       (write_wanted),
         .sum_credit         (sum_credit),
         .s4_request         (s4_request),
         .s4_effect          (s4_effect),

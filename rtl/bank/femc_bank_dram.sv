@@ -16,6 +16,7 @@ module femc_bank_dram
     output logic        write_available,
     input  logic        reserve_read,
     input  logic        reserve_write,
+    input  logic        write_wanted,
     output logic        sum_credit,
 
     input  request_t    s4_request,
@@ -89,9 +90,10 @@ module femc_bank_dram
     assign write_available = (write_credits != '0);
 
     // A FETCH_ADD return takes the write credit of its sum when it leaves
-    // its queue. It needs two, so that it never depends on the entry mux's
-    // reservation in the same cycle.
-    assign sum_credit = (write_credits > 5'd1);
+    // its queue. It takes the last one only while no head at the entry mux
+    // may reserve a write, so the two never spend the same credit and the
+    // return does not wait for the mux's choice.
+    assign sum_credit = (write_credits > (write_wanted ? 5'd1 : 5'd0));
 
     // ------------------------------------------------------------------------
     // Commands from S4
@@ -255,7 +257,14 @@ module femc_bank_dram
 
     write_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (write_credits <= 5'(LINK_CREDITS)) && !(reserve_write && !write_available) &&
-        !(fetch_add_take && (write_credits < 5'd2)));
+        !(fetch_add_take && (write_credits < (write_wanted ? 5'd2 : 5'd1))));
+
+    // The last credit goes to a return only in a cycle without a reservation.
+    write_wanted_covers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        reserve_write |-> write_wanted);
+
+    write_spend_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (reserve_write ? 5'd1 : 5'd0) + (fetch_add_take ? 5'd1 : 5'd0) <= write_credits);
 
     return_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (credits_owed <= 4'(RETURN_CREDITS)) && (credits_held <= 4'(RETURN_CREDITS)));

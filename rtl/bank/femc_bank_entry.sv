@@ -32,6 +32,7 @@ module femc_bank_entry
     input  logic                    write_available,
     input  logic                    response_available,
     input  logic                    write_slot_hold,
+    output logic                    write_wanted,
     output logic                    reserve_tracker,
     output logic                    reserve_read,
     output logic                    reserve_write,
@@ -172,6 +173,10 @@ module femc_bank_entry
     assign reserve_tracker  = reserve_read;
     assign reserve_write    = (input_take && input_needs_write) || replay_take || fill_take;
     assign reserve_response = input_take || replay_take;
+
+    // Heads that may reserve a write, from registers only. The fetch-and-add
+    // unit leaves the last write credit to them.
+    assign write_wanted = fill_valid || replay_valid || (input_valid && input_needs_write);
 
     // ------------------------------------------------------------------------
     // S1 to S2
