@@ -9,7 +9,7 @@
      logic                    tracker_available;
      logic [TRACKER_BITS-1:0] tracker_id;
      logic                    read_available;
-@@ -181,6 +183,7 @@
+@@ -182,6 +184,7 @@
          .replay_valid       (replay_valid),
          .replay_request     (replay_request),
          .replay_take        (replay_take),
@@ -17,7 +17,7 @@
          .tracker_available  (tracker_available),
          .tracker_id         (tracker_id),
          .read_available     (read_available),
-@@ -191,6 +194,7 @@
+@@ -193,6 +196,7 @@
          .reserve_read       (reserve_read),
          .reserve_write      (reserve_write),
          .reserve_response   (reserve_response),
@@ -25,7 +25,7 @@
          .link_ready         (link_ready),
          .s1_valid           (s1_valid),
          .s1_set             (s1_set),
-@@ -334,6 +338,7 @@
+@@ -336,6 +340,7 @@
          .replay_valid   (replay_valid),
          .replay_request (replay_request),
          .replay_take    (replay_take),
@@ -33,7 +33,7 @@
          .table_empty    (used_count == '0),
          .walk_read        (walk_read),
          .walk_slot        (walk_slot),
-@@ -591,6 +596,7 @@
+@@ -594,6 +599,7 @@
          .rst_n              (reset_n),
          .scan_en            (scan_en),
          .response_credit    (in_rsp_credit),
@@ -51,7 +51,7 @@
      input  request_t    replay_request,
      output logic        replay_take,
  
-@@ -36,6 +37,7 @@
+@@ -37,6 +38,7 @@
      output logic                    reserve_read,
      output logic                    reserve_write,
      output logic                    reserve_response,
@@ -59,7 +59,7 @@
  
      output logic        link_ready,
      output logic        s1_valid,
-@@ -124,6 +126,7 @@
+@@ -125,6 +127,7 @@
      logic input_needs_write;
      logic input_resources_ok;
      logic fill_resources_ok;
@@ -67,7 +67,7 @@
      logic replay_resources_ok;
  
      always_comb begin
-@@ -142,25 +145,46 @@
+@@ -143,25 +146,46 @@
                                   (!input_needs_read || (read_available && tracker_available)) &&
                                   (!input_needs_write || (write_available && !write_slot_hold));
      assign fill_resources_ok   = write_available && !write_slot_hold;
@@ -121,7 +121,7 @@
      assign credit_release = input_take;
      assign s1_valid       = fill_take || input_take || replay_take;
  
-@@ -236,6 +260,12 @@
+@@ -241,6 +265,12 @@
      one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
          $onehot0({fill_take, input_take, replay_take}));
  
