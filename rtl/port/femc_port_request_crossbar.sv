@@ -25,10 +25,13 @@ module femc_port_request_crossbar (
     logic [3:0][1:0]   selected_port;
 
     // select[bank][port]
+    // The selection is cleared during reset, because in the first cycle of a
+    // reset the read stage still holds the state from before it, and every
+    // field must be 0 while its valid is low.
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             for (int port = 0; port < 4; port++) begin
-                select[bank][port] = read_valid[port] && read_bank[port] == 2'(bank);
+                select[bank][port] = rst_n && read_valid[port] && read_bank[port] == 2'(bank);
             end
         end
     end
@@ -72,6 +75,7 @@ module femc_port_request_crossbar (
         if (rst_n) begin
             for (int bank = 0; bank < 4; bank++) begin
                 assert ($onehot0(select[bank]));
+                assert (bank_valid[bank] || {bank_error[bank], bank_opcode[bank], bank_tag[bank], bank_key[bank], bank_data[bank], bank_port[bank]} == '0);
             end
         end
     end

@@ -27,10 +27,13 @@ module femc_port_response_crossbar (
     logic [3:0]        selected_ecc;
 
     // select[port][bank]
+    // The selection is cleared during reset, because in the first cycle of a
+    // reset the read stage still holds the state from before it, and every
+    // field must be 0 while its valid is low.
     always_comb begin
         for (int port = 0; port < 4; port++) begin
             for (int bank = 0; bank < 4; bank++) begin
-                select[port][bank] = read_valid[bank] && read_port[bank] == 2'(port);
+                select[port][bank] = rst_n && read_valid[bank] && read_port[bank] == 2'(port);
             end
         end
     end
@@ -81,6 +84,8 @@ module femc_port_response_crossbar (
         if (rst_n) begin
             for (int port = 0; port < 4; port++) begin
                 assert ($onehot0(select[port]));
+                assert (net_valid[port] || net_flit[port] == '0);
+                assert (ecc_corrected[port] || ecc_uncorrectable[port] || (ecc_bank[port] == '0 && ecc_key[port] == '0));
             end
         end
     end
