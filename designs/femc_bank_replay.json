@@ -46,6 +46,7 @@
    "build/eco/source/rtl/port/femc_port_credit_counter.sv",
    "build/eco/source/rtl/port/femc_port_request_crossbar.sv",
    "build/eco/source/rtl/port/femc_port_request_input.sv",
+   "build/eco/source/rtl/port/femc_port_response_buffer.sv",
    "build/eco/source/rtl/port/femc_port_response_crossbar.sv",
    "build/eco/source/rtl/port/femc_port_response_input.sv",
    "build/eco/source/rtl/port/femc_port_round_robin.sv",

@@ -14,6 +14,7 @@
   "rtl/port/femc_port_credit_counter.sv",
   "rtl/port/femc_port_request_crossbar.sv",
   "rtl/port/femc_port_request_input.sv",
+  "rtl/port/femc_port_response_buffer.sv",
   "rtl/port/femc_port_response_crossbar.sv",
   "rtl/port/femc_port_response_input.sv",
   "rtl/port/femc_port_round_robin.sv",

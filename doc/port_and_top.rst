@@ -45,10 +45,14 @@ answers it with ERROR.
 1.2 Input buffers and queues
 ----------------------------
 
-Every input buffer (``femc_port_voq_buffer``) holds 16 entries shared by four
-queues. A request buffer has one queue for each bank and a response buffer
-one for each network port, so an entry for a busy destination never blocks
-one for an idle destination. The buffer contents are listed below.
+Every input buffer holds 16 entries shared by four queues. A request buffer
+(``femc_port_voq_buffer``) has one queue for each bank and one read port. A
+response buffer (``femc_port_response_buffer``) has one queue for each network
+port and two read ports, one for the queues of network ports 0 and 1 and one
+for those of ports 2 and 3, so two network ports can take an entry from the
+same bank's buffer in one cycle. An entry for a busy
+destination never blocks one for an idle destination. The buffer contents are
+listed below.
 
 =================  =====  ==================================================
 Item               Bits   Contents
@@ -65,20 +69,18 @@ queue state        4x16   head, tail, count, and flags for one, two and three
 Each entry is one group of flops behind its own clock gate, opened only when
 the entry is written. An entry is appended to its queue in the cycle after it
 is written, so the queue logic starts from flops rather than from the address
-hash. The allocator sees a queue as ready while its count is not zero. A grant
+hash. A queue is ready while its count is not zero. A grant
 takes the head in the same cycle, so the next head is offered in the
 following cycle, and the entry itself is freed after it has been read.
 
 1.3 Allocators
 --------------
 
-Both directions use the same separable allocator (``femc_port_allocator``)
+The request direction uses a separable allocator (``femc_port_allocator``)
 with one iteration in every cycle. In the first stage every input picks one
-of its ready queues whose destination can take a transfer, by a round-robin
-arbiter. In the second stage every output picks one of the inputs that chose
-it, by its own round-robin arbiter. An output can take a transfer when it
-holds a credit, and for the network response ports also only once the link is
-open (section 1.6).
+of its ready queues whose bank holds a credit, by a round-robin arbiter. In
+the second stage every bank picks one of the inputs that chose it, by its own
+round-robin arbiter.
 
 All pointers turn by one position in every cycle, driven by a common 2-bit
 phase. Input i starts its search at output i + phase and output j at input
@@ -89,6 +91,17 @@ take transfers is granted within four cycles. Pointers that move only after
 a match were tried first. With four ports each sending to the banks in turn,
 they settled into a cycle in which two inputs always chose the same output,
 and the throughput stayed at 3.2 requests per cycle.
+
+In the response direction network ports 0 and 1 share one read port of every
+bank buffer, and ports 2 and 3 the other. Each network port picks one of the
+banks whose buffer holds a response for it, by its own round-robin arbiter,
+while it holds a credit and its link is open (section 1.6). In each pair one
+port picks first and its partner picks among the other banks, and the two
+swap in every cycle. A pointer moves to the bank after the one picked.
+Buffers with more than eight of their 16 entries in use are picked ahead of
+the others, because such a buffer leaves its bank fewer credits than the loop
+of section 1.5 needs, and the bank would then send less than one response per
+cycle.
 
 1.4 Response path and ECC check
 -------------------------------
@@ -106,8 +119,9 @@ Cycle  Stage        Work
                     result in the check register
 2      write        entry written into the response buffer
 3      link         entry appended to its port's queue
-4      allocate     response allocator; the credit pulse for the bank is
-                    registered and is on ``bank<b>_rsp_credit`` in cycle 5
+4      pick         the network port picks the bank; the credit pulse for the
+                    bank is registered and is on ``bank<b>_rsp_credit`` in
+                    cycle 5
 5      read         head entry read and passed through the crossbar into the
                     network output register and the ECC event registers;
                     ``net_rsp<p>_valid`` is high in cycle 6
@@ -159,7 +173,15 @@ has k = 2, a loop of 6 cycles and two entries of margin. The credit for a
 network request is returned at the grant rather than when the entry is freed,
 which is safe because the entry is freed at the end of the next cycle and no
 flit sent against that credit can reach the buffer before the cycle after.
-The same holds for the response credits returned to the banks.
+The same holds for the response credits returned to the banks. Two entries
+can leave one bank's response buffer in a cycle, and the link carries one
+credit per cycle, so the second credit is counted and returned in a following
+cycle. The bank sends at most one response per cycle, so the count never
+exceeds the 16 entries and the credits keep pace with the bank.
+The loop from the bank to the port unit is 8 cycles (5 in the port unit and 3
+in the bank from the credit to the response at its pins), so a bank sends one
+response in every cycle while its buffer holds at most eight entries, and the
+ports serve fuller buffers first (section 1.3).
 
 The bank's response slots form a loop of their own inside the slice. A slot
 is reserved when a request passes the entry mux in S1 and is freed in S4 when
@@ -168,7 +190,21 @@ pipeline response leaves the queue, and the free count is registered. A
 request that meets no queue therefore holds its slot for 5 cycles, and the
 eight slots leave three cycles of queueing at the bank's response output.
 That output sends one response per cycle, which is exactly the rate of a
-saturated bank, so no output cycle may be lost. The loops of the sustained
+saturated bank, so no output cycle may be lost.
+
+Every stage of the response path carries one response per cycle for each bank
+and each network port, so a port must never wait while a response for it lies
+in the port unit. A bank answers a STORE about 5 cycles after the request and
+a LOAD after the DRAM round trip, so on mixed traffic its answers leave out of
+request order, and at any time the four buffers hold responses for the ports
+in uneven numbers. With one read port per buffer a port could find its
+responses only in buffers that were sending to other ports, and a cycle lost
+in this way is never made up. With two read ports per buffer a port waits
+only when no buffer holds a response for it, or when its partner took the
+only buffer that does, and serving crowded buffers first keeps every bank's
+output at one response per cycle.
+
+The loops of the sustained
 workload run (every port every cycle, one request per bank, DRAM round trip
 of 64 cycles) are listed below with the occupancy measured over its middle
 eight tenths.
@@ -364,15 +400,18 @@ section 2.2 gives.
 The following choices were made in the RTL where the specification and the
 interface chapter leave them open.
 
-* The allocators' round-robin pointers turn every cycle rather than after a
-  match (section 1.3).
+* The request allocator's round-robin pointers turn every cycle rather than
+  after a match (section 1.3).
+* Each response buffer has a read port for each pair of network ports, and
+  crowded response buffers are picked first (section 1.3).
 * The ECC check is made before the response buffer rather than after the
   crossbar, so the buffer holds corrected data and the final status.
 * The read of a buffer entry and the crossbar share one stage, which keeps the
   loop to the banks at 4 + k cycles.
 * Entries join their queue one cycle after they are written, to keep the
   address hash off the queue logic.
-* Request and response credits are returned at the grant (section 1.5).
+* Request and response credits are returned at the grant, the bank's response
+  credits one per cycle (section 1.5).
 * A bank credit can be spent in the cycle after its pulse is registered.
 * Flits that arrive before the network links open are accepted (section 1.6).
 * The fabric side of the bridge settles for eight cycles after its reset or

@@ -877,7 +877,13 @@ behaviour           a woken waiter waits while new      a woken waiter passes wi
 One request per cycle in each bank gives the required four requests per cycle
 when the traffic is spread over the banks. The virtual output queues remove
 head-of-line blocking in both crossbars, and FETCH_ADD returns take no cycle
-of the entry mux. The workload run measures the rate against the goal of 4.0
+of the entry mux. A bank answers a STORE after about 5 cycles and a LOAD after
+the DRAM round trip, so on mixed traffic its answers leave out of request
+order and the port unit's response buffers hold responses for the four
+network ports in uneven numbers. Every response buffer therefore has two read
+ports, each shared by a pair of network ports, and crowded buffers are served
+first, so that no bank's response output waits for credits (port unit and top
+chapter, sections 1.3 and 1.5). The workload run measures the rate against the goal of 4.0
 requests per cycle, and the random run records the rate at uniformly random
 addresses. The rates of both revisions are listed below in requests per
 cycle, from the four-state simulator with seed 1 (verification chapter,
@@ -946,8 +952,11 @@ Here k is the count of cycles from the edge that loads the bank's input
 register to the edge that loads its credit register. A slice writes its input
 buffer in the cycle after its input register and returns the credit when the
 head passes the entry mux in the following cycle, so k is 2. The eight entries
-of the bank's input buffer would cover k up to 4. The sixteen entries of the
-port unit's buffers serve the virtual output queues rather than the loops.
+of the bank's input buffer would cover k up to 4. The sixteen entries of a
+port unit's request buffer serve the virtual output queues rather than the
+loops. A response buffer with more than eight entries in use leaves its bank
+fewer credits than the loop of 8 cycles, so the network ports serve such
+buffers first.
 
 10.4 DRAM round trip and the read tracker
 -----------------------------------------

@@ -184,9 +184,14 @@ module femc_port (
     logic [3:0]          port_credit;
     logic [3:0]          port_ready;
     logic [3:0]          port_taken;
-    logic [3:0]          response_read_valid;
-    logic [3:0][1:0]     response_read_port;
-    logic [3:0][121:0]   response_read;
+    logic [3:0]               response_crowded;
+    logic [3:0][1:0]          response_read_valid;
+    logic [3:0][1:0]          response_read_upper;
+    logic [3:0][1:0][121:0]   response_read;
+    logic                     pick_order;
+    logic [3:0][3:0]          port_waiting;
+    logic [3:0][3:0]          port_pick;
+    logic [3:0][1:0]          port_first;
 
     logic [3:0][1:0]     ecc_bank;
     logic [3:0][34:0]    ecc_key;
@@ -363,8 +368,9 @@ module femc_port (
             .bank_credit   (bank_rsp_credit[bank]),
             .queue_ready   (response_ready[bank]),
             .grant         (response_grant[bank]),
+            .crowded       (response_crowded[bank]),
             .read_valid    (response_read_valid[bank]),
-            .read_port     (response_read_port[bank]),
+            .read_upper    (response_read_upper[bank]),
             .read_response (response_read[bank])
         );
     end
@@ -384,19 +390,96 @@ module femc_port (
         );
     end
 
-    femc_port_allocator u_response_allocator (
-        .clk             (clk),
-        .rst_n           (reset_n),
-        .request         (response_ready),
-        .output_ready    (port_ready),
-        .grant           (response_grant)
-    );
+    // Network ports 0 and 1 share a read port of every bank buffer, and so
+    // do ports 2 and 3. In each pair one port picks first and the other
+    // picks among the banks left, and the two swap every cycle. Crowded
+    // buffers go first, so that no bank runs short of credits while the
+    // responses of another bank wait.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            pick_order <= 1'b0;
+        end else begin
+            pick_order <= !pick_order;
+        end
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_port_waiting
+        for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+            assign port_waiting[port][bank]   = response_ready[bank][port] & port_ready[port];
+            assign response_grant[bank][port] = port_pick[port][bank];
+        end
+    end
+
+    for (genvar pair = 0; pair < 2; pair++) begin : g_pair_pick
+        localparam int EVEN = 2 * pair;
+        localparam int ODD  = 2 * pair + 1;
+
+        logic [3:0] lead_waiting;
+        logic [3:0] lead_crowded;
+        logic [3:0] lead_request;
+        logic [3:0] lead_pick;
+        logic [1:0] lead_first;
+        logic [3:0] second_waiting;
+        logic [3:0] second_crowded;
+        logic [3:0] second_request;
+        logic [3:0] second_pick;
+        logic [1:0] second_first;
+
+        // the leading port
+        assign lead_waiting = pick_order ? port_waiting[ODD] : port_waiting[EVEN];
+        assign lead_first   = pick_order ? port_first[ODD] : port_first[EVEN];
+        assign lead_crowded = lead_waiting & response_crowded;
+        assign lead_request = (lead_crowded != 4'b0) ? lead_crowded : lead_waiting;
+
+        femc_port_round_robin u_lead (
+            .request (lead_request),
+            .first   (lead_first),
+            .grant   (lead_pick)
+        );
+
+        // its partner, among the banks left
+        assign second_waiting = (pick_order ? port_waiting[EVEN] : port_waiting[ODD]) & ~lead_pick;
+        assign second_first   = pick_order ? port_first[EVEN] : port_first[ODD];
+        assign second_crowded = second_waiting & response_crowded;
+        assign second_request = (second_crowded != 4'b0) ? second_crowded : second_waiting;
+
+        femc_port_round_robin u_second (
+            .request (second_request),
+            .first   (second_first),
+            .grant   (second_pick)
+        );
+
+        assign port_pick[EVEN] = pick_order ? second_pick : lead_pick;
+        assign port_pick[ODD]  = pick_order ? lead_pick : second_pick;
+    end
+
+    // Each pointer moves to the bank after the one picked.
+    for (genvar port = 0; port < 4; port++) begin : g_port_pointer
+        logic [1:0] pick_index;
+
+        always_comb begin
+            pick_index = 2'd0;
+            for (int bank = 1; bank < 4; bank++) begin
+                if (port_pick[port][bank]) begin
+                    pick_index = 2'(bank);
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                port_first[port] <= 2'(port);
+            end else if (port_pick[port] != 4'b0) begin
+                port_first[port] <= pick_index + 1'b1;
+            end
+        end
+    end
 
     femc_port_response_crossbar u_response_crossbar (
         .clk               (clk),
         .rst_n             (reset_n),
         .read_valid        (response_read_valid),
-        .read_port         (response_read_port),
+        .read_upper        (response_read_upper),
         .read_response     (response_read),
         .net_valid         (net_rsp_valid),
         .net_flit          (net_rsp_flit),

@@ -6,9 +6,9 @@ module femc_port_response_crossbar (
     input  logic                clk,
     input  logic                rst_n,
 
-    input  logic [3:0]          read_valid,
-    input  logic [3:0][1:0]     read_port,
-    input  logic [3:0][121:0]   read_response,
+    input  logic [3:0][1:0]         read_valid,
+    input  logic [3:0][1:0]         read_upper,
+    input  logic [3:0][1:0][121:0]  read_response,
 
     output logic [3:0]          net_valid,
     output logic [3:0][95:0]    net_flit,
@@ -33,7 +33,7 @@ module femc_port_response_crossbar (
     always_comb begin
         for (int port = 0; port < 4; port++) begin
             for (int bank = 0; bank < 4; bank++) begin
-                select[port][bank] = rst_n && read_valid[bank] && read_port[bank] == 2'(port);
+                select[port][bank] = rst_n && read_valid[bank][port / 2] && read_upper[bank][port / 2] == 1'(port % 2);
             end
         end
     end
@@ -44,7 +44,7 @@ module femc_port_response_crossbar (
             selected_response[port] = '0;
             selected_bank[port]     = '0;
             for (int bank = 0; bank < 4; bank++) begin
-                selected_response[port] = selected_response[port] | ({122{select[port][bank]}} & read_response[bank]);
+                selected_response[port] = selected_response[port] | ({122{select[port][bank]}} & read_response[bank][port / 2]);
                 selected_bank[port]     = selected_bank[port] | ({2{select[port][bank]}} & 2'(bank));
             end
             selected_status[port] = selected_response[port][82:80];

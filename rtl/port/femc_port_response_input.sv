@@ -20,9 +20,10 @@ module femc_port_response_input (
     output logic [3:0]    queue_ready,
     input  logic [3:0]    grant,
 
-    output logic          read_valid,
-    output logic [1:0]    read_port,
-    output logic [121:0]  read_response
+    output logic                crowded,
+    output logic [1:0]          read_valid,
+    output logic [1:0]          read_upper,
+    output logic [1:0][121:0]   read_response
 );
 
     logic          response_valid;
@@ -44,7 +45,9 @@ module femc_port_response_input (
     logic [2:0]    checked_status;
     logic [63:0]   checked_data;
 
-    logic          entry_taken;
+    logic [1:0]    taken_count;
+    logic [4:0]    credits_owed;
+    logic [4:0]    credits_due;
 
     // ------------------------------------------------------------------------
     // Pin registers
@@ -111,7 +114,7 @@ module femc_port_response_input (
     // Response buffer
     // ------------------------------------------------------------------------
 
-    femc_port_voq_buffer #(
+    femc_port_response_buffer #(
         .WIDTH (122)
     ) u_buffer (
         .clk         (clk),
@@ -122,9 +125,10 @@ module femc_port_response_input (
         .write_data  (checked_response),
         .queue_ready   (queue_ready),
         .grant         (grant),
-        .entry_taken (entry_taken),
+        .taken_count (taken_count),
+        .crowded     (crowded),
         .read_valid  (read_valid),
-        .read_queue  (read_port),
+        .read_upper  (read_upper),
         .read_data   (read_response)
     );
 
@@ -132,11 +136,23 @@ module femc_port_response_input (
     // Credit return
     // ------------------------------------------------------------------------
 
+    // Two entries can leave in one cycle and the link returns one credit a
+    // cycle, so the second waits in a count.
+    assign credits_due = credits_owed + 5'(taken_count);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            bank_credit <= 1'b0;
+            bank_credit  <= 1'b0;
+            credits_owed <= '0;
         end else begin
-            bank_credit <= entry_taken;
+            bank_credit  <= credits_due != 5'd0;
+            credits_owed <= credits_due - ((credits_due != 5'd0) ? 5'd1 : 5'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (credits_due <= 5'd16);
         end
     end
 
