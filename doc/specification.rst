@@ -744,8 +744,9 @@ the picker behind later speculative reads, and its count has no bound
 (section 12). The barrier hot-spot run gives new input, fill returns and sum
 writes in every round, and the replay-hold run places the sum's write slot
 and each missing resource against a forced replay (verification chapter,
-section 11.1). No run shows the one-cycle wait of the response slot or the
-write credit within the budgets.
+section 11.1). Neither run shows the one-cycle wait of the response slot or
+the write credit within the budgets, which longer FETCH_ADD streams at the
+DRAM credit budget outside these runs did show.
 
 9.4 RTL
 -------
