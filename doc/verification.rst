@@ -179,11 +179,12 @@ and are described in section 11.
      - response credits withheld on one port and then on every port at full
        load; responses of every pair of ports queued in every bank and
        released together or one cycle apart; STOREs only with every port's
-       response credits withheld; responses of two bank pairs for two ports
-       and FETCH_ADDs of two port pairs and of three ports on one bank, at
-       every allocator phase; DRAM write credits returned 300 cycles after
-       each write; port p to bank p at full rate with a fill every 20
-       requests
+       response credits withheld; responses for every port queued in every
+       bank, two buffers crowded, and each port's picks checked cycle by
+       cycle against the response pick rule; FETCH_ADDs of two port pairs and
+       of three ports on one bank, at every phase of the request allocator;
+       DRAM write credits returned 300 cycles after each write; port p to
+       bank p at full rate with a fill every 20 requests
      - review findings 2 and 7
    * - ``core_reset``
      - two core resets in mid-traffic with DRAM reads and response credits out
@@ -618,19 +619,16 @@ The top's draw was run again after the slice's checks below and still gives
 27 of 30 and 16 of 20, with the same survivors. The port unit's own draw
 gives 29 of 30 and 19 of 20 with the same testbench. Its survivors were
 mutant 11 of the draw over all modules and mutant 91 of the control logic,
-both in the allocator. The checks added for them are listed below. The
-phase of the allocator cannot be seen at the pins, so each case runs at four
-consecutive cycle offsets, and the orders seen must equal those that the
-rule of the port unit and top chapter, section 1.3, gives at four
+both in the separable allocator, which on that revision also served the
+response direction. The checks added for mutant 91 are listed below. The
+phase of the request allocator cannot be seen at the pins, so each case runs
+at four consecutive cycle offsets, and the orders seen must equal those that
+the rule of the port unit and top chapter, section 1.3, gives at four
 consecutive phases.
 
 =================================================  ==========  ==========================================
 Check                                              Run         Mutant behaviour it shows
 =================================================  ==========  ==========================================
-responses for port 0 queued in banks 0 and 2 and   credits     11: output 0 of the response allocator
-for port 1 in banks 1 and 3, both ports opened on              starts at input 1 - phase, so port 0
-the same edge, the first eight responses of each               takes the other bank of its pair at two
-port against the rule                                          of the four phases
 FETCH_ADDs of ports 0 and 2 to one word of bank 0  credits     91: the request allocator's phase stays
 and of ports 1 and 3 to one word of bank 1, sent               odd, so each bank's winners alternate
 on the same edges, the order taken from the old                every transfer instead of every second
@@ -641,8 +639,47 @@ of the bank and in the order of the rule
 =================================================  ==========  ==========================================
 
 Each check fails with its mutant and passes on the RTL. The port unit's
-whole sign-off run on port-route-6 with these checks catches 30 of 30 and
+whole sign-off run on port-route-6, with these checks and a check of the
+response allocator's order that failed with mutant 11, catches 30 of 30 and
 20 of 20.
+
+The response pick of the port unit and top chapter, section 1.3, is checked
+in the credits run cycle by cycle. Every port first spends its 16 credits on
+responses of one bank, so its pointer rests on the bank after it. Responses
+for all four ports then queue in every bank, one to four deep, so that two
+buffers hold more than eight entries and two do not, and all ports open on
+one edge. From its first pick on, each port must take exactly the banks, and
+idle in exactly the cycles, that the rule gives. The testbench derives them
+from the pointers, from the pairs' leads counted from the port unit's first
+cycle out of reset (one cycle after its reset pin rises, because the unit
+registers that pin), and from the entries in use, an entry being freed in the
+cycle after its pick. A pick is seen at the pins two cycles after it is made
+(section 1.4 of that chapter). Two queue patterns are each opened on an even
+and on an odd cycle. The check passes on the RTL and was seen to fail on
+copies of the port unit with each of the wrong rules below. In the first case
+the rule gives the picks 323301232, 232032313, 323301232 and 232032313 to
+ports 0 to 3 (banks by digit, a dot for an idle cycle), and the picks seen
+are listed.
+
+================================================  ====================================================
+Wrong rule                                        Picks seen in the first case, ports 0 to 3
+================================================  ====================================================
+no priority for crowded buffers                   12303232.3 012323233 30123232.3 230123233
+pointer never moved                               323301223 232132330 222303331 333031222
+pointer left on the bank picked                   222301333 333032221 333301222 222033331
+lead not swapped, ports 0 and 2 always first      232330123 323012332 232330123 323012332
+ports 1 and 3 leading in the first cycle after    232032313 323301232 232032313 323301232
+reset
+partner picking without regard to its lead and    .233.3.012.32 232.3.01233 .233.3.012.32 232.3.01233
+losing the cycle when both pick one bank
+crowded at eight entries or more                  323203231 232330123 323203231 232330123
+crowded flag taken one cycle early                320323123 233012332 320323123 233012332
+================================================  ====================================================
+
+A partner allowed to take the bank its lead took is stopped earlier, by the
+response buffer's own assertions, and the port unit's pointer after reset is
+not seen, because the credits run never has two banks waiting for a port at
+its first pick after reset.
 
 The bank slice has its own draw over the slice's modules, run through the
 four slices of the top-level testbench. Its bars are the same. Its results

@@ -300,6 +300,7 @@ module femc_tb;
     femc_scoreboard sb = new();
 
     longint cycle = 0;
+    longint port_start = 0;
     int     in_reset = 0;
     longint last_activity = 0;
     int     tb_errors = 0;
@@ -326,6 +327,9 @@ module femc_tb;
     always @(posedge core_clk) begin
         cycle <= cycle + 1;
         sb.now = cycle;
+        // The partitions' reset pins rise after the fourth rising edge after
+        // the top's pin, and the port unit registers its pin once more.
+        if (core_rst_n && since_release == 3) port_start <= cycle + 2;
         for (int port = 0; port < PORTS; port++) begin
             // a flit in the cycle the pin falls is lost with the reset
             if (net_req_valid[port] && core_rst_n) begin

@@ -272,6 +272,83 @@ package femc_tb_pkg;
     endfunction
 
     // ========================================================================
+    // Response pick rule
+    // ========================================================================
+
+    // A port picks by its round-robin arbiter among the banks that hold a
+    // response for it, crowded buffers first.
+    function automatic int response_pick(bit [3:0] waiting, bit [3:0] crowded, int first);
+        return round_robin_pick((waiting & crowded) != 4'b0 ? waiting & crowded : waiting, first);
+    endfunction
+
+    // Banks picked by one port in the cycles after all four ports open
+    // together, one digit a cycle and '.' for none, with waiting[bank][port]
+    // responses queued, none arriving and a credit at every port in every
+    // cycle. Odd ports lead their pairs in the first cycle when odd_first is
+    // set. An entry stays in use until it is read, in the cycle after its
+    // pick, so a buffer is crowded on what it held two cycles before.
+    function automatic string response_picks(int port, int waiting [4][4], int pointer [4],
+                                             bit odd_first);
+        string picks;
+        string idle;
+        int    left [4][4];
+        int    first [4];
+        int    in_use [4];
+        int    reading [4];
+        left  = waiting;
+        first = pointer;
+        picks = "";
+        idle  = "";
+        for (int bank = 0; bank < 4; bank++) begin
+            in_use[bank]  = 0;
+            reading[bank] = 0;
+            for (int source = 0; source < 4; source++) in_use[bank] += left[bank][source];
+        end
+
+        for (int step = 0; step < 64; step++) begin
+            bit [3:0] crowded;
+            int       picked [4];
+            for (int bank = 0; bank < 4; bank++) crowded[bank] = in_use[bank] > 8;
+
+            for (int pair = 0; pair < 2; pair++) begin
+                int       lead;
+                int       partner;
+                bit [3:0] lead_waiting;
+                bit [3:0] partner_waiting;
+                lead    = 2 * pair + ((odd_first ^ (step % 2 == 1)) ? 1 : 0);
+                partner = lead ^ 1;
+                for (int bank = 0; bank < 4; bank++) begin
+                    lead_waiting[bank]    = left[bank][lead] > 0;
+                    partner_waiting[bank] = left[bank][partner] > 0;
+                end
+                picked[lead] = response_pick(lead_waiting, crowded, first[lead]);
+                if (picked[lead] >= 0) partner_waiting[picked[lead]] = 1'b0;
+                picked[partner] = response_pick(partner_waiting, crowded, first[partner]);
+            end
+
+            // entries picked in the cycle before are freed
+            for (int bank = 0; bank < 4; bank++) begin
+                in_use[bank] -= reading[bank];
+                reading[bank] = 0;
+            end
+            for (int source = 0; source < 4; source++) begin
+                if (picked[source] < 0) continue;
+                left[picked[source]][source]--;
+                reading[picked[source]]++;
+                first[source] = (picked[source] + 1) % 4;
+            end
+
+            if (picked[port] < 0) begin
+                idle = {idle, "."};
+            end else begin
+                picks = {picks, idle, $sformatf("%0d", picked[port])};
+                idle  = "";
+            end
+        end
+        return picks;
+    endfunction
+
+    // ========================================================================
     // Scoreboard and reference model
     // ========================================================================
 

@@ -1825,17 +1825,68 @@
         end
     endfunction
 
-    // Responses for port 0 wait in banks 0 and 2 and those for port 1 in
-    // banks 1 and 3, then both ports open on the same edge.
-    task automatic response_order(int offset, output string seen [2]);
+    // Each port spends its credits on responses of one bank, so its pointer
+    // rests on the bank after it. Responses for all four ports then queue in
+    // every bank and the ports open on one edge. From the first pick on, every
+    // port must take the banks that the pick rule gives, cycle by cycle, with
+    // the pairs' leads counted from the port unit's first cycle out of reset.
+    task automatic response_picks_case(int offset, int drain_of [PORTS], int queued [BANKS]);
+        int     drains [$];
         int     ids [$];
-        int     bank_at [2][64];
+        int     waiting [BANKS][PORTS];
+        int     pointer [PORTS];
+        longint last_seen [PORTS];
+        int     bank_at [PORTS][64];
+        int     unfinished;
+        longint first;
         longint opened;
+        bit     odd_first;
+        bit     match;
+        string  seen [PORTS];
+        string  rule [PORTS];
+        string  seen_text;
+        string  rule_text;
 
+        // credits spent
         foreach (hold_credits[port]) hold_credits[port] = 1'b1;
-        for (int index = 0; index < 24; index++) begin
+        for (int index = 0; index < 16; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                drains.push_back(send(port, OP_LOAD, private_word(port, drain_of[port], index % 8)));
+            end
+        end
+        unfinished = drains.size();
+        for (int waited = 0; waited < 400 && unfinished > 0; waited++) begin
+            wait_cycles(1);
+            unfinished = 0;
+            foreach (drains[index]) begin
+                if (sb.requests[drains[index]].state != ANSWERED) unfinished++;
+            end
+        end
+        if (unfinished > 0) fail($sformatf("%s: %0d responses that spend the credits not answered", phase_name, unfinished));
+
+        // pointers after the last pick
+        foreach (pointer[port]) begin
+            pointer[port]   = port;
+            last_seen[port] = -1;
+        end
+        foreach (drains[index]) begin
+            int port;
+            port = sb.requests[drains[index]].port;
+            if (sb.requests[drains[index]].response_cycle > last_seen[port]) begin
+                last_seen[port] = sb.requests[drains[index]].response_cycle;
+                pointer[port]   = (sb.requests[drains[index]].bank + 1) % BANKS;
+            end
+        end
+
+        // queued responses
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int port = 0; port < PORTS; port++) waiting[bank][port] = queued[bank];
+        end
+        for (int index = 0; index < 4; index++) begin
             for (int bank = 0; bank < BANKS; bank++) begin
-                ids.push_back(send(bank % 2, OP_LOAD, private_word(bank % 2, bank, index % 8)));
+                for (int port = 0; port < PORTS; port++) begin
+                    if (index < queued[bank]) ids.push_back(send(port, OP_LOAD, private_word(port, bank, index)));
+                end
             end
         end
         wait_cycles(80);
@@ -1844,23 +1895,55 @@
         foreach (hold_credits[port]) hold_credits[port] = 1'b0;
         settle();
 
-        for (int port = 0; port < 2; port++) begin
+        first = -1;
+        foreach (ids[index]) begin
+            if (sb.requests[ids[index]].state != ANSWERED) continue;
+            if (first < 0 || sb.requests[ids[index]].response_cycle < first) begin
+                first = sb.requests[ids[index]].response_cycle;
+            end
+        end
+        for (int port = 0; port < PORTS; port++) begin
             for (int slot = 0; slot < 64; slot++) bank_at[port][slot] = -1;
         end
         foreach (ids[index]) begin
-            longint after;
-            after = sb.requests[ids[index]].response_cycle - opened;
-            if (sb.requests[ids[index]].state == ANSWERED && after >= 0 && after < 64) begin
-                bank_at[sb.requests[ids[index]].port][after] = sb.requests[ids[index]].bank;
+            longint slot;
+            slot = sb.requests[ids[index]].response_cycle - first;
+            if (sb.requests[ids[index]].state != ANSWERED || slot >= 64 ||
+                sb.requests[ids[index]].response_cycle <= opened) begin
+                fail($sformatf("%s: port %0d response from bank %0d outside the 64 cycles after the open at cycle %0d",
+                               phase_name, sb.requests[ids[index]].port, sb.requests[ids[index]].bank,
+                               opened));
+                continue;
             end
+            bank_at[sb.requests[ids[index]].port][slot] = sb.requests[ids[index]].bank;
         end
-        for (int port = 0; port < 2; port++) begin
+
+        // A pick is on the pins two cycles later.
+        odd_first = (first - 2 - port_start) % 2 != 0;
+        match     = 1'b1;
+        seen_text = "";
+        rule_text = "";
+        for (int port = 0; port < PORTS; port++) begin
+            string idle;
             seen[port] = "";
+            idle       = "";
             for (int slot = 0; slot < 64; slot++) begin
-                if (bank_at[port][slot] >= 0 && seen[port].len() < 8) begin
-                    seen[port] = {seen[port], $sformatf("%0d", bank_at[port][slot])};
+                if (bank_at[port][slot] < 0) begin
+                    idle = {idle, "."};
+                end else begin
+                    seen[port] = {seen[port], idle, $sformatf("%0d", bank_at[port][slot])};
+                    idle       = "";
                 end
             end
+            rule[port] = response_picks(port, waiting, pointer, odd_first);
+            if (seen[port] != rule[port]) match = 1'b0;
+            seen_text  = {seen_text, " ", seen[port]};
+            rule_text  = {rule_text, " ", rule[port]};
+        end
+        if (!match) begin
+            fail($sformatf("%s: from cycle %0d, with pointers at %0d %0d %0d %0d and ports %s leading first, ports 0 to 3 took%s, but the rule gives%s",
+                           phase_name, first - 2, pointer[0], pointer[1], pointer[2], pointer[3],
+                           odd_first ? "1 and 3" : "0 and 2", seen_text, rule_text));
         end
     endtask
 
@@ -1981,10 +2064,9 @@
         settle();
 
         // Responses of one bank queue for two ports, and both ports open
-        // together or one cycle apart, so each bank's arbiter meets every
-        // pair of requests under every pointer with no other bank competing.
-        // The credits return in step, so the one-cycle offset is needed to
-        // reach the odd pointer positions.
+        // together or one cycle apart. Two ports of one pair share the bank's
+        // read port and take turns, and ports of different pairs are read in
+        // the same cycle, with no other bank competing.
         for (int bank = 0; bank < BANKS; bank++) begin
             phase($sformatf("bank %0d responses for two ports released together", bank));
             for (int first = 0; first < PORTS; first++) begin
@@ -2005,28 +2087,21 @@
             end
         end
 
-        phase("responses of two bank pairs released at each phase");
+        // In each case two banks start crowded and two not, and both ports of
+        // a pair start at the same bank, so that the lead's pick turns its
+        // partner away. Each case opens on an even and on an odd cycle, so
+        // that either port of a pair leads first.
+        phase("responses for every port in every bank, picked against the rule");
         begin
-            string names [2];
-            string seen [4][2];
-            string rule [4][2];
-            int    target_of [4];
-            int    entries [4];
+            int queued [BANKS];
+            int drain_of [PORTS];
 
-            target_of = '{0, 1, 0, 1};
-            entries   = '{8, 8, 8, 8};
-            names     = '{"port 0", "port 1"};
-            for (int phase = 0; phase < 4; phase++) begin
-                for (int port = 0; port < 2; port++) begin
-                    string order;
-                    order = rule_order(phase, port, target_of, entries, 1'b0);
-                    rule[phase][port] = order.substr(0, 7);
-                end
-            end
-
-            for (int offset = 0; offset < 4; offset++) response_order(offset, seen[offset]);
-            check_rotation("response allocator", names, seen, rule);
-            check_waits("response allocator", names, seen);
+            queued   = '{1, 1, 3, 4};
+            drain_of = '{3, 3, 1, 1};
+            for (int offset = 0; offset < 2; offset++) response_picks_case(offset, drain_of, queued);
+            queued   = '{3, 1, 4, 1};
+            drain_of = '{0, 0, 2, 2};
+            for (int offset = 0; offset < 2; offset++) response_picks_case(offset, drain_of, queued);
         end
 
         // Two pairs of ports meet at banks 0 and 1, then three ports at
