@@ -247,8 +247,9 @@ For every response that leaves with status 3 or 4, the port unit sets
 ``ev_ecc_corrected[p]`` or ``ev_ecc_uncorrectable[p]`` of its response port in
 the cycle in which ``net_rsp<p>_valid`` is high, with the bank in
 ``ev_ecc_bank[2p+1:2p]`` and the word key in ``ev_ecc_key[35p+34:35p]``. The
-bank and key are 0 in every other cycle. Since each bank's buffer is read at
-most once in a cycle, at most one event of a bank leaves in one cycle.
+bank and key are 0 in every other cycle. Each bank's buffer has two read
+ports, so up to two events of one bank can leave in one cycle, on ports of
+different pairs.
 
 2 Top
 =====
