@@ -24,7 +24,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
-repair_routed_timing -skip_hold -setup_margin 5 \
+repair_routed_timing -skip_hold -setup_margin 5 -all_gains \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]
 

@@ -22,6 +22,11 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 # The port budgets' reference pin is chosen on the routed estimates.
 estimate_parasitics -global_routing
+
+# Late nets that cross a level, such as the slice's DRAM return identifier on
+# its way to the clock gates of the fill and return queues at the far edge,
+# get a rule that keeps the next tracks free.
+set_opt_config -wide_late_nets 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

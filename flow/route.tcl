@@ -46,7 +46,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 10 -hold_margin 5 \
+
+# A narrow miss on a single long path gains only a few picoseconds a round,
+# so every round with a gain is kept.
+repair_routed_timing -setup_margin 10 -hold_margin 5 -all_gains \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]
 
