@@ -44,9 +44,11 @@ set_clock_uncertainty -hold  8  [get_clocks fabric_clk]
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 # The clocks are asynchronous. Every path between them ends in a two-flop
-# synchronizer or on a request and acknowledge register whose data is held
-# stable while the request is in flight, so only the delay is bounded, to one
-# core period, and hold does not apply.
+# synchronizer or in a register that takes the bridge's word or read data
+# under the synchronized request or acknowledge. That data has no reset and
+# keeps its value, through a reset of its own domain too, while its level is
+# high in either synchronizer flop. Only the delay is bounded, to one core
+# period, and hold does not apply.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold across the asynchronous crossings above has no meaning.

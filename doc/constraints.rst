@@ -150,10 +150,13 @@ Every exception of the three files is listed below with its reason.
 Exception                                       Level  Reason and proof
 ==============================================  =====  ====================================================
 ``set_max_delay 833 -ignore_clock_latency``     top    The clocks are asynchronous. Every crossing ends in
-between core_clk and fabric_clk, both ways             a two-flop synchronizer or on a request and
-                                                       acknowledge register whose data is held while the
-                                                       request is in flight, so only its delay is bounded,
-                                                       to one core period.
+between core_clk and fabric_clk, both ways             a two-flop synchronizer or in a register that takes
+                                                       the bridge's word or read data under the
+                                                       synchronized request or acknowledge. That data has
+                                                       no reset and keeps its value, through a reset of
+                                                       its own domain too, while its level is high in
+                                                       either synchronizer flop, so only its delay is
+                                                       bounded, to one core period.
 ``set_false_path -hold`` between the clocks     top    Hold has no meaning across an asynchronous
                                                        crossing; the delay bound above stays.
 ``set_max_delay 833 -ignore_clock_latency``     top    The resets are asynchronous at the pin and enter

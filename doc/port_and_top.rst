@@ -253,11 +253,12 @@ Logic               Core reset alone                                     Fabric 
 port unit           buffers and queues emptied, credits restored,        unaffected
                     links quiet for 16 cycles
 counters, capture   cleared, core copy of COUNT_EN set to 1              unaffected, counting goes on with the core copy
-bridge              core side idle, acknowledge low, ``core_ready``      fabric side idle, request low, settles before
-                    low while in reset                                   its next request
+bridge              core side idle, acknowledge low, ``core_ready``      fabric side idle, request low, word and data
+                    low while in reset, read data held                   held, settles before its next request
 AHB-Lite            a transfer that needs the core side completes with   ``ahb_hreadyout`` low during reset, then idle,
-                    OKAY and 0, a CTRL write reaches only the fabric     CTRL reset to 0x1
-                    copy
+                    OKAY and 0, or with its pre-reset data if already    CTRL reset to 0x1
+                    acknowledged, and a CTRL write reaches only the
+                    fabric copy
 ==================  ===================================================  =====================================================
 
 2.3 AHB-Lite block
@@ -289,8 +290,12 @@ include the wait for the previous handshake to finish.
 
 The bridge is a four-phase request and acknowledge handshake. Its signals are
 listed below. Each level signal is synchronized by ``femc_sync`` in the
-receiving domain, and the data beside it is held stable while it is high and
-captured only under the synchronized level.
+receiving domain. The data beside it has no reset and is loaded only in the
+cycle in which the level rises, so it keeps its value, through a reset of its
+own domain too, while the level is high in either synchronizer flop of the
+receiving domain. It is captured only under the synchronized level. The
+assertions ``request_payload_held`` on the core side and ``read_data_held``
+on the fabric side check that it holds.
 
 ======================  ===========  ========================================================
 Signal                  Direction    Contents

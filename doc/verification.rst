@@ -437,9 +437,10 @@ an empty FILL list by the request one ahead         line of a blocked head's own
 the link settles                                    to three cycles at every cycle of a register read;
                                                     the read must return 0 without ERROR
 ``femc_bridge_core``: core-side write to a word     excluded in the top's configuration: the fabric side
-other than CTRL                                     sends a write across only for CTRL and holds the word
-                                                    and the write flag together; the exclusion also takes
-                                                    the reached CTRL arm out of the count
+other than CTRL                                     sends a write across only for CTRL, loads the word and
+                                                    the write flag together with the request and holds
+                                                    both through a fabric reset too; the exclusion also
+                                                    takes the reached CTRL arm out of the count
 ``femc_bank_tracker``: payload clock running        not reached: the gate opens without an enable only
 without a payload write                             with ``scan_en`` at 1, which the runs hold at 0
 ==================================================  =====================================================

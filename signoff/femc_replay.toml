@@ -73,7 +73,7 @@ plusargs = ["+test=fabric_reset"]
 [[coverage.exclude]]
 module = "femc_bridge_core"
 text   = ["if (word == WORD_CTRL) begin"]
-reason = "the fabric side sends a write across the bridge only for CTRL and holds the word and the write flag together, so a core-side write always names CTRL"
+reason = "the fabric side sends a write across the bridge only for CTRL, and loads the word and the write flag together with the request and holds both, through a fabric reset too, until its next request, so a core-side write always names CTRL"
 
 # Unread inputs
 [[allow]]
@@ -114,13 +114,13 @@ reason = "the core side's ready flag, low while the core domain is in reset, rea
 scheme = "qualified"
 from   = ["u_ahb_slave.bridge_write_data", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_word"]
 to     = ["u_bridge_core.write_data", "u_bridge_core.write", "u_bridge_core.word"]
-reason = "held stable from the request until the acknowledge; the core side takes them when the synchronized request arrives"
+reason = "loaded with the request's rise and not reset, so held through a fabric reset until the next request and stable while the request is high in either core synchronizer flop (assertion request_payload_held); the core side takes them only under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge_core.bridge_read_data"]
 to     = ["u_ahb_slave.ahb_hrdata"]
-reason = "held stable by the core side from its acknowledge until the next request; the fabric side takes it on the synchronized acknowledge"
+reason = "loaded with the acknowledge's rise and not reset, so held through a core reset until the core side executes the next request and stable while the acknowledge is high in either fabric synchronizer flop (assertion read_data_held); the fabric side takes it only under the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"

@@ -102,14 +102,15 @@ module femc_ahb_slave (
     // went into reset, the request stays low until the acknowledge has been
     // low for eight cycles. An acknowledge still owed to the old request
     // therefore cannot complete a new one.
+    //
+    // Word and data have no reset and change only with the request's rise,
+    // so a fabric reset cannot change them while the core side may still
+    // capture them under a request it has already synchronized.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            link_state        <= LINK_SETTLE;
-            settle_count      <= '0;
-            bridge_request    <= 1'b0;
-            bridge_word       <= '0;
-            bridge_write      <= 1'b0;
-            bridge_write_data <= '0;
+            link_state     <= LINK_SETTLE;
+            settle_count   <= '0;
+            bridge_request <= 1'b0;
         end else begin
             case (link_state)
                 LINK_IDLE: begin
@@ -214,5 +215,12 @@ module femc_ahb_slave (
             endcase
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    read_data_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (u_acknowledge_sync.stage1 || acknowledge_seen) |-> $stable(bridge_read_data));
 
 endmodule

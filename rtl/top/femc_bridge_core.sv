@@ -80,8 +80,9 @@ module femc_bridge_core (
     // Handshake
     // ------------------------------------------------------------------------
 
-    // The fabric side holds word and data stable while the request is high,
-    // and this side holds the read data stable while the acknowledge is high.
+    // The read data has no reset and changes only with the acknowledge's
+    // rise. A core reset can clear the acknowledge after the fabric side's
+    // first flop took it, and the fabric side then still takes this data.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state              <= CORE_IDLE;
@@ -89,7 +90,6 @@ module femc_bridge_core (
             write              <= 1'b0;
             write_data         <= '0;
             bridge_acknowledge <= 1'b0;
-            bridge_read_data   <= '0;
             core_ready         <= 1'b0;
             count_enable       <= CTRL_RESET[0];
             count_clear        <= 1'b0;
@@ -133,5 +133,12 @@ module femc_bridge_core (
             endcase
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    request_payload_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (u_request_sync.stage1 || request_seen) |-> $stable({bridge_word, bridge_write, bridge_write_data}));
 
 endmodule
