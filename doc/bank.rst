@@ -443,8 +443,8 @@ line.
 
 Each strobe is a one-cycle pulse from a pin register, one cycle after the S4
 of the request that it counts. A request is counted once, at its first
-decision, and a replay is not counted again as a request. The strobes are
-listed below.
+decision, and a replay is not counted again as a request. A request answered
+with ERROR pulses ``ev_error`` alone. The strobes are listed below.
 
 =================  ===============================================================
 Output             Pulses for

@@ -307,10 +307,10 @@ convention that a slave drives HREADYOUT high during reset. A master that is
 itself in reset issues only IDLE transfers, so a compliant master is not
 affected.
 
-A core reset alone does not stall the register port. A register read that the
-core side acknowledged just before a core reset took effect can complete with
-its pre-reset data up to about three fabric cycles after ``core_rst_n`` falls.
-Every later transfer that needs the core side completes with OKAY and data 0
+A core reset alone does not stall the register port. A read whose acknowledge
+the core side raised before its reset took effect, at the fifth rising core
+edge after ``core_rst_n`` falls, can complete with its pre-reset data.
+Every other transfer that needs the core side completes with OKAY and data 0
 until the fabric side sees the core side out of reset.
 
 10 Scan

@@ -189,7 +189,8 @@ Bits        Width  Field
 ==========  =====  ===========================================================
 [63:0]      64     store data or FETCH_ADD operand, ignored by loads
 [103:64]    40     byte address
-[119:104]   16     return tag, copied to the response
+[119:104]   16     return tag, copied to the response and never compared, so
+                   requests of one port may share a tag
 [123:120]   4      opcode (section 3.1)
 [127:124]   4      reserved, ignored
 ==========  =====  ===========================================================
@@ -396,7 +397,8 @@ Every request, response and DRAM channel is a credit link. A sender sends a
 transfer only while it holds a credit, and a receiver never refuses a transfer
 that had a credit. Valid and credit are active high and last one cycle per
 transfer or per credit, and a credit pulse may come in every cycle. The
-initial credit counts are listed below.
+router and the DRAM controller may spend a credit from the cycle in which its
+pulse is at the pins. The initial credit counts are listed below.
 
 =====================  ===============  ===============  =================
 Link                   Sender           Receiver         Sender's credits
@@ -809,10 +811,12 @@ Bit   Field        Access  Reset  Description
 2     ERR_RELEASE  W1      0      writing 1 releases the error capture
 ====  ===========  ======  =====  ==================================================
 
-COUNT_CLEAR and ERR_RELEASE read 0. CTRL reads the value last written on the
-fabric side. The core side holds its own copy of COUNT_EN, which takes the
-fabric value with each CTRL write. A reset of either domain alone resets only
-its own copy, so after such a reset software writes CTRL again.
+COUNT_CLEAR and ERR_RELEASE read 0. COUNT_CLEAR acts whatever the value of
+COUNT_EN, also when the same write sets COUNT_EN to 0. CTRL reads the value
+last written on the fabric side. The core side holds its own copy of COUNT_EN,
+which takes the fabric value with each CTRL write. A reset of either domain
+alone resets only its own copy, so after such a reset software writes CTRL
+again.
 
 9.4 Error capture
 -----------------
@@ -837,7 +841,7 @@ the lowest-numbered response port is captured.
 ------------
 
 Each bank b has eleven counters, at offset 0x100 + 0x40 b + 4 c. Offsets with
-c from 11 to 15 read 0. The counters are listed below.
+c from 11 to 15 are unmapped. The counters are listed below.
 
 ==  =================  ======================================================================
 c   Name               Counts
@@ -858,10 +862,10 @@ c   Name               Counts
 Counters are 32 bits wide, wrap, run on the core clock and update while
 COUNT_EN is 1. A request is counted once, in the cycle its bank first decides
 it, so replays are not counted again as requests and a retried request is
-counted again. A waiter that stays at the head of its list after a replay is
-not counted again by PARK, and a FETCH_ADD combined at a lock's return is not
-counted by WAKE. A read returns a snapshot of the counter taken during the
-transfer.
+counted again. A request answered with ERROR is counted by ERROR alone. A
+waiter that stays at the head of its list after a replay is not counted again
+by PARK, and a FETCH_ADD combined at a lock's return is not counted by WAKE. A
+read returns a snapshot of the counter taken during the transfer.
 
 10 Idle outputs
 ===============
@@ -910,9 +914,9 @@ does is listed below.
    * - AHB-Lite side
      - A transfer that needs the core side, in flight or started during the
        reset, completes with OKAY and read data 0. A CTRL write then has no
-       effect on the core side. A read that the core side acknowledged just
-       before the reset took effect can instead complete with its pre-reset
-       data, up to about three fabric cycles after ``core_rst_n`` falls.
+       effect on the core side. A read whose acknowledge the core side raised
+       before its reset took effect, at the fifth rising core edge after
+       ``core_rst_n`` falls, can instead complete with its pre-reset data.
      - Returns to idle. CTRL is reset to 0x1.
    * - Credit links
      - Nothing accepted during reset. Transfers accepted from the first cycle
@@ -933,9 +937,9 @@ No port accepts a transfer while the logic behind it is in reset.
   start-up rule. From the first cycle after its reset ends it accepts them,
   and it sends its first credit or transfer 16 cycles later (section 6.2).
 * On the AHB-Lite port ``ahb_hreadyout`` is low while the fabric side is in
-  reset, so a transfer presented then waits. It is high in the first fabric
-  cycle after the fabric side leaves reset, and a transfer in that cycle is
-  accepted.
+  reset, so a transfer presented then waits. ``ahb_hreadyout`` rises at the
+  third rising fabric edge after ``fabric_rst_n`` rises, and a transfer
+  presented while it is high is accepted.
 * During reset every valid and credit output is low, and every qualified field
   is 0 (section 10).
 
@@ -973,20 +977,20 @@ Port                 Dir  Width  Description
 ``req_credit``       out  1      one pulse returns one input-buffer entry, 8 credits at reset
 ``rsp_valid``        out  1      a response is present
 ``rsp_data``         out  72     raw DRAM word {check, data} when ``rsp_check`` is 1, else
-                                 data in [63:0]
+                                 data in [63:0], with [71:64] free
 ``rsp_tag``          out  16     return tag
 ``rsp_port``         out  2      network port of the response
 ``rsp_opcode``       out  4      opcode of the request
 ``rsp_status``       out  3      status (section 3.2), before the port unit's check
-``rsp_key``          out  35     word key, for the ECC events
+``rsp_key``          out  35     word key of every response, for the ECC events
 ``rsp_check``        out  1      the port unit checks and corrects ``rsp_data``
 ``rsp_credit``       in   1      one pulse returns one response-buffer entry, 16 credits at reset
 ``dram_rd_*``        out  43     read command as in section 1.5, credit in
 ``dram_wr_*``        out  109    write command as in section 1.6, credit in
 ``dram_ret_*``       in   79     read return as in section 1.7, credit out
 ``ev_plain`` to      out  8      one-cycle event strobes, one for each of counters 0 to 7
-``ev_fill``                      (section 9.5)
-``ev_wait_used``     out  8      wait-table entries in use, every cycle
+``ev_fill``                      (section 9.5), low during reset
+``ev_wait_used``     out  8      wait-table entries in use, every cycle, 0 during reset
 ===================  ===  =====  ============================================================
 
 12.2 Port unit events

@@ -244,8 +244,10 @@ Reset             Stages                            First cycle out of reset
 ``fabric_rst_n``  2 synchronizer                    after the 2nd rising fabric edge after release
 ================  ================================  =============================================
 
-The assertion of each reset takes effect with the same delay. What a reset of
-one domain alone does to the logic of this chapter is listed below.
+The fabric side's registers take their first values out of reset at the next
+edge, the third rising fabric edge after release, at which ``ahb_hreadyout``
+rises. The assertion of each reset takes effect with the same delay. What a
+reset of one domain alone does to the logic of this chapter is listed below.
 
 ==================  ===================================================  =====================================================
 Logic               Core reset alone                                     Fabric reset alone
@@ -268,22 +270,46 @@ The slave (``femc_ahb_slave``) samples a transfer when ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. Its responses are listed
 below.
 
-==========================================  ===========  ===========================
-Transfer                                    Wait states  Response
-==========================================  ===========  ===========================
-``ahb_hsize`` not 2                         1            two-cycle ERROR
-read of ID, CTRL or an unmapped word        0            OKAY, data from the strip
-write of anything but CTRL                  0            OKAY, ignored
-read of ERR_STATUS, ERR_ADDR_*, a counter   5 to 6       OKAY, data from the core
-write of CTRL                               5 to 6       OKAY
-any crossing transfer, core in reset        1 to 4       OKAY, data 0
-==========================================  ===========  ===========================
+==========================================  ==============================  ===========================
+Transfer                                    Wait states                     Response
+==========================================  ==============================  ===========================
+``ahb_hsize`` not 2                         1                               two-cycle ERROR
+read of ID, CTRL or an unmapped word        0                               OKAY, data from the strip
+write of anything but CTRL                  0                               OKAY, ignored
+read of ERR_STATUS, ERR_ADDR_*, a counter   4 to 6, and up to 3 more        OKAY, data from the core
+                                            behind another crossing
+                                            transfer
+write of CTRL                               as a crossing read              OKAY
+any crossing transfer, core in reset        1 to 4                          OKAY, data 0
+==========================================  ==============================  ===========================
 
 CTRL is held on the fabric side, which answers its reads. A CTRL write updates
 that copy when the transfer ends and crosses to the core side, where it sets
 the core copy of COUNT_EN and turns COUNT_CLEAR and ERR_RELEASE into one-cycle
-pulses. The wait states of crossing transfers were counted in simulation and
-include the wait for the previous handshake to finish.
+pulses.
+
+The wait states of a crossing transfer follow from the stages of the bridge
+(section 2.4), with a fabric period of 2.5 ns and a core period of 833 ps.
+From an idle bridge the request rises one fabric cycle after the address
+phase. The core side raises the acknowledge at the fourth core edge that sees
+the request, 3 to 4 core periods (2.5 to 3.3 ns) after the request rose, so
+the first fabric synchronizer flop takes it at the second fabric edge after
+the request rose. The transfer completes two fabric edges later, which gives
+5 wait states. It gives 4 when the acknowledge arrives within one fabric
+period of the request. Three core periods are 1 ps short of one fabric
+period, so that needs a core edge within about 1 ps after the request, or
+clock jitter. It gives 6 when the two crossing paths together use most of
+their bound of one core period each.
+
+A transfer right behind another crossing transfer waits for that handshake
+to return to idle. The core side lowers the acknowledge at the third core
+edge after the old request falls, two to three core periods after the
+completing edge. The next request rises three fabric edges after the first
+fabric flop takes the acknowledge low, which is the first or second fabric
+edge after the completing edge. This adds 2 wait states, or 3 when the
+acknowledge's fall misses the first of those edges. The first crossing
+transfer after a fabric reset waits up to 6 more, while the fabric side
+settles for eight cycles.
 
 2.4 Register bridge
 -------------------
