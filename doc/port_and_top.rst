@@ -281,8 +281,10 @@ Reset             Stages                            First cycle out of reset
 ``fabric_rst_n``  2 synchronizer                    after the 2nd rising fabric edge after release
 ================  ================================  =============================================
 
-The assertion of each reset takes effect with the same delay. What a reset of
-one domain alone does to the logic of this chapter is listed below.
+The fabric side's registers take their first values out of reset at the next
+edge, the third rising fabric edge after release, at which ``ahb_hreadyout``
+rises. The assertion of each reset takes effect with the same delay. What a
+reset of one domain alone does to the logic of this chapter is listed below.
 
 ==================  ===================================================  =====================================================
 Logic               Core reset alone                                     Fabric reset alone
@@ -290,11 +292,12 @@ Logic               Core reset alone                                     Fabric 
 port unit           buffers and queues emptied, credits restored,        unaffected
                     links quiet for 16 cycles
 counters, capture   cleared, core copy of COUNT_EN set to 1              unaffected, counting goes on with the core copy
-bridge              core side idle, acknowledge low, ``core_ready``      fabric side idle, request low, settles before
-                    low while in reset                                   its next request
+bridge              core side idle, acknowledge low, ``core_ready``      fabric side idle, request low, word and data
+                    low while in reset, read data held                   held, settles before its next request
 AHB-Lite            a transfer that needs the core side completes with   ``ahb_hreadyout`` low during reset, then idle,
-                    OKAY and 0, a CTRL write reaches only the fabric     CTRL reset to 0x1
-                    copy
+                    OKAY and 0, or with its pre-reset data if already    CTRL reset to 0x1
+                    acknowledged, and a CTRL write reaches only the
+                    fabric copy
 ==================  ===================================================  =====================================================
 
 2.3 AHB-Lite block
@@ -304,30 +307,58 @@ The slave (``femc_ahb_slave``) samples a transfer when ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. Its responses are listed
 below.
 
-==========================================  ===========  ===========================
-Transfer                                    Wait states  Response
-==========================================  ===========  ===========================
-``ahb_hsize`` not 2                         1            two-cycle ERROR
-read of ID, CTRL or an unmapped word        0            OKAY, data from the strip
-write of anything but CTRL                  0            OKAY, ignored
-read of ERR_STATUS, ERR_ADDR_*, a counter   5 to 6       OKAY, data from the core
-write of CTRL                               5 to 6       OKAY
-any crossing transfer, core in reset        1 to 4       OKAY, data 0
-==========================================  ===========  ===========================
+==========================================  ==============================  ===========================
+Transfer                                    Wait states                     Response
+==========================================  ==============================  ===========================
+``ahb_hsize`` not 2                         1                               two-cycle ERROR
+read of ID, CTRL or an unmapped word        0                               OKAY, data from the strip
+write of anything but CTRL                  0                               OKAY, ignored
+read of ERR_STATUS, ERR_ADDR_*, a counter   4 to 6, and up to 3 more        OKAY, data from the core
+                                            behind another crossing
+                                            transfer
+write of CTRL                               as a crossing read              OKAY
+any crossing transfer, core in reset        1 to 4                          OKAY, data 0
+==========================================  ==============================  ===========================
 
 CTRL is held on the fabric side, which answers its reads. A CTRL write updates
 that copy when the transfer ends and crosses to the core side, where it sets
 the core copy of COUNT_EN and turns COUNT_CLEAR and ERR_RELEASE into one-cycle
-pulses. The wait states of crossing transfers were counted in simulation and
-include the wait for the previous handshake to finish.
+pulses.
+
+The wait states of a crossing transfer follow from the stages of the bridge
+(section 2.4), with a fabric period of 2.5 ns and a core period of 833 ps.
+From an idle bridge the request rises one fabric cycle after the address
+phase. The core side raises the acknowledge at the fourth core edge that sees
+the request, 3 to 4 core periods (2.5 to 3.3 ns) after the request rose, so
+the first fabric synchronizer flop takes it at the second fabric edge after
+the request rose. The transfer completes two fabric edges later, which gives
+5 wait states. It gives 4 when the acknowledge arrives within one fabric
+period of the request. Three core periods are 1 ps short of one fabric
+period, so that needs a core edge within about 1 ps after the request, or
+clock jitter. It gives 6 when the two crossing paths together use most of
+their bound of one core period each.
+
+A transfer right behind another crossing transfer waits for that handshake
+to return to idle. The core side lowers the acknowledge at the third core
+edge after the old request falls, two to three core periods after the
+completing edge. The next request rises three fabric edges after the first
+fabric flop takes the acknowledge low, which is the first or second fabric
+edge after the completing edge. This adds 2 wait states, or 3 when the
+acknowledge's fall misses the first of those edges. The first crossing
+transfer after a fabric reset waits up to 6 more, while the fabric side
+settles for eight cycles.
 
 2.4 Register bridge
 -------------------
 
 The bridge is a four-phase request and acknowledge handshake. Its signals are
 listed below. Each level signal is synchronized by ``femc_sync`` in the
-receiving domain, and the data beside it is held stable while it is high and
-captured only under the synchronized level.
+receiving domain. The data beside it has no reset and is loaded only in the
+cycle in which the level rises, so it keeps its value, through a reset of its
+own domain too, while the level is high in either synchronizer flop of the
+receiving domain. It is captured only under the synchronized level. The
+assertions ``request_payload_held`` on the core side and ``read_data_held``
+on the fabric side check that it holds.
 
 ======================  ===========  ========================================================
 Signal                  Direction    Contents
