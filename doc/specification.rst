@@ -1107,23 +1107,24 @@ estimate is given.
 ==========  ========  ===========  ====================================================
 Level       Estimate  Synthesized  Reason
 ==========  ========  ===========  ====================================================
-femc_bank   67,000    81,665       The fetch-and-add path was rebuilt with its returns
+femc_bank   67,000    81,130       The fetch-and-add path was rebuilt with its returns
                                    beside the entry mux and registered copies of the
                                    LOCK list and claimed tail (run record bank-6 and
                                    bank-7), registers are kept for equivalence (about
                                    5%), and the tracker has 80 entries with 16 operand
                                    flop rows and its own S2 key copies (section 10.4).
-femc_port   35,000    41,172       The 16-entry flop input buffers of both crossbars
-                                   hold 19,966 of its registers.
-femc        20,000    7,670 own    The slices face the router and the DRAM controller
+femc_port   35,000    44,679       The 16-entry flop input buffers of both crossbars
+                                   hold 19,966 of its 20,037 registers, and each
+                                   response buffer has two read ports (section 10.1).
+femc        20,000    7,463 own    The slices face the router and the DRAM controller
                                    directly in this floorplan, so only a few long buses
                                    (the register block's and the event counters') need
                                    retiming flops at the top.
 ==========  ========  ===========  ====================================================
 
-Routed with the clock trees and repair buffers (runs bank-route-9,
-port-route-7 and top-route-10), the design holds 484,198 cells, taps and
-fillers left out: 101,826 in each slice, 64,336 in the port unit and 12,558
+Routed with the clock trees and repair buffers (runs bank-route-10,
+port-route-8 and top-route-11), the design holds 485,691 cells, taps and
+fillers left out: 101,391 in each slice, 68,367 in the port unit and 11,760
 of the top's own. The requirements' figure is about 325,000, and nearly nine tenths
 of the difference lies in the four slices.
 
