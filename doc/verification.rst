@@ -79,6 +79,8 @@ Check                                          Where
 =============================================  ==========================================
 response fields 0 while valid is low           router model
 DRAM command fields 0 while valid is low       DRAM model
+every qualified field 0 while its valid is     top module, also during a core reset
+low                                            and before the partners leave reset
 no transfer beyond the credits held            router and DRAM models
 credit counts never above the initial count    router and DRAM models
 read identifier not reused while outstanding   DRAM model
@@ -96,11 +98,13 @@ reset, NACKs, counters) or with a fault wrapper around the design that changed
 one output at a time (an idle flit bit, a data bit, a dropped or an extra
 credit, a repeated response, an early credit after reset, an ERROR on an idle
 bus, a register bit). The wrapper was run from the build folder and is not
-kept. The check of a transfer beyond the DRAM command credits was seen to
-fail with a mutant of the sign-off command (section 6.3). Not yet seen failing
-are the checks of read identifier reuse, of a transfer reaching a partner in
-reset, of ``ahb_hreadyout`` during a fabric reset and of the first cycle of an
-AHB ERROR response.
+kept. The top module's check of qualified fields was seen to fail on the
+design itself, on a response flit left in ``net_rsp<p>_flit`` for one cycle
+at the edge where a core reset reaches the port unit. The check of a transfer
+beyond the DRAM command credits was seen to fail with a mutant of the sign-off
+command (section 6.3). Not yet seen failing are the checks of read identifier
+reuse, of a transfer reaching a partner in reset, of ``ahb_hreadyout`` during
+a fabric reset and of the first cycle of an AHB ERROR response.
 
 At the end of every run the testbench waits until the controller is quiet and
 checks that every request was answered exactly once, that every router holds
@@ -188,7 +192,9 @@ and are described in section 11.
    * - ``core_reset``
      - two core resets in mid-traffic with DRAM reads and response credits out
        and partners released 0 to 10 cycles after the pin in two patterns; a
-       register read across the reset; accesses offered from the first cycle
+       register read across the reset; accesses offered from the first cycle;
+       three core resets of 30 cycles while LOAD and STORE responses leave on
+       every port
      - review finding 11; second review case 6
    * - ``fabric_reset``
      - fabric reset in mid-traffic with a register read cut off, a register

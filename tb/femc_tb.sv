@@ -367,6 +367,55 @@ module femc_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Idle fields at the top ports
+    // ------------------------------------------------------------------------
+
+    // The partner models check idle fields only while they are out of reset,
+    // so this check also covers the cycles of a core reset and of the
+    // partners' later release. It starts once the first reset has reached
+    // the port registers.
+    bit idle_armed  = 1'b0;
+    int idle_faults = 0;
+
+    function automatic void idle_fault(string text);
+        tb_errors++;
+        idle_faults++;
+        if (first_error == "") begin
+            first_error       = text;
+            first_error_cycle = cycle;
+        end
+        if (idle_faults <= 5) $display("ERROR cycle %0d: %s", cycle, text);
+    endfunction
+
+    function automatic string reset_note();
+        return core_rst_n ? "" : $sformatf(", %0d cycles into the core reset", in_reset);
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (in_reset >= 10) idle_armed <= 1'b1;
+        if (idle_armed) begin
+            for (int index = 0; index < 4; index++) begin
+                if (!net_rsp_valid[index] && net_rsp_flit[index] != '0) begin
+                    idle_fault($sformatf("response flit %h on port %0d while valid is low%s",
+                                         net_rsp_flit[index], index, reset_note()));
+                end
+                if (!dram_rd_valid[index] && (dram_rd_addr[index] != '0 || dram_rd_id[index] != '0 ||
+                                              dram_rd_meta[index])) begin
+                    idle_fault($sformatf("read command %h %h %b of bank %0d while valid is low%s",
+                                         dram_rd_addr[index], dram_rd_id[index], dram_rd_meta[index],
+                                         index, reset_note()));
+                end
+                if (!dram_wr_valid[index] && (dram_wr_addr[index] != '0 || dram_wr_data[index] != '0 ||
+                                              dram_wr_meta[index])) begin
+                    idle_fault($sformatf("write command %h %h %b of bank %0d while valid is low%s",
+                                         dram_wr_addr[index], dram_wr_data[index], dram_wr_meta[index],
+                                         index, reset_note()));
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Unknown outputs, seen only by a four-state simulator
     // ------------------------------------------------------------------------
 

@@ -2200,6 +2200,25 @@
         core_reset_round(0, known);
         core_reset_round(1, known);
 
+        // Responses leave on every port in the cycle in which the reset
+        // reaches the port registers, and the monitor of idle fields checks
+        // every flit of those cycles.
+        phase("core resets under LOAD and STORE traffic on every response port");
+        for (int round = 0; round < 3; round++) begin
+            for (int index = 0; index < 400; index++) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    bit [39:0] address;
+                    address = word_address((port + index) % 4, line_at(120 + port, 8 + round), index % 8);
+                    if ((index + port) % 2 == 0) void'(send(port, OP_LOAD, address, 64'd0, FREE));
+                    else void'(send(port, OP_STORE, address, fresh_value(), FREE));
+                end
+            end
+            wait_cycles(150 + round);
+            pulse_core_reset(30);
+            settle(40);
+        end
+        check_links("after the resets under traffic");
+
         // A core reset of one to three cycles, placed at every core cycle of
         // a register read, so that the fabric side sees the core leave and
         // come back at every point of the handshake. The register reads 0
