@@ -45,18 +45,23 @@ runs.
 The core clock period is taken from ``+period_ns`` and the fabric clock runs
 at 2.5 ns. Each run is chosen with ``+test=NAME``, ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason, and has a watchdog of about twice its length
-(7,000 to 24,000 core cycles).
+(7,000 to 34,000 core cycles).
 
 1.2 Link partners
 -----------------
 
 Each router model holds the stimulus queue of its port. It starts with 16
-request credits, sends at most one flit per cycle while it holds a credit, and
-returns one response credit per cycle unless the run withholds them. Each DRAM
-model takes commands at once (writes ahead of a read in the same cycle),
-returns reads after a programmed round trip (fixed, or drawn from a range so
-that returns overtake each other) in order of due time, returns
-command credits three cycles after each command and holds 8 return credits.
+request credits, sends a flit in every cycle in which it holds a credit and a
+request, and returns each response credit a programmed number of cycles after
+its flit at the pins (2 by default, 1 to 20 in the runs), one per cycle,
+unless the run withholds them. Each DRAM model takes commands at once (writes
+ahead of a read in the same cycle), returns reads after a programmed round
+trip (fixed, or drawn from a range so that returns overtake each other) in
+order of due time, and holds 8 return credits. It returns each command credit
+a programmed delay after its command, and the credit reaches the pins one
+cycle later (4 cycles after the command by default, 1 to 301 in the runs).
+Fast partners, as some streams set them, return each response credit and
+each command credit one cycle after its flit or command.
 The DRAM model flips chosen bits of the next data return of a word, or of the
 stored word, to inject ECC errors.
 
@@ -98,12 +103,13 @@ reset, NACKs, counters) or with a fault wrapper around the design that changed
 one output at a time (an idle flit bit, a data bit, a dropped or an extra
 credit, a repeated response, an early credit after reset, an ERROR on an idle
 bus, a register bit). The wrapper was run from the build folder and is not
-kept. The top module's check of qualified fields was seen to fail on the
-design itself, on a response flit left in ``net_rsp<p>_flit`` for one cycle
-at the edge where a core reset reaches the port unit. The check of a transfer
-beyond the DRAM command credits was seen to fail with a mutant of the sign-off
-command (section 6.3). Not yet seen failing are the checks of read identifier
-reuse, of a transfer reaching a partner in reset, of ``ahb_hreadyout`` during
+kept. Two more were seen to fail on the design itself: the top module's
+check of qualified fields, on a response flit left in ``net_rsp<p>_flit`` for
+one cycle at the edge where a core reset reaches the port unit, and the check
+of read identifier reuse, on a FETCH_ADD's tracker entry released twice. The
+check of a transfer beyond the DRAM command credits was seen to fail with a
+mutant of the sign-off command (section 6.3). Not yet seen failing are the
+checks of a transfer reaching a partner in reset, of ``ahb_hreadyout`` during
 a fabric reset and of the first cycle of an AHB ERROR response.
 
 At the end of every run the testbench waits until the controller is quiet and
@@ -145,7 +151,11 @@ and are described in section 11.
        most 9 DRAM reads for it (combining); requests parked on a lock; 100
        parked addresses in every bank with sustained FETCH_ADD; LOAD or STORE
        placed at every distance from 32 to 64 cycles after a FETCH_ADD; a hot
-       counter in every bank with LOADs queued between its FETCH_ADDs
+       counter in every bank with LOADs queued between its FETCH_ADDs; 400
+       FETCH_ADDs from port 0 to new words of bank 0 with response credits
+       returned 20 cycles after the flit and a round trip of 64, and STOREs
+       and FETCH_ADDs drawn at random, one per bank per cycle with fast
+       partners, each stream read back word by word
      - review finding 4; second review case 4
    * - ``hazards``
      - requests in the first cycle that the links allow after reset; pairs on

@@ -207,6 +207,7 @@ module femc_tb;
     logic                     dram_rst_n      [BANKS];
     int     since_release;
     logic   hold_credits  [PORTS] = '{0, 0, 0, 0};
+    int     router_credit_delay = 2;
     int     dram_latency_min = 24;
     int     dram_latency_max = 24;
     int     dram_credit_delay = 3;
@@ -237,6 +238,7 @@ module femc_tb;
             .rst_n        (router_rst_n[index]),
             .pin_rst_n    (core_rst_n),
             .hold_credits (hold_credits[index]),
+            .credit_delay (router_credit_delay),
             .req_valid    (net_req_valid[index]),
             .req_flit     (net_req_flit[index]),
             .req_credit   (net_req_credit[index]),

@@ -11,6 +11,7 @@ module femc_tb_router #(
     input  logic         rst_n,
     input  logic         pin_rst_n,
     input  logic         hold_credits,
+    input  int           credit_delay,
 
     output logic         req_valid,
     output logic [127:0] req_flit,
@@ -117,8 +118,10 @@ module femc_tb_router #(
     // Responses from the controller
     // ------------------------------------------------------------------------
 
-    // A credit owed for longer than the budget marks the router late in
-    // the next cycle, until it is returned.
+    // Each response credit reaches the pins credit_delay cycles after its
+    // flit, or later while earlier credits queue at one a cycle. A credit
+    // owed for longer than the budget marks the router late in the next
+    // cycle, until it is returned.
     always @(posedge clk) begin
         if (!rst_n) begin
             rsp_credit         <= 1'b0;
@@ -138,7 +141,7 @@ module femc_tb_router #(
                 due++;
                 owed_since.push_back(now);
             end
-            if (quiet == 0 && !hold_credits && credits_due > 0) begin
+            if (quiet == 0 && !hold_credits && due > 0 && owed_since[0] + credit_delay <= now + 1) begin
                 rsp_credit <= 1'b1;
                 due--;
                 holding++;

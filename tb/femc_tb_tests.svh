@@ -11,7 +11,8 @@
         case (test_name)
             "nack":         return 34000;
             "workload":     return 10000;
-            "sync", "fetch_add": return 9000;
+            "sync":         return 9000;
+            "fetch_add":    return 16000;
             "replay", "fabric_reset": return 7000;
             "ecc":          return 26000;
             "hazards":      return 15000;
@@ -79,6 +80,39 @@
         data_serial++;
         return {8'hA5, 24'(data_serial * 7919), 32'(data_serial)};
     endfunction
+
+    // Seeded draws, the same in every simulator
+    int unsigned draw_state = 32'h1;
+
+    function automatic void seed_draws(int unsigned stream);
+        draw_state = (32'(seed) * 32'h9E37_79B9) ^ stream;
+        if (draw_state == 0) draw_state = 32'h1;
+    endfunction
+
+    function automatic int unsigned draw(int unsigned range);
+        draw_state ^= draw_state << 13;
+        draw_state ^= draw_state >> 17;
+        draw_state ^= draw_state << 5;
+        return draw_state % range;
+    endfunction
+
+    // Give a word that no request has used yet a value, in the DRAM model
+    // and the scoreboard alike.
+    function automatic void preload(bit [39:0] address, bit [63:0] value);
+        corrupt_stored(bank_of(address), key_of(address), secded_encode(value));
+    endfunction
+
+    // Response credits one cycle after the flit and DRAM command credits one
+    // cycle after the command, at the pins
+    task automatic fast_partners();
+        router_credit_delay = 1;
+        dram_credit_delay   = 0;
+    endtask
+
+    task automatic default_partners();
+        router_credit_delay = 2;
+        dram_credit_delay   = 3;
+    endtask
 
     // install a line with every word empty and zero
     function automatic void prewarm(int port, int bank, bit [31:0] line);
@@ -592,6 +626,7 @@
         bit [39:0] parked [$];
         int        adds [$];
         bit [63:0] old_values [$];
+        bit [39:0] words [$];
         real       rate;
 
         phase("hot counter of 64 threads");
@@ -728,6 +763,53 @@
             release_sweep(2);
             release_sweep(3);
         join
+        settle();
+
+        // The answers back up behind the late response credits, so the unit
+        // holds returns while earlier sums are written and their locks
+        // released. Every sum and every release must happen once.
+        phase("FETCH_ADD stream to one bank, response credits 20 cycles after the flit");
+        set_latency(64);
+        router_credit_delay = 20;
+        for (int index = 0; index < 400; index++) begin
+            bit [39:0] address;
+            address = word_address(0, 32'h0040_0000 + 32'(index / 8), index % 8);
+            preload(address, fresh_value());
+            words.push_back(address);
+            void'(send(0, OP_FETCH_ADD, address, 64'h0000_0001_0000_0000 + 64'(index + 1)));
+        end
+        drain();
+        default_partners();
+        read_back(words);
+
+        // Within every budget, STOREs answered ahead of the FETCH_ADDs of
+        // other ports fill the response path in the same way.
+        phase("STORE and FETCH_ADD drawn at random, one per bank per cycle");
+        fast_partners();
+        seed_draws(32'h0000_F0AD);
+        words.delete();
+        for (int index = 0; index < 600; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                bit [39:0] address;
+                address = word_address((port + index) % 4, 32'h0041_0000 + 32'(index), port);
+                words.push_back(address);
+                if (draw(2) == 0) begin
+                    void'(send(port, OP_STORE, address, fresh_value()));
+                end else begin
+                    preload(address, fresh_value());
+                    void'(send(port, OP_FETCH_ADD, address, 64'(index * PORTS + port + 1)));
+                end
+            end
+        end
+        drain();
+        default_partners();
+        read_back(words);
+        set_latency(40);
+    endtask
+
+    // A LOAD of every word, from the port that the index names
+    task automatic read_back(bit [39:0] words [$]);
+        foreach (words[index]) void'(send(index % PORTS, OP_LOAD, words[index]));
         settle();
     endtask
 
