@@ -217,7 +217,10 @@ and are described in section 11.
      - review finding 9
    * - ``workload``
      - every port offers a request every cycle, one per bank per cycle, all
-       opcodes, DRAM round trip 64 cycles; then LOAD-only and FETCH_ADD-only
+       opcodes in the same order on every port, DRAM round trip 64 cycles;
+       LOAD and STORE drawn at random, each to a new word, with fast partners;
+       all seven opcodes drawn at random, the synchronizing ones on cached
+       words chosen so that none parks; LOAD-only and FETCH_ADD-only
        streams
      - review findings 1 and 5
    * - ``random``
@@ -256,16 +259,20 @@ move_reservation               nack, waiter moved off a fill at the slot limit; 
 The runs print the figures below, and a run fails when a figure misses its
 floor. Most floors sit below the specification's figures, so that they catch
 a lost cycle in the crossbars or the credit loops without judging the goal.
-The LOAD and FETCH_ADD streams of the workload run are held to the goal of
-4.0 requests per cycle itself, because the read tracker is sized for them
-(the specification, sections 10.1 and 10.4).
+Every stream of the workload run is held to the goal of 4.0 requests per
+cycle itself, and ``requests_per_cycle``, which the sign-off command judges,
+is the lowest of them.
 
 =======================================  ================  ==================================
 Figure                                   Run               Floor
 =======================================  ================  ==================================
-``requests_per_cycle``                   workload          3.8 (the goal of 4.0 is judged by
-                                                           the sign-off command), and the
-                                                           activity for power
+``requests_per_cycle``                   workload          4.0 on the lowest of the run's
+                                                           streams, as the sign-off command
+                                                           judges it. The run also gives
+                                                           the activity for power.
+``lockstep_requests_per_cycle``          workload          4.0
+``load_store_requests_per_cycle``        workload          4.0
+``all_opcode_requests_per_cycle``        workload          4.0
 ``load_requests_per_cycle``              workload          4.0
 ``fetch_add_requests_per_cycle``         workload          4.0
 ``random_requests_per_cycle``            random            2.8, and 2.0 in the
@@ -278,7 +285,9 @@ Figure                                   Run               Floor
 =======================================  ================  ==================================
 
 A rate is the number of request flits accepted at the network ports per core
-cycle, counted while the middle 80% of the queued stream is sent.
+cycle. The streams drawn at random are counted over 2,000 cycles after 600 of
+warm-up, with requests still queued at every port at the end. The other
+streams are counted while the middle 80% of the queued stream is sent.
 
 3 Scoreboard and reference model
 ================================
@@ -1592,7 +1601,7 @@ compiled.
 ========================================  ======  ===============  ==============
 Figure                                    Base    Replay priority  Floor
 ========================================  ======  ===============  ==============
-``requests_per_cycle`` (workload)         4.000   4.000            3.8
+``lockstep_requests_per_cycle``           4.000   4.000            4.0
 ``load_requests_per_cycle``               4.000   4.000            4.0
 ``fetch_add_requests_per_cycle``          4.000   4.000            4.0
 ``fetch_add_parked_requests_per_cycle``   4.000   4.000            3.2

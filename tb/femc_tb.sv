@@ -563,6 +563,15 @@ module femc_tb;
                gen_link[2].u_router.waiting() == 0 && gen_link[3].u_router.waiting() == 0;
     endfunction
 
+    function automatic int router_waiting(int port);
+        case (port)
+            0: return gen_link[0].u_router.waiting();
+            1: return gen_link[1].u_router.waiting();
+            2: return gen_link[2].u_router.waiting();
+            default: return gen_link[3].u_router.waiting();
+        endcase
+    endfunction
+
     function automatic bit dram_idle();
         return gen_link[0].u_dram.idle() && gen_link[1].u_dram.idle() &&
                gen_link[2].u_dram.idle() && gen_link[3].u_dram.idle();

@@ -10,7 +10,7 @@
     function automatic longint watchdog_cycles();
         case (test_name)
             "nack":         return 34000;
-            "workload":     return 10000;
+            "workload":     return 26000;
             "sync":         return 9000;
             "fetch_add":    return 16000;
             "replay", "fabric_reset": return 7000;
@@ -182,6 +182,22 @@
             rate = 0.0;
         end else begin
             rate = real'(sent_total() - low_mark) / real'(end_cycle - start_cycle);
+        end
+    endtask
+
+    // Requests accepted per cycle over a window that begins after the
+    // warm-up, counted from the call. Every router must still hold requests
+    // at the end of the window, or the stream was too short.
+    task automatic measure_window(int warmup, int window, output real rate);
+        longint first;
+        wait_cycles(warmup);
+        first = sent_total();
+        wait_cycles(window);
+        rate = real'(sent_total() - first) / real'(window);
+        for (int port = 0; port < PORTS; port++) begin
+            if (router_waiting(port) == 0) begin
+                fail($sformatf("%s: port %0d ran out of requests inside the window", phase_name, port));
+            end
         end
     endtask
 
@@ -2503,6 +2519,78 @@
         endcase
     endfunction
 
+    localparam int STREAM_WARMUP = 600;
+    localparam int STREAM_WINDOW = 2000;
+    // requests of each port, for the warm-up and window with a margin
+    localparam int STREAM_LENGTH = STREAM_WARMUP + STREAM_WINDOW + 100;
+
+    // Port p's i-th request of a stream goes to bank (p + i) mod 4, each to
+    // a word of its own.
+    function automatic bit [39:0] stream_word(int port, int index, bit [31:0] base);
+        return word_address((port + index) % 4, base + 32'(index), port);
+    endfunction
+
+    // Synchronizing words of the all-opcode stream: one cached line for
+    // each port and bank, whose eight bits the test follows.
+    bit [31:0] sync_line [PORTS][BANKS];
+    bit        sync_full [PORTS][BANKS][8];
+    int        sync_next [PORTS][BANKS];
+
+    // A word of the port's line in the bank whose bit is as given, taken in
+    // turn, or -1 when there is none.
+    function automatic int sync_pick(int port, int bank, bit full);
+        for (int step = 0; step < 8; step++) begin
+            int word;
+            word = (sync_next[port][bank] + step) % 8;
+            if (sync_full[port][bank][word] == full) begin
+                sync_next[port][bank] = (word + 1) % 8;
+                return word;
+            end
+        end
+        return -1;
+    endfunction
+
+    // One request of the all-opcode stream. LOAD_FE goes to a full word and
+    // STORE_EF to an empty one, so that none parks; when the port's line
+    // has no such word the other of the two is sent instead.
+    function automatic void all_opcode_step(int port, int index);
+        int        bank;
+        int        word;
+        bit [3:0]  opcode;
+        bit [39:0] address;
+        bank   = (port + index) % 4;
+        opcode = 4'(draw(7));
+        if (opcode inside {OP_LOAD, OP_STORE, OP_FETCH_ADD}) begin
+            void'(send(port, opcode, stream_word(port, index, 32'h0050_0000),
+                       opcode == OP_LOAD ? 64'd0 : fresh_value()));
+            return;
+        end
+        if (opcode inside {OP_LOAD_FE, OP_STORE_EF}) begin
+            word = sync_pick(port, bank, opcode == OP_LOAD_FE);
+            if (word < 0) begin
+                opcode = opcode == OP_LOAD_FE ? OP_STORE_EF : OP_LOAD_FE;
+                word   = sync_pick(port, bank, opcode == OP_LOAD_FE);
+            end
+        end else begin
+            word = int'(draw(8));
+        end
+        sync_full[port][bank][word] = opcode inside {OP_STORE_EF, OP_STORE_FULL};
+        address = word_address(bank, sync_line[port][bank], word);
+        void'(send(port, opcode, address, opcode == OP_LOAD_FE ? 64'd0 : fresh_value()));
+    endfunction
+
+    // Each stream prints its rate, and the run's figure is the lowest.
+    real   lowest_rate   = 0.0;
+    string lowest_stream = "";
+
+    function automatic void stream_rate(string name, real rate);
+        $display("FIGURE %s_requests_per_cycle %0.3f", name, rate);
+        if (lowest_stream == "" || rate < lowest_rate) begin
+            lowest_rate   = rate;
+            lowest_stream = name;
+        end
+    endfunction
+
     task automatic test_workload();
         real rate;
         int  steps [PORTS][BANKS];
@@ -2526,9 +2614,46 @@
             end
         end
         measure_rate(8000, rate);
-        $display("FIGURE requests_per_cycle %0.3f", rate);
-        if (rate < 3.8) fail($sformatf("sustained workload at %0.3f requests per cycle", rate));
+        if (rate < 4.0) fail($sformatf("sustained workload at %0.3f requests per cycle", rate));
+        stream_rate("lockstep", rate);
         settle();
+
+        // Answers to STOREs come about five cycles after the request and
+        // answers to LOADs after the round trip, so they leave each slice
+        // out of request order and meet at the response ports.
+        phase("LOAD and STORE drawn at random, every port in every cycle with a credit");
+        fast_partners();
+        seed_draws(32'h0000_1057);
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                if (draw(2) == 0) void'(send(port, OP_LOAD, stream_word(port, index, 32'h0040_0000)));
+                else void'(send(port, OP_STORE, stream_word(port, index, 32'h0040_0000), fresh_value()));
+            end
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("LOAD and STORE stream at %0.3f requests per cycle", rate));
+        stream_rate("load_store", rate);
+        settle();
+
+        phase("all seven opcodes drawn at random, synchronizing ones on cached words");
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                sync_line[port][bank] = line_at(40 + port, 3);
+                sync_next[port][bank] = 0;
+                for (int word = 0; word < 8; word++) sync_full[port][bank][word] = 1'b0;
+                prewarm(port, bank, sync_line[port][bank]);
+            end
+        end
+        settle();
+        seed_draws(32'h0000_A110);
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index);
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("all-opcode stream at %0.3f requests per cycle", rate));
+        stream_rate("all_opcode", rate);
+        settle();
+        default_partners();
 
         phase("LOAD stream, one per bank per cycle");
         for (int index = 0; index < 300; index++) begin
@@ -2537,8 +2662,8 @@
             end
         end
         measure_rate(1200, rate);
-        $display("FIGURE load_requests_per_cycle %0.3f", rate);
         if (rate < 4.0) fail($sformatf("LOAD stream at %0.3f requests per cycle", rate));
+        stream_rate("load", rate);
         settle();
 
         // Each FETCH_ADD adds its own operand, and every word is read back
@@ -2555,8 +2680,8 @@
             end
         end
         measure_rate(1200, rate);
-        $display("FIGURE fetch_add_requests_per_cycle %0.3f", rate);
         if (rate < 4.0) fail($sformatf("FETCH_ADD stream at %0.3f requests per cycle", rate));
+        stream_rate("fetch_add", rate);
         settle();
 
         phase("FETCH_ADD stream read back");
@@ -2566,6 +2691,12 @@
             end
         end
         settle();
+
+        $display("FIGURE requests_per_cycle %0.3f", lowest_rate);
+        if (lowest_rate < 4.0) begin
+            fail($sformatf("%s stream at %0.3f requests per cycle, the lowest of the run", lowest_stream,
+                           lowest_rate));
+        end
     endtask
 
     // ========================================================================
