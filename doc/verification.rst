@@ -221,7 +221,8 @@ and are described in section 11.
        LOAD and STORE drawn at random, each to a new word, with fast partners;
        all seven opcodes drawn at random, the synchronizing ones on cached
        words chosen so that none parks; LOAD-only and FETCH_ADD-only
-       streams
+       streams; a FETCH_ADD-only stream with DRAM command credits at their
+       budget of 10 cycles
      - review findings 1 and 5
    * - ``random``
      - uniformly random addresses from every port in every cycle, DRAM
@@ -275,6 +276,7 @@ Figure                                   Run               Floor
 ``all_opcode_requests_per_cycle``        workload          4.0
 ``load_requests_per_cycle``              workload          4.0
 ``fetch_add_requests_per_cycle``         workload          4.0
+``fetch_add_budget_requests_per_cycle``  workload          4.0
 ``random_requests_per_cycle``            random            2.8, and 2.0 in the
                                                            replay-priority revision
                                                            (section 11.5)
@@ -285,9 +287,10 @@ Figure                                   Run               Floor
 =======================================  ================  ==================================
 
 A rate is the number of request flits accepted at the network ports per core
-cycle. The streams drawn at random are counted over 2,000 cycles after 600 of
-warm-up, with requests still queued at every port at the end. The other
-streams are counted while the middle 80% of the queued stream is sent.
+cycle. The streams drawn at random and the stream at the credit budget are
+counted over 2,000 cycles after 600 of warm-up, with requests still queued at
+every port at the end. The other streams are counted while the middle 80% of
+the queued stream is sent.
 
 3 Scoreboard and reference model
 ================================

@@ -2692,6 +2692,24 @@
         end
         settle();
 
+        // A sum takes its write credit in F0 and the credit comes back 16
+        // cycles later, so each slice needs all 16 write credits. The model's
+        // credit reaches the pins one cycle after its delay, so 9 gives the
+        // budget of 10 cycles from command to credit.
+        phase("FETCH_ADD stream, DRAM command credits 10 cycles after the command");
+        dram_credit_delay = 9;
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_FETCH_ADD, stream_word(port, index, 32'h0060_0000),
+                           64'(index * PORTS + port + 1)));
+            end
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("FETCH_ADD stream at the DRAM credit budget at %0.3f requests per cycle", rate));
+        stream_rate("fetch_add_budget", rate);
+        settle();
+        default_partners();
+
         $display("FIGURE requests_per_cycle %0.3f", lowest_rate);
         if (lowest_rate < 4.0) begin
             fail($sformatf("%s stream at %0.3f requests per cycle, the lowest of the run", lowest_stream,
