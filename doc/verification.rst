@@ -204,11 +204,17 @@ and are described in section 11.
        and partners released 0 to 10 cycles after the pin in two patterns; a
        register read across the reset; accesses offered from the first cycle;
        three core resets of 30 cycles while LOAD and STORE responses leave on
-       every port
+       every port; a counter read cut by a core reset of 16 cycles started 0
+       to 23 cycles after the read, which must give OKAY and the count from
+       before the reset or 0
      - review finding 11; second review case 6
    * - ``fabric_reset``
      - fabric reset in mid-traffic with a register read cut off, a register
-       access in the first cycle after it; a fabric reset with counting off
+       access in the first cycle after it; a fabric reset with counting off;
+       a CTRL write of 0x3 cut by a fabric reset of 16 cycles started 0 to 11
+       fabric cycles after the slave has taken its data, after which bank
+       0's PLAIN counter must read its count from before or 0 and count the
+       next request
      - interface section 11
    * - ``replay``
      - flips on four words of each bank in consecutive cycles followed by 100
@@ -1717,10 +1723,10 @@ plusargs below.
 
 The sign-off command accepts twelve runs, and the base description holds
 twelve, so one must give way to ``barrier_hotspot``. ``replay_hold`` adds
-nothing there, because without the monitor it checks responses only. In
-the four-state simulator without the monitors ``barrier_hotspot`` takes
-3,257 cycles and 0.9 s, against 83,478 cycles and 12.4 s for the twelve
-runs of the base description. ``fabric_reset`` takes 2,484 cycles.
+nothing there, because without the monitor it checks responses only.
+``barrier_hotspot`` takes 3,257 cycles, against more than 100,000 cycles
+for the twelve runs of the base description, of which ``fabric_reset``
+takes 5,683.
 
 The sign-off command's design check (``--only design``) passed all 14 of
 its items on the base configuration with the changed bench, and on a trial

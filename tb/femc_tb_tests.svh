@@ -13,10 +13,11 @@
             "workload":     return 26000;
             "sync":         return 9000;
             "fetch_add":    return 16000;
-            "replay", "fabric_reset": return 7000;
+            "replay":       return 7000;
+            "fabric_reset": return 12000;
             "ecc":          return 26000;
             "hazards":      return 15000;
-            "core_reset":   return 11000;
+            "core_reset":   return 16000;
             "credits":      return 24000;
             "barrier_hotspot": return 7000;
             "replay_hold":  return 7000;
@@ -2286,6 +2287,7 @@
 
     task automatic test_core_reset();
         bit [39:0] known [PORTS][BANKS];
+        int        outcomes [2];
 
         phase("words written before any reset");
         for (int port = 0; port < PORTS; port++) begin
@@ -2316,6 +2318,38 @@
             settle(40);
         end
         check_links("after the resets under traffic");
+
+        // The core reset clears the counter while the fabric side may be
+        // taking the acknowledge, so the read gives the count from before
+        // the reset or 0, with OKAY in every case.
+        phase("core resets of 16 cycles across a counter read");
+        outcomes = '{0, 0};
+        for (int delay = 0; delay < 24; delay++) begin
+            bit [31:0] value;
+            bit        response;
+            bit        aborted;
+            longint    previous;
+            int        id;
+            id = send(delay % PORTS, OP_STORE, word_address(0, line_at(124, 1), delay % 8),
+                      fresh_value(), FREE);
+            wait_answered(id);
+            previous = sb.requests_by_class[0][CNT_PLAIN];
+            fork
+                u_ahb.transfer(1'b0, 12'h100, 32'd0, 3'd2, value, response, aborted);
+                begin
+                    wait_cycles(delay);
+                    pulse_core_reset(16);
+                end
+            join
+            if (aborted || response || (value != 32'(previous) && value != 32'd0)) begin
+                fail($sformatf("counter read across a core reset %0d cycles in: aborted %b, response %b, data %h, expected %h or 0",
+                               delay, aborted, response, value, 32'(previous)));
+            end
+            outcomes[value == 32'd0]++;
+        end
+        $display("counter reads across a core reset: %0d with the count, %0d with 0", outcomes[0],
+                 outcomes[1]);
+        settle();
 
         // A core reset of one to three cycles, placed at every core cycle of
         // a register read, so that the fabric side sees the core leave and
@@ -2370,6 +2404,7 @@
         bit [31:0] data;
         bit        response;
         bit        aborted;
+        int        outcomes [2];
 
         phase("fabric reset in mid-traffic");
         fork
@@ -2412,6 +2447,50 @@
         settle();
         check_counters("after a fabric reset with counting off", 11'b000_0000_0001);
         write_ctrl(32'd1);
+
+        // A CTRL write of 0x3 that a fabric reset cuts either reaches the
+        // core side whole or is lost. Bank 0's PLAIN counter then reads its
+        // count from before, or 0 and counts the next request. The reset pin
+        // falls only after the slave has taken the write data, one fabric
+        // cycle after the address phase, because the master drops the data
+        // phase at the pin.
+        phase("fabric resets across a CTRL write of 0x3");
+        void'(send(0, OP_STORE, word_address(0, line_at(104, 2), 1), fresh_value()));
+        settle();
+        outcomes = '{0, 0};
+        for (int delay = 0; delay < 12; delay++) begin
+            bit [31:0] value;
+            bit        response;
+            bit        aborted;
+            longint    previous;
+            bit [31:0] count;
+            previous = sb.requests_by_class[0][CNT_PLAIN];
+            fork
+                u_ahb.transfer(1'b1, REG_CTRL, 32'h3, 3'd2, value, response, aborted);
+                begin
+                    @(negedge fabric_clk);
+                    repeat (2 + delay) @(posedge fabric_clk);
+                    pulse_fabric_reset(16);
+                end
+            join
+            expect_register(REG_CTRL, 32'd1);
+            u_ahb.transfer(1'b0, 12'h100, 32'd0, 3'd2, count, response, aborted);
+            if (aborted || response || (count != 32'(previous) && count != 32'd0)) begin
+                fail($sformatf("CTRL write cut by a fabric reset %0d cycles in: PLAIN counter of bank 0 reads %0d, aborted %b, response %b, expected %0d or 0",
+                               delay, count, aborted, response, previous));
+            end
+            // the write took effect, which the transcript records as a write
+            if (count == 32'd0) begin
+                if (transcript) $display("TX WRITE %0d 0x%03h 0x%08h", cycle, REG_CTRL, 32'h3);
+                sb.clear_counters();
+                dram_clear_fills();
+            end
+            outcomes[count == 32'd0]++;
+            void'(send(delay % PORTS, OP_STORE, word_address(0, line_at(104, 2), delay % 8), fresh_value()));
+            settle();
+            check_counters($sformatf("after the CTRL write cut %0d cycles in", delay), 11'b000_0000_0001);
+        end
+        $display("CTRL writes cut by a fabric reset: %0d lost, %0d taking effect", outcomes[0], outcomes[1]);
     endtask
 
     // ========================================================================
