@@ -45,18 +45,23 @@ runs.
 The core clock period is taken from ``+period_ns`` and the fabric clock runs
 at 2.5 ns. Each run is chosen with ``+test=NAME``, ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason, and has a watchdog of about twice its length
-(7,000 to 24,000 core cycles).
+(7,000 to 34,000 core cycles).
 
 1.2 Link partners
 -----------------
 
 Each router model holds the stimulus queue of its port. It starts with 16
-request credits, sends at most one flit per cycle while it holds a credit, and
-returns one response credit per cycle unless the run withholds them. Each DRAM
-model takes commands at once (writes ahead of a read in the same cycle),
-returns reads after a programmed round trip (fixed, or drawn from a range so
-that returns overtake each other) in order of due time, returns
-command credits three cycles after each command and holds 8 return credits.
+request credits, sends a flit in every cycle in which it holds a credit and a
+request, and returns each response credit a programmed number of cycles after
+its flit at the pins (2 by default, 1 to 20 in the runs), one per cycle,
+unless the run withholds them. Each DRAM model takes commands at once (writes
+ahead of a read in the same cycle), returns reads after a programmed round
+trip (fixed, or drawn from a range so that returns overtake each other) in
+order of due time, and holds 8 return credits. It returns each command credit
+a programmed delay after its command, and the credit reaches the pins one
+cycle later (4 cycles after the command by default, 1 to 301 in the runs).
+Fast partners, as some streams set them, return each response credit and
+each command credit one cycle after its flit or command.
 The DRAM model flips chosen bits of the next data return of a word, or of the
 stored word, to inject ECC errors.
 
@@ -79,6 +84,8 @@ Check                                          Where
 =============================================  ==========================================
 response fields 0 while valid is low           router model
 DRAM command fields 0 while valid is low       DRAM model
+every qualified field 0 while its valid is     top module, also during a core reset
+low                                            and before the partners leave reset
 no transfer beyond the credits held            router and DRAM models
 credit counts never above the initial count    router and DRAM models
 read identifier not reused while outstanding   DRAM model
@@ -96,11 +103,14 @@ reset, NACKs, counters) or with a fault wrapper around the design that changed
 one output at a time (an idle flit bit, a data bit, a dropped or an extra
 credit, a repeated response, an early credit after reset, an ERROR on an idle
 bus, a register bit). The wrapper was run from the build folder and is not
-kept. The check of a transfer beyond the DRAM command credits was seen to
-fail with a mutant of the sign-off command (section 6.3). Not yet seen failing
-are the checks of read identifier reuse, of a transfer reaching a partner in
-reset, of ``ahb_hreadyout`` during a fabric reset and of the first cycle of an
-AHB ERROR response.
+kept. Two more were seen to fail on the design itself: the top module's
+check of qualified fields, on a response flit left in ``net_rsp<p>_flit`` for
+one cycle at the edge where a core reset reaches the port unit, and the check
+of read identifier reuse, on a FETCH_ADD's tracker entry released twice. The
+check of a transfer beyond the DRAM command credits was seen to fail with a
+mutant of the sign-off command (section 6.3). Not yet seen failing are the
+checks of a transfer reaching a partner in reset, of ``ahb_hreadyout`` during
+a fabric reset and of the first cycle of an AHB ERROR response.
 
 At the end of every run the testbench waits until the controller is quiet and
 checks that every request was answered exactly once, that every router holds
@@ -141,7 +151,11 @@ and are described in section 11.
        most 9 DRAM reads for it (combining); requests parked on a lock; 100
        parked addresses in every bank with sustained FETCH_ADD; LOAD or STORE
        placed at every distance from 32 to 64 cycles after a FETCH_ADD; a hot
-       counter in every bank with LOADs queued between its FETCH_ADDs
+       counter in every bank with LOADs queued between its FETCH_ADDs; 400
+       FETCH_ADDs from port 0 to new words of bank 0 with response credits
+       returned 20 cycles after the flit and a round trip of 64, and STOREs
+       and FETCH_ADDs drawn at random, one per bank per cycle with fast
+       partners, each stream read back word by word
      - review finding 4; second review case 4
    * - ``hazards``
      - requests in the first cycle that the links allow after reset; pairs on
@@ -189,11 +203,19 @@ and are described in section 11.
    * - ``core_reset``
      - two core resets in mid-traffic with DRAM reads and response credits out
        and partners released 0 to 10 cycles after the pin in two patterns; a
-       register read across the reset; accesses offered from the first cycle
+       register read across the reset; accesses offered from the first cycle;
+       three core resets of 30 cycles while LOAD and STORE responses leave on
+       every port; a counter read cut by a core reset of 16 cycles started 0
+       to 23 cycles after the read, which must give OKAY and the count from
+       before the reset or 0
      - review finding 11; second review case 6
    * - ``fabric_reset``
      - fabric reset in mid-traffic with a register read cut off, a register
-       access in the first cycle after it; a fabric reset with counting off
+       access in the first cycle after it; a fabric reset with counting off;
+       a CTRL write of 0x3 cut by a fabric reset of 16 cycles started 0 to 11
+       fabric cycles after the slave has taken its data, after which bank
+       0's PLAIN counter must read its count from before or 0 and count the
+       next request
      - interface section 11
    * - ``replay``
      - flips on four words of each bank in consecutive cycles followed by 100
@@ -202,8 +224,12 @@ and are described in section 11.
      - review finding 9
    * - ``workload``
      - every port offers a request every cycle, one per bank per cycle, all
-       opcodes, DRAM round trip 64 cycles; then LOAD-only and FETCH_ADD-only
-       streams
+       opcodes in the same order on every port, DRAM round trip 64 cycles;
+       LOAD and STORE drawn at random, each to a new word, with fast partners;
+       all seven opcodes drawn at random, the synchronizing ones on cached
+       words chosen so that none parks; LOAD-only and FETCH_ADD-only
+       streams; a FETCH_ADD-only stream with DRAM command credits at their
+       budget of 10 cycles
      - review findings 1 and 5
    * - ``random``
      - uniformly random addresses from every port in every cycle, DRAM
@@ -241,18 +267,23 @@ move_reservation               nack, waiter moved off a fill at the slot limit; 
 The runs print the figures below, and a run fails when a figure misses its
 floor. Most floors sit below the specification's figures, so that they catch
 a lost cycle in the crossbars or the credit loops without judging the goal.
-The LOAD and FETCH_ADD streams of the workload run are held to the goal of
-4.0 requests per cycle itself, because the read tracker is sized for them
-(the specification, sections 10.1 and 10.4).
+Every stream of the workload run is held to the goal of 4.0 requests per
+cycle itself, and ``requests_per_cycle``, which the sign-off command judges,
+is the lowest of them.
 
 =======================================  ================  ==================================
 Figure                                   Run               Floor
 =======================================  ================  ==================================
-``requests_per_cycle``                   workload          3.8 (the goal of 4.0 is judged by
-                                                           the sign-off command), and the
-                                                           activity for power
+``requests_per_cycle``                   workload          4.0 on the lowest of the run's
+                                                           streams, as the sign-off command
+                                                           judges it. The run also gives
+                                                           the activity for power.
+``lockstep_requests_per_cycle``          workload          4.0
+``load_store_requests_per_cycle``        workload          4.0
+``all_opcode_requests_per_cycle``        workload          4.0
 ``load_requests_per_cycle``              workload          4.0
 ``fetch_add_requests_per_cycle``         workload          4.0
+``fetch_add_budget_requests_per_cycle``  workload          4.0
 ``random_requests_per_cycle``            random            2.8, and 2.0 in the
                                                            replay-priority revision
                                                            (section 11.5)
@@ -263,7 +294,10 @@ Figure                                   Run               Floor
 =======================================  ================  ==================================
 
 A rate is the number of request flits accepted at the network ports per core
-cycle, counted while the middle 80% of the queued stream is sent.
+cycle. The streams drawn at random and the stream at the credit budget are
+counted over 2,000 cycles after 600 of warm-up, with requests still queued at
+every port at the end. The other streams are counted while the middle 80% of
+the queued stream is sent.
 
 3 Scoreboard and reference model
 ================================
@@ -1614,7 +1648,7 @@ compiled.
 ========================================  ======  ===============  ==============
 Figure                                    Base    Replay priority  Floor
 ========================================  ======  ===============  ==============
-``requests_per_cycle`` (workload)         4.000   4.000            3.8
+``lockstep_requests_per_cycle``           4.000   4.000            4.0
 ``load_requests_per_cycle``               4.000   4.000            4.0
 ``fetch_add_requests_per_cycle``          4.000   4.000            4.0
 ``fetch_add_parked_requests_per_cycle``   4.000   4.000            3.2
@@ -1727,10 +1761,10 @@ plusargs below.
 
 The sign-off command accepts twelve runs, and the base description holds
 twelve, so one must give way to ``barrier_hotspot``. ``replay_hold`` adds
-nothing there, because without the monitor it checks responses only. In
-the four-state simulator without the monitors ``barrier_hotspot`` takes
-3,257 cycles and 0.9 s, against 83,478 cycles and 12.4 s for the twelve
-runs of the base description. ``fabric_reset`` takes 2,484 cycles.
+nothing there, because without the monitor it checks responses only.
+``barrier_hotspot`` takes 3,257 cycles, against more than 100,000 cycles
+for the twelve runs of the base description, of which ``fabric_reset``
+takes 5,683.
 
 The sign-off command's design check (``--only design``) passed all 14 of
 its items on the base configuration with the changed bench, and on a trial

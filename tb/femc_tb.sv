@@ -207,6 +207,7 @@ module femc_tb;
     logic                     dram_rst_n      [BANKS];
     int     since_release;
     logic   hold_credits  [PORTS] = '{0, 0, 0, 0};
+    int     router_credit_delay = 2;
     int     dram_latency_min = 24;
     int     dram_latency_max = 24;
     int     dram_credit_delay = 3;
@@ -237,6 +238,7 @@ module femc_tb;
             .rst_n        (router_rst_n[index]),
             .pin_rst_n    (core_rst_n),
             .hold_credits (hold_credits[index]),
+            .credit_delay (router_credit_delay),
             .req_valid    (net_req_valid[index]),
             .req_flit     (net_req_flit[index]),
             .req_credit   (net_req_credit[index]),
@@ -365,6 +367,55 @@ module femc_tb;
                     dram_wr_valid[index] || dram_ret_credit[index]) begin
                     fail($sformatf("link %0d active %0d cycles after the core reset pin", index,
                                    since_release));
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Idle fields at the top ports
+    // ------------------------------------------------------------------------
+
+    // The partner models check idle fields only while they are out of reset,
+    // so this check also covers the cycles of a core reset and of the
+    // partners' later release. It starts once the first reset has reached
+    // the port registers.
+    bit idle_armed  = 1'b0;
+    int idle_faults = 0;
+
+    function automatic void idle_fault(string text);
+        tb_errors++;
+        idle_faults++;
+        if (first_error == "") begin
+            first_error       = text;
+            first_error_cycle = cycle;
+        end
+        if (idle_faults <= 5) $display("ERROR cycle %0d: %s", cycle, text);
+    endfunction
+
+    function automatic string reset_note();
+        return core_rst_n ? "" : $sformatf(", %0d cycles into the core reset", in_reset);
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (in_reset >= 10) idle_armed <= 1'b1;
+        if (idle_armed) begin
+            for (int index = 0; index < 4; index++) begin
+                if (!net_rsp_valid[index] && net_rsp_flit[index] != '0) begin
+                    idle_fault($sformatf("response flit %h on port %0d while valid is low%s",
+                                         net_rsp_flit[index], index, reset_note()));
+                end
+                if (!dram_rd_valid[index] && (dram_rd_addr[index] != '0 || dram_rd_id[index] != '0 ||
+                                              dram_rd_meta[index])) begin
+                    idle_fault($sformatf("read command %h %h %b of bank %0d while valid is low%s",
+                                         dram_rd_addr[index], dram_rd_id[index], dram_rd_meta[index],
+                                         index, reset_note()));
+                end
+                if (!dram_wr_valid[index] && (dram_wr_addr[index] != '0 || dram_wr_data[index] != '0 ||
+                                              dram_wr_meta[index])) begin
+                    idle_fault($sformatf("write command %h %h %b of bank %0d while valid is low%s",
+                                         dram_wr_addr[index], dram_wr_data[index], dram_wr_meta[index],
+                                         index, reset_note()));
                 end
             end
         end
@@ -514,6 +565,15 @@ module femc_tb;
     function automatic bit routers_empty();
         return gen_link[0].u_router.waiting() == 0 && gen_link[1].u_router.waiting() == 0 &&
                gen_link[2].u_router.waiting() == 0 && gen_link[3].u_router.waiting() == 0;
+    endfunction
+
+    function automatic int router_waiting(int port);
+        case (port)
+            0: return gen_link[0].u_router.waiting();
+            1: return gen_link[1].u_router.waiting();
+            2: return gen_link[2].u_router.waiting();
+            default: return gen_link[3].u_router.waiting();
+        endcase
     endfunction
 
     function automatic bit dram_idle();

@@ -10,12 +10,14 @@
     function automatic longint watchdog_cycles();
         case (test_name)
             "nack":         return 34000;
-            "workload":     return 10000;
-            "sync", "fetch_add": return 9000;
-            "replay", "fabric_reset": return 7000;
+            "workload":     return 26000;
+            "sync":         return 9000;
+            "fetch_add":    return 16000;
+            "replay":       return 7000;
+            "fabric_reset": return 12000;
             "ecc":          return 26000;
             "hazards":      return 15000;
-            "core_reset":   return 11000;
+            "core_reset":   return 16000;
             "credits":      return 24000;
             "barrier_hotspot": return 7000;
             "replay_hold":  return 7000;
@@ -79,6 +81,39 @@
         data_serial++;
         return {8'hA5, 24'(data_serial * 7919), 32'(data_serial)};
     endfunction
+
+    // Seeded draws, the same in every simulator
+    int unsigned draw_state = 32'h1;
+
+    function automatic void seed_draws(int unsigned stream);
+        draw_state = (32'(seed) * 32'h9E37_79B9) ^ stream;
+        if (draw_state == 0) draw_state = 32'h1;
+    endfunction
+
+    function automatic int unsigned draw(int unsigned range);
+        draw_state ^= draw_state << 13;
+        draw_state ^= draw_state >> 17;
+        draw_state ^= draw_state << 5;
+        return draw_state % range;
+    endfunction
+
+    // Give a word that no request has used yet a value, in the DRAM model
+    // and the scoreboard alike.
+    function automatic void preload(bit [39:0] address, bit [63:0] value);
+        corrupt_stored(bank_of(address), key_of(address), secded_encode(value));
+    endfunction
+
+    // Response credits one cycle after the flit and DRAM command credits one
+    // cycle after the command, at the pins
+    task automatic fast_partners();
+        router_credit_delay = 1;
+        dram_credit_delay   = 0;
+    endtask
+
+    task automatic default_partners();
+        router_credit_delay = 2;
+        dram_credit_delay   = 3;
+    endtask
 
     // install a line with every word empty and zero
     function automatic void prewarm(int port, int bank, bit [31:0] line);
@@ -148,6 +183,22 @@
             rate = 0.0;
         end else begin
             rate = real'(sent_total() - low_mark) / real'(end_cycle - start_cycle);
+        end
+    endtask
+
+    // Requests accepted per cycle over a window that begins after the
+    // warm-up, counted from the call. Every router must still hold requests
+    // at the end of the window, or the stream was too short.
+    task automatic measure_window(int warmup, int window, output real rate);
+        longint first;
+        wait_cycles(warmup);
+        first = sent_total();
+        wait_cycles(window);
+        rate = real'(sent_total() - first) / real'(window);
+        for (int port = 0; port < PORTS; port++) begin
+            if (router_waiting(port) == 0) begin
+                fail($sformatf("%s: port %0d ran out of requests inside the window", phase_name, port));
+            end
         end
     endtask
 
@@ -592,6 +643,7 @@
         bit [39:0] parked [$];
         int        adds [$];
         bit [63:0] old_values [$];
+        bit [39:0] words [$];
         real       rate;
 
         phase("hot counter of 64 threads");
@@ -728,6 +780,53 @@
             release_sweep(2);
             release_sweep(3);
         join
+        settle();
+
+        // The answers back up behind the late response credits, so the unit
+        // holds returns while earlier sums are written and their locks
+        // released. Every sum and every release must happen once.
+        phase("FETCH_ADD stream to one bank, response credits 20 cycles after the flit");
+        set_latency(64);
+        router_credit_delay = 20;
+        for (int index = 0; index < 400; index++) begin
+            bit [39:0] address;
+            address = word_address(0, 32'h0040_0000 + 32'(index / 8), index % 8);
+            preload(address, fresh_value());
+            words.push_back(address);
+            void'(send(0, OP_FETCH_ADD, address, 64'h0000_0001_0000_0000 + 64'(index + 1)));
+        end
+        drain();
+        default_partners();
+        read_back(words);
+
+        // Within every budget, STOREs answered ahead of the FETCH_ADDs of
+        // other ports fill the response path in the same way.
+        phase("STORE and FETCH_ADD drawn at random, one per bank per cycle");
+        fast_partners();
+        seed_draws(32'h0000_F0AD);
+        words.delete();
+        for (int index = 0; index < 600; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                bit [39:0] address;
+                address = word_address((port + index) % 4, 32'h0041_0000 + 32'(index), port);
+                words.push_back(address);
+                if (draw(2) == 0) begin
+                    void'(send(port, OP_STORE, address, fresh_value()));
+                end else begin
+                    preload(address, fresh_value());
+                    void'(send(port, OP_FETCH_ADD, address, 64'(index * PORTS + port + 1)));
+                end
+            end
+        end
+        drain();
+        default_partners();
+        read_back(words);
+        set_latency(40);
+    endtask
+
+    // A LOAD of every word, from the port that the index names
+    task automatic read_back(bit [39:0] words [$]);
+        foreach (words[index]) void'(send(index % PORTS, OP_LOAD, words[index]));
         settle();
     endtask
 
@@ -2263,6 +2362,7 @@
 
     task automatic test_core_reset();
         bit [39:0] known [PORTS][BANKS];
+        int        outcomes [2];
 
         phase("words written before any reset");
         for (int port = 0; port < PORTS; port++) begin
@@ -2274,6 +2374,57 @@
         settle();
         core_reset_round(0, known);
         core_reset_round(1, known);
+
+        // Responses leave on every port in the cycle in which the reset
+        // reaches the port registers, and the monitor of idle fields checks
+        // every flit of those cycles.
+        phase("core resets under LOAD and STORE traffic on every response port");
+        for (int round = 0; round < 3; round++) begin
+            for (int index = 0; index < 400; index++) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    bit [39:0] address;
+                    address = word_address((port + index) % 4, line_at(120 + port, 8 + round), index % 8);
+                    if ((index + port) % 2 == 0) void'(send(port, OP_LOAD, address, 64'd0, FREE));
+                    else void'(send(port, OP_STORE, address, fresh_value(), FREE));
+                end
+            end
+            wait_cycles(150 + round);
+            pulse_core_reset(30);
+            settle(40);
+        end
+        check_links("after the resets under traffic");
+
+        // The core reset clears the counter while the fabric side may be
+        // taking the acknowledge, so the read gives the count from before
+        // the reset or 0, with OKAY in every case.
+        phase("core resets of 16 cycles across a counter read");
+        outcomes = '{0, 0};
+        for (int delay = 0; delay < 24; delay++) begin
+            bit [31:0] value;
+            bit        response;
+            bit        aborted;
+            longint    previous;
+            int        id;
+            id = send(delay % PORTS, OP_STORE, word_address(0, line_at(124, 1), delay % 8),
+                      fresh_value(), FREE);
+            wait_answered(id);
+            previous = sb.requests_by_class[0][CNT_PLAIN];
+            fork
+                u_ahb.transfer(1'b0, 12'h100, 32'd0, 3'd2, value, response, aborted);
+                begin
+                    wait_cycles(delay);
+                    pulse_core_reset(16);
+                end
+            join
+            if (aborted || response || (value != 32'(previous) && value != 32'd0)) begin
+                fail($sformatf("counter read across a core reset %0d cycles in: aborted %b, response %b, data %h, expected %h or 0",
+                               delay, aborted, response, value, 32'(previous)));
+            end
+            outcomes[value == 32'd0]++;
+        end
+        $display("counter reads across a core reset: %0d with the count, %0d with 0", outcomes[0],
+                 outcomes[1]);
+        settle();
 
         // A core reset of one to three cycles, placed at every core cycle of
         // a register read, so that the fabric side sees the core leave and
@@ -2328,6 +2479,7 @@
         bit [31:0] data;
         bit        response;
         bit        aborted;
+        int        outcomes [2];
 
         phase("fabric reset in mid-traffic");
         fork
@@ -2370,6 +2522,50 @@
         settle();
         check_counters("after a fabric reset with counting off", 11'b000_0000_0001);
         write_ctrl(32'd1);
+
+        // A CTRL write of 0x3 that a fabric reset cuts either reaches the
+        // core side whole or is lost. Bank 0's PLAIN counter then reads its
+        // count from before, or 0 and counts the next request. The reset pin
+        // falls only after the slave has taken the write data, one fabric
+        // cycle after the address phase, because the master drops the data
+        // phase at the pin.
+        phase("fabric resets across a CTRL write of 0x3");
+        void'(send(0, OP_STORE, word_address(0, line_at(104, 2), 1), fresh_value()));
+        settle();
+        outcomes = '{0, 0};
+        for (int delay = 0; delay < 12; delay++) begin
+            bit [31:0] value;
+            bit        response;
+            bit        aborted;
+            longint    previous;
+            bit [31:0] count;
+            previous = sb.requests_by_class[0][CNT_PLAIN];
+            fork
+                u_ahb.transfer(1'b1, REG_CTRL, 32'h3, 3'd2, value, response, aborted);
+                begin
+                    @(negedge fabric_clk);
+                    repeat (2 + delay) @(posedge fabric_clk);
+                    pulse_fabric_reset(16);
+                end
+            join
+            expect_register(REG_CTRL, 32'd1);
+            u_ahb.transfer(1'b0, 12'h100, 32'd0, 3'd2, count, response, aborted);
+            if (aborted || response || (count != 32'(previous) && count != 32'd0)) begin
+                fail($sformatf("CTRL write cut by a fabric reset %0d cycles in: PLAIN counter of bank 0 reads %0d, aborted %b, response %b, expected %0d or 0",
+                               delay, count, aborted, response, previous));
+            end
+            // the write took effect, which the transcript records as a write
+            if (count == 32'd0) begin
+                if (transcript) $display("TX WRITE %0d 0x%03h 0x%08h", cycle, REG_CTRL, 32'h3);
+                sb.clear_counters();
+                dram_clear_fills();
+            end
+            outcomes[count == 32'd0]++;
+            void'(send(delay % PORTS, OP_STORE, word_address(0, line_at(104, 2), delay % 8), fresh_value()));
+            settle();
+            check_counters($sformatf("after the CTRL write cut %0d cycles in", delay), 11'b000_0000_0001);
+        end
+        $display("CTRL writes cut by a fabric reset: %0d lost, %0d taking effect", outcomes[0], outcomes[1]);
     endtask
 
     // ========================================================================
@@ -2477,6 +2673,78 @@
         endcase
     endfunction
 
+    localparam int STREAM_WARMUP = 600;
+    localparam int STREAM_WINDOW = 2000;
+    // requests of each port, for the warm-up and window with a margin
+    localparam int STREAM_LENGTH = STREAM_WARMUP + STREAM_WINDOW + 100;
+
+    // Port p's i-th request of a stream goes to bank (p + i) mod 4, each to
+    // a word of its own.
+    function automatic bit [39:0] stream_word(int port, int index, bit [31:0] base);
+        return word_address((port + index) % 4, base + 32'(index), port);
+    endfunction
+
+    // Synchronizing words of the all-opcode stream: one cached line for
+    // each port and bank, whose eight bits the test follows.
+    bit [31:0] sync_line [PORTS][BANKS];
+    bit        sync_full [PORTS][BANKS][8];
+    int        sync_next [PORTS][BANKS];
+
+    // A word of the port's line in the bank whose bit is as given, taken in
+    // turn, or -1 when there is none.
+    function automatic int sync_pick(int port, int bank, bit full);
+        for (int step = 0; step < 8; step++) begin
+            int word;
+            word = (sync_next[port][bank] + step) % 8;
+            if (sync_full[port][bank][word] == full) begin
+                sync_next[port][bank] = (word + 1) % 8;
+                return word;
+            end
+        end
+        return -1;
+    endfunction
+
+    // One request of the all-opcode stream. LOAD_FE goes to a full word and
+    // STORE_EF to an empty one, so that none parks; when the port's line
+    // has no such word the other of the two is sent instead.
+    function automatic void all_opcode_step(int port, int index);
+        int        bank;
+        int        word;
+        bit [3:0]  opcode;
+        bit [39:0] address;
+        bank   = (port + index) % 4;
+        opcode = 4'(draw(7));
+        if (opcode inside {OP_LOAD, OP_STORE, OP_FETCH_ADD}) begin
+            void'(send(port, opcode, stream_word(port, index, 32'h0050_0000),
+                       opcode == OP_LOAD ? 64'd0 : fresh_value()));
+            return;
+        end
+        if (opcode inside {OP_LOAD_FE, OP_STORE_EF}) begin
+            word = sync_pick(port, bank, opcode == OP_LOAD_FE);
+            if (word < 0) begin
+                opcode = opcode == OP_LOAD_FE ? OP_STORE_EF : OP_LOAD_FE;
+                word   = sync_pick(port, bank, opcode == OP_LOAD_FE);
+            end
+        end else begin
+            word = int'(draw(8));
+        end
+        sync_full[port][bank][word] = opcode inside {OP_STORE_EF, OP_STORE_FULL};
+        address = word_address(bank, sync_line[port][bank], word);
+        void'(send(port, opcode, address, opcode == OP_LOAD_FE ? 64'd0 : fresh_value()));
+    endfunction
+
+    // Each stream prints its rate, and the run's figure is the lowest.
+    real   lowest_rate   = 0.0;
+    string lowest_stream = "";
+
+    function automatic void stream_rate(string name, real rate);
+        $display("FIGURE %s_requests_per_cycle %0.3f", name, rate);
+        if (lowest_stream == "" || rate < lowest_rate) begin
+            lowest_rate   = rate;
+            lowest_stream = name;
+        end
+    endfunction
+
     task automatic test_workload();
         real rate;
         int  steps [PORTS][BANKS];
@@ -2500,9 +2768,46 @@
             end
         end
         measure_rate(8000, rate);
-        $display("FIGURE requests_per_cycle %0.3f", rate);
-        if (rate < 3.8) fail($sformatf("sustained workload at %0.3f requests per cycle", rate));
+        if (rate < 4.0) fail($sformatf("sustained workload at %0.3f requests per cycle", rate));
+        stream_rate("lockstep", rate);
         settle();
+
+        // Answers to STOREs come about five cycles after the request and
+        // answers to LOADs after the round trip, so they leave each slice
+        // out of request order and meet at the response ports.
+        phase("LOAD and STORE drawn at random, every port in every cycle with a credit");
+        fast_partners();
+        seed_draws(32'h0000_1057);
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                if (draw(2) == 0) void'(send(port, OP_LOAD, stream_word(port, index, 32'h0040_0000)));
+                else void'(send(port, OP_STORE, stream_word(port, index, 32'h0040_0000), fresh_value()));
+            end
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("LOAD and STORE stream at %0.3f requests per cycle", rate));
+        stream_rate("load_store", rate);
+        settle();
+
+        phase("all seven opcodes drawn at random, synchronizing ones on cached words");
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                sync_line[port][bank] = line_at(40 + port, 3);
+                sync_next[port][bank] = 0;
+                for (int word = 0; word < 8; word++) sync_full[port][bank][word] = 1'b0;
+                prewarm(port, bank, sync_line[port][bank]);
+            end
+        end
+        settle();
+        seed_draws(32'h0000_A110);
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index);
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("all-opcode stream at %0.3f requests per cycle", rate));
+        stream_rate("all_opcode", rate);
+        settle();
+        default_partners();
 
         phase("LOAD stream, one per bank per cycle");
         for (int index = 0; index < 300; index++) begin
@@ -2511,8 +2816,8 @@
             end
         end
         measure_rate(1200, rate);
-        $display("FIGURE load_requests_per_cycle %0.3f", rate);
         if (rate < 4.0) fail($sformatf("LOAD stream at %0.3f requests per cycle", rate));
+        stream_rate("load", rate);
         settle();
 
         // Each FETCH_ADD adds its own operand, and every word is read back
@@ -2529,8 +2834,8 @@
             end
         end
         measure_rate(1200, rate);
-        $display("FIGURE fetch_add_requests_per_cycle %0.3f", rate);
         if (rate < 4.0) fail($sformatf("FETCH_ADD stream at %0.3f requests per cycle", rate));
+        stream_rate("fetch_add", rate);
         settle();
 
         phase("FETCH_ADD stream read back");
@@ -2540,6 +2845,30 @@
             end
         end
         settle();
+
+        // A sum takes its write credit in F0 and the credit comes back 16
+        // cycles later, so each slice needs all 16 write credits. The model's
+        // credit reaches the pins one cycle after its delay, so 9 gives the
+        // budget of 10 cycles from command to credit.
+        phase("FETCH_ADD stream, DRAM command credits 10 cycles after the command");
+        dram_credit_delay = 9;
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                void'(send(port, OP_FETCH_ADD, stream_word(port, index, 32'h0060_0000),
+                           64'(index * PORTS + port + 1)));
+            end
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("FETCH_ADD stream at the DRAM credit budget at %0.3f requests per cycle", rate));
+        stream_rate("fetch_add_budget", rate);
+        settle();
+        default_partners();
+
+        $display("FIGURE requests_per_cycle %0.3f", lowest_rate);
+        if (lowest_rate < 4.0) begin
+            fail($sformatf("%s stream at %0.3f requests per cycle, the lowest of the run", lowest_stream,
+                           lowest_rate));
+        end
     endtask
 
     // ========================================================================
