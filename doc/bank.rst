@@ -411,8 +411,10 @@ the return of that lock.
 
 The release is the cycle in which F3 issues the write of the final sum. The
 write needs a cycle without a write from S4 and uses the credit taken in F0.
-When it has waited three cycles, the entry mux stops taking sources that may
+When it has waited seven cycles, the entry mux stops taking sources that may
 write in S4 until it is issued, so S4 is free of writes three cycles later.
+With a shorter wait, traffic in which most requests write held the slot often
+enough to cost the entry mux 3% of its cycles.
 The write slot is never held during a claim or a walk, because those may wait
 for a replay to pass the entry mux. The release cycle has the effects below.
 

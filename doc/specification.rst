@@ -1211,12 +1211,12 @@ in the present runs, so they are kept in the base revision.
        input for as long as input comes, which holds the fetch-and-add unit
        and its lock.
      - No claim wait in any run, so the cost is not measured.
-   * - A sum that has waited three cycles for a cycle without an S4 write
+   * - A sum that has waited seven cycles for a cycle without an S4 write
        holds the write slot, which stops stores, fill returns and replays at
        the entry mux until the sum is written.
-     - Held for 68 cycles in the workload run with nothing delayed, and for
-       2 cycles in the random run with one entry-mux cycle lost. The
-       workload run stays at 4.000 requests per cycle.
+     - Held for 39 cycles in the workload run, 28 of which delayed new
+       input, and never in the random run. Every stream of the workload run
+       stays at 4.000 requests per cycle.
 
 The replay-priority revision adds the behaviours below. The first cost was
 measured on the revision's RTL (verification chapter, sections 11.4 and

@@ -839,16 +839,15 @@ Figure                                 Counted
 A head that a lock holds back is woken by every release of any lock,
 because the release carries no search of its word, and a claim waits while
 the head of its list is in replay. The write slot is held only after a sum
-has waited three cycles for a cycle without an S4 write. The figures of every
-run, from the four-state simulator (seed 1) on the 80-entry revision, were 0
-except the write slot's: the workload run held it for 68 cycles and delayed
-nothing, and the random run held it for 2 cycles and delayed one fill return
-or replay by one cycle. No run produced a lock re-wake or a claim wait, so
+has waited seven cycles for a cycle without an S4 write. The figures of every
+run, from the four-state simulator (seed 1) on the mended RTL, were 0 except
+the write slot's: the workload run held it for 39 cycles, in 28 of which it
+delayed new input, without lowering any stream's rate, and the random run
+never held it. No run produced a lock re-wake or a claim wait, so
 those two costs are not measured by the present runs, which do not replay a
 head onto a locked word while another lock is released. None of the three
 moves a requirement's figure in these runs (workload 4.000 requests per
-cycle, random 3.451 in the four-state run, 3.414 in the sign-off command's
-two-state run).
+cycle on every stream, random 3.453 in the four-state run).
 
 7 Not covered
 =============

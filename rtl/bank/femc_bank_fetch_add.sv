@@ -357,23 +357,24 @@ module femc_bank_fetch_add
     assign release_id        = f3_id;
 
     // F3 completes when the write finds S4 free. A sum first waits for a
-    // cycle without an S4 write, and after three cycles the write slot is
+    // cycle without an S4 write, and after seven cycles the write slot is
     // held, so that S4 is free of writes three cycles later. Holding it at
-    // every return would stall new stores behind each return. It is never
-    // held during a claim or a walk, which may wait for a replay to pass
-    // the entry mux.
-    logic [1:0] write_wait;
+    // every return would stall new stores behind each return, and holding
+    // it after three cycles stalled the entry mux in 3% of cycles when most
+    // requests write. It is never held during a claim or a walk, which may
+    // wait for a replay to pass the entry mux.
+    logic [2:0] write_wait;
 
     always_ff @(posedge clk) begin
         if (!rst_n || f3_done) begin
             write_wait <= '0;
-        end else if (write_ready && (write_wait != 2'd3)) begin
+        end else if (write_ready && (write_wait != 3'd7)) begin
             write_wait <= write_wait + 1'b1;
         end
     end
 
     assign advance         = (!f3_valid || f3_done) && (!f2_valid || (answer_count < 3'(WALK_DEPTH)));
-    assign write_slot_hold = write_ready && !f3_done && (write_wait == 2'd3);
+    assign write_slot_hold = write_ready && !f3_done && (write_wait == 3'd7);
 
     // ------------------------------------------------------------------------
     // Checks
