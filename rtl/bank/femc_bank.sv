@@ -599,6 +599,7 @@ module femc_bank
         .s4_request         (s4_request),
         .s4_effect          (s4_effect),
         .response_check     (response_check),
+        .return_arrived     (in_ret_valid),
         .data_return_valid  (data_return_valid),
         .data_return        (data_return),
         .data_return_popped (data_return_popped),

@@ -95,6 +95,7 @@ module femc_bank_entry
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .push       (in_valid),
+        .store      (in_valid),
         .push_data  (input_push_data),
         .pop        (input_take),
         .head_valid (input_valid),

@@ -10,6 +10,7 @@ module femc_bank_fifo #(
     input  logic                   rst_n,
     input  logic                   scan_en,
     input  logic                   push,
+    input  logic                   store,
     input  logic [WIDTH-1:0]       push_data,
     input  logic                   pop,
     output logic                   head_valid,
@@ -48,9 +49,12 @@ module femc_bank_fifo #(
     // Payload
     // ------------------------------------------------------------------------
 
+    // The payload clock opens on store, which push implies. A store without
+    // a push writes the free entry at the write pointer, which no reader
+    // sees, so a queue can open it from an early signal.
     femc_clock_gate u_storage_gate (
         .clk         (clk),
-        .enable      (push),
+        .enable      (store),
         .test_enable (scan_en),
         .gated_clk   (storage_clk)
     );
@@ -71,5 +75,11 @@ module femc_bank_fifo #(
 
     no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         pop |-> head_valid);
+
+    store_covers_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        push |-> store);
+
+    store_finds_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        store |-> (count < ($clog2(DEPTH) + 1)'(DEPTH)) || pop);
 
 endmodule

@@ -316,6 +316,7 @@ module femc_bank_waiter
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .push       (queue_push),
+        .store      (queue_push),
         .push_data  (r2_pack),
         .pop        (queue_pop),
         .head_valid (queue_valid),
