@@ -893,28 +893,35 @@ order and the port unit's response buffers hold responses for the four
 network ports in uneven numbers. Every response buffer therefore has two read
 ports, each shared by a pair of network ports, and crowded buffers are served
 first, so that no bank's response output waits for credits (port unit and top
-chapter, sections 1.3 and 1.5). The workload run measures the rate against the goal of 4.0
-requests per cycle, and the random run records the rate at uniformly random
-addresses. The rates of both revisions are listed below in requests per
+chapter, sections 1.3 and 1.5). A sum waits up to seven cycles for a cycle
+without an S4 write before it holds the write slot, so traffic in which most
+requests write loses no input cycle to the sums (bank chapter, section 9.3).
+The workload run measures the rate against the goal of 4.0 requests per
+cycle, and the random run records the rate at uniformly random addresses. The rates of both revisions are listed below in requests per
 cycle, from the four-state simulator with seed 1 (verification chapter,
 section 11.4).
 
-=========================  ========  =============  ===============
-Run                        Goal      Base revision  Replay priority
-=========================  ========  =============  ===============
-workload, all opcodes      4.0       4.000          4.000
-workload, LOAD only        4.0       4.000          4.000
-workload, FETCH_ADD only   4.0       4.000          4.000
-random                     recorded  3.451          2.421
-=========================  ========  =============  ===============
+======================================  ========  =============  ===============
+Run                                     Goal      Base revision  Replay priority
+======================================  ========  =============  ===============
+workload, all opcodes in lockstep       4.0       4.000          4.000
+workload, LOAD and STORE at random      4.0       4.000          4.000
+workload, all opcodes at random         4.0       4.000          4.000
+workload, LOAD only                     4.0       4.000          4.000
+workload, FETCH_ADD only                4.0       4.000          4.000
+workload, FETCH_ADD only, DRAM command  4.0       4.000          4.000
+credits at their budget
+random                                  recorded  3.453          2.430
+======================================  ========  =============  ===============
 
-The sign-off command's bench gives the base revision 4 on the three
-workload streams and 3.414 on the random run. In the base revision the
+The workload run's figure, which the sign-off goal judges, is its lowest
+stream. The sign-off command runs the bench in the two-state simulator, whose
+figures are given with its runs in the README. In the base revision the
 waiters of the random run's fill misses lose the entry mux to new input
 until the stream ends. In the replay-priority revision they are replayed
-during the stream, so replays and the fills that they start take 1.355 of
-the 3.776 entry-mux passes per cycle in the measured window, against 0.541
-of 3.996 in the base revision. The random run's floor sits 18% under
+during the stream, so replays and the fills that they start take 1.348 of
+the 3.777 entry-mux passes per cycle in the measured window, against 0.542
+of 3.998 in the base revision. The random run's floor sits 18% under
 the lowest rate measured and is rounded to a tenth, which gives 2.8 for
 the base revision and 2.0 for the replay-priority revision.
 
@@ -1107,7 +1114,7 @@ estimate is given.
 ==========  ========  ===========  ====================================================
 Level       Estimate  Synthesized  Reason
 ==========  ========  ===========  ====================================================
-femc_bank   67,000    81,130       The fetch-and-add path was rebuilt with its returns
+femc_bank   67,000    81,853       The fetch-and-add path was rebuilt with its returns
                                    beside the entry mux and registered copies of the
                                    LOCK list and claimed tail (run record bank-6 and
                                    bank-7), registers are kept for equivalence (about
@@ -1123,8 +1130,8 @@ femc        20,000    7,463 own    The slices face the router and the DRAM contr
 ==========  ========  ===========  ====================================================
 
 Routed with the clock trees and repair buffers (runs bank-route-10,
-port-route-8 and top-route-11), the design holds 485,691 cells, taps and
-fillers left out: 101,391 in each slice, 68,367 in the port unit and 11,760
+port-route-8 and top-route-11), the design holds 486,486 cells, taps and
+fillers left out: 101,815 in each slice, 68,367 in the port unit and 11,459
 of the top's own. The requirements' figure is about 325,000, and nearly nine tenths
 of the difference lies in the four slices.
 
