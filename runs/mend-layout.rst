@@ -15,7 +15,10 @@ the new base slice.
 ==================
 
 The faults and the RTL changes are listed below. Each has a testbench case
-that fails on the RTL of release 1.0 (verification chapter, section 11.10).
+that fails on the RTL of release 1.0 (verification chapter, sections 1.2,
+1.3 and 2), except the bridge payload's, which the zero-delay simulator
+cannot show: its check is an assertion in the receiving domain, which fired
+on the release's RTL in a stimulus kept outside the repository.
 
 ==================================  ==========================================  ===================================
 Fault                               Cause                                       Mend
@@ -69,10 +72,11 @@ separate arbiters in the version built.
 3 Slice timing
 ==============
 
-With the mended slice the routed slack at SS was -1.4 ps on one path family,
+Four layouts of the slice were made, each from synthesis. The first, of the
+mended RTL with the release flow, missed by 1.4 ps at SS on one path family,
 from the DRAM return identifier's pin registers at the east edge through the
 read tracker's kind lookup to the clock-gate enables of the fill and return
-queues, 330 um west::
+queues, 330 um west, checked against the gates' early clock::
 
     476.3 ^ in_ret_id[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
     ...
@@ -81,37 +85,56 @@ queues, 330 um west::
     1036.9 ^ u_dram.u_fill_queue.u_storage_gate.u_icg/CLK
                               -1.4   slack (VIOLATED)
 
-The same path met by 8.0 ps in bank-route-9, where the return registers'
-clock arrived 19 ps earlier. Routed repair stopped after one round for too
-little gain, and the ECO stage could not close it (-1.2 ps with every round
-kept). Long late nets now get a rule that keeps the next tracks free at
-global routing, and routed repair and the ECO stage keep every round that
-gains. The table below gives the slice's worst setup slack at SS.
+Routed repair had stopped after one round for too little gain. Spacing long
+late nets at global routing and keeping every gaining round gave +2.6 ps in
+the flow and +5.0 ps in the sign-off slack group. The all-opcode stream of
+the new testbench then showed the write-slot hold (section 1), and with the
+seven-cycle wait the slice's tree came out one level deeper (latency 507 to
+527 ps against 454 to 479 ps) and the same clock-gate paths missed by 74 ps.
+The three queues behind the DRAM return port now open their payload clock
+gates on every return, which all three may do because they share the eight
+return credits. The worst paths were then DRAM return inputs, each behind
+seven hold buffers from before routing, which kept 28 ps of hold in hand at
+FF while they missed setup by 3.0 ps. The route stage now takes such hold
+buffers out while hold keeps the stage's margin at FF.
 
-======================================  =========  ===============
-Flow                                    Flow       Sign-off slack
-======================================  =========  ===============
-release flow                            -1.4 ps    not run
-every gaining round kept                -1.2 ps    not run
-and long late nets spaced               +2.6 ps    +5.0 ps
-======================================  =========  ===============
+==========================================  ===========  ===============
+Slice layout                                Flow, SS     Sign-off slack
+==========================================  ===========  ===============
+mended RTL, release flow                    -1.4 ps      not run
+long late nets spaced, gaining rounds kept  +2.6 ps      +5.0 ps
+seven-cycle write-slot wait                 -74.1 ps     not run
+queues store on every return                -3.0 ps      +0.5 ps
+hold buffers out of late paths (33)         +6.5 ps      +12.3 ps
+==========================================  ===========  ===============
 
 4 Results
 =========
 
-Each level was built by ``make final-all`` in one build, and the sign-off
-command's slack group (with the electrical group at the port unit) ran on
-each. The figures are listed below in ps.
+The last layout of each level was built by ``make final-all`` in one build
+of commit d7389ad. The figures are listed below in ps. The port unit's
+layout is the same in every build of this record.
 
-==========  =============  ================  ===============  ===========  ======  ========
-Level       Cells routed   Flow SS setup     Flow FF hold     Sign-off     Hold    Overflow
-==========  =============  ================  ===============  ===========  ======  ========
-femc_bank   101,391        +2.6              +9.0             +5.0         +8.7    0
-femc_port   68,367         +18.1             +5.1             +35.1        +3.8    0
-femc        11,760 own     +27.5             +7.6             +18.8        +8.0    0
-==========  =============  ================  ===============  ===========  ======  ========
+==========  =============  ==========  ========  ===============  ============  ========
+Level       Cells routed   Flow SS     Flow FF   Sign-off setup   Sign-off      Overflow
+                           setup       hold                       hold
+==========  =============  ==========  ========  ===============  ============  ========
+femc_bank   101,815        +6.5        +8.6      +12.3            +7.8          0
+femc_port   68,367         +18.1       +5.1      +35.1            +3.8          0
+femc        11,459 own     +15.9       +9.5      not run          not run       0
+==========  =============  ==========  ========  ===============  ============  ========
 
 The port unit's routed utilization is 77.6% of its outline, against the
-floorplan's 78%. The own checks of clock balance (worst 17.3 ps at FF
-against 30 ps), scan shift through all 39 chains and equivalence at every
-level pass on this build.
+floorplan's 78%. Scan shift through all 39 chains and the equivalence proof
+of every level pass on this build, and so do the flow, floorplan, routed
+and SLVT checks. The clock balance check fails at the top: after routing the
+port unit's registers arrive 22.5 ps after the top's mean at SS and
+``u_bank1``'s 13.3 ps before it, 35.8 ps apart against 30 ps, although the
+trim set both within 4.2 ps of their aims on estimated wires.
+
+5 Not run
+=========
+
+No whole sign-off run was made on these layouts in this record. The top's
+slack group, flat timing, the static drop checks, the replay-priority ECO on
+bank-route-10 and the revised top were not run.

@@ -58,3 +58,6 @@ final-port,femc_port,final,12.5,0.0,5.2,0,0,11980,64336,make signoff-base on a c
 final-top,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff-base on a clean checkout of d615dfc: same layout as top-route-10; first whole run killed out of memory; second run in the same checkout SIGNOFF OPEN with the 3 tool rows only (setup +4.2 ps SS; hold +9.1 ps FF; mutants 27 of 30 and 16 of 20)
 release-bank-replay,femc_bank,eco,4.8,0.0,8.4,n/a,0,20056,101838,make signoff-replay on a clean checkout of 2950507 in the build of the base call: same layout as bank-replay-2; whole sign-off SIGNOFF PASS (setup +2.8 ps SS; hold +8.3 ps FF; mutants 27 of 30 and 18 of 20; raw wake-to-replay 6; 22 cells added or moved)
 release-top-replay,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff-replay on a clean checkout of 2950507: the base top's layout on the revised slice; SIGNOFF FAIL on mutants (25 of 30 against 26) with the 3 tool rows open (setup +4.2 ps SS; hold +9.1 ps FF)
+bank-route-10,femc_bank,final,6.5,0.0,8.6,0,0,20010,101815,mended RTL (seven-cycle write-slot wait; queues store on every return) with long late nets spaced and hold buffers taken out of late paths; sign-off slack +12.3 ps setup and +7.8 ps hold (--only slack)
+port-route-8,femc_port,final,18.1,0.0,5.1,0,0,12643,68367,two read ports per response buffer and reset-cleared crossbar selections; routed utilization 77.6%; sign-off slack +35.1 ps setup and +3.8 ps hold (--only slack)
+top-route-11,femc,final,15.9,0.0,9.5,0,0,134938,11459,on bank-route-10 and port-route-8 with the bridge payload held through resets; clock balance check fails (u_bank1 against u_port 35.8 ps at SS)

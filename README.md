@@ -14,8 +14,8 @@ clock-domain bridge and the retiming flops.
 
 ![Routed top level](doc/images/femc_final.png)
 
-The routed top of run top-route-10 (`doc/images/femc_final.png`, with the
-routed slice of bank-route-9 and port unit of port-route-7 beside it as
+The routed top of run top-route-11 (`doc/images/femc_final.png`, with the
+routed slice of bank-route-10 and port unit of port-route-8 beside it as
 `femc_bank_final.png` and `femc_port_final.png`). The port unit lies on the
 west, the four slices are stacked from south to north with bank 0's notch
 over the monitor keep-out at the south-east corner, and the top's own logic
@@ -30,164 +30,103 @@ layout is a scripted stage on the routed slice database
 (`eco/replay_priority.tcl`). The port unit and the top's own layout are the
 same in both revisions, so every port-unit figure below serves both.
 
-## Release 1.0
+## Status
 
-Release 1.0 holds both revisions. Its figures come from one build folder
-filled by the two parts of `make signoff`, each with
-`SIGNOFF_ARGS=--record`, since the whole target takes over eight hours at
-`-j 4`, more than one working session on this machine:
+Release 1.0 (base revision signed off from commit d615dfc, replay-priority
+revision from commit 2950507; run records "Sign-off of the final base
+revision" and "Release 1.0: sign-off of both revisions") was followed by
+five faults found at its ports, in both revisions. They are mended in the
+RTL, each with a testbench case that fails on the release's RTL (run record
+"Mended RTL, bank-route-10, port-route-8 and top-route-11"):
 
-- base revision: `make signoff-base` on a clean checkout of commit d615dfc
-  with an empty `build/` (run record "Sign-off of the final base
-  revision");
-- replay-priority revision: `make signoff-replay` on a clean checkout of
-  commit 2950507, in the same `build/` (run record "Release 1.0: sign-off
-  of both revisions").
+- a FETCH_ADD's sum was written and its read-tracker entry released twice
+  when F2 could not answer its owner (fetch-and-add unit);
+- mixed LOAD and STORE traffic ran at 3.75 to 3.83 requests per cycle,
+  because every response buffer of the port unit had a single read port
+  (now two, shared by port pairs, with crowded buffers served first), and the
+  all-opcode mix then ran at 3.92 because a waiting sum held the write slot
+  after three cycles (now seven);
+- FETCH_ADD alone reached 3.75 requests per cycle at the DRAM command-credit
+  budget, because a return left its sum's last write credit unused;
+- the response flit, the ECC event fields and the bank request fields kept
+  their values in the first cycle of a core reset;
+- the register bridge's payload was reset with its level in the sending
+  domain, under the other domain's capture.
 
-The base revision's RTL, testbench, constraints and flow are the same at
-both commits. The replay-priority layouts were built by the first call,
-byte-identical to run bank-replay-2's, and the second call rebuilt no
-layout stage.
-
-Release 1.0 is not signed off at every level: in the second call the
-revised top's whole run failed on its mutant check alone, besides its
-three 'tool:' rows. The testbench case of commit ea932d9 makes that check
-pass, and the revised top's bench, coverage and gate-level groups pass on
-it too, but its whole run has not been made again in one piece (see
-"Closed and open at release 1.0").
+Every level was laid out again from synthesis. The flow gained a rule that
+spaces long late nets at global routing, keeps every gaining round of routed
+repair, and takes surplus hold buffers out of paths that end near setup
+(run record, section 3). The layouts of this commit are not signed off:
+the whole sign-off runs of both revisions have not been made on them, and
+two own checks fail (see "Open").
 
 ## Targets and results
 
-Base figures are those of commit d615dfc, replay-priority figures those of
-commit 2950507, each from the sign-off command's whole run of that level in
-the calls above unless the last column names an own check, which ran in
-the same call. Register-file timing rests on a typical-only view, so timing
+The figures below are those of the mended RTL and its layouts (runs
+bank-route-10, port-route-8 and top-route-11), from the sign-off command's
+slack group, the flow's final reports and the own checks named, on one build
+of commit d7389ad. A target marked "not run" has no figure on these layouts;
+its release 1.0 figure is in the run record "Release 1.0: sign-off of both
+revisions". Register-file timing rests on a typical-only view, so timing
 figures near register files are estimates.
 
-| Target | Specification | Base revision (d615dfc) | Replay priority (2950507) | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS | 833 ps | slack +2.6 ps slice, +24.6 ps port unit, +4.2 ps top | +2.8 ps slice, +24.6 ps port unit (same layout), +4.2 ps top | whole runs |
-| Hold at SS, TT and FF | met | slice +21.6, +12.9, +8.3 ps; port unit +14.5, +11.0, +2.4 ps; top +25.0, +14.8, +9.1 ps | slice +21.6, +12.9, +8.3 ps; top +25.0, +14.8, +9.1 ps | whole runs |
-| Setup at TT and FF | met | slice +83.1, +121.3 ps; port unit +94.1, +123.9 ps; top +116.1, +169.3 ps | slice +82.9, +120.4 ps; top +116.1, +169.3 ps | whole runs |
-| Flat timing (all levels at once) | met | SS func setup +8.0 ps, hold +15.5 ps; FF func +169.3 ps, +5.2 ps; SS shift +552.3 ps, +15.5 ps; FF shift +700.0 ps, +5.2 ps | not run; the revised top's clock balance passes | `make flat-timing`; `make eco-check-clocks` |
-| Slew, capacitance, port buffers | met | met at the slice and port unit; top: 1,856 ports through a partition's pin buffer ('tool:' row) | met at the slice; top: the same 1,856 ports ('tool:' row) | whole runs; `make check-routed` |
-| Router DRC markers, sign-off DRC and LVS | 0, pass | 0; DRC and LVS pass at every level | 0; DRC and LVS pass at the slice and the top | whole runs |
-| Sustained throughput | 4.0 requests per cycle | 4.000 | 4.000 | sign-off bench, `workload` |
-| LOAD-only and FETCH_ADD-only streams at the 64-cycle DRAM round trip | 4.0 requests per cycle | 4.000 and 4.000 | 4.000 and 4.000 | sign-off bench, `workload` |
-| Random addresses | recorded | 3.414 requests per cycle | 2.494, because replays now take entry-mux slots during the stream (specification, section 10.1) | sign-off bench, `random` |
-| Wake-to-replay | at most 7 cycles from the flip to the pipeline | bounded 2 cycles; raw 413 (random run) and 325 (barrier hot spot): the base revision lets new input win the entry mux, as the requirements give it | raw 6 cycles with new input in every cycle and fills and sums competing, when link partners keep their budgets (interface, section 6.3); sign-off goal met at the slice and the top | sign-off bench, `barrier_hotspot`; latency monitor |
-| ECO size | at most 300 cells added or moved per slice | | 16 added and 3 moved (project count); 22 (sign-off count, renamed spare flops as added) | `make eco-count`; sign-off goal |
-| Tag-cache decision | at most 5 cycles after the input register | 3 cycles | 3 cycles, with the cycles in which a forced replay holds the input head left out | latency monitor (verification chapter, section 11) |
-| SLVT share | at most 35% of cells | 12.6% slice, 10.2% port unit, 6.5% top (routed) | 12.6% slice (101,838 cells routed) | the final stages' SLVT reports; `scripts/vt_share.py` on the ECO's DEF |
-| Utilization | 60% in both partitions at RTL freeze | outline at 60% of synthesized area; routed 70.8% slice, 73.5% port unit | unchanged | `make check-routed` |
-| Outline | square, fixed at RTL freeze | 393.12 um side, die area 154,543.3 um² | unchanged; the revised top's DEF equals the base top's | goal `die_area_um2`; `make eco-check-top` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 0.67%, port unit 0.26%; top 2.22% VDD and 2.39% VSS at the single node that the check gives each slice ('tool:' rows); flat check 1.50% VDD and 1.58% VSS for all levels, top grid's share 0.43% and 0.44% | slice 0.675% VDD, 0.617% VSS; top 2.23% VDD and 2.39% VSS at the single node ('tool:' rows); flat check 1.50% VDD and 1.58% VSS, top grid's share 0.43% and 0.44% | whole runs; `make check-ir-flat`; `make eco-check-ir-flat` |
-| Clock balance across partitions | 30 ps | worst 24.3 ps at SS, 26.8 ps at FF | worst 24.3 ps at SS, 26.8 ps at FF | `make check-clocks`; `make eco-check-clocks` |
-| Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | the revised slice's 8 chains, 25,467 stages; the top's own chains are the base top's | `make scan-shift-all`; `make eco-scan-shift` |
-| Equivalence | final netlist equal to RTL | sign-off and own proof pass at every level | sign-off's equivalence and RTL groups pass at the slice and the top; own proof in two steps (patched RTL to its synthesis, ECO netlist to that synthesis), whose one-step form ends undecided (listed miss) | whole runs; `make equiv-all`; `make equiv-femc_bank_replay` |
-| Coverage | 90% lines and branches | slice 100% and 99.78%, port unit 100% and 100%, top 100% and 99.83% | slice 99.47% and 99.12%; top 99.62% and 99.34% | whole runs |
-| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 20 of 20, top 27 of 30 and 16 of 20 | slice 27 of 30 and 18 of 20; top 25 of 30 (bar 26) and 14 of 20 in the whole run, 26 of 30 and 14 of 20 on commit ea932d9 with a new testbench case (`--only mutants`) | whole runs |
-| Power (TT, workload run) | recorded | slice 94.9 mW, port unit 16.2 mW, top 397.8 mW | slice 95.0 mW; top 398.2 mW | whole runs |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the slice and the port unit; top SIGNOFF OPEN with only its three 'tool:' rows open | SIGNOFF PASS at the slice; top SIGNOFF FAIL on its mutant check alone, with the three 'tool:' rows open; the mutant check passes on commit ea932d9 | whole runs |
+| Target | Specification | Mended RTL, base revision | Source |
+|---|---|---|---|
+| Core clock, setup at SS | 833 ps | slice +12.3 ps, port unit +35.1 ps (sign-off slack group); top +15.9 ps (flow), its slack group not run on top-route-11 | sign-off `--only slack`; flow final reports |
+| Hold at SS, TT and FF | met | slice +7.8 ps, port unit +3.8 ps (sign-off slack group); top +9.5 ps at FF (flow) | sign-off `--only slack`; flow final reports |
+| Flat timing (all levels at once) | met | not run | `make flat-timing` |
+| Slew, capacitance, port buffers | met | port unit met (sign-off electrical group); slice and top not run; a buffer within 10 um of each port at every level | sign-off `--only electrical`; `make check-routed` |
+| Router DRC markers, sign-off DRC and LVS | 0, pass | 0 router markers at every level; sign-off DRC and LVS not run | flow logs |
+| Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's six streams (lockstep, LOAD/STORE at random, all opcodes at random, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget), both revisions | four-state simulator, `workload`; the sign-off bench not run |
+| Random addresses | recorded | 3.453 (base), 2.430 (replay priority) | four-state simulator, `random` |
+| Wake-to-replay | at most 7 cycles from the flip to the pipeline | replay priority: raw 6 in the barrier hot-spot run | four-state simulator, `barrier_hotspot` |
+| ECO size | at most 300 cells added or moved per slice | replay ECO on bank-route-10 not yet made | `make eco-count` |
+| SLVT share | at most 35% of cells | 11.7% slice, 10.0% port unit, 10.9% top (routed) | final stages' SLVT reports |
+| Utilization | 60% in both partitions at RTL freeze | outline unchanged; routed 70.9% slice, 77.6% port unit (floorplan check 78%) | `make check-routed` |
+| Outline | square, fixed at RTL freeze | 393.12 um side, unchanged | floorplan |
+| Static IR drop | 3% per rail, 1.5% per level | not run | sign-off `ir` group; `make check-ir-flat` |
+| Clock balance across partitions | 30 ps | fails: `u_bank1` against `u_port` 35.8 ps at SS and 36.8 ps at FF; every other pair within 26.3 ps | `make check-clocks` |
+| Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | `make scan-shift-all` |
+| Equivalence | final netlist equal to RTL | own proof passes at every level | `make equiv-all` |
+| Coverage, mutants, power | 90%; 26 of 30 and 14 of 20; recorded | not run on these layouts (whole runs) | sign-off |
+| Sign-off | SIGNOFF PASS at every level | not run | `make signoff` |
 
 ## Sizes
 
 The planned sizes were corrected to the RTL as built (specification,
-section 10.8). The slice synthesizes at 81,693 cells against the estimate of
+section 10.8). The slice synthesizes at 81,853 cells against the estimate of
 67,000, because its fetch-and-add path was rebuilt, registers are kept for
 equivalence and the read tracker has 80 entries. The port unit synthesizes
-at 41,172 against 35,000, most of it the flop input buffers of both
-crossbars. The top has 7,665 cells of its own against 20,000, because the
-slices face the router and the DRAM controller directly in this floorplan
-and few long buses need retiming. Routed, the design holds 484,198 cells
-(taps and fillers left out) against about 325,000.
+at 44,679 against 35,000, most of it the flop input buffers of both
+crossbars and the response buffers' second read ports. The top has 7,463
+cells of its own against 20,000, because the slices face the router and the
+DRAM controller directly in this floorplan and few long buses need retiming.
+Routed, the design holds 486,486 cells (taps and fillers left out) against
+about 325,000.
 
-## Closed and open at release 1.0
+## Open
 
-Closed:
-
-- Base revision: SIGNOFF PASS at the slice and the port unit; the top is
-  open only on its three 'tool:' rows, each with its own check passing.
-  Every own check passes but `make check-ir` (listed miss, below).
-- Replay-priority revision: SIGNOFF PASS at the slice, with the raw
-  wake-to-replay goal (6 cycles against 7) and the ECO-size goal (22
-  against 300). The ECO adds 16 cells and moves 3 by the project's count,
-  keeps every other cell, the register files, the clock tree, the pins and
-  the outline, and is proved equal to the patched RTL. Its own checks
-  pass: the top's layout equals the base top's, clock balance, equivalence,
-  scan shift through the revised slice's 8 chains, and the flat drop.
-- Hand-off: `make handoff` builds the files of both revisions and
-  `make handoff-check` reads them back (integration notes, section 14).
-  They were built in the repository's own build folder from the same
-  layouts, and not in the release build.
-
-Open, by class:
-
-- Mutants and the revised top's whole run: in the release call the
-  revised top's mutant check caught 25 of 30 against 26. Mutant 0, a
-  wait-table entry of bank 2 left out of the picker's search, survived
-  because every flip wake is confirmed at once in this revision. Commit
-  ea932d9 adds a testbench case for it (verification chapter, section
-  11.8), and the check then passes with 26 of 30 and 14 of 20 (run record
-  "Release 1.0: sign-off of both revisions", section 5), as do the
-  revised top's bench, coverage and gate-level groups and the revised
-  slice's bench and mutant groups. The revised top's whole run was not
-  made again on that commit, so it has no single whole run that ends with
-  only 'tool:' rows open. Mutant 13, the port unit's arbiter
-  rotation one place off, lowers the random-address rate to 2.001 against
-  this revision's floor of 2.0 and is not caught; mutant 105 of the
-  control draw survives the case aimed at it.
-- Electrical: the sign-off command reads each partition by its timing view,
-  so 1,856 top ports joined straight to partition pins count as meeting
-  logic although each meets its partition's own buffer within 10 um. The
-  item stays open in 'tool:' rows at both tops; the routed check
-  `make check-routed` ("a buffer within 10 um of each port") stands in and
-  passes at every level.
-- Power: the top's static drop check gives each hardened partition a single
-  supply node, so each slice's whole current enters the grid at one point,
-  and the worst drop lies on `u_bank0`'s node. The items stay open in
-  'tool:' rows at both tops. The own flat checks (`make check-ir-flat`,
-  `make eco-check-ir-flat`, every partition cell drawing its own power)
-  stand in. They are static, at the typical corner, with no chip grid
-  above M7 and each register file on one node.
-- Own check: `make check-ir` fails on the top's single-node figure, the
-  cause of the drop rows above (row `own:check-ir:femc` of the pending
-  list); `make check-ir-flat` stands in and passes.
-- Release procedure: `make signoff` takes over eight hours at `-j 4`, so
-  release 1.0 was signed off by its two parts in two calls on two commits
-  with one build folder, and not by one call from one clean checkout. The
-  replay part's make call ended in failure on the revised top's run.
-- Memory: the top's whole run at `-j 4` needs about 45 GB at its mutant
-  proofs, all of this machine's 47 GB. Nothing may run beside it; a 16 GB
-  swap file was added for the release runs.
-- Timing margin: the slice's sign-off setup slack is +2.6 ps (+2.8 ps in
-  the revised slice). The slice's placement flipped between two
-  arrangements as its netlist changed, and only one of them routes (run
-  record "80-entry read tracker, bank-9 to bank-15").
-- Replay-priority revision: its coverage misses the NACKs of a miss with a
-  full wait table and an unconfirmed speculative wake (verification
-  chapter, section 11.9); flat timing was not run on it; its one-step
-  equivalence proof ends undecided, and the two-step proof stands in; its
-  random-address rate is 2.494 against the base revision's 3.414, with a
-  testbench floor of 2.0 against 2.8; the router rewired five nets outside
-  the touched set, two of them clock leaves (run record "Replay-priority
-  ECO on the routed slice, bank-replay-1 and -2").
-- Proof depth: the sign-off command's comparison of synthesis against the
-  RTL rests some compare points of the slice and the port unit on random
-  cycles rather than a proof (its rtl check passes with that note).
-- Own checks' weaknesses, listed in the verification chapter: the scan shift
-  test is zero-delay and exercises no capture; the slice's equivalence proof
-  treats x of the wait table as free; the latency and cost monitors run only
-  in the project's own simulation targets, and the sign-off bench measures
-  the raw wake at the DRAM pins for the per-port barrier words only; the
-  two-state build of the project's own targets compiles for over 90
-  minutes, so their figures come from the four-state simulator.
-- CI: `make test`, through `.ci/run`'s steps with an empty HOME, passed all 25
-  steps on a clean clone of commit 4aa0e8e; it was not run by hand on the
-  later commits, whose changes are to the testbench, the replay-priority
-  patch, make targets outside CI and documents. The revised levels' whole
-  sign-off runs (`femc_bank_replay`, `femc_replay`) run only in
-  `make signoff`.
+- Sign-off: no whole sign-off run has been made on the layouts of this
+  commit, in either revision, so nothing of this commit is signed off.
+- Clock balance: `make check-clocks` fails on top-route-11 (`u_bank1`
+  against `u_port`, 35.8 ps at SS against 30 ps). The top's clock trim sets
+  each partition pin on estimated wires before routing, and after routing
+  the port unit arrived 22.5 ps after the top's mean and `u_bank1` 13.3 ps
+  before it.
+- Replay-priority revision: the ECO stage finds its nets by function and has
+  been applied to an earlier layout of the mended base, but not yet to
+  bank-route-10, so its size, timing and proof on this layout are open, and
+  so are the revised top's checks.
+- CI: `make test` was not run by hand on this commit; with the clock balance
+  above, its `clocks` step fails.
+- Carried from release 1.0 and not yet tried again on these layouts: the
+  three 'tool:' rows of each top (static drop at a single partition node,
+  port buffers read through timing views) and the own check `make check-ir`
+  (listed miss), with `make check-ir-flat` standing in.
+- Proof depth and the own checks' weaknesses listed in the verification
+  chapter stand as at release 1.0, and the replay-priority revision's
+  write-credit wait of one cycle (specification, section 9.3) rests on an
+  argument that no committed run exercises.
 
 ## Use
 
