@@ -49,17 +49,11 @@ except = [
     "u_entry.replay_losses[1]$_DFFE_PP_",
     "u_entry.replay_losses[2]$_DFFE_PP_",
     # Tie cells of their D inputs
-    "eco_spare_SDFHx1_ASAP7_75t_R_0_12791",
-    "eco_spare_SDFHx1_ASAP7_75t_R_1_12789",
-    "eco_spare_SDFHx1_ASAP7_75t_R_2_12787",
-    # Inverter of the input buffer's empty detect, now a NOR with replay_first
-    "u_entry._2252_",
-    # Spare gates shifted by legalization after repair sized them or a neighbour
-    "eco_spare_NAND2x1_ASAP7_75t_R_7",
-    "eco_spare_OR2x2_ASAP7_75t_R_3",
-    "eco_spare_XOR2x1_ASAP7_75t_R_2",
+    "eco_spare_SDFHx1_ASAP7_75t_R_0_12061",
+    "eco_spare_SDFHx1_ASAP7_75t_R_1_12062",
+    "eco_spare_SDFHx1_ASAP7_75t_R_2_12063",
 ]
-reason = "The three spare flops of the ECO cluster become the loss counter's flops under the names of the new synthesis, on the clock leaf and scan stage that they had, so the base names leave the placement and the clock tree and the new names join the tree. Their tie cells go with their D inputs. The inverter on the input buffer's empty detect is replaced by the NOR that holds input_valid. Three spare gates moved by under 0.3 um when legalization made room for repair's larger sizes."
+reason = "The three spare flops of the ECO cluster become the loss counter's flops under the names of the new synthesis, on the clock leaf and scan stage that they had, so the base names leave the placement and the clock tree and the new names join the tree. Their tie cells go with their D inputs."
 
 # Port budgets, derived from the top's in the constraints chapter, section 3.2
 [[timing.port]]
