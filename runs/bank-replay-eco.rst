@@ -31,35 +31,43 @@ the patch is mapped by hand onto the terms that the routed gates read. The
 nets are found by query, from named registers, the gates that read them,
 their register supports and their values. The values are three-valued and
 evaluated through the kit's cell functions, with the registers named in the
-query set and every other register open. The queries and what they found
-are listed below.
+query set and every other register open. The count detects, which repair
+may build from partial terms, are the nets whose values match at every
+count of their registers, wherever the gates split them. The queries are
+listed below.
 
-=================  ======================  ===============================================
-Signal             Net                     Found as
-=================  ======================  ===============================================
-input_valid        ``u_entry._1331_``      inverter on the AND of the input buffer's
-                                           count QN pins, its only reader
-fill_valid (low)   ``_029211_``            AND of the fill queue's count QN pins
-link_ready         ``_029210_``            AND of ``quiet_count`` QN pins
-replay_take        ``net9731``             first net into ``u_waiter.u_queue.count`` that
-                                           reads the link, input buffer, fill queue and
-                                           replay source registers, low with the link quiet
-fill_take (low)    ``u_entry._1997_``      first net into the fill queue's count that reads
-                                           the link, fill queue and ``write_wait``, high
-                                           with the link quiet
-write_slot_hold    ``net11977``            last net in front of replay_take that is low
-                                           with ``write_wait`` at 0 and with ``f3_valid``
-                                           low
-tracker_available  ``net4856``             last net in front of replay_take that reads all
-                                           80 ``busy`` flops and nothing else, low with all
-                                           set, high with one clear
-last_sent[0]       ``_006269_``            QN of ``u_response.last_sent[0]``, read by the
-                                           grant at ``remap18074/A2`` and, through an
-                                           inverter, at ``remap14132/A``
-=================  ======================  ===============================================
+=================  ==========================================================
+Signal             Found as
+=================  ==========================================================
+input_valid        inverter on the net of the input buffer's count logic that
+                   is high at count 0 alone, its only reader
+fill_valid         nets of the fill queue's count logic that are high at every
+                   count but 0, and their inverses, high at count 0 alone
+link_ready         net of the ``quiet_count`` logic that is high at 16 alone
+replay_take        first net into ``u_waiter.u_queue.count`` that reads the
+                   link, input buffer, fill queue, replay source, ``busy`` and
+                   ``read_credits`` registers and is settled while the link is
+                   quiet, low then
+fill_take          first net into the fill queue's count that reads the link,
+                   fill queue and ``write_wait``, settled while the link is
+                   quiet, and its copies, the nets that link_ready, fill_valid,
+                   the write credits other than 0 and the write-slot hold
+                   alone set to its value or its inverse at every value of the
+                   four
+write_slot_hold    last net in front of replay_take that is low with
+                   ``write_wait`` at 0 and with ``f3_valid`` low
+tracker_available  last net in front of replay_take that reads all 80 ``busy``
+                   flops and nothing else, low with all set, high with one
+                   clear, and its repeated inverse, the last such net high
+                   with all set and low with one clear
+last_sent[0]       QN of ``u_response.last_sent[0]``, read by the grant
+                   directly or through an inverter, where a reader whose
+                   buffers lead to scan inputs alone is a stage of the chain
+=================  ==========================================================
 
-Run bank-replay-1 found replay_take through two fixed net names of this
-synthesis. The query finds the same net.
+The heads' write request (``write_wanted``) reads fill_valid and
+input_valid as well and keeps their true values. Its gate is the reader
+that a waiting fill and a waiting replay each settle to the same value.
 
 The patch builds ``replay_first`` from the loss count, ``replay_valid``
 (the waiter queue's count or ``r2_valid``) and the backlog (count at 3 or
