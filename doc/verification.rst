@@ -1589,10 +1589,13 @@ The counts of wakes above 7 cycles come from the same runs repeated with
 11.4 Results
 ------------
 
-Both revisions pass all fourteen runs. Every response of both revisions
-matched the scoreboard, the transcripts of ``barrier_hotspot``,
-``replay_hold`` and ``random`` passed the model's check (section 4) in both
-revisions, and so did ``xcheck``. The wakes of each run are listed below.
+On the mended RTL both revisions pass every run in the four-state simulator
+(seed 1). The figures below were counted on the RTL of release 1.0 with the
+testbench of that release, and have not been counted again since: every
+response of both revisions matched the scoreboard, the transcripts of
+``barrier_hotspot``, ``replay_hold`` and ``random`` passed the model's check
+(section 4) in both revisions, and so did ``xcheck``. The wakes of each run
+are listed below.
 ``opcodes``, ``ecc``, ``credits``, ``fabric_reset`` and ``workload`` have no
 wake in either revision.
 

@@ -123,6 +123,14 @@ about 325,000.
   three 'tool:' rows of each top (static drop at a single partition node,
   port buffers read through timing views) and the own check `make check-ir`
   (listed miss), with `make check-ir-flat` standing in.
+- Documents: specification section 9.4 and the run record "Replay-priority
+  ECO on the routed slice" describe the ECO as it was applied at release
+  1.0, and the verification chapter's wake counts (section 11.4) come from
+  the release's RTL.
+- Testbench finding: a fabric reset whose pin falls in the address phase of
+  a CTRL write makes the AHB master model drop the data phase, and the core
+  then applies a CTRL write of 0; whether the design or the model is at fault
+  is not decided, and the fabric-reset sweep starts after the request rises.
 - Proof depth and the own checks' weaknesses listed in the verification
   chapter stand as at release 1.0, and the replay-priority revision's
   write-credit wait of one cycle (specification, section 9.3) rests on an
