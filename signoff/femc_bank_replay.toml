@@ -49,9 +49,9 @@ except = [
     "u_entry.replay_losses[1]$_DFFE_PP_",
     "u_entry.replay_losses[2]$_DFFE_PP_",
     # Tie cells of their D inputs
-    "eco_spare_SDFHx1_ASAP7_75t_R_0_12061",
-    "eco_spare_SDFHx1_ASAP7_75t_R_1_12062",
-    "eco_spare_SDFHx1_ASAP7_75t_R_2_12063",
+    "eco_spare_SDFHx1_ASAP7_75t_R_0_12334",
+    "eco_spare_SDFHx1_ASAP7_75t_R_1_12335",
+    "eco_spare_SDFHx1_ASAP7_75t_R_2_12336",
 ]
 reason = "The three spare flops of the ECO cluster become the loss counter's flops under the names of the new synthesis, on the clock leaf and scan stage that they had, so the base names leave the placement and the clock tree and the new names join the tree. Their tie cells go with their D inputs."
 
