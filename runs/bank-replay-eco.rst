@@ -54,8 +54,8 @@ fill_take          first net into the fill queue's count that reads the link,
                    the write credits other than 0 and the write-slot hold
                    alone set to its value or its inverse at every value of the
                    four
-write_slot_hold    last net in front of replay_take that is low with
-                   ``write_wait`` at 0 and with ``f3_valid`` low
+write_slot_hold    last net in front of replay_take that is low with the
+                   3-bit ``write_wait`` at 6 and with ``f3_valid`` low
 tracker_available  last net in front of replay_take that reads all 80 ``busy``
                    flops and nothing else, low with all set, high with one
                    clear, and its repeated inverse, the last such net high
@@ -79,7 +79,13 @@ so one AO21 gives ``replay_first``. The holds are placed as follows.
 - fill_valid and the write-slot hold: their readers in the input and replay
   terms see them held while the replay goes first. fill_take itself reads
   the true values, and its readers then see it held by an AO21 while the
-  replay goes first and a tracker entry is free.
+  replay goes first and a tracker entry is free. Where the hold's only
+  reader is a gate that fill_take shares with the other terms (an OR2 with
+  the write-credit detect on the final base layout), that gate is copied
+  on the held value for its readers on the way to replay_take.
+- Readers of the held fill_take that still miss setup after the first
+  route each get a hold gate of their own beside them, so that the shared
+  hold gate keeps its base readers.
 - Response grant: the grant's readers of ``last_sent[0]`` see it masked by
   a copy of ``replay_first`` (``u_response.pipe_first``). The flop's own
   next-state gate and its scan stage keep the true value.
@@ -213,7 +219,44 @@ Command                                    Result  Seconds
 The last row fails only on the goal ``bench_wake_to_replay_raw_cycles``,
 whose run needs the bench.
 
-5 Not done
+5 Final base layout
+===================
+
+The base was laid out again with a 3-bit ``write_wait`` that holds at 7,
+a ``store`` input on the slice's FIFO, and hold buffers taken out of late
+paths by the route stage. On that layout the write-slot hold's only reader
+is an OR2 with the write-credit detect (``remap30910``), which feeds
+fill_take and, through an inverter, the input and replay terms. No reader
+lay outside fill_take's cone, and the stage stopped on an empty list of
+places. The OR2 is now copied on the held value for the inverter
+(``u_entry._2531_``). Six late readers of the held fill_take first took
+repeaters on its shared NAND2, which then drove eight loads, and the S2
+request paths behind the base repeaters closed at -19.0 ps. With a hold
+gate for each late reader, setup closes as listed below (ps, from
+``make eco-timing``).
+
+===========  ==========  ==========  =========  =========
+Corner/mode  Setup base  Setup ECO   Hold base  Hold ECO
+===========  ==========  ==========  =========  =========
+SS layout    6.5         0.7         12.9       18.6
+SS func      6.5         0.7         12.9       15.5
+SS shift     7583.4      7560.7      12.9       18.6
+FF layout    146.0       144.7       8.6        8.6
+FF func      146.0       144.7       5.0        4.9
+FF shift     7783.0      7788.6      8.6        8.6
+===========  ==========  ==========  =========  =========
+
+The count is 68 cells against 300 (57 added, 3 removed ties, 8 resized,
+3 renamed, none moved), with 5 cells of late paths taken to the fast
+threshold voltage. Both proof steps are equivalent, the scan shift passes
+through 8 chains of 25,468 stages, and the frozen top's DEF equals the
+base top's. The sign-off run of the frozen table, bench and goals passed,
+with ``bench_wake_to_replay_raw_cycles`` at 6 (limit 7) and
+``eco_cells_added_moved`` at 60 (limit 300). The clock balance check fails
+at the top on ``u_bank1`` against ``u_port`` (35.8 ps at SS, 36.8 ps at
+FF, limit 30 ps), as on the base layout.
+
+6 Not done
 ==========
 
 The bench, mutants, coverage and gate-level runs were not made, so
