@@ -259,9 +259,9 @@ FF, limit 30 ps), as on the base layout.
 6 Not done
 ==========
 
-The bench, mutants, coverage and gate-level runs were not made, so
-``make signoff-eco-goals`` and the raw wake figure are not recorded here.
-The figure's name follows the bench's line ``FIGURE
+The mutants, coverage and gate-level runs were not made, and on the
+layouts before the final base the bench and goals were not run. The
+figure's name follows the bench's line ``FIGURE
 wake_to_replay_raw_cycles``, which only ``barrier_hotspot`` prints in the
 sign-off bench. The revision's whole sign-off run was not made. The
 extraction rules hold one process corner, so one SPEF serves every corner.
