@@ -79,8 +79,8 @@ figures near register files are estimates.
 | Router DRC markers, sign-off DRC and LVS | 0, pass | 0 router markers at every level; sign-off DRC and LVS not run | flow logs |
 | Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's six streams (lockstep, LOAD/STORE at random, all opcodes at random, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget), both revisions | four-state simulator, `workload`; the sign-off bench not run |
 | Random addresses | recorded | 3.453 (base), 2.430 (replay priority) | four-state simulator, `random` |
-| Wake-to-replay | at most 7 cycles from the flip to the pipeline | replay priority: raw 6 in the barrier hot-spot run | four-state simulator, `barrier_hotspot` |
-| ECO size | at most 300 cells added or moved per slice | replay ECO on bank-route-10 not yet made | `make eco-count` |
+| Wake-to-replay | at most 7 cycles from the flip to the pipeline | replay priority: raw 6 (sign-off goal on the ECO'd slice, and four-state simulator) | `make signoff-eco-goals`; `barrier_hotspot` |
+| ECO size | at most 300 cells added or moved per slice | replay ECO on bank-route-10: 57 added, 0 moved, 3 removed, 8 resized, 3 renamed (68 by the project's count); 60 by the sign-off goal's count | `make eco-count`; `make signoff-eco-goals` |
 | SLVT share | at most 35% of cells | 11.7% slice, 10.0% port unit, 10.9% top (routed) | final stages' SLVT reports |
 | Utilization | 60% in both partitions at RTL freeze | outline unchanged; routed 70.9% slice, 77.6% port unit (floorplan check 78%) | `make check-routed` |
 | Outline | square, fixed at RTL freeze | 393.12 um side, unchanged | floorplan |
@@ -113,12 +113,16 @@ about 325,000.
   each partition pin on estimated wires before routing, and after routing
   the port unit arrived 22.5 ps after the top's mean and `u_bank1` 13.3 ps
   before it.
-- Replay-priority revision: the ECO stage finds its nets by function and has
-  been applied to an earlier layout of the mended base, but not yet to
-  bank-route-10, so its size, timing and proof on this layout are open, and
-  so are the revised top's checks.
+- Replay-priority revision: the ECO stage, which now finds its nets by
+  function, was applied to bank-route-10 (run record "Replay-priority ECO on
+  the routed slice"). Its two-step proof is equivalent, the revised top's
+  DEF equals the base top's, its scan chains shift, and the sign-off frozen
+  table, bench and goals pass (raw wake-to-replay 6, 60 cells against 300).
+  Its setup slack at SS is +0.7 ps in the flow's timing, it moves 5 base
+  cells to the fast threshold voltage, and the revised top fails the same
+  clock balance check as the base top. Its whole sign-off runs are open.
 - CI: `make test` was not run by hand on this commit; with the clock balance
-  above, its `clocks` step fails.
+  above, its `clocks` and `eco_top` steps fail.
 - Carried from release 1.0 and not yet tried again on these layouts: the
   three 'tool:' rows of each top (static drop at a single partition node,
   port buffers read through timing views) and the own check `make check-ir`
