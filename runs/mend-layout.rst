@@ -132,9 +132,25 @@ port unit's registers arrive 22.5 ps after the top's mean at SS and
 ``u_bank1``'s 13.3 ps before it, 35.8 ps apart against 30 ps, although the
 trim set both within 4.2 ps of their aims on estimated wires.
 
-5 Not run
+5 Sign-off of the slice
+=======================
+
+The whole sign-off run of the base slice (``signoff run
+signoff/femc_bank.toml -j 4 --record``, 54 minutes, on the build above) ends
+as below::
+
+    PASS  mutants      2 of 2 items passed, 3199 s
+    SIGNOFF PASS femc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are setup +12.3 ps and hold +7.8 ps, mutants 27 of 30 and 18 of
+20, coverage 99.82% of lines and 99.56% of branches, static drop 0.70% on
+each rail, 97.9 mW, and 4 requests per cycle on every workload stream of the
+bench (3.42 on the random run).
+
+6 Not run
 =========
 
-No whole sign-off run was made on these layouts in this record. The top's
+No whole sign-off run of the port unit, the top or the replay-priority
+levels was made on these layouts in this record. The top's
 slack group, flat timing, the static drop checks, the replay-priority ECO on
 bank-route-10 and the revised top were not run.
