@@ -132,8 +132,8 @@ port unit's registers arrive 22.5 ps after the top's mean at SS and
 ``u_bank1``'s 13.3 ps before it, 35.8 ps apart against 30 ps, although the
 trim set both within 4.2 ps of their aims on estimated wires.
 
-5 Sign-off of the slice
-=======================
+5 Sign-off of the partitions
+============================
 
 The whole sign-off run of the base slice (``signoff run
 signoff/femc_bank.toml -j 4 --record``, 54 minutes, on the build above) ends
@@ -147,10 +147,15 @@ Its figures are setup +12.3 ps and hold +7.8 ps, mutants 27 of 30 and 18 of
 each rail, 97.9 mW, and 4 requests per cycle on every workload stream of the
 bench (3.42 on the random run).
 
+The whole run of the port unit (55 minutes, same build) also ends SIGNOFF
+PASS, with setup +35.1 ps, hold +3.8 ps, mutants 30 of 30 and 19 of 20
+(survivor 103, the pick pointer's update enable stuck at 1), coverage 100%
+of lines and branches, static drop 0.37%, and 20.3 mW.
+
 6 Not run
 =========
 
-No whole sign-off run of the port unit, the top or the replay-priority
-levels was made on these layouts in this record. The top's
+No whole sign-off run of the tops or the revised slice was made on these
+layouts in this record. The top's
 slack group, flat timing, the static drop checks, the replay-priority ECO on
 bank-route-10 and the revised top were not run.

@@ -57,16 +57,17 @@ Every level was laid out again from synthesis. The flow gained a rule that
 spaces long late nets at global routing, keeps every gaining round of routed
 repair, and takes surplus hold buffers out of paths that end near setup
 (run record, section 3). The layouts of this commit are not signed off:
-of the whole sign-off runs only the base slice's was made on them, which
-ends SIGNOFF PASS, and the top's clock balance check fails (see "Open").
+the whole sign-off runs of the base slice and the port unit end SIGNOFF
+PASS, the tops and the revised slice have no whole run yet, and the top's
+clock balance check fails (see "Open").
 
 ## Targets and results
 
 The figures below are those of the mended RTL and its layouts (runs
 bank-route-10, port-route-8 and top-route-11), from the sign-off command's
-whole run of the base slice (`signoff run signoff/femc_bank.toml -j 4
---record`, 54 minutes), its slack and electrical groups on the port unit,
-the flow's final reports and the own checks named, on one build of commit
+whole runs of the base slice and the port unit (`signoff run
+signoff/LEVEL.toml -j 4 --record`, 54 and 55 minutes), the flow's final
+reports and the own checks named, on one build of commit
 d7389ad. A target marked "not run" has no figure on these layouts;
 its release 1.0 figure is in the run record "Release 1.0: sign-off of both
 revisions". Register-file timing rests on a typical-only view, so timing
@@ -74,26 +75,26 @@ figures near register files are estimates.
 
 | Target | Specification | Mended RTL, base revision | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | slice +12.3 ps (whole run), port unit +35.1 ps (slack group); top +15.9 ps (flow), its slack group not run on top-route-11 | sign-off; flow final reports |
-| Hold at SS, TT and FF | met | slice +7.8 ps (whole run), port unit +3.8 ps (slack group); top +9.5 ps at FF (flow) | sign-off; flow final reports |
+| Core clock, setup at SS | 833 ps | slice +12.3 ps, port unit +35.1 ps (whole runs); top +15.9 ps (flow), its slack group not run on top-route-11 | sign-off; flow final reports |
+| Hold at SS, TT and FF | met | slice +7.8 ps, port unit +3.8 ps (whole runs); top +9.5 ps at FF (flow) | sign-off; flow final reports |
 | Flat timing (all levels at once) | met | not run | `make flat-timing` |
-| Slew, capacitance, port buffers | met | met at the slice (whole run) and the port unit (electrical group); top not run; a buffer within 10 um of each port at every level | sign-off; `make check-routed` |
-| Router DRC markers, sign-off DRC and LVS | 0, pass | 0 router markers at every level; sign-off DRC and LVS pass at the slice, not run at the port unit and the top | flow logs; sign-off |
-| Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's six streams (lockstep, LOAD/STORE at random, all opcodes at random, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget), both revisions; the sign-off bench gives 4 on all six for the base slice | four-state simulator, `workload`; sign-off bench |
+| Slew, capacitance, port buffers | met | met at the slice and the port unit (whole runs); top not run; a buffer within 10 um of each port at every level | sign-off; `make check-routed` |
+| Router DRC markers, sign-off DRC and LVS | 0, pass | 0 router markers at every level; sign-off DRC and LVS pass at the slice and the port unit, not run at the top | flow logs; sign-off |
+| Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's six streams (lockstep, LOAD/STORE at random, all opcodes at random, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget), both revisions; the sign-off bench gives 4 on all six for the base slice and the port unit | four-state simulator, `workload`; sign-off bench |
 | Random addresses | recorded | 3.453 (base), 2.430 (replay priority) in the four-state simulator; 3.42 (base) in the sign-off bench | `random` |
 | Wake-to-replay | at most 7 cycles from the flip to the pipeline | replay priority: raw 6 (sign-off goal on the ECO'd slice, and four-state simulator) | `make signoff-eco-goals`; `barrier_hotspot` |
 | ECO size | at most 300 cells added or moved per slice | replay ECO on bank-route-10: 57 added, 0 moved, 3 removed, 8 resized, 3 renamed (68 by the project's count); 60 by the sign-off goal's count | `make eco-count`; `make signoff-eco-goals` |
 | SLVT share | at most 35% of cells | 11.7% slice, 10.0% port unit, 10.9% top (routed) | final stages' SLVT reports |
 | Utilization | 60% in both partitions at RTL freeze | outline unchanged; routed 70.9% slice, 77.6% port unit (floorplan check 78%) | `make check-routed` |
 | Outline | square, fixed at RTL freeze | 393.12 um side, unchanged | floorplan |
-| Static IR drop | 3% per rail, 1.5% per level | slice 0.698% VDD, 0.704% VSS; port unit and top not run | sign-off `ir` group |
+| Static IR drop | 3% per rail, 1.5% per level | slice 0.698% VDD, 0.704% VSS; port unit 0.343% and 0.373%; top not run | sign-off `ir` group |
 | Clock balance across partitions | 30 ps | fails: `u_bank1` against `u_port` 35.8 ps at SS and 36.8 ps at FF; every other pair within 26.3 ps | `make check-clocks` |
 | Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | `make scan-shift-all` |
 | Equivalence | final netlist equal to RTL | own proof passes at every level | `make equiv-all` |
-| Coverage | 90% lines and branches | slice 99.82% and 99.56%; port unit and top not run | sign-off |
-| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20; port unit and top not run | sign-off |
-| Power (TT, workload run) | recorded | slice 97.9 mW; port unit and top not run | sign-off |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the base slice; the port unit, the top and the replay-priority levels not run | sign-off |
+| Coverage | 90% lines and branches | slice 99.82% and 99.56%, port unit 100% and 100%; top not run | sign-off |
+| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 19 of 20; top not run | sign-off |
+| Power (TT, workload run) | recorded | slice 97.9 mW, port unit 20.3 mW; top not run | sign-off |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the base slice and the port unit; the tops and the revised slice not run | sign-off |
 
 ## Sizes
 
@@ -110,10 +111,9 @@ about 325,000.
 
 ## Open
 
-- Sign-off: of the whole sign-off runs only the base slice's was made on
-  these layouts (SIGNOFF PASS). The port unit, the top and both
-  replay-priority levels have not been run whole, so neither revision is
-  signed off at every level.
+- Sign-off: the base slice and the port unit end SIGNOFF PASS on these
+  layouts. The tops and the revised slice have not been run whole, so
+  neither revision is signed off at every level.
 - Clock balance: `make check-clocks` fails on top-route-11 (`u_bank1`
   against `u_port`, 35.8 ps at SS against 30 ps). The top's clock trim sets
   each partition pin on estimated wires before routing, and after routing
