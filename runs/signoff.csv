@@ -42,28 +42,6 @@ femc_bank,setup_slack_ns,0.012319
 femc_bank,synth_cells,81846
 femc_bank,timed_endpoints,107376
 femc_bank,wire_length_um,890605
-femc_bank_replay,bench_barrier_requests_per_cycle,3.381
-femc_bank_replay,bench_fetch_add_parked_requests_per_cycle,4
-femc_bank_replay,bench_fetch_add_requests_per_cycle,4
-femc_bank_replay,bench_load_requests_per_cycle,4
-femc_bank_replay,bench_port_to_bank_requests_per_cycle,0.913
-femc_bank_replay,bench_random_requests_per_cycle,2.494
-femc_bank_replay,bench_requests_per_cycle,4
-femc_bank_replay,bench_wake_to_replay_raw_cycles,6
-femc_bank_replay,bench_wake_to_response_cycles,30
-femc_bank_replay,cell_area_um2,18033.4
-femc_bank_replay,core_area_um2,29225.3
-femc_bank_replay,die_area_um2,29225.3
-femc_bank_replay,eco_cells_added_moved,22
-femc_bank_replay,excepted_endpoints,16
-femc_bank_replay,exceptions,4
-femc_bank_replay,hold_slack_ns,0.008333
-femc_bank_replay,period_ns,0.833
-femc_bank_replay,power_mw,95.0192
-femc_bank_replay,setup_slack_ns,0.002779
-femc_bank_replay,synth_cells,82055
-femc_bank_replay,timed_endpoints,107378
-femc_bank_replay,wire_length_um,888627
 femc_port,bench_all_opcode_requests_per_cycle,4
 femc_port,bench_fetch_add_budget_requests_per_cycle,4
 femc_port,bench_fetch_add_parked_requests_per_cycle,4
@@ -109,3 +87,29 @@ femc_replay,setup_slack_ns,0.004245
 femc_replay,synth_cells,7740
 femc_replay,timed_endpoints,13780
 femc_replay,wire_length_um,115602
+femc_bank_replay,bench_all_opcode_requests_per_cycle,4
+femc_bank_replay,bench_barrier_requests_per_cycle,3.415
+femc_bank_replay,bench_fetch_add_budget_requests_per_cycle,4
+femc_bank_replay,bench_fetch_add_parked_requests_per_cycle,4
+femc_bank_replay,bench_fetch_add_requests_per_cycle,4
+femc_bank_replay,bench_load_requests_per_cycle,4
+femc_bank_replay,bench_load_store_requests_per_cycle,4
+femc_bank_replay,bench_lockstep_requests_per_cycle,4
+femc_bank_replay,bench_port_to_bank_requests_per_cycle,0.913
+femc_bank_replay,bench_random_requests_per_cycle,2.502
+femc_bank_replay,bench_requests_per_cycle,4
+femc_bank_replay,bench_wake_to_replay_raw_cycles,6
+femc_bank_replay,bench_wake_to_response_cycles,30
+femc_bank_replay,cell_area_um2,18063.4
+femc_bank_replay,core_area_um2,29225.3
+femc_bank_replay,die_area_um2,29225.3
+femc_bank_replay,eco_cells_added_moved,60
+femc_bank_replay,excepted_endpoints,16
+femc_bank_replay,exceptions,4
+femc_bank_replay,hold_slack_ns,0.00835
+femc_bank_replay,period_ns,0.833
+femc_bank_replay,power_mw,97.9302
+femc_bank_replay,setup_slack_ns,0.008931
+femc_bank_replay,synth_cells,81316
+femc_bank_replay,timed_endpoints,107382
+femc_bank_replay,wire_length_um,892091

@@ -94,7 +94,7 @@ figures near register files are estimates.
 | Coverage | 90% lines and branches | slice 99.82% and 99.56%, port unit 100% and 100%; top not run | sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 19 of 20; top not run | sign-off |
 | Power (TT, workload run) | recorded | slice 97.9 mW, port unit 20.3 mW; top not run | sign-off |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the base slice and the port unit; the tops and the revised slice not run | sign-off |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the base slice, the port unit and the revised slice (femc_bank_replay: setup +8.9 ps, hold +8.4 ps, mutants 27 of 30 and 18 of 20, raw wake-to-replay 6, 60 cells); the tops not run | sign-off |
 
 ## Sizes
 
@@ -111,8 +111,8 @@ about 325,000.
 
 ## Open
 
-- Sign-off: the base slice and the port unit end SIGNOFF PASS on these
-  layouts. The tops and the revised slice have not been run whole, so
+- Sign-off: the base slice, the port unit and the revised slice end
+  SIGNOFF PASS on these layouts. The two tops have not been run whole, so
   neither revision is signed off at every level.
 - Clock balance: `make check-clocks` fails on top-route-11 (`u_bank1`
   against `u_port`, 35.8 ps at SS against 30 ps). The top's clock trim sets
