@@ -40,6 +40,9 @@ femc_BLOCK_LEFS      = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/view
 femc_BLOCK_LIBS_SS   = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/views/$(block)_SS.lib)
 femc_BLOCK_LIBS_ALL  = $(foreach block,$(PARTITIONS),$(foreach corner,SS TT FF,$(BUILD_ROOT)/$(block)/views/$(block)_$(corner).lib))
 femc_BLOCK_GDS       = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/final/final.gds)
+# The top's clock trim reads each partition's mean insertion from its own
+# clock report (flow/clock_trim.tcl).
+femc_CLOCK_REPORTS   = $(foreach block,$(PARTITIONS),$(foreach corner,SS FF,$(BUILD_ROOT)/$(block)/final/reports/clock_$(corner).rpt))
 
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
             THREADS=$(FLOW_THREADS) SDC_FILE=constraints/$(1).sdc GRID=$($(1)_GRID) \
@@ -113,8 +116,8 @@ $(BUILD_ROOT)/$(1)/place/place.png: $(BUILD_ROOT)/$(1)/place/place.odb flow/imag
 	    IMAGE_PNG=$$@ $$(IMAGE) flow/image.tcl > $(BUILD_ROOT)/$(1)/place/image.log 2>&1
 
 # Clock trees and repair at both corners
-$(BUILD_ROOT)/$(1)/cts/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/place/place.odb
-	$$(call update_stamp,$(BUILD_ROOT)/$(1)/place/inputs.md5 flow/cts.tcl flow/clock_trim.tcl flow/libraries.tcl constraints/$(1).sdc,)
+$(BUILD_ROOT)/$(1)/cts/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/place/place.odb $$($(1)_CLOCK_REPORTS)
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/place/inputs.md5 flow/cts.tcl flow/clock_trim.tcl flow/libraries.tcl constraints/$(1).sdc $$($(1)_CLOCK_REPORTS),)
 
 $(BUILD_ROOT)/$(1)/cts/cts.odb: $(BUILD_ROOT)/$(1)/cts/inputs.md5
 	$$(call stage_env,$(1)) $$(PNR) flow/cts.tcl > $(BUILD_ROOT)/$(1)/cts/cts.log 2>&1 \
@@ -160,6 +163,15 @@ $(BUILD_ROOT)/$(1)/final/final.odb: $(BUILD_ROOT)/$(1)/final/inputs.md5
 	cat $(BUILD_ROOT)/$(1)/final/reports/summary.rpt $(BUILD_ROOT)/$(1)/final/reports/summary_FF.rpt
 	$$(PYTHON) scripts/vt_share.py $(BUILD_ROOT)/$(1)/final/final.def > $(BUILD_ROOT)/$(1)/final/vt_share.rpt; status=$$$$?; \
 	    cat $(BUILD_ROOT)/$(1)/final/vt_share.rpt; exit $$$$status
+
+# Clock insertion report of the routed level. Its judgments are made by
+# check-clocks; the top's trim reads a partition's insertion table from it.
+# A run that writes no report fails.
+$(BUILD_ROOT)/$(1)/final/reports/clock_%.rpt: $(BUILD_ROOT)/$(1)/final/final.odb flow/clock_report.tcl
+	rm -f $$@
+	-$$(call stage_env,$(1)) CORNER=$$* REPORT_STAGE=final PARTITION_STAGE=final $$(PNR) flow/clock_report.tcl \
+	    > $(BUILD_ROOT)/$(1)/final/clock_$$*.log 2>&1
+	@test -s $$@ || { tail -20 $(BUILD_ROOT)/$(1)/final/clock_$$*.log; echo "no clock report $$@"; exit 1; }
 
 # The final stage writes the DEF, GDS and netlist beside its database.
 $(BUILD_ROOT)/$(1)/final/final.gds $(BUILD_ROOT)/$(1)/final/final.def: $(BUILD_ROOT)/$(1)/final/final.odb ;
