@@ -42,7 +42,7 @@ proc mid_arrival {pin corner} {
 
 # Mean insertion of a partition's registers from its own clock report
 proc own_insertion {build_dir master corner} {
-    set path $build_dir/final/reports/clock_$corner.rpt
+    set path $build_dir/final/insertion_$corner.rpt
     if {![file exists $path]} {
         error "cts: $path missing"
     }

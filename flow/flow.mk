@@ -42,7 +42,7 @@ femc_BLOCK_LIBS_ALL  = $(foreach block,$(PARTITIONS),$(foreach corner,SS TT FF,$
 femc_BLOCK_GDS       = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/final/final.gds)
 # The top's clock trim reads each partition's mean insertion from its own
 # clock report (flow/clock_trim.tcl).
-femc_CLOCK_REPORTS   = $(foreach block,$(PARTITIONS),$(foreach corner,SS FF,$(BUILD_ROOT)/$(block)/final/reports/clock_$(corner).rpt))
+femc_CLOCK_REPORTS   = $(foreach block,$(PARTITIONS),$(foreach corner,SS FF,$(BUILD_ROOT)/$(block)/final/insertion_$(corner).rpt))
 
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
             THREADS=$(FLOW_THREADS) SDC_FILE=constraints/$(1).sdc GRID=$($(1)_GRID) \
@@ -164,14 +164,16 @@ $(BUILD_ROOT)/$(1)/final/final.odb: $(BUILD_ROOT)/$(1)/final/inputs.md5
 	$$(PYTHON) scripts/vt_share.py $(BUILD_ROOT)/$(1)/final/final.def > $(BUILD_ROOT)/$(1)/final/vt_share.rpt; status=$$$$?; \
 	    cat $(BUILD_ROOT)/$(1)/final/vt_share.rpt; exit $$$$status
 
-# Clock insertion report of the routed level. Its judgments are made by
-# check-clocks; the top's trim reads a partition's insertion table from it.
-# A run that writes no report fails.
-$(BUILD_ROOT)/$(1)/final/reports/clock_%.rpt: $(BUILD_ROOT)/$(1)/final/final.odb flow/clock_report.tcl
-	rm -f $$@
+# Clock insertion of the routed level, which the top's trim reads. The
+# report's judgments are made by check-clocks, which writes the report again
+# while other steps may read this copy. A run that writes no report fails.
+$(BUILD_ROOT)/$(1)/final/insertion_%.rpt: $(BUILD_ROOT)/$(1)/final/final.odb flow/clock_report.tcl
+	rm -f $$@ $(BUILD_ROOT)/$(1)/final/reports/clock_$$*.rpt
 	-$$(call stage_env,$(1)) CORNER=$$* REPORT_STAGE=final PARTITION_STAGE=final $$(PNR) flow/clock_report.tcl \
 	    > $(BUILD_ROOT)/$(1)/final/clock_$$*.log 2>&1
-	@test -s $$@ || { tail -20 $(BUILD_ROOT)/$(1)/final/clock_$$*.log; echo "no clock report $$@"; exit 1; }
+	@test -s $(BUILD_ROOT)/$(1)/final/reports/clock_$$*.rpt \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/final/clock_$$*.log; echo "no clock report for $$@"; exit 1; }
+	cp $(BUILD_ROOT)/$(1)/final/reports/clock_$$*.rpt $$@
 
 # The final stage writes the DEF, GDS and netlist beside its database.
 $(BUILD_ROOT)/$(1)/final/final.gds $(BUILD_ROOT)/$(1)/final/final.def: $(BUILD_ROOT)/$(1)/final/final.odb ;
