@@ -450,7 +450,7 @@ Where                    Base                        Replay priority
 =======================  ==========================  ===============================
 wake-to-replay latency   2 cycles without competing  6 cycles with new input in
                          input, unbounded with it    every cycle (specification,
-                         (413 in the random run)     section 10.5), against 7
+                         (486 in the random run)     section 10.5), against 7
 hand-off folder          ``build/handoff/base``      ``build/handoff/replay``
 manifest title           base revision               replay-priority revision
 slice netlist            no loss count               the loss count's three flops

@@ -798,8 +798,12 @@ RTL, the write slot gave 9 cycles, the response order and the replay path
 held by fill returns stopped. These cases decided the items of section 9.1.
 
 The worst raw counts of the testbench runs are listed below for the base
-revision, the first patch and the present patch (four-state simulator,
-seed 1, run record of the raw wake-to-replay check, section 3).
+revision, the first patch and the present patch, each from the four-state
+simulator with seed 1. The base and present patch columns were counted on
+the mended RTL and testbench of commit 07bc2cf (verification chapter,
+section 11.4). The first patch column was counted before release 1.0, on
+the RTL and testbench of that time with the first patch applied (run record
+of the raw wake-to-replay check, section 3), and was not counted again.
 
 ===================  ====  ===========  =============================
 Run                  Base  First patch  Present patch
@@ -809,8 +813,8 @@ Run                  Base  First patch  Present patch
 ``hazards``          58    33           6
 ``nack``             228   228          6
 ``replay``           102   18           6
-``random``           413   28           6
-``barrier_hotspot``  325   28           6
+``random``           486   28           6
+``barrier_hotspot``  312   28           6
 ``replay_hold``      165   131          131, and 6 within the budgets
 ===================  ====  ===========  =============================
 
@@ -1050,7 +1054,7 @@ cycles only while no new input or fill return competes at the entry mux.
 Its entry mux lets both win over a waiting replay, which is the behaviour the
 requirements give that revision, and each cycle so lost adds one. The latency
 monitor reports two figures. The bounded figure leaves out the cycles lost at
-the entry mux and is 2. The raw figure counts every cycle and reached 413 in
+the entry mux and is 2. The raw figure counts every cycle and reached 486 in
 the four-state random run, where input arrives in most cycles. The
 replay-priority revision is judged on the raw count, whose bound section 9.3
 derives.
@@ -1210,9 +1214,12 @@ in the present runs, so they are kept in the base revision.
        lock replays once for each release and is held again, taking a
        waiter-file read and, for three cycles, a tracker entry, DRAM credits
        and a response slot.
-     - No re-wake in any run (four-state runs, seed 1). The runs do not
-       replay a head onto a locked word while another lock is released, so
-       the cost is not measured.
+     - No re-wake in any run of the base revision (four-state runs,
+       seed 1). Its runs do not replay a head onto a locked word while
+       another lock is released, so the cost is not measured. In the
+       replay-priority revision the core reset run has 32 re-wakes of one
+       or three entry-mux cycles each (verification chapter, section
+       11.4).
    * - The claim of a LOCK list waits while the list's head is in replay,
        and in the base revision that replay can lose the entry mux to new
        input for as long as input comes, which holds the fetch-and-add unit
@@ -1238,9 +1245,9 @@ measured on the revision's RTL (verification chapter, sections 11.4 and
    * - New input waits at the input buffer's head in every cycle of a forced
        replay, and a parked request takes its second entry-mux cycle while
        the stream of new input lasts rather than after it.
-     - The random run falls from 3.451 to 2.421 requests per cycle
+     - The random run falls from 3.453 to 2.430 requests per cycle
        (four-state, seed 1), and its entry muxes take 3.776 passes per
-       cycle against 3.996. The requirements record that rate without a
+       cycle against 3.998. The requirements record that rate without a
        goal, and the revision's floor is 2.0 (section 10.1).
    * - A sum waits while forced replays write in S4, with its lock and
        read-tracker entry held.

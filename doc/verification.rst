@@ -542,12 +542,13 @@ The monitor reads signals inside the slices, so the sign-off command does
 not compile it (section 1.1). It is compiled after ``tb/femc_tb.sv`` in the
 same Verilator or four-state build of the simulation targets of section 5.
 The worst figures of each run are listed below. They come from the
-four-state simulator (``make sim-4state``, seed 1) on the revision with the
-80-entry tracker. The two-state build of the simulation targets compiled the
-bench's test sequence, one coroutine of 54 MB of C++, for over 90 minutes on
-a loaded machine and was stopped, so ``make sim`` was not run at this
-revision. The sign-off command's own two-state build of the same bench runs
-every run, without the monitor (section 1.1).
+four-state simulator (``make sim-4state``, seed 1) on the base revision of
+the mended RTL and testbench of commit 07bc2cf. The two-state build of the
+simulation targets compiled the bench's test sequence, one coroutine of
+54 MB of C++, for over 90 minutes on a loaded machine and was stopped, so
+``make sim`` was not run at this revision. The sign-off command's own
+two-state build of the same bench runs every run, without the monitor
+(section 1.1).
 
 ====================  ======  ================  ===========  =========  ================  ===========  ========
 Run                   Wakes   Wake, bounded     Wake, raw    Requests   Decision,         Decision,    Lost to
@@ -555,17 +556,17 @@ Run                   Wakes   Wake, bounded     Wake, raw    Requests   Decision
 ====================  ======  ================  ===========  =========  ================  ===========  ========
 ``opcodes``           0       none              none         328        3                 3            0
 ``sync``              310     2                 165          1209       3                 11           8
-``fetch_add``         404     2                 192          2164       3                 3            0
+``fetch_add``         404     2                 192          7764       3                 12           3
 ``hazards``           177     2                 58           1724       3                 33           30
 ``nack``              1342    2                 228          4214       3                 67           64
 ``ecc``               0       none              none         661        3                 3            0
-``credits``           0       none              none         7744       3                 295          1
-``core_reset``        0       none              none         1672       3                 7            1
-``fabric_reset``      0       none              none         1604       3                 3            0
+``credits``           0       none              none         7760       3                 295          1
+``core_reset``        0       none              none         2748       3                 7            1
+``fabric_reset``      0       none              none         1617       3                 3            0
 ``replay``            36      2                 102          488        3                 3            0
-``workload``          0       none              none         10416      3                 3            0
-``random``            448     2                 413          12369      3                 34           12
-``barrier_hotspot``   868     2                 325          5124       3                 13           7
+``workload``          0       none              none         44032      3                 8            3
+``random``            436     2                 486          12404      3                 29           16
+``barrier_hotspot``   868     2                 312          5124       3                 10           6
 ``replay_hold``       24      2                 165          1396       3                 128          3
 ====================  ======  ================  ===========  =========  ================  ===========  ========
 
@@ -573,7 +574,7 @@ Both limits hold with a margin on the bounded counts, 2 of 7 and 3 of 5. The
 requirement counts wake to replay raw, and the base revision meets 7 cycles
 only while no new input or fill return competes at the entry mux, since its
 entry mux lets new input win (specification, section 10.5). A woken waiter
-waited up to 413 cycles at the entry mux in the random run (490 in the
+waited up to 486 cycles at the entry mux in the random run (490 in the
 two-state run of the 64-entry revision), and a burst of fill returns held a
 new request at the head of the input buffer for 64 cycles in the nack run,
 since a fill return always wins the entry mux. The replay-priority revision
@@ -840,14 +841,15 @@ A head that a lock holds back is woken by every release of any lock,
 because the release carries no search of its word, and a claim waits while
 the head of its list is in replay. The write slot is held only after a sum
 has waited seven cycles for a cycle without an S4 write. The figures of every
-run, from the four-state simulator (seed 1) on the mended RTL, were 0 except
-the write slot's: the workload run held it for 39 cycles, in 28 of which it
-delayed new input, without lowering any stream's rate, and the random run
-never held it. No run produced a lock re-wake or a claim wait, so
-those two costs are not measured by the present runs, which do not replay a
-head onto a locked word while another lock is released. None of the three
-moves a requirement's figure in these runs (workload 4.000 requests per
-cycle on every stream, random 3.453 in the four-state run).
+run of the base revision, from the four-state simulator (seed 1) on the
+mended RTL, were 0 except the write slot's: the workload run held it for 39
+cycles, in 28 of which it delayed new input, without lowering any stream's
+rate, and the random run never held it. No run of the base revision
+produced a lock re-wake or a claim wait, so those two costs are not measured
+by its runs, which do not replay a head onto a locked word while another
+lock is released. None of the three moves a requirement's figure in these
+runs (workload 4.000 requests per cycle on every stream, random 3.453 in
+the four-state run).
 
 7 Not covered
 =============
@@ -1582,22 +1584,23 @@ bad input             ``make eco-limit-fault``
 ====================  ========================================================================
 
 ``SIM_4STATE_TESTS`` held the twelve runs of section 2 and the two runs
-above. The fourteen runs took 12 to 13 s of wall time for each revision.
-The counts of wakes above 7 cycles come from the same runs repeated with
-``+latency_trace``, which changes no check.
+above. The fourteen runs took 15 to 16 s of wall time for each revision,
+with the two revisions run side by side. The target passes no further
+plusargs, so the counts of wakes above 7 cycles come from the simulator
+command of the same runs repeated with ``+latency_trace`` added, which
+changes no check.
 
 11.4 Results
 ------------
 
-On the mended RTL both revisions pass every run in the four-state simulator
-(seed 1). The figures below were counted on the RTL of release 1.0 with the
-testbench of that release, and have not been counted again since: every
-response of both revisions matched the scoreboard, the transcripts of
-``barrier_hotspot``, ``replay_hold`` and ``random`` passed the model's check
-(section 4) in both revisions, and so did ``xcheck``. The wakes of each run
-are listed below.
-``opcodes``, ``ecc``, ``credits``, ``fabric_reset`` and ``workload`` have no
-wake in either revision.
+Both revisions pass every run in the four-state simulator with seed 1, on
+the mended RTL and testbench of commit 07bc2cf, and every figure of this
+section was counted there. Every response of both revisions matched the
+scoreboard, the transcripts of ``barrier_hotspot``, ``replay_hold`` and
+``random`` passed the model's check (section 4) in both revisions, and so
+did ``xcheck``. The wakes of each run are listed below. ``opcodes``,
+``ecc``, ``credits``, ``fabric_reset`` and ``workload`` have no wake in
+either revision.
 
 ===================  =====  =======  ====  =====  =======  ====  =======  ======  =======
 Run                  Base                  Replay priority
@@ -1609,11 +1612,11 @@ Run                  Base                  Replay priority
 ``sync``             310    2        165   310    2        6     6        0       0
 ``fetch_add``        404    2        192   404    2        6     6        0       0
 ``hazards``          177    2        58    173    2        6     6        0       0
-``nack``             1342   2        228   1342   2        6     6        0       0
+``nack``             1342   2        228   1669   2        6     6        0       0
 ``core_reset``       0      none     none  8      1        4     4        0       0
 ``replay``           36     2        102   36     2        6     6        0       0
-``random``           448    2        413   11     2        6     6        0       0
-``barrier_hotspot``  868    2        325   468    2        6     6        0       0
+``random``           436    2        486   9      2        6     6        0       0
+``barrier_hotspot``  868    2        312   486    2        6     6        0       0
 ``replay_hold``      24     2        165   24     2        131   6        7       0
 ===================  =====  =======  ====  =====  =======  ====  =======  ======  =======
 
@@ -1655,9 +1658,9 @@ Figure                                    Base    Replay priority  Floor
 ``fetch_add_requests_per_cycle``          4.000   4.000            4.0
 ``fetch_add_parked_requests_per_cycle``   4.000   4.000            3.2
 ``port_to_bank_requests_per_cycle``       0.954   0.913            0.9
-``random_requests_per_cycle``             3.451   2.421            2.8 and 2.0
-``random_pipeline_entries_per_cycle``     3.996   3.776            none
-``barrier_requests_per_cycle``            3.800   3.381            none
+``random_requests_per_cycle``             3.453   2.430            2.8 and 2.0
+``random_pipeline_entries_per_cycle``     3.998   3.776            none
+``barrier_requests_per_cycle``            3.894   3.415            none
 ========================================  ======  ===============  ==============
 
 The tag-cache decision keeps its bounded count of 3 in every run of both
@@ -1665,44 +1668,52 @@ revisions. Its raw count reaches 131 cycles in ``nack`` and 129 in
 ``replay_hold`` in the replay-priority revision, and 295 in ``credits`` in
 both, where resources are withheld on purpose.
 
+The cost monitor (section 6.4) counts lock re-wakes in one run of the
+replay-priority revision. In the traffic ahead of each of the first two
+core resets of ``core_reset``, every slice replays the heads of wait-table
+entries 0 to 3 once more after the release of another word's lock. This
+gives 32 re-wakes and 64 cycles at the entry mux, each after a release. No
+run of either revision has a claim wait.
+
 11.5 Random run rate and floor
 ------------------------------
 
 The base revision's floor of 2.8 requests per cycle fails on the
-replay-priority revision, whose random run reaches 2.421. In the base
+replay-priority revision, whose random run reaches 2.430. In the base
 revision the waiters of the run's fill misses lose the entry mux to new
 input until the stream ends, the wait table fills, and the NACKed requests
-are retried after the stream (12,369 requests in all). In the
+are retried after the stream (12,404 requests in all). In the
 replay-priority revision they are replayed during the stream and none is
 NACKed (8,104 requests), so replays and the fills that they start take
 entry-mux cycles from new input while the rate is measured. The entry-mux
 passes of the four slices in the measured window are listed below for
-three seeds.
+three seeds, counted on the same RTL and testbench as section 11.4.
 
 ====  ========  =====  =======  =====  =====  ========  =====  =======  =====  =====
 Seed  Base                                    Replay priority
 ----  --------------------------------------  --------------------------------------
 \     Requests  New    Replays  Fill   All    Requests  New    Replays  Fill   All
 ====  ========  =====  =======  =====  =====  ========  =====  =======  =====  =====
-1     3.451     3.454  0.226    0.315  3.996  2.421     2.421  0.678    0.677  3.776
-2     3.472     3.475  0.216    0.307  3.998  2.513     2.514  0.671    0.669  3.854
-3     3.458     3.459  0.227    0.313  3.999  2.539     2.540  0.678    0.674  3.892
+1     3.453     3.456  0.228    0.314  3.998  2.430     2.429  0.675    0.673  3.776
+2     3.448     3.449  0.235    0.316  4.000  2.422     2.424  0.680    0.671  3.776
+3     3.445     3.449  0.230    0.320  3.999  2.419     2.420  0.685    0.680  3.784
 ====  ========  =====  =======  =====  =====  ========  =====  =======  =====  =====
 
-A rate that the requirements only ask to be recorded gets a floor 18%
-under the lowest rate measured on the revision, rounded to a tenth. The base floor of 2.8
-follows this rule from the sign-off bench's 3.414. For the replay-priority
-revision the lowest rate is 2.421, 82% of it is 1.985, and its floor is
-2.0. The revision's floor is lower because a rate counts new requests
-only, and about a third of the entry-mux passes in the window are replays
-and fill returns that the base revision leaves for after the stream.
+A rate that the requirements only ask to be recorded gets a floor 18% under
+the lowest rate measured on the revision, rounded to a tenth. The base
+floor of 2.8 follows this rule from the sign-off bench's 3.414. For the
+replay-priority revision the lowest rate is 2.419 (seed 3), 82% of it is
+1.984, and its floor is 2.0. The revision's floor is lower because a rate
+counts new requests only, and about a third of the entry-mux passes in the
+window are replays and fill returns that the base revision leaves for after
+the stream.
 
 The entry muxes are also busy in fewer cycles, 3.776 passes per cycle
-against 3.996, which is a cost of the revision. In cycles 400 to 2500 of
-seed 1 the entry muxes of banks 0, 1 and 3 had nothing to take in 167, 164
-and 121 cycles, with their input buffers empty, while bank 2's took a
-source in every cycle but eight. Requests for a slice that replays wait in
-the port unit and hold its buffers and the routers' credits, which points
+against 3.998, which is a cost of the revision. In cycles 400 to 2500 of
+seed 1 the entry muxes of banks 0, 1 and 3 had nothing to take in 166, 151
+and 135 cycles, with their input buffers empty, while bank 2's took a
+source in every cycle. Requests for a slice that replays wait in the port
+unit and hold its buffers and the routers' credits, which points
 to the other slices' input running dry. This was measured with a probe run
 from the build folder and not kept, and the cause was not traced further.
 
@@ -1732,7 +1743,7 @@ cycle early. The replay-priority revision fails the run when the pin count
 exceeds 7.
 
 The run was repeated in the four-state simulator with the sign-off bench's
-files, without the monitors. It printed a raw figure of 324 cycles on the
+files, without the monitors. It printed a raw figure of 306 cycles on the
 base revision and 6 on the replay-priority revision, and on the copy with
 a loss limit of 12 it failed with 14. The pin count covers the 320 wakes of
 the ports' own words, not those of the shared fifth words, which only the
@@ -1764,7 +1775,7 @@ plusargs below.
 The sign-off command accepts twelve runs, and the base description holds
 twelve, so one must give way to ``barrier_hotspot``. ``replay_hold`` adds
 nothing there, because without the monitor it checks responses only.
-``barrier_hotspot`` takes 3,257 cycles, against more than 100,000 cycles
+``barrier_hotspot`` takes 3,231 cycles, against more than 100,000 cycles
 for the twelve runs of the base description, of which ``fabric_reset``
 takes 5,683.
 
@@ -1782,9 +1793,9 @@ none in both. The trial configuration was not kept.
 ``REPLAY_LOSS_LIMIT`` to 12 and runs ``barrier_hotspot``. The target
 passes only when the run ends with the monitor's failure and with the
 failure at the DRAM pins, so a run that does not compile or stops early
-fails it. It passes. The run counted 236 of 492 wakes above 7 cycles
+fails it. It passes. The run counted 238 of 526 wakes above 7 cycles
 within the budgets, with a raw worst of 14 cycles at the monitor and at the
-pins, against none of 468 and 6 at the limit of 4. The log holds the lines
+pins, against none of 486 and 6 at the limit of 4. The log holds the lines
 below.
 
 .. code-block:: text
@@ -1793,7 +1804,7 @@ below.
    FIGURE wake_to_replay_pin_cycles 14
    BENCH FAIL barrier_hotspot: 1 errors, first: raw wake-to-replay count of 14 cycles at the DRAM pins (limit 7)
    FIGURE wake_to_replay_raw_cycles 14
-   BENCH FAIL latency: 236 bounds exceeded
+   BENCH FAIL latency: 238 bounds exceeded
 
 11.8 Wait-table cases for the mutation check
 --------------------------------------------

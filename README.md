@@ -135,8 +135,7 @@ about 325,000.
   (listed miss), with `make check-ir-flat` standing in.
 - Documents: specification section 9.4 and the run record "Replay-priority
   ECO on the routed slice" describe the ECO as it was applied at release
-  1.0, and the verification chapter's wake counts (section 11.4) come from
-  the release's RTL.
+  1.0.
 - Testbench finding: a fabric reset whose pin falls in the address phase of
   a CTRL write makes the AHB master model drop the data phase, and the core
   then applies a CTRL write of 0; whether the design or the model is at fault
