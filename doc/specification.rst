@@ -577,18 +577,18 @@ proof of equivalence to the patched RTL, and a sign-off run with a frozen
 table. Macros, the clock tree, the port unit and the top stay frozen. Both
 revisions are delivered, and the base revision ships without the rule.
 
-On the routed slice the script maps the patch onto 27 spare gates and 3
-spare flops of the cluster. The flops take the counter's register names and
-the SLVT flop of the same footprint, on the clock leaf and scan stage that
-they had. The script adds 16 cells, 5 gates for terms far from the cluster
-or too late for a spare gate and 11 buffers of timing repair. It removes the
-inverter of the input buffer's empty detect and three tie cells, and three
-spare gates move by less than 0.3 um. The change counts 31 cells against the
-limit of 300. The slice keeps 4.8 ps of setup slack at the slow corner
-(7.0 ps in the base revision) and 8.4 ps of hold slack at the fast corner,
-and the top's layout is unchanged. The router also rewired short pieces of
-two clock leaf nets inside the cluster, whose cells and sinks stay (run
-record of the replay-priority ECO, sections 2 to 4).
+On the routed slice of bank-route-10 the script maps the patch onto 12
+spare cells of the cluster, among them the counter's flops, which take the
+counter's register names and the SLVT flop of the same footprint on the
+clock leaf and scan stage that they had. It adds 57 cells, for terms far
+from the cluster or too late for a spare gate and for timing repair,
+removes three tie cells, resizes eight and renames three, and moves none.
+Five cells of late paths take the fast threshold voltage. The change counts
+68 cells against the limit of 300 by the project's count and 60 by the
+sign-off command's. The revised slice keeps 8.9 ps of setup slack at the
+slow corner (12.3 ps in the base revision) and 8.4 ps of hold slack at the
+fast corner in its whole sign-off run, and the top's layout is unchanged
+(run record of the replay-priority ECO, section 5).
 
 9.1 Rule
 --------

@@ -252,19 +252,24 @@ threshold voltage. Both proof steps are equivalent, the scan shift passes
 through 8 chains of 25,468 stages, and the frozen top's DEF equals the
 base top's. The sign-off run of the frozen table, bench and goals passed,
 with ``bench_wake_to_replay_raw_cycles`` at 6 (limit 7) and
-``eco_cells_added_moved`` at 60 (limit 300). The clock balance check fails
-at the top on ``u_bank1`` against ``u_port`` (35.8 ps at SS, 36.8 ps at
-FF, limit 30 ps), as on the base layout.
+``eco_cells_added_moved`` at 60 (limit 300). The revision's whole sign-off
+run of the slice (``signoff run signoff/femc_bank_replay.toml -j 4
+--record``, 61 minutes) ends SIGNOFF PASS with setup +8.9 ps at SS, hold
++8.4 ps, mutants 27 of 30 and 18 of 20, and coverage 99.47% and 99.12%.
+The clock balance check of the revised top failed as the base top's did
+on top-route-11 (``u_bank1`` against ``u_port``, 36.8 ps at FF against
+30 ps), and passes on top-route-12 (run record "Top clock trim on the
+clock check's measure, top-route-12").
 
 6 Not done
 ==========
 
-The mutants, coverage and gate-level runs were not made, and on the
-layouts before the final base the bench and goals were not run. The
+On the layouts before the final base the mutants, coverage, gate-level
+runs, bench and goals were not made, nor the revision's whole run. The
 figure's name follows the bench's line ``FIGURE
 wake_to_replay_raw_cycles``, which only ``barrier_hotspot`` prints in the
-sign-off bench. The revision's whole sign-off run was not made. The
-extraction rules hold one process corner, so one SPEF serves every corner.
+sign-off bench. The extraction rules hold one process corner, so one SPEF
+serves every corner.
 The router moved five nets outside the touched set, two of them clock
 leaves, and only the clock balance check looked at them. The split of
 fill_take's readers rests on estimated wires, and the ``except`` list names
