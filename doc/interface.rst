@@ -925,7 +925,14 @@ does is listed below.
 
 The bridge returns to idle on both sides without a spurious transfer. A CTRL
 write in flight when a fabric reset starts either takes effect on the core
-side or is lost, and which one is free.
+side or is lost, and which one is free. The one exception is a CTRL write
+whose address phase ends at the first rising fabric edge after
+``fabric_rst_n`` falls (or the second, when the synchronizer takes a cycle
+more), while the reset has not yet reached the block's flops. The
+block then takes ``ahb_hwdata`` at the next edge, and a master that
+abandons its data phase in reset leaves the core side a CTRL write of the
+value on the data lines (0 from a master that clears them). A chip that can
+start a fabric reset during a CTRL write writes CTRL again after it.
 
 11.2 Ports during reset
 -----------------------

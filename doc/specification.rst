@@ -1134,16 +1134,16 @@ femc        20,000    7,463 own    The slices face the router and the DRAM contr
 ==========  ========  ===========  ====================================================
 
 Routed with the clock trees and repair buffers (runs bank-route-10,
-port-route-8 and top-route-11), the design holds 486,486 cells, taps and
-fillers left out: 101,815 in each slice, 68,367 in the port unit and 11,459
+port-route-8 and top-route-12), the design holds 487,643 cells, taps and
+fillers left out: 101,815 in each slice, 68,367 in the port unit and 12,016
 of the top's own. The requirements' figure is about 325,000, and nearly nine tenths
 of the difference lies in the four slices.
 
 10.9 Pins
 ---------
 
-The signal pins of the routed levels (runs bank-route-9, port-route-7 and
-top-route-10) are counted by edge below. No level has a pin on its south
+The signal pins of the routed levels (runs bank-route-10, port-route-8 and
+top-route-12) are counted by edge below. No level has a pin on its south
 edge, and the supply pins are left out.
 
 ==========  =====  =====  =====
