@@ -61,3 +61,4 @@ release-top-replay,femc,final,13.0,0.0,8.5,0,0,135006,12558,make signoff-replay 
 bank-route-10,femc_bank,final,6.5,0.0,8.6,0,0,20010,101815,mended RTL (seven-cycle write-slot wait; queues store on every return) with long late nets spaced and hold buffers taken out of late paths; sign-off slack +12.3 ps setup and +7.8 ps hold (--only slack)
 port-route-8,femc_port,final,18.1,0.0,5.1,0,0,12643,68367,two read ports per response buffer and reset-cleared crossbar selections; routed utilization 77.6%; sign-off slack +35.1 ps setup and +3.8 ps hold (--only slack)
 top-route-11,femc,final,15.9,0.0,9.5,0,0,134938,11459,on bank-route-10 and port-route-8 with the bridge payload held through resets; clock balance check fails (u_bank1 against u_port 35.8 ps at SS)
+top-route-12,femc,final,17.6,0.0,10.0,0,0,134961,12016,on bank-route-10 and port-route-8 with the clock trim on the clock check's measure at SS and FF; clock balance check passes (worst slice to port unit 17.4 ps at FF); flat timing met (+11.8 ps SS setup; +5.0 ps FF hold)

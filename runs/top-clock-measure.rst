@@ -1,0 +1,107 @@
+.. ===========================================================================
+.. top-clock-measure.rst : top clock trim on the clock check's measure
+.. ===========================================================================
+
+=========================================================
+Top clock trim on the clock check's measure, top-route-12
+=========================================================
+
+Run top-route-12 is the top rebuilt from the clock tree stage onward on
+bank-route-10 and port-route-8, whose layouts and views it reads unchanged.
+It is compared with top-route-11 on the same partitions. Figures come from
+``make check-clocks``, ``make flat-timing`` and the top's final reports
+(SPEF read back), all on one build of the commit that brought the trim.
+
+1 Cause
+=======
+
+On top-route-11 the clock balance check failed: ``u_bank1`` lay 35.8 ps
+from ``u_port`` at SS and 36.8 ps at FF, against 30 ps. The trim had set
+every partition within 4.2 ps of its aim on estimated wires, and the
+wires were not the cause: read again with the extraction rules, the
+tree-stage database gave every partition pin within 4 ps of its routed
+arrival.
+
+The trim and the check measured a partition differently. The trim took the
+late arrival at the pin plus the view's clock tree path arc at the pin's
+slew, which is the latest register's insertion with the late derate. The
+check takes the arrival midway between early and late plus the mean
+insertion from the partition's own clock report. For the slice the two
+differ by 6 ps, for the port unit by 18 ps, so the port unit, trimmed onto
+its aim, was 22.5 ps after the top's mean in the check. The trim also aimed
+at SS alone, where the port unit's own tree, which scales differently from
+the top's, sat 6.6 ps later at FF than at SS against the top's mean.
+
+2 Fix
+=====
+
+- The trim now measures each partition as the check does, at SS and FF
+  together, and keeps the buffer count whose larger gap of the two corners
+  is least. It reads the partitions' own clock reports, which make now
+  writes for the top's tree stage.
+- The partition with most partitions on its pins (the port unit) is
+  trimmed first, and each slice's aim takes in the port unit's trimmed
+  arrival as well as the top's mean and the top registers on its pins.
+- A first run on that measure left ``u_bank0`` untrimmed, 16.6 ps before the
+  top's mean at SS after routing, and the DRAM returns into it, which run
+  from the die's pins straight to the slice's pins, had the top's least
+  setup slack (+7.4 ps). After repair and routing the top's mean came
+  later against the partition pins, by 6 to 8 ps at SS and 2 to 5 ps at
+  FF, in both top-route-11 and that run. The aim is now moved by 6.0 ps at
+  SS and 3.5 ps at FF.
+
+The trim's log of top-route-12 (gaps are arrival less aim)::
+
+    cts: u_port aim 726.2 ps at SS and 392.5 ps at FF; -2.0 and +13.1 ps against it before trim, 0 trim buffers (), then -2.0 and +13.1 ps
+    cts: u_bank0 aim 713.0 ps at SS and 394.2 ps at FF; -8.0 and -9.1 ps against it before trim, 1 trim buffers (BUFx6f_ASAP7_75t_SL), then +6.1 and -0.5 ps
+    cts: u_bank3 aim 721.2 ps at SS and 396.7 ps at FF; -17.6 and -16.2 ps against it before trim, 1 trim buffers (BUFx12_ASAP7_75t_L), then +2.6 and -3.9 ps
+
+3 Results
+=========
+
+Each partition's registers against the top's mean arrival are compared
+below, in ps, from ``make check-clocks``.
+
+=======================================  ============  ============  ============  ============
+Figure                                   SS route-11   SS route-12   FF route-11   FF route-12
+=======================================  ============  ============  ============  ============
+top registers, mean arrival              722.5         719.6         389.8         387.1
+``u_bank0`` against the mean             -2.9          -1.0          +4.0          +5.7
+``u_bank1`` against the mean             -13.3         -4.8          -7.7          -0.6
+``u_bank2`` against the mean             -3.9          -0.8          +2.3          +5.2
+``u_bank3`` against the mean             +3.1          +3.3          +3.7          +4.4
+``u_port`` against the mean              +22.5         +2.7          +29.1         +16.8
+worst, against the top registers         23.1          24.6          27.6          15.0
+worst, slice to port unit                35.8          7.5           36.8          17.4
+=======================================  ============  ============  ============  ============
+
+The top's timing is compared below, in ps. The flat figures come from
+``make flat-timing`` (every level's netlist and SPEF together).
+
+=======================================  ============  ============
+Figure                                   top-route-11  top-route-12
+=======================================  ============  ============
+setup at SS, final report                +15.9         +17.6
+hold at FF, final report                 +9.5          +10.0
+setup at SS, flat                        not run       +11.8
+hold at FF, flat                         not run       +5.0
+own cells                                11,459        12,016
+router markers                           0             0
+=======================================  ============  ============
+
+The flat figures' worst paths lie inside the slices at both corners, as
+when each slice is timed alone. The top's cells grew by 557, most of them
+hold buffers (891 in the route stage).
+
+4 Open
+======
+
+- The shift of the aim comes from two runs, and nothing checks that it
+  holds for another floorplan or tree. The check after routing decides.
+- The port unit stays 16.8 ps after the top's mean at FF. No trim can make
+  a pin earlier, and a longer reserve on the tree builder's arcs raised the
+  top's insertion (run record "Partition clock arrival at the top,
+  top-route-9", section 2).
+- ``make check-clocks`` and ``make eco-check-clocks`` pass on this build,
+  and so do the top's scan shift, its equivalence proof and the flow,
+  floorplan, routed and SLVT checks.
