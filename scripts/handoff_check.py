@@ -181,15 +181,21 @@ def check_gds(level, folder, size, signatures):
     if level not in [cell.name for cell in layout.each_cell()]:
         return
     top = layout.cell(level)
-    box = top.dbbox()
+
+    # Labels have no extent in the mask, and some of the kit's cells carry
+    # one outside their boundary (OA332x1's VSS text, 46 nm below it).
+    box = klayout.db.Box()
+    for index in layout.layer_indexes():
+        box += klayout.db.Region(top.begin_shapes_rec(index)).bbox()
+    box = box.to_dtype(layout.dbu)
     if size is None:
-        check(f"{level}.gds: extent within the abstract's outline", False, "no outline from the abstract")
+        check(f"{level}.gds: extent of its shapes within the abstract's outline", False, "no outline from the abstract")
     else:
         width, height = size
         inside = (box.left >= -EDGE_TOLERANCE_UM and box.bottom >= -EDGE_TOLERANCE_UM
                   and box.right <= width + EDGE_TOLERANCE_UM and box.top <= height + EDGE_TOLERANCE_UM)
         filled = box.width() >= 0.99 * width and box.height() >= 0.99 * height
-        check(f"{level}.gds: extent within the abstract's outline", inside and filled,
+        check(f"{level}.gds: extent of its shapes within the abstract's outline", inside and filled,
               f"({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) against {width:.3f} x {height:.3f} um")
     own_shapes, children = cell_signature(layout, top)
     check(f"{level}.gds: shapes and cells placed", sum(own_shapes.values()) > 0 and sum(children.values()) > 0,

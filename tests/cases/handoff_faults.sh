@@ -13,6 +13,8 @@
 #   femc_port.gds      the slice's layout: wrong top cell and extent, and the
 #                      top's port unit no longer matches it
 #   femc_func.sdc      one port renamed: object not found
+#   femc.gds           an M2 wire 0.2 um below the outline: extent (a label
+#                      further out, added with it, has no extent)
 #   manifest.rst       the SHA-256 of each changed file differs
 set -e
 good=$1
@@ -43,3 +45,17 @@ cp "$good/femc_bank/femc_bank.gds" "$out/femc_port/femc_port.gds"
 # Constraint on a port that does not exist
 rm "$out/femc/femc_func.sdc"
 sed '0,/{ahb_hsel}/s/{ahb_hsel}/{ahb_hsel_missing}/' "$good/femc/femc_func.sdc" > "$out/femc/femc_func.sdc"
+
+# Wire and label below the top's outline
+rm "$out/femc/femc.gds"
+"${KLAYOUT_PYTHON:-python3}" - "$good/femc/femc.gds" "$out/femc/femc.gds" <<'EOF'
+import sys
+import klayout.db
+
+layout = klayout.db.Layout()
+layout.read(sys.argv[1])
+top = layout.cell("femc")
+top.shapes(layout.layer(20, 0)).insert(klayout.db.DBox(10.0, -0.3, 12.0, -0.2))
+top.shapes(layout.layer(20, 2)).insert(klayout.db.DText("outside", 11.0, -1.0))
+layout.write(sys.argv[2])
+EOF
