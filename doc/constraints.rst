@@ -224,11 +224,18 @@ the top registers that they talk to after routing (top-route-8), and the
 place moved from build to build. The tree stage therefore reads copies of
 the views with these arcs 4% long, so that every partition's clock pin
 lands early, and then adds delay on each partition's own leaf net, one
-buffer at a time, until the partition's arrival at SS lies in the middle
-of the range spanned by the top's mean arrival and the top registers on
-the partition's pins. The last buffer takes the size and threshold voltage
-that come nearest. The trim runs ahead of timing repair, on wires estimated
-from the extraction rules, and is logged in ``build/femc/cts/cts.log``.
+buffer at a time. A partition's registers are placed by the arrival at its
+pin, midway between early and late, plus the mean insertion from its own
+clock report, as the clock check places them. The aim at each corner is
+the middle of the range spanned by the top's mean arrival, the top
+registers on the partition's pins and the partitions on its pins that are
+already trimmed, the port unit first. The top's registers are taken 6.0 ps
+later at SS and 3.5 ps later at FF than estimated, the shift that repair
+and routing brought in two runs. The buffer count whose larger gap of SS
+and FF is least is kept, and the last buffer takes the size and threshold
+voltage that do best. The trim runs ahead of timing repair, on wires
+estimated from the extraction rules, and is logged in
+``build/femc/cts/cts.log``.
 
 The comparisons are listed below. Each is made at SS and at FF by
 ``flow/clock_report.tcl``, on the routed database with its extracted

@@ -1081,45 +1081,48 @@ whose VDD M5 strap has no via to M6)       unconnected (PSM-0069), and the check
 8.6 Results
 -----------
 
-The tables of this section come from runs bank-route-8, port-route-6 and
-top-route-8 (``make check-clocks``, ``make check-routed``). Every clock
-balance item passes at SS and FF, the worst at 25.2 ps (SS, ``u_bank2``
-against the top's registers) and 22.3 ps (FF, ``u_port`` against the top's
-registers). The clock insertion at the registers is listed below in ps.
+The tables of this section come from runs bank-route-10, port-route-8 and
+top-route-12 (``make check-clocks``, ``make check-routed``). Every clock
+balance item passes at SS and FF. The worst gaps are 24.6 ps (SS,
+``u_bank0`` against the top's registers), 16.8 ps (FF, ``u_port`` against
+the top's mean arrival) and 17.4 ps between a slice and the port unit (FF,
+``u_bank1``). The clock insertion at the registers is listed below in ps.
 
 ==================  ==========  ===========  ==========  ===========
 Sinks               SS mean     SS spread    FF mean     FF spread
 ==================  ==========  ===========  ==========  ===========
-femc_bank           450.8       51.7         239.6       29.9
-femc_bank files     469.1       6.0          247.6       5.4
-femc_port           547.3       38.0         306.8       28.3
-femc, core_clk      774.0       33.7         419.5       17.1
-femc, fabric_clk    221.8       8.5          115.4       6.2
+femc_bank           402.8       48.0         212.9       37.0
+femc_bank files     401.6       17.9         214.0       16.7
+femc_port           522.0       58.4         291.0       32.9
+femc, core_clk      719.6       43.0         387.1       22.8
+femc, fabric_clk    164.0       5.9          86.2        4.8
 ==================  ==========  ===========  ==========  ===========
 
 The arrival of each partition's registers at the top (the top's arrival at
-the clock pin plus the partition's own mean insertion) is compared below
-with the mean of the top registers that share a net with it, at SS.
+the clock pin, midway between early and late, plus the partition's own mean
+insertion) is compared below with the mean of the top registers that share
+a net with it, at SS.
 
 ==========  ===========  ===========  ==================  ==========
 Instance    At pin       Arrival      Top registers mean  Worst gap
 ==========  ===========  ===========  ==================  ==========
-u_bank0     322.0        772.8        754.1               23.7
-u_bank1     323.3        774.1        761.9               23.9
-u_bank2     323.5        774.3        752.4               25.2
-u_bank3     334.4        785.2        768.4               17.5
-u_port      234.8        782.1        769.9               15.4
+u_bank0     315.8        718.6        701.5               24.6
+u_bank1     312.0        714.8        701.5               22.1
+u_bank2     316.0        718.8        703.2               18.3
+u_bank3     320.1        722.9        713.5               9.9
+u_port      200.3        722.3        726.2               6.2
 ==========  ===========  ===========  ==================  ==========
 
-The slices' views give a clock tree path of 465.4 to 540.7 ps at SS and the
-port unit's 566.6 to 642.6 ps, against their own mean insertion of 450.8
-and 547.3 ps, so the top's timing with views places the partitions'
-registers differently from the flat run (section 10).
+The slices' views give a clock tree path of 414.4 to 486.8 ps at SS and the
+port unit's 524.4 to 590.0 ps, against their own mean insertion of 402.8
+and 522.0 ps. The top's clock trim therefore places each partition by its
+own mean insertion, as this check does (run record "Top clock trim on the
+clock check's measure, top-route-12").
 
 The routed check passed every item at every level, with a routed
-utilization of 66.0% in the slice and 73.5% in the port unit. The port
-buffer item judged 536 ports in the slice, 2,147 in the port unit and
-2,017 at the top, 1,848 of them through a partition's buffer.
+utilization of 70.9% in the slice and 77.6% in the port unit. The port
+buffer item judged 538 ports in the slice, 2,147 in the port unit and
+2,025 at the top, 1,856 of them through a partition's buffer.
 
 The static drop split reads whole sign-off reports; its result is given in
 the README with the top's whole run.
@@ -1429,22 +1432,22 @@ and the pending items, or with FAIL and the reasons.
 10.5 Results
 ------------
 
-The flat runs of top-route-8 (on bank-route-8 and port-route-6) are listed
-below in ps, for the functional mode. Shift mode meets setup by 537.1 ps
-and hold by 15.5 ps at SS.
+The flat runs of top-route-12 (on bank-route-10 and port-route-8) are
+listed below in ps, for the functional mode. Shift mode meets setup by
+558.8 ps and hold by 13.7 ps at SS.
 
 ==========  ============  ============  ====================================
 Corner      Setup         Hold          Worst path
 ==========  ============  ============  ====================================
-SS          +12.5         +15.5         setup inside ``u_port``, from a
-                                        request buffer's read index to the
-                                        request crossbar
-FF          +196.8        +5.0          hold inside the top, from the
-                                        register bridge to a counter
+SS          +11.8         +13.7         setup inside each slice, hold
+                                        inside ``u_port``
+FF          +193.1        +5.0          hold inside each slice
 ==========  ============  ============  ====================================
 
-Paths from input ports meet setup by 37.1 ps at SS and hold by 12.0 ps at FF,
-and paths to output ports meet setup by 21.0 ps at SS. In top-route-5,
+The worst paths inside the partitions have the slack that each partition
+has when timed alone (``setup alone`` and ``hold alone`` in the summary).
+Paths from input ports meet setup by 21.4 ps at SS and hold by 12.7 ps at
+FF, and paths to output ports meet setup by 111.5 ps at SS. In top-route-5,
 before the port registers were placed at their pins, the flat run missed
 setup by 8.0 ps on ``net_rsp0_flit[1]`` out of the port unit.
 
