@@ -1,24 +1,28 @@
 name,figure,value
+femc,bench_all_opcode_requests_per_cycle,4
+femc,bench_fetch_add_budget_requests_per_cycle,4
 femc,bench_fetch_add_parked_requests_per_cycle,4
 femc,bench_fetch_add_requests_per_cycle,4
 femc,bench_load_requests_per_cycle,4
+femc,bench_load_store_requests_per_cycle,4
+femc,bench_lockstep_requests_per_cycle,4
 femc,bench_port_to_bank_requests_per_cycle,0.954
-femc,bench_random_requests_per_cycle,3.414
+femc,bench_random_requests_per_cycle,3.42
 femc,bench_requests_per_cycle,4
 femc,bench_wake_to_response_cycles,30
-femc,cell_area_um2,1701.73
+femc,cell_area_um2,1656.99
 femc,core_area_um2,134033
 femc,die_area_um2,154543
 femc,excepted_endpoints,282
 femc,exceptions,12
-femc,hold_slack_ns,0.00905
+femc,hold_slack_ns,0.009842
 femc,max_delays_ns,0.833
 femc,period_ns,0.833
-femc,power_mw,397.769
-femc,setup_slack_ns,0.004245
-femc,synth_cells,7740
-femc,timed_endpoints,13780
-femc,wire_length_um,115602
+femc,power_mw,413.688
+femc,setup_slack_ns,0.005126
+femc,synth_cells,7458
+femc,timed_endpoints,13786
+femc,wire_length_um,105719
 femc_bank,bench_all_opcode_requests_per_cycle,4
 femc_bank,bench_fetch_add_budget_requests_per_cycle,4
 femc_bank,bench_fetch_add_parked_requests_per_cycle,4
@@ -42,6 +46,32 @@ femc_bank,setup_slack_ns,0.012319
 femc_bank,synth_cells,81846
 femc_bank,timed_endpoints,107376
 femc_bank,wire_length_um,890605
+femc_bank_replay,bench_all_opcode_requests_per_cycle,4
+femc_bank_replay,bench_barrier_requests_per_cycle,3.415
+femc_bank_replay,bench_fetch_add_budget_requests_per_cycle,4
+femc_bank_replay,bench_fetch_add_parked_requests_per_cycle,4
+femc_bank_replay,bench_fetch_add_requests_per_cycle,4
+femc_bank_replay,bench_load_requests_per_cycle,4
+femc_bank_replay,bench_load_store_requests_per_cycle,4
+femc_bank_replay,bench_lockstep_requests_per_cycle,4
+femc_bank_replay,bench_port_to_bank_requests_per_cycle,0.913
+femc_bank_replay,bench_random_requests_per_cycle,2.502
+femc_bank_replay,bench_requests_per_cycle,4
+femc_bank_replay,bench_wake_to_replay_raw_cycles,6
+femc_bank_replay,bench_wake_to_response_cycles,30
+femc_bank_replay,cell_area_um2,18063.4
+femc_bank_replay,core_area_um2,29225.3
+femc_bank_replay,die_area_um2,29225.3
+femc_bank_replay,eco_cells_added_moved,60
+femc_bank_replay,excepted_endpoints,16
+femc_bank_replay,exceptions,4
+femc_bank_replay,hold_slack_ns,0.00835
+femc_bank_replay,period_ns,0.833
+femc_bank_replay,power_mw,97.9302
+femc_bank_replay,setup_slack_ns,0.008931
+femc_bank_replay,synth_cells,81316
+femc_bank_replay,timed_endpoints,107382
+femc_bank_replay,wire_length_um,892091
 femc_port,bench_all_opcode_requests_per_cycle,4
 femc_port,bench_fetch_add_budget_requests_per_cycle,4
 femc_port,bench_fetch_add_parked_requests_per_cycle,4
@@ -87,29 +117,3 @@ femc_replay,setup_slack_ns,0.004245
 femc_replay,synth_cells,7740
 femc_replay,timed_endpoints,13780
 femc_replay,wire_length_um,115602
-femc_bank_replay,bench_all_opcode_requests_per_cycle,4
-femc_bank_replay,bench_barrier_requests_per_cycle,3.415
-femc_bank_replay,bench_fetch_add_budget_requests_per_cycle,4
-femc_bank_replay,bench_fetch_add_parked_requests_per_cycle,4
-femc_bank_replay,bench_fetch_add_requests_per_cycle,4
-femc_bank_replay,bench_load_requests_per_cycle,4
-femc_bank_replay,bench_load_store_requests_per_cycle,4
-femc_bank_replay,bench_lockstep_requests_per_cycle,4
-femc_bank_replay,bench_port_to_bank_requests_per_cycle,0.913
-femc_bank_replay,bench_random_requests_per_cycle,2.502
-femc_bank_replay,bench_requests_per_cycle,4
-femc_bank_replay,bench_wake_to_replay_raw_cycles,6
-femc_bank_replay,bench_wake_to_response_cycles,30
-femc_bank_replay,cell_area_um2,18063.4
-femc_bank_replay,core_area_um2,29225.3
-femc_bank_replay,die_area_um2,29225.3
-femc_bank_replay,eco_cells_added_moved,60
-femc_bank_replay,excepted_endpoints,16
-femc_bank_replay,exceptions,4
-femc_bank_replay,hold_slack_ns,0.00835
-femc_bank_replay,period_ns,0.833
-femc_bank_replay,power_mw,97.9302
-femc_bank_replay,setup_slack_ns,0.008931
-femc_bank_replay,synth_cells,81316
-femc_bank_replay,timed_endpoints,107382
-femc_bank_replay,wire_length_um,892091
