@@ -18,10 +18,12 @@ Two revisions are delivered with the same outline, pins and abstract
 (section 13). The behaviour at the ports is specified in the interface
 chapter, and these notes cover what the chip must provide around the block.
 
-The figures of these notes come from the routed base build of runs
-bank-route-9, port-route-7 and top-route-10 and from its hand-off files
-(run record "Hand-off of the base revision"), unless a table names another
-run. That build was made again at commit 5e65769 with the same figures.
+The figures of these notes come from the routed build of runs
+bank-route-10 (slice), port-route-8 (port unit) and top-route-12 (top) and
+from its hand-off files (run record "Hand-off of both revisions on the
+mended layouts"), unless a table names another run. The replay-priority
+revision's slice is the ECO of bank-route-10, and its top is the base top's
+layout on the revised slice's views.
 
 2 Outline and keep-out
 ======================
@@ -35,8 +37,8 @@ Figure                 Value                                Source
 Outline                393.12 x 393.12 um, from (0, 0)      run size-3
 Area                   154,543.3 um²                        run size-3
 Die margin             2.16 um on every side, no rows       run size-3
-Monitor keep-out       (363.12, 0) to (393.12, 30) um       top-route-10
-Blocked in the layout  M1 to M9, Pad and placement          top-route-10
+Monitor keep-out       (363.12, 0) to (393.12, 30) um       top-route-12
+Blocked in the layout  M1 to M9, Pad and placement          top-route-12
 Open in the abstract   the keep-out on every layer, and     hand-off abstract
                        M8, M9 and Pad over the whole block
 =====================  ===================================  =================
@@ -127,30 +129,30 @@ The port budgets of section 5 count from the mean arrival of the clock at the
 block's registers, so the chip must balance its partners' registers to that
 arrival. The insertion from each clock pin to the registers is listed below
 in ps, midway between the early and the late arrival (``make check-clocks``
-on top-route-10).
+on top-route-12).
 
 ==============  ======  =====  =====  =====  ============================
 Clock           Corner  Least  Mean   Most   Registers
 ==============  ======  =====  =====  =====  ============================
-``core_clk``    SS      731.6  759.9  769.1  1,860 of the top
-``core_clk``    FF      387.1  405.8  410.7  1,860 of the top
-``fabric_clk``  SS      187.4  189.0  190.7  74 of the top
-``fabric_clk``  FF      96.6   98.3   100.2  74 of the top
+``core_clk``    SS      692.7  719.6  735.8  1,860 of the top
+``core_clk``    FF      372.2  387.1  395.0  1,860 of the top
+``fabric_clk``  SS      162.5  164.0  168.3  74 of the top
+``fabric_clk``  FF      84.4   86.2   89.2   74 of the top
 ==============  ======  =====  =====  =====  ============================
 
 The partitions' registers lie within 30 ps of the top's registers that
-share a net with them, the worst at 24.3 ps at SS and 26.8 ps at FF, and
-within 21.1 ps of the top's mean arrival. The top's timing view gives the
+share a net with them, the worst at 24.6 ps at SS and 15.0 ps at FF, and
+within 16.8 ps of the top's mean arrival. The top's timing view gives the
 chip's timer the clock tree paths listed below, for an input slew of 20 ps,
 with the load of each clock pin.
 
 ==============  ======  ====================  ============
 Clock           Corner  Clock tree path (ps)  Pin load
 ==============  ======  ====================  ============
-``core_clk``    SS      700.2 to 785.7        1.44 fF
-``core_clk``    FF      386.6 to 449.3        1.66 fF
-``fabric_clk``  SS      168.6 to 178.8        6.09 fF
-``fabric_clk``  FF      92.1 to 98.4          6.30 fF
+``core_clk``    SS      654.8 to 742.4        2.54 fF
+``core_clk``    FF      361.0 to 422.4        2.76 fF
+``fabric_clk``  SS      141.7 to 153.7        6.72 fF
+``fabric_clk``  FF      79.1 to 86.7          6.93 fF
 ==============  ======  ====================  ============
 
 5 Port budgets
@@ -184,17 +186,24 @@ source.
 The block meets its budgets on the hand-off files, and the sign-off command
 found the margins below on the routed levels (slack in ps).
 
-=========  ======================  ======================  ======================
-Level      Hand-off, SS func       Hand-off, FF func       Sign-off setup, hold
-           setup, hold             setup, hold             (run)
-=========  ======================  ======================  ======================
-femc_bank  +7.0, +21.8             +127.3, +8.4            +2.6, +8.3
-                                                           (bank-route-9)
-femc_port  +12.5, +15.5            +126.8, +5.0            +24.6, +2.4
-                                                           (port-route-6)
-femc       +13.0, +24.9            +174.7, +8.4            +4.2, +9.1
-                                                           (top-route-10)
-=========  ======================  ======================  ======================
+==================  =================  =================  ======================
+Level               Hand-off, SS func  Hand-off, FF func  Sign-off setup, hold
+                    setup, hold        setup, hold        (run)
+==================  =================  =================  ======================
+femc_bank           +6.5, +12.9        +140.5, +5.0       +12.3, +7.8
+                                                          (bank-route-10)
+femc_bank, replay   +0.7, +15.5        +148.0, +4.9       +8.9, +8.4
+                                                          (ECO of bank-route-10)
+femc_port           +18.1, +13.7       +141.9, +5.1       +35.1, +3.8
+                                                          (port-route-8)
+femc                +17.6, +19.4       +188.5, +10.0      +5.1, +9.8
+                                                          (top-route-12)
+==================  =================  =================  ======================
+
+Timed flat, with the netlists and parasitics of every level together
+(``make flat-timing`` on top-route-12), the paths from the input ports have
++21.4 ps of setup slack at SS and +12.7 ps of hold slack at FF, and the
+paths to the output ports +111.5 ps of setup slack at SS.
 
 6 Resets and link start-up
 ==========================
@@ -323,13 +332,13 @@ Shift runs at 100 MHz with ``scan_en`` at 1 and both clocks at 10 ns, and
 one clock domain, and every stage drives the next from QN, so a chain of odd
 length returns its pattern inverted. The chip must hold ``scan_en`` at 0 in
 functional mode. The chains are listed below (placements of runs
-bank-route-9, port-route-7 and top-route-10).
+bank-route-10, port-route-8 and top-route-12).
 
 ============  ==========  ==========================  ==============
 Chains        Clock       Logic                       Flops a chain
 ============  ==========  ==========================  ==============
 8b to 8b+7    core_clk    bank slice b (b = 0 to 3)   3,183 to 3,184
-32 to 35      core_clk    port unit                   4,991 to 4,992
+32 to 35      core_clk    port unit                   5,009 to 5,010
 36, 37        core_clk    top                         930
 38            fabric_clk  top                         74
 ============  ==========  ==========================  ==============
@@ -373,8 +382,8 @@ both open. The two east strap pairs stop above the monitor keep-out.
 ----------
 
 The sign-off command's power check, with the activity of the workload run,
-gave 397.4 mW for the whole block on the build of top-route-10, with
-94.8 mW in each slice, 16.2 mW in the port unit and 2.0 mW in the top's own
+gave 413.7 mW for the whole block on the build of top-route-12, with
+97.9 mW in each slice, 20.3 mW in the port unit and 2.0 mW in the top's own
 cells. Each of the 28 register files is counted at 4 mW.
 
 12 Static IR drop
@@ -392,16 +401,16 @@ each partition       1.5%    its M6 pins to its cells
 rail, all levels     3%      the M7 pins to every cell
 ===================  ======  =======================================
 
-The figures of the build of runs bank-route-9, port-route-7 and
-top-route-10 are listed below.
+The figures of the build of runs bank-route-10, port-route-8 and
+top-route-12 are listed below.
 
 =======================  ================  =======================
 Figure                   Drop              Check
 =======================  ================  =======================
-slice                    0.67%             sign-off, whole run
-port unit                0.26%             sign-off, whole run
-top, each slice at one   2.22% VDD,        sign-off, open row
-node                     2.39% VSS         (section 15)
+slice                    0.70%             sign-off, whole run
+port unit                0.37%             sign-off, whole run
+top, each slice at one   2.29% VDD,        sign-off, open row
+node                     2.47% VSS         (section 15)
 all levels, flat         1.50% VDD,        ``make check-ir-flat``
                          1.58% VSS
 top grid's share, flat   0.43% VDD,        ``make check-ir-flat``
@@ -434,9 +443,10 @@ adding or moving at most 300 cells in each slice. Its outline, pins,
 abstract, macros, clock tree, port unit and top are those of the base
 revision, so the chip can take either without a change around the block.
 The base revision ships without the rule. Figures of these notes are the
-base revision's unless named; those of the revised top equal them, since
-its layout, grid and timing views differ only inside the slice (run record
-"Release 1.0: sign-off of both revisions").
+base revision's unless named. The revised top's layout and grid are the
+base top's, its timing views give the same clock tree paths, and its
+hand-off files time with the same worst slacks as the base top's (run
+record "Hand-off of both revisions on the mended layouts").
 
 13.2 Telling them apart
 -----------------------
@@ -455,9 +465,11 @@ hand-off folder          ``build/handoff/base``      ``build/handoff/replay``
 manifest title           base revision               replay-priority revision
 slice netlist            no loss count               the loss count's three flops
                                                      in ``u_entry``
-manifest hashes          those of the base manifest  the slice's files and the top's
-                                                     GDS differ, and the port unit's
-                                                     files are equal
+manifest hashes          those of the base manifest  the slice's files but its
+                                                     abstract differ, as do the
+                                                     top's GDS and timing views,
+                                                     and the port unit's files are
+                                                     equal
 sign-off configurations  femc_bank, femc_port, femc  femc_bank_replay, femc_port,
                                                      femc_replay
 =======================  ==========================  ===============================
@@ -498,9 +510,10 @@ the arcs of both modes, and a mode's constant on ``scan_en`` stops at their
 pins when the top is timed. ``make handoff-check`` reads every file back:
 the abstracts and timing views into the router, the netlists timed with each
 corner's parasitics and each mode's constraints, the layouts in KLayout, and
-the hashes against the manifest. On the base revision it passed all 172
-items, and it failed 25 items on a copy of the folder with a fault in each
-kind of file (run record "Hand-off of the base revision").
+the hashes against the manifest. It passed all 172 items on each revision,
+and it failed 27 items on a copy of the base folder with a fault in each
+kind of file and a wire below the top's outline (run record "Hand-off of
+both revisions on the mended layouts").
 
 15 Checks not signed off
 ========================
@@ -509,24 +522,27 @@ kind of file (run record "Hand-off of the base revision").
 --------------
 
 The slice and the port unit of the base revision are signed off (SIGNOFF
-PASS, run record "Sign-off of the final base revision"). The base top is
-open only on the rows below, whose reasons start with 'tool:'. Each has an
+PASS on bank-route-10 and port-route-8, run record "Mended RTL,
+bank-route-10, port-route-8 and top-route-11", section 5). The whole run
+of the base top on top-route-12 is open only on the rows below, whose
+reasons start with 'tool:'. Each has an
 own check that stands in for it. The figures are those of the build of
-runs bank-route-9, port-route-7 and top-route-10. The revised top has the
+runs bank-route-10, port-route-8 and top-route-12. The revised top has the
 same three rows (``femc_replay:ir:drop/VDD``, ``femc_replay:ir:drop/VSS``,
-``femc_replay:electrical:port_buffers``) with the same figures to within
-0.01%, and ``make eco-check-ir-flat`` stands in for its drop rows.
+``femc_replay:electrical:port_buffers``), and ``make eco-check-ir-flat``
+stands in for its drop rows. These rows and that check have not been run
+on this build (section 15.2).
 
 ================================  ===========================================  =========================================
 Row                               Reason                                       Own check that stands in
 ================================  ===========================================  =========================================
 ``femc:ir:drop/VDD``              the check gives each hardened partition one  ``make check-ir-flat``, every partition
                                   supply node, so a slice's whole current      cell drawing its own power: 1.50% for all
-                                  (95 mW of the block's 397 mW) enters at one  levels against 3%, and 0.43% for the top
+                                  (98 mW of the block's 414 mW) enters at one  levels against 3%, and 0.43% for the top
                                   point, and the worst drop lies on that node  grid against 1.5%
-                                  of ``u_bank0`` (2.22%)
+                                  of ``u_bank0`` (2.29%)
 ``femc:ir:drop/VSS``              as for VDD, at the same node of              as for VDD: 1.58% for all levels, and
-                                  ``u_bank0`` (2.39%)                          0.44% for the top grid
+                                  ``u_bank0`` (2.47%)                          0.44% for the top grid
 ``femc:electrical:port_buffers``  the check reads each partition by its        ``make check-routed``, a buffer within
                                   timing view, so a port joined straight to    10 um of each port: passes at every
                                   a partition pin counts as meeting logic,     level, and the top's own ports have
@@ -537,16 +553,13 @@ Row                               Reason                                       O
 15.2 Replay-priority revision
 -----------------------------
 
-The revised slice is signed off (SIGNOFF PASS). The revised top's whole
-run on the release commit failed on one more check than the base top's:
-its mutant check caught 25 of 30 mutants against 26. A wait-table entry of
-bank 2 left out of the picker's search (mutant 0) was never reached in
-this revision, whose forced replays confirm every flip wake at once. A
-testbench case for it was added after the run (verification chapter,
-section 11.8), and with it the check passes (26 of 30), as do the revised
-top's bench, coverage and gate-level groups, but the whole run of the
-revised top has not been made again in one piece. No own check stands in for a
-mutant check. The revised top's layout is the base top's byte for byte
+The revised slice is signed off (SIGNOFF PASS on the ECO of bank-route-10,
+with setup +8.9 ps at SS and hold +8.4 ps, run record "Replay-priority ECO
+on the routed slice, bank-replay-1 and -2", section 5). The whole run of
+the revised top has not been made on this build, so its sign-off figures
+are not measured on these layouts, and no own check stands in for that
+run. The revised top's layout is the base top's byte for byte
 (``make eco-check-top``), its clock balance passes
-(``make eco-check-clocks``), and the ECO's netlist is proved equal to the
-patched RTL (``make equiv-femc_bank_replay``).
+(``make eco-check-clocks``), the ECO's netlist is proved equal to the
+patched RTL (``make equiv-femc_bank_replay``), and its hand-off files time
+with the base top's worst slacks (section 5).
