@@ -525,7 +525,8 @@ The slice and the port unit of the base revision are signed off (SIGNOFF
 PASS on bank-route-10 and port-route-8, run record "Mended RTL,
 bank-route-10, port-route-8 and top-route-11", section 5). The whole run
 of the base top on top-route-12 is open only on the rows below, whose
-reasons start with 'tool:'. Each has an
+reasons start with 'tool:' (run record "Top clock trim on the clock
+check's measure, top-route-12", section 5). Each has an
 own check that stands in for it. The figures are those of the build of
 runs bank-route-10, port-route-8 and top-route-12. The revised top has the
 same three rows (``femc_replay:ir:drop/VDD``, ``femc_replay:ir:drop/VSS``,

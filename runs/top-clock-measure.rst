@@ -105,3 +105,42 @@ hold buffers (891 in the route stage).
 - ``make check-clocks`` and ``make eco-check-clocks`` pass on this build,
   and so do the top's scan shift, its equivalence proof and the flow,
   floorplan, routed and SLVT checks.
+
+5 Sign-off of the top
+=====================
+
+The whole sign-off run of the base top (``signoff run signoff/femc.toml -j 4
+--record``, 130 minutes, on the build above, with the partitions' whole
+runs of bank-route-10 and port-route-8 beside it) ends as below::
+
+    OPEN  electrical   12 of 13 items passed, 632 s
+            fail port_buffers: 1856 ports meet logic with no buffer or pad between: ... [open: tool: ...]
+    OPEN  ir           0 of 2 items passed, 1602 s
+            fail drop/VDD: 2.2936 % (at most 1.5), 16.1 mV at u_bank0 (183.845, 49.054) [open: tool: ...]
+            fail drop/VSS: 2.4651 % (at most 1.5), 17.3 mV at u_bank0 (184.091, 49.053) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 4183 s
+    PASS  drc          3 of 3 items passed, 7791 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF OPEN femc (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Only the three 'tool:' rows are open, and the own checks that stand in for
+them pass on this build (``make check-ir-flat``: 1.50% on VDD and 1.58% on
+VSS for all levels, 0.43% and 0.44% for the top grid; ``make
+check-routed``). The run's figures are listed below.
+
+=====================================  ===============================
+Figure                                 top-route-12
+=====================================  ===============================
+setup slack, func, SS / TT / FF (ps)   +5.1 / +122.2 / +180.5
+hold slack, func, SS / TT / FF (ps)    +27.0 / +14.7 / +9.8
+lines and branches covered             99.88%, 99.70%
+mutants caught (all / control)         27 of 30, 16 of 20
+power, workload run at TT              413.7 mW
+static drop at one node a partition    2.29% (VDD), 2.47% (VSS)
+=====================================  ===============================
+
+The sign-off setup slack lies 12.5 ps under the flow's final report
+(+17.6 ps), as it lay 12.9 ps under it on top-route-8. The own split of the
+drop (``make check-ir``) adds the single-node figure to the slice's own and
+fails (VSS 2.47% + 0.70% = 3.17% against 3%), a listed miss with the flat
+check standing in.
