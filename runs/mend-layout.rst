@@ -159,3 +159,7 @@ No whole sign-off run of the tops or the revised slice was made on these
 layouts in this record. The top's
 slack group, flat timing, the static drop checks, the replay-priority ECO on
 bank-route-10 and the revised top were not run.
+
+The top was laid out again from its clock tree stage as top-route-12, on the
+same partitions, and its whole run was made there (run record "Top clock
+trim on the clock check's measure, top-route-12").
