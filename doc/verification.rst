@@ -804,6 +804,26 @@ port unit              30 of 30     20 of 20     none
 top                    27 of 30     16 of 20     6, 12, 17; 93, 99, 100, 106
 =====================  ===========  ===========  =================================
 
+The whole runs on the mended RTL and its layouts (bank-route-10,
+port-route-8 and top-route-12) draw again, and their survivors are listed
+below. The slice's are the same mutants as above. The top's 13 and 107 are
+the 11 and 106 of the table above under new numbers (bank 0's response tag
+while its valid is low, and bank 3's claim taken as valid in every cycle).
+The port unit's 103 holds the condition ``port_pick[port] != 4'b0`` at 1
+in the logic of ``port_first``, the response pick's pointer, so that the
+pointer is loaded in cycles without a pick. The credits run, which checks
+the response pick cycle by cycle, did not catch it, and the cause was not
+traced. No test was added for these survivors since those runs.
+
+=====================  ===========  ===========  =================================
+Draw                   All          Control      Survivors
+=====================  ===========  ===========  =================================
+slice                  27 of 30     18 of 20     8, 15, 26; 97, 106
+port unit              30 of 30     19 of 20     103
+top                    27 of 30     16 of 20     6, 13, 17; 93, 99, 100, 107
+revised slice          27 of 30     18 of 20     8, 15, 26; 97, 106
+=====================  ===========  ===========  =================================
+
 6.4 Entry-mux costs
 -------------------
 
