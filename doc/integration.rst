@@ -531,8 +531,9 @@ own check that stands in for it. The figures are those of the build of
 runs bank-route-10, port-route-8 and top-route-12. The revised top has the
 same three rows (``femc_replay:ir:drop/VDD``, ``femc_replay:ir:drop/VSS``,
 ``femc_replay:electrical:port_buffers``), and ``make eco-check-ir-flat``
-stands in for its drop rows. These rows and that check have not been run
-on this build (section 15.2).
+stands in for its drop rows and passes with the base top's figures (1.50%
+and 1.58% for all levels, 0.43% and 0.44% for the top grid). Its whole run
+gives 2.30% and 2.47% at the same node.
 
 ================================  ===========================================  =========================================
 Row                               Reason                                       Own check that stands in
@@ -557,10 +558,11 @@ Row                               Reason                                       O
 The revised slice is signed off (SIGNOFF PASS on the ECO of bank-route-10,
 with setup +8.9 ps at SS and hold +8.4 ps, run record "Replay-priority ECO
 on the routed slice, bank-replay-1 and -2", section 5). The whole run of
-the revised top has not been made on this build, so its sign-off figures
-are not measured on these layouts, and no own check stands in for that
-run. The revised top's layout is the base top's byte for byte
-(``make eco-check-top``), its clock balance passes
+the revised top on this build is open only on the three rows of section
+15.1, with setup +5.1 ps at SS, hold +9.8 ps at FF, and 27 of 30 and 14
+of 20 mutants caught (run record "Top clock trim on the clock check's
+measure, top-route-12", section 6). The revised top's layout is the base
+top's byte for byte (``make eco-check-top``), its clock balance passes
 (``make eco-check-clocks``), the ECO's netlist is proved equal to the
 patched RTL (``make equiv-femc_bank_replay``), and its hand-off files time
 with the base top's worst slacks (section 5).

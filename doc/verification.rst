@@ -822,7 +822,14 @@ slice                  27 of 30     18 of 20     8, 15, 26; 97, 106
 port unit              30 of 30     19 of 20     103
 top                    27 of 30     16 of 20     6, 13, 17; 93, 99, 100, 107
 revised slice          27 of 30     18 of 20     8, 15, 26; 97, 106
+revised top            27 of 30     14 of 20     6, 13, 17; 93, 95, 99, 100, 106,
+                                                 107
 =====================  ===========  ===========  =================================
+
+The revised top's control draw stands at its limit of 14 of 20. Its 95
+holds an entry's waiting flag while the picker picks it, and its 106 drops
+a FILL or LOCK list's kind from bank 1's flip vector of the picker, the
+mutant that section 11.8's wait-table cases were written against.
 
 6.4 Entry-mux costs
 -------------------
@@ -1882,9 +1889,10 @@ With these cases the check (``--only mutants`` on the revised slice)
 catches 27 of 30 and 18 of 20, with the base revision's survivors, mutants
 8, 15, 26, 97 and 106.
 
-The revised top's whole run draws its own mutants, and caught 25 of 30
-against 26 and 14 of 20 against 14 (run record "Release 1.0: sign-off of
-both revisions"). Mutant 0 of that draw reads bank 2's wait-table entry 65
+At release 1.0 the revised top's whole run drew its own mutants, and
+caught 25 of 30 against 26 and 14 of 20 against 14 (run record "Release
+1.0: sign-off of both revisions"). The whole run on the mended layouts
+catches 27 of 30 and 14 of 20 (section 6.3). Mutant 0 of that draw reads bank 2's wait-table entry 65
 as a FILL or LOCK list in the picker's search for FULL and EMPTY lists,
 and mutant 105 leaves bank 1's entries 0 to 31 out of that search. The
 search serves only wakes that a lock's release, a fill's install or a

@@ -95,25 +95,29 @@ femc_port,setup_slack_ns,0.035125
 femc_port,synth_cells,44679
 femc_port,timed_endpoints,82958
 femc_port,wire_length_um,623363
-femc_replay,bench_barrier_requests_per_cycle,3.381
+femc_replay,bench_all_opcode_requests_per_cycle,4
+femc_replay,bench_barrier_requests_per_cycle,3.415
+femc_replay,bench_fetch_add_budget_requests_per_cycle,4
 femc_replay,bench_fetch_add_parked_requests_per_cycle,4
 femc_replay,bench_fetch_add_requests_per_cycle,4
 femc_replay,bench_load_requests_per_cycle,4
+femc_replay,bench_load_store_requests_per_cycle,4
+femc_replay,bench_lockstep_requests_per_cycle,4
 femc_replay,bench_port_to_bank_requests_per_cycle,0.913
-femc_replay,bench_random_requests_per_cycle,2.494
+femc_replay,bench_random_requests_per_cycle,2.502
 femc_replay,bench_requests_per_cycle,4
 femc_replay,bench_wake_to_replay_raw_cycles,6
 femc_replay,bench_wake_to_response_cycles,30
-femc_replay,cell_area_um2,1701.73
+femc_replay,cell_area_um2,1656.99
 femc_replay,core_area_um2,134033
 femc_replay,die_area_um2,154543
 femc_replay,excepted_endpoints,282
 femc_replay,exceptions,12
-femc_replay,hold_slack_ns,0.00905
+femc_replay,hold_slack_ns,0.009842
 femc_replay,max_delays_ns,0.833
 femc_replay,period_ns,0.833
-femc_replay,power_mw,398.241
-femc_replay,setup_slack_ns,0.004245
-femc_replay,synth_cells,7740
-femc_replay,timed_endpoints,13780
-femc_replay,wire_length_um,115602
+femc_replay,power_mw,413.945
+femc_replay,setup_slack_ns,0.005126
+femc_replay,synth_cells,7458
+femc_replay,timed_endpoints,13786
+femc_replay,wire_length_um,105719

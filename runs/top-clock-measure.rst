@@ -144,3 +144,33 @@ The sign-off setup slack lies 12.5 ps under the flow's final report
 drop (``make check-ir``) adds the single-node figure to the slice's own and
 fails (VSS 2.47% + 0.70% = 3.17% against 3%), a listed miss with the flat
 check standing in.
+
+6 Sign-off of the revised top
+=============================
+
+The replay-priority top is the routed database of top-route-12 on the
+revised slice's views and GDS. Its whole run (``signoff run
+signoff/femc_replay.toml -j 4 --record``, 135 minutes, with the whole runs
+of the revised slice and the port unit beside it) ends as below::
+
+    OPEN  electrical   12 of 13 items passed, 182 s
+            fail port_buffers: 1856 ports meet logic with no buffer or pad between: ... [open: tool: ...]
+    OPEN  ir           0 of 2 items passed, 2017 s
+            fail drop/VDD: 2.295 % (at most 1.5), 16.1 mV at u_bank0 (183.845, 49.054) [open: tool: ...]
+            fail drop/VSS: 2.4667 % (at most 1.5), 17.3 mV at u_bank0 (184.091, 49.053) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 5076 s
+    SIGNOFF OPEN femc_replay (not signed off): 28 passed; open: ir, electrical; not applicable: antenna, rebuilt, faults, record
+
+Setup is +5.1 ps at SS and hold +9.8 ps at FF, as in the base top. Lines
+and branches are covered at 99.65% and 99.40%, the workload run draws
+413.9 mW, and the mutant check catches 27 of 30 and 14 of 20, the limit of
+the control logic. Its survivors are 6, 13 and 17 of the draw over all
+modules and 93, 95, 99, 100, 106 and 107 of the control logic. The flat
+drop check of the revised top (``make eco-check-ir-flat``, run with the
+script's own command while the run went on) gives 1.50% and 1.58%, and
+0.43% and 0.44% for the top grid.
+
+A first start of this run was made with the patched sources missing from
+the build and stopped, and a second, beside the base top's mutant proofs,
+was ended by the kernel's out-of-memory killer after 32 minutes. The run
+above was started alone once the base top's proofs had ended.
