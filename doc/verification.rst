@@ -827,9 +827,10 @@ revised top            27 of 30     14 of 20     6, 13, 17; 93, 95, 99, 100, 106
 =====================  ===========  ===========  =================================
 
 The revised top's control draw stands at its limit of 14 of 20. Its 95
-holds an entry's waiting flag while the picker picks it, and its 106 drops
-a FILL or LOCK list's kind from bank 1's flip vector of the picker, the
-mutant that section 11.8's wait-table cases were written against.
+holds ``!(pick_found && (pick_entry == entry))`` at 0 in the logic of bank
+0's ``waiting`` flags, and its 106 holds ``!kind[FIRST + member][1]`` at 0
+in bank 1's picker flip vector. Neither was traced further, and no test was
+added for them.
 
 6.4 Entry-mux costs
 -------------------
