@@ -148,7 +148,8 @@ about 325,000.
   latency after the address phase) is not in this layout, and the
   fabric-reset sweep starts after the slave has taken its data.
 - Mutants that survive the whole runs on these layouts have no new test
-  yet: the top's 6, 13, 17, 93, 99, 100 and 107 and the port unit's 103
+  yet: the top's 6, 13, 17, 93, 99, 100 and 107 (the revised top's also 95
+  and 106) and the port unit's 103
   (verification chapter, section 6.3, with the reason found for each
   earlier survivor).
 - Proof depth and the own checks' weaknesses listed in the verification
