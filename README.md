@@ -59,12 +59,11 @@ nets at global routing, keeps every gaining round of routed repair, and takes
 surplus hold buffers out of paths that end near setup (run record, section
 3). The top's clock trim now places each partition as the clock balance
 check measures it, at SS and FF together (run record "Top clock trim on the
-clock check's measure, top-route-12"). The base revision is signed off at
-every level: the slice and the port unit end SIGNOFF PASS, and the top
-SIGNOFF OPEN with only its three 'tool:' rows, each with an own check that
-stands in and passes. The replay-priority revision is signed off likewise:
-its slice ends SIGNOFF PASS and its top SIGNOFF OPEN with only the same
-three 'tool:' rows.
+clock check's measure, top-route-12"). In both revisions the slice and the
+port unit end SIGNOFF PASS. Both tops end SIGNOFF OPEN, so they are not
+signed off: each is open only on three 'tool:' rows, where the sign-off
+command cannot serve the design, and an own check stands in for each and
+passes (see "Open").
 
 ## Targets and results
 
