@@ -22,26 +22,28 @@ module femc_counters (
     output logic [3:0][10:0][31:0] counter_value
 );
 
-    logic [3:0][9:0] increment;
+    logic [3:0][7:0] event_step;
+    logic [3:0][2:0] corrected_step;
+    logic [3:0][2:0] uncorrectable_step;
     logic [3:0][7:0] wait_high;
 
     // ------------------------------------------------------------------------
     // Increments
     // ------------------------------------------------------------------------
 
-    // At most one response of a bank leaves in a cycle, so an OR over the
-    // ports is a count of one.
+    // Each read port of a response buffer can carry an ECC event, so up to
+    // two events of one bank leave in a cycle and each is counted.
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            logic corrected_here;
-            logic uncorrectable_here;
-            corrected_here     = 1'b0;
-            uncorrectable_here = 1'b0;
+            corrected_step[bank]     = '0;
+            uncorrectable_step[bank] = '0;
             for (int port = 0; port < 4; port++) begin
-                corrected_here     = corrected_here | (ecc_corrected[port] && ecc_bank[port] == 2'(bank));
-                uncorrectable_here = uncorrectable_here | (ecc_uncorrectable[port] && ecc_bank[port] == 2'(bank));
+                if (count_enable && ecc_bank[port] == 2'(bank)) begin
+                    corrected_step[bank]     = corrected_step[bank] + 3'(ecc_corrected[port]);
+                    uncorrectable_step[bank] = uncorrectable_step[bank] + 3'(ecc_uncorrectable[port]);
+                end
             end
-            increment[bank] = {uncorrectable_here, corrected_here, bank_event[bank]} & {10{count_enable}};
+            event_step[bank] = bank_event[bank] & {8{count_enable}};
         end
     end
 
@@ -52,11 +54,20 @@ module femc_counters (
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
         for (genvar counter = 0; counter < 10; counter++) begin : g_counter
             logic        counter_clk;
+            logic [2:0]  step;
             logic [31:0] value;
+
+            if (counter < 8) begin : g_event
+                assign step = {2'b00, event_step[bank][counter]};
+            end else if (counter == 8) begin : g_corrected
+                assign step = corrected_step[bank];
+            end else begin : g_uncorrectable
+                assign step = uncorrectable_step[bank];
+            end
 
             femc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (increment[bank][counter] | count_clear | !rst_n),
+                .enable      ((step != 3'd0) | count_clear | !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (counter_clk)
             );
@@ -65,7 +76,7 @@ module femc_counters (
                 if (!rst_n || count_clear) begin
                     value <= '0;
                 end else begin
-                    value <= value + 1'b1;
+                    value <= value + 32'(step);
                 end
             end
 
@@ -94,7 +105,7 @@ module femc_counters (
                         events++;
                     end
                 end
-                assert (events <= 1);
+                assert (events <= 2);
             end
         end
     end
