@@ -534,8 +534,7 @@ module femc_bank
     logic                    return_credit;
     logic                    data_return_valid;
     response_t               data_return;
-    logic                    data_return_popped;
-    logic [3:0]              data_return_count;
+    logic [4:0]              data_return_count;
 
     femc_bank_dram u_dram (
         .clk                (clk),
@@ -573,7 +572,6 @@ module femc_bank
         .return_free        (return_free),
         .data_return_valid  (data_return_valid),
         .data_return        (data_return),
-        .data_return_popped (data_return_popped),
         .data_return_count  (data_return_count),
         .fill_valid         (fill_valid),
         .fill_request       (fill_request),
@@ -602,7 +600,6 @@ module femc_bank
         .return_arrived     (in_ret_valid),
         .data_return_valid  (data_return_valid),
         .data_return        (data_return),
-        .data_return_popped (data_return_popped),
         .data_return_count  (data_return_count),
         .sum_push           (answer_push),
         .sum_response       (answer),

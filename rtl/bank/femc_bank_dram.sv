@@ -46,8 +46,7 @@ module femc_bank_dram
 
     output logic        data_return_valid,
     output response_t   data_return,
-    input  logic        data_return_popped,
-    input  logic [3:0]  data_return_count,
+    input  logic [4:0]  data_return_count,
 
     output logic        fill_valid,
     output request_t    fill_request,
@@ -82,17 +81,17 @@ module femc_bank_dram
             read_credits  <= read_credits + (read_credit ? 5'd1 : 5'd0) + (read_returned ? 5'd1 : 5'd0) -
                              (reserve_read ? 5'd1 : 5'd0);
             write_credits <= write_credits + (write_credit ? 5'd1 : 5'd0) + (write_returned ? 5'd1 : 5'd0) -
-                             (reserve_write ? 5'd1 : 5'd0) - (fetch_add_take ? 5'd1 : 5'd0);
+                             (reserve_write ? 5'd1 : 5'd0) - (sum_write_valid ? 5'd1 : 5'd0);
         end
     end
 
     assign read_available  = (read_credits != '0);
     assign write_available = (write_credits != '0);
 
-    // A FETCH_ADD return takes the write credit of its sum when it leaves
-    // its queue. It takes the last one only while no head at the entry mux
-    // may reserve a write, so the two never spend the same credit and the
-    // return does not wait for the mux's choice.
+    // A sum takes its write credit in the cycle of its write. It takes the
+    // last one only while no head at the entry mux may reserve a write, so
+    // the two never spend the same credit and the sum does not wait for the
+    // mux's choice.
     assign sum_credit = (write_credits > (write_wanted ? 5'd1 : 5'd0));
 
     // ------------------------------------------------------------------------
@@ -182,11 +181,11 @@ module femc_bank_dram
     assign fill_kind_unused = fill_head[FILL_WIDTH-1];
 
     logic [FILL_WIDTH-1:0] fetch_add_head;
-    logic [3:0]            fetch_add_count;
+    logic [4:0]            fetch_add_count;
 
     femc_bank_fifo #(
         .WIDTH (FILL_WIDTH),
-        .DEPTH (RETURN_CREDITS)
+        .DEPTH (RETURN_DEPTH)
     ) u_fetch_add_queue (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -216,20 +215,24 @@ module femc_bank_dram
     // Return credits
     // ------------------------------------------------------------------------
 
-    // A credit goes back for each slot freed in the fill queue, the
-    // FETCH_ADD queue or the response queue's return half. Three can free
-    // in one cycle.
-    logic [3:0] credits_owed;
+    // Every credit out may come back as a return of any kind, so each queue
+    // keeps room for all of them. The data and FETCH_ADD queues are deeper
+    // than the credit count, so a credit goes back as soon as a return takes
+    // its slot, and a return that waits for the response output or the
+    // fetch-and-add unit does not lengthen the loop.
+    logic [3:0] credits_out;
     logic       send_credit;
 
-    assign send_credit = link_ready && (credits_owed != '0);
+    assign send_credit = link_ready && (credits_out != 4'(RETURN_CREDITS)) &&
+                         (6'(fill_count) + 6'(credits_out) < 6'(RETURN_CREDITS)) &&
+                         (6'(fetch_add_count) + 6'(credits_out) < 6'(RETURN_DEPTH)) &&
+                         (6'(data_return_count) + 6'(credits_out) < 6'(RETURN_DEPTH));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            credits_owed <= '0;
+            credits_out <= 4'(RETURN_CREDITS);
         end else begin
-            credits_owed <= credits_owed + (fill_take ? 4'd1 : 4'd0) + (fetch_add_take ? 4'd1 : 4'd0) +
-                            (data_return_popped ? 4'd1 : 4'd0) - (send_credit ? 4'd1 : 4'd0);
+            credits_out <= credits_out + (send_credit ? 4'd1 : 4'd0) - (return_valid ? 4'd1 : 4'd0);
         end
     end
 
@@ -259,21 +262,22 @@ module femc_bank_dram
 
     write_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (write_credits <= 5'(LINK_CREDITS)) && !(reserve_write && !write_available) &&
-        !(fetch_add_take && (write_credits < (write_wanted ? 5'd2 : 5'd1))));
+        !(sum_write_valid && (write_credits < (write_wanted ? 5'd2 : 5'd1))));
 
     // The last credit goes to a return only in a cycle without a reservation.
     write_wanted_covers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         reserve_write |-> write_wanted);
 
     write_spend_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (reserve_write ? 5'd1 : 5'd0) + (fetch_add_take ? 5'd1 : 5'd0) <= write_credits);
+        (reserve_write ? 5'd1 : 5'd0) + (sum_write_valid ? 5'd1 : 5'd0) <= write_credits);
 
     return_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (credits_owed <= 4'(RETURN_CREDITS)) && (credits_held <= 4'(RETURN_CREDITS)));
+        (credits_out <= 4'(RETURN_CREDITS)) && (credits_held <= credits_out));
 
     return_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        5'(credits_held) + (credit_in_flight ? 5'd1 : 5'd0) + 5'(credits_owed) + 5'(fill_count) +
-        5'(fetch_add_count) + 5'(data_return_count) == 5'(RETURN_CREDITS));
+        (6'(fill_count) + 6'(credits_out) <= 6'(RETURN_CREDITS)) &&
+        (6'(fetch_add_count) + 6'(credits_out) <= 6'(RETURN_DEPTH)) &&
+        (6'(data_return_count) + 6'(credits_out) <= 6'(RETURN_DEPTH)));
 
     sum_write_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         sum_write_valid |-> !s4_write);

@@ -99,7 +99,7 @@ module femc_bank_fetch_add
     logic [2:0]              f3_status;
     logic [TRACKER_BITS-1:0] f3_id;
 
-    assign return_take        = return_valid && advance && sum_credit;
+    assign return_take        = return_valid && advance;
     assign store_read_enable  = return_take;
     assign store_read_address = return_request.tracker;
 
@@ -348,7 +348,7 @@ module femc_bank_fetch_add
     logic write_ready;
 
     assign write_ready = f3_valid && (claimed ? walk_done : !list_valid);
-    assign f3_done     = write_ready && !s4_write;
+    assign f3_done     = write_ready && !s4_write && sum_credit;
 
     assign sum_write_valid   = f3_done;
     assign sum_write_address = f3_key;
@@ -356,25 +356,26 @@ module femc_bank_fetch_add
     assign release_valid     = f3_done;
     assign release_id        = f3_id;
 
-    // F3 completes when the write finds S4 free. A sum first waits for a
-    // cycle without an S4 write, and after seven cycles the write slot is
-    // held, so that S4 is free of writes three cycles later. Holding it at
-    // every return would stall new stores behind each return, and holding
-    // it after three cycles stalled the entry mux in 3% of cycles when most
-    // requests write. It is never held during a claim or a walk, which may
+    // F3 completes when the write finds S4 free and a write credit. A sum
+    // waits for a cycle without an S4 write, and only after SUM_WAIT_LIMIT
+    // cycles is the write slot held, so that S4 is free of writes three
+    // cycles later. When every request writes, a cycle without an S4 write
+    // comes only with a FETCH_ADD in S4, as often as sums come, so sums
+    // queue for tens of cycles and an early hold would cost the entry mux a
+    // cycle each time. It is never held during a claim or a walk, which may
     // wait for a replay to pass the entry mux.
-    logic [2:0] write_wait;
+    logic [5:0] write_wait;
 
     always_ff @(posedge clk) begin
         if (!rst_n || f3_done) begin
             write_wait <= '0;
-        end else if (write_ready && (write_wait != 3'd7)) begin
+        end else if (write_ready && (write_wait != 6'(SUM_WAIT_LIMIT))) begin
             write_wait <= write_wait + 1'b1;
         end
     end
 
     assign advance         = (!f3_valid || f3_done) && (!f2_valid || (answer_count < 3'(WALK_DEPTH)));
-    assign write_slot_hold = write_ready && !f3_done && (write_wait == 3'd7);
+    assign write_slot_hold = write_ready && !f3_done && (write_wait == 6'(SUM_WAIT_LIMIT));
 
     // ------------------------------------------------------------------------
     // Checks

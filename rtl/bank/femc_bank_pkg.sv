@@ -44,17 +44,20 @@ package femc_bank_pkg;
     // Sizes
     // ------------------------------------------------------------------------
 
-    localparam int ENTRY_BITS     = 8;
-    localparam int SLOTS          = 128;
-    localparam int TRACKERS       = 80;
-    localparam int TRACKER_BITS   = 7;
-    localparam int INPUT_DEPTH    = 8;
-    localparam int RESPONSE_DEPTH = 8;
-    localparam int RETURN_CREDITS = 8;
-    localparam int LINK_CREDITS   = 16;
-    localparam int QUIET_CYCLES   = 16;
-    localparam int REPLAY_DEPTH   = 4;
-    localparam int WALK_DEPTH     = 4;
+    localparam int ENTRY_BITS      = 8;
+    localparam int SLOTS           = 128;
+    localparam int TRACKERS        = 80;
+    localparam int TRACKER_BITS    = 7;
+    localparam int INPUT_DEPTH     = 8;
+    localparam int RESPONSE_DEPTH  = 16;
+    localparam int RESPONSE_URGENT = 4;
+    localparam int RETURN_CREDITS  = 8;
+    localparam int RETURN_DEPTH    = 12;
+    localparam int LINK_CREDITS    = 16;
+    localparam int QUIET_CYCLES    = 16;
+    localparam int REPLAY_DEPTH    = 4;
+    localparam int WALK_DEPTH      = 4;
+    localparam int SUM_WAIT_LIMIT  = 31;
 
     // ------------------------------------------------------------------------
     // Records

@@ -20,8 +20,7 @@ module femc_bank_response
     input  logic       return_arrived,
     input  logic       data_return_valid,
     input  response_t  data_return,
-    output logic       data_return_popped,
-    output logic [3:0] data_return_count,
+    output logic [4:0] data_return_count,
 
     input  logic       sum_push,
     input  response_t  sum_response,
@@ -42,8 +41,8 @@ module femc_bank_response
     logic        pipe_pop;
     logic        pipe_valid;
     logic [WIDTH-1:0] pipe_head;
-    logic [3:0]  pipe_count;
-    logic [3:0]  pipe_free;
+    logic [4:0]  pipe_count;
+    logic [4:0]  pipe_free;
     logic        pipe_returned;
 
     assign pipe_push     = s4_effect.valid && s4_effect.response_enable;
@@ -76,12 +75,21 @@ module femc_bank_response
         .count      (pipe_count)
     );
 
+    // The grant reads whether the part has room beyond its urgent slots
+    // from a register.
+    logic [4:0] pipe_free_next;
+    logic       pipe_room;
+
+    assign pipe_free_next = pipe_free + (pipe_pop ? 5'd1 : 5'd0) + (pipe_returned ? 5'd1 : 5'd0) -
+                            (reserve_response ? 5'd1 : 5'd0);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pipe_free <= 4'(RESPONSE_DEPTH);
+            pipe_free <= 5'(RESPONSE_DEPTH);
+            pipe_room <= 1'b1;
         end else begin
-            pipe_free <= pipe_free + (pipe_pop ? 4'd1 : 4'd0) + (pipe_returned ? 4'd1 : 4'd0) -
-                         (reserve_response ? 4'd1 : 4'd0);
+            pipe_free <= pipe_free_next;
+            pipe_room <= pipe_free_next > 5'(RESPONSE_URGENT);
         end
     end
 
@@ -97,7 +105,7 @@ module femc_bank_response
 
     femc_bank_fifo #(
         .WIDTH (WIDTH),
-        .DEPTH (RETURN_CREDITS)
+        .DEPTH (RETURN_DEPTH)
     ) u_return_queue (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -110,8 +118,6 @@ module femc_bank_response
         .head_data  (return_head),
         .count      (data_return_count)
     );
-
-    assign data_return_popped = return_pop;
 
     // ------------------------------------------------------------------------
     // Fetch-and-add half, slots counted by the fetch-and-add unit
@@ -145,23 +151,27 @@ module femc_bank_response
     // ------------------------------------------------------------------------
 
     logic [4:0] credits;
-    logic [2:0] last_sent;
+    logic       sum_last;
     logic [2:0] ready;
     logic [2:0] grant;
+    logic       other_valid;
 
-    assign ready      = {sum_valid, return_valid, pipe_valid};
-    assign send_valid = (credits != '0) && (ready != '0);
+    assign ready       = {sum_valid, return_valid, pipe_valid};
+    assign send_valid  = (credits != '0) && (ready != '0);
+    assign other_valid = return_valid || sum_valid;
 
-    // The pipeline and fetch-and-add parts alternate ahead of the DRAM
-    // returns. A pipeline slot held here stalls the entry mux, whereas a
-    // held return only delays a DRAM return credit.
+    // The return and fetch-and-add parts alternate, and the pipeline part
+    // goes ahead of them only when its free slots run low. A pipeline answer
+    // waits in a slot reserved at the entry mux, so those slots are the
+    // buffer that the other parts draw on, and the entry mux waits only when
+    // they are spent.
     always_comb begin
         grant = '0;
         if (!send_valid) begin
             grant = '0;
-        end else if (pipe_valid && (!sum_valid || !last_sent[0])) begin
+        end else if (pipe_valid && (!pipe_room || !other_valid)) begin
             grant = 3'b001;
-        end else if (sum_valid) begin
+        end else if (sum_valid && (!return_valid || !sum_last)) begin
             grant = 3'b100;
         end else begin
             grant = 3'b010;
@@ -176,12 +186,12 @@ module femc_bank_response
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            credits   <= 5'(LINK_CREDITS);
-            last_sent <= 3'b100;
+            credits  <= 5'(LINK_CREDITS);
+            sum_last <= 1'b1;
         end else begin
             credits <= credits + (response_credit ? 5'd1 : 5'd0) - (send_valid ? 5'd1 : 5'd0);
-            if (send_valid) begin
-                last_sent <= grant;
+            if (send_valid && !grant[0]) begin
+                sum_last <= grant[2];
             end
         end
     end
@@ -194,8 +204,9 @@ module femc_bank_response
         pipe_push |-> s4_request.hold_response);
 
     response_slot_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (pipe_free <= 4'(RESPONSE_DEPTH)) && !(reserve_response && !response_available) &&
-        (5'(pipe_free) + 5'(pipe_count) <= 5'(RESPONSE_DEPTH)));
+        (pipe_free <= 5'(RESPONSE_DEPTH)) && !(reserve_response && !response_available) &&
+        (6'(pipe_free) + 6'(pipe_count) <= 6'(RESPONSE_DEPTH)) &&
+        (pipe_room == (pipe_free > 5'(RESPONSE_URGENT))));
 
     sum_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         sum_push |-> (sum_count_raw < 3'(WALK_DEPTH)) || sum_pop);
