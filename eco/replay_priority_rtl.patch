@@ -33,7 +33,7 @@
          .table_empty    (used_count == '0),
          .walk_read        (walk_read),
          .walk_slot        (walk_slot),
-@@ -594,6 +599,7 @@
+@@ -592,6 +597,7 @@
          .rst_n              (reset_n),
          .scan_en            (scan_en),
          .response_credit    (in_rsp_credit),
@@ -59,7 +59,7 @@
  
      output logic        link_ready,
      output logic        s1_valid,
-@@ -125,6 +127,7 @@
+@@ -126,6 +128,7 @@
      logic input_needs_write;
      logic input_resources_ok;
      logic fill_resources_ok;
@@ -67,7 +67,7 @@
      logic replay_resources_ok;
  
      always_comb begin
-@@ -143,25 +146,46 @@
+@@ -144,25 +147,46 @@
                                   (!input_needs_read || (read_available && tracker_available)) &&
                                   (!input_needs_write || (write_available && !write_slot_hold));
      assign fill_resources_ok   = write_available && !write_slot_hold;
@@ -121,7 +121,7 @@
      assign credit_release = input_take;
      assign s1_valid       = fill_take || input_take || replay_take;
  
-@@ -241,6 +265,12 @@
+@@ -242,6 +266,12 @@
      one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
          $onehot0({fill_take, input_take, replay_take}));
  
@@ -136,9 +136,9 @@
  
 --- a/rtl/bank/femc_bank_pkg.sv
 +++ b/rtl/bank/femc_bank_pkg.sv
-@@ -56,6 +56,10 @@
-     localparam int REPLAY_DEPTH   = 4;
-     localparam int WALK_DEPTH     = 4;
+@@ -59,6 +59,10 @@
+     localparam int WALK_DEPTH      = 4;
+     localparam int SUM_WAIT_LIMIT  = 31;
  
 +    // Consecutive entry-mux losses after which a waiting replay wins
 +    localparam int REPLAY_LOSS_LIMIT = 4;
@@ -157,21 +157,21 @@
      output logic       response_available,
      input  logic       reserve_response,
  
-@@ -150,12 +151,13 @@
- 
-     // The pipeline and fetch-and-add parts alternate ahead of the DRAM
-     // returns. A pipeline slot held here stalls the entry mux, whereas a
--    // held return only delays a DRAM return credit.
-+    // held return only delays a DRAM return credit. While a forced replay
-+    // waits, the pipeline part goes first, so a slot frees in every cycle.
+@@ -164,12 +165,13 @@
+     // goes ahead of them only when its free slots run low. A pipeline answer
+     // waits in a slot reserved at the entry mux, so those slots are the
+     // buffer that the other parts draw on, and the entry mux waits only when
+-    // they are spent.
++    // they are spent. While a forced replay waits, the pipeline part goes
++    // first, so a slot frees in every cycle.
      always_comb begin
          grant = '0;
          if (!send_valid) begin
              grant = '0;
--        end else if (pipe_valid && (!sum_valid || !last_sent[0])) begin
-+        end else if (pipe_valid && (!sum_valid || !last_sent[0] || pipe_first)) begin
+-        end else if (pipe_valid && (!pipe_room || !other_valid)) begin
++        end else if (pipe_valid && (!pipe_room || !other_valid || pipe_first)) begin
              grant = 3'b001;
-         end else if (sum_valid) begin
+         end else if (sum_valid && (!return_valid || !sum_last)) begin
              grant = 3'b100;
 --- a/rtl/bank/femc_bank_waiter.sv
 +++ b/rtl/bank/femc_bank_waiter.sv
