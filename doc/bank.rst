@@ -96,7 +96,7 @@ which no replay is offered. A replay is forced while the count is 4
 waiters. A forced replay holds new input, and with it the request credit,
 passes the write slot of a waiting sum, and lets a fill return through
 only while no read-tracker entry is free. The response queue then sends
-the pipeline part ahead of the fetch-and-add answers. The specification
+the pipeline part ahead of its other two parts. The specification
 gives the rule and its bound (section 9). The revision's RTL and testbench
 are kept as patches that make applies to a copy of the sources, and they
 pass every testbench run in the four-state simulator (verification
@@ -163,8 +163,8 @@ read tracker       80            70     busy 1, kind 2, lock 1, LOCK list valid 
 input buffer       8             134    request fields and the cycle stamp
 replay queue       4             145    metadata and data rows, entry, kind, slot
 fill queue         8             136    key, data, tracker (metadata returns)
-FETCH_ADD queue    8             136    key, data, owner tag, port, opcode, tracker
-response queue     8 + 8 + 4     133    pipeline, DRAM return and fetch-and-add parts
+FETCH_ADD queue    12            136    key, data, owner tag, port, opcode, tracker
+response queue     16 + 12 + 4   133    pipeline, DRAM return and fetch-and-add parts
 =================  ============  =====  =====================================================
 
 The fetch-and-add unit holds about 700 flops of its own: the three stage
@@ -237,14 +237,14 @@ metadata return                            no       no           yes           n
 
 A synchronizing request reserves a read because a miss issues a metadata read.
 A replay reserves everything because its opcode is known only from the waiter
-files. The write credit of a FETCH_ADD's sum is taken when its return leaves
-the FETCH_ADD queue, beside any reservation of the entry mux in that cycle.
-The return takes the last credit only while no head at the entry mux may
-reserve a write, which is while the fill queue and the replay source are
-empty and the input buffer's head is not a write. That view is built from
-registers, so the return does not wait for the mux's choice, and the two
-never spend the same credit. Its response slot is in the fetch-and-add part
-of the response queue and is counted by the fetch-and-add unit.
+files. A FETCH_ADD's sum takes its write credit in F3, in the cycle of its
+write, beside any reservation of the entry mux in that cycle. The sum takes
+the last credit only while no head at the entry mux may reserve a write,
+which is while the fill queue and the replay source are empty and the input
+buffer's head is not a write. That view is built from registers, so the sum
+does not wait for the mux's choice, and the two never spend the same credit.
+The answers of the fetch-and-add unit take slots of the fetch-and-add part of
+the response queue, which the unit counts.
 
 6.2 Credits and queues
 ----------------------
@@ -263,13 +263,40 @@ DRAM returns            8      DRAM controller
 
 A DRAM return is looked up in the tracker at the pin register. Data returns go
 straight to the return part of the response queue, metadata returns to the
-fill queue and FETCH_ADD returns to the FETCH_ADD queue. Each holds eight
-entries, so the eight return credits always find a free slot. A credit goes
-back each time a slot of any of them frees, and up to three can free in one
-cycle, so the owed credits are counted and sent one a cycle. The pipeline
-part of the response queue holds eight responses and is reserved at the entry
-mux. The fetch-and-add part holds four. The three parts leave by round robin
-under the port unit's credits.
+fill queue and FETCH_ADD returns to the FETCH_ADD queue. The queues and their
+sizes are listed below.
+
+==========================  =======  ===============  ============================
+Queue                       Entries  Parameter        Filled by
+==========================  =======  ===============  ============================
+response, pipeline part     16       RESPONSE_DEPTH   S4, in slots reserved at the
+                                                      entry mux
+response, return part       12       RETURN_DEPTH     data returns
+response, fetch-and-add     4        WALK_DEPTH       the owner's answer and the
+part                                                  walk
+FETCH_ADD queue             12       RETURN_DEPTH     FETCH_ADD returns
+fill queue                  8        RETURN_CREDITS   metadata returns
+==========================  =======  ===============  ============================
+
+The slice counts the return credits out (``credits_out``, 8 at reset), which
+are those held by the DRAM controller or on their way to it. Any of them may
+come back as a return of any kind, so a credit is sent, one per cycle, only
+while fewer than eight are out and the fill, FETCH_ADD and return queues each
+have room for every credit out and the new one. The data and FETCH_ADD queues
+are four entries deeper than the credit count, so a credit goes back as soon
+as a return takes its slot while they hold four returns or fewer. A return
+that waits for the response output or the fetch-and-add unit therefore does
+not hold its credit. A fill return holds its credit until it passes the entry
+mux.
+
+The three parts of the response queue leave under the port unit's credits.
+The pipeline part goes first while four or fewer of its slots are free
+(``RESPONSE_URGENT``), and when the other two parts are empty. Otherwise the
+return and fetch-and-add parts take turns. The pipeline part's reserved slots
+are thus the buffer that the other parts draw on, and the entry mux waits for
+a response slot only when all sixteen are spent. The flag of more than four
+free slots (``pipe_room``) is a register loaded from the next free count, so
+the grant starts from flops.
 
 7 Decision
 ==========
@@ -348,22 +375,23 @@ stages of the unit are listed below.
 =====  ==========================================================================
 Stage  Work
 =====  ==========================================================================
-F0     head of the FETCH_ADD queue taken, write credit of the sum taken,
-       store-data read address
+F0     head of the FETCH_ADD queue taken, store-data read address
 F1     SEC-DED correction of the returned word, operand from the store-data buffer
 F2     owner answered with the old value, re-encoded, and the sum added from the
        registered operands, LOCK list of the lock looked up for F3
-F3     LOCK list claimed from its registered copy and walked, sum written, lock
-       released
+F3     LOCK list claimed from its registered copy and walked, sum written with
+       its write credit, lock released
 W1     waiter-file read data of the walk
 W2     read data registered, waiter combined
 =====  ==========================================================================
 
 F0 to F3 advance together. F2 waits for a slot in the fetch-and-add part of
-the response queue, and F3 waits for its walk and its write. F3 empties in the
-cycle of its write even while F2 waits, so each sum is written and each lock
-released once. A return whose word has no LOCK list is written and
-released in its first cycle in F3, so the unit takes one return per cycle.
+the response queue, and F3 waits for its walk and then for a cycle without a
+write from S4 in which a write credit is left (section 9.3). F3 empties in
+the cycle of its write even while F2 waits, so each sum is written and each
+lock released once. A return whose word has no LOCK list is written and
+released in its first cycle in F3 when that cycle allows the write, so the
+unit can take one return per cycle.
 
 9.2 Combining
 -------------
@@ -410,13 +438,16 @@ the return of that lock.
 -----------
 
 The release is the cycle in which F3 issues the write of the final sum. The
-write needs a cycle without a write from S4 and uses the credit taken in F0.
-When it has waited seven cycles, the entry mux stops taking sources that may
-write in S4 until it is issued, so S4 is free of writes three cycles later.
-With a shorter wait, traffic in which most requests write held the slot often
-enough to cost the entry mux 3% of its cycles.
-The write slot is never held during a claim or a walk, because those may wait
-for a replay to pass the entry mux. The release cycle has the effects below.
+write needs a cycle without a write from S4 and a write credit, which the sum
+takes in that cycle (section 6.1). While the sum waits it keeps its tracker
+entry and its lock. When it has waited 31 cycles (``SUM_WAIT_LIMIT``), the
+entry mux stops taking sources that may write in S4 until the sum is
+written, so S4 is free of writes three cycles later. The limit is long
+because, when every request writes, a cycle without an S4 write comes only
+with a FETCH_ADD in S4, as often as sums come. Sums then queue for tens of
+cycles, and an early hold would cost the entry mux a cycle each time. The
+write slot is never held during a claim or a walk, because those may wait for
+a replay to pass the entry mux. The release cycle has the effects below.
 
 =========================================  ====================================================
 Item                                       Effect of the release
@@ -531,14 +562,18 @@ unique_list, unique_fill    wait_table            one entry for a kind and a key
 one_lock                    tracker               one lock for a word
 ``reserved_*``              decide                a command or response has its reservation
 response_slot_reserved      response              a queued response had a reserved slot
-``*_credit_range``          dram, response        no credit counter over- or underflows, and a
-                                                  return takes the last write credit only while
-                                                  no head may reserve a write
+``*_credit_range``          dram, response        no credit counter over- or underflows, no more
+                                                  than eight return credits are out, and a sum
+                                                  takes the last write credit only while no
+                                                  head may reserve a write
+response_slot_range         response              the pipeline part's free slots stay within 16,
+                                                  and ``pipe_room`` equals more than four free
 write_wanted_covers         dram                  every write reservation has a head that may
                                                   write
-write_spend_held            dram                  the entry mux and a return spend no more write
+write_spend_held            dram                  the entry mux and a sum spend no more write
                                                   credits than are held
-return_slots                dram                  return credits and return slots add up to 8
+return_slots                dram                  each return queue has room for every return
+                                                  credit out
 no_overflow, no_underflow   fifo                  no queue overflows or underflows
 replay_room                 waiter                at most four replays in flight
 return_holds_lock           fetch_add             a return in F3 holds its lock
@@ -577,8 +612,8 @@ The decisions below were taken while building the slice.
    effect at one point in the bank's order. A FETCH_ADD return does not. The
    fetch-and-add unit answers, combines and releases beside the pipeline, and
    its changes are merged into S2 and S3 like those of S4.
-3. The write credit of a FETCH_ADD's sum is taken when its return leaves the
-   FETCH_ADD queue, not at the entry mux. Sixteen write credits held for a
+3. The write credit of a FETCH_ADD's sum is taken in F3 in the cycle of its
+   write, not at the entry mux. Sixteen write credits held for a
    whole DRAM round trip would limit a FETCH_ADD stream to sixteen per round
    trip. Taken at the entry mux, the testbench's sustained FETCH_ADD run
    measured 1.198 requests per cycle against its floor of 3.2.

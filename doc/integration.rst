@@ -291,8 +291,8 @@ following.
 * A metadata store of one byte for each line, read and written by commands
   with the metadata flag. Its contents after power-up are whatever the DRAM
   holds, and software initializes the full/empty bits it relies on.
-* Command credits and a loaded read round trip within the DRAM
-  controller's budgets of the interface chapter (section 6.3), the round
+* Command credits, return credits and a loaded read round trip within the
+  DRAM controller's budgets of the interface chapter (section 6.3), the round
   trip counted at the block's pins and leaving out cycles without a return
   credit. Results are correct at any round trip. Each bank uses 80 read
   identifiers (0 to 79, 7 bits), so that one read per cycle holds at the

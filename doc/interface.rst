@@ -432,6 +432,7 @@ the quiet cycles end.
 
 The router and the DRAM controller must meet the budgets below, counted in
 core cycles at the block's pins. Within them the block runs at full rate,
+save for the one mix that the specification's section 10.1 names as a limit,
 and the replay-priority revision keeps its wake-to-replay bound (section
 8.3). Beyond them the results stay correct, but the rate falls and a wake
 waits for each cycle that the partner is late.
@@ -445,13 +446,16 @@ response credit      router           from a response flit to the credit that it
                                       returns
 DRAM command credit  DRAM controller  from a read or write command to the credit      10
                                       that it returns
+DRAM return credit   DRAM controller  from a return credit pulse to the return that   4
+                                      spends it
 DRAM round trip      DRAM controller  from a read command to its return, as in        64 (53 ns)
                                       section 7.3
 ===================  ===============  ==============================================  ==========
 
 The request credit serves the rate alone. The specification derives the
-credit budgets as the partner's share of each credit loop and sizes the
-read tracker for the round trip (its sections 10.3 and 10.4).
+budgets of the request, response, DRAM command and DRAM return credits as
+the partner's share of each credit loop, and sizes the read tracker for the
+round trip (its sections 10.3 and 10.4).
 
 7 DRAM channels
 ===============
@@ -740,7 +744,8 @@ Let R be a request that flips a word, and W the first waiter that R wakes.
      - decided before or after W
      - decided after W
    * - Responses of one bank while a replay is forced
-     - pipeline responses and fetch-and-add answers alternate
+     - DRAM returns and fetch-and-add answers in turn, ahead of pipeline
+       responses while the bank has more than four free response slots
      - pipeline responses go first
 
 The bound holds while W's line stays in the tag cache, within the budgets of

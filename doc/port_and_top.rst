@@ -188,9 +188,14 @@ is reserved when a request passes the entry mux in S1 and is freed in S4 when
 the answer comes from a DRAM return or the fetch-and-add unit, or when the
 pipeline response leaves the queue, and the free count is registered. A
 request that meets no queue therefore holds its slot for 5 cycles, and the
-eight slots leave three cycles of queueing at the bank's response output.
+16 slots leave eleven cycles of queueing at the bank's response output.
 That output sends one response per cycle, which is exactly the rate of a
-saturated bank, so no output cycle may be lost.
+saturated bank, so no output cycle may be lost. The pipeline part of the
+response queue yields to the DRAM returns and the fetch-and-add answers while
+more than four of its slots are free, and goes first once four or fewer are
+free. Its reserved slots are thus the buffer that the other parts draw on,
+and the entry mux waits only when all 16 are spent (bank chapter, section
+6.2).
 
 Every stage of the response path carries one response per cycle for each bank
 and each network port, so a port must never wait while a response for it lies
@@ -215,17 +220,15 @@ Loop                       Credits  Cycles  Occupancy measured
 port unit to bank          8        6       1 entry in the bank's input
                                             buffer in every cycle
 bank to port unit          16       8       never out of credits
-bank response slots        8        5       3 to 7 slots in use
-DRAM returns               8        6       8 queued at most
+bank response slots        16       5       3 to 12 slots in use
+DRAM returns               8        5       7 or 8 credits out, 5 returns
+                                            queued at most
 =========================  =======  ======  ================================
 
-The pipeline and fetch-and-add parts of the response queue are served in
-turn ahead of the DRAM returns. With the three parts served in turn, DRAM
-returns arriving in bursts held the pipeline part long enough to use all
-eight slots in 3.1% of cycles, and the entry mux then took no input. The
-workload rate was 3.895 requests per cycle. With the DRAM returns served last
-the slots never run out and the rate is 4.000. A return that waits only
-delays the DRAM controller's return credit, which its flow control allows.
+The DRAM return loop is 3 cycles in the bank and 2 in the testbench's DRAM
+model. In this run the pipeline part kept at least four of its slots free, so
+the entry mux never waited for a response slot, and the DRAM model never ran
+out of return credits.
 
 1.6 Link start-up
 -----------------
@@ -249,7 +252,7 @@ the cycle in which ``net_rsp<p>_valid`` is high, with the bank in
 ``ev_ecc_bank[2p+1:2p]`` and the word key in ``ev_ecc_key[35p+34:35p]``. The
 bank and key are 0 in every other cycle. Each bank's buffer has two read
 ports, so up to two events of one bank can leave in one cycle, on ports of
-different pairs.
+different pairs, and the counters add both (section 2.5).
 
 2 Top
 =====
@@ -406,8 +409,11 @@ The counters (``femc_counters``) hold eleven registers for each bank. Ten are
 32-bit event counters, each behind its own clock gate that opens on an
 increment, on COUNT_CLEAR or during reset. The eleventh is the wait-table
 high-water mark, which takes ``ev_wait_used`` when that is larger. Counting
-and the high-water mark follow the core copy of COUNT_EN. The ECC counters of
-bank b count the port unit's events whose bank is b.
+and the high-water mark follow the core copy of COUNT_EN. In every cycle the
+ECC_CORRECTED and ECC_UNCORRECTABLE counters of bank b add the number of the
+port unit's events of their kind whose bank is b, which is at most two, one
+for each read port of the bank's response buffer. An assertion checks that
+limit.
 
 The error capture (``femc_error_capture``) takes the first ECC event after
 reset or release, from the lowest response port when several leave in one

@@ -167,8 +167,8 @@ links, is given in section 6.3.
    command credit and response-queue slot that it may need are reserved.
    After the entry mux the pipeline never stalls, so an operation that frees
    a resource is never held behind one that waits for it. Fill returns and
-   FETCH_ADD returns wait in their own queues. The write credit of a sum is
-   taken when its return leaves the FETCH_ADD queue.
+   FETCH_ADD returns wait in their own queues. A sum takes its write credit
+   in the cycle of its write.
 
 10. The owner of a lock and every FETCH_ADD combined with it are answered with
     the status of the return, so a corrected return gives ECC_CORRECTED. An
@@ -365,33 +365,57 @@ pipeline in the stages listed below.
 =====  ==========================================================================
 Stage  Work
 =====  ==========================================================================
-F0     head of the FETCH_ADD queue taken with the write credit of its sum
+F0     head of the FETCH_ADD queue taken
 F1     SEC-DED correction of the returned word, operand from the store-data buffer
 F2     owner answered with the old value, sum added and re-encoded
-F3     LOCK list claimed and walked, sum written, lock released
+F3     LOCK list claimed and walked, sum written with a write credit, lock released
 W1     waiter-file read of the walk
 W2     read data registered, FETCH_ADD at the head combined and answered
 =====  ==========================================================================
 
 A return whose word has no LOCK list is written and released in its first
-cycle in F3, so the unit takes one return per cycle. The walk reads one waiter
-a cycle and waits for response slots rather than stalling the pipeline. Its
-changes to the wait table and the waiter slots are merged into S2 and S3 like
-those of S4. The release follows rule 4, and the status of the answers rule 10.
+cycle in F3 when that cycle has no S4 write and a write credit is left, so the
+unit can take one return per cycle. Otherwise F3 holds the sum, and F0 to F2
+wait behind it (section 10.1). The walk reads one waiter a cycle and waits for
+response slots rather than stalling the pipeline. Its changes to the wait
+table and the waiter slots are merged into S2 and S3 like those of S4. The
+release follows rule 4, and the status of the answers rule 10.
 
 4.5 DRAM port and responses
 ---------------------------
 
 The DRAM port of each bank has a read command channel and a write command
 channel, each with its own credits, and a read return channel whose credits
-the bank grants from free slots of the queues that take the returns. Data
-returns go to the response queue, metadata returns to the fill queue and
-FETCH_ADD returns to the FETCH_ADD queue, with eight slots each, so the eight
-return credits always find a slot. Metadata reads and writes use the same
-channels with the metadata flag. The response queue merges the pipeline's
-responses, the DRAM returns and the fetch-and-add answers toward the port
-unit. LOAD and LOAD_FE data leave the bank raw and are checked in the port
-unit.
+the bank grants from free slots of the queues that take the returns. Metadata
+reads and writes use the same channels with the metadata flag. The queues
+that take the returns are listed below.
+
+=========================  =======  =============================================
+Queue                      Entries  Returns
+=========================  =======  =============================================
+return part of the         12       data returns, which leave as responses
+response queue
+FETCH_ADD queue            12       FETCH_ADD returns, for the fetch-and-add unit
+fill queue                 8        metadata returns, for the entry mux
+=========================  =======  =============================================
+
+Any credit may come back as a return of any kind, so the bank counts the
+credits out (held by the DRAM controller or on their way) and sends a credit,
+one per cycle, only while fewer than eight are out and every queue has room
+for every credit out and the new one. The two queues of 12 entries can
+therefore each hold four returns and still give a credit back in the cycle
+after each lookup, so a return that waits for the response output or the
+fetch-and-add unit does not hold its credit. A fill return holds its credit
+until it passes the entry mux.
+
+The response queue merges three parts toward the port unit. The pipeline part
+holds 16 answers in slots reserved at the entry mux, the return part holds
+the data returns and the fetch-and-add part holds four answers of the
+fetch-and-add unit. The pipeline part goes first while four or fewer of its
+slots are free (``RESPONSE_URGENT``) and when the other two parts are empty,
+and the grant reads the first condition from a register. Otherwise the return
+and fetch-and-add parts take turns. LOAD and LOAD_FE data leave the bank raw
+and are checked in the port unit.
 
 5 Top
 =====
@@ -627,7 +651,7 @@ four waiters. The rule is given below.
    * - Other sources while a replay is forced
      - New input is not taken. A fill return is taken only in a cycle in
        which no read-tracker entry is free. The response queue sends its
-       pipeline part ahead of the fetch-and-add answers.
+       pipeline part ahead of its other two parts.
    * - Speculative head read
      - S4 confirms the read while the replay path holds fewer than four
        waiters, as in the base revision.
@@ -709,10 +733,10 @@ response slot          1      A slot freed in cycle 4 can go to new input in
                               cycle 5. From cycle 6 the pipeline part is sent
                               first, so a slot frees in every cycle.
 DRAM write credit      1      A waiting replay is a head that may write, so a
-                              FETCH_ADD return takes a credit only while two
-                              are left, and the next credit returned goes to
-                              the replay. Writes issued in every cycle return
-                              one in every cycle.
+                              sum takes a credit only while two are left, and
+                              the next credit returned goes to the replay.
+                              Writes issued in every cycle return one in
+                              every cycle.
 DRAM read credit       0      One reservation a cycle at most, and a loop of at
                               most 16 cycles on 16 credits.
 read-tracker entry     0      One read a cycle holds 74 of the 80 entries at
@@ -723,12 +747,12 @@ link start-up          0      Nothing passes the entry mux during the quiet
 =====================  =====  ===================================================
 
 The write credits follow the rule of section 10.3. From cycle 2 to the pass
-the replay source holds a waiter, so in those cycles a return takes a credit
-only while two are left. Before cycle 2 a return may take the last credit,
-but only in a cycle in which the entry mux spends none, so that cycle spends
-one credit, as a store would, and the sum's loop is a store's. The credits
-run out only after a cycle in which the entry mux and a return both spend,
-which needs two credits left under either part of the rule.
+the replay source holds a waiter, so in those cycles a sum takes a credit
+only while two are left. Before cycle 2 a sum may take the last credit, but
+only in a cycle in which the entry mux spends none, so that cycle spends one
+credit, as a store would, and the sum's loop is shorter than a store's. The
+credits run out only after a cycle in which the entry mux and a sum both
+spend, which needs two credits left under either part of the rule.
 
 The response slot and the write credit are waited for in the same cycles, so
 together they add one cycle, and the raw count of a confirmed wake is at most
@@ -779,8 +803,8 @@ that holds it.
      - The input ready is low while ``replay_first`` is high, so
        ``credit_release`` waits too.
    * - Response order
-     - The pipeline part goes ahead of the fetch-and-add answers while
-       ``replay_first`` is high.
+     - The pipeline part goes ahead of the return and fetch-and-add parts
+       while ``replay_first`` is high, a term added to its grant.
    * - Assertions
      - ``losses_bounded``: the count never exceeds ``REPLAY_LOSS_LIMIT``.
        ``replay_first_wins``: while a replay is forced, no new input passes
@@ -856,8 +880,9 @@ listed below, and the interface chapter gives it in full (section 8.8).
      - at most seven, fill returns included, within the budgets of
        section 9.3
    * - Response order of one slice
-     - pipeline part and fetch-and-add answers alternate
-     - pipeline part first while a replay is forced
+     - return and fetch-and-add parts in turn, ahead of the pipeline part
+       while more than four of its slots are free
+     - also pipeline part first while a replay is forced
 
 The port unit holds more requests for a slice during a run of forced
 replays and returns network credits later, by its own rules. A run lasts
@@ -891,19 +916,40 @@ behaviour           a woken waiter waits while new      a woken waiter passes wi
 One request per cycle in each bank gives the required four requests per cycle
 when the traffic is spread over the banks. The virtual output queues remove
 head-of-line blocking in both crossbars, and FETCH_ADD returns take no cycle
-of the entry mux. A bank answers a STORE after about 5 cycles and a LOAD after
-the DRAM round trip, so on mixed traffic its answers leave out of request
-order and the port unit's response buffers hold responses for the four
-network ports in uneven numbers. Every response buffer therefore has two read
-ports, each shared by a pair of network ports, and crowded buffers are served
-first, so that no bank's response output waits for credits (port unit and top
-chapter, sections 1.3 and 1.5). A sum waits up to seven cycles for a cycle
-without an S4 write before it holds the write slot, so traffic in which most
-requests write loses no input cycle to the sums (bank chapter, section 9.3).
+of the entry mux.
+
+Every request gets one response, and a slice's response output sends one per
+cycle, which is exactly the rate of a saturated bank, so the output must lose
+no cycle. A bank answers a STORE after about 5 cycles and a LOAD after the
+DRAM round trip, so on mixed traffic its answers leave out of request order
+and the port unit's response buffers hold responses for the four network
+ports in uneven numbers. Every response buffer therefore has two read ports,
+each shared by a pair of network ports, and crowded buffers are served first,
+so that no bank's response output waits for credits (port unit and top
+chapter, sections 1.3 and 1.5).
+
+Inside the slice the output serves the three parts of the response queue
+(section 4.5). A pipeline answer waits in a slot that was reserved at the
+entry mux, whereas DRAM returns and fetch-and-add answers come when the DRAM
+controller and the fetch-and-add unit deliver them. The pipeline part
+therefore yields to the other two while more than four of its 16 slots are
+free. Its reserved slots are the buffer that the other parts draw on, and the
+entry mux waits only when they are spent. A return credit goes back as soon
+as a return takes its slot, so returns that wait for the output do not slow
+the return channel (section 10.3).
+
+A sum takes its write credit in the cycle of its write, so a waiting sum
+holds no credit. It waits for a cycle without an S4 write, and only after 31
+cycles does it hold the write slot (bank chapter, section 9.3). When every
+request writes (STORE and FETCH_ADD mixed), a cycle without an S4 write comes
+only with a FETCH_ADD in S4, which is as often as sums come. Sums then queue
+for tens of cycles, and an earlier hold would cost the entry mux a cycle each
+time.
+
 The workload run measures the rate against the goal of 4.0 requests per
-cycle, and the random run records the rate at uniformly random addresses. The rates of both revisions are listed below in requests per
-cycle, from the four-state simulator with seed 1 (verification chapter,
-section 11.4).
+cycle, and the random run records the rate at uniformly random addresses. The
+rates of both revisions are listed below in requests per cycle, from the
+four-state simulator with seed 1 (verification chapter, section 11.4).
 
 ======================================  ========  =============  ===============
 Run                                     Goal      Base revision  Replay priority
@@ -923,11 +969,23 @@ stream. The sign-off command runs the bench in the two-state simulator, whose
 figures are given with its runs in the README. In the base revision the
 waiters of the random run's fill misses lose the entry mux to new input
 until the stream ends. In the replay-priority revision they are replayed
-during the stream, so replays and the fills that they start take 1.348 of
-the 3.777 entry-mux passes per cycle in the measured window, against 0.542
-of 3.998 in the base revision. The random run's floor sits 18% under
+during the stream, so replays and the fills that they start take 1.349 of
+the 3.782 entry-mux passes per cycle in the measured window, against 0.544
+of 4.000 in the base revision. The random run's floor sits 18% under
 the lowest rate measured and is rounded to a tenth, which gives 2.8 for
 the base revision and 2.0 for the replay-priority revision.
+
+Mixes of FETCH_ADD with other opcodes were also run in the four-state
+simulator at a DRAM round trip of 64 cycles, with seeds 1 to 4. STORE and
+FETCH_ADD at random, LOAD and FETCH_ADD at random, and all opcodes at random
+each reach 4.000 requests per cycle, both with fast partners and with every
+partner at its budget (interface chapter, section 6.3). With seed 5 the
+STORE and FETCH_ADD mix at the budgets reaches 3.973, which is a limit of the
+design. On that mix each network port's answers come either about 5 or about
+75 cycles after its requests, and the network response ports are idle in
+about 1.5% of cycles. The backlog that builds up in the port unit reaches the
+slices, where sums then wait long enough that the read tracker fills
+(section 10.4).
 
 10.2 Port budgets
 -----------------
@@ -963,10 +1021,13 @@ network response         16       3 cycles in the port unit, credit at the     1
 port unit to bank        8        6 cycles (4 + k with k = 2)                  2 cycles
 bank to port unit        16       8 cycles (5 in the port unit, 3 in the bank  8 cycles
                                   from credit to response at its pins)
-DRAM read or write       16       6 cycles in the bank (S1 or F0 to the        10 for the
-                                  pins, credit register to S1 or F0)           DRAM controller
-DRAM return              8        about 4 cycles in the bank                   4 for the
-                                                                               DRAM controller
+DRAM read or write       16       6 cycles in the bank for a command from S1   10 for the
+                                  (S1 to the pins, credit register to S1), 3   DRAM controller
+                                  for a sum (F3 to the pins, credit register
+                                  to F3)
+DRAM return              8        3 cycles in the bank (return at the pins,    4 for the
+                                  pin register and lookup, credit register,    DRAM controller
+                                  credit at the pins)                          and 1 spare
 =======================  =======  ===========================================  ===============
 
 Here k is the count of cycles from the edge that loads the bank's input
@@ -979,14 +1040,19 @@ loops. A response buffer with more than eight entries in use leaves its bank
 fewer credits than the loop of 8 cycles, so the network ports serve such
 buffers first.
 
-A FETCH_ADD return takes the write credit of its sum in F0, and a sum
-without a LOCK list is written from F3 three cycles later, so its loop equals
-a store's and a stream of returns needs all sixteen credits. The entry mux
-and the fetch-and-add unit share the count. A return takes the last credit
-only while no head at the entry mux may reserve a write, which is while there
-is no fill return, no replay and no write at the head of the input buffer.
-The entry mux then spends no credit in that cycle, so the two never spend the
-same one, and the return decides from registers alone.
+A sum takes its write credit in F3, in the cycle of its write, so its loop is
+3 cycles shorter than a store's and a sum that waits for its write holds no
+credit. The entry mux and the fetch-and-add unit share the count. A sum takes
+the last credit only while no head at the entry mux may reserve a write,
+which is while there is no fill return, no replay and no write at the head of
+the input buffer. The entry mux then spends no credit in that cycle, so the
+two never spend the same one, and the sum decides from registers alone.
+
+The return loop holds while the data-return and FETCH_ADD queues hold at most
+four returns each, because each has 12 entries and must keep room for the
+eight credits out (section 4.5). A fill return keeps its credit until it
+passes the entry mux, at the earliest in the cycle after its lookup, so its
+loop takes the spare cycle, and more while it waits at the entry mux.
 
 10.4 DRAM round trip and the read tracker
 -----------------------------------------
@@ -1007,19 +1073,27 @@ return at the pins                          68
 return looked up, data read answered        69      freed for a data read
 FETCH_ADD return in the fetch-and-add unit  70      held
 F1, F2, F3                                  71-73   held
-sum write passes the entry mux              73      freed, lock released
+sum written in F3                           73      freed, lock released
 ==========================================  ======  ==============================
 
 A data read therefore holds its entry for 70 cycles and a FETCH_ADD for 74.
 One read per cycle in a bank needs as many entries as the longer hold, so the
 tracker count N must satisfy N >= 64 + 4 + 2 + 4 = 74 (round trip, S1 to the
 pins, pins to the lookup, fetch-and-add unit to the release). The tracker has
-80 entries, which leaves six cycles for a sum that waits for its write slot
-and for a return that waits for a return credit. The identifier at the pins
-is the entry number, so ``dram_rd<b>_id`` and ``dram_ret<b>_id`` are 7 bits
-wide and the DRAM controller sees at most 64 reads outstanding at the budget.
-The 64-row store-data buffer holds the operands of entries 0 to 63, and 16
-flop rows hold those of entries 64 to 79 with the same one-cycle read.
+80 entries, which leaves six for the cycles that sums wait for their write. A
+waiting sum keeps its entry and its lock, and the FETCH_ADD returns queued
+behind it keep theirs. A return credit goes back when a return takes its slot
+(section 10.3), so returns that wait for the response output do not delay the
+returns behind them. Sums wait long only when most requests write (section
+10.1), and a plain STORE takes no entry, so such traffic holds fewer entries
+for reads. When sums wait longer still, as in the limit given in section
+10.1, the tracker fills and the entry mux waits for entries.
+
+The identifier at the pins is the entry number, so ``dram_rd<b>_id`` and
+``dram_ret<b>_id`` are 7 bits wide and the DRAM controller sees at most 64
+reads outstanding at the budget. The 64-row store-data buffer holds the
+operands of entries 0 to 63, and 16 flop rows hold those of entries 64 to 79
+with the same one-cycle read.
 
 The first RTL had 64 entries, matched to the round trip alone, and the
 LOAD-only and FETCH_ADD-only streams of the workload run reached 3.902 and
@@ -1225,12 +1299,13 @@ in the present runs, so they are kept in the base revision.
        input for as long as input comes, which holds the fetch-and-add unit
        and its lock.
      - No claim wait in any run, so the cost is not measured.
-   * - A sum that has waited seven cycles for a cycle without an S4 write
-       holds the write slot, which stops stores, fill returns and replays at
-       the entry mux until the sum is written.
-     - Held for 39 cycles in the workload run, 28 of which delayed new
-       input, and never in the random run. Every stream of the workload run
-       stays at 4.000 requests per cycle.
+   * - A sum that has waited 31 cycles for its write (a cycle without an S4
+       write and with a write credit) holds the write slot, which stops
+       stores, fill returns and replays at the entry mux until the sum is
+       written.
+     - Never held in the workload run or the random run (four-state runs,
+       seed 1), in either revision. Not measured on the mixes of STORE and
+       FETCH_ADD of section 10.1.
 
 The replay-priority revision adds the behaviours below. The first cost was
 measured on the revision's RTL (verification chapter, sections 11.4 and
@@ -1245,9 +1320,9 @@ measured on the revision's RTL (verification chapter, sections 11.4 and
    * - New input waits at the input buffer's head in every cycle of a forced
        replay, and a parked request takes its second entry-mux cycle while
        the stream of new input lasts rather than after it.
-     - The random run falls from 3.453 to 2.430 requests per cycle
-       (four-state, seed 1), and its entry muxes take 3.776 passes per
-       cycle against 3.998. The requirements record that rate without a
+     - The random run falls from 3.453 to 2.433 requests per cycle
+       (four-state, seed 1), and its entry muxes take 3.782 passes per
+       cycle against 4.000. The requirements record that rate without a
        goal, and the revision's floor is 2.0 (section 10.1).
    * - A sum waits while forced replays write in S4, with its lock and
        read-tracker entry held.
