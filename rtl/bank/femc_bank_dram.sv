@@ -104,7 +104,7 @@ module femc_bank_dram
     assign read_meta     = s4_effect.read_meta;
 
     // The fetch-and-add unit writes a sum only in a cycle without an S4
-    // write, and uses the write credit that its FETCH_ADD reserved.
+    // write, with the credit that it takes in that cycle.
     logic s4_write;
 
     assign s4_write      = s4_effect.valid && s4_effect.write_enable;
