@@ -142,14 +142,25 @@ $(BUILD_ROOT)/$(1)/route/route.odb: $(BUILD_ROOT)/$(1)/route/inputs.md5
 	    || { tail -20 $(BUILD_ROOT)/$(1)/route/route.log; exit 1; }
 	grep '^route:' $(BUILD_ROOT)/$(1)/route/route.log
 
-# Setup repair at SS alone
+# Setup repair at SS alone, then hold repair at FF alone
 $(BUILD_ROOT)/$(1)/eco/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/route/route.odb
-	$$(call update_stamp,$(BUILD_ROOT)/$(1)/route/inputs.md5 flow/eco.tcl,)
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/route/inputs.md5 flow/eco.tcl flow/hold.tcl,)
 
 $(BUILD_ROOT)/$(1)/eco/eco.odb: $(BUILD_ROOT)/$(1)/eco/inputs.md5
 	$$(call stage_env,$(1)) $$(PNR) flow/eco.tcl > $(BUILD_ROOT)/$(1)/eco/eco.log 2>&1 \
 	    || { tail -20 $(BUILD_ROOT)/$(1)/eco/eco.log; exit 1; }
 	grep '^eco:' $(BUILD_ROOT)/$(1)/eco/eco.log
+	for pass in 1 2; do \
+	    $$(call stage_env,$(1)) CORNER=FF $$(PNR) flow/hold.tcl > $(BUILD_ROOT)/$(1)/eco/hold_check.log 2>&1 \
+	        || { tail -20 $(BUILD_ROOT)/$(1)/eco/hold_check.log; exit 1; }; \
+	    grep '^hold:' $(BUILD_ROOT)/$(1)/eco/hold_check.log; \
+	    slack=$$$$(cat $(BUILD_ROOT)/$(1)/eco/hold_slack.txt); \
+	    margin=$$$$(echo "$$$$slack $$$$pass" | awk '$$$$1 < 0 { printf "%d", 8 + 10 * $$$$2 }'); \
+	    [ -n "$$$$margin" ] || break; \
+	    $$(call stage_env,$(1)) CORNERS="SS FF" HOLD_MARGIN=$$$$margin $$(PNR) flow/hold.tcl > $(BUILD_ROOT)/$(1)/eco/hold_$$$$pass.log 2>&1 \
+	        || { tail -20 $(BUILD_ROOT)/$(1)/eco/hold_$$$$pass.log; exit 1; }; \
+	    grep '^hold:' $(BUILD_ROOT)/$(1)/eco/hold_$$$$pass.log; \
+	done
 
 # Hand-off files
 $(BUILD_ROOT)/$(1)/final/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/eco/eco.odb
