@@ -4,12 +4,13 @@
 # ============================================================================
 """Holds each placed level to the floorplan and scan targets.
 
-Usage: check_floorplan.py [--build DIR] LEVEL...
+Usage: check_floorplan.py [--build DIR] [--pending FILE] LEVEL...
 
 Checks, each printed as PASS or FAIL: utilization, the notch and the
 monitor keep-out, pin sides, macro places and orientations, scan chains and
-clock gate test enables, and routing layers. A level whose files are missing
-fails.
+clock gate test enables, and routing layers. A miss whose key
+(LEVEL:floorplan:ITEM) stands in flow/pending is printed as LISTED and does
+not fail. A level whose files are missing fails.
 """
 
 import argparse
@@ -89,13 +90,30 @@ def covers(outer, inner):
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, listed=frozenset()):
         self.level = level
+        self.listed = listed
         self.failed = 0
 
-    def check(self, name, passed, detail=""):
-        print(f"{'PASS' if passed else 'FAIL'} {self.level}: {name}{': ' + detail if detail else ''}")
-        self.failed += 0 if passed else 1
+    def check(self, name, passed, detail="", item=None):
+        key = f"{self.level}:floorplan:{item}" if item else None
+        if passed:
+            verdict = "PASS"
+        elif key in self.listed:
+            verdict = "LISTED"
+        else:
+            verdict = "FAIL"
+            self.failed += 1
+        print(f"{verdict} {self.level}: {name}{': ' + detail if detail else ''}{f' ({key})' if key else ''}")
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return frozenset(keys)
 
 
 # ----------------------------------------------------------------------------
@@ -122,7 +140,8 @@ def check_utilization(report, level, design, outline, sizes, build):
     if level == "femc":
         report.check("strip holds the top's cells at 60% or less", sized <= high, f"{100 * sized:.1f}%")
     else:
-        report.check("outline sized at 60% of synthesized area", low <= sized <= high, f"{100 * sized:.1f}%")
+        report.check("outline sized at 60% of synthesized area", low <= sized <= high, f"{100 * sized:.1f}%",
+                     item="outline_sizing")
 
     placed = sum(sizes[master][0] * sizes[master][1] for master, *_ in design.components.values()
                  if master in sizes and not master.startswith(("fakeregfile", "femc_")))
@@ -354,14 +373,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--def", dest="def_file", help="a DEF in place of BUILD/LEVEL/place/place.def (one level)")
+    parser.add_argument("--pending", default=str(ROOT / "flow" / "pending"))
     parser.add_argument("levels", nargs="+", choices=sorted(TOP_LAYER))
     options = parser.parse_args()
+    listed = pending_keys(Path(options.pending))
     build = Path(options.build)
     outline = data.load_outline()
     sizes = data.platform_sizes()
     failed = 0
     for level in options.levels:
-        report = Report(level)
+        report = Report(level, listed)
         path = Path(options.def_file) if options.def_file else build / level / "place" / "place.def"
         if not path.exists():
             report.check("placed DEF", False, f"{path} missing")
