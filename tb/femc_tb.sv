@@ -207,10 +207,14 @@ module femc_tb;
     logic                     dram_rst_n      [BANKS];
     int     since_release;
     logic   hold_credits  [PORTS] = '{0, 0, 0, 0};
-    int     router_credit_delay = 2;
     int     dram_latency_min = 24;
     int     dram_latency_max = 24;
-    int     dram_credit_delay = 3;
+
+    // partner delays in cycles at the pins
+    int     router_spend_delay  = 2;  // request credit pulse to the flit that spends it
+    int     router_credit_delay = 2;  // response flit to its credit
+    int     dram_credit_delay   = 3;  // command to its credit, less one
+    int     dram_return_delay   = 2;  // return credit pulse to the return that spends it
 
     int     router_errors [PORTS];
     int     router_credits[PORTS];
@@ -238,6 +242,7 @@ module femc_tb;
             .rst_n        (router_rst_n[index]),
             .pin_rst_n    (core_rst_n),
             .hold_credits (hold_credits[index]),
+            .spend_delay  (router_spend_delay),
             .credit_delay (router_credit_delay),
             .req_valid    (net_req_valid[index]),
             .req_flit     (net_req_flit[index]),
@@ -258,6 +263,7 @@ module femc_tb;
             .latency_min       (dram_latency_min),
             .latency_max       (dram_latency_max),
             .credit_delay      (dram_credit_delay),
+            .return_delay      (dram_return_delay),
             .rd_valid          (dram_rd_valid[index]),
             .rd_addr           (dram_rd_addr[index]),
             .rd_id             (dram_rd_id[index]),
@@ -332,6 +338,7 @@ module femc_tb;
         // The partitions' reset pins rise after the fourth rising edge after
         // the top's pin, and the port unit registers its pin once more.
         if (core_rst_n && since_release == 3) port_start <= cycle + 2;
+        note_ecc_pairs();
         for (int port = 0; port < PORTS; port++) begin
             // a flit in the cycle the pin falls is lost with the reset
             if (net_req_valid[port] && core_rst_n) begin
@@ -513,6 +520,30 @@ module femc_tb;
             end
             $display("TX REQ %0d %0d 0x%04h %0d 0x%010h 0x%016h", cycle, port, tag, flit[123:120],
                      flit[103:64], flit[63:0]);
+        end
+    endfunction
+
+    // Cycles in which two responses of one bank's words leave with the same
+    // ECC status, corrected and uncorrectable
+    longint ecc_pair_cycles [2] = '{0, 0};
+
+    function automatic void note_ecc_pairs();
+        int events [BANKS][2];
+        foreach (events[bank, kind]) events[bank][kind] = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            bit [3:0]  status;
+            bit [17:0] index;
+            status = net_rsp_flit[port][83:80];
+            index  = {port[1:0], net_rsp_flit[port][79:64]};
+            if (net_rsp_valid[port] && router_rst_n[port] && sb.outstanding.exists(index) &&
+                status inside {ST_ECC_CORRECTED, ST_ECC_UNCORRECTABLE}) begin
+                events[sb.requests[sb.outstanding[index]].bank][status == ST_ECC_UNCORRECTABLE]++;
+            end
+        end
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+                if (events[bank][kind] >= 2) ecc_pair_cycles[kind]++;
+            end
         end
     endfunction
 

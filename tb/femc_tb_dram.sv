@@ -15,6 +15,7 @@ module femc_tb_dram
     input  int                       latency_min,
     input  int                       latency_max,
     input  int                       credit_delay,
+    input  int                       return_delay,
 
     input  logic                     rd_valid,
     input  logic [34:0]              rd_addr,
@@ -66,6 +67,7 @@ module femc_tb_dram
     longint       write_due   [$];
     longint       read_issued [$];
     longint       write_issued[$];
+    longint       credit_pulses[$];
     bit           id_busy     [1 << DRAM_ID_BITS];
 
     longint now;
@@ -171,6 +173,7 @@ module femc_tb_dram
             controller_read_credits  <= READ_CREDITS;
             controller_write_credits <= WRITE_CREDITS;
             return_credits           <= RETURN_CREDITS;
+            credit_pulses.delete();
             read_late                <= 1'b0;
             write_late               <= 1'b0;
             return_late              <= 1'b0;
@@ -249,6 +252,14 @@ module femc_tb_dram
                 end
             end
 
+            // A return credit pulsed in cycle c is spent by a return at the
+            // pins from cycle c + return_delay on (1 at the earliest).
+            if (ret_credit) credit_pulses.push_back(now);
+            while (credit_pulses.size() > 0 && credit_pulses[0] + return_delay <= now + 1) begin
+                void'(credit_pulses.pop_front());
+                credits_back++;
+            end
+
             // one return a cycle, in order of due time, while credits last
             if (returns.size() > 0 && returns[0].due <= now + 1 && credits_back > 0) begin
                 read_return_t item;
@@ -264,10 +275,9 @@ module femc_tb_dram
                 ret_id    <= '0;
                 ret_data  <= '0;
             end
-            if (ret_credit) credits_back++;
-            if (credits_back > RETURN_CREDITS) begin
-                report($sformatf("return credits reach %0d", credits_back));
-                credits_back = RETURN_CREDITS;
+            if (credits_back + credit_pulses.size() > RETURN_CREDITS) begin
+                report($sformatf("return credits reach %0d", credits_back + credit_pulses.size()));
+                credits_back = RETURN_CREDITS - credit_pulses.size();
             end
 
             // command credits come back after the queue slot frees
@@ -291,7 +301,7 @@ module femc_tb_dram
             // Late in the next cycle: a command credit owed for longer than
             // its budget, or a read out for longer than the round trip,
             // leaving out the cycles without a return credit.
-            if (credits_back == 0) starved++;
+            if (credits_back + credit_pulses.size() == 0) starved++;
             read_late  <= read_issued.size() != 0 && now + 1 - read_issued[0] > CREDIT_BUDGET;
             write_late <= write_issued.size() != 0 && now + 1 - write_issued[0] > CREDIT_BUDGET;
             begin
@@ -327,7 +337,7 @@ module femc_tb_dram
     end
 
     function automatic int credits_at_rest();
-        return return_credits;
+        return return_credits + credit_pulses.size();
     endfunction
 
     function automatic bit credits_home();

@@ -19,7 +19,7 @@ package femc_tb_pkg;
     // DRAM read ID at the pins, wide enough for the 80 read-tracker entries
     localparam int DRAM_ID_BITS = 7;
     localparam int COUNTERS     = 11;
-    localparam int MAX_REQUESTS = 1 << 17;
+    localparam int MAX_REQUESTS = 1 << 18;
 
     localparam bit [3:0] OP_LOAD        = 4'd0;
     localparam bit [3:0] OP_STORE       = 4'd1;

@@ -11,6 +11,7 @@ module femc_tb_router #(
     input  logic         rst_n,
     input  logic         pin_rst_n,
     input  logic         hold_credits,
+    input  int           spend_delay,
     input  int           credit_delay,
 
     output logic         req_valid,
@@ -34,6 +35,7 @@ module femc_tb_router #(
     localparam int CREDIT_BUDGET    = 13;
 
     logic [127:0] queue [$];
+    longint       arrived [$];
     int           quiet;
     int           controller_credits;
     int           credits_due;
@@ -85,32 +87,44 @@ module femc_tb_router #(
     // Requests toward the controller
     // ------------------------------------------------------------------------
 
+    // A credit whose pulse is at the pins in cycle c can be spent by a flit
+    // at the pins from cycle c + spend_delay on (1 at the earliest).
+    int usable;
+
     always @(posedge clk) begin
         now <= now + 1;
         if (!rst_n) begin
             req_valid <= 1'b0;
             req_flit  <= '0;
             credits   <= REQUEST_CREDITS;
+            usable    <= REQUEST_CREDITS;
             quiet     <= QUIET_CYCLES;
+            arrived.delete();
             if (pin_rst_n && req_credit) report("request credit arrived while the router is in reset");
         end else begin
-            int next_credits;
-            next_credits = credits + (req_credit ? 1 : 0);
+            int next_usable;
+            next_usable = usable;
+            if (req_credit) arrived.push_back(now);
+            while (arrived.size() > 0 && arrived[0] + spend_delay <= now + 1) begin
+                void'(arrived.pop_front());
+                next_usable++;
+            end
             if (quiet > 0) quiet <= quiet - 1;
-            if (quiet == 0 && credits > 0 && queue.size() > 0) begin
+            if (quiet == 0 && next_usable > 0 && queue.size() > 0) begin
                 req_valid <= 1'b1;
                 req_flit  <= queue.pop_front();
-                next_credits--;
+                next_usable--;
                 sent++;
             end else begin
                 req_valid <= 1'b0;
                 req_flit  <= '0;
             end
-            if (next_credits > REQUEST_CREDITS) begin
-                report($sformatf("request credits reach %0d", next_credits));
-                next_credits = REQUEST_CREDITS;
+            if (next_usable + arrived.size() > REQUEST_CREDITS) begin
+                report($sformatf("request credits reach %0d", next_usable + arrived.size()));
+                next_usable = REQUEST_CREDITS - arrived.size();
             end
-            credits <= next_credits;
+            usable  <= next_usable;
+            credits <= next_usable + arrived.size();
         end
     end
 

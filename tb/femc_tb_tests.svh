@@ -10,12 +10,12 @@
     function automatic longint watchdog_cycles();
         case (test_name)
             "nack":         return 34000;
-            "workload":     return 26000;
+            "workload":     return 80000;
             "sync":         return 9000;
             "fetch_add":    return 16000;
             "replay":       return 7000;
             "fabric_reset": return 12000;
-            "ecc":          return 26000;
+            "ecc":          return 34000;
             "hazards":      return 15000;
             "core_reset":   return 16000;
             "credits":      return 24000;
@@ -104,15 +104,27 @@
     endfunction
 
     // Response credits one cycle after the flit and DRAM command credits one
-    // cycle after the command, at the pins
+    // cycle after the command, at the pins. Credits are spent as by default.
     task automatic fast_partners();
+        router_spend_delay  = 2;
         router_credit_delay = 1;
         dram_credit_delay   = 0;
+        dram_return_delay   = 2;
     endtask
 
     task automatic default_partners();
+        router_spend_delay  = 2;
         router_credit_delay = 2;
         dram_credit_delay   = 3;
+        dram_return_delay   = 2;
+    endtask
+
+    // every partner at its budget
+    task automatic budget_partners();
+        router_spend_delay  = 12;
+        router_credit_delay = 13;
+        dram_credit_delay   = 9;
+        dram_return_delay   = 4;
     endtask
 
     // install a line with every word empty and zero
@@ -1856,11 +1868,66 @@
         settle();
         check_counters("FETCH_ADD on every data bit", 11'b011_1100_1111);
 
+        // Response credits come back 20 cycles after the flit, beyond the
+        // router's budget, so that the buffers back up and both read ports
+        // of a crowded buffer send in one cycle. With fast partners the
+        // buffers stay short and no such cycle was seen.
+        phase("a data bit flipped on every LOAD return, response credits 20 cycles after the flit");
+        write_ctrl(32'd3);
+        fast_partners();
+        router_credit_delay = 20;
+        seed_draws(32'h0000_EC01);
+        ecc_load_stream(1500, 1'b0);
+        check_counters("LOADs with a corrected error", 11'b011_0000_0000);
+
+        phase("two data bits flipped on every LOAD return, response credits 20 cycles after the flit");
+        write_ctrl(32'd3);
+        seed_draws(32'h0000_EC02);
+        ecc_load_stream(500, 1'b1);
+        check_counters("LOADs with an uncorrectable error", 11'b011_0000_0000);
+        default_partners();
+
         phase("last capture");
         write_ctrl(32'd5);
         inject_return(1, key_of(words[1]), DOUBLE << 7);
         void'(send(1, OP_LOAD, words[1]));
         settle();
+    endtask
+
+    int ecc_serial [BANKS] = '{0, 0, 0, 0};
+
+    // LOADs to new words of banks drawn at random, each return with one or
+    // two data bits flipped
+    task automatic ecc_load_stream(int per_port, bit uncorrectable);
+        longint pairs;
+        int     kind;
+        kind  = uncorrectable ? 1 : 0;
+        pairs = ecc_pair_cycles[kind];
+        for (int index = 0; index < per_port; index++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                int        bank;
+                int        flipped;
+                bit [39:0] address;
+                bit [71:0] mask;
+                bank    = int'(draw(4));
+                address = word_address(bank, 32'h0010_0000 + 32'(ecc_serial[bank] / 8), ecc_serial[bank] % 8);
+                ecc_serial[bank]++;
+                flipped = int'(draw(64));
+                mask    = 72'd1 << flipped;
+                if (uncorrectable) mask |= 72'd1 << ((flipped + 1 + int'(draw(63))) % 64);
+                preload(address, fresh_value());
+                inject_return(bank, key_of(address), mask);
+                void'(send(port, OP_LOAD, address));
+            end
+        end
+        settle();
+        pairs = ecc_pair_cycles[kind] - pairs;
+        $display("%s: %0d cycles with two %s events of one bank", phase_name, pairs,
+                 uncorrectable ? "uncorrectable" : "corrected");
+        if (pairs == 0) begin
+            fail($sformatf("%s: no cycle with two %s events of one bank", phase_name,
+                           uncorrectable ? "uncorrectable" : "corrected"));
+        end
     endtask
 
     // ========================================================================
@@ -2674,7 +2741,7 @@
     endfunction
 
     localparam int STREAM_WARMUP = 600;
-    localparam int STREAM_WINDOW = 2000;
+    localparam int STREAM_WINDOW = 2400;
     // requests of each port, for the warm-up and window with a margin
     localparam int STREAM_LENGTH = STREAM_WARMUP + STREAM_WINDOW + 100;
 
@@ -2707,7 +2774,7 @@
     // One request of the all-opcode stream. LOAD_FE goes to a full word and
     // STORE_EF to an empty one, so that none parks; when the port's line
     // has no such word the other of the two is sent instead.
-    function automatic void all_opcode_step(int port, int index);
+    function automatic void all_opcode_step(int port, int index, bit [31:0] base);
         int        bank;
         int        word;
         bit [3:0]  opcode;
@@ -2715,7 +2782,7 @@
         bank   = (port + index) % 4;
         opcode = 4'(draw(7));
         if (opcode inside {OP_LOAD, OP_STORE, OP_FETCH_ADD}) begin
-            void'(send(port, opcode, stream_word(port, index, 32'h0050_0000),
+            void'(send(port, opcode, stream_word(port, index, base),
                        opcode == OP_LOAD ? 64'd0 : fresh_value()));
             return;
         end
@@ -2732,6 +2799,56 @@
         address = word_address(bank, sync_line[port][bank], word);
         void'(send(port, opcode, address, opcode == OP_LOAD_FE ? 64'd0 : fresh_value()));
     endfunction
+
+    // new cached lines for the synchronizing words, every bit empty
+    task automatic prepare_sync_lines(int first_set);
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                sync_line[port][bank] = line_at(first_set + port, 3);
+                sync_next[port][bank] = 0;
+                for (int word = 0; word < 8; word++) sync_full[port][bank][word] = 1'b0;
+                prewarm(port, bank, sync_line[port][bank]);
+            end
+        end
+        settle();
+    endtask
+
+    // FETCH_ADD words of the mixed streams, for the read-back
+    bit [39:0] added_words [$];
+
+    // One request of a stream that draws FETCH_ADD or the other opcode with
+    // equal chance. Every word is given a value first, so that a LOAD and
+    // the old value of a FETCH_ADD show where the data came from.
+    function automatic void fetch_add_mix_step(int port, int index, bit [31:0] base, bit [3:0] other);
+        bit [39:0] address;
+        address = stream_word(port, index, base);
+        if (draw(2) == 0) begin
+            if (other == OP_LOAD) preload(address, fresh_value());
+            void'(send(port, other, address, other == OP_LOAD ? 64'd0 : fresh_value()));
+        end else begin
+            preload(address, fresh_value());
+            added_words.push_back(address);
+            void'(send(port, OP_FETCH_ADD, address, 64'(index * PORTS + port + 1)));
+        end
+    endfunction
+
+    // Queue a mixed stream, measure it, and read every FETCH_ADD word back
+    // with the default partners.
+    task automatic fetch_add_mix(string name, string what, bit [31:0] base, bit [3:0] other,
+                                 int unsigned draws);
+        real rate;
+        seed_draws(draws);
+        added_words.delete();
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) fetch_add_mix_step(port, index, base, other);
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("%s at %0.3f requests per cycle", what, rate));
+        stream_rate(name, rate);
+        settle();
+        default_partners();
+        read_back(added_words);
+    endtask
 
     // Each stream prints its rate, and the run's figure is the lowest.
     real   lowest_rate   = 0.0;
@@ -2790,22 +2907,52 @@
         settle();
 
         phase("all seven opcodes drawn at random, synchronizing ones on cached words");
-        for (int port = 0; port < PORTS; port++) begin
-            for (int bank = 0; bank < BANKS; bank++) begin
-                sync_line[port][bank] = line_at(40 + port, 3);
-                sync_next[port][bank] = 0;
-                for (int word = 0; word < 8; word++) sync_full[port][bank][word] = 1'b0;
-                prewarm(port, bank, sync_line[port][bank]);
-            end
-        end
-        settle();
+        prepare_sync_lines(40);
         seed_draws(32'h0000_A110);
         for (int index = 0; index < STREAM_LENGTH; index++) begin
-            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index);
+            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index, 32'h0050_0000);
         end
         measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
         if (rate < 4.0) fail($sformatf("all-opcode stream at %0.3f requests per cycle", rate));
         stream_rate("all_opcode", rate);
+        settle();
+
+        // STOREs are answered about five cycles after the request and
+        // FETCH_ADDs after the round trip, and each sum also takes a write
+        // slot and a write credit.
+        phase("STORE and FETCH_ADD drawn at random, fast partners");
+        fast_partners();
+        fetch_add_mix("store_fetch_add", "STORE and FETCH_ADD stream", 32'h0070_0000, OP_STORE,
+                      32'h0000_5FAD);
+
+        phase("STORE and FETCH_ADD drawn at random, every partner at its budget");
+        budget_partners();
+        fetch_add_mix("store_fetch_add_budget", "STORE and FETCH_ADD stream at the budgets",
+                      32'h0071_0000, OP_STORE, 32'h0000_5FAE);
+
+        // Every request reads the DRAM, and the FETCH_ADD returns and the
+        // LOAD returns share the eight return credits of each bank.
+        phase("LOAD and FETCH_ADD drawn at random, return credits spent 4 cycles after the pulse");
+        fast_partners();
+        dram_return_delay = 4;
+        fetch_add_mix("load_fetch_add", "LOAD and FETCH_ADD stream", 32'h0072_0000, OP_LOAD,
+                      32'h0000_1FAD);
+
+        phase("LOAD and FETCH_ADD drawn at random, every partner at its budget");
+        budget_partners();
+        fetch_add_mix("load_fetch_add_budget", "LOAD and FETCH_ADD stream at the budgets",
+                      32'h0073_0000, OP_LOAD, 32'h0000_1FAE);
+
+        phase("all seven opcodes drawn at random, every partner at its budget");
+        prepare_sync_lines(48);
+        budget_partners();
+        seed_draws(32'h0000_A111);
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index, 32'h0074_0000);
+        end
+        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("all-opcode stream at the budgets at %0.3f requests per cycle", rate));
+        stream_rate("all_opcode_budget", rate);
         settle();
         default_partners();
 
