@@ -961,7 +961,18 @@ workload, LOAD only                     4.0       4.000          4.000
 workload, FETCH_ADD only                4.0       4.000          4.000
 workload, FETCH_ADD only, DRAM command  4.0       4.000          4.000
 credits at their budget
-random                                  recorded  3.453          2.430
+workload, STORE and FETCH_ADD at        4.0       4.000          4.000
+random, fast partners
+workload, STORE and FETCH_ADD at        4.0       4.000          4.000
+random, every partner at its budget
+workload, LOAD and FETCH_ADD at         4.0       4.000          4.000
+random, return credit spent 4 cycles
+after its pulse
+workload, LOAD and FETCH_ADD at         4.0       4.000          4.000
+random, every partner at its budget
+workload, all opcodes at random,        4.0       4.000          4.000
+every partner at its budget
+random                                  recorded  3.453          2.433
 ======================================  ========  =============  ===============
 
 The workload run's figure, which the sign-off goal judges, is its lowest
@@ -975,11 +986,10 @@ of 4.000 in the base revision. The random run's floor sits 18% under
 the lowest rate measured and is rounded to a tenth, which gives 2.8 for
 the base revision and 2.0 for the replay-priority revision.
 
-Mixes of FETCH_ADD with other opcodes were also run in the four-state
-simulator at a DRAM round trip of 64 cycles, with seeds 1 to 4. STORE and
-FETCH_ADD at random, LOAD and FETCH_ADD at random, and all opcodes at random
-each reach 4.000 requests per cycle, both with fast partners and with every
-partner at its budget (interface chapter, section 6.3). With seed 5 the
+The three mixes with FETCH_ADD were also run with other draws (seeds 1 to
+5) in a bench kept outside the repository, with the same partners. Seeds 1
+to 4 give 4.000 requests per cycle in every mix, both with fast partners and
+with every partner at its budget (interface chapter, section 6.3). With seed 5 the
 STORE and FETCH_ADD mix at the budgets reaches 3.973, which is a limit of the
 design. On that mix each network port's answers come either about 5 or about
 75 cycles after its requests, and the network response ports are idle in
