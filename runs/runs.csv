@@ -62,3 +62,5 @@ bank-route-10,femc_bank,final,6.5,0.0,8.6,0,0,20010,101815,mended RTL (seven-cyc
 port-route-8,femc_port,final,18.1,0.0,5.1,0,0,12643,68367,two read ports per response buffer and reset-cleared crossbar selections; routed utilization 77.6%; sign-off slack +35.1 ps setup and +3.8 ps hold (--only slack)
 top-route-11,femc,final,15.9,0.0,9.5,0,0,134938,11459,on bank-route-10 and port-route-8 with the bridge payload held through resets; clock balance check fails (u_bank1 against u_port 35.8 ps at SS)
 top-route-12,femc,final,17.6,0.0,10.0,0,0,134961,12016,on bank-route-10 and port-route-8 with the clock trim on the clock check's measure at SS and FF; clock balance check passes (worst slice to port unit 17.4 ps at FF); flat timing met (+11.8 ps SS setup; +5.0 ps FF hold)
+bank-route-11,femc_bank,final,8.9,0.0,8.9,0,0,21749,114706,mended RTL for FETCH_ADD mixes (response queue of 16 answers yielding while more than 4 slots are free; data-return and FETCH_ADD queues of 12 with credits back at the slot; sum credit taken at the write) and the eco stage's hold check at FF alone on a SPEF with repair at SS and FF; routed utilization 76.8%; outline sizing 66.4% listed
+top-route-13,femc,final,12.1,0.0,12.1,0,0,135006,12643,on bank-route-11 and port-route-8 (DEF rebuilt byte-identical) with ECC counters that add every event; clock balance passes (worst slice to port unit 21.5 ps at FF); flat timing met (+8.9 ps SS setup; +5.1 ps FF hold)

@@ -23,29 +23,34 @@ femc,setup_slack_ns,0.005126
 femc,synth_cells,7458
 femc,timed_endpoints,13786
 femc,wire_length_um,105719
+femc_bank,bench_all_opcode_budget_requests_per_cycle,4
 femc_bank,bench_all_opcode_requests_per_cycle,4
 femc_bank,bench_fetch_add_budget_requests_per_cycle,4
 femc_bank,bench_fetch_add_parked_requests_per_cycle,4
 femc_bank,bench_fetch_add_requests_per_cycle,4
+femc_bank,bench_load_fetch_add_budget_requests_per_cycle,4
+femc_bank,bench_load_fetch_add_requests_per_cycle,4
 femc_bank,bench_load_requests_per_cycle,4
 femc_bank,bench_load_store_requests_per_cycle,4
 femc_bank,bench_lockstep_requests_per_cycle,4
 femc_bank,bench_port_to_bank_requests_per_cycle,0.954
-femc_bank,bench_random_requests_per_cycle,3.42
+femc_bank,bench_random_requests_per_cycle,3.409
 femc_bank,bench_requests_per_cycle,4
+femc_bank,bench_store_fetch_add_budget_requests_per_cycle,4
+femc_bank,bench_store_fetch_add_requests_per_cycle,4
 femc_bank,bench_wake_to_response_cycles,30
-femc_bank,cell_area_um2,18057.1
+femc_bank,cell_area_um2,19726.9
 femc_bank,core_area_um2,29225.3
 femc_bank,die_area_um2,29225.3
 femc_bank,excepted_endpoints,16
 femc_bank,exceptions,4
-femc_bank,hold_slack_ns,0.007786
+femc_bank,hold_slack_ns,0.005534
 femc_bank,period_ns,0.833
-femc_bank,power_mw,97.8664
-femc_bank,setup_slack_ns,0.012319
-femc_bank,synth_cells,81846
-femc_bank,timed_endpoints,107376
-femc_bank,wire_length_um,890605
+femc_bank,power_mw,101.318
+femc_bank,setup_slack_ns,0.002544
+femc_bank,synth_cells,85704
+femc_bank,timed_endpoints,116344
+femc_bank,wire_length_um,943385
 femc_bank_replay,bench_all_opcode_requests_per_cycle,4
 femc_bank_replay,bench_barrier_requests_per_cycle,3.415
 femc_bank_replay,bench_fetch_add_budget_requests_per_cycle,4
