@@ -45,23 +45,34 @@ runs.
 The core clock period is taken from ``+period_ns`` and the fabric clock runs
 at 2.5 ns. Each run is chosen with ``+test=NAME``, ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason, and has a watchdog of about twice its length
-(7,000 to 34,000 core cycles).
+(7,000 to 80,000 core cycles).
 
 1.2 Link partners
 -----------------
 
 Each router model holds the stimulus queue of its port. It starts with 16
-request credits, sends a flit in every cycle in which it holds a credit and a
-request, and returns each response credit a programmed number of cycles after
-its flit at the pins (2 by default, 1 to 20 in the runs), one per cycle,
-unless the run withholds them. Each DRAM model takes commands at once (writes
-ahead of a read in the same cycle), returns reads after a programmed round
-trip (fixed, or drawn from a range so that returns overtake each other) in
-order of due time, and holds 8 return credits. It returns each command credit
-a programmed delay after its command, and the credit reaches the pins one
-cycle later (4 cycles after the command by default, 1 to 301 in the runs).
-Fast partners, as some streams set them, return each response credit and
-each command credit one cycle after its flit or command.
+request credits and sends a flit in every cycle in which it holds a request
+and a credit that it may spend. It returns each response credit one per
+cycle, unless the run withholds them. Each DRAM model takes commands at once
+(writes ahead of a read in the same cycle), returns reads after a programmed
+round trip (fixed, or drawn from a range so that returns overtake each other)
+in order of due time, and holds 8 return credits. Both partners wait a
+programmed number of cycles before they return or spend a credit, counted at
+the pins as listed below. Fast partners and partners at their budgets are
+set for chosen streams. The budget of the DRAM return credit is the DRAM
+controller's share of the return loop (specification, section 10.3).
+
+========================================  =======  ====  ======  ===========
+Delay                                     Default  Fast  Budget  Other runs
+========================================  =======  ====  ======  ===========
+request credit pulse to the flit that     2        2     12
+spends it
+response flit to its credit               2        1     13      1 to 20
+DRAM command to its credit                4        1     10      1 to 301
+return credit pulse to the return that    2        2     4
+spends it
+========================================  =======  ====  ======  ===========
+
 The DRAM model flips chosen bits of the next data return of a word, or of the
 stored word, to inject ECC errors.
 
@@ -187,7 +198,14 @@ and are described in section 11.
        in every bank whose check-bit pairs set each syndrome bit; triple
        errors of syndrome weight five on FETCH_ADD returns; FETCH_ADD returns
        whose syndrome has weight five with one half byte all ones; FETCH_ADD
-       old values and sums on each of the 64 data bits
+       old values and sums on each of the 64 data bits; LOADs from every
+       port in every cycle with a credit to new words of banks drawn at
+       random, with response credits returned 20 cycles after the flit so
+       that the response buffers back up, 6,000 with one data bit flipped
+       in every return and then 2,000 with two, the ECC counters of each
+       bank compared after each stream with the responses of its words,
+       and at least one cycle with two events of one bank required in each
+       stream
      - review finding 12
    * - ``credits``
      - response credits withheld on one port and then on every port at full
@@ -227,7 +245,12 @@ and are described in section 11.
        opcodes in the same order on every port, DRAM round trip 64 cycles;
        LOAD and STORE drawn at random, each to a new word, with fast partners;
        all seven opcodes drawn at random, the synchronizing ones on cached
-       words chosen so that none parks; LOAD-only and FETCH_ADD-only
+       words chosen so that none parks; STORE and FETCH_ADD, and LOAD and
+       FETCH_ADD, drawn at random with equal chance to new words, each with
+       fast partners and with every partner at its budget, where the fast
+       LOAD mix spends its return credits 4 cycles after the pulse, and
+       every FETCH_ADD word read back; all seven opcodes drawn at random
+       with every partner at its budget; LOAD-only and FETCH_ADD-only
        streams; a FETCH_ADD-only stream with DRAM command credits at their
        budget of 10 cycles
      - review findings 1 and 5
@@ -271,31 +294,36 @@ Every stream of the workload run is held to the goal of 4.0 requests per
 cycle itself, and ``requests_per_cycle``, which the sign-off command judges,
 is the lowest of them.
 
-=======================================  ================  ==================================
-Figure                                   Run               Floor
-=======================================  ================  ==================================
-``requests_per_cycle``                   workload          4.0 on the lowest of the run's
-                                                           streams, as the sign-off command
-                                                           judges it. The run also gives
-                                                           the activity for power.
-``lockstep_requests_per_cycle``          workload          4.0
-``load_store_requests_per_cycle``        workload          4.0
-``all_opcode_requests_per_cycle``        workload          4.0
-``load_requests_per_cycle``              workload          4.0
-``fetch_add_requests_per_cycle``         workload          4.0
-``fetch_add_budget_requests_per_cycle``  workload          4.0
-``random_requests_per_cycle``            random            2.8, and 2.0 in the
-                                                           replay-priority revision
-                                                           (section 11.5)
-``fetch_add_parked_requests_per_cycle``  fetch_add         3.2
-``port_to_bank_requests_per_cycle``      credits           0.9 per port
-``wake_to_response_cycles``              replay            at most the DRAM round trip + 16
-``barrier_requests_per_cycle``           barrier_hotspot   none, recorded
-=======================================  ================  ==================================
+==============================================  ================  ==================================
+Figure                                          Run               Floor
+==============================================  ================  ==================================
+``requests_per_cycle``                          workload          4.0 on the lowest of the run's
+                                                                  streams, as the sign-off command
+                                                                  judges it. The run also gives
+                                                                  the activity for power.
+``lockstep_requests_per_cycle``                 workload          4.0
+``load_store_requests_per_cycle``               workload          4.0
+``all_opcode_requests_per_cycle``               workload          4.0
+``store_fetch_add_requests_per_cycle``          workload          4.0
+``store_fetch_add_budget_requests_per_cycle``   workload          4.0
+``load_fetch_add_requests_per_cycle``           workload          4.0
+``load_fetch_add_budget_requests_per_cycle``    workload          4.0
+``all_opcode_budget_requests_per_cycle``        workload          4.0
+``load_requests_per_cycle``                     workload          4.0
+``fetch_add_requests_per_cycle``                workload          4.0
+``fetch_add_budget_requests_per_cycle``         workload          4.0
+``random_requests_per_cycle``                   random            2.8, and 2.0 in the
+                                                                  replay-priority revision
+                                                                  (section 11.5)
+``fetch_add_parked_requests_per_cycle``         fetch_add         3.2
+``port_to_bank_requests_per_cycle``             credits           0.9 per port
+``wake_to_response_cycles``                     replay            at most the DRAM round trip + 16
+``barrier_requests_per_cycle``                  barrier_hotspot   none, recorded
+==============================================  ================  ==================================
 
 A rate is the number of request flits accepted at the network ports per core
-cycle. The streams drawn at random and the stream at the credit budget are
-counted over 2,000 cycles after 600 of warm-up, with requests still queued at
+cycle. The streams drawn at random and the streams at a credit budget are
+counted over 2,400 cycles after 600 of warm-up, with requests still queued at
 every port at the end. The other streams are counted while the middle 80% of
 the queued stream is sent.
 
@@ -357,7 +385,12 @@ WAIT_HIGH                                  at least the model's high-water mark,
 The ecc run also reads the request, NACK, FILL and ECC counters of every bank
 after the ECC events of each port and after the uncorrectable FETCH_ADD
 returns, so that an event counted in the wrong bank is seen in the phase that
-caused it.
+caused it. It reads the two ECC counters again after each of its LOAD streams
+with an error in every return. In those streams two responses of one bank's
+words leave in the same cycle, one through each read port of the bank's
+response buffer, and both must be counted. The testbench counts such cycles
+from the responses at the network ports, and the stream fails if it saw
+none.
 
 PARK, WAKE and WAIT_HIGH are held to bounds because fills and locks, which the
 model completes at once, add parks, replays and entries in the controller.
