@@ -1722,9 +1722,9 @@ Figure                                    Base    Replay priority  Floor
 ``fetch_add_requests_per_cycle``          4.000   4.000            4.0
 ``fetch_add_parked_requests_per_cycle``   4.000   4.000            3.2
 ``port_to_bank_requests_per_cycle``       0.954   0.913            0.9
-``random_requests_per_cycle``             3.453   2.430            2.8 and 2.0
-``random_pipeline_entries_per_cycle``     3.998   3.776            none
-``barrier_requests_per_cycle``            3.894   3.415            none
+``random_requests_per_cycle``             3.453   2.433            2.8 and 2.0
+``random_pipeline_entries_per_cycle``     4.000   3.782            none
+``barrier_requests_per_cycle``            3.938   3.415            none
 ========================================  ======  ===============  ==============
 
 The tag-cache decision keeps its bounded count of 3 in every run of both
@@ -1743,7 +1743,7 @@ run of either revision has a claim wait.
 ------------------------------
 
 The base revision's floor of 2.8 requests per cycle fails on the
-replay-priority revision, whose random run reaches 2.430. In the base
+replay-priority revision, whose random run reaches 2.433. In the base
 revision the waiters of the run's fill misses lose the entry mux to new
 input until the stream ends, the wait table fills, and the NACKed requests
 are retried after the stream (12,404 requests in all). In the
@@ -1751,7 +1751,10 @@ replay-priority revision they are replayed during the stream and none is
 NACKed (8,104 requests), so replays and the fills that they start take
 entry-mux cycles from new input while the rate is measured. The entry-mux
 passes of the four slices in the measured window are listed below for
-three seeds, counted on the same RTL and testbench as section 11.4.
+three seeds. They were counted on the RTL before the slice's response
+output, return credits and sum writes were mended; on the mended RTL, seed
+1 gives 3.453 requests and 4.000 passes per cycle in the base revision and
+2.433 and 3.782 in the replay-priority revision, and the floors below stand.
 
 ====  ========  =====  =======  =====  =====  ========  =====  =======  =====  =====
 Seed  Base                                    Replay priority
@@ -1772,9 +1775,10 @@ counts new requests only, and about a third of the entry-mux passes in the
 window are replays and fill returns that the base revision leaves for after
 the stream.
 
-The entry muxes are also busy in fewer cycles, 3.776 passes per cycle
-against 3.998, which is a cost of the revision. In cycles 400 to 2500 of
-seed 1 the entry muxes of banks 0, 1 and 3 had nothing to take in 166, 151
+The entry muxes are also busy in fewer cycles, 3.782 passes per cycle
+against 4.000 on the mended RTL, which is a cost of the revision. On the
+RTL before the mend, in cycles 400 to 2500 of seed 1 the entry muxes of
+banks 0, 1 and 3 had nothing to take in 166, 151
 and 135 cycles, with their input buffers empty, while bank 2's took a
 source in every cycle. Requests for a slice that replays wait in the port
 unit and hold its buffers and the routers' credits, which points
