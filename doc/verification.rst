@@ -837,33 +837,33 @@ port unit              30 of 30     20 of 20     none
 top                    27 of 30     16 of 20     6, 12, 17; 93, 99, 100, 106
 =====================  ===========  ===========  =================================
 
-The whole runs on the mended RTL and its layouts (bank-route-10,
-port-route-8 and top-route-12) draw again, and their survivors are listed
-below. The slice's are the same mutants as above. The top's 13 and 107 are
-the 11 and 106 of the table above under new numbers (bank 0's response tag
-while its valid is low, and bank 3's claim taken as valid in every cycle).
-The port unit's 103 holds the condition ``port_pick[port] != 4'b0`` at 1
-in the logic of ``port_first``, the response pick's pointer, so that the
-pointer is loaded in cycles without a pick. The credits run, which checks
-the response pick cycle by cycle, did not catch it, and the cause was not
-traced. No test was added for these survivors since those runs.
+The whole runs on the layouts of the present RTL (bank-route-11 and
+top-route-13, with the port unit's run on port-route-8) draw again, and
+their survivors are listed below. The slice's are the same mutants as
+above. The top's 13 and 108 are the 11 and 106 of the table above under new
+numbers (bank 0's response tag while its valid is low, and bank 3's claim
+taken as valid in every cycle). The port unit's 103 holds the condition
+``port_pick[port] != 4'b0`` at 1 in the logic of ``port_first``, the
+response pick's pointer, so that the pointer is loaded in cycles without a
+pick. The credits run, which checks the response pick cycle by cycle, did
+not catch it, and the cause was not traced. No test was added for these
+survivors.
 
 =====================  ===========  ===========  =================================
 Draw                   All          Control      Survivors
 =====================  ===========  ===========  =================================
 slice                  27 of 30     18 of 20     8, 15, 26; 97, 106
 port unit              30 of 30     19 of 20     103
-top                    27 of 30     16 of 20     6, 13, 17; 93, 99, 100, 107
-revised slice          27 of 30     18 of 20     8, 15, 26; 97, 106
-revised top            27 of 30     14 of 20     6, 13, 17; 93, 95, 99, 100, 106,
-                                                 107
+top                    27 of 30     16 of 20     6, 13, 17; 93, 99, 100, 108
 =====================  ===========  ===========  =================================
 
-The revised top's control draw stands at its limit of 14 of 20. Its 95
-holds ``!(pick_found && (pick_entry == entry))`` at 0 in the logic of bank
-0's ``waiting`` flags, and its 106 holds ``!kind[FIRST + member][1]`` at 0
-in bank 1's picker flip vector. Neither was traced further, and no test was
-added for them.
+The replay-priority revision has no whole run on the present RTL. On the
+layouts before it, its slice drew 27 of 30 and 18 of 20 (survivors 8, 15,
+26; 97, 106) and its top 27 of 30 and 14 of 20, at its limit, with 95 and
+106 beyond the base top's survivors: its 95 held
+``!(pick_found && (pick_entry == entry))`` at 0 in the logic of bank 0's
+``waiting`` flags, and its 106 held ``!kind[FIRST + member][1]`` at 0 in
+bank 1's picker flip vector. Neither was traced further.
 
 6.4 Entry-mux costs
 -------------------
