@@ -1,28 +1,33 @@
 name,figure,value
+femc,bench_all_opcode_budget_requests_per_cycle,4
 femc,bench_all_opcode_requests_per_cycle,4
 femc,bench_fetch_add_budget_requests_per_cycle,4
 femc,bench_fetch_add_parked_requests_per_cycle,4
 femc,bench_fetch_add_requests_per_cycle,4
+femc,bench_load_fetch_add_budget_requests_per_cycle,4
+femc,bench_load_fetch_add_requests_per_cycle,4
 femc,bench_load_requests_per_cycle,4
 femc,bench_load_store_requests_per_cycle,4
 femc,bench_lockstep_requests_per_cycle,4
 femc,bench_port_to_bank_requests_per_cycle,0.954
-femc,bench_random_requests_per_cycle,3.42
+femc,bench_random_requests_per_cycle,3.409
 femc,bench_requests_per_cycle,4
+femc,bench_store_fetch_add_budget_requests_per_cycle,4
+femc,bench_store_fetch_add_requests_per_cycle,4
 femc,bench_wake_to_response_cycles,30
-femc,cell_area_um2,1656.99
+femc,cell_area_um2,1702.3
 femc,core_area_um2,134033
 femc,die_area_um2,154543
 femc,excepted_endpoints,282
 femc,exceptions,12
-femc,hold_slack_ns,0.009842
+femc,hold_slack_ns,0.01195
 femc,max_delays_ns,0.833
 femc,period_ns,0.833
-femc,power_mw,413.688
-femc,setup_slack_ns,0.005126
-femc,synth_cells,7458
+femc,power_mw,427.544
+femc,setup_slack_ns,0.005042
+femc,synth_cells,7544
 femc,timed_endpoints,13786
-femc,wire_length_um,105719
+femc,wire_length_um,112061
 femc_bank,bench_all_opcode_budget_requests_per_cycle,4
 femc_bank,bench_all_opcode_requests_per_cycle,4
 femc_bank,bench_fetch_add_budget_requests_per_cycle,4
