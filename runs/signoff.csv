@@ -82,16 +82,21 @@ femc_bank_replay,setup_slack_ns,0.008931
 femc_bank_replay,synth_cells,81316
 femc_bank_replay,timed_endpoints,107382
 femc_bank_replay,wire_length_um,892091
+femc_port,bench_all_opcode_budget_requests_per_cycle,4
 femc_port,bench_all_opcode_requests_per_cycle,4
 femc_port,bench_fetch_add_budget_requests_per_cycle,4
 femc_port,bench_fetch_add_parked_requests_per_cycle,4
 femc_port,bench_fetch_add_requests_per_cycle,4
+femc_port,bench_load_fetch_add_budget_requests_per_cycle,4
+femc_port,bench_load_fetch_add_requests_per_cycle,4
 femc_port,bench_load_requests_per_cycle,4
 femc_port,bench_load_store_requests_per_cycle,4
 femc_port,bench_lockstep_requests_per_cycle,4
 femc_port,bench_port_to_bank_requests_per_cycle,0.954
-femc_port,bench_random_requests_per_cycle,3.42
+femc_port,bench_random_requests_per_cycle,3.409
 femc_port,bench_requests_per_cycle,4
+femc_port,bench_store_fetch_add_budget_requests_per_cycle,4
+femc_port,bench_store_fetch_add_requests_per_cycle,4
 femc_port,bench_wake_to_response_cycles,30
 femc_port,cell_area_um2,12538
 femc_port,core_area_um2,16292.3
@@ -100,7 +105,7 @@ femc_port,excepted_endpoints,8
 femc_port,exceptions,4
 femc_port,hold_slack_ns,0.003818
 femc_port,period_ns,0.833
-femc_port,power_mw,20.263
+femc_port,power_mw,23.0976
 femc_port,setup_slack_ns,0.035125
 femc_port,synth_cells,44679
 femc_port,timed_endpoints,82958

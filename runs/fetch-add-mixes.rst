@@ -1,0 +1,212 @@
+.. ===========================================================================
+.. fetch-add-mixes.rst : FETCH_ADD mixes and ECC counters, bank-route-11
+.. ===========================================================================
+
+=================================================================
+FETCH_ADD mixes and ECC counters, bank-route-11 and top-route-13
+=================================================================
+
+Two faults stood in the RTL of both revisions: mixes of FETCH_ADD with
+other requests fell short of four requests per cycle, and the ECC counters
+counted two events of one bank in one cycle as one. The slice and the top
+were mended and laid out again (runs bank-route-11 and top-route-13); the
+port unit's RTL and layout are unchanged, and its DEF rebuilt from the
+committed files is byte-identical to port-route-8's. Rates come from the
+four-state simulator with seed 1 unless a seed is named, layout figures
+from the flow's final reports (SPEF read back) on one build of the commit
+that brought the layouts.
+
+1 Causes
+========
+
+Each request is answered once, so a saturated slice's response output
+carries one answer in every cycle and cannot make up a cycle that it
+loses. On mixed traffic its three parts compete: pipeline answers come
+about 5 cycles after their requests, data returns after the round trip and
+FETCH_ADD answers about 70 cycles after theirs.
+
+- The pipeline part held 8 slots reserved at the entry mux and alternated
+  with the fetch-and-add part. With STORE and FETCH_ADD mixed, the two had
+  answers ready together in most cycles, the pipeline part's slots ran out
+  and the entry mux waited for them.
+- Data returns were served last and held their DRAM return credits while
+  they waited, and credits freed in one cycle by the FETCH_ADD queue and the
+  return part went back one per cycle. With LOAD and FETCH_ADD mixed the
+  return loop, whose DRAM controller share is 4 cycles of 8 credits, grew
+  longer than 8 cycles and the read tracker filled.
+- A sum took its write credit in F0 and waited in F3 for a cycle without
+  an S4 write. When every request writes, such a cycle comes only with a
+  FETCH_ADD in S4, and after 7 cycles the sum held the write slot and the
+  entry mux lost a cycle.
+- The ECC counters ORed the events of a bank over the four response ports,
+  but each response buffer has two read ports, so two events of a bank can
+  leave in one cycle.
+
+2 Mend
+======
+
+- Response output: the pipeline part holds 16 answers and goes first only
+  while 4 or fewer of its slots are free (``pipe_room``, a register), or
+  when the other parts are empty. The return and fetch-and-add parts
+  alternate. The pipeline part's reserved slots are therefore the buffer
+  that the other parts draw on.
+- Return credits: the data-return part and the FETCH_ADD queue hold 12
+  entries. The slice counts the credits out and sends one per cycle while
+  every queue has room for every credit out and the new one, so a credit
+  goes back when its return takes a slot. The slice's share of the loop is
+  3 cycles.
+- Sum writes: a sum takes its write credit in the cycle of its write, so a
+  waiting sum holds no credit, and the write slot is held after 31 cycles.
+- Counters: each ECC counter adds the number of events of its bank and kind
+  in the cycle, and the assertion allows two.
+
+3 Tests
+=======
+
+The workload run gains five streams, and the ecc run a case of LOADs with
+every return corrupted (verification chapter). Their figures before and
+after the mend are listed below (four-state simulator, seed 1).
+
+===========================================  ==========  ========
+Stream or case                               Before      After
+===========================================  ==========  ========
+STORE and FETCH_ADD, fast partners           3.985       4.000
+STORE and FETCH_ADD, every budget            3.955       4.000
+LOAD and FETCH_ADD, return credit at 4       3.477       4.000
+LOAD and FETCH_ADD, every budget             3.455       4.000
+all opcodes, every budget                    3.982       4.000
+ecc run, two events of a bank in a cycle     assertion   pass
+===========================================  ==========  ========
+
+An experimental bench outside the repository repeated the three mixes at
+the budgets and with fast partners for seeds 1 to 5. Seeds 1 to 4 give
+4.000 in all six. With seed 5, STORE and FETCH_ADD at the budgets reach
+3.973: each network response port idles in about 35 of the 2,400 cycles on
+that mix, and the backlog that builds reaches the slices, where sums wait
+for write slots until the read tracker fills. This is listed as a limit in
+the specification, section 10.1.
+
+4 Layouts
+=========
+
+The slice laid out from the mended RTL ended with hold at -6.7 ps at FF in
+the final report, on the paths from the DRAM return pins, while the routing
+stage had read +5.7 ps. Timed on the session's own extraction the slice's
+clock pins read up to 80 ps early at FF, and read back from a SPEF they
+match the final reports. The eco stage now checks hold at FF alone on a
+SPEF and, where it misses, repairs hold with SS and FF loaded, aiming for
+18 ps. The layout holds 114,706 cells after that repair against 109,785
+before it. The repair works on its own extraction, which reads hold wrong,
+so it may have added buffers that the SPEF's view does not need; a repair
+on that view was not tried. The final figures are listed below.
+
+==========================  ==============  ==================
+Item                        bank-route-10   bank-route-11
+==========================  ==============  ==================
+synthesized cells           81,853          85,711
+routed cells                101,815         114,706
+setup at SS (flow)          +6.5 ps         +8.9 ps
+hold at FF (flow)           +8.6 ps         +8.9 ps
+router markers              0               0
+routed utilization          70.9%           76.8% (limit 78%)
+==========================  ==============  ==================
+
+The floorplan check's item "outline sized at 60% of synthesized area"
+reads 66.4% against its window of 57% to 63%, because the outline stays as
+frozen while the mended RTL is larger. It stands in ``flow/pending``.
+
+The top was laid out again on bank-route-11 and port-route-8 (run
+top-route-13): setup +12.1 ps at SS and hold +12.1 ps at FF (flow), clock
+balance met with the worst slice 21.5 ps from the port unit (FF), flat
+timing met with setup +8.9 ps at SS and hold +5.1 ps at FF, equivalence
+proved at the slice and the top.
+
+5 Sign-off
+==========
+
+The whole runs (``signoff run signoff/LEVEL.toml -j 4 --record``, signoff
+1.6d) on the build above give the results below.
+
+==========  ==============  =========  ========  ==================  ==================  ========
+Level       Verdict         Setup      Hold      Mutants             Coverage            Power
+==========  ==============  =========  ========  ==================  ==================  ========
+slice       SIGNOFF PASS    +2.5 ps    +5.5 ps   27/30, 18/20        99.82%, 99.56%      101.3 mW
+top         SIGNOFF FAIL    +5.0 ps    +12.0 ps  27/30, 16/20        99.88%, 99.70%      427.5 mW
+==========  ==============  =========  ========  ==================  ==================  ========
+
+The slice's run took 60 minutes and the top's 121. Every workload stream
+gives 4 in the sign-off bench at both levels (two-state simulator), and the
+random run 3.409. The slice's own static drop rose to 1.035% on VDD and
+0.771% on VSS (0.698% and 0.704% on bank-route-10), against its 1.5% share.
+
+The top's run fails one check and leaves three open::
+
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 1856 ports meet logic with no buffer or pad between [open: tool: ...]
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.3744 % (at most 1.5), 16.6 mV at u_bank0 (183.845, 49.054) [open: tool: ...]
+            fail drop/VSS: 2.5521 % (at most 1.5), 17.9 mV at u_bank0 (184.091, 49.053) [open: tool: ...]
+    FAIL  levels       1 of 2 items passed
+            fail femc_port: build/signoff/femc_port/report.json says PASS, but changed since: rtl/bank/femc_bank_pkg.sv, ...
+
+The port unit's RTL and layout did not change, so its whole run of the
+commit before the mend was kept for the top to read. Its bench holds the
+slices' RTL as well, and the levels check judges that run stale.
+The port unit's whole run on this build then ends SIGNOFF PASS (setup
++35.1 ps, hold +3.8 ps, mutants 30/30 and 19/20, coverage 100% and 100%,
+23.1 mW, 46 minutes; a first run without ``--record`` had failed only its
+record check against the figures of the earlier run). The top's levels
+check, run alone on it (``--only levels``), passes. The top's whole run
+was not repeated in this build, so the top is not signed off.
+
+The own drop checks were run after the whole runs: ``make check-ir-flat``
+passes with 1.50% on VDD and 1.58% on VSS for all levels, 0.43% and 0.44%
+for the top grid, and ``make check-ir`` fails with 3.41% and 3.32%, a
+listed miss.
+
+6 Replay-priority revision
+==========================
+
+The patch applies to the mended RTL, and its pipe_first term now joins the
+pipeline part's condition. The patched copy passes every run of the
+four-state simulator, with a raw wake-to-replay of 6 cycles. The ECO
+stage's queries were brought to the new netlist (``pipe_room`` for
+``last_sent[0]``, a 6-bit write wait, a fill detect built twice, the
+return credits' readers of the fill count left out, the take found by its
+value). Its first runs on bank-route-11 changed the function: the sign-off
+command's gate-level runs (``--only gatesim``, stopped after 20 runs) failed
+fetch_add, hazards and nack, where bank 0 left requests unanswered.
+
+A probe run outside the repository placed the ECO netlist and the
+synthesis of the patched RTL side by side in every slice of the
+testbench, compared the slices' outputs in every cycle (four-state
+simulator, cell models without delay), and traced registers where they
+parted. It showed two faults of the stage on this netlist:
+
+- The netlist builds the replay term, the reservations and the S1 data
+  select from the same AND of ``link_ready`` and ``fill_valid`` that
+  ``fill_take`` reads. The stage held only readers outside fill_take's
+  logic, so a forced replay met the true fill detect and was not taken,
+  and the response slot count went wrong from the first replay.
+- The held detect dropped the fill whenever the replay went first, while
+  ``fill_take`` still lets a fill return through when no tracker entry is
+  free, so the data select and the take disagreed.
+
+Shared gates are now copied on a held detect that drops the fill only
+while the replay goes first and a tracker entry is free. With that, all 14
+testbench runs pass with the two netlists side by side and equal outputs
+in every cycle. The stage is still not closed:
+
+- setup at SS is -77.6 ps (-42.4 ps before the second fault was mended),
+  on the paths from the loss count through ``replay_first`` and the held
+  terms into the entry mux and the wait table's S3 register; the spare
+  flops that hold the loss count are clocked 50 ps after the registers that
+  those paths reach, and the held fill detect now waits for the tracker's
+  free flag;
+- the netlist step of the equivalence proof ends INCONCLUSIVE; with the
+  reset named in a job of the probe, only the unused spare flops and two
+  clock gates of the patched synthesis stay unpaired, and the search runs
+  out of its time.
+
+The revised slice and top are therefore not laid out or signed off on this
+RTL, and the continuous-integration steps of the revision fail.

@@ -14,8 +14,8 @@ clock-domain bridge and the retiming flops.
 
 ![Routed top level](doc/images/femc_final.png)
 
-The routed top of run top-route-12 (`doc/images/femc_final.png`, with the
-routed slice of bank-route-10 and port unit of port-route-8 beside it as
+The routed top of run top-route-13 (`doc/images/femc_final.png`, with the
+routed slice of bank-route-11 and port unit of port-route-8 beside it as
 `femc_bank_final.png` and `femc_port_final.png`). The port unit lies on the
 west, the four slices are stacked from south to north with bank 0's notch
 over the monitor keep-out at the south-east corner, and the top's own logic
@@ -28,136 +28,143 @@ a waiting replay goes first (specification, section 9). Its RTL and
 testbench changes are patches in `eco/`, applied by make to a copy, and its
 layout is a scripted stage on the routed slice database
 (`eco/replay_priority.tcl`). The port unit and the top's own layout are the
-same in both revisions, so every port-unit figure below serves both.
+same in both revisions.
 
 ## Status
 
-Release 1.0 (base revision signed off from commit d615dfc, replay-priority
-revision from commit 2950507; run records "Sign-off of the final base
-revision" and "Release 1.0: sign-off of both revisions") was followed by
-five faults found at its ports, in both revisions. They are mended in the
-RTL, each with a testbench case that fails on the release's RTL (run record
-"Mended RTL, bank-route-10, port-route-8 and top-route-11"):
+After release 1.0 and the mends that followed it (run record "Mended RTL,
+bank-route-10, port-route-8 and top-route-11"), two more faults were found
+in both revisions and are mended in the RTL, each with a testbench case
+that fails on the RTL before the mend (run record "FETCH_ADD mixes and ECC
+counters, bank-route-11 and top-route-13"):
 
-- a FETCH_ADD's sum was written and its read-tracker entry released twice
-  when F2 could not answer its owner (fetch-and-add unit);
-- mixed LOAD and STORE traffic ran at 3.75 to 3.83 requests per cycle,
-  because every response buffer of the port unit had a single read port
-  (now two, shared by port pairs, with crowded buffers served first), and the
-  all-opcode mix then ran at 3.92 because a waiting sum held the write slot
-  after three cycles (now seven);
-- FETCH_ADD alone reached 3.75 requests per cycle at the DRAM command-credit
-  budget, because a return left its sum's last write credit unused;
-- the response flit, the ECC event fields and the bank request fields kept
-  their values in the first cycle of a core reset;
-- the register bridge's payload was reset with its level in the sending
-  domain, under the other domain's capture.
+- mixes of FETCH_ADD with other requests fell short of four requests per
+  cycle (STORE and FETCH_ADD 3.96, LOAD and FETCH_ADD 3.46 with the DRAM
+  return credit spent 4 cycles after its pulse, all opcodes at the partners'
+  budgets 3.98), because the slice's single response output was shared
+  badly by its three parts, returns held their DRAM credits while they
+  waited, and sums took their write credit early and held the write slot
+  after 7 cycles;
+- the ECC counters counted two events of one bank in one cycle as one,
+  although each response buffer has two read ports.
 
-Every level was laid out again from synthesis (runs bank-route-10,
-port-route-8 and top-route-12). The flow gained a rule that spaces long late
-nets at global routing, keeps every gaining round of routed repair, and takes
-surplus hold buffers out of paths that end near setup (run record, section
-3). The top's clock trim now places each partition as the clock balance
-check measures it, at SS and FF together (run record "Top clock trim on the
-clock check's measure, top-route-12"). In both revisions the slice and the
-port unit end SIGNOFF PASS. Both tops end SIGNOFF OPEN, so they are not
-signed off: each is open only on three 'tool:' rows, where the sign-off
-command cannot serve the design, and an own check stands in for each and
-passes (see "Open").
+The slice and the top were laid out again (runs bank-route-11 and
+top-route-13). The port unit's RTL is unchanged and its layout, rebuilt
+from the committed files, is byte-identical to port-route-8's. The flow's
+eco stage now checks hold at FF alone on parasitics read back from a SPEF
+and repairs it where it misses. The base slice and the port unit end
+SIGNOFF PASS. The base top is not signed off: its whole run ends SIGNOFF
+FAIL on the levels check alone, which read the port unit's run of the
+commit before the mend, and leaves its three 'tool:' rows open (see
+"Open"). The replay-priority revision is not laid out on the mended RTL:
+its ECO stage runs on bank-route-11, and its netlist now behaves as the
+synthesis of the patched RTL in every testbench run, but it misses setup by
+78 ps and its equivalence proof is not reached (see "Open"), so the revised
+slice and top are neither laid out nor signed off, and the
+continuous-integration steps of that revision fail.
 
 ## Targets and results
 
-The figures below are those of the mended RTL and its layouts (runs
-bank-route-10, port-route-8 and top-route-12), from the sign-off command's
-whole runs (`signoff run signoff/LEVEL.toml -j 4 --record`: 54 minutes for
-the slice, 55 for the port unit, 61 for the revised slice and 130 for the
-top), the flow's final reports and the own checks named, on one build of
-the commits that brought these layouts (the top's at commit 6266556).
-Register-file timing rests on a typical-only view, so timing figures near
-register files are estimates.
+The figures below are those of the base revision on the mended RTL
+(bank-route-11, port-route-8 and top-route-13), from the sign-off command's
+whole runs (`signoff run signoff/LEVEL.toml -j 4 --record`, signoff 1.6d:
+60 minutes for the slice, 46 for the port unit, 121 for the top),
+the flow's final reports and the own checks named, on one build of the
+files of commit e95e5d5. Register-file timing rests on a typical-only view,
+so timing figures near register files are estimates.
 
-| Target | Specification | Mended RTL, base revision | Source |
+| Target | Specification | Base revision, mended RTL | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | slice +12.3 ps, port unit +35.1 ps, top +5.1 ps (whole runs; the top's flow report +17.6 ps) | sign-off; flow final reports |
-| Hold at SS, TT and FF | met | slice +7.8 ps, port unit +3.8 ps, top +9.8 ps (whole runs, worst at FF) | sign-off |
-| Flat timing (all levels at once) | met | met: setup +11.8 ps at SS, hold +5.0 ps at FF, both inside the slices as when each is timed alone | `make flat-timing` |
+| Core clock, setup at SS | 833 ps | slice +2.5 ps, port unit +35.1 ps, top +5.0 ps (whole runs; flow reports +8.9 ps slice, +12.1 ps top) | sign-off; flow final reports |
+| Hold at SS, TT and FF | met | slice +5.5 ps, port unit +3.8 ps, top +12.0 ps (whole runs, worst at FF) | sign-off |
+| Flat timing (all levels at once) | met | met: setup +8.9 ps at SS, hold +5.1 ps at FF | `make flat-timing` |
 | Slew, capacitance, port buffers | met | met at every level (whole runs), except the top's port-buffer item, a 'tool:' row (1,856 ports through a partition's buffer); a buffer within 10 um of each port at every level | sign-off; `make check-routed` |
 | Router DRC markers, sign-off DRC and LVS | 0, pass | 0 router markers at every level; sign-off DRC and LVS pass at every level | flow logs; sign-off |
-| Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's six streams (lockstep, LOAD/STORE at random, all opcodes at random, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget), both revisions; the sign-off bench gives 4 on all six at every level | four-state simulator, `workload`; sign-off bench |
-| Random addresses | recorded | 3.453 (base), 2.430 (replay priority) in the four-state simulator; 3.42 (base) in the sign-off bench | `random` |
-| Wake-to-replay | at most 7 cycles from the flip to the pipeline | replay priority: raw 6 (sign-off goal on the ECO'd slice, and four-state simulator) | `make signoff-eco-goals`; `barrier_hotspot` |
-| ECO size | at most 300 cells added or moved per slice | replay ECO on bank-route-10: 57 added, 0 moved, 3 removed, 8 resized, 3 renamed (68 by the project's count); 60 by the sign-off goal's count | `make eco-count`; `make signoff-eco-goals` |
-| SLVT share | at most 35% of cells | 11.7% slice, 10.0% port unit, 9.8% top (routed) | final stages' SLVT reports |
-| Utilization | 60% in both partitions at RTL freeze | outline unchanged; routed 70.9% slice, 77.6% port unit (floorplan check 78%) | `make check-routed` |
+| Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's eleven streams (lockstep, LOAD/STORE at random, all opcodes at random with fast partners and at the budgets, STORE/FETCH_ADD and LOAD/FETCH_ADD at random with fast partners and at the budgets, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget) in the four-state simulator, in both revisions' RTL; the sign-off bench gives 4 on all eleven at every level; other draws of the STORE/FETCH_ADD mix at the budgets can fall to 3.973 (specification, section 10.1) | four-state simulator, `workload`; sign-off bench |
+| Random addresses | recorded | 3.453 (base), 2.433 (replay priority) in the four-state simulator; 3.409 (base) in the sign-off bench | `random` |
+| Wake-to-replay | at most 7 cycles from the flip to the pipeline | replay priority, patched RTL: raw 6 in the four-state simulator; not measured on a revised layout | `barrier_hotspot` |
+| ECO size | at most 300 cells added or moved per slice | the ECO stage on bank-route-11 counts 138, but the stage is not closed (setup -77.6 ps, equivalence proof not reached) | `make eco-count` |
+| SLVT share | at most 35% of cells | 13.5% slice, 10.0% port unit, 10.3% top (routed) | final stages' SLVT reports |
+| Utilization | 60% in both partitions at RTL freeze | outline unchanged; the mended slice synthesizes at 66.4% of it (a listed miss of the floorplan check); routed 76.8% slice, 77.6% port unit (floorplan check 78%) | `make check-floorplan`; `make check-routed` |
 | Outline | square, fixed at RTL freeze | 393.12 um side, unchanged | floorplan |
-| Static IR drop | 3% per rail, 1.5% per level | slice 0.698% VDD, 0.704% VSS; port unit 0.343% and 0.373%; all levels flat 1.50% and 1.58%, top grid 0.43% and 0.44%; the top's single-node figure 2.29% and 2.47% is a 'tool:' row | sign-off `ir` group; `make check-ir-flat` |
-| Clock balance across partitions | 30 ps | met: slice to port unit at most 17.4 ps (FF), partitions within 24.6 ps of the top's registers on their pins and 16.8 ps of the top's mean | `make check-clocks` |
-| Scan | shift through every chain | 39 chains shift a pattern on the final netlists of all levels | `make scan-shift-all` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.035% VDD, 0.771% VSS; port unit 0.344% and 0.394%; all levels flat 1.50% and 1.58%, top grid 0.43% and 0.44%; the top's single-node figure 2.37% and 2.55% is a 'tool:' row | sign-off `ir` group; `make check-ir-flat` |
+| Clock balance across partitions | 30 ps | met: slice to port unit at most 21.5 ps (FF) | `make check-clocks` |
+| Scan | shift through every chain | every chain shifts a pattern on the final netlists of all levels | `make scan-shift-all` |
 | Equivalence | final netlist equal to RTL | own proof passes at every level | `make equiv-all` |
 | Coverage | 90% lines and branches | slice 99.82% and 99.56%, port unit 100% and 100%, top 99.88% and 99.70% | sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | sign-off |
-| Power (TT, workload run) | recorded | slice 97.9 mW, port unit 20.3 mW, whole block 413.7 mW (the top's own cells 2.0 mW) | sign-off |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the base slice, the port unit and the revised slice (femc_bank_replay: setup +8.9 ps, hold +8.4 ps, mutants 27 of 30 and 18 of 20, raw wake-to-replay 6, 60 cells); base top SIGNOFF OPEN with only its three 'tool:' rows; revised top SIGNOFF OPEN with only the same three 'tool:' rows (femc_replay: setup +5.1 ps, hold +9.8 ps, mutants 27 of 30 and 14 of 20, coverage 99.65% and 99.40%, 413.9 mW; 135 minutes) | sign-off |
+| Power (TT, workload run) | recorded | slice 101.3 mW, port unit 23.1 mW, whole block 427.5 mW | sign-off |
+| Sign-off | SIGNOFF PASS at every level | base slice SIGNOFF PASS; port unit SIGNOFF PASS; base top SIGNOFF FAIL on levels only (the port unit's report that it read predated the mend; `--only levels` passes on the port unit's new run) with its three 'tool:' rows open; the replay-priority revision is not signed off on the mended RTL | sign-off |
 
-The own hand-off files of both revisions are built and read back by
-`make handoff` and `make handoff-check` (run record "Hand-off of both
-revisions on the mended layouts").
+The own hand-off files of the base revision are built and read back by
+`make handoff REVISIONS=base` and `make handoff-check REVISIONS=base`
+(both pass on this build; the replay-priority revision is not handed off).
 
 ## Sizes
 
 The planned sizes were corrected to the RTL as built (specification,
-section 10.8). The slice synthesizes at 81,853 cells against the estimate of
+section 10.8). The slice synthesizes at 85,711 cells against the estimate of
 67,000, because its fetch-and-add path was rebuilt, registers are kept for
-equivalence and the read tracker has 80 entries. The port unit synthesizes
-at 44,679 against 35,000, most of it the flop input buffers of both
-crossbars and the response buffers' second read ports. The top has 7,463
-cells of its own against 20,000, because the slices face the router and the
-DRAM controller directly in this floorplan and few long buses need retiming.
-Routed, the design holds 487,643 cells (taps and fillers left out) against
-about 325,000.
+equivalence, the read tracker has 80 entries and its response queue holds
+16 pipeline answers and 12 data returns. The port unit synthesizes at 44,679
+against 35,000, most of it the flop input buffers of both crossbars and the
+response buffers' second read ports. The top has 7,463 cells of its own
+against 20,000, because the slices face the router and the DRAM controller
+directly in this floorplan and few long buses need retiming. Routed, the
+design holds 539,834 cells (taps and fillers left out) against about
+325,000.
 
 ## Open
 
-- Neither top ends SIGNOFF PASS: each is open on the same three 'tool:' rows
-  below, with own checks standing in (`make check-ir-flat` and `make
-  eco-check-ir-flat` pass at 1.50% and 1.58%, `make check-routed` passes).
-  The revised top's control mutants stand at the limit, 14 of 20.
-- The top's three 'tool:' rows (signoff 1.6d, tried again on top-route-12):
-  the drop check gives each partition one supply node (2.29% and 2.47% at
-  one node of `u_bank0`), and the port-buffer item reads partitions by
-  their timing views. `make check-ir-flat` and `make check-routed` stand in
-  and pass. The own check `make check-ir`, which adds the single-node figure
-  to the slice's own, fails (3.17% on VSS against 3%), a listed miss.
-- The replay ECO leaves +0.7 ps of setup slack at SS in the flow's timing
-  (+8.9 ps in its whole sign-off run), moves 5 base cells to the fast
-  threshold voltage, and some of its queries still depend on the routed
-  structure of bank-route-10, so a new base layout needs the stage to be
-  tried again.
-- The top's clock trim moves its aim by the shift that routing brought in
-  two runs (6.0 ps at SS, 3.5 ps at FF). The clock check after routing
-  decides, and nothing else checks that the shift holds for another
-  floorplan.
+- The replay-priority revision is not rebuilt on the mended RTL. Its patch
+  applies and the patched RTL passes every run of the four-state simulator
+  (raw wake-to-replay 6 cycles). Its ECO stage on bank-route-11 was brought
+  to the new netlist, and a probe run outside the repository, with the ECO
+  netlist and the synthesis of the patched RTL side by side in every slice,
+  passes all 14 testbench runs with equal outputs in every cycle. But the
+  stage misses setup at SS by 77.6 ps (the loss count's spare flops are
+  clocked 50 ps after the registers that the held input reaches, and the
+  fill hold now waits for the tracker's late free flag), and the netlist
+  step of its equivalence proof ends INCONCLUSIVE. The revised slice and top
+  are therefore neither laid out nor signed off, and `make test` fails its
+  steps `equiv_femc_bank_replay`, `eco_top` and `eco_goals`. The ECO script
+  and patches as they ran on bank-route-10, with that layout's revised
+  sign-off, are those of commit a9873c3.
+- The base top is not signed off. Its whole run ends SIGNOFF FAIL on the
+  levels check, which found the port unit's passing report older than the
+  mended slice RTL that the port unit's bench also reads. The port unit's whole run on this build then ends SIGNOFF PASS, and the top's levels check run alone on it (`--only levels`) passes; the top's whole run was not repeated. It is
+  also open on its three 'tool:' rows (signoff 1.6d, tried again on
+  top-route-13): the drop check gives each partition one supply node (2.37%
+  and 2.55% at one node of `u_bank0`), and the port-buffer item reads
+  partitions by their timing views. `make check-ir-flat` and `make
+  check-routed` stand in and pass. The own check `make check-ir`, which adds
+  the single-node figure to the slice's own, fails (3.41% on VDD and 3.32%
+  on VSS against 3%), a listed miss.
+- The STORE and FETCH_ADD mix at the partners' budgets reaches 3.973
+  requests per cycle with some draws (seed 5 of a bench kept outside the
+  repository), a limit stated in the specification, section 10.1.
+- The slice's outline stays as frozen, and the mended RTL synthesizes at
+  66.4% of it against the floorplan check's 57% to 63%, a miss listed in
+  `flow/pending`. The routed slice uses 76.8% against the 78% limit.
+- The eco stage's hold repair times hold on the repair's own extraction,
+  which reads clock pins up to 80 ps early at FF, so it aims 18 ps high and
+  may add hold buffers that are not needed (114,706 routed slice cells
+  against 109,785 before it).
 - Fabric reset and CTRL writes (found by a probe, not a committed test): a
   CTRL write whose address phase ends before a fabric reset has passed the
   block's synchronizer takes `ahb_hwdata` one edge later, so when the master
   abandons its data phase in reset the core side applies a CTRL write of the
   data lines' value (0 from the testbench's master). The interface chapter,
   section 11.1, states it and asks the chip to write CTRL again after a
-  fabric reset. A mend (taking the data no earlier than the synchronizer's
-  latency after the address phase) is not in this layout, and the
-  fabric-reset sweep starts after the slave has taken its data.
-- Mutants that survive the whole runs on these layouts have no new test
-  yet: the top's 6, 13, 17, 93, 99, 100 and 107 (the revised top's also 95
-  and 106) and the port unit's 103
-  (verification chapter, section 6.3, with the reason found for each
-  earlier survivor).
+  fabric reset. A mend is not in this layout.
+- Mutants that survive the whole runs have no new test yet: the slice's 8,
+  15, 26, 97 and 106, the top's 6, 13, 17, 93, 99, 100 and 108 and the port
+  unit's 103 (verification chapter, section 6.3).
+- The top's clock trim moves its aim by the shift that routing brought in
+  two runs (6.0 ps at SS, 3.5 ps at FF); the clock check after routing
+  decides.
 - Proof depth and the own checks' weaknesses listed in the verification
-  chapter stand as at release 1.0, and the replay-priority revision's
-  write-credit wait of one cycle (specification, section 9.3) rests on an
-  argument that no committed run exercises.
-- The ECO script and patches as applied at release 1.0, on bank-route-9, are
-  those of commit 2950507; the tree holds their present form, which runs on
-  bank-route-10.
+  chapter stand as at release 1.0.
 
 ## Use
 
