@@ -67,7 +67,7 @@
      logic replay_resources_ok;
  
      always_comb begin
-@@ -144,25 +147,46 @@
+@@ -144,25 +147,61 @@
                                   (!input_needs_read || (read_available && tracker_available)) &&
                                   (!input_needs_write || (write_available && !write_slot_hold));
      assign fill_resources_ok   = write_available && !write_slot_hold;
@@ -89,17 +89,23 @@
 +    // The count clears only when the replay source empties, because a
 +    // waiter behind another has spent its losses there already. A forced
 +    // replay holds new input, passes the write slot of a waiting sum, and
-+    // lets a fill return through only while no tracker entry is free, since
-+    // fill returns free them.
++    // lets a fill return through while no tracker entry was free in the
++    // cycle before, since fill returns free them. The free flag is taken a
++    // cycle late, from a register, because the tracker makes it from all
++    // its entries far from the entry mux; a fill then waits at most one
++    // cycle after the tracker fills up, and a replay at most one after an
++    // entry frees. The count stops at the limit, so >= serves as the
++    // compare, which reads only the top bit of a count to 4.
 +    logic                 input_ready;
 +    logic                 replay_ready;
 +    logic [LOSS_BITS-1:0] replay_losses;
++    logic                 tracker_free_q;
  
 -    assign fill_take    = link_ready && fill_valid && fill_resources_ok;
-+    assign replay_first = replay_valid && ((replay_losses == LOSS_BITS'(REPLAY_LOSS_LIMIT)) || replay_backlog);
++    assign replay_first = replay_valid && ((replay_losses >= LOSS_BITS'(REPLAY_LOSS_LIMIT)) || replay_backlog);
  
 -    assign input_ready  = link_ready && !fill_take && input_resources_ok;
-+    assign fill_take    = link_ready && !(replay_first && tracker_available) && fill_valid && fill_resources_ok;
++    assign fill_take    = link_ready && !(replay_first && tracker_free_q) && fill_valid && fill_resources_ok;
 +
 +    assign input_ready  = link_ready && !replay_first && !fill_take && input_resources_ok;
      assign input_take   = input_valid && input_ready;
@@ -107,6 +113,15 @@
      assign replay_ready = link_ready && !fill_take && !input_take && replay_resources_ok;
      assign replay_take  = replay_valid && replay_ready;
  
++    // Tracker free flag of the cycle before
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            tracker_free_q <= 1'b0;
++        end else begin
++            tracker_free_q <= tracker_available;
++        end
++    end
++
 +    // Loss count
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
@@ -121,7 +136,7 @@
      assign credit_release = input_take;
      assign s1_valid       = fill_take || input_take || replay_take;
  
-@@ -242,6 +266,12 @@
+@@ -242,6 +281,12 @@
      one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
          $onehot0({fill_take, input_take, replay_take}));
  
@@ -129,7 +144,7 @@
 +        replay_losses <= LOSS_BITS'(REPLAY_LOSS_LIMIT));
 +
 +    replay_first_wins: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+        replay_first |-> !input_take && !(fill_take && tracker_available));
++        replay_first |-> !input_take && !(fill_take && tracker_free_q));
 +
      quiet_after_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
          !link_ready |-> !s1_valid && !credit_release);

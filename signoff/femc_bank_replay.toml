@@ -41,19 +41,23 @@ reason = "scan chains are stitched by location after the first global placement"
 start  = "build/femc_bank/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # Spare flops renamed to the loss counter, at their places and clock leaves
+    # Spare flops renamed to the loss counter and the tracker flag, at their
+    # places and clock leaves
     "eco_spare_SDFHx1_ASAP7_75t_R_0",
     "eco_spare_SDFHx1_ASAP7_75t_R_1",
     "eco_spare_SDFHx1_ASAP7_75t_R_2",
+    "eco_spare_SDFHx1_ASAP7_75t_R_3",
     "u_entry.replay_losses[0]$_DFFE_PP_",
     "u_entry.replay_losses[1]$_DFFE_PP_",
     "u_entry.replay_losses[2]$_DFFE_PP_",
+    "u_entry.tracker_free_q$_DFF_P_",
     # Tie cells of their D inputs
-    "eco_spare_SDFHx1_ASAP7_75t_R_0_12334",
-    "eco_spare_SDFHx1_ASAP7_75t_R_1_12335",
-    "eco_spare_SDFHx1_ASAP7_75t_R_2_12336",
+    "eco_spare_SDFHx1_ASAP7_75t_R_0_13986",
+    "eco_spare_SDFHx1_ASAP7_75t_R_1_13984",
+    "eco_spare_SDFHx1_ASAP7_75t_R_2_13985",
+    "eco_spare_SDFHx1_ASAP7_75t_R_3_13987",
 ]
-reason = "The three spare flops of the ECO cluster become the loss counter's flops under the names of the new synthesis, on the clock leaf and scan stage that they had, so the base names leave the placement and the clock tree and the new names join the tree. Their tie cells go with their D inputs."
+reason = "Four spare flops of the ECO cluster become the loss counter's flops and the tracker flag's flop under the names of the new synthesis, on the clock leaf and scan stage that they had, so the base names leave the placement and the clock tree and the new names join the tree. Their tie cells go with their D inputs."
 
 # Port budgets, derived from the top's in the constraints chapter, section 3.2
 [[timing.port]]
