@@ -93,10 +93,14 @@ A loss count (``replay_losses``, three bits) counts the cycles in which an
 offered replay is neither forced nor taken, and clears only in a cycle in
 which no replay is offered. A replay is forced while the count is 4
 (``REPLAY_LOSS_LIMIT``) or while R2 and the replay queue hold three
-waiters. A forced replay holds new input, and with it the request credit,
-passes the write slot of a waiting sum, and lets a fill return through
-only while no read-tracker entry is free. The response queue then sends
-the pipeline part ahead of its other two parts. The specification
+waiters. A forced replay holds new input, and with it the request credit.
+After a cycle with a free read-tracker entry it also passes the write slot
+of a waiting sum and goes ahead of a fill return; after a cycle without one
+it waits as any replay does (``tracker_free_q``, the tracker's free flag
+registered beside the entry mux, since the tracker forms it from all 80
+entries far away). The
+response queue then sends the pipeline part ahead of its other two parts.
+The specification
 gives the rule and its bound (section 9). The revision's RTL and testbench
 are kept as patches that make applies to a copy of the sources, and they
 pass every testbench run in the four-state simulator (verification

@@ -115,8 +115,8 @@ and in the four-state simulator, except where a row names a later run.
        replays. In the replay-priority revision a loss count cleared only
        when no replay is offered, a replay forced after four losses or by
        three waiters in the replay path, and a forced replay that passes the
-       sum's write slot, beats a fill return while a tracker entry is free
-       and sends the pipeline's responses first.
+       sum's write slot and beats a fill return while a tracker entry was
+       free in the cycle before, and sends the pipeline's responses first.
      - ``+test=replay``, pipeline model; ``+test=barrier_hotspot`` and
        ``+test=replay_hold`` for the replay-priority revision
      - passes in both revisions in the four-state simulator; replay-priority raw wake at most 6 cycles within the link budgets

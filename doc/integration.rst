@@ -435,7 +435,7 @@ Revision          Difference
 base              new input always wins the entry mux over a replay
 replay priority   a replay wins after four consecutive losses or while three
                   waiters are in its path, and then also beats a fill return
-                  while a read-tracker entry is free
+                  while a read-tracker entry was free in the cycle before
 ================  ===========================================================
 
 The replay-priority revision is a functional ECO on the routed bank slice,

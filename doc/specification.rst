@@ -646,12 +646,14 @@ four waiters. The rule is given below.
        replay path holds three or more waiters.
    * - Resources of a forced replay
      - A response slot, DRAM read and write credits and a read-tracker entry,
-       as for every replay (rule 9 of section 2.2). The write slot that a waiting sum
-       holds does not stop it.
+       as for every replay (rule 9 of section 2.2). The write slot that a
+       waiting sum holds does not stop it after a cycle in which a
+       read-tracker entry was free.
    * - Other sources while a replay is forced
-     - New input is not taken. A fill return is taken only in a cycle in
-       which no read-tracker entry is free. The response queue sends its
-       pipeline part ahead of its other two parts.
+     - New input is not taken. A fill return is taken only in a cycle
+       after one in which no read-tracker entry was free, and the forced
+       replay then waits for the sum's write slot as any replay does. The
+       response queue sends its pipeline part ahead of its other two parts.
    * - Speculative head read
      - S4 confirms the read while the replay path holds fewer than four
        waiters, as in the base revision.
@@ -663,7 +665,13 @@ cycles would count 10 cycles. A sum holds the write slot for up to three
 cycles, which the bound of section 9.3 cannot absorb, so a forced replay
 passes it and the sum waits while forced replays write in S4. Fill returns
 free read-tracker entries and return credits, so a forced replay that held
-them back while it waited for an entry could wait forever. The pipeline part
+them back while it waited for an entry could wait forever. The tracker forms
+its free flag from all 80 entries, far from the entry mux, so the rule reads
+the flag of the cycle before, from a register: a fill return then waits at
+most one cycle after the last entry is taken, and a forced replay at most one
+after an entry frees. The same flag decides whether the forced replay passes
+the sum's write slot, so that the replay term and the fill take always agree
+on the fill. The pipeline part
 of the response queue goes first so that a slot frees in every cycle of a run
 of forced replays. A replay path of three waiters goes first,
 so that forced passes keep room for the next wake. A wake that is not
@@ -676,15 +684,16 @@ fetch-and-add walk.
 The order of the sources at the entry mux is listed below for both
 revisions. Each source is taken only with the resources that rule 9 names,
 and the write slot held by a waiting sum stops every source that may write in
-S4 except a forced replay.
+S4 except a forced replay after a cycle with a free read-tracker entry.
 
 =====  ==============  ==========================  ==============================
 Order  Base revision   Replay priority, no         Replay priority, replay forced
                        replay forced
 =====  ==============  ==========================  ==============================
 1      fill return     fill return                 replay
-2      new input       new input                   fill return, while no
-                                                   read-tracker entry is free
+2      new input       new input                   fill return, after a cycle
+                                                   with no free read-tracker
+                                                   entry
 3      replay          replay                      none, new input is held
 =====  ==============  ==========================  ==============================
 
@@ -727,8 +736,12 @@ Source                 Added  Reason
 =====================  =====  ===================================================
 new input              0      Not taken while a replay is forced.
 fill return            0      Not taken while a replay is forced and a
-                              read-tracker entry is free.
-sum write slot         0      Does not apply to a forced replay.
+                              read-tracker entry was free in the cycle
+                              before, which within the budgets is every
+                              cycle (read-tracker entry, below).
+sum write slot         0      Does not apply to a forced replay after a cycle
+                              with a free read-tracker entry, which within
+                              the budgets is every cycle.
 response slot          1      A slot freed in cycle 4 can go to new input in
                               cycle 5. From cycle 6 the pipeline part is sent
                               first, so a slot frees in every cycle.
@@ -758,8 +771,9 @@ The response slot and the write credit are waited for in the same cycles, so
 together they add one cycle, and the raw count of a confirmed wake is at most
 7, against the limit of 7. Beyond the budgets each missing credit or entry
 adds the cycles until its link partner returns one. Without a free
-read-tracker entry, fill returns pass the forced replay, each freeing its
-entry three cycles later.
+read-tracker entry, fill returns pass the forced replay from the next cycle
+on, each freeing its entry three cycles later, and the cycle after an entry
+frees may still go to a fill return.
 
 A wake is refused only when it finds four waiters in the replay path. That
 needs flips in at least five consecutive cycles and a cycle among them in
@@ -792,13 +806,17 @@ that holds it.
        which the replay is neither forced nor taken.
    * - Forced replay
      - ``replay_first``, high while ``replay_valid`` is high and the count
-       equals ``REPLAY_LOSS_LIMIT``, or while ``replay_backlog`` from the
+       has reached ``REPLAY_LOSS_LIMIT``, or while ``replay_backlog`` from the
        waiter unit shows three or more waiters in R2 and the replay queue.
+       The count stops at the limit, so the compare is ``>=``, which for a
+       limit of 4 reads the count's top bit alone.
    * - Sum write slot
-     - The resources of a forced replay leave out the write-slot hold.
+     - The resources of a forced replay leave out the write-slot hold while
+       ``tracker_free_q`` is high.
    * - Fill return
-     - Not taken while ``replay_first`` is high and a read-tracker entry is
-       free.
+     - Not taken while ``replay_first`` and ``tracker_free_q`` are high.
+       ``tracker_free_q`` is the tracker's free flag of the cycle before, a
+       register that reset clears.
    * - New input
      - The input ready is low while ``replay_first`` is high, so
        ``credit_release`` waits too.
@@ -808,7 +826,7 @@ that holds it.
    * - Assertions
      - ``losses_bounded``: the count never exceeds ``REPLAY_LOSS_LIMIT``.
        ``replay_first_wins``: while a replay is forced, no new input passes
-       the entry mux, and no fill return while an entry is free.
+       the entry mux, and no fill return while ``tracker_free_q`` is high.
 
 The first RTL patch of the revision lacked five of these items. It cleared
 the count at every replay pass, let the write slot of a waiting sum hold a

@@ -59,22 +59,23 @@
  
      output logic        link_ready,
      output logic        s1_valid,
-@@ -126,6 +128,7 @@
+@@ -126,6 +128,8 @@
      logic input_needs_write;
      logic input_resources_ok;
      logic fill_resources_ok;
 +    logic replay_needs_ok;
++    logic tracker_free_q;
      logic replay_resources_ok;
  
      always_comb begin
-@@ -144,25 +147,61 @@
+@@ -144,25 +148,61 @@
                                   (!input_needs_read || (read_available && tracker_available)) &&
                                   (!input_needs_write || (write_available && !write_slot_hold));
      assign fill_resources_ok   = write_available && !write_slot_hold;
 -    assign replay_resources_ok = response_available && read_available && tracker_available && write_available &&
 -                                 !write_slot_hold;
 +    assign replay_needs_ok     = response_available && read_available && tracker_available && write_available;
-+    assign replay_resources_ok = replay_needs_ok && (!write_slot_hold || replay_first);
++    assign replay_resources_ok = replay_needs_ok && (!write_slot_hold || (replay_first && tracker_free_q));
  
      // ------------------------------------------------------------------------
      // Entry mux
@@ -88,18 +89,18 @@
 +    // a replay path of three waiters, so that every wake finds room in it.
 +    // The count clears only when the replay source empties, because a
 +    // waiter behind another has spent its losses there already. A forced
-+    // replay holds new input, passes the write slot of a waiting sum, and
-+    // lets a fill return through while no tracker entry was free in the
-+    // cycle before, since fill returns free them. The free flag is taken a
-+    // cycle late, from a register, because the tracker makes it from all
-+    // its entries far from the entry mux; a fill then waits at most one
-+    // cycle after the tracker fills up, and a replay at most one after an
-+    // entry frees. The count stops at the limit, so >= serves as the
-+    // compare, which reads only the top bit of a count to 4.
++    // replay holds new input. While a tracker entry was free in the cycle
++    // before, it also passes the write slot of a waiting sum and goes ahead
++    // of a fill return; without one it waits as any replay does, since fill
++    // returns free tracker entries. The free flag is taken a cycle late,
++    // from a register, because the tracker makes it from all its entries
++    // far from the entry mux; a fill then waits at most one cycle after the
++    // tracker fills up, and a forced replay at most one after an entry
++    // frees. The count stops at the limit, so >= serves as the compare,
++    // which reads only the top bit of a count to 4.
 +    logic                 input_ready;
 +    logic                 replay_ready;
 +    logic [LOSS_BITS-1:0] replay_losses;
-+    logic                 tracker_free_q;
  
 -    assign fill_take    = link_ready && fill_valid && fill_resources_ok;
 +    assign replay_first = replay_valid && ((replay_losses >= LOSS_BITS'(REPLAY_LOSS_LIMIT)) || replay_backlog);
@@ -136,7 +137,7 @@
      assign credit_release = input_take;
      assign s1_valid       = fill_take || input_take || replay_take;
  
-@@ -242,6 +281,12 @@
+@@ -242,6 +282,12 @@
      one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
          $onehot0({fill_take, input_take, replay_take}));
  

@@ -51,13 +51,16 @@ except = [
     "u_entry.replay_losses[1]$_DFFE_PP_",
     "u_entry.replay_losses[2]$_DFFE_PP_",
     "u_entry.tracker_free_q$_DFF_P_",
+    # The inverter on the input buffer's empty detect, whose place the
+    # input hold takes
+    "u_entry._2301_",
     # Tie cells of their D inputs
     "eco_spare_SDFHx1_ASAP7_75t_R_0_13986",
     "eco_spare_SDFHx1_ASAP7_75t_R_1_13984",
     "eco_spare_SDFHx1_ASAP7_75t_R_2_13985",
     "eco_spare_SDFHx1_ASAP7_75t_R_3_13987",
 ]
-reason = "Four spare flops of the ECO cluster become the loss counter's flops and the tracker flag's flop under the names of the new synthesis, on the clock leaf and scan stage that they had, so the base names leave the placement and the clock tree and the new names join the tree. Their tie cells go with their D inputs."
+reason = "Four spare flops of the ECO cluster become the loss counter's flops and the tracker flag's flop under the names of the new synthesis, on the clock leaf and scan stage that they had, so the base names leave the placement and the clock tree and the new names join the tree. Their tie cells go with their D inputs, and the inverter that made input_valid gives way to the input hold, which drives its net."
 
 # Port budgets, derived from the top's in the constraints chapter, section 3.2
 [[timing.port]]
