@@ -95,3 +95,20 @@ eco-check-ir-flat: eco-top
 	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_bank_replay/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc_bank.tsv
 	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_port/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc_port.tsv
 	$(PYTHON) scripts/ir_flat.py --inputs $(ECO_IR_FLAT)/inputs --out $(ECO_IR_FLAT) --tool "$(DROP)"
+
+# ----------------------------------------------------------------------------
+# Flat timing of the revised top
+# ----------------------------------------------------------------------------
+# As flat-timing, on a build root of links: the revised top and slice and the
+# base port unit.
+ECO_FLAT_ROOT = $(ECO_ROOT)/flat_root
+
+.PHONY: eco-flat-timing
+
+eco-flat-timing: eco-top
+	rm -rf $(ECO_FLAT_ROOT)
+	mkdir -p $(ECO_FLAT_ROOT)
+	ln -s $(abspath $(ECO_TOP)) $(ECO_FLAT_ROOT)/femc
+	ln -s $(abspath $(ECO_BANK)) $(ECO_FLAT_ROOT)/femc_bank
+	ln -s $(abspath $(BUILD_ROOT)/femc_port) $(ECO_FLAT_ROOT)/femc_port
+	$(MAKE) --no-print-directory flat-timing BUILD_ROOT=$(ECO_FLAT_ROOT) FLAT_DIR=$(ECO_ROOT)/flat
