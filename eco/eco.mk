@@ -181,3 +181,11 @@ eco-scan-shift: $(ECO_BANK)/final/chains.txt
 
 # The stage with its chain list, views, reports and count
 eco-stage-femc_bank: $(ECO_BANK)/final/chains.txt eco-views eco-timing eco-count
+
+# Routed picture of the revised slice, from its final DEF (committed)
+.PHONY: eco-picture
+eco-picture: $(ECO_BANK)/final/final.def
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_BANK)/final/final.def \
+	    IMAGE_PNG=doc/images/femc_bank_replay_final.png IMAGE_RESOLUTION=0.25 $(IMAGE) flow/image.tcl \
+	    > $(ECO_BANK)/final/image.log 2>&1

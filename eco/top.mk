@@ -84,6 +84,9 @@ eco-check-clocks: eco-top
 # whole sign-off runs, and the port unit's of the base revision (the same
 # layout). Run after the whole runs of femc_bank_replay and femc_replay.
 ECO_IR_FLAT = $(ECO_ROOT)/ir_flat
+# The runs whose power the cells draw (another --out of a run may be named)
+ECO_TOP_SIGNOFF  ?= $(BUILD_ROOT)/signoff/femc_replay
+ECO_BANK_SIGNOFF ?= $(BUILD_ROOT)/signoff/femc_bank_replay
 
 eco-check-ir-flat: eco-top
 	rm -rf $(ECO_IR_FLAT)/inputs
@@ -91,8 +94,8 @@ eco-check-ir-flat: eco-top
 	ln -s $(abspath $(ECO_TOP)/final/final.def) $(ECO_IR_FLAT)/inputs/femc.def
 	ln -s $(abspath $(ECO_BANK)/final/final.def) $(ECO_IR_FLAT)/inputs/femc_bank.def
 	ln -s $(abspath $(BUILD_ROOT)/femc_port/final/final.def) $(ECO_IR_FLAT)/inputs/femc_port.def
-	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_replay/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc.tsv
-	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_bank_replay/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc_bank.tsv
+	ln -s $(abspath $(ECO_TOP_SIGNOFF)/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc.tsv
+	ln -s $(abspath $(ECO_BANK_SIGNOFF)/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc_bank.tsv
 	ln -s $(abspath $(BUILD_ROOT)/signoff/femc_port/power/instances.tsv) $(ECO_IR_FLAT)/inputs/femc_port.tsv
 	$(PYTHON) scripts/ir_flat.py --inputs $(ECO_IR_FLAT)/inputs --out $(ECO_IR_FLAT) --tool "$(DROP)"
 
