@@ -857,13 +857,15 @@ port unit              30 of 30     19 of 20     103
 top                    27 of 30     16 of 20     6, 13, 17; 93, 99, 100, 108
 =====================  ===========  ===========  =================================
 
-The replay-priority revision has no whole run on the present RTL. On the
-layouts before it, its slice drew 27 of 30 and 18 of 20 (survivors 8, 15,
-26; 97, 106) and its top 27 of 30 and 14 of 20, at its limit, with 95 and
-106 beyond the base top's survivors: its 95 held
+The replay-priority revision's whole runs on bank-replay-3 and top-replay-3
+drew, for the slice, 27 of 30 and 18 of 20 (survivors 8, 15, 26; 97, 106,
+those of the base slice), and for the top 27 of 30 and 14 of 20,
+at its limit (survivors 6, 13, 17; 93, 95, 99, 100, 107, 108). Its 95 and
+107 stand beyond the base top's survivors: 95 held
 ``!(pick_found && (pick_entry == entry))`` at 0 in the logic of bank 0's
-``waiting`` flags, and its 106 held ``!kind[FIRST + member][1]`` at 0 in
-bank 1's picker flip vector. Neither was traced further.
+``waiting`` flags, and 107 held ``!kind[FIRST + member][1]`` at 0 in bank
+1's picker flip vector. The same two mutations survived in this revision's
+top on the layouts before, as 95 and 106. Neither was traced further.
 
 6.4 Entry-mux costs
 -------------------
@@ -1664,7 +1666,11 @@ scoreboard, the transcripts of ``barrier_hotspot``, ``replay_hold`` and
 ``random`` passed the model's check (section 4) in both revisions, and so
 did ``xcheck``. The wakes of each run are listed below. ``opcodes``,
 ``ecc``, ``credits``, ``fabric_reset`` and ``workload`` have no wake in
-either revision.
+either revision. The present patch (the tracker's registered free flag,
+specification section 9.4) on the RTL of the FETCH_ADD mixes mend was run
+again in the replay-priority revision only: every run passes, and every
+replay-priority count below is the same but ``random``'s, which has 21
+wakes (bounded 2, raw 6, 6 within the budgets).
 
 ===================  =====  =======  ====  =====  =======  ====  =======  ======  =======
 Run                  Base                  Replay priority

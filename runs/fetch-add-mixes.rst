@@ -167,15 +167,14 @@ listed miss.
 6 Replay-priority revision
 ==========================
 
-The patch applies to the mended RTL, and its pipe_first term now joins the
-pipeline part's condition. The patched copy passes every run of the
-four-state simulator, with a raw wake-to-replay of 6 cycles. The ECO
-stage's queries were brought to the new netlist (``pipe_room`` for
-``last_sent[0]``, a 6-bit write wait, a fill detect built twice, the
-return credits' readers of the fill count left out, the take found by its
-value). Its first runs on bank-route-11 changed the function: the sign-off
-command's gate-level runs (``--only gatesim``, stopped after 20 runs) failed
-fetch_add, hazards and nack, where bank 0 left requests unanswered.
+The patch applies to the mended RTL, and its pipe_first term joins the
+pipeline part's condition. The ECO stage's queries were brought to the
+new netlist (``pipe_room`` for ``last_sent[0]``, a 6-bit write wait, a fill
+detect built twice, the return credits' readers of the fill count left
+out, the take found by its value). Its first runs on bank-route-11 changed
+the function: the sign-off command's gate-level runs (``--only gatesim``,
+stopped after 20 runs) failed fetch_add, hazards and nack, where bank 0 left
+requests unanswered.
 
 A probe run outside the repository placed the ECO netlist and the
 synthesis of the patched RTL side by side in every slice of the
@@ -189,24 +188,132 @@ parted. It showed two faults of the stage on this netlist:
   logic, so a forced replay met the true fill detect and was not taken,
   and the response slot count went wrong from the first replay.
 - The held detect dropped the fill whenever the replay went first, while
-  ``fill_take`` still lets a fill return through when no tracker entry is
+  ``fill_take`` still let a fill return through when no tracker entry was
   free, so the data select and the take disagreed.
 
-Shared gates are now copied on a held detect that drops the fill only
-while the replay goes first and a tracker entry is free. With that, all 14
-testbench runs pass with the two netlists side by side and equal outputs
-in every cycle. The stage is still not closed:
+Shared gates were then copied on a held detect that dropped the fill only
+while the replay went first and a tracker entry was free, and all 14
+testbench runs passed with the two netlists side by side. The stage still
+missed setup at SS by 77.6 ps and the netlist step of its equivalence proof
+ended INCONCLUSIVE.
 
-- setup at SS is -77.6 ps (-42.4 ps before the second fault was mended),
-  on the paths from the loss count through ``replay_first`` and the held
-  terms into the entry mux and the wait table's S3 register; the spare
-  flops that hold the loss count are clocked 50 ps after the registers that
-  those paths reach, and the held fill detect now waits for the tracker's
-  free flag;
-- the netlist step of the equivalence proof ends INCONCLUSIVE; with the
-  reset named in a job of the probe, only the unused spare flops and two
-  clock gates of the patched synthesis stay unpaired, and the search runs
-  out of its time.
+6.1 Timing
+----------
 
-The revised slice and top are therefore not laid out or signed off on this
-RTL, and the continuous-integration steps of the revision fail.
+The tracker forms its free flag from all 80 entries, 250 um from the entry
+mux, and read live into the fill hold it ran through every select and
+reservation built from the takes (-82.6 ps at SS once the loss path was
+faster). The patch now reads the flag of the cycle before from a register
+(``tracker_free_q``), which a fourth spare flop beside the entry mux holds:
+a fill return then waits at most one cycle after the tracker fills, and a
+forced replay at most one after an entry frees, and within the partners'
+budgets an entry is always free (specification, section 9.3). Three more
+changes shortened the loss path: the loss detect compares with ``>=``, which
+is the count's top bit since the count stops at 4; the input hold is one
+AOI211 on the empty detect and replay_first's terms; and the write-slot mask
+is a new cell of the fast threshold voltage.
+
+6.2 Equivalence
+---------------
+
+With the timing met, the equivalence checker, run register by register
+from any state (a job of the probe, not the project's), still found the ECO
+netlist and the patched synthesis apart, in states that the testbench runs
+do not reach but the slice can:
+
+- With the replay forced, the registered flag low, a live free entry and
+  the sum's write slot held, the replay term's own copy of fill_take read
+  the masked hold and saw a fill pass that the hold stopped, so the replay
+  waited a cycle that the RTL gave it. The patch now lets a forced replay
+  pass the write slot only while ``tracker_free_q`` is set, the term that
+  holds the fill, so that every copy of fill_take stays the true one.
+- Synthesis builds the hold's first net, the sum ready with the wait at
+  its limit, twice: once for the take and once for the reservations and S1
+  selects. The stage masked one late net of the take, so a forced replay
+  past the hold lost its response-slot reservation. The stage now masks
+  every copy of the first net, for all its readers, and stops if one of
+  them is the sum's own logic.
+
+After both, the register-by-register run finds no point that differs, and
+the project's netlist step (mode replace, no reset named) ends EQUIVALENT in
+90 s; the synthesis of the patched RTL is equal to the RTL in 39 s. The
+side-by-side probe passes all 14 testbench runs with equal outputs in every
+cycle, and the patched RTL passes all 14 runs of the four-state simulator
+(raw wake-to-replay 6 cycles, random 2.433).
+
+6.3 Layout
+----------
+
+The ECO stage on bank-route-11 (run bank-replay-3) and the revised top on
+it give the figures below (flow reports, SPEF read back, one corner a
+session).
+
+==============================  =================  =================
+Item                            Revised slice      Revised top
+==============================  =================  =================
+setup at SS                     +5.6 ps            +12.1 ps
+hold at FF                      +8.4 ps            +12.1 ps
+router markers                  0                  (base top's DEF)
+cells added, moved, removed,    59 (49, 0, 5, 4,   none; the DEF
+resized, renamed                and 4); limit 300  equals the base's
+==============================  =================  =================
+
+The clock balance of the revised top passes (worst slice to port unit
+21.4 ps at FF), scan shifts through all 8 chains of the revised slice, and
+the hand-off of the replay-priority revision is built and read back.
+
+6.4 Sign-off
+------------
+
+The whole runs (``signoff run signoff/LEVEL.toml -j 4 --record``, signoff
+1.6d) of the base top and of both levels of the replay-priority revision
+ran on one build: the base top's on the files of commit eebdfa2 (its
+layout, top-route-13, as above), the revised levels' on the ECO of commit
+a20ea24, which a second run of the stage from the committed files rebuilt
+byte for byte.
+
+==============  ==============  =========  =========  ==============  =================  ========
+Level           Verdict         Setup      Hold       Mutants         Coverage           Power
+==============  ==============  =========  =========  ==============  =================  ========
+base top        SIGNOFF OPEN    +5.0 ps    +12.0 ps   27/30, 16/20    99.88%, 99.70%     430.4 mW
+revised slice   SIGNOFF PASS    +3.2 ps    +6.0 ps    27/30, 18/20    99.47%, 99.13%     101.4 mW
+revised top     SIGNOFF FAIL    +5.0 ps    +12.0 ps   27/30, 14/20    99.65%, 99.40%     430.6 mW
+==============  ==============  =========  =========  ==============  =================  ========
+
+The base top's run took 138 minutes and ends with its three 'tool:' rows
+open and every other check passing; its levels check passes on the port
+unit's run of the mended RTL. The revised slice's run took 83 minutes: the
+raw wake-to-replay of the sign-off bench is 6 cycles against the goal of 7,
+the cells added and moved read 53 against 300, the frozen check passes on
+the base slice's placement, pins and clock tree with the four spare flops
+and the replaced inverter listed, and the slice's own drop is 1.035% on VDD
+and 0.771% on VSS. Its survivors are those of the base slice (8, 15, 26; 97,
+106).
+
+The revised slice's first whole run was stopped by a memory guard outside
+the repository while the revised top's run was in its mutants, and started
+again. The revised top's whole run (about 155 minutes, beside the second
+slice run) therefore found no report of the revised slice when its power,
+ir and levels checks ran, and they ended in errors::
+
+    ERROR power        0 of 1 items passed
+            error run: macro.report: there is no file build/signoff/femc_bank_replay/report.json
+    ERROR ir           0 of 1 items passed
+            error run: macro.report: there is no file build/signoff/femc_bank_replay/report.json
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 1856 ports meet logic with no buffer or pad between [open: tool: ...]
+    ERROR levels       0 of 1 items passed
+            error run: macro.report: there is no file build/signoff/femc_bank_replay/report.json
+    SIGNOFF FAIL femc_replay (not signed off): 26 passed; failed: power, ir, levels; open: electrical
+
+Every other check of the revised top passed, DRC and LVS among them, and
+its sign-off bench gives 4 requests per cycle on all eleven workload
+streams and 2.5 on random addresses. Its control mutants reach 14 of 20,
+the limit (section 6.3 of the verification chapter names the survivors).
+Run alone after the slice's run (``--only power,ir,levels``, a partial
+run), power passes with 430.6 mW, levels passes, and ir stays open on the
+same 'tool:' rows as the base top (2.3756% on VDD and 2.5533% on VSS at
+one node of ``u_bank0``); ``make eco-check-ir-flat`` on the power of these
+runs stands in: 1.50% on VDD and 1.58% on VSS for all levels
+and 0.43% and 0.44% for the top grid, which pass. A whole run of the revised top after the
+slice's was not made in this build, so the revised top is not signed off.

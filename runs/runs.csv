@@ -64,3 +64,5 @@ top-route-11,femc,final,15.9,0.0,9.5,0,0,134938,11459,on bank-route-10 and port-
 top-route-12,femc,final,17.6,0.0,10.0,0,0,134961,12016,on bank-route-10 and port-route-8 with the clock trim on the clock check's measure at SS and FF; clock balance check passes (worst slice to port unit 17.4 ps at FF); flat timing met (+11.8 ps SS setup; +5.0 ps FF hold)
 bank-route-11,femc_bank,final,8.9,0.0,8.9,0,0,21749,114706,mended RTL for FETCH_ADD mixes (response queue of 16 answers yielding while more than 4 slots are free; data-return and FETCH_ADD queues of 12 with credits back at the slot; sum credit taken at the write) and the eco stage's hold check at FF alone on a SPEF with repair at SS and FF; routed utilization 76.8%; outline sizing 66.4% listed
 top-route-13,femc,final,12.1,0.0,12.1,0,0,135006,12643,on bank-route-11 and port-route-8 (DEF rebuilt byte-identical) with ECC counters that add every event; clock balance passes (worst slice to port unit 21.5 ps at FF); flat timing met (+8.9 ps SS setup; +5.1 ps FF hold)
+bank-replay-3,femc_bank,eco,5.6,0.0,8.4,n/a,0,21753,114750,replay-priority patch as an ECO on bank-route-11: tracker_free_q on a fourth spare flop; loss detect on the count's top bit; input hold as one AOI211; every copy of the write-slot hold's first net masked; 59 cells counted (49 added; 5 removed; 4 resized; 4 renamed) against 300; 0 router markers; netlist equal to the patched synthesis
+top-replay-3,femc,final,12.1,0.0,12.1,0,0,135006,12643,the base top's routed database (top-route-13) on bank-replay-3 and port-route-8; DEF equal to the base top's; clock balance passes (worst slice to port unit 21.4 ps at FF)

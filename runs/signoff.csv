@@ -23,7 +23,7 @@ femc,exceptions,12
 femc,hold_slack_ns,0.01195
 femc,max_delays_ns,0.833
 femc,period_ns,0.833
-femc,power_mw,427.544
+femc,power_mw,430.378
 femc,setup_slack_ns,0.005042
 femc,synth_cells,7544
 femc,timed_endpoints,13786
@@ -56,32 +56,37 @@ femc_bank,setup_slack_ns,0.002544
 femc_bank,synth_cells,85704
 femc_bank,timed_endpoints,116344
 femc_bank,wire_length_um,943385
+femc_bank_replay,bench_all_opcode_budget_requests_per_cycle,4
 femc_bank_replay,bench_all_opcode_requests_per_cycle,4
 femc_bank_replay,bench_barrier_requests_per_cycle,3.415
 femc_bank_replay,bench_fetch_add_budget_requests_per_cycle,4
 femc_bank_replay,bench_fetch_add_parked_requests_per_cycle,4
 femc_bank_replay,bench_fetch_add_requests_per_cycle,4
+femc_bank_replay,bench_load_fetch_add_budget_requests_per_cycle,4
+femc_bank_replay,bench_load_fetch_add_requests_per_cycle,4
 femc_bank_replay,bench_load_requests_per_cycle,4
 femc_bank_replay,bench_load_store_requests_per_cycle,4
 femc_bank_replay,bench_lockstep_requests_per_cycle,4
 femc_bank_replay,bench_port_to_bank_requests_per_cycle,0.913
-femc_bank_replay,bench_random_requests_per_cycle,2.502
+femc_bank_replay,bench_random_requests_per_cycle,2.5
 femc_bank_replay,bench_requests_per_cycle,4
+femc_bank_replay,bench_store_fetch_add_budget_requests_per_cycle,4
+femc_bank_replay,bench_store_fetch_add_requests_per_cycle,4
 femc_bank_replay,bench_wake_to_replay_raw_cycles,6
 femc_bank_replay,bench_wake_to_response_cycles,30
-femc_bank_replay,cell_area_um2,18063.4
+femc_bank_replay,cell_area_um2,19732.2
 femc_bank_replay,core_area_um2,29225.3
 femc_bank_replay,die_area_um2,29225.3
-femc_bank_replay,eco_cells_added_moved,60
+femc_bank_replay,eco_cells_added_moved,53
 femc_bank_replay,excepted_endpoints,16
 femc_bank_replay,exceptions,4
-femc_bank_replay,hold_slack_ns,0.00835
+femc_bank_replay,hold_slack_ns,0.005954
 femc_bank_replay,period_ns,0.833
-femc_bank_replay,power_mw,97.9302
-femc_bank_replay,setup_slack_ns,0.008931
-femc_bank_replay,synth_cells,81316
-femc_bank_replay,timed_endpoints,107382
-femc_bank_replay,wire_length_um,892091
+femc_bank_replay,power_mw,101.367
+femc_bank_replay,setup_slack_ns,0.003199
+femc_bank_replay,synth_cells,84801
+femc_bank_replay,timed_endpoints,116352
+femc_bank_replay,wire_length_um,944613
 femc_port,bench_all_opcode_budget_requests_per_cycle,4
 femc_port,bench_all_opcode_requests_per_cycle,4
 femc_port,bench_fetch_add_budget_requests_per_cycle,4
@@ -110,29 +115,33 @@ femc_port,setup_slack_ns,0.035125
 femc_port,synth_cells,44679
 femc_port,timed_endpoints,82958
 femc_port,wire_length_um,623363
+femc_replay,bench_all_opcode_budget_requests_per_cycle,4
 femc_replay,bench_all_opcode_requests_per_cycle,4
 femc_replay,bench_barrier_requests_per_cycle,3.415
 femc_replay,bench_fetch_add_budget_requests_per_cycle,4
 femc_replay,bench_fetch_add_parked_requests_per_cycle,4
 femc_replay,bench_fetch_add_requests_per_cycle,4
+femc_replay,bench_load_fetch_add_budget_requests_per_cycle,4
+femc_replay,bench_load_fetch_add_requests_per_cycle,4
 femc_replay,bench_load_requests_per_cycle,4
 femc_replay,bench_load_store_requests_per_cycle,4
 femc_replay,bench_lockstep_requests_per_cycle,4
 femc_replay,bench_port_to_bank_requests_per_cycle,0.913
-femc_replay,bench_random_requests_per_cycle,2.502
+femc_replay,bench_random_requests_per_cycle,2.5
 femc_replay,bench_requests_per_cycle,4
+femc_replay,bench_store_fetch_add_budget_requests_per_cycle,4
+femc_replay,bench_store_fetch_add_requests_per_cycle,4
 femc_replay,bench_wake_to_replay_raw_cycles,6
 femc_replay,bench_wake_to_response_cycles,30
-femc_replay,cell_area_um2,1656.99
+femc_replay,cell_area_um2,1702.3
 femc_replay,core_area_um2,134033
 femc_replay,die_area_um2,154543
 femc_replay,excepted_endpoints,282
 femc_replay,exceptions,12
-femc_replay,hold_slack_ns,0.009842
+femc_replay,hold_slack_ns,0.01195
 femc_replay,max_delays_ns,0.833
 femc_replay,period_ns,0.833
-femc_replay,power_mw,413.945
-femc_replay,setup_slack_ns,0.005126
-femc_replay,synth_cells,7458
+femc_replay,setup_slack_ns,0.005042
+femc_replay,synth_cells,7544
 femc_replay,timed_endpoints,13786
-femc_replay,wire_length_um,105719
+femc_replay,wire_length_um,112061

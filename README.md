@@ -52,53 +52,76 @@ The slice and the top were laid out again (runs bank-route-11 and
 top-route-13). The port unit's RTL is unchanged and its layout, rebuilt
 from the committed files, is byte-identical to port-route-8's. The flow's
 eco stage now checks hold at FF alone on parasitics read back from a SPEF
-and repairs it where it misses. The base slice and the port unit end
-SIGNOFF PASS. The base top is not signed off: its whole run ends SIGNOFF
-FAIL on the levels check alone, which read the port unit's run of the
-commit before the mend, and leaves its three 'tool:' rows open (see
-"Open"). The replay-priority revision is not laid out on the mended RTL:
-its ECO stage runs on bank-route-11, and its netlist now behaves as the
-synthesis of the patched RTL in every testbench run, but it misses setup by
-78 ps and its equivalence proof is not reached (see "Open"), so the revised
-slice and top are neither laid out nor signed off, and the
-continuous-integration steps of that revision fail.
+and repairs it where it misses.
+
+The replay-priority patch was brought to the mended RTL, with two changes
+of its rule (specification, section 9.1): a forced replay goes ahead of a
+fill return and passes the sum's write slot only after a cycle in which a
+read-tracker entry was free, a flag kept in a register beside the entry mux
+(`tracker_free_q`) because the tracker forms it 250 um away. Within the
+partners' budgets an entry is always free, and the raw wake-to-replay stays
+at 6 cycles. Its ECO stage on bank-route-11 (run bank-replay-3) meets timing,
+changes 59 cells against the limit of 300, and its netlist is proved equal
+to the synthesis of the patched RTL, which is proved equal to that RTL. The
+revised top keeps the base top's layout (run top-replay-3).
+
+Sign-off (signoff 1.6d, whole runs):
+
+- base slice (bank-route-11): SIGNOFF PASS; base port unit (port-route-8):
+  SIGNOFF PASS (both on the build of commit e95e5d5, whose files of these
+  levels are unchanged);
+- base top (top-route-13): SIGNOFF OPEN, every check passing but its three
+  'tool:' rows (see "Open");
+- revised slice (bank-replay-3): SIGNOFF PASS;
+- revised top (top-replay-3): SIGNOFF FAIL in its whole run, on power, ir and
+  levels, which found no report of the revised slice: the slice's first
+  whole run was stopped for memory while the top's ran, and its second ran
+  beside it and ended after it. Run alone after the slice's run (`--only
+  power,ir,levels`, a partial run), power passes (430.6 mW), levels passes,
+  and ir stays open on the same 'tool:' rows as the base top (2.38% on VDD
+  and 2.55% on VSS at one node of `u_bank0`). Every other check of the
+  whole run passes but the port-buffer 'tool:' row.
 
 ## Targets and results
 
-The figures below are those of the base revision on the mended RTL
-(bank-route-11, port-route-8 and top-route-13), from the sign-off command's
-whole runs (`signoff run signoff/LEVEL.toml -j 4 --record`, signoff 1.6d:
-60 minutes for the slice, 46 for the port unit, 121 for the top),
-the flow's final reports and the own checks named, on one build of the
-files of commit e95e5d5. Register-file timing rests on a typical-only view,
-so timing figures near register files are estimates.
+The figures below are those of both revisions on the mended RTL: the base
+revision on bank-route-11, port-route-8 and top-route-13, the
+replay-priority revision on bank-replay-3, port-route-8 and top-replay-3.
+They come from the sign-off command's whole runs (`signoff run
+signoff/LEVEL.toml -j 4 --record`, signoff 1.6d: 60 minutes for the base
+slice, 46 for the port unit, 138 for the base top, 83 for the revised slice
+and about 155 for the revised top, the last two side by side), the flow's
+final reports and the own checks named. The base slice and port unit ran on
+the build of commit e95e5d5, the base top on the same layouts with the files
+of commit eebdfa2, and the replay-priority revision on the ECO of commit
+a20ea24. Register-file timing rests on a typical-only view, so timing
+figures near register files are estimates.
 
-| Target | Specification | Base revision, mended RTL | Source |
-|---|---|---|---|
-| Core clock, setup at SS | 833 ps | slice +2.5 ps, port unit +35.1 ps, top +5.0 ps (whole runs; flow reports +8.9 ps slice, +12.1 ps top) | sign-off; flow final reports |
-| Hold at SS, TT and FF | met | slice +5.5 ps, port unit +3.8 ps, top +12.0 ps (whole runs, worst at FF) | sign-off |
-| Flat timing (all levels at once) | met | met: setup +8.9 ps at SS, hold +5.1 ps at FF | `make flat-timing` |
-| Slew, capacitance, port buffers | met | met at every level (whole runs), except the top's port-buffer item, a 'tool:' row (1,856 ports through a partition's buffer); a buffer within 10 um of each port at every level | sign-off; `make check-routed` |
-| Router DRC markers, sign-off DRC and LVS | 0, pass | 0 router markers at every level; sign-off DRC and LVS pass at every level | flow logs; sign-off |
-| Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's eleven streams (lockstep, LOAD/STORE at random, all opcodes at random with fast partners and at the budgets, STORE/FETCH_ADD and LOAD/FETCH_ADD at random with fast partners and at the budgets, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget) in the four-state simulator, in both revisions' RTL; the sign-off bench gives 4 on all eleven at every level; other draws of the STORE/FETCH_ADD mix at the budgets can fall to 3.973 (specification, section 10.1) | four-state simulator, `workload`; sign-off bench |
-| Random addresses | recorded | 3.453 (base), 2.433 (replay priority) in the four-state simulator; 3.409 (base) in the sign-off bench | `random` |
-| Wake-to-replay | at most 7 cycles from the flip to the pipeline | replay priority, patched RTL: raw 6 in the four-state simulator; not measured on a revised layout | `barrier_hotspot` |
-| ECO size | at most 300 cells added or moved per slice | the ECO stage on bank-route-11 counts 138, but the stage is not closed (setup -77.6 ps, equivalence proof not reached) | `make eco-count` |
-| SLVT share | at most 35% of cells | 13.5% slice, 10.0% port unit, 10.3% top (routed) | final stages' SLVT reports |
-| Utilization | 60% in both partitions at RTL freeze | outline unchanged; the mended slice synthesizes at 66.4% of it (a listed miss of the floorplan check); routed 76.8% slice, 77.6% port unit (floorplan check 78%) | `make check-floorplan`; `make check-routed` |
-| Outline | square, fixed at RTL freeze | 393.12 um side, unchanged | floorplan |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.035% VDD, 0.771% VSS; port unit 0.344% and 0.394%; all levels flat 1.50% and 1.58%, top grid 0.43% and 0.44%; the top's single-node figure 2.37% and 2.55% is a 'tool:' row | sign-off `ir` group; `make check-ir-flat` |
-| Clock balance across partitions | 30 ps | met: slice to port unit at most 21.5 ps (FF) | `make check-clocks` |
-| Scan | shift through every chain | every chain shifts a pattern on the final netlists of all levels | `make scan-shift-all` |
-| Equivalence | final netlist equal to RTL | own proof passes at every level | `make equiv-all` |
-| Coverage | 90% lines and branches | slice 99.82% and 99.56%, port unit 100% and 100%, top 99.88% and 99.70% | sign-off |
-| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | sign-off |
-| Power (TT, workload run) | recorded | slice 101.3 mW, port unit 23.1 mW, whole block 427.5 mW | sign-off |
-| Sign-off | SIGNOFF PASS at every level | base slice SIGNOFF PASS; port unit SIGNOFF PASS; base top SIGNOFF FAIL on levels only (the port unit's report that it read predated the mend; `--only levels` passes on the port unit's new run) with its three 'tool:' rows open; the replay-priority revision is not signed off on the mended RTL | sign-off |
+| Target | Specification | Base revision | Replay-priority revision | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 833 ps | slice +2.5 ps, port unit +35.1 ps, top +5.0 ps (whole runs; flow reports +8.9 ps slice, +12.1 ps top) | slice +3.2 ps, top +5.0 ps (whole runs; flow reports +5.6 ps slice, +12.1 ps top); port unit as in the base | sign-off; flow final reports |
+| Hold at SS, TT and FF | met | slice +5.5 ps, port unit +3.8 ps, top +12.0 ps (whole runs, worst at FF) | slice +6.0 ps, top +12.0 ps (whole runs, worst at FF) | sign-off |
+| Flat timing (all levels at once) | met | met: setup +8.9 ps at SS, hold +5.1 ps at FF | met: setup +5.6 ps at SS, hold +5.1 ps at FF | `make flat-timing`, `make eco-flat-timing` |
+| Slew, capacitance, port buffers | met | met at every level (whole runs), except the top's port-buffer item, a 'tool:' row (1,856 ports through a partition's buffer); a buffer within 10 um of each port at every level | met at both levels (whole runs), except the top's port-buffer item, the same 'tool:' row as in the base | sign-off; `make check-routed` |
+| Router DRC markers, sign-off DRC and LVS | 0, pass | 0 router markers at every level; sign-off DRC and LVS pass at every level | 0 router markers on the ECO's rerouted nets; sign-off DRC and LVS pass at both levels | flow logs; sign-off |
+| Sustained throughput | 4.0 requests per cycle | 4.000 on each of the workload run's eleven streams (lockstep, LOAD/STORE at random, all opcodes at random with fast partners and at the budgets, STORE/FETCH_ADD and LOAD/FETCH_ADD at random with fast partners and at the budgets, LOAD only, FETCH_ADD only, FETCH_ADD at the DRAM credit budget) in the four-state simulator; the sign-off bench gives 4 on all eleven at every level; other draws of the STORE/FETCH_ADD mix at the budgets can fall to 3.973 (specification, section 10.1) | 4.000 on each of the eleven streams in the four-state simulator; the sign-off bench gives 4 on all eleven at both levels | four-state simulator, `workload`; sign-off bench |
+| Random addresses | recorded | 3.453 in the four-state simulator; 3.409 in the sign-off bench | 2.433 in the four-state simulator; 2.5 in the sign-off bench | `random` |
+| Wake-to-replay | at most 7 cycles from the flip to the pipeline | not judged (base rule: bounded count 2) | raw 6 in the four-state simulator; raw 6 in the sign-off bench (goal) | `barrier_hotspot` |
+| ECO size | at most 300 cells added or moved per slice | none | 59 cells counted (49 added, 5 removed, 4 resized, 4 renamed, none moved); the sign-off goal (cells added and moved) reads 53 against 300 | `make eco-count`; sign-off goal |
+| SLVT share | at most 35% of cells | 13.5% slice, 10.0% port unit, 10.3% top (routed) | 13.6% slice; top and port unit as in the base | final stages' SLVT reports |
+| Utilization | 60% in both partitions at RTL freeze | outline unchanged; the mended slice synthesizes at 66.4% of it (a listed miss of the floorplan check); routed 76.8% slice, 77.6% port unit (floorplan check 78%) | the base slice's placement with 44 cells more | `make check-floorplan`; `make check-routed` |
+| Outline | square, fixed at RTL freeze | 393.12 um side, unchanged | the same outline, pins and top layout (frozen check) | floorplan; sign-off `frozen` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.035% VDD, 0.771% VSS; port unit 0.344% and 0.394%; all levels flat 1.50% and 1.58%, top grid 0.43% and 0.44%; the top's single-node figure 2.37% and 2.55% is a 'tool:' row | slice 1.035% VDD, 0.771% VSS; all levels flat 1.50% and 1.58%, top grid 0.43% and 0.44%; the top's single-node figure 2.38% and 2.55% is the same 'tool:' row as in the base | sign-off `ir` group; `make check-ir-flat`, `make eco-check-ir-flat` |
+| Clock balance across partitions | 30 ps | met: slice to port unit at most 21.5 ps (FF) | met: at most 21.4 ps (FF) | `make check-clocks`, `make eco-check-clocks` |
+| Scan | shift through every chain | every chain shifts a pattern on the final netlists of all levels | every chain of the revised slice shifts | `make scan-shift-all`, `make eco-scan-shift` |
+| Equivalence | final netlist equal to RTL | own proof passes at every level | revised slice: its synthesis equals the patched RTL and the ECO netlist equals that synthesis | `make equiv-all`, `make eco-equiv-femc_bank` |
+| Coverage | 90% lines and branches | slice 99.82% and 99.56%, port unit 100% and 100%, top 99.88% and 99.70% | slice 99.47% and 99.13%, top 99.65% and 99.40% | sign-off |
+| Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | slice 27 of 30 and 18 of 20, top 27 of 30 and 14 of 20 | sign-off |
+| Power (TT, workload run) | recorded | slice 101.3 mW, port unit 23.1 mW, whole block 430.4 mW | slice 101.4 mW; whole block 430.6 mW (power check run alone after the slice's run) | sign-off |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; port unit SIGNOFF PASS; top SIGNOFF OPEN (every check passes but its three 'tool:' rows) | slice SIGNOFF PASS; top: whole run SIGNOFF FAIL on power, ir and levels, which found no report of the revised slice (its first run was stopped for memory and ran again beside the top's), every other check passing but the port-buffer 'tool:' row; power, ir and levels run alone after the slice's run (`--only power,ir,levels`): power and levels pass, ir stays on its 'tool:' rows; not signed off | sign-off |
 
-The own hand-off files of the base revision are built and read back by
-`make handoff REVISIONS=base` and `make handoff-check REVISIONS=base`
-(both pass on this build; the replay-priority revision is not handed off).
+The own hand-off files of both revisions are built and read back by
+`make handoff` and `make handoff-check` (both pass on this build).
 
 ## Sizes
 
@@ -116,30 +139,23 @@ design holds 539,834 cells (taps and fillers left out) against about
 
 ## Open
 
-- The replay-priority revision is not rebuilt on the mended RTL. Its patch
-  applies and the patched RTL passes every run of the four-state simulator
-  (raw wake-to-replay 6 cycles). Its ECO stage on bank-route-11 was brought
-  to the new netlist, and a probe run outside the repository, with the ECO
-  netlist and the synthesis of the patched RTL side by side in every slice,
-  passes all 14 testbench runs with equal outputs in every cycle. But the
-  stage misses setup at SS by 77.6 ps (the loss count's spare flops are
-  clocked 50 ps after the registers that the held input reaches, and the
-  fill hold now waits for the tracker's late free flag), and the netlist
-  step of its equivalence proof ends INCONCLUSIVE. The revised slice and top
-  are therefore neither laid out nor signed off, and `make test` fails its
-  steps `equiv_femc_bank_replay`, `eco_top` and `eco_goals`. The ECO script
-  and patches as they ran on bank-route-10, with that layout's revised
-  sign-off, are those of commit a9873c3.
-- The base top is not signed off. Its whole run ends SIGNOFF FAIL on the
-  levels check, which found the port unit's passing report older than the
-  mended slice RTL that the port unit's bench also reads. The port unit's whole run on this build then ends SIGNOFF PASS, and the top's levels check run alone on it (`--only levels`) passes; the top's whole run was not repeated. It is
-  also open on its three 'tool:' rows (signoff 1.6d, tried again on
-  top-route-13): the drop check gives each partition one supply node (2.37%
-  and 2.55% at one node of `u_bank0`), and the port-buffer item reads
-  partitions by their timing views. `make check-ir-flat` and `make
-  check-routed` stand in and pass. The own check `make check-ir`, which adds
-  the single-node figure to the slice's own, fails (3.41% on VDD and 3.32%
-  on VSS against 3%), a listed miss.
+- The revised top has no passing whole run. Its whole run (about 155 minutes)
+  ended SIGNOFF FAIL on power, ir and levels only, which read the revised
+  slice's report before that existed, and on its port-buffer 'tool:' row.
+  Run alone after the slice's run (`--only power,ir,levels`, a partial
+  run), power passes (430.6 mW), levels passes, and ir stays open on the
+  same 'tool:' rows as the base top (2.38% on VDD and 2.55% on VSS at one
+  node of `u_bank0`). A whole run of the revised top after the slice's was
+  not made in this build, so the revised top is not signed off.
+- The base top's whole run ends SIGNOFF OPEN: every check passes but its
+  three 'tool:' rows (signoff 1.6d, tried again on top-route-13): the drop
+  check gives each partition one supply node (2.37% and 2.55% at one node
+  of `u_bank0`), and the port-buffer item reads partitions by their timing
+  views. `make check-ir-flat` and `make check-routed` stand in and pass. The
+  own check `make check-ir`, which adds the single-node figure to the
+  slice's own, fails (3.41% on VDD and 3.32% on VSS against 3%), a listed
+  miss. The revised top's rows are the same (`make eco-check-ir-flat`
+  stands in).
 - The STORE and FETCH_ADD mix at the partners' budgets reaches 3.973
   requests per cycle with some draws (seed 5 of a bench kept outside the
   repository), a limit stated in the specification, section 10.1.
@@ -179,7 +195,8 @@ design holds 539,834 cells (taps and fillers left out) against about
 | `make final-all` | every level to GDS, partitions first, with the partitions' views per corner |
 | `make signoff` | every level of both revisions to GDS, then the whole sign-off command on each level of both and the own checks (outside CI, over 8 hours at `-j 4`) |
 | `make signoff-base`, `make signoff-replay` | the same for one revision, in the same checkout and `build/`, base first (about 5 and 4 hours) |
-| `make eco-top`, `make eco-check-top`, `make eco-check-clocks`, `make eco-check-ir-flat` | the replay-priority top under `build/eco/femc`: the base top's routed database on the revised slice's views and GDS, with no placement or routing; its DEF against the base top's, byte for byte; its clock balance; its flat static drop (after the whole runs) |
+| `make eco-stage-femc_bank`, `make eco-equiv-femc_bank`, `make eco-scan-shift`, `make eco-picture` | the replay-priority slice under `build/eco/femc_bank`: the ECO on the routed base slice with its timing reports, views and cell count; its proof through the synthesis of the patched RTL; the scan shift through its chains; its routed picture |
+| `make eco-top`, `make eco-check-top`, `make eco-check-clocks`, `make eco-flat-timing`, `make eco-check-ir-flat` | the replay-priority top under `build/eco/femc`: the base top's routed database on the revised slice's views and GDS, with no placement or routing; its DEF against the base top's, byte for byte; its clock balance; its flat timing; its flat static drop (after the whole runs; `ECO_TOP_SIGNOFF` names another run folder) |
 | `make check-clocks`, `make flat-timing`, `make equiv-all`, `make scan-shift-all`, `make check-routed`, `make check-ir` | the own checks (verification chapter, sections 8 to 10) |
 | `make check-ir-flat` | the static drop of the flat top, with every partition cell drawing the power of its own level's whole sign-off run (after those runs; verification chapter, section 8.4) |
 | `make handoff`, `make handoff-check` | the hand-off files of both revisions in `build/handoff` (`REVISIONS=base` for one), and their read-back (integration notes, section 14) |
