@@ -277,8 +277,10 @@ Level           Verdict         Setup      Hold       Mutants         Coverage  
 ==============  ==============  =========  =========  ==============  =================  ========
 base top        SIGNOFF OPEN    +5.0 ps    +12.0 ps   27/30, 16/20    99.88%, 99.70%     430.4 mW
 revised slice   SIGNOFF PASS    +3.2 ps    +6.0 ps    27/30, 18/20    99.47%, 99.13%     101.4 mW
-revised top     SIGNOFF FAIL    +5.0 ps    +12.0 ps   27/30, 14/20    99.65%, 99.40%     430.6 mW
+revised top     SIGNOFF FAIL    +5.0 ps    +12.0 ps   27/30, 14/20    99.65%, 99.40%     430.6 mW *
 ==============  ==============  =========  =========  ==============  =================  ========
+
+\* from the partial run below; the whole run's power check ended in an error.
 
 The base top's run took 138 minutes and ends with its three 'tool:' rows
 open and every other check passing; its levels check passes on the port
@@ -314,6 +316,7 @@ Run alone after the slice's run (``--only power,ir,levels``, a partial
 run), power passes with 430.6 mW, levels passes, and ir stays open on the
 same 'tool:' rows as the base top (2.3756% on VDD and 2.5533% on VSS at
 one node of ``u_bank0``); ``make eco-check-ir-flat`` on the power of these
-runs stands in: 1.50% on VDD and 1.58% on VSS for all levels
-and 0.43% and 0.44% for the top grid, which pass. A whole run of the revised top after the
-slice's was not made in this build, so the revised top is not signed off.
+runs stands in: 1.50% on VDD and 1.58% on VSS for all levels and 0.43%
+and 0.44% for the top grid, which pass. A whole run of the revised top
+after the slice's was not made in this build, so the revised top is not
+signed off.
