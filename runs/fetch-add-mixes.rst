@@ -317,6 +317,8 @@ run), power passes with 430.6 mW, levels passes, and ir stays open on the
 same 'tool:' rows as the base top (2.3756% on VDD and 2.5533% on VSS at
 one node of ``u_bank0``); ``make eco-check-ir-flat`` on the power of these
 runs stands in: 1.50% on VDD and 1.58% on VSS for all levels and 0.43%
-and 0.44% for the top grid, which pass. A whole run of the revised top
-after the slice's was not made in this build, so the revised top is not
-signed off.
+and 0.44% for the top grid, which pass. A second whole run of the
+revised top, started after the slice's had ended, passed every check that
+it reached (power, mutants 27 of 30 and 14 of 20, gatesim, ir on its
+'tool:' rows) but had run 191 of its 320 DRC windows when this build
+ended, so it has no verdict and the revised top is not signed off.

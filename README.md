@@ -145,8 +145,10 @@ design holds 539,834 cells (taps and fillers left out) against about
   Run alone after the slice's run (`--only power,ir,levels`, a partial
   run), power passes (430.6 mW), levels passes, and ir stays open on the
   same 'tool:' rows as the base top (2.38% on VDD and 2.55% on VSS at one
-  node of `u_bank0`). A whole run of the revised top after the slice's was
-  not made in this build, so the revised top is not signed off.
+  node of `u_bank0`). A second whole run of the revised top, started after
+  the slice's had ended, passed every check that it reached (mutants 27 of
+  30 and 14 of 20, power, ir on its 'tool:' rows) but had not ended its DRC
+  when this build ended, so the revised top is not signed off.
 - The base top's whole run ends SIGNOFF OPEN: every check passes but its
   three 'tool:' rows (signoff 1.6d, tried again on top-route-13): the drop
   check gives each partition one supply node (2.37% and 2.55% at one node
