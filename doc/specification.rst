@@ -601,18 +601,23 @@ proof of equivalence to the patched RTL, and a sign-off run with a frozen
 table. Macros, the clock tree, the port unit and the top stay frozen. Both
 revisions are delivered, and the base revision ships without the rule.
 
-On the routed slice of bank-route-10 the script maps the patch onto 12
-spare cells of the cluster, among them the counter's flops, which take the
-counter's register names and the SLVT flop of the same footprint on the
-clock leaf and scan stage that they had. It adds 57 cells, for terms far
-from the cluster or too late for a spare gate and for timing repair,
-removes three tie cells, resizes eight and renames three, and moves none.
-Five cells of late paths take the fast threshold voltage. The change counts
-68 cells against the limit of 300 by the project's count and 60 by the
-sign-off command's. The revised slice keeps 8.9 ps of setup slack at the
-slow corner (12.3 ps in the base revision) and 8.4 ps of hold slack at the
-fast corner in its whole sign-off run, and the top's layout is unchanged
-(run record of the replay-priority ECO, section 5).
+On the routed slice of bank-route-11 (run bank-replay-3) the script maps
+the patch onto 14 spare cells of the cluster, four flops and ten gates.
+Three of the flops take the counter's register names and the SLVT flop of
+the same footprint on the clock leaf and scan stage that they had, and the
+fourth holds the tracker's free flag of the cycle before
+(``tracker_free_q``). It adds 49 cells, 35 for terms far from the cluster
+or too late for a spare gate and 14 buffers of timing repair. It removes
+the four spare flops' tie cells and the inverter that the input hold
+replaces, resizes four cells (the three counter flops and one spare gate),
+renames the four flops, and moves none. No path misses setup after the
+repair, so no cell of a late path is swapped to the fast threshold voltage.
+The change counts 59 cells against the limit of 300 by the project's count
+and 53 by the sign-off command's. The revised slice keeps 3.2 ps of setup
+slack at the slow corner (2.5 ps in the base revision) and 6.0 ps of hold
+slack at the fast corner (5.5 ps in the base revision) in its whole sign-off
+run, against 5.6 ps and 8.4 ps in the flow's reports, and the top's layout
+is unchanged (run record "FETCH_ADD mixes and ECC counters", section 6).
 
 9.1 Rule
 --------
@@ -1220,32 +1225,34 @@ estimate is given.
 ==========  ========  ===========  ====================================================
 Level       Estimate  Synthesized  Reason
 ==========  ========  ===========  ====================================================
-femc_bank   67,000    81,853       The fetch-and-add path was rebuilt with its returns
+femc_bank   67,000    85,711       The fetch-and-add path was rebuilt with its returns
                                    beside the entry mux and registered copies of the
                                    LOCK list and claimed tail (run record bank-6 and
                                    bank-7), registers are kept for equivalence (about
-                                   5%), and the tracker has 80 entries with 16 operand
-                                   flop rows and its own S2 key copies (section 10.4).
+                                   5%), the tracker has 80 entries with 16 operand
+                                   flop rows and its own S2 key copies (section 10.4),
+                                   and the response queue holds 16 pipeline answers
+                                   and 12 data returns.
 femc_port   35,000    44,679       The 16-entry flop input buffers of both crossbars
                                    hold 19,966 of its 20,037 registers, and each
                                    response buffer has two read ports (section 10.1).
-femc        20,000    7,463 own    The slices face the router and the DRAM controller
+femc        20,000    7,544 own    The slices face the router and the DRAM controller
                                    directly in this floorplan, so only a few long buses
                                    (the register block's and the event counters') need
                                    retiming flops at the top.
 ==========  ========  ===========  ====================================================
 
-Routed with the clock trees and repair buffers (runs bank-route-10,
-port-route-8 and top-route-12), the design holds 487,643 cells, taps and
-fillers left out: 101,815 in each slice, 68,367 in the port unit and 12,016
+Routed with the clock trees and repair buffers (runs bank-route-11,
+port-route-8 and top-route-13), the design holds 539,834 cells, taps and
+fillers left out: 114,706 in each slice, 68,367 in the port unit and 12,643
 of the top's own. The requirements' figure is about 325,000, and nearly nine tenths
 of the difference lies in the four slices.
 
 10.9 Pins
 ---------
 
-The signal pins of the routed levels (runs bank-route-10, port-route-8 and
-top-route-12) are counted by edge below. No level has a pin on its south
+The signal pins of the routed levels (runs bank-route-11, port-route-8 and
+top-route-13) are counted by edge below. No level has a pin on its south
 edge, and the supply pins are left out.
 
 ==========  =====  =====  =====
