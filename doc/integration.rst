@@ -19,11 +19,11 @@ Two revisions are delivered with the same outline, pins and abstract
 chapter, and these notes cover what the chip must provide around the block.
 
 The figures of these notes come from the routed build of runs
-bank-route-10 (slice), port-route-8 (port unit) and top-route-12 (top) and
-from its hand-off files (run record "Hand-off of both revisions on the
-mended layouts"), unless a table names another run. The replay-priority
-revision's slice is the ECO of bank-route-10, and its top is the base top's
-layout on the revised slice's views.
+bank-route-11 (slice), port-route-8 (port unit) and top-route-13 (top) and
+from its hand-off files (run record "FETCH_ADD mixes and ECC counters"),
+unless a table names another run. The replay-priority revision's slice is
+run bank-replay-3, the ECO of bank-route-11, and its top (run top-replay-3)
+is the base top's layout on the revised slice's views.
 
 2 Outline and keep-out
 ======================
@@ -37,8 +37,8 @@ Figure                 Value                                Source
 Outline                393.12 x 393.12 um, from (0, 0)      run size-3
 Area                   154,543.3 um²                        run size-3
 Die margin             2.16 um on every side, no rows       run size-3
-Monitor keep-out       (363.12, 0) to (393.12, 30) um       top-route-12
-Blocked in the layout  M1 to M9, Pad and placement          top-route-12
+Monitor keep-out       (363.12, 0) to (393.12, 30) um       top-route-13
+Blocked in the layout  M1 to M9, Pad and placement          top-route-13
 Open in the abstract   the keep-out on every layer, and     hand-off abstract
                        M8, M9 and Pad over the whole block
 =====================  ===================================  =================
@@ -129,30 +129,30 @@ The port budgets of section 5 count from the mean arrival of the clock at the
 block's registers, so the chip must balance its partners' registers to that
 arrival. The insertion from each clock pin to the registers is listed below
 in ps, midway between the early and the late arrival (``make check-clocks``
-on top-route-12).
+on top-route-13).
 
 ==============  ======  =====  =====  =====  ============================
 Clock           Corner  Least  Mean   Most   Registers
 ==============  ======  =====  =====  =====  ============================
-``core_clk``    SS      692.7  719.6  735.8  1,860 of the top
-``core_clk``    FF      372.2  387.1  395.0  1,860 of the top
-``fabric_clk``  SS      162.5  164.0  168.3  74 of the top
-``fabric_clk``  FF      84.4   86.2   89.2   74 of the top
+``core_clk``    SS      748.4  777.7  791.0  1,860 of the top
+``core_clk``    FF      403.2  423.7  432.5  1,860 of the top
+``fabric_clk``  SS      161.8  164.2  167.1  74 of the top
+``fabric_clk``  FF      83.9   85.6   87.2   74 of the top
 ==============  ======  =====  =====  =====  ============================
 
 The partitions' registers lie within 30 ps of the top's registers that
-share a net with them, the worst at 24.6 ps at SS and 15.0 ps at FF, and
-within 16.8 ps of the top's mean arrival. The top's timing view gives the
+share a net with them, the worst at 19.2 ps at SS and 16.1 ps at FF, and
+within 15.8 ps of the top's mean arrival. The top's timing view gives the
 chip's timer the clock tree paths listed below, for an input slew of 20 ps,
 with the load of each clock pin.
 
 ==============  ======  ====================  ============
 Clock           Corner  Clock tree path (ps)  Pin load
 ==============  ======  ====================  ============
-``core_clk``    SS      654.8 to 742.4        2.54 fF
-``core_clk``    FF      361.0 to 422.4        2.76 fF
-``fabric_clk``  SS      141.7 to 153.7        6.72 fF
-``fabric_clk``  FF      79.1 to 86.7          6.93 fF
+``core_clk``    SS      709.9 to 805.0        1.60 fF
+``core_clk``    FF      391.3 to 456.6        1.82 fF
+``fabric_clk``  SS      141.6 to 153.3        6.48 fF
+``fabric_clk``  FF      78.7 to 85.2          6.69 fF
 ==============  ======  ====================  ============
 
 5 Port budgets
@@ -190,20 +190,20 @@ found the margins below on the routed levels (slack in ps).
 Level               Hand-off, SS func  Hand-off, FF func  Sign-off setup, hold
                     setup, hold        setup, hold        (run)
 ==================  =================  =================  ======================
-femc_bank           +6.5, +12.9        +140.5, +5.0       +12.3, +7.8
-                                                          (bank-route-10)
-femc_bank, replay   +0.7, +15.5        +148.0, +4.9       +8.9, +8.4
-                                                          (ECO of bank-route-10)
+femc_bank           +8.9, +38.8        +145.7, +7.9       +2.5, +5.5
+                                                          (bank-route-11)
+femc_bank, replay   +5.6, +34.5        +147.0, +7.5       +3.2, +6.0
+                                                          (bank-replay-3)
 femc_port           +18.1, +13.7       +141.9, +5.1       +35.1, +3.8
                                                           (port-route-8)
-femc                +17.6, +19.4       +188.5, +10.0      +5.1, +9.8
-                                                          (top-route-12)
+femc                +12.1, +34.2       +180.9, +12.1      +5.0, +12.0
+                                                          (top-route-13)
 ==================  =================  =================  ======================
 
 Timed flat, with the netlists and parasitics of every level together
-(``make flat-timing`` on top-route-12), the paths from the input ports have
-+21.4 ps of setup slack at SS and +12.7 ps of hold slack at FF, and the
-paths to the output ports +111.5 ps of setup slack at SS.
+(``make flat-timing`` on top-route-13), the paths from the input ports have
++25.6 ps of setup slack at SS and +10.3 ps of hold slack at FF, and the
+paths to the output ports +23.0 ps of setup slack at SS.
 
 6 Resets and link start-up
 ==========================
@@ -332,12 +332,12 @@ Shift runs at 100 MHz with ``scan_en`` at 1 and both clocks at 10 ns, and
 one clock domain, and every stage drives the next from QN, so a chain of odd
 length returns its pattern inverted. The chip must hold ``scan_en`` at 0 in
 functional mode. The chains are listed below (placements of runs
-bank-route-10, port-route-8 and top-route-12).
+bank-route-11, port-route-8 and top-route-13).
 
 ============  ==========  ==========================  ==============
 Chains        Clock       Logic                       Flops a chain
 ============  ==========  ==========================  ==============
-8b to 8b+7    core_clk    bank slice b (b = 0 to 3)   3,183 to 3,184
+8b to 8b+7    core_clk    bank slice b (b = 0 to 3)   3,452 to 3,453
 32 to 35      core_clk    port unit                   5,009 to 5,010
 36, 37        core_clk    top                         930
 38            fabric_clk  top                         74
@@ -382,8 +382,8 @@ both open. The two east strap pairs stop above the monitor keep-out.
 ----------
 
 The sign-off command's power check, with the activity of the workload run,
-gave 413.7 mW for the whole block on the build of top-route-12, with
-97.9 mW in each slice, 20.3 mW in the port unit and 2.0 mW in the top's own
+gave 430.4 mW for the whole block on the build of top-route-13, with
+101.3 mW in each slice, 23.1 mW in the port unit and 2.0 mW in the top's own
 cells. Each of the 28 register files is counted at 4 mW.
 
 12 Static IR drop
@@ -401,16 +401,18 @@ each partition       1.5%    its M6 pins to its cells
 rail, all levels     3%      the M7 pins to every cell
 ===================  ======  =======================================
 
-The figures of the build of runs bank-route-10, port-route-8 and
-top-route-12 are listed below.
+The figures of the build of runs bank-route-11, port-route-8 and
+top-route-13 are listed below.
 
 =======================  ================  =======================
 Figure                   Drop              Check
 =======================  ================  =======================
-slice                    0.70%             sign-off, whole run
-port unit                0.37%             sign-off, whole run
-top, each slice at one   2.29% VDD,        sign-off, open row
-node                     2.47% VSS         (section 15)
+slice                    1.035% VDD,       sign-off, whole run
+                         0.771% VSS
+port unit                0.344% VDD,       sign-off, whole run
+                         0.394% VSS
+top, each slice at one   2.37% VDD,        sign-off, open row
+node                     2.55% VSS         (section 15)
 all levels, flat         1.50% VDD,        ``make check-ir-flat``
                          1.58% VSS
 top grid's share, flat   0.43% VDD,        ``make check-ir-flat``
@@ -444,9 +446,9 @@ abstract, macros, clock tree, port unit and top are those of the base
 revision, so the chip can take either without a change around the block.
 The base revision ships without the rule. Figures of these notes are the
 base revision's unless named. The revised top's layout and grid are the
-base top's, its timing views give the same clock tree paths, and its
-hand-off files time with the same worst slacks as the base top's (run
-record "Hand-off of both revisions on the mended layouts").
+base top's, its timing views give the base top's clock tree paths within
+0.4 ps, and its hand-off files time with the same worst slacks as the base
+top's (section 5).
 
 13.2 Telling them apart
 -----------------------
@@ -510,10 +512,10 @@ the arcs of both modes, and a mode's constant on ``scan_en`` stops at their
 pins when the top is timed. ``make handoff-check`` reads every file back:
 the abstracts and timing views into the router, the netlists timed with each
 corner's parasitics and each mode's constraints, the layouts in KLayout, and
-the hashes against the manifest. It passed all 172 items on each revision,
-and it failed 27 items on a copy of the base folder with a fault in each
-kind of file and a wire below the top's outline (run record "Hand-off of
-both revisions on the mended layouts").
+the hashes against the manifest. It passed all 172 items on each revision
+of this build. On a copy of the base folder with a fault in each kind of
+file and a wire below the top's outline it failed 27 items (run record
+"Hand-off of both revisions on the mended layouts").
 
 15 Checks not signed off
 ========================
@@ -522,29 +524,27 @@ both revisions on the mended layouts").
 --------------
 
 The slice and the port unit of the base revision are signed off (SIGNOFF
-PASS on bank-route-10 and port-route-8, run record "Mended RTL,
-bank-route-10, port-route-8 and top-route-11", section 5). The whole run
-of the base top on top-route-12 is open only on the rows below, whose
-reasons start with 'tool:' (run record "Top clock trim on the clock
-check's measure, top-route-12", section 5). Each has an
+PASS on bank-route-11 and port-route-8, run record "FETCH_ADD mixes and ECC
+counters", section 5). The whole run of the base top on top-route-13 is
+open only on the rows below, whose reasons start with 'tool:' (run record
+"FETCH_ADD mixes and ECC counters", section 6.4). Each has an
 own check that stands in for it. The figures are those of the build of
-runs bank-route-10, port-route-8 and top-route-12. The revised top has the
+runs bank-route-11, port-route-8 and top-route-13. The revised top has the
 same three rows (``femc_replay:ir:drop/VDD``, ``femc_replay:ir:drop/VSS``,
 ``femc_replay:electrical:port_buffers``), and ``make eco-check-ir-flat``
 stands in for its drop rows and passes with the base top's figures (1.50%
-and 1.58% for all levels, 0.43% and 0.44% for the top grid). Its whole run
-gives 2.30% and 2.47% at the same node.
+and 1.58% for all levels, 0.43% and 0.44% for the top grid).
 
 ================================  ===========================================  =========================================
 Row                               Reason                                       Own check that stands in
 ================================  ===========================================  =========================================
 ``femc:ir:drop/VDD``              the check gives each hardened partition one  ``make check-ir-flat``, every partition
                                   supply node, so a slice's whole current      cell drawing its own power: 1.50% for all
-                                  (98 mW of the block's 414 mW) enters at one  levels against 3%, and 0.43% for the top
-                                  point, and the worst drop lies on that node  grid against 1.5%
-                                  of ``u_bank0`` (2.29%)
+                                  (101 mW of the block's 430 mW) enters at     levels against 3%, and 0.43% for the top
+                                  one point, and the worst drop lies on that   grid against 1.5%
+                                  node of ``u_bank0`` (2.37%)
 ``femc:ir:drop/VSS``              as for VDD, at the same node of              as for VDD: 1.58% for all levels, and
-                                  ``u_bank0`` (2.47%)                          0.44% for the top grid
+                                  ``u_bank0`` (2.55%)                          0.44% for the top grid
 ``femc:electrical:port_buffers``  the check reads each partition by its        ``make check-routed``, a buffer within
                                   timing view, so a port joined straight to    10 um of each port: passes at every
                                   a partition pin counts as meeting logic,     level, and the top's own ports have
@@ -555,14 +555,13 @@ Row                               Reason                                       O
 15.2 Replay-priority revision
 -----------------------------
 
-The revised slice is signed off (SIGNOFF PASS on the ECO of bank-route-10,
-with setup +8.9 ps at SS and hold +8.4 ps, run record "Replay-priority ECO
-on the routed slice, bank-replay-1 and -2", section 5). The whole run of
-the revised top on this build is open only on the three rows of section
-15.1, with setup +5.1 ps at SS, hold +9.8 ps at FF, and 27 of 30 and 14
-of 20 mutants caught (run record "Top clock trim on the clock check's
-measure, top-route-12", section 6). The revised top's layout is the base
-top's byte for byte (``make eco-check-top``), its clock balance passes
-(``make eco-check-clocks``), the ECO's netlist is proved equal to the
-patched RTL (``make equiv-femc_bank_replay``), and its hand-off files time
-with the base top's worst slacks (section 5).
+The revised slice is signed off (SIGNOFF PASS on bank-replay-3, with setup
++3.2 ps at SS and hold +6.0 ps at FF in its whole run, where the flow's
+reports give +5.6 ps and +8.4 ps, run record "FETCH_ADD mixes and ECC
+counters", section 6.4). REVISED_TOP_VERDICT. The revised top's layout is
+top-route-13's byte for byte (``make eco-check-top``), its clock balance
+passes with the worst slice 21.4 ps from the port unit at FF
+(``make eco-check-clocks``), the slice's ECO netlist is proved equal to the
+synthesis of the patched RTL, which is proved equal to that RTL
+(``make eco-equiv-femc_bank``), and its hand-off files time with the base
+top's worst slacks (section 5).
