@@ -489,6 +489,15 @@ Level           Lines before         Lines after          Branches before      B
 ``femc``        99.62% (1571/1577)   100% (1573/1573)     99.16% (591/596)     99.83% (593/594)
 ==============  ===================  ===================  ===================  ===================
 
+The whole runs on the present layouts reach 99.82% of the lines (1124/1126)
+and 99.56% of the branches (451/453) of ``femc_bank`` (bank-route-11), all
+424 lines and 140 branches of ``femc_port`` (port-route-8), and 99.88%
+(1713/1715) and 99.70% (661/663) of ``femc`` (top-route-13). Besides the
+tracker's payload clock below, both the slice and the top leave one branch
+of ``femc_bank_decide`` unreached, the NACK of a replayed request that
+misses the tag cache while the wait table holds no FILL list for its line
+and no free entry (two lines).
+
 The items that were not reached at first are listed below with what was
 done about each.
 
@@ -1096,15 +1105,14 @@ worst drop within 3%                        the worst cell on the rail, all leve
 top grid's share within 1.5%                the worst probe at a partition's pins
 ==========================================  ===================================================
 
-On bank-route-8, port-route-6 and top-route-8 the check applied 394.2 mW,
-the top's own figure, to 461,434 cells, took 19 minutes on eight threads,
-and passed. The slices' and the port unit's power came from their whole
-sign-off runs; the top's came from a sign-off run of the power and drop
-checks alone on the same build (``--only power,ir``), which gave the same
-394.21 mW. The worst drop was 1.50% (10.5 mV) on VDD and 1.58% (11.1 mV)
-on VSS, both on a slice's 64 x 64 register file, and the top grid's share
-at the partitions' pins 0.43% and 0.44%. The port unit's cells dropped
-0.30% and 0.32%, and the top's own cells 0.74% and 0.71%.
+On bank-route-11, port-route-8 and top-route-13 the check applied
+430.4 mW, the top's own figure, to 539,862 cells, and passed. Its two grid
+sessions took about 10 minutes on four threads. Every level's cells drew
+the power of that level's whole sign-off run. The worst drop was 1.50%
+(10.5 mV) on VDD and 1.58% (11.1 mV) on VSS, both on a slice's 64 x 64
+register file, and the top grid's share at the partitions' pins 0.43% and
+0.44%. The port unit's cells dropped 0.42% and 0.46%, and the top's own
+cells 0.46% and 0.49%.
 
 On the earlier build of runs bank-route-5, port-route-4 and top-route-5
 (390.9 mW, 11.6 minutes and 7.9 GB on four threads; 1.50% and 1.58%), the
@@ -1144,21 +1152,21 @@ whose VDD M5 strap has no via to M6)       unconnected (PSM-0069), and the check
 8.6 Results
 -----------
 
-The tables of this section come from runs bank-route-10, port-route-8 and
-top-route-12 (``make check-clocks``, ``make check-routed``). Every clock
-balance item passes at SS and FF. The worst gaps are 24.6 ps (SS,
-``u_bank0`` against the top's registers), 16.8 ps (FF, ``u_port`` against
-the top's mean arrival) and 17.4 ps between a slice and the port unit (FF,
+The tables of this section come from runs bank-route-11, port-route-8 and
+top-route-13 (``make check-clocks``, ``make check-routed``). Every clock
+balance item passes at SS and FF. The worst gaps are 19.2 ps (SS,
+``u_bank2`` against the top's registers), 15.8 ps (SS, ``u_bank0`` against
+the top's mean arrival) and 21.5 ps between a slice and the port unit (FF,
 ``u_bank1``). The clock insertion at the registers is listed below in ps.
 
 ==================  ==========  ===========  ==========  ===========
 Sinks               SS mean     SS spread    FF mean     FF spread
 ==================  ==========  ===========  ==========  ===========
-femc_bank           402.8       48.0         212.9       37.0
-femc_bank files     401.6       17.9         214.0       16.7
+femc_bank           438.3       55.2         234.4       33.6
+femc_bank files     429.7       12.9         231.4       7.3
 femc_port           522.0       58.4         291.0       32.9
-femc, core_clk      719.6       43.0         387.1       22.8
-femc, fabric_clk    164.0       5.9          86.2        4.8
+femc, core_clk      777.7       42.6         423.7       29.3
+femc, fabric_clk    164.2       5.3          85.6        3.3
 ==================  ==========  ===========  ==========  ===========
 
 The arrival of each partition's registers at the top (the top's arrival at
@@ -1169,21 +1177,21 @@ a net with it, at SS.
 ==========  ===========  ===========  ==================  ==========
 Instance    At pin       Arrival      Top registers mean  Worst gap
 ==========  ===========  ===========  ==================  ==========
-u_bank0     315.8        718.6        701.5               24.6
-u_bank1     312.0        714.8        701.5               22.1
-u_bank2     316.0        718.8        703.2               18.3
-u_bank3     320.1        722.9        713.5               9.9
-u_port      200.3        722.3        726.2               6.2
+u_bank0     323.6        761.9        754.2               18.4
+u_bank1     326.0        764.3        753.3               15.0
+u_bank2     323.8        762.1        762.1               19.2
+u_bank3     340.5        778.8        773.5               7.0
+u_port      257.6        779.6        776.9               7.1
 ==========  ===========  ===========  ==================  ==========
 
-The slices' views give a clock tree path of 414.4 to 486.8 ps at SS and the
-port unit's 524.4 to 590.0 ps, against their own mean insertion of 402.8
+The slices' views give a clock tree path of 453.5 to 528.8 ps at SS and the
+port unit's 524.4 to 590.0 ps, against their own mean insertion of 438.3
 and 522.0 ps. The top's clock trim therefore places each partition by its
 own mean insertion, as this check does (run record "Top clock trim on the
-clock check's measure, top-route-12").
+clock check's measure, top-route-12", section 2).
 
 The routed check passed every item at every level, with a routed
-utilization of 70.9% in the slice and 77.6% in the port unit. The port
+utilization of 76.8% in the slice and 77.6% in the port unit. The port
 buffer item judged 538 ports in the slice, 2,147 in the port unit and
 2,025 at the top, 1,856 of them through a partition's buffer.
 
@@ -1333,8 +1341,9 @@ newer than the netlist under test.
 -----------------------
 
 ``scan_shift.py`` can put one fault into its copies of the inputs. The faults
-of ``make scan-shift-faults`` were run on the slice's final netlist, and every
-one failed as listed below.
+of ``make scan-shift-faults`` were run on the final netlist of an earlier
+layout of the slice, and every one failed as listed below. They were not
+run on bank-route-11.
 
 =============================================  ==============================  ==========================================
 Fault                                          Option                          Result
@@ -1353,28 +1362,27 @@ list
 =============================================  ==============================  ==========================================
 
 The SI fault on stages 10 and 20 of the top's chain 38 failed the run of the
-placed flat top in the same way (2,504 errors on chain 38, 465 stage errors).
+placed flat top of an earlier layout in the same way (2,504 errors on chain
+38, 465 stage errors).
 
 9.6 Results
 -----------
 
-The results of the runs are listed below. Run times are wall-clock times of
-compile and run together, with one simulator thread.
+The results of the runs on bank-route-11, port-route-8 and top-route-13 are
+listed below. Run times are wall-clock times of compile and run together,
+with one simulator thread.
 
 =============  ======  ======  =======  =======  =============  ======
 Level          Stage   Chains  Stages   Cycles   Run time       Result
 =============  ======  ======  =======  =======  =============  ======
-``femc_bank``  final   8       23,230   8,760    10 s           pass
-``femc_port``  final   4       19,966   15,024   7 s            pass
-``femc``       final   39      114,820  15,024   99 to 103 s    pass
-``femc_bank``  place   8       23,230   8,760    9 to 11 s      pass
-``femc_port``  place   4       19,966   15,024   7 s            pass
-``femc``       place   39      114,820  15,024   100 to 230 s   pass
+``femc_bank``  final   8       27,622   10,407   13 s           pass
+``femc_port``  final   4       20,037   15,078   7 s            pass
+``femc``       final   39      132,459  15,078   110 s          pass
 =============  ======  ======  =======  =======  =============  ======
 
-The run time of the flat top depends on the load of the machine, and its
-simulation needed up to 4.2 GB. The slice's placed netlist also passed with
-the resets held released (``SCAN_RESET=1``).
+The run time of the flat top depends on the load of the machine. The placed
+netlists, the memory of the flat top's simulation and a run with the resets
+held released (``SCAN_RESET=1``) were not measured on these layouts.
 
 9.7 Not covered
 ---------------
@@ -1495,24 +1503,26 @@ and the pending items, or with FAIL and the reasons.
 10.5 Results
 ------------
 
-The flat runs of top-route-12 (on bank-route-10 and port-route-8) are
+The flat runs of top-route-13 (on bank-route-11 and port-route-8) are
 listed below in ps, for the functional mode. Shift mode meets setup by
-558.8 ps and hold by 13.7 ps at SS.
+592.9 ps and hold by 13.7 ps at SS.
 
 ==========  ============  ============  ====================================
 Corner      Setup         Hold          Worst path
 ==========  ============  ============  ====================================
-SS          +11.8         +13.7         setup inside each slice, hold
+SS          +8.9          +13.7         setup inside each slice, hold
                                         inside ``u_port``
-FF          +193.1        +5.0          hold inside each slice
+FF          +192.9        +5.1          hold inside ``u_port``
 ==========  ============  ============  ====================================
 
 The worst paths inside the partitions have the slack that each partition
-has when timed alone (``setup alone`` and ``hold alone`` in the summary).
-Paths from input ports meet setup by 21.4 ps at SS and hold by 12.7 ps at
-FF, and paths to output ports meet setup by 111.5 ps at SS. In top-route-5,
-before the port registers were placed at their pins, the flat run missed
-setup by 8.0 ps on ``net_rsp0_flit[1]`` out of the port unit.
+has when timed alone (``setup alone`` and ``hold alone`` in the summary),
+except hold at FF inside ``u_bank1`` to ``u_bank3``, which is 18.0 ps
+against 14.2 ps alone. Paths from input ports meet setup by 25.6 ps at SS
+and hold by 10.3 ps at FF, and paths to output ports meet setup by 23.0 ps
+at SS. In top-route-5, before the port registers were placed at their
+pins, the flat run missed setup by 8.0 ps on ``net_rsp0_flit[1]`` out of
+the port unit.
 
 11 Replay-priority revision
 ===========================
@@ -1774,7 +1784,7 @@ Seed  Base                                    Replay priority
 
 A rate that the requirements only ask to be recorded gets a floor 18% under
 the lowest rate measured on the revision, rounded to a tenth. The base
-floor of 2.8 follows this rule from the sign-off bench's 3.414. For the
+floor of 2.8 follows this rule from the sign-off bench's 3.409. For the
 replay-priority revision the lowest rate is 2.419 (seed 3), 82% of it is
 1.984, and its floor is 2.0. The revision's floor is lower because a rate
 counts new requests only, and about a third of the entry-mux passes in the
@@ -1978,14 +1988,15 @@ was not traced.
 * The cases of section 11.8 reach their entries only while entries are
   taken lowest first. A change of the allocation order moves them off
   those entries without a failure.
-* In the sign-off command's coverage of the revised slice (run record
-  "Release 1.0: sign-off of both revisions"), the NACKs of a request that
-  misses the tag cache while the wait table lacks free entries are not
-  reached (two branches and four lines of the slice's decision logic), nor
-  a speculative wake that the wait table does not confirm (one branch, two
-  lines). Forced replays keep the wait table from filling while a miss
-  arrives. Lines and branches stay above the 90% limit (99.47% and
-  99.12%), and the base revision's runs reach all of them.
+* In the sign-off command's coverage of the revised slice (whole run on
+  bank-replay-3), the NACKs of a request that misses the tag cache while
+  the wait table lacks free entries are not reached (two branches and four
+  lines of the slice's decision logic), nor a speculative wake that the
+  wait table does not confirm (one branch, two lines). Forced replays keep
+  the wait table from filling while a miss arrives. Lines and branches
+  stay above the 90% limit (99.47% and 99.13%). The base revision's whole
+  run on bank-route-11 reaches all of them but the NACK of a replayed
+  request (section 6.1).
 * In the revised top's mutant check, mutant 13 (the port unit's request
   arbiter of input 2 starting its rotation one place off) survives: it
   lowers the random-address rate to 2.001, over this revision's floor of
