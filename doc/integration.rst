@@ -18,12 +18,13 @@ Two revisions are delivered with the same outline, pins and abstract
 (section 13). The behaviour at the ports is specified in the interface
 chapter, and these notes cover what the chip must provide around the block.
 
-The figures of these notes come from the routed build of runs
-bank-route-11 (slice), port-route-8 (port unit) and top-route-13 (top) and
-from its hand-off files (run record "FETCH_ADD mixes and ECC counters"),
-unless a table names another run. The replay-priority revision's slice is
-run bank-replay-3, the ECO of bank-route-11, and its top (run top-replay-3)
-is the base top's layout on the revised slice's views.
+The figures of these notes come from the routed build of runs bank-route-11
+(slice), port-route-8 (port unit) and top-route-13 (top) and from its
+hand-off files (run record "FETCH_ADD mixes and ECC counters, bank-route-11
+and top-route-13"), unless a table names another run. The replay-priority
+revision's slice is run bank-replay-3, the ECO of bank-route-11, and its
+top (run top-replay-3) is the base top's layout on the revised slice's
+views.
 
 2 Outline and keep-out
 ======================
@@ -382,9 +383,10 @@ both open. The two east strap pairs stop above the monitor keep-out.
 ----------
 
 The sign-off command's power check, with the activity of the workload run,
-gave 430.4 mW for the whole block on the build of top-route-13, with
-101.3 mW in each slice, 23.1 mW in the port unit and 2.0 mW in the top's own
-cells. Each of the 28 register files is counted at 4 mW.
+gave 430.4 mW for the whole block on the build of top-route-13, with 101.3
+mW in each slice, 23.1 mW in the port unit and 2.0 mW in the top's own
+cells. Each of the 28 register files counts about 10.6 mW: 6.6 mW from its
+timing view and the 4 mW that the sign-off limits give its array.
 
 12 Static IR drop
 =================
@@ -525,12 +527,13 @@ file and a wire below the top's outline it failed 27 items (run record
 
 The slice and the port unit of the base revision are signed off (SIGNOFF
 PASS on bank-route-11 and port-route-8, run record "FETCH_ADD mixes and ECC
-counters", section 5). The whole run of the base top on top-route-13 is
-open only on the rows below, whose reasons start with 'tool:' (run record
-"FETCH_ADD mixes and ECC counters", section 6.4). Each has an
-own check that stands in for it. The figures are those of the build of
-runs bank-route-11, port-route-8 and top-route-13. The revised top has the
-same three rows (``femc_replay:ir:drop/VDD``, ``femc_replay:ir:drop/VSS``,
+counters, bank-route-11 and top-route-13", section 5). The whole run of the
+base top on top-route-13 is open only on the rows below, whose reasons
+start with 'tool:' (run record "FETCH_ADD mixes and ECC counters,
+bank-route-11 and top-route-13", section 6.4). Each has an own check that
+stands in for it. The figures are those of the build of runs bank-route-11,
+port-route-8 and top-route-13. The revised top has the same three rows
+(``femc_replay:ir:drop/VDD``, ``femc_replay:ir:drop/VSS``,
 ``femc_replay:electrical:port_buffers``), and ``make eco-check-ir-flat``
 stands in for its drop rows and passes with the base top's figures (1.50%
 and 1.58% for all levels, 0.43% and 0.44% for the top grid).
@@ -557,8 +560,7 @@ Row                               Reason                                       O
 
 The revised slice is signed off (SIGNOFF PASS on bank-replay-3, with setup
 +3.2 ps at SS and hold +6.0 ps at FF in its whole run, where the flow's
-reports give +5.6 ps and +8.4 ps, run record "FETCH_ADD mixes and ECC
-counters", section 6.4). REVISED_TOP_VERDICT. The revised top's layout is
+reports give +5.6 ps and +8.4 ps, run record "FETCH_ADD mixes and ECC counters, bank-route-11 and top-route-13", section 6.4). REVISED_TOP_VERDICT. The revised top's layout is
 top-route-13's byte for byte (``make eco-check-top``), its clock balance
 passes with the worst slice 21.4 ps from the port unit at FF
 (``make eco-check-clocks``), the slice's ECO netlist is proved equal to the

@@ -615,9 +615,10 @@ repair, so no cell of a late path is swapped to the fast threshold voltage.
 The change counts 59 cells against the limit of 300 by the project's count
 and 53 by the sign-off command's. The revised slice keeps 3.2 ps of setup
 slack at the slow corner (2.5 ps in the base revision) and 6.0 ps of hold
-slack at the fast corner (5.5 ps in the base revision) in its whole sign-off
-run, against 5.6 ps and 8.4 ps in the flow's reports, and the top's layout
-is unchanged (run record "FETCH_ADD mixes and ECC counters", section 6).
+slack at the fast corner (5.5 ps in the base revision) in its whole
+sign-off run, against 5.6 ps and 8.4 ps in the flow's reports, and the
+top's layout is unchanged (run record "FETCH_ADD mixes and ECC counters,
+bank-route-11 and top-route-13", section 6).
 
 9.1 Rule
 --------

@@ -131,7 +131,7 @@ section 10.8). The slice synthesizes at 85,711 cells against the estimate of
 equivalence, the read tracker has 80 entries and its response queue holds
 16 pipeline answers and 12 data returns. The port unit synthesizes at 44,679
 against 35,000, most of it the flop input buffers of both crossbars and the
-response buffers' second read ports. The top has 7,463 cells of its own
+response buffers' second read ports. The top has 7,544 cells of its own
 against 20,000, because the slices face the router and the DRAM controller
 directly in this floorplan and few long buses need retiming. Routed, the
 design holds 539,834 cells (taps and fillers left out) against about
