@@ -560,10 +560,14 @@ Row                               Reason                                       O
 
 The revised slice is signed off (SIGNOFF PASS on bank-replay-3, with setup
 +3.2 ps at SS and hold +6.0 ps at FF in its whole run, where the flow's
-reports give +5.6 ps and +8.4 ps, run record "FETCH_ADD mixes and ECC counters, bank-route-11 and top-route-13", section 6.4). REVISED_TOP_VERDICT. The revised top's layout is
+reports give +5.6 ps and +8.4 ps, run record "FETCH_ADD mixes and ECC
+counters, bank-route-11 and top-route-13", section 6.4). The whole run of
+the revised top on top-replay-3 is open only on the three rows of section
+15.1, with setup +5.0 ps at SS, hold +12.0 ps at FF, and 27 of 30 and 14 of
+20 mutants caught (same record and section). The revised top's layout is
 top-route-13's byte for byte (``make eco-check-top``), its clock balance
-passes with the worst slice 21.4 ps from the port unit at FF
-(``make eco-check-clocks``), the slice's ECO netlist is proved equal to the
-synthesis of the patched RTL, which is proved equal to that RTL
-(``make eco-equiv-femc_bank``), and its hand-off files time with the base
-top's worst slacks (section 5).
+passes with the worst slice 21.4 ps from the port unit at FF (``make
+eco-check-clocks``), the slice's ECO netlist is proved equal to the
+synthesis of the patched RTL, which is proved equal to that RTL (``make
+eco-equiv-femc_bank``), and its hand-off files time with the base top's
+worst slacks (section 5).

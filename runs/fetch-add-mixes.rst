@@ -269,18 +269,18 @@ The whole runs (``signoff run signoff/LEVEL.toml -j 4 --record``, signoff
 1.6d) of the base top and of both levels of the replay-priority revision
 ran on one build: the base top's on the files of commit eebdfa2 (its
 layout, top-route-13, as above), the revised levels' on the ECO of commit
-a20ea24, which a second run of the stage from the committed files rebuilt
-byte for byte.
+c667b70, which a second run of the stage from the committed files rebuilt
+byte for byte. The revised top's passing run was made on the files of
+commit 8c46c83, whose design, flow and sign-off files are those of c667b70
+but for two new make targets and the pending rows' figures.
 
 ==============  ==============  =========  =========  ==============  =================  ========
 Level           Verdict         Setup      Hold       Mutants         Coverage           Power
 ==============  ==============  =========  =========  ==============  =================  ========
 base top        SIGNOFF OPEN    +5.0 ps    +12.0 ps   27/30, 16/20    99.88%, 99.70%     430.4 mW
 revised slice   SIGNOFF PASS    +3.2 ps    +6.0 ps    27/30, 18/20    99.47%, 99.13%     101.4 mW
-revised top     SIGNOFF FAIL    +5.0 ps    +12.0 ps   27/30, 14/20    99.65%, 99.40%     430.6 mW *
+revised top     SIGNOFF OPEN    +5.0 ps    +12.0 ps   27/30, 14/20    99.65%, 99.40%     430.6 mW
 ==============  ==============  =========  =========  ==============  =================  ========
-
-\* from the partial run below; the whole run's power check ended in an error.
 
 The base top's run took 138 minutes and ends with its three 'tool:' rows
 open and every other check passing; its levels check passes on the port
@@ -319,6 +319,20 @@ one node of ``u_bank0``); ``make eco-check-ir-flat`` on the power of these
 runs stands in: 1.50% on VDD and 1.58% on VSS for all levels and 0.43%
 and 0.44% for the top grid, which pass. A second whole run of the
 revised top, started after the slice's had ended, passed every check that
-it reached (power, mutants 27 of 30 and 14 of 20, gatesim, ir on its
-'tool:' rows) but had run 191 of its 320 DRC windows when this build
-ended, so it has no verdict and the revised top is not signed off.
+it reached but had run 191 of its 320 DRC windows when the machine it ran
+on was stopped, and left no verdict. A third, made alone on the same
+build, took 145 minutes and gives the table's row. Every check passes but
+the same three 'tool:' rows as the base top::
+
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 1856 ports meet logic with no buffer or pad between ...
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.3756 % (at most 1.5), 16.6 mV at u_bank0 (183.845, 49.054) [open: tool: ...]
+            fail drop/VSS: 2.5533 % (at most 1.5), 17.9 mV at u_bank0 (184.091, 49.053) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 8687 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF OPEN femc_replay (not signed off): 28 passed; open: ir, electrical; not applicable: antenna, rebuilt, faults, record
+
+Its survivors are those of the first run (6, 13, 17; 93, 95, 99, 100,
+107, 108), and its sign-off bench again gives 4 requests per cycle on all
+eleven workload streams and 2.5 on random addresses.

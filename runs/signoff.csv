@@ -141,6 +141,7 @@ femc_replay,exceptions,12
 femc_replay,hold_slack_ns,0.01195
 femc_replay,max_delays_ns,0.833
 femc_replay,period_ns,0.833
+femc_replay,power_mw,430.577
 femc_replay,setup_slack_ns,0.005042
 femc_replay,synth_cells,7544
 femc_replay,timed_endpoints,13786

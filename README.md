@@ -73,14 +73,8 @@ Sign-off (signoff 1.6d, whole runs):
 - base top (top-route-13): SIGNOFF OPEN, every check passing but its three
   'tool:' rows (see "Open");
 - revised slice (bank-replay-3): SIGNOFF PASS;
-- revised top (top-replay-3): SIGNOFF FAIL in its whole run, on power, ir and
-  levels, which found no report of the revised slice: the slice's first
-  whole run was stopped for memory while the top's ran, and its second ran
-  beside it and ended after it. Run alone after the slice's run (`--only
-  power,ir,levels`, a partial run), power passes (430.6 mW), levels passes,
-  and ir stays open on the same 'tool:' rows as the base top (2.38% on VDD
-  and 2.55% on VSS at one node of `u_bank0`). Every other check of the
-  whole run passes but the port-buffer 'tool:' row.
+- revised top (top-replay-3): SIGNOFF OPEN, every check passing but the
+  same three 'tool:' rows as the base top (see "Open").
 
 ## Targets and results
 
@@ -90,12 +84,12 @@ replay-priority revision on bank-replay-3, port-route-8 and top-replay-3.
 They come from the sign-off command's whole runs (`signoff run
 signoff/LEVEL.toml -j 4 --record`, signoff 1.6d: 60 minutes for the base
 slice, 46 for the port unit, 138 for the base top, 83 for the revised slice
-and about 155 for the revised top, the last two side by side), the flow's
-final reports and the own checks named. The base slice and port unit ran on
-the build of commit e95e5d5, the base top on the same layouts with the files
-of commit eebdfa2, and the replay-priority revision on the ECO of commit
-a20ea24. Register-file timing rests on a typical-only view, so timing
-figures near register files are estimates.
+and 145 for the revised top), the flow's final reports and the own checks
+named. The base slice and port unit ran on the build of commit e95e5d5, the
+base top on the same layouts with the files of commit eebdfa2, and the
+replay-priority revision on the ECO of commit c667b70. Register-file timing
+rests on a typical-only view, so timing figures near register files are
+estimates.
 
 | Target | Specification | Base revision | Replay-priority revision | Source |
 |---|---|---|---|---|
@@ -117,8 +111,8 @@ figures near register files are estimates.
 | Equivalence | final netlist equal to RTL | own proof passes at every level | revised slice: its synthesis equals the patched RTL and the ECO netlist equals that synthesis | `make equiv-all`, `make eco-equiv-femc_bank` |
 | Coverage | 90% lines and branches | slice 99.82% and 99.56%, port unit 100% and 100%, top 99.88% and 99.70% | slice 99.47% and 99.13%, top 99.65% and 99.40% | sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30 and 18 of 20, port unit 30 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | slice 27 of 30 and 18 of 20, top 27 of 30 and 14 of 20 | sign-off |
-| Power (TT, workload run) | recorded | slice 101.3 mW, port unit 23.1 mW, whole block 430.4 mW | slice 101.4 mW; whole block 430.6 mW (power check run alone after the slice's run) | sign-off |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; port unit SIGNOFF PASS; top SIGNOFF OPEN (every check passes but its three 'tool:' rows) | slice SIGNOFF PASS; top: whole run SIGNOFF FAIL on power, ir and levels, which found no report of the revised slice (its first run was stopped for memory and ran again beside the top's), every other check passing but the port-buffer 'tool:' row; power, ir and levels run alone after the slice's run (`--only power,ir,levels`): power and levels pass, ir stays on its 'tool:' rows; not signed off | sign-off |
+| Power (TT, workload run) | recorded | slice 101.3 mW, port unit 23.1 mW, whole block 430.4 mW | slice 101.4 mW; whole block 430.6 mW | sign-off |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; port unit SIGNOFF PASS; top SIGNOFF OPEN (every check passes but its three 'tool:' rows) | slice SIGNOFF PASS; top SIGNOFF OPEN (every check passes but its three 'tool:' rows, as in the base) | sign-off |
 
 The own hand-off files of both revisions are built and read back by
 `make handoff` and `make handoff-check` (both pass on this build).
@@ -139,24 +133,14 @@ design holds 539,834 cells (taps and fillers left out) against about
 
 ## Open
 
-- The revised top has no passing whole run. Its whole run (about 155 minutes)
-  ended SIGNOFF FAIL on power, ir and levels only, which read the revised
-  slice's report before that existed, and on its port-buffer 'tool:' row.
-  Run alone after the slice's run (`--only power,ir,levels`, a partial
-  run), power passes (430.6 mW), levels passes, and ir stays open on the
-  same 'tool:' rows as the base top (2.38% on VDD and 2.55% on VSS at one
-  node of `u_bank0`). A second whole run of the revised top, started after
-  the slice's had ended, passed every check that it reached (mutants 27 of
-  30 and 14 of 20, power, ir on its 'tool:' rows) but had not ended its DRC
-  when this build ended, so the revised top is not signed off.
-- The base top's whole run ends SIGNOFF OPEN: every check passes but its
-  three 'tool:' rows (signoff 1.6d, tried again on top-route-13): the drop
-  check gives each partition one supply node (2.37% and 2.55% at one node
-  of `u_bank0`), and the port-buffer item reads partitions by their timing
-  views. `make check-ir-flat` and `make check-routed` stand in and pass. The
-  own check `make check-ir`, which adds the single-node figure to the
-  slice's own, fails (3.41% on VDD and 3.32% on VSS against 3%), a listed
-  miss. The revised top's rows are the same (`make eco-check-ir-flat`
+- Both tops' whole runs end SIGNOFF OPEN: every check passes but their three
+  'tool:' rows (signoff 1.6d, tried again on top-route-13 and top-replay-3):
+  the drop check gives each partition one supply node (2.37% and 2.55% at
+  one node of `u_bank0`), and the port-buffer item reads partitions by their
+  timing views. `make check-ir-flat` and `make check-routed` stand in and
+  pass. The own check `make check-ir`, which adds the single-node figure to
+  the slice's own, fails (3.41% on VDD and 3.32% on VSS against 3%), a
+  listed miss. The revised top's rows are the same (`make eco-check-ir-flat`
   stands in).
 - The STORE and FETCH_ADD mix at the partners' budgets reaches 3.973
   requests per cycle with some draws (seed 5 of a bench kept outside the
