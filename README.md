@@ -160,8 +160,9 @@ design holds 539,834 cells (taps and fillers left out) against about
   section 11.1, states it and asks the chip to write CTRL again after a
   fabric reset. A mend is not in this layout.
 - Mutants that survive the whole runs have no new test yet: the slice's 8,
-  15, 26, 97 and 106, the top's 6, 13, 17, 93, 99, 100 and 108 and the port
-  unit's 103 (verification chapter, section 6.3).
+  15, 26, 97 and 106, the top's 6, 13, 17, 93, 99, 100 and 108 (and 95 and
+  107 in the revised top) and the port unit's 103 (verification chapter,
+  section 6.3).
 - The top's clock trim moves its aim by the shift that routing brought in
   two runs (6.0 ps at SS, 3.5 ps at FF); the clock check after routing
   decides.
