@@ -1341,29 +1341,29 @@ newer than the netlist under test.
 -----------------------
 
 ``scan_shift.py`` can put one fault into its copies of the inputs. The faults
-of ``make scan-shift-faults`` were run on the final netlist of an earlier
-layout of the slice, and every one failed as listed below. They were not
-run on bank-route-11.
+of ``make scan-shift-faults`` were run on the final netlist of bank-route-11,
+and every one failed as listed below.
 
 =============================================  ==============================  ==========================================
 Fault                                          Option                          Result
 =============================================  ==============================  ==========================================
 SI nets of stages 100 and 105 of chain 2       ``--swap-si 2 100 2 105``       chain 2 fails from its first filled cycle
-swapped, which leaves a chain of 2,899                                         (4,378 errors), the five looped stages
+swapped, which leaves a chain of 3,448                                         (5,202 errors), the five looped stages
 stages and a loop of five                                                      read X
-SI nets of stage 100 of chains 0 and 1         ``--swap-si 0 100 1 100``       chains 0 and 1 fail in the random part
-swapped, which crosses two chains of equal                                     (1,455 errors each)
+SI nets of stage 100 of chains 0 and 1         ``--swap-si 0 100 1 100``       chains 0 and 1 fail (1,728 errors
+swapped, which crosses two chains of equal                                     each)
 length
-chain 5 listed one stage short (2,903)         ``--drop-stage 5``              chain 5 fails (4,392 errors, one an X)
-stages 40 and 41 of chain 3 exchanged in the   ``--swap-listed 3 40 41``       24 stage errors, ``scan_out`` passes
+chain 5 listed one stage short (3,452)         ``--drop-stage 5``              chain 5 fails (5,216 errors, one an X)
+stages 40 and 41 of chain 3 exchanged in the   ``--swap-listed 3 40 41``       20 stage errors, ``scan_out`` passes
 list
-stages 40 and 42 of chain 3 exchanged in the   ``--swap-listed 3 40 42``       6 stage errors, ``scan_out`` passes
+stages 40 and 42 of chain 3 exchanged in the   ``--swap-listed 3 40 42``       20 stage errors, ``scan_out`` passes
 list
 =============================================  ==============================  ==========================================
 
 The SI fault on stages 10 and 20 of the top's chain 38 failed the run of the
 placed flat top of an earlier layout in the same way (2,504 errors on chain
-38, 465 stage errors).
+38, 465 stage errors). It was not run on top-route-13, whose build keeps no
+placed netlist.
 
 9.6 Results
 -----------
@@ -1380,9 +1380,10 @@ Level          Stage   Chains  Stages   Cycles   Run time       Result
 ``femc``       final   39      132,459  15,078   110 s          pass
 =============  ======  ======  =======  =======  =============  ======
 
-The run time of the flat top depends on the load of the machine. The placed
-netlists, the memory of the flat top's simulation and a run with the resets
-held released (``SCAN_RESET=1``) were not measured on these layouts.
+The run time of the flat top depends on the load of the machine (a second
+run took 151 s), and its simulation needed up to 4.5 GB. The slice's final
+netlist also passes with the resets held released (``SCAN_RESET=1``, 16 s).
+The placed netlists were not run on these layouts, whose builds keep none.
 
 9.7 Not covered
 ---------------
