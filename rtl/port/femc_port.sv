@@ -187,12 +187,13 @@ module femc_port (
     logic [3:0]               response_crowded;
     logic [3:0][1:0]          response_read_valid;
     logic [3:0][1:0]          response_read_upper;
-    logic [3:0][1:0][121:0]   response_read;
+    logic [3:0][1:0][86:0]    response_read;
     logic                     pick_order;
     logic [3:0][3:0]          port_waiting;
     logic [3:0][3:0]          port_pick;
     logic [3:0][1:0]          port_first;
 
+    logic [3:0]          ecc_event;
     logic [3:0][1:0]     ecc_bank;
     logic [3:0][34:0]    ecc_key;
 
@@ -263,6 +264,12 @@ module femc_port (
     assign bank1_rsp_credit = bank_rsp_credit[1];
     assign bank2_rsp_credit = bank_rsp_credit[2];
     assign bank3_rsp_credit = bank_rsp_credit[3];
+
+    // Slot b of the ECC event ports carries bank b's events, straight from
+    // the event register.
+    for (genvar bank = 0; bank < 4; bank++) begin : g_ecc_bank
+        assign ecc_bank[bank] = ecc_event[bank] ? 2'(bank) : 2'b00;
+    end
 
     assign ev_ecc_bank = ecc_bank;
     assign ev_ecc_key  = ecc_key;
@@ -371,7 +378,11 @@ module femc_port (
             .crowded       (response_crowded[bank]),
             .read_valid    (response_read_valid[bank]),
             .read_upper    (response_read_upper[bank]),
-            .read_response (response_read[bank])
+            .read_response (response_read[bank]),
+            .ecc_event         (ecc_event[bank]),
+            .ecc_corrected     (ev_ecc_corrected[bank]),
+            .ecc_uncorrectable (ev_ecc_uncorrectable[bank]),
+            .ecc_key           (ecc_key[bank])
         );
     end
 
@@ -482,11 +493,7 @@ module femc_port (
         .read_upper        (response_read_upper),
         .read_response     (response_read),
         .net_valid         (net_rsp_valid),
-        .net_flit          (net_rsp_flit),
-        .ecc_corrected     (ev_ecc_corrected),
-        .ecc_uncorrectable (ev_ecc_uncorrectable),
-        .ecc_bank          (ecc_bank),
-        .ecc_key           (ecc_key)
+        .net_flit          (net_rsp_flit)
     );
 
 endmodule

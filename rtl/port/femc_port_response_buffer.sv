@@ -1,9 +1,10 @@
 // ============================================================================
-// femc_port_response_buffer.sv : 16-entry buffer with two read ports
+// femc_port_response_buffer.sv : response buffer with two read ports
 // ============================================================================
 
 module femc_port_response_buffer #(
-    parameter int WIDTH = 128
+    parameter int WIDTH   = 87,
+    parameter int ENTRIES = 24
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -16,22 +17,20 @@ module femc_port_response_buffer #(
     output logic [3:0]       queue_ready,
     input  logic [3:0]       grant,
 
-    output logic [1:0]            taken_count,
+    output logic [4:0]            used,
     output logic                  crowded,
     output logic [1:0]            read_valid,
     output logic [1:0]            read_upper,
     output logic [1:0][WIDTH-1:0] read_data
 );
 
-    localparam int ENTRIES = 16;
-
     logic [ENTRIES-1:0] free_entries;
     logic [ENTRIES-1:0] write_select;
-    logic [3:0]         write_index;
+    logic [4:0]         write_index;
 
     logic               link_valid;
     logic [1:0]         link_queue;
-    logic [3:0]         link_index;
+    logic [4:0]         link_index;
     logic [3:0]         enqueue;
 
     logic [3:0][4:0]    queue_count;
@@ -39,18 +38,17 @@ module femc_port_response_buffer #(
     logic [3:0][4:0]    count_down;
     logic [3:0]         queue_several;
     logic [3:0]         queue_many;
-    logic [3:0][3:0]    queue_head;
-    logic [3:0][3:0]    queue_tail;
-    logic [3:0]         next_link [ENTRIES];
+    logic [3:0][4:0]    queue_head;
+    logic [3:0][4:0]    queue_tail;
+    logic [4:0]         next_link [ENTRIES];
 
     logic [WIDTH-1:0]   entry_data [ENTRIES];
 
     logic [1:0]         read_pending;
-    logic [1:0][3:0]    read_index;
+    logic [1:0][4:0]    read_index;
     logic [1:0]         read_pending_upper;
     logic [ENTRIES-1:0] read_release;
     logic [1:0]         release_count;
-    logic [4:0]         used;
     logic [4:0]         used_next;
 
     // ------------------------------------------------------------------------
@@ -58,10 +56,10 @@ module femc_port_response_buffer #(
     // ------------------------------------------------------------------------
 
     always_comb begin
-        write_index = 4'd0;
+        write_index = 5'd0;
         for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
             if (free_entries[entry]) begin
-                write_index = 4'(entry);
+                write_index = 5'(entry);
             end
         end
     end
@@ -85,8 +83,8 @@ module femc_port_response_buffer #(
     end
 
     // Occupancy
-    // With more than half the entries in use, fewer credits remain than the
-    // bank link's loop of 8 cycles needs, so the ports serve this buffer first.
+    // With fewer than eight entries free the bank runs short of credits, so
+    // the ports serve this buffer first.
     assign release_count = 2'(read_pending[0]) + 2'(read_pending[1]);
     assign used_next     = used + 5'(write_valid) - 5'(release_count);
 
@@ -96,7 +94,7 @@ module femc_port_response_buffer #(
             crowded <= 1'b0;
         end else begin
             used    <= used_next;
-            crowded <= used_next > 5'(ENTRIES / 2);
+            crowded <= used_next > 5'(ENTRIES - 8);
         end
     end
 
@@ -216,10 +214,6 @@ module femc_port_response_buffer #(
             end
         end
     end
-
-    // The entries are freed at the end of the read stage, one cycle before
-    // any flit sent against their credits can reach the buffer.
-    assign taken_count = 2'(grant[0] | grant[1]) + 2'(grant[2] | grant[3]);
 
     // read data goes straight into the crossbar's output register
     always_comb begin

@@ -8,23 +8,15 @@ module femc_port_response_crossbar (
 
     input  logic [3:0][1:0]         read_valid,
     input  logic [3:0][1:0]         read_upper,
-    input  logic [3:0][1:0][121:0]  read_response,
+    input  logic [3:0][1:0][86:0]   read_response,
 
     output logic [3:0]          net_valid,
-    output logic [3:0][95:0]    net_flit,
-
-    output logic [3:0]          ecc_corrected,
-    output logic [3:0]          ecc_uncorrectable,
-    output logic [3:0][1:0]     ecc_bank,
-    output logic [3:0][34:0]    ecc_key
+    output logic [3:0][95:0]    net_flit
 );
 
     logic [3:0][3:0]   select;
     logic [3:0]        selected_valid;
-    logic [3:0][121:0] selected_response;
-    logic [3:0][1:0]   selected_bank;
-    logic [3:0][2:0]   selected_status;
-    logic [3:0]        selected_ecc;
+    logic [3:0][86:0]  selected_response;
 
     // select[port][bank]
     // The selection is cleared during reset, because in the first cycle of a
@@ -42,13 +34,9 @@ module femc_port_response_crossbar (
         for (int port = 0; port < 4; port++) begin
             selected_valid[port]    = |select[port];
             selected_response[port] = '0;
-            selected_bank[port]     = '0;
             for (int bank = 0; bank < 4; bank++) begin
-                selected_response[port] = selected_response[port] | ({122{select[port][bank]}} & read_response[bank][port / 2]);
-                selected_bank[port]     = selected_bank[port] | ({2{select[port][bank]}} & 2'(bank));
+                selected_response[port] = selected_response[port] | ({87{select[port][bank]}} & read_response[bank][port / 2]);
             end
-            selected_status[port] = selected_response[port][82:80];
-            selected_ecc[port]    = selected_status[port] == 3'd3 || selected_status[port] == 3'd4;
         end
     end
 
@@ -56,27 +44,18 @@ module femc_port_response_crossbar (
     // Network output registers
     // ------------------------------------------------------------------------
 
-    // Flit: reserved, opcode, status, tag, data.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            net_valid         <= '0;
-            ecc_corrected     <= '0;
-            ecc_uncorrectable <= '0;
+            net_valid <= '0;
         end else begin
             net_valid <= selected_valid;
-            for (int port = 0; port < 4; port++) begin
-                ecc_corrected[port]     <= selected_valid[port] && selected_status[port] == 3'd3;
-                ecc_uncorrectable[port] <= selected_valid[port] && selected_status[port] == 3'd4;
-            end
         end
     end
 
-    // Bank and key are 0 unless an ECC event leaves on the port.
+    // Flit: reserved, opcode, status, tag, data.
     always_ff @(posedge clk) begin
         for (int port = 0; port < 4; port++) begin
-            net_flit[port] <= {8'h00, selected_response[port][86:83], 1'b0, selected_status[port], selected_response[port][79:0]};
-            ecc_bank[port] <= selected_ecc[port] ? selected_bank[port] : 2'b00;
-            ecc_key[port]  <= selected_ecc[port] ? selected_response[port][121:87] : 35'h0;
+            net_flit[port] <= {8'h00, selected_response[port][86:83], 1'b0, selected_response[port][82:0]};
         end
     end
 
@@ -85,7 +64,6 @@ module femc_port_response_crossbar (
             for (int port = 0; port < 4; port++) begin
                 assert ($onehot0(select[port]));
                 assert (net_valid[port] || net_flit[port] == '0);
-                assert (ecc_corrected[port] || ecc_uncorrectable[port] || (ecc_bank[port] == '0 && ecc_key[port] == '0));
             end
         end
     end

@@ -23,8 +23,16 @@ module femc_port_response_input (
     output logic                crowded,
     output logic [1:0]          read_valid,
     output logic [1:0]          read_upper,
-    output logic [1:0][121:0]   read_response
+    output logic [1:0][86:0]    read_response,
+
+    output logic                ecc_event,
+    output logic                ecc_corrected,
+    output logic                ecc_uncorrectable,
+    output logic [34:0]         ecc_key
 );
+
+    localparam int LINK_CREDITS = 16;
+    localparam int ENTRIES      = 24;
 
     logic          response_valid;
     logic [71:0]   response_data;
@@ -41,13 +49,16 @@ module femc_port_response_input (
 
     logic          checked_valid;
     logic [1:0]    checked_port;
-    logic [121:0]  checked_response;
+    logic [86:0]   checked_response;
     logic [2:0]    checked_status;
     logic [63:0]   checked_data;
 
-    logic [1:0]    taken_count;
+    logic          ecc_checked;
+
+    logic [4:0]    used;
     logic [4:0]    credits_owed;
-    logic [4:0]    credits_due;
+    logic [5:0]    committed;
+    logic          credit_send;
 
     // ------------------------------------------------------------------------
     // Pin registers
@@ -104,10 +115,30 @@ module femc_port_response_input (
         end
     end
 
-    // entry: key, opcode, status, tag, data
+    // entry: opcode, status, tag, data
     always_ff @(posedge clk) begin
         checked_port     <= response_port;
-        checked_response <= {response_key, response_opcode, checked_status, response_tag, checked_data};
+        checked_response <= {response_opcode, checked_status, response_tag, checked_data};
+    end
+
+    // An ECC event is reported when its response is checked, so the buffer
+    // holds no word key. The key is 0 unless an event is reported.
+    assign ecc_checked = response_valid && (checked_status == 3'd3 || checked_status == 3'd4);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ecc_event         <= 1'b0;
+            ecc_corrected     <= 1'b0;
+            ecc_uncorrectable <= 1'b0;
+        end else begin
+            ecc_event         <= ecc_checked;
+            ecc_corrected     <= response_valid && checked_status == 3'd3;
+            ecc_uncorrectable <= response_valid && checked_status == 3'd4;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ecc_key <= ecc_checked ? response_key : 35'h0;
     end
 
     // ------------------------------------------------------------------------
@@ -115,7 +146,8 @@ module femc_port_response_input (
     // ------------------------------------------------------------------------
 
     femc_port_response_buffer #(
-        .WIDTH (122)
+        .WIDTH   (87),
+        .ENTRIES (ENTRIES)
     ) u_buffer (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -125,7 +157,7 @@ module femc_port_response_input (
         .write_data  (checked_response),
         .queue_ready   (queue_ready),
         .grant         (grant),
-        .taken_count (taken_count),
+        .used        (used),
         .crowded     (crowded),
         .read_valid  (read_valid),
         .read_upper  (read_upper),
@@ -136,23 +168,27 @@ module femc_port_response_input (
     // Credit return
     // ------------------------------------------------------------------------
 
-    // Two entries can leave in one cycle and the link returns one credit a
-    // cycle, so the second waits in a count.
-    assign credits_due = credits_owed + 5'(taken_count);
+    // The buffer has more entries than the link has credits. A credit goes
+    // back as soon as every credit still out can find a free entry, so the
+    // loop stays short until the buffer fills. A response in the pin
+    // register still counts as a credit out.
+    assign committed   = 6'(used) + 6'(checked_valid) + 6'(LINK_CREDITS) - 6'(credits_owed);
+    assign credit_send = (credits_owed != 5'd0) && (committed < 6'(ENTRIES));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             bank_credit  <= 1'b0;
             credits_owed <= '0;
         end else begin
-            bank_credit  <= credits_due != 5'd0;
-            credits_owed <= credits_due - ((credits_due != 5'd0) ? 5'd1 : 5'd0);
+            bank_credit  <= credit_send;
+            credits_owed <= credits_owed + 5'(response_valid) - 5'(credit_send);
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (credits_due <= 5'd16);
+            assert (committed <= 6'(ENTRIES));
+            assert (credits_owed <= 5'(LINK_CREDITS));
         end
     end
 
