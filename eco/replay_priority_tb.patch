@@ -76,7 +76,7 @@
      .replay_request     (replay_request),
 --- a/tb/femc_tb_tests.svh
 +++ b/tb/femc_tb_tests.svh
-@@ -1317,6 +1317,59 @@
+@@ -1430,6 +1430,59 @@
              end
              settle();
          end
@@ -136,7 +136,7 @@
      endtask
  
      // Parks FULL waiters on cached words of the bank, three cycles apart, so
-@@ -2570,7 +2623,10 @@
+@@ -3138,7 +3191,10 @@
                       real'(window_entries[0] + window_entries[1] + window_entries[2]) /
                       real'(window_cycles));
          end
@@ -148,23 +148,23 @@
          for (int port = 0; port < PORTS; port++) begin
              while (pairs[port].size() > 0) begin
                  loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
-@@ -2734,6 +2790,7 @@
+@@ -3370,6 +3426,7 @@
  
-     task automatic check_pin_wakes();
+     task automatic check_pin_wakes(string what, string figure);
          int unmatched;
 +        int limit;
          pin_worst = -1;
          foreach (pin_wakes[index]) begin
              if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
-@@ -2744,6 +2801,11 @@
-             fail("no wake of a barrier word seen at the DRAM pins");
+@@ -3380,6 +3437,11 @@
+             fail($sformatf("%s: no wake seen at the DRAM pins", what));
              return;
          end
 +        if (!$value$plusargs("wake_replay_bound=%d", limit)) limit = 7;
 +        if (pin_worst > limit) begin
-+            fail($sformatf("raw wake-to-replay count of %0d cycles at the DRAM pins (limit %0d)",
-+                           pin_worst, limit));
++            fail($sformatf("%s: raw wake-to-replay count of %0d cycles at the DRAM pins (limit %0d)",
++                           what, pin_worst, limit));
 +        end
          if (!slice_monitors) begin
-             $display("FIGURE wake_to_replay_raw_cycles %0d", pin_worst);
+             $display("FIGURE %s_raw_cycles %0d", figure, pin_worst);
              return;

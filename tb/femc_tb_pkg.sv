@@ -19,7 +19,7 @@ package femc_tb_pkg;
     // DRAM read ID at the pins, wide enough for the 80 read-tracker entries
     localparam int DRAM_ID_BITS = 7;
     localparam int COUNTERS     = 11;
-    localparam int MAX_REQUESTS = 1 << 18;
+    localparam int MAX_REQUESTS = 1 << 20;
 
     localparam bit [3:0] OP_LOAD        = 4'd0;
     localparam bit [3:0] OP_STORE       = 4'd1;
@@ -308,7 +308,7 @@ package femc_tb_pkg;
         for (int step = 0; step < 64; step++) begin
             bit [3:0] crowded;
             int       picked [4];
-            for (int bank = 0; bank < 4; bank++) crowded[bank] = in_use[bank] > 8;
+            for (int bank = 0; bank < 4; bank++) crowded[bank] = in_use[bank] > 16;
 
             for (int pair = 0; pair < 2; pair++) begin
                 int       lead;

@@ -10,7 +10,7 @@
     function automatic longint watchdog_cycles();
         case (test_name)
             "nack":         return 34000;
-            "workload":     return 80000;
+            "workload":     return 300000;
             "sync":         return 9000;
             "fetch_add":    return 16000;
             "replay":       return 7000;
@@ -19,7 +19,7 @@
             "hazards":      return 15000;
             "core_reset":   return 16000;
             "credits":      return 24000;
-            "barrier_hotspot": return 7000;
+            "barrier_hotspot": return 42000;
             "replay_hold":  return 7000;
             default:        return 8000;
         endcase
@@ -836,9 +836,11 @@
         set_latency(40);
     endtask
 
-    // A LOAD of every word, from the port that the index names
+    // A LOAD of every word, from the port that the index names. A long list
+    // takes more cycles than a settle allows.
     task automatic read_back(bit [39:0] words [$]);
         foreach (words[index]) void'(send(index % PORTS, OP_LOAD, words[index]));
+        quiesce(40, 6000 + words.size());
         settle();
     endtask
 
@@ -2048,7 +2050,7 @@
         for (int bank = 0; bank < BANKS; bank++) begin
             for (int port = 0; port < PORTS; port++) waiting[bank][port] = queued[bank];
         end
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index < 6; index++) begin
             for (int bank = 0; bank < BANKS; bank++) begin
                 for (int port = 0; port < PORTS; port++) begin
                     if (index < queued[bank]) ids.push_back(send(port, OP_LOAD, private_word(port, bank, index)));
@@ -2262,10 +2264,10 @@
             int queued [BANKS];
             int drain_of [PORTS];
 
-            queued   = '{1, 1, 3, 4};
+            queued   = '{1, 2, 5, 6};
             drain_of = '{3, 3, 1, 1};
             for (int offset = 0; offset < 2; offset++) response_picks_case(offset, drain_of, queued);
-            queued   = '{3, 1, 4, 1};
+            queued   = '{5, 1, 6, 2};
             drain_of = '{0, 0, 2, 2};
             for (int offset = 0; offset < 2; offset++) response_picks_case(offset, drain_of, queued);
         end
@@ -2745,6 +2747,13 @@
     // requests of each port, for the warm-up and window with a margin
     localparam int STREAM_LENGTH = STREAM_WARMUP + STREAM_WINDOW + 100;
 
+    // On mixed traffic the answers for each port come back unevenly, and
+    // the backlog that the response path must hold grows for a few thousand
+    // cycles before it settles, so mixed streams are counted late.
+    localparam int SETTLED_START  = 6000;
+    localparam int SETTLED_WINDOW = 4800;
+    localparam int SETTLED_LENGTH = SETTLED_START + SETTLED_WINDOW + 100;
+
     // Port p's i-th request of a stream goes to bank (p + i) mod 4, each to
     // a word of its own.
     function automatic bit [39:0] stream_word(int port, int index, bit [31:0] base);
@@ -2816,38 +2825,52 @@
     // FETCH_ADD words of the mixed streams, for the read-back
     bit [39:0] added_words [$];
 
-    // One request of a stream that draws FETCH_ADD or the other opcode with
-    // equal chance. Every word is given a value first, so that a LOAD and
-    // the old value of a FETCH_ADD show where the data came from.
-    function automatic void fetch_add_mix_step(int port, int index, bit [31:0] base, bit [3:0] other);
+    // One request of a mixed stream, its opcode drawn from the list with
+    // equal chance. Every word that is read is given a value first, so that
+    // a LOAD and the old value of a FETCH_ADD show where the data came from.
+    function automatic void mixed_step(int port, int index, bit [31:0] base, bit [3:0] opcodes [$]);
         bit [39:0] address;
+        bit [3:0]  opcode;
         address = stream_word(port, index, base);
-        if (draw(2) == 0) begin
-            if (other == OP_LOAD) preload(address, fresh_value());
-            void'(send(port, other, address, other == OP_LOAD ? 64'd0 : fresh_value()));
-        end else begin
-            preload(address, fresh_value());
+        opcode  = opcodes[draw(opcodes.size())];
+        if (opcode != OP_STORE) preload(address, fresh_value());
+        if (opcode == OP_FETCH_ADD) begin
             added_words.push_back(address);
             void'(send(port, OP_FETCH_ADD, address, 64'(index * PORTS + port + 1)));
+        end else begin
+            void'(send(port, opcode, address, opcode == OP_LOAD ? 64'd0 : fresh_value()));
         end
     endfunction
 
-    // Queue a mixed stream, measure it, and read every FETCH_ADD word back
-    // with the default partners.
-    task automatic fetch_add_mix(string name, string what, bit [31:0] base, bit [3:0] other,
-                                 int unsigned draws);
+    // Queue a mixed stream, count it once the backlog has settled, and read
+    // every FETCH_ADD word back with the default partners.
+    task automatic mixed_stream(string name, string what, bit [31:0] base, bit [3:0] opcodes [$],
+                                int unsigned draws);
         real rate;
         seed_draws(draws);
         added_words.delete();
-        for (int index = 0; index < STREAM_LENGTH; index++) begin
-            for (int port = 0; port < PORTS; port++) fetch_add_mix_step(port, index, base, other);
+        for (int index = 0; index < SETTLED_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) mixed_step(port, index, base, opcodes);
         end
-        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
+        measure_window(SETTLED_START, SETTLED_WINDOW, rate);
         if (rate < 4.0) fail($sformatf("%s at %0.3f requests per cycle", what, rate));
         stream_rate(name, rate);
         settle();
         default_partners();
         read_back(added_words);
+    endtask
+
+    task automatic all_opcode_stream(string name, string what, bit [31:0] base, int unsigned draws);
+        real rate;
+        seed_draws(draws);
+        for (int index = 0; index < SETTLED_LENGTH; index++) begin
+            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index, base);
+        end
+        measure_window(SETTLED_START, SETTLED_WINDOW, rate);
+        if (rate < 4.0) fail($sformatf("%s at %0.3f requests per cycle", what, rate));
+        stream_rate(name, rate);
+        settle();
+        default_partners();
     endtask
 
     // Each stream prints its rate, and the run's figure is the lowest.
@@ -2861,6 +2884,7 @@
             lowest_stream = name;
         end
     endfunction
+
 
     task automatic test_workload();
         real rate;
@@ -2890,71 +2914,64 @@
         settle();
 
         // Answers to STOREs come about five cycles after the request and
-        // answers to LOADs after the round trip, so they leave each slice
-        // out of request order and meet at the response ports.
-        phase("LOAD and STORE drawn at random, every port in every cycle with a credit");
+        // answers to LOADs and FETCH_ADDs after the round trip, so they
+        // leave each slice out of request order and meet at the response
+        // ports. Each mix runs with fast partners and with every partner at
+        // its budget.
+        phase("LOAD and STORE drawn at random, fast partners");
         fast_partners();
-        seed_draws(32'h0000_1057);
-        for (int index = 0; index < STREAM_LENGTH; index++) begin
-            for (int port = 0; port < PORTS; port++) begin
-                if (draw(2) == 0) void'(send(port, OP_LOAD, stream_word(port, index, 32'h0040_0000)));
-                else void'(send(port, OP_STORE, stream_word(port, index, 32'h0040_0000), fresh_value()));
-            end
-        end
-        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
-        if (rate < 4.0) fail($sformatf("LOAD and STORE stream at %0.3f requests per cycle", rate));
-        stream_rate("load_store", rate);
-        settle();
+        mixed_stream("load_store", "LOAD and STORE stream", 32'h0040_0000, '{OP_LOAD, OP_STORE},
+                     32'h0000_1057);
 
-        phase("all seven opcodes drawn at random, synchronizing ones on cached words");
-        prepare_sync_lines(40);
-        seed_draws(32'h0000_A110);
-        for (int index = 0; index < STREAM_LENGTH; index++) begin
-            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index, 32'h0050_0000);
-        end
-        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
-        if (rate < 4.0) fail($sformatf("all-opcode stream at %0.3f requests per cycle", rate));
-        stream_rate("all_opcode", rate);
-        settle();
+        phase("LOAD and STORE drawn at random, every partner at its budget");
+        budget_partners();
+        mixed_stream("load_store_budget", "LOAD and STORE stream at the budgets", 32'h0077_0000,
+                     '{OP_LOAD, OP_STORE}, 32'h0000_1058);
 
-        // STOREs are answered about five cycles after the request and
-        // FETCH_ADDs after the round trip, and each sum also takes a write
-        // slot and a write credit.
+        // Each sum also takes a write slot and a write credit.
         phase("STORE and FETCH_ADD drawn at random, fast partners");
         fast_partners();
-        fetch_add_mix("store_fetch_add", "STORE and FETCH_ADD stream", 32'h0070_0000, OP_STORE,
-                      32'h0000_5FAD);
+        mixed_stream("store_fetch_add", "STORE and FETCH_ADD stream", 32'h0070_0000,
+                     '{OP_STORE, OP_FETCH_ADD}, 32'h0000_5FAD);
 
         phase("STORE and FETCH_ADD drawn at random, every partner at its budget");
         budget_partners();
-        fetch_add_mix("store_fetch_add_budget", "STORE and FETCH_ADD stream at the budgets",
-                      32'h0071_0000, OP_STORE, 32'h0000_5FAE);
+        mixed_stream("store_fetch_add_budget", "STORE and FETCH_ADD stream at the budgets",
+                     32'h0071_0000, '{OP_STORE, OP_FETCH_ADD}, 32'h0000_5FAE);
 
         // Every request reads the DRAM, and the FETCH_ADD returns and the
         // LOAD returns share the eight return credits of each bank.
         phase("LOAD and FETCH_ADD drawn at random, return credits spent 4 cycles after the pulse");
         fast_partners();
         dram_return_delay = 4;
-        fetch_add_mix("load_fetch_add", "LOAD and FETCH_ADD stream", 32'h0072_0000, OP_LOAD,
-                      32'h0000_1FAD);
+        mixed_stream("load_fetch_add", "LOAD and FETCH_ADD stream", 32'h0072_0000,
+                     '{OP_LOAD, OP_FETCH_ADD}, 32'h0000_1FAD);
 
         phase("LOAD and FETCH_ADD drawn at random, every partner at its budget");
         budget_partners();
-        fetch_add_mix("load_fetch_add_budget", "LOAD and FETCH_ADD stream at the budgets",
-                      32'h0073_0000, OP_LOAD, 32'h0000_1FAE);
+        mixed_stream("load_fetch_add_budget", "LOAD and FETCH_ADD stream at the budgets",
+                     32'h0073_0000, '{OP_LOAD, OP_FETCH_ADD}, 32'h0000_1FAE);
+
+        phase("LOAD, STORE and FETCH_ADD drawn at random, fast partners");
+        fast_partners();
+        mixed_stream("load_store_fetch_add", "LOAD, STORE and FETCH_ADD stream", 32'h0075_0000,
+                     '{OP_LOAD, OP_STORE, OP_FETCH_ADD}, 32'h0000_3FAD);
+
+        phase("LOAD, STORE and FETCH_ADD drawn at random, every partner at its budget");
+        budget_partners();
+        mixed_stream("load_store_fetch_add_budget", "LOAD, STORE and FETCH_ADD stream at the budgets",
+                     32'h0076_0000, '{OP_LOAD, OP_STORE, OP_FETCH_ADD}, 32'h0000_3FAE);
+
+        phase("all seven opcodes drawn at random, synchronizing ones on cached words, fast partners");
+        prepare_sync_lines(40);
+        fast_partners();
+        all_opcode_stream("all_opcode", "all-opcode stream", 32'h0050_0000, 32'h0000_A110);
 
         phase("all seven opcodes drawn at random, every partner at its budget");
         prepare_sync_lines(48);
         budget_partners();
-        seed_draws(32'h0000_A111);
-        for (int index = 0; index < STREAM_LENGTH; index++) begin
-            for (int port = 0; port < PORTS; port++) all_opcode_step(port, index, 32'h0074_0000);
-        end
-        measure_window(STREAM_WARMUP, STREAM_WINDOW, rate);
-        if (rate < 4.0) fail($sformatf("all-opcode stream at the budgets at %0.3f requests per cycle", rate));
-        stream_rate("all_opcode_budget", rate);
-        settle();
-        default_partners();
+        all_opcode_stream("all_opcode_budget", "all-opcode stream at the budgets", 32'h0074_0000,
+                          32'h0000_A111);
 
         phase("LOAD stream, one per bank per cycle");
         for (int index = 0; index < 300; index++) begin
@@ -3274,7 +3291,75 @@
             check_same_values(shared_readers[bank], shared_written[bank],
                               $sformatf("shared barrier word of bank %0d", bank));
         end
-        check_pin_wakes();
+        check_pin_wakes("barrier words", "wake_to_replay");
+
+        phase("waiters woken during a LOAD and STORE stream, fast partners");
+        fast_partners();
+        stream_wakes(32'h0078_0000, 32'h0000_7A11);
+        check_pin_wakes("waiters woken during a fast stream", "stream_wake");
+
+        phase("waiters woken during a LOAD and STORE stream, every partner at its budget");
+        budget_partners();
+        stream_wakes(32'h0079_0000, 32'h0000_7A12);
+        default_partners();
+        check_pin_wakes("waiters woken during a stream at the budgets", "stream_wake_budget");
+    endtask
+
+    // LOAD_FEs park on the empty words of five cached lines in every bank.
+    // A LOAD and STORE stream then runs on every bank, and once its backlog
+    // has settled a STORE_EF in the stream flips one waited word every 15
+    // cycles, each bank in turn, so that a bank sees a flip every 60 cycles.
+    // Plain requests leave the tag cache alone, so every waiter's line
+    // stays cached.
+    localparam int STREAM_WAKES = 40;
+    localparam int WAKE_SPACING = 15;
+
+    task automatic stream_wakes(bit [31:0] base, int unsigned draws);
+        bit [39:0] waited [BANKS][$];
+        int        length;
+        int        round_trip;
+
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int index = 0; index < STREAM_WAKES / 8; index++) begin
+                bit [31:0] line;
+                line = line_at(fresh_set(bank), 1);
+                prewarm(index % PORTS, bank, line);
+                for (int word = 0; word < 8; word++) waited[bank].push_back(word_address(bank, line, word));
+            end
+        end
+        settle();
+
+        pin_wakes.delete();
+        for (int bank = 0; bank < BANKS; bank++) begin
+            foreach (waited[bank][index]) begin
+                pin_watch(bank, waited[bank][index]);
+                void'(send(index % PORTS, OP_LOAD_FE, waited[bank][index]));
+            end
+        end
+        wait_cycles(100);
+
+        // the workload run's round trip
+        round_trip = dram_latency_max;
+        set_latency(64);
+        seed_draws(draws);
+        length = SETTLED_START + BANKS * STREAM_WAKES * WAKE_SPACING + 100;
+        for (int index = 0; index < length; index++) begin
+            int flip;
+            int bank;
+            flip = (index - SETTLED_START) / WAKE_SPACING;
+            bank = flip % BANKS;
+            for (int port = 0; port < PORTS; port++) begin
+                if (index >= SETTLED_START && (index - SETTLED_START) % WAKE_SPACING == 0 &&
+                    flip < BANKS * STREAM_WAKES && (port + index) % 4 == bank) begin
+                    void'(send(port, OP_STORE_EF, waited[bank][flip / BANKS], fresh_value()));
+                end else begin
+                    mixed_step(port, index, base, '{OP_LOAD, OP_STORE});
+                end
+            end
+        end
+        quiesce(40, length + 6000);
+        settle();
+        set_latency(round_trip);
     endtask
 
     // The sign-off bench has no latency monitor, so it takes the raw figure
@@ -3283,23 +3368,23 @@
     // monitor ended with the same flip cycle and raw count.
     int pin_worst;
 
-    task automatic check_pin_wakes();
+    task automatic check_pin_wakes(string what, string figure);
         int unmatched;
         pin_worst = -1;
         foreach (pin_wakes[index]) begin
             if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
         end
-        $display("barrier words: %0d wakes seen at the DRAM pins, raw worst %0d cycles",
+        $display("%s: %0d wakes seen at the DRAM pins, raw worst %0d cycles", what,
                  pin_wakes.size(), pin_worst);
         if (pin_wakes.size() == 0) begin
-            fail("no wake of a barrier word seen at the DRAM pins");
+            fail($sformatf("%s: no wake seen at the DRAM pins", what));
             return;
         end
         if (!slice_monitors) begin
-            $display("FIGURE wake_to_replay_raw_cycles %0d", pin_worst);
+            $display("FIGURE %s_raw_cycles %0d", figure, pin_worst);
             return;
         end
-        $display("FIGURE wake_to_replay_pin_cycles %0d", pin_worst);
+        $display("FIGURE %s_pin_cycles %0d", figure, pin_worst);
         unmatched = 0;
         foreach (pin_wakes[index]) begin
             bit found;
