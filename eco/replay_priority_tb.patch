@@ -136,7 +136,7 @@
      endtask
  
      // Parks FULL waiters on cached words of the bank, three cycles apart, so
-@@ -3138,7 +3191,10 @@
+@@ -3167,7 +3220,10 @@
                       real'(window_entries[0] + window_entries[1] + window_entries[2]) /
                       real'(window_cycles));
          end
@@ -148,7 +148,7 @@
          for (int port = 0; port < PORTS; port++) begin
              while (pairs[port].size() > 0) begin
                  loads.push_back(send_sync(port, OP_LOAD_FE, pairs[port].pop_front(), 64'd0));
-@@ -3370,6 +3426,7 @@
+@@ -3399,6 +3455,7 @@
  
      task automatic check_pin_wakes(string what, string figure);
          int unmatched;
@@ -156,7 +156,7 @@
          pin_worst = -1;
          foreach (pin_wakes[index]) begin
              if (pin_wakes[index].raw > pin_worst) pin_worst = pin_wakes[index].raw;
-@@ -3380,6 +3437,11 @@
+@@ -3409,6 +3466,11 @@
              fail($sformatf("%s: no wake seen at the DRAM pins", what));
              return;
          end

@@ -319,6 +319,9 @@ module femc_tb;
 
     // error capture as the responses show it
     bit        capture_valid = 1'b0;
+    // set while a run places the capture itself, because the port unit
+    // captures the first event that it checks, which the pins do not show
+    bit        capture_placed = 1'b0;
     int        capture_bank;
     bit [39:0] capture_address;
     bit        capture_uncorrectable;
@@ -553,7 +556,7 @@ module femc_tb;
             $display("TX RSP %0d %0d 0x%04h %0d %0d 0x%016h", cycle, port, flit[79:64],
                      flit[87:84], flit[83:80], flit[63:0]);
         end
-        if (!capture_valid && (flit[83:80] == ST_ECC_CORRECTED ||
+        if (!capture_valid && !capture_placed && (flit[83:80] == ST_ECC_CORRECTED ||
                                flit[83:80] == ST_ECC_UNCORRECTABLE) &&
             sb.outstanding.exists({port[1:0], flit[79:64]})) begin
             int id;

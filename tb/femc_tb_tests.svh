@@ -1623,6 +1623,35 @@
         void'(send(0, OP_LOAD, words[0]));
         settle();
 
+        // The capture takes the first event that the port unit checks.
+        // Port 0's response credits are withheld, so bank 2's event is
+        // checked first but leaves after bank 3's, which port 1 sends at once.
+        phase("capture of the first event checked, which leaves last");
+        write_ctrl(32'd5);
+        capture_placed  = 1'b1;
+        hold_credits[0] = 1'b1;
+        for (int index = 0; index < 20; index++) begin
+            void'(send(0, OP_STORE, private_word(0, index % BANKS, index % 8), fresh_value()));
+        end
+        wait_cycles(100);
+        inject_return(2, key_of(words[2]), SINGLE);
+        void'(send(0, OP_LOAD, words[2]));
+        wait_cycles(100);
+        inject_return(3, key_of(words[3]), DOUBLE);
+        void'(send(1, OP_LOAD, words[3]));
+        wait_cycles(100);
+        hold_credits[0] = 1'b0;
+        settle();
+        capture_placed        = 1'b0;
+        capture_valid         = 1'b1;
+        capture_bank          = 2;
+        capture_address       = words[2];
+        capture_uncorrectable = 1'b0;
+        check_error_capture();
+        void'(send(2, OP_LOAD, words[2]));
+        void'(send(3, OP_LOAD, words[3]));
+        settle();
+
         phase("capture released, check-bit errors");
         write_ctrl(32'd5);
         check_error_capture();
