@@ -83,8 +83,8 @@ module femc_port_response_buffer #(
     end
 
     // Occupancy
-    // With fewer than eight entries free the bank runs short of credits, so
-    // the ports serve this buffer first.
+    // With more than 16 entries in use the buffer holds back its bank's
+    // credits, so the ports serve it first.
     assign release_count = 2'(read_pending[0]) + 2'(read_pending[1]);
     assign used_next     = used + 5'(write_valid) - 5'(release_count);
 

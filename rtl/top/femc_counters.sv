@@ -14,7 +14,7 @@ module femc_counters (
     input  logic [3:0][7:0]       bank_event,
     input  logic [3:0][7:0]       wait_used,
 
-    // ECC events per response port
+    // ECC events, one slot per bank
     input  logic [3:0]            ecc_corrected,
     input  logic [3:0]            ecc_uncorrectable,
     input  logic [3:0][1:0]       ecc_bank,
@@ -31,16 +31,16 @@ module femc_counters (
     // Increments
     // ------------------------------------------------------------------------
 
-    // Each read port of a response buffer can carry an ECC event, so up to
-    // two events of one bank leave in a cycle and each is counted.
+    // Each bank's events come in a slot of their own, and the slots are
+    // added by the bank that they carry.
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             corrected_step[bank]     = '0;
             uncorrectable_step[bank] = '0;
-            for (int port = 0; port < 4; port++) begin
-                if (count_enable && ecc_bank[port] == 2'(bank)) begin
-                    corrected_step[bank]     = corrected_step[bank] + 3'(ecc_corrected[port]);
-                    uncorrectable_step[bank] = uncorrectable_step[bank] + 3'(ecc_uncorrectable[port]);
+            for (int slot = 0; slot < 4; slot++) begin
+                if (count_enable && ecc_bank[slot] == 2'(bank)) begin
+                    corrected_step[bank]     = corrected_step[bank] + 3'(ecc_corrected[slot]);
+                    uncorrectable_step[bank] = uncorrectable_step[bank] + 3'(ecc_uncorrectable[slot]);
                 end
             end
             event_step[bank] = bank_event[bank] & {8{count_enable}};
@@ -100,12 +100,12 @@ module femc_counters (
             for (int bank = 0; bank < 4; bank++) begin
                 int events;
                 events = 0;
-                for (int port = 0; port < 4; port++) begin
-                    if ((ecc_corrected[port] || ecc_uncorrectable[port]) && ecc_bank[port] == 2'(bank)) begin
+                for (int slot = 0; slot < 4; slot++) begin
+                    if ((ecc_corrected[slot] || ecc_uncorrectable[slot]) && ecc_bank[slot] == 2'(bank)) begin
                         events++;
                     end
                 end
-                assert (events <= 2);
+                assert (events <= 1);
             end
         end
     end

@@ -34,16 +34,16 @@ module femc_error_capture (
     assign ecc_event  = ecc_corrected | ecc_uncorrectable;
     assign event_seen = |ecc_event;
 
-    // lowest response port wins
+    // lowest slot, which is the lowest bank, wins
     always_comb begin
         pick_uncorrectable = 1'b0;
         pick_bank          = '0;
         pick_key           = '0;
-        for (int port = 3; port >= 0; port--) begin
-            if (ecc_event[port]) begin
-                pick_uncorrectable = ecc_uncorrectable[port];
-                pick_bank          = ecc_bank[port];
-                pick_key           = ecc_key[port];
+        for (int slot = 3; slot >= 0; slot--) begin
+            if (ecc_event[slot]) begin
+                pick_uncorrectable = ecc_uncorrectable[slot];
+                pick_bank          = ecc_bank[slot];
+                pick_key           = ecc_key[slot];
             end
         end
     end
