@@ -2,9 +2,11 @@
 # ============================================================================
 # outline.py : die and partition outlines from synthesized area
 # ============================================================================
-"""Writes flow/outline.json from the synthesized netlists of the three levels.
+"""Writes flow/outline.json from the synthesized netlists of the three levels,
+or with --frozen from the synthesized areas that the outline already holds.
 
 Usage: outline.py BANK_NETLIST PORT_NETLIST TOP_NETLIST
+       outline.py --frozen
 """
 
 import json
@@ -15,6 +17,10 @@ import design_data as data
 
 UTILIZATION = 0.60
 CHANNEL = 8.64
+# Only the straight wires between the port unit's east pins and the slices'
+# west pins cross the channel east of the port unit, beside one M6 strap pair
+# of the top's grid, so it is narrower and the port unit takes the rest.
+PORT_CHANNEL = 6.48
 MARGIN = 2.16
 NOTCH = 30.0
 KEEP_OUT = 30.0
@@ -41,14 +47,16 @@ def plan(synthesized):
             break
         side = round(side + data.GRID_Y, 4)
     strip_height = round(inner - SLICES * (bank_height + CHANNEL), 4)
+    port_width = round(port_width + CHANNEL - PORT_CHANNEL, 4)
 
-    slice_x = round(MARGIN + port_width + CHANNEL, 4)
+    slice_x = round(MARGIN + port_width + PORT_CHANNEL, 4)
     outline = {
         "generated_by": "flow/outline.py",
         "utilization": UTILIZATION,
         "die": [0.0, 0.0, side, side],
         "margin": MARGIN,
         "channel": CHANNEL,
+        "port_channel": PORT_CHANNEL,
         "keep_out": [round(side - KEEP_OUT, 4), 0.0, side, KEEP_OUT],
         "femc_bank": {"width": bank_width, "height": bank_height, "notch": NOTCH},
         "femc_port": {"width": port_width, "height": round(inner, 4)},
@@ -62,6 +70,10 @@ def plan(synthesized):
 
 
 def main():
+    if sys.argv[1:] == ["--frozen"]:
+        outline = plan(json.loads(data.outline_path().read_text())["synthesized"])
+        write(outline)
+        return
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     sizes = data.platform_sizes()
@@ -73,9 +85,11 @@ def main():
         if unknown:
             sys.exit(f"outline: {path} has cells without a LEF size: {unknown}")
         synthesized[level] = {key: round(figures[key], 1) for key in ("cells", "cell_area", "macro_area")}
-    outline = plan(synthesized)
-    path = data.outline_path()
-    path.write_text(json.dumps(outline, indent=2) + "\n")
+    write(plan(synthesized))
+
+
+def write(outline):
+    data.outline_path().write_text(json.dumps(outline, indent=2) + "\n")
     bank, port = outline["femc_bank"], outline["femc_port"]
     strip = outline["strip"]
     print(f"outline: die {outline['die'][2]} um, slice {bank['width']} x {bank['height']}, "
