@@ -129,7 +129,6 @@ module femc_port (
 
     output logic [3:0]    ev_ecc_corrected,
     output logic [3:0]    ev_ecc_uncorrectable,
-    output logic [7:0]    ev_ecc_bank,
     output logic [139:0]  ev_ecc_key
 );
 
@@ -193,8 +192,6 @@ module femc_port (
     logic [3:0][3:0]          port_pick;
     logic [3:0][1:0]          port_first;
 
-    logic [3:0]          ecc_event;
-    logic [3:0][1:0]     ecc_bank;
     logic [3:0][34:0]    ecc_key;
 
     // ------------------------------------------------------------------------
@@ -265,14 +262,7 @@ module femc_port (
     assign bank2_rsp_credit = bank_rsp_credit[2];
     assign bank3_rsp_credit = bank_rsp_credit[3];
 
-    // Slot b of the ECC event ports carries bank b's events, straight from
-    // the event register.
-    for (genvar bank = 0; bank < 4; bank++) begin : g_ecc_bank
-        assign ecc_bank[bank] = ecc_event[bank] ? 2'(bank) : 2'b00;
-    end
-
-    assign ev_ecc_bank = ecc_bank;
-    assign ev_ecc_key  = ecc_key;
+    assign ev_ecc_key = ecc_key;
 
     // Chains are stitched in layout.
     assign scan_out = 4'b0000;
@@ -379,7 +369,6 @@ module femc_port (
             .read_valid    (response_read_valid[bank]),
             .read_upper    (response_read_upper[bank]),
             .read_response (response_read[bank]),
-            .ecc_event         (ecc_event[bank]),
             .ecc_corrected     (ev_ecc_corrected[bank]),
             .ecc_uncorrectable (ev_ecc_uncorrectable[bank]),
             .ecc_key           (ecc_key[bank])

@@ -25,7 +25,6 @@ module femc_port_response_input (
     output logic [1:0]          read_upper,
     output logic [1:0][86:0]    read_response,
 
-    output logic                ecc_event,
     output logic                ecc_corrected,
     output logic                ecc_uncorrectable,
     output logic [34:0]         ecc_key
@@ -127,11 +126,9 @@ module femc_port_response_input (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ecc_event         <= 1'b0;
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
         end else begin
-            ecc_event         <= ecc_checked;
             ecc_corrected     <= response_valid && checked_status == 3'd3;
             ecc_uncorrectable <= response_valid && checked_status == 3'd4;
         end

@@ -175,14 +175,12 @@ module femc (
     logic [3:0][7:0]      bank_wait_used;
     logic [3:0]           port_ecc_corrected;
     logic [3:0]           port_ecc_uncorrectable;
-    logic [7:0]           port_ecc_bank;
     logic [139:0]         port_ecc_key;
 
     logic [3:0][7:0]      event_retimed;
     logic [3:0][7:0]      wait_used_retimed;
     logic [3:0]           ecc_corrected;
     logic [3:0]           ecc_uncorrectable;
-    logic [3:0][1:0]      ecc_bank;
     logic [3:0][34:0]     ecc_key;
 
     logic                 bridge_request;
@@ -361,7 +359,6 @@ module femc (
 
         .ev_ecc_corrected     (port_ecc_corrected),
         .ev_ecc_uncorrectable (port_ecc_uncorrectable),
-        .ev_ecc_bank          (port_ecc_bank),
         .ev_ecc_key           (port_ecc_key)
     );
 
@@ -588,14 +585,14 @@ module femc (
     );
 
     femc_retime #(
-        .WIDTH  (148),
+        .WIDTH  (140),
         .STAGES (EVENT_STAGES),
         .RESET  (1'b0)
     ) u_ecc_address_retime (
         .clk   (core_clk),
         .rst_n (top_rst_n),
-        .d     ({port_ecc_bank, port_ecc_key}),
-        .q     ({ecc_bank, ecc_key})
+        .d     (port_ecc_key),
+        .q     (ecc_key)
     );
 
     // ------------------------------------------------------------------------
@@ -612,7 +609,6 @@ module femc (
         .wait_used         (wait_used_retimed),
         .ecc_corrected     (ecc_corrected),
         .ecc_uncorrectable (ecc_uncorrectable),
-        .ecc_bank          (ecc_bank),
         .counter_value     (counter_value)
     );
 
@@ -622,7 +618,6 @@ module femc (
         .capture_release     (capture_release),
         .ecc_corrected       (ecc_corrected),
         .ecc_uncorrectable   (ecc_uncorrectable),
-        .ecc_bank            (ecc_bank),
         .ecc_key             (ecc_key),
         .error_valid         (error_valid),
         .error_uncorrectable (error_uncorrectable),

@@ -14,36 +14,27 @@ module femc_counters (
     input  logic [3:0][7:0]       bank_event,
     input  logic [3:0][7:0]       wait_used,
 
-    // ECC events, one slot per bank
+    // ECC events of each bank
     input  logic [3:0]            ecc_corrected,
     input  logic [3:0]            ecc_uncorrectable,
-    input  logic [3:0][1:0]       ecc_bank,
 
     output logic [3:0][10:0][31:0] counter_value
 );
 
     logic [3:0][7:0] event_step;
-    logic [3:0][2:0] corrected_step;
-    logic [3:0][2:0] uncorrectable_step;
+    logic [3:0]      corrected_step;
+    logic [3:0]      uncorrectable_step;
     logic [3:0][7:0] wait_high;
 
     // ------------------------------------------------------------------------
     // Increments
     // ------------------------------------------------------------------------
 
-    // Each bank's events come in a slot of their own, and the slots are
-    // added by the bank that they carry.
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            corrected_step[bank]     = '0;
-            uncorrectable_step[bank] = '0;
-            for (int slot = 0; slot < 4; slot++) begin
-                if (count_enable && ecc_bank[slot] == 2'(bank)) begin
-                    corrected_step[bank]     = corrected_step[bank] + 3'(ecc_corrected[slot]);
-                    uncorrectable_step[bank] = uncorrectable_step[bank] + 3'(ecc_uncorrectable[slot]);
-                end
-            end
-            event_step[bank] = bank_event[bank] & {8{count_enable}};
+            event_step[bank]         = bank_event[bank] & {8{count_enable}};
+            corrected_step[bank]     = ecc_corrected[bank] & count_enable;
+            uncorrectable_step[bank] = ecc_uncorrectable[bank] & count_enable;
         end
     end
 
@@ -54,11 +45,11 @@ module femc_counters (
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
         for (genvar counter = 0; counter < 10; counter++) begin : g_counter
             logic        counter_clk;
-            logic [2:0]  step;
+            logic        step;
             logic [31:0] value;
 
             if (counter < 8) begin : g_event
-                assign step = {2'b00, event_step[bank][counter]};
+                assign step = event_step[bank][counter];
             end else if (counter == 8) begin : g_corrected
                 assign step = corrected_step[bank];
             end else begin : g_uncorrectable
@@ -67,7 +58,7 @@ module femc_counters (
 
             femc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((step != 3'd0) | count_clear | !rst_n),
+                .enable      (step | count_clear | !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (counter_clk)
             );
@@ -93,21 +84,6 @@ module femc_counters (
         end
 
         assign counter_value[bank][10] = {24'h000000, wait_high[bank]};
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            for (int bank = 0; bank < 4; bank++) begin
-                int events;
-                events = 0;
-                for (int slot = 0; slot < 4; slot++) begin
-                    if ((ecc_corrected[slot] || ecc_uncorrectable[slot]) && ecc_bank[slot] == 2'(bank)) begin
-                        events++;
-                    end
-                end
-                assert (events <= 1);
-            end
-        end
     end
 
 endmodule

@@ -9,7 +9,6 @@ module femc_error_capture (
 
     input  logic [3:0]      ecc_corrected,
     input  logic [3:0]      ecc_uncorrectable,
-    input  logic [3:0][1:0] ecc_bank,
     input  logic [3:0][34:0] ecc_key,
 
     output logic            error_valid,
@@ -34,16 +33,16 @@ module femc_error_capture (
     assign ecc_event  = ecc_corrected | ecc_uncorrectable;
     assign event_seen = |ecc_event;
 
-    // lowest slot, which is the lowest bank, wins
+    // lowest bank wins
     always_comb begin
         pick_uncorrectable = 1'b0;
         pick_bank          = '0;
         pick_key           = '0;
-        for (int slot = 3; slot >= 0; slot--) begin
-            if (ecc_event[slot]) begin
-                pick_uncorrectable = ecc_uncorrectable[slot];
-                pick_bank          = ecc_bank[slot];
-                pick_key           = ecc_key[slot];
+        for (int bank = 3; bank >= 0; bank--) begin
+            if (ecc_event[bank]) begin
+                pick_uncorrectable = ecc_uncorrectable[bank];
+                pick_bank          = 2'(bank);
+                pick_key           = ecc_key[bank];
             end
         end
     end
