@@ -35,6 +35,9 @@ femc_bank_TOP_LAYER  = M6
 femc_port_TOP_LAYER  = M6
 femc_TOP_LAYER       = M7
 
+# Steps of the eco stage after setup repair (flow/port_clock.tcl)
+femc_ECO_STEPS       = flow/port_clock.tcl
+
 # The top reads each placed partition as a macro with its abstract and views.
 femc_BLOCK_LEFS      = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/views/$(block).lef)
 femc_BLOCK_LIBS_SS   = $(foreach block,$(PARTITIONS),$(BUILD_ROOT)/$(block)/views/$(block)_SS.lib)
@@ -142,14 +145,20 @@ $(BUILD_ROOT)/$(1)/route/route.odb: $(BUILD_ROOT)/$(1)/route/inputs.md5
 	    || { tail -20 $(BUILD_ROOT)/$(1)/route/route.log; exit 1; }
 	grep '^route:' $(BUILD_ROOT)/$(1)/route/route.log
 
-# Setup repair at SS alone, then hold repair at FF alone
+# Setup repair at SS alone, the level's own steps, then hold repair at FF
+# alone
 $(BUILD_ROOT)/$(1)/eco/inputs.md5: FORCE $(BUILD_ROOT)/$(1)/route/route.odb
-	$$(call update_stamp,$(BUILD_ROOT)/$(1)/route/inputs.md5 flow/eco.tcl flow/hold.tcl,)
+	$$(call update_stamp,$(BUILD_ROOT)/$(1)/route/inputs.md5 flow/eco.tcl flow/hold.tcl $$($(1)_ECO_STEPS),)
 
 $(BUILD_ROOT)/$(1)/eco/eco.odb: $(BUILD_ROOT)/$(1)/eco/inputs.md5
 	$$(call stage_env,$(1)) $$(PNR) flow/eco.tcl > $(BUILD_ROOT)/$(1)/eco/eco.log 2>&1 \
 	    || { tail -20 $(BUILD_ROOT)/$(1)/eco/eco.log; exit 1; }
 	grep '^eco:' $(BUILD_ROOT)/$(1)/eco/eco.log
+	for step in $$($(1)_ECO_STEPS); do \
+	    log=$(BUILD_ROOT)/$(1)/eco/$$$$(basename $$$$step .tcl).log; \
+	    $$(call stage_env,$(1)) $$(PNR) $$$$step > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	    grep "^$$$$(basename $$$$step .tcl):" $$$$log; \
+	done
 	for pass in 1 2; do \
 	    $$(call stage_env,$(1)) CORNER=FF $$(PNR) flow/hold.tcl > $(BUILD_ROOT)/$(1)/eco/hold_check.log 2>&1 \
 	        || { tail -20 $(BUILD_ROOT)/$(1)/eco/hold_check.log; exit 1; }; \
