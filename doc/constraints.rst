@@ -237,6 +237,17 @@ voltage that do best. The trim runs ahead of timing repair, on wires
 estimated from the extraction rules, and is logged in
 ``build/femc/cts/cts.log``.
 
+The die's network request pins reach the port unit's pins with no register
+of the top between them, so their budget counts from the top's mean arrival
+straight to the port unit's registers, and no repair can help them. The trim
+may leave the port unit up to a buffer's delay early at SS, where one more
+buffer would make it later at FF, and routing moves the top's mean later.
+After setup repair, when the worst setup path at SS ends at a port unit pin,
+the top's eco stage puts one buffer before the port unit's clock pin, routes
+its two nets, and keeps it only if the worst setup slack at SS improves
+(``flow/port_clock.tcl``, logged in ``build/femc/eco/port_clock.log``). Hold
+repair at FF follows it.
+
 The comparisons are listed below. Each is made at SS and at FF by
 ``flow/clock_report.tcl``, on the routed database with its extracted
 parasitics, or after clock tree synthesis with estimated ones.

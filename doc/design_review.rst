@@ -213,3 +213,63 @@ with its test.
      - D6 (start-up rule)
      - ``+test=core_reset``
      - passes
+
+3 Review of the response-path change
+====================================
+
+The change that gives each response buffer 24 entries, returns a bank's
+credits as soon as the buffer has room for every credit out, and reports the
+ECC events when the port unit checks a response was reviewed against its RTL
+and documents. The credit count, reset, the pick rule and the event timing
+were worked through cycle by cycle, and in a unit bench of the response
+input with a model of the bank's credit logic, kept outside the repository.
+The credit invariant, the pick rule, the event timing and the assertions
+held. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The port unit and top chapter gave the credit two cycles after its
+       response reached the pins; the RTL gives three.
+     - minor
+     - Text corrected.
+     - port unit and top chapter, section 1.5
+   * - 2
+     - After a reset, with eight entries in use and one credit owed, the
+       text promised a credit that the RTL withholds, since the rule counts
+       every credit out, not the entries free.
+     - minor
+     - The rule is stated as the RTL applies it.
+     - port unit and top chapter, section 1.5; specification, section 10.3
+   * - 3
+     - Read literally, the text counted a response in the pin register
+       neither as owed nor as out, which would let a credit go back that
+       leaves 25 responses for 24 entries.
+     - minor
+     - Text corrected: the response counts as out until it has passed the
+       pin register.
+     - port unit and top chapter, section 1.5
+   * - 4
+     - Comments and chapters still described the 16-entry buffers, credits
+       returned at the grant and ECC events per network port.
+     - minor
+     - Comments of the response buffer, counters and capture, the choices
+       of the port unit and top chapter, the verification chapter's credits
+       and ecc runs and the specification's sizes corrected.
+     - not a test
+   * - 5
+     - The testbench predicted the error capture from the first ECC flit to
+       leave, while the RTL captures the first event checked; every capture
+       check followed a single event, so a wrong order would pass.
+     - minor
+     - A case in which bank 2's event is checked first and leaves after bank
+       3's, with port 0's response credits withheld.
+     - ``+test=ecc``, capture of the first event checked
+

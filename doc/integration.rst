@@ -18,13 +18,15 @@ Two revisions are delivered with the same outline, pins and abstract
 (section 13). The behaviour at the ports is specified in the interface
 chapter, and these notes cover what the chip must provide around the block.
 
-The figures of these notes come from the routed build of runs bank-route-11
-(slice), port-route-8 (port unit) and top-route-13 (top) and from its
-hand-off files (run record "FETCH_ADD mixes and ECC counters, bank-route-11
-and top-route-13"), unless a table names another run. The replay-priority
-revision's slice is run bank-replay-3, the ECO of bank-route-11, and its
-top (run top-replay-3) is the base top's layout on the revised slice's
-views.
+The layouts are runs bank-route-11 (slice), port-route-9 (port unit) and
+top-route-14 (top) of run record "Settled mixed streams and port-route-9".
+The replay-priority revision's slice is run bank-replay-3, the ECO of
+bank-route-11, and its top (run top-replay-4) is the base top's layout on
+the revised slice's views. Each table names the runs that it was measured
+on. Tables that name port-route-8 and top-route-13 were measured on the
+layouts before the port unit's mend, with the same slice, and were not
+measured again: the hand-off files, the whole runs of the tops, the power
+and the static drop.
 
 2 Outline and keep-out
 ======================
@@ -38,8 +40,8 @@ Figure                 Value                                Source
 Outline                393.12 x 393.12 um, from (0, 0)      run size-3
 Area                   154,543.3 um²                        run size-3
 Die margin             2.16 um on every side, no rows       run size-3
-Monitor keep-out       (363.12, 0) to (393.12, 30) um       top-route-13
-Blocked in the layout  M1 to M9, Pad and placement          top-route-13
+Monitor keep-out       (363.12, 0) to (393.12, 30) um       top-route-14
+Blocked in the layout  M1 to M9, Pad and placement          top-route-14
 Open in the abstract   the keep-out on every layer, and     hand-off abstract
                        M8, M9 and Pad over the whole block
 =====================  ===================================  =================
@@ -130,22 +132,22 @@ The port budgets of section 5 count from the mean arrival of the clock at the
 block's registers, so the chip must balance its partners' registers to that
 arrival. The insertion from each clock pin to the registers is listed below
 in ps, midway between the early and the late arrival (``make check-clocks``
-on top-route-13).
+on top-route-14).
 
 ==============  ======  =====  =====  =====  ============================
 Clock           Corner  Least  Mean   Most   Registers
 ==============  ======  =====  =====  =====  ============================
-``core_clk``    SS      748.4  777.7  791.0  1,860 of the top
-``core_clk``    FF      403.2  423.7  432.5  1,860 of the top
-``fabric_clk``  SS      161.8  164.2  167.1  74 of the top
-``fabric_clk``  FF      83.9   85.6   87.2   74 of the top
+``core_clk``    SS      773.2  792.6  808.1  1,844 of the top
+``core_clk``    FF      410.5  424.7  434.1  1,844 of the top
+``fabric_clk``  SS      189.8  192.0  193.9  74 of the top
+``fabric_clk``  FF      98.7   100.3  102.2  74 of the top
 ==============  ======  =====  =====  =====  ============================
 
 The partitions' registers lie within 30 ps of the top's registers that
-share a net with them, the worst at 19.2 ps at SS and 16.1 ps at FF, and
-within 15.8 ps of the top's mean arrival. The top's timing view gives the
-chip's timer the clock tree paths listed below, for an input slew of 20 ps,
-with the load of each clock pin.
+share a net with them, the worst at 14.3 ps at SS and 25.2 ps at FF, and
+within 21.9 ps of the top's mean arrival. The top's timing view of
+top-route-13 gives the chip's timer the clock tree paths listed below, for
+an input slew of 20 ps, with the load of each clock pin.
 
 ==============  ======  ====================  ============
 Clock           Corner  Clock tree path (ps)  Pin load
@@ -333,14 +335,14 @@ Shift runs at 100 MHz with ``scan_en`` at 1 and both clocks at 10 ns, and
 one clock domain, and every stage drives the next from QN, so a chain of odd
 length returns its pattern inverted. The chip must hold ``scan_en`` at 0 in
 functional mode. The chains are listed below (placements of runs
-bank-route-11, port-route-8 and top-route-13).
+bank-route-11, port-route-9 and top-route-14).
 
 ============  ==========  ==========================  ==============
 Chains        Clock       Logic                       Flops a chain
 ============  ==========  ==========================  ==============
 8b to 8b+7    core_clk    bank slice b (b = 0 to 3)   3,452 to 3,453
-32 to 35      core_clk    port unit                   5,009 to 5,010
-36, 37        core_clk    top                         930
+32 to 35      core_clk    port unit                   5,183 to 5,184
+36, 37        core_clk    top                         922
 38            fabric_clk  top                         74
 ============  ==========  ==========================  ==============
 

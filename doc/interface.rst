@@ -432,7 +432,6 @@ the quiet cycles end.
 
 The router and the DRAM controller must meet the budgets below, counted in
 core cycles at the block's pins. Within them the block runs at full rate,
-save for the one mix that the specification's section 10.1 names as a limit,
 and the replay-priority revision keeps its wake-to-replay bound (section
 8.3). Beyond them the results stay correct, but the rate falls and a wake
 waits for each cycle that the partner is late.
@@ -838,9 +837,12 @@ Bits   Field          Description
 5:4    BANK           bank of the captured word
 =====  =============  =================================================
 
-An ECC event is a response that leaves the controller with status
-ECC_CORRECTED or ECC_UNCORRECTABLE. If several leave in one cycle, the one on
-the lowest-numbered response port is captured.
+An ECC event is a response whose status is ECC_CORRECTED or
+ECC_UNCORRECTABLE once the port unit has checked it. The event is counted and
+captured when the port unit checks the response, before the response leaves,
+and a bank's events are taken in the order of its checks. If events of
+several banks are checked in one cycle, the one of the lowest-numbered bank
+is captured.
 
 9.5 Counters
 ------------
@@ -996,7 +998,7 @@ Port                 Dir  Width  Description
 ``rsp_status``       out  3      status (section 3.2), before the port unit's check
 ``rsp_key``          out  35     word key of every response, for the ECC events
 ``rsp_check``        out  1      the port unit checks and corrects ``rsp_data``
-``rsp_credit``       in   1      one pulse returns one response-buffer entry, 16 credits at reset
+``rsp_credit``       in   1      one pulse returns one response credit, 16 credits at reset
 ``dram_rd_*``        out  43     read command as in section 1.5, credit in
 ``dram_wr_*``        out  109    write command as in section 1.6, credit in
 ``dram_ret_*``       in   79     read return as in section 1.7, credit out
@@ -1014,8 +1016,7 @@ and top chapter gives their timing.
 =========================  ===  =====  ====================================================
 Port                       Dir  Width  Description
 =========================  ===  =====  ====================================================
-``ev_ecc_corrected``       out  4      a response with status 3 leaves network port p
-``ev_ecc_uncorrectable``   out  4      a response with status 4 leaves network port p
-``ev_ecc_bank``            out  8      bank of that response, bits [2p+1:2p]
-``ev_ecc_key``             out  140    word key of that response, bits [35p+34:35p]
+``ev_ecc_corrected``       out  4      a response of bank b is checked with status 3
+``ev_ecc_uncorrectable``   out  4      a response of bank b is checked with status 4
+``ev_ecc_key``             out  140    word key of that response, bits [35b+34:35b]
 =========================  ===  =====  ====================================================

@@ -45,26 +45,31 @@ answers it with ERROR.
 1.2 Input buffers and queues
 ----------------------------
 
-Every input buffer holds 16 entries shared by four queues. A request buffer
-(``femc_port_voq_buffer``) has one queue for each bank and one read port. A
-response buffer (``femc_port_response_buffer``) has one queue for each network
-port and two read ports, one for the queues of network ports 0 and 1 and one
+Every input buffer has four queues that share its entries. A request buffer
+(``femc_port_voq_buffer``) holds 16 entries, with one queue for each bank and
+one read port. A response buffer (``femc_port_response_buffer``) holds 24
+entries, with one queue for each network port and two read ports, one for the queues of network ports 0 and 1 and one
 for those of ports 2 and 3, so two network ports can take an entry from the
 same bank's buffer in one cycle. An entry for a busy
 destination never blocks one for an idle destination. The buffer contents are
 listed below.
 
-=================  =====  ==================================================
-Item               Bits   Contents
-=================  =====  ==================================================
-request entry      128    error flag, opcode, return tag, key, check byte,
-                          data
-response entry     122    key, opcode, status, return tag, data
-free list          16     one bit for each entry, lowest free entry written
-queue links        16x4   next entry of the same queue, written on append
-queue state        4x16   head, tail, count, and flags for one, two and three
-                          or more entries
-=================  =====  ==================================================
+=================  ==========  ============================================
+Item               Bits        Contents
+=================  ==========  ============================================
+request entry      128         error flag, opcode, return tag, key, check
+                               byte, data
+response entry     87          opcode, status, return tag, data
+free list          16 or 24    one bit for each entry, lowest free entry
+                               written
+queue links        16x4, 24x5  next entry of the same queue, written on
+                               append
+queue state        4x16, 4x18  head, tail, count, and flags for one, two and
+                               three or more entries
+=================  ==========  ============================================
+
+A response entry holds no word key, because the ECC events are reported when
+the response is checked (section 1.7).
 
 Each entry is one group of flops behind its own clock gate, opened only when
 the entry is written. An entry is appended to its queue in the cycle after it
@@ -98,10 +103,9 @@ banks whose buffer holds a response for it, by its own round-robin arbiter,
 while it holds a credit and its link is open (section 1.6). In each pair one
 port picks first and its partner picks among the other banks, and the two
 swap in every cycle. A pointer moves to the bank after the one picked.
-Buffers with more than eight of their 16 entries in use are picked ahead of
-the others, because such a buffer leaves its bank fewer credits than the loop
-of section 1.5 needs, and the bank would then send less than one response per
-cycle.
+Buffers with more than 16 of their 24 entries in use are picked ahead of
+the others, because a fuller buffer holds back its bank's credits (section
+1.5), and the bank would then send less than one response per cycle.
 
 1.4 Response path and ECC check
 -------------------------------
@@ -116,15 +120,15 @@ Cycle  Stage        Work
 =====  ===========  ============================================================
 0      pin          response captured in the pin register
 1      check        SEC-DED decode (``femc_secded_decode``) and status upgrade,
-                    result in the check register
-2      write        entry written into the response buffer
+                    result in the check register and the ECC event registers
+2      write        entry written into the response buffer; while the buffer
+                    has room, the credit pulse for the bank is registered and
+                    is on ``bank<b>_rsp_credit`` in cycle 3 (section 1.5)
 3      link         entry appended to its port's queue
-4      pick         the network port picks the bank; the credit pulse for the
-                    bank is registered and is on ``bank<b>_rsp_credit`` in
-                    cycle 5
+4      pick         the network port picks the bank
 5      read         head entry read and passed through the crossbar into the
-                    network output register and the ECC event registers;
-                    ``net_rsp<p>_valid`` is high in cycle 6
+                    network output register; ``net_rsp<p>_valid`` is high in
+                    cycle 6
 =====  ===========  ============================================================
 
 The check changes the status and data only where ``rsp_check`` is set. The
@@ -157,7 +161,8 @@ Link                     Credits  Cycles in the port unit                     Lo
 =======================  =======  ==========================================  =================
 network request          16       4, flit at the pins to credit at the pins   4 + router's
 port unit to bank        8        2 to the bank's pins, 2 back to allocation  4 + k
-bank to port unit        16       5, response at the pins to credit out       5 + bank's
+bank to port unit        16       3, response at the pins to credit at the    3 + bank's
+                                  pins, while the response buffer has room
 network response         16       3, credit at the pins to flit at the pins   3 + router's
 =======================  =======  ==========================================  =================
 
@@ -173,15 +178,21 @@ has k = 2, a loop of 6 cycles and two entries of margin. The credit for a
 network request is returned at the grant rather than when the entry is freed,
 which is safe because the entry is freed at the end of the next cycle and no
 flit sent against that credit can reach the buffer before the cycle after.
-The same holds for the response credits returned to the banks. Two entries
-can leave one bank's response buffer in a cycle, and the link carries one
-credit per cycle, so the second credit is counted and returned in a following
-cycle. The bank sends at most one response per cycle, so the count never
-exceeds the 16 entries and the credits keep pace with the bank.
-The loop from the bank to the port unit is 8 cycles (5 in the port unit and 3
-in the bank from the credit to the response at its pins), so a bank sends one
-response in every cycle while its buffer holds at most eight entries, and the
-ports serve fuller buffers first (section 1.3).
+
+A bank's response buffer has 24 entries and its link 16 credits. The port
+unit counts the credits that it owes for responses that have passed its pin
+register. It returns one in a cycle when the entries in use, the response in
+the check register and every credit still out (held by the bank, on its way
+back, or spent by a response not yet past the pin register) come to fewer
+than 24, so that no response can find the buffer full. Every credit is
+always in one of those places or owed, so while the entries in use and the
+checked response number fewer than eight more than the credits owed, a
+credit is on ``bank<b>_rsp_credit`` three cycles after its response was at
+the pins, and the loop is 6 cycles (3 in the port unit and 3 in the bank from
+the credit to the response at its pins). In a fuller buffer the credits wait
+for entries to be read. A bank keeps at least six credits, and so sends one
+response in every cycle, while its buffer holds at most 17 entries, and the
+ports serve buffers with more than 16 entries in use first (section 1.3).
 
 The bank's response slots form a loop of their own inside the slice. A slot
 is reserved when a request passes the entry mux in S1 and is freed in S4 when
@@ -199,36 +210,56 @@ and the entry mux waits only when all 16 are spent (bank chapter, section
 
 Every stage of the response path carries one response per cycle for each bank
 and each network port, so a port must never wait while a response for it lies
-in the port unit. A bank answers a STORE about 5 cycles after the request and
-a LOAD after the DRAM round trip, so on mixed traffic its answers leave out of
-request order, and at any time the four buffers hold responses for the ports
-in uneven numbers. With one read port per buffer a port could find its
-responses only in buffers that were sending to other ports, and a cycle lost
-in this way is never made up. With two read ports per buffer a port waits
-only when no buffer holds a response for it, or when its partner took the
-only buffer that does, and serving crowded buffers first keeps every bank's
-output at one response per cycle.
+in the port unit, and a cycle that a port or a bank output loses is never
+made up. A bank answers a STORE about 5 cycles after the request and a LOAD or
+FETCH_ADD after the DRAM round trip, so on mixed traffic its answers leave out
+of request order, and at any time the four buffers hold responses for the
+ports in uneven numbers. With one read port per buffer a port could find its
+responses only in buffers that were sending to other ports. With two read
+ports per buffer a port waits only when no buffer holds a response for it, or
+when its partner took the only buffer that does, and serving crowded buffers
+first keeps every bank's output at one response per cycle.
 
-The loops of the sustained
-workload run (every port every cycle, one request per bank, DRAM round trip
-of 64 cycles) are listed below with the occupancy measured over its middle
-eight tenths.
+The answers for each port also arrive unevenly over time: a run of STOREs
+brings them early and a run of LOADs late, and since a port sends exactly
+one response per cycle, every such excess waits as a backlog. The backlog
+grows with the longest such excess seen so far, so it settles only after a
+few thousand cycles of a stream, and the response buffers must hold it
+beside the credits that the loop needs. A bank that runs short of credits
+loses output cycles, holds back its DRAM returns and fills its read tracker,
+and its entry mux then waits.
+
+The loops of the workload run's LOAD and STORE stream with fast partners
+(every port every cycle, one request per bank, DRAM round trip of 64 cycles)
+are listed below with the occupancy over cycles 6,000 to 10,800, once the
+backlog has settled. They were read from the design's registers by a
+monitor of the testbench kept outside the repository, in the four-state
+simulator on the RTL of this revision.
 
 =========================  =======  ======  ================================
 Loop                       Credits  Cycles  Occupancy measured
 =========================  =======  ======  ================================
 port unit to bank          8        6       1 entry in the bank's input
                                             buffer in every cycle
-bank to port unit          16       8       never out of credits
-bank response slots        16       5       3 to 12 slots in use
-DRAM returns               8        5       7 or 8 credits out, 5 returns
-                                            queued at most
+bank to port unit          16       6       out of credits in 4 of 19,200
+                                            bank cycles; up to 18 of the
+                                            24 buffer entries in use
+bank response slots        16       5       5 to 13 slots in use
+DRAM returns               8        5       0 to 8 credits out, up to 12
+                                            returns queued; up to 47 of
+                                            the 80 read-tracker entries
+                                            in use
 =========================  =======  ======  ================================
 
 The DRAM return loop is 3 cycles in the bank and 2 in the testbench's DRAM
-model. In this run the pipeline part kept at least four of its slots free, so
-the entry mux never waited for a response slot, and the DRAM model never ran
-out of return credits.
+model. In this stream the pipeline part kept at least three of its slots
+free, so the entry mux never waited for a response slot. Returns that wait
+for the response output hold their credits once their queue holds more than
+four, and the DRAM controller then keeps them, each with its read-tracker
+entry. The tracker still had room, so the entry mux never waited for an
+entry. Over the same cycles the other mixed streams used up to 54 tracker
+entries (STORE and FETCH_ADD), 61 (all three) and 73 (LOAD and FETCH_ADD),
+and up to 18 buffer entries.
 
 1.6 Link start-up
 -----------------
@@ -246,13 +277,12 @@ unit's full credit count.
 1.7 ECC events
 --------------
 
-For every response that leaves with status 3 or 4, the port unit sets
-``ev_ecc_corrected[p]`` or ``ev_ecc_uncorrectable[p]`` of its response port in
-the cycle in which ``net_rsp<p>_valid`` is high, with the bank in
-``ev_ecc_bank[2p+1:2p]`` and the word key in ``ev_ecc_key[35p+34:35p]``. The
-bank and key are 0 in every other cycle. Each bank's buffer has two read
-ports, so up to two events of one bank can leave in one cycle, on ports of
-different pairs, and the counters add both (section 2.5).
+For every response whose status after the check is 3 or 4, the response unit
+of bank b sets ``ev_ecc_corrected[b]`` or ``ev_ecc_uncorrectable[b]`` in cycle
+2 of section 1.4, with the word key in ``ev_ecc_key[35b+34:35b]``. The key is
+0 in every other cycle. A bank has at most one response checked in a cycle,
+so each bank has at most one event a cycle, and the buffer needs no word
+key. The response itself leaves at least four cycles later.
 
 2 Top
 =====
@@ -410,14 +440,12 @@ The counters (``femc_counters``) hold eleven registers for each bank. Ten are
 increment, on COUNT_CLEAR or during reset. The eleventh is the wait-table
 high-water mark, which takes ``ev_wait_used`` when that is larger. Counting
 and the high-water mark follow the core copy of COUNT_EN. In every cycle the
-ECC_CORRECTED and ECC_UNCORRECTABLE counters of bank b add the number of the
-port unit's events of their kind whose bank is b, which is at most two, one
-for each read port of the bank's response buffer. An assertion checks that
-limit.
+ECC_CORRECTED and ECC_UNCORRECTABLE counters of bank b add the port unit's
+event of their kind for bank b, at most one a cycle.
 
 The error capture (``femc_error_capture``) takes the first ECC event after
-reset or release, from the lowest response port when several leave in one
-cycle. It holds the bank and key and rebuilds the byte address from them:
+reset or release, from the lowest bank when several come in one cycle. It
+holds the bank and key and rebuilds the byte address from them:
 address [39:8] is key [34:3], address [5:3] is key [2:0], address [2:0] is 0,
 and address [7:6] is the bank XOR the fold of address [39:8]. ERR_RELEASE
 clears the capture, and an event in the cycle of the release is captured
@@ -448,8 +476,9 @@ interface chapter leave them open.
   loop to the banks at 4 + k cycles.
 * Entries join their queue one cycle after they are written, to keep the
   address hash off the queue logic.
-* Request and response credits are returned at the grant, the bank's response
-  credits one per cycle (section 1.5).
+* Request credits are returned at the grant, and a bank's response credits
+  as soon as its response buffer has room for every credit out, one per
+  cycle (section 1.5).
 * A bank credit can be spent in the cycle after its pulse is registered.
 * Flits that arrive before the network links open are accepted (section 1.6).
 * The fabric side of the bridge settles for eight cycles after its reset or

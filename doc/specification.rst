@@ -246,13 +246,13 @@ iteration matches ports to banks in every cycle. The port unit holds eight
 credits for each bank's input buffer.
 
 Each bank's responses are checked and corrected where the bank marks them raw
-(``rsp_check``), and then enter a 16-entry flop buffer with four virtual
+(``rsp_check``), and then enter a 24-entry flop buffer with four virtual
 output queues, one for each network port. They cross the 4x4 response
 crossbar through a second allocator and leave as 96-bit flits. The bank
 returns its own FETCH_ADD status, because it corrects and re-encodes that
-data itself. The port unit reports every response that leaves with status
-ECC_CORRECTED or ECC_UNCORRECTABLE to the top, with its bank and key, for the
-counters and the error capture.
+data itself. The port unit reports every response that its check gives
+status ECC_CORRECTED or ECC_UNCORRECTABLE to the top, with its bank and key,
+for the counters and the error capture.
 
 4 Bank slice
 ============
@@ -525,14 +525,17 @@ the floorplan chapter. Cell counts leave out the register files.
 Partition          Cells   Cell area       Register files  At 60%       Notch  Size                Utilization
 =================  ======  ==============  ==============  ===========  =====  ==================  ===========
 bank slice (each)  75,867  14,568.5 um²    1,919.5 um²     27,480 um²   900    338.256 x 86.4 um   58.2%
-port unit          41,172  9,690.4 um²     none            16,151 um²   none   41.904 x 388.8 um   59.5%
+port unit          41,172  9,690.4 um²     none            16,151 um²   none   44.064 x 388.8 um   56.6%
 top strip          7,665   1,254.1 um²     none            2,090 um²    none   338.256 x 8.64 um   42.9%
 =================  ======  ==============  ==============  ===========  =====  ==================  ===========
 
 The register files add 6 x 280.9 um² (128 x 64, 8.36 x 33.6 um) and 234.1 um²
-(64 x 64, 8.36 x 28.0 um) to each slice. The channels between partitions are
-8.64 um wide, and the north strip is 8.64 um high. Partition corners lie on a
-grid of 0.432 um in x and 2.16 um in y, and the slices take the rounding.
+(64 x 64, 8.36 x 28.0 um) to each slice. The channels between slices and
+below the north strip are 8.64 um wide, and the strip is 8.64 um high. The
+channel east of the port unit is 6.48 um wide, and the port unit takes the
+other 2.16 um, which its response buffers of 24 entries need (section 10.1);
+the die and the slices keep their places and sizes. Partition corners lie on
+a grid of 0.432 um in x and 2.16 um in y, and the slices take the rounding.
 
 The plan's first estimate was a side of 320 um. It assumed 9,630 um² of
 standard cells in a slice (0.08 um² a cell and 15,000 flops at 0.36 um²), left
@@ -759,7 +762,9 @@ DRAM write credit      1      A waiting replay is a head that may write, so a
 DRAM read credit       0      One reservation a cycle at most, and a loop of at
                               most 16 cycles on 16 credits.
 read-tracker entry     0      One read a cycle holds 74 of the 80 entries at
-                              the 64-cycle round trip.
+                              the 64-cycle round trip. The workload run's
+                              mixed streams, counted once their backlog has
+                              settled, use at most 73 (LOAD and FETCH_ADD).
 link start-up          0      Nothing passes the entry mux during the quiet
                               cycles, so no flip happens then, and the link
                               stays open until the next reset.
@@ -952,6 +957,16 @@ each shared by a pair of network ports, and crowded buffers are served first,
 so that no bank's response output waits for credits (port unit and top
 chapter, sections 1.3 and 1.5).
 
+Each network port also sends exactly one response per cycle, so the answers
+that a run of STOREs brings early wait as a backlog. That backlog grows with
+the longest such run seen so far and settles only after a few thousand
+cycles. Every response buffer holds 24 entries for the bank link's 16
+credits, and the port unit returns a bank's credit as soon as the buffer has
+room for every credit out, so a bank keeps enough credits for its loop of 6
+cycles while its buffer holds at most 17 entries. The settled backlog of the workload run's
+mixed streams takes up to 18 entries of a buffer, and the banks never lose
+an output cycle to it (port unit and top chapter, section 1.5).
+
 Inside the slice the output serves the three parts of the response queue
 (section 4.5). A pipeline answer waits in a slot that was reserved at the
 entry mux, whereas DRAM returns and fetch-and-add answers come when the DRAM
@@ -971,20 +986,21 @@ for tens of cycles, and an earlier hold would cost the entry mux a cycle each
 time.
 
 The workload run measures the rate against the goal of 4.0 requests per
-cycle, and the random run records the rate at uniformly random addresses. The
+cycle, and the random run records the rate at uniformly random addresses.
+The workload run's mixed streams queue 10,900 requests at each port and are
+counted over cycles 6,000 to 10,800, once their backlog has settled. The
 rates of both revisions are listed below in requests per cycle, from the
-four-state simulator with seed 1 (verification chapter, section 11.4).
+four-state simulator with seed 1 on the RTL of run record "Settled mixed
+streams and port-route-9" (verification chapter, section 11.4).
 
 ======================================  ========  =============  ===============
 Run                                     Goal      Base revision  Replay priority
 ======================================  ========  =============  ===============
 workload, all opcodes in lockstep       4.0       4.000          4.000
-workload, LOAD and STORE at random      4.0       4.000          4.000
-workload, all opcodes at random         4.0       4.000          4.000
-workload, LOAD only                     4.0       4.000          4.000
-workload, FETCH_ADD only                4.0       4.000          4.000
-workload, FETCH_ADD only, DRAM command  4.0       4.000          4.000
-credits at their budget
+workload, LOAD and STORE at random,     4.0       4.000          4.000
+fast partners
+workload, LOAD and STORE at random,     4.0       4.000          4.000
+every partner at its budget
 workload, STORE and FETCH_ADD at        4.0       4.000          4.000
 random, fast partners
 workload, STORE and FETCH_ADD at        4.0       4.000          4.000
@@ -994,8 +1010,18 @@ random, return credit spent 4 cycles
 after its pulse
 workload, LOAD and FETCH_ADD at         4.0       4.000          4.000
 random, every partner at its budget
+workload, LOAD, STORE and FETCH_ADD     4.0       4.000          4.000
+at random, fast partners
+workload, LOAD, STORE and FETCH_ADD     4.0       4.000          4.000
+at random, every partner at its budget
+workload, all opcodes at random,        4.0       4.000          4.000
+fast partners
 workload, all opcodes at random,        4.0       4.000          4.000
 every partner at its budget
+workload, LOAD only                     4.0       4.000          4.000
+workload, FETCH_ADD only                4.0       4.000          4.000
+workload, FETCH_ADD only, DRAM command  4.0       4.000          4.000
+credits at their budget
 random                                  recorded  3.453          2.433
 ======================================  ========  =============  ===============
 
@@ -1010,16 +1036,12 @@ of 4.000 in the base revision. The random run's floor sits 18% under
 the lowest rate measured and is rounded to a tenth, which gives 2.8 for
 the base revision and 2.0 for the replay-priority revision.
 
-The three mixes with FETCH_ADD were also run with other draws (seeds 1 to
-5) in a bench kept outside the repository, with the same partners. Seeds 1
-to 4 give 4.000 requests per cycle in every mix, both with fast partners and
-with every partner at its budget (interface chapter, section 6.3). With seed 5 the
-STORE and FETCH_ADD mix at the budgets reaches 3.973, which is a limit of the
-design. On that mix each network port's answers come either about 5 or about
-75 cycles after its requests, and the network response ports are idle in
-about 1.5% of cycles. The backlog that builds up in the port unit reaches the
-slices, where sums then wait long enough that the read tracker fills
-(section 10.4).
+The mixed streams were also run with other draws in a bench kept outside
+the repository, in the four-state simulator for 20,000 cycles: two draws
+each of LOAD and STORE, STORE and FETCH_ADD, LOAD and FETCH_ADD, all three,
+and all seven opcodes, each with fast partners and with every partner at its
+budget. Every window of 1,200 cycles after the first gave 4.000, and no
+response buffer held more than 18 entries.
 
 10.2 Port budgets
 -----------------
@@ -1053,7 +1075,8 @@ network request          16       4 cycles in the port unit, flit at the pins  1
 network response         16       3 cycles in the port unit, credit at the     13 for the
                                   pins to flit at the pins                     router
 port unit to bank        8        6 cycles (4 + k with k = 2)                  2 cycles
-bank to port unit        16       8 cycles (5 in the port unit, 3 in the bank  8 cycles
+bank to port unit        16       6 cycles (3 in the port unit while its       10 cycles
+                                  response buffer has room, 3 in the bank
                                   from credit to response at its pins)
 DRAM read or write       16       6 cycles in the bank for a command from S1   10 for the
                                   (S1 to the pins, credit register to S1), 3   DRAM controller
@@ -1070,9 +1093,10 @@ buffer in the cycle after its input register and returns the credit when the
 head passes the entry mux in the following cycle, so k is 2. The eight entries
 of the bank's input buffer would cover k up to 4. The sixteen entries of a
 port unit's request buffer serve the virtual output queues rather than the
-loops. A response buffer with more than eight entries in use leaves its bank
-fewer credits than the loop of 8 cycles, so the network ports serve such
-buffers first.
+loops. The port unit's response buffer has 24 entries for the link's 16
+credits, and returns a credit as soon as it has room for every credit out.
+A fuller buffer holds back its bank's credits, so the network ports serve
+buffers with more than 16 entries in use first.
 
 A sum takes its write credit in F3, in the cycle of its write, so its loop is
 3 cycles shorter than a store's and a sum that waits for its write holds no
@@ -1117,11 +1141,14 @@ pins, pins to the lookup, fetch-and-add unit to the release). The tracker has
 80 entries, which leaves six for the cycles that sums wait for their write. A
 waiting sum keeps its entry and its lock, and the FETCH_ADD returns queued
 behind it keep theirs. A return credit goes back when a return takes its slot
-(section 10.3), so returns that wait for the response output do not delay the
-returns behind them. Sums wait long only when most requests write (section
-10.1), and a plain STORE takes no entry, so such traffic holds fewer entries
-for reads. When sums wait longer still, as in the limit given in section
-10.1, the tracker fills and the entry mux waits for entries.
+while its queue holds at most four returns (section 10.3), so such returns do
+not delay the returns behind them. Returns that wait longer for the response
+output hold the credits, and the DRAM controller then keeps the returns
+behind them with their entries. Sums wait long only when most requests write
+(section 10.1), and a plain STORE takes no entry, so such traffic holds fewer
+entries for reads. In the workload run's mixed streams, counted once their
+backlog has settled, the tracker holds at most 73 entries (LOAD and
+FETCH_ADD), and the entry mux never waits for one.
 
 The identifier at the pins is the entry number, so ``dram_rd<b>_id`` and
 ``dram_ret<b>_id`` are 7 bits wide and the DRAM controller sees at most 64
@@ -1234,33 +1261,34 @@ femc_bank   67,000    85,711       The fetch-and-add path was rebuilt with its r
                                    flop rows and its own S2 key copies (section 10.4),
                                    and the response queue holds 16 pipeline answers
                                    and 12 data returns.
-femc_port   35,000    44,679       The 16-entry flop input buffers of both crossbars
-                                   hold 19,966 of its 20,037 registers, and each
-                                   response buffer has two read ports (section 10.1).
-femc        20,000    7,544 own    The slices face the router and the DRAM controller
+femc_port   35,000    46,472       The request and response units, with their flop
+                                   input buffers of 16 and 24 entries, hold 19,744 of
+                                   its 20,733 registers, and each response buffer has
+                                   two read ports (section 10.1).
+femc        20,000    7,627 own    The slices face the router and the DRAM controller
                                    directly in this floorplan, so only a few long buses
                                    (the register block's and the event counters') need
                                    retiming flops at the top.
 ==========  ========  ===========  ====================================================
 
 Routed with the clock trees and repair buffers (runs bank-route-11,
-port-route-8 and top-route-13), the design holds 539,834 cells, taps and
-fillers left out: 114,706 in each slice, 68,367 in the port unit and 12,643
+port-route-9 and top-route-14), the design holds 548,589 cells, taps and
+fillers left out: 114,706 in each slice, 76,967 in the port unit and 12,798
 of the top's own. The requirements' figure is about 325,000, and nearly nine tenths
 of the difference lies in the four slices.
 
 10.9 Pins
 ---------
 
-The signal pins of the routed levels (runs bank-route-11, port-route-8 and
-top-route-13) are counted by edge below. No level has a pin on its south
+The signal pins of the routed levels (runs bank-route-11, port-route-9 and
+top-route-14) are counted by edge below. No level has a pin on its south
 edge, and the supply pins are left out.
 
 ==========  =====  =====  =====
 Level       West   East   North
 ==========  =====  =====  =====
 femc_bank   267    236    35
-femc_port   912    1,235  0
+femc_port   912    1,227  0
 femc        912    944    169
 ==========  =====  =====  =====
 
@@ -1269,7 +1297,7 @@ port with 7-bit read identifiers (section 10.4), and its north pins the
 clock, reset, scan and event pins. The east pins lie on M4 in the 56.4 um
 above the notch, 0.192 or 0.240 um apart (four or five M4 tracks of
 0.048 um), about one pin per 0.24 um. The port unit's east edge holds 267
-link pins in each slice's band and, above slice 3, its 167 clock, reset,
+link pins in each slice's band and, above slice 3, its 159 clock, reset,
 scan and event pins facing the top's strip. The top has 228 network pins in
 each slice's band on its west edge and 236 DRAM pins in each on its east
 edge.

@@ -193,7 +193,9 @@ and are described in section 11.
      - single, check-bit and double errors on LOAD, LOAD_FE and FETCH_ADD
        returns and in stored words, the LOAD after each FETCH_ADD, an
        uncorrectable return shared by combined FETCH_ADDs, ECC counters and the
-       error capture across releases; an ECC event from every port to every
+       error capture across releases; the capture of a bank's event that is
+       checked first and leaves after another bank's, with one port's
+       response credits withheld; an ECC event from every port to every
        bank with the capture read after each; uncorrectable FETCH_ADD returns
        in every bank whose check-bit pairs set each syndrome bit; triple
        errors of syndrome weight five on FETCH_ADD returns; FETCH_ADD returns
@@ -204,8 +206,9 @@ and are described in section 11.
        that the response buffers back up, 6,000 with one data bit flipped
        in every return and then 2,000 with two, the ECC counters of each
        bank compared after each stream with the responses of its words,
-       and at least one cycle with two events of one bank required in each
-       stream
+       and at least one cycle in which two responses of one bank leave with
+       an ECC status required in each stream (the port unit reports their
+       events in the cycles of their checks, one a cycle for each bank)
      - review finding 12
    * - ``credits``
      - response credits withheld on one port and then on every port at full
@@ -243,16 +246,16 @@ and are described in section 11.
    * - ``workload``
      - every port offers a request every cycle, one per bank per cycle, all
        opcodes in the same order on every port, DRAM round trip 64 cycles;
-       LOAD and STORE drawn at random, each to a new word, with fast partners;
-       all seven opcodes drawn at random, the synchronizing ones on cached
-       words chosen so that none parks; STORE and FETCH_ADD, and LOAD and
-       FETCH_ADD, drawn at random with equal chance to new words, each with
-       fast partners and with every partner at its budget, where the fast
-       LOAD mix spends its return credits 4 cycles after the pulse, and
-       every FETCH_ADD word read back; all seven opcodes drawn at random
-       with every partner at its budget; LOAD-only and FETCH_ADD-only
-       streams; a FETCH_ADD-only stream with DRAM command credits at their
-       budget of 10 cycles
+       mixed streams of 10,900 requests a port, each to a new word and
+       counted once their backlog has settled: LOAD and STORE, STORE and
+       FETCH_ADD, LOAD and FETCH_ADD, and all three drawn at random with
+       equal chance, and all seven opcodes drawn at random with the
+       synchronizing ones on cached words chosen so that none parks, each
+       with fast partners and with every partner at its budget, where the
+       fast LOAD and FETCH_ADD mix spends its return credits 4 cycles after
+       the pulse, and every FETCH_ADD word read back; LOAD-only and
+       FETCH_ADD-only streams; a FETCH_ADD-only stream with DRAM command
+       credits at their budget of 10 cycles
      - review findings 1 and 5
    * - ``random``
      - uniformly random addresses from every port in every cycle, DRAM
@@ -294,38 +297,48 @@ Every stream of the workload run is held to the goal of 4.0 requests per
 cycle itself, and ``requests_per_cycle``, which the sign-off command judges,
 is the lowest of them.
 
-==============================================  ================  ==================================
-Figure                                          Run               Floor
-==============================================  ================  ==================================
-``requests_per_cycle``                          workload          4.0 on the lowest of the run's
-                                                                  streams, as the sign-off command
-                                                                  judges it. The run also gives
-                                                                  the activity for power.
-``lockstep_requests_per_cycle``                 workload          4.0
-``load_store_requests_per_cycle``               workload          4.0
-``all_opcode_requests_per_cycle``               workload          4.0
-``store_fetch_add_requests_per_cycle``          workload          4.0
-``store_fetch_add_budget_requests_per_cycle``   workload          4.0
-``load_fetch_add_requests_per_cycle``           workload          4.0
-``load_fetch_add_budget_requests_per_cycle``    workload          4.0
-``all_opcode_budget_requests_per_cycle``        workload          4.0
-``load_requests_per_cycle``                     workload          4.0
-``fetch_add_requests_per_cycle``                workload          4.0
-``fetch_add_budget_requests_per_cycle``         workload          4.0
-``random_requests_per_cycle``                   random            2.8, and 2.0 in the
-                                                                  replay-priority revision
-                                                                  (section 11.5)
-``fetch_add_parked_requests_per_cycle``         fetch_add         3.2
-``port_to_bank_requests_per_cycle``             credits           0.9 per port
-``wake_to_response_cycles``                     replay            at most the DRAM round trip + 16
-``barrier_requests_per_cycle``                  barrier_hotspot   none, recorded
-==============================================  ================  ==================================
+====================================================  ================  ==================================
+Figure                                                Run               Floor
+====================================================  ================  ==================================
+``requests_per_cycle``                                workload          4.0 on the lowest of the run's
+                                                                        streams, as the sign-off command
+                                                                        judges it. The run also gives
+                                                                        the activity for power.
+``lockstep_requests_per_cycle``                       workload          4.0
+``load_store_requests_per_cycle``                     workload          4.0
+``load_store_budget_requests_per_cycle``              workload          4.0
+``store_fetch_add_requests_per_cycle``                workload          4.0
+``store_fetch_add_budget_requests_per_cycle``         workload          4.0
+``load_fetch_add_requests_per_cycle``                 workload          4.0
+``load_fetch_add_budget_requests_per_cycle``          workload          4.0
+``load_store_fetch_add_requests_per_cycle``           workload          4.0
+``load_store_fetch_add_budget_requests_per_cycle``    workload          4.0
+``all_opcode_requests_per_cycle``                     workload          4.0
+``all_opcode_budget_requests_per_cycle``              workload          4.0
+``load_requests_per_cycle``                           workload          4.0
+``fetch_add_requests_per_cycle``                      workload          4.0
+``fetch_add_budget_requests_per_cycle``               workload          4.0
+``random_requests_per_cycle``                         random            2.8, and 2.0 in the
+                                                                        replay-priority revision
+                                                                        (section 11.5)
+``fetch_add_parked_requests_per_cycle``               fetch_add         3.2
+``port_to_bank_requests_per_cycle``                   credits           0.9 per port
+``wake_to_response_cycles``                           replay            at most the DRAM round trip + 16
+``barrier_requests_per_cycle``                        barrier_hotspot   none, recorded
+``stream_wake_raw_cycles``                            barrier_hotspot   none in the base revision, at
+                                                                        most 7 in the replay-priority
+                                                                        revision (section 11.6)
+``stream_wake_budget_raw_cycles``                     barrier_hotspot   as ``stream_wake_raw_cycles``
+====================================================  ================  ==================================
 
 A rate is the number of request flits accepted at the network ports per core
-cycle. The streams drawn at random and the streams at a credit budget are
-counted over 2,400 cycles after 600 of warm-up, with requests still queued at
-every port at the end. The other streams are counted while the middle 80% of
-the queued stream is sent.
+cycle. The mixed streams are counted over cycles 6,000 to 10,800 of a stream
+of 10,900 requests a port, because the backlog of answers that the response
+path holds grows for a few thousand cycles before it settles (specification,
+section 10.1). The FETCH_ADD stream at the DRAM credit budget is counted over
+2,400 cycles after 600 of warm-up. Both end with requests still queued at
+every port. The other streams are counted while the middle 80% of the queued
+stream is sent.
 
 3 Scoreboard and reference model
 ================================
@@ -724,9 +737,9 @@ response allocator's order that failed with mutant 11, catches 30 of 30 and
 The response pick of the port unit and top chapter, section 1.3, is checked
 in the credits run cycle by cycle. Every port first spends its 16 credits on
 responses of one bank, so its pointer rests on the bank after it. Responses
-for all four ports then queue in every bank, one to four deep, so that two
-buffers hold more than eight entries and two do not, and all ports open on
-one edge. From its first pick on, each port must take exactly the banks, and
+for all four ports then queue in every bank, one to six deep, so that two
+buffers hold more than 16 of their 24 entries and two do not, and all ports
+open on one edge. From its first pick on, each port must take exactly the banks, and
 idle in exactly the cycles, that the rule gives. The testbench derives them
 from the pointers, from the pairs' leads counted from the port unit's first
 cycle out of reset (one cycle after its reset pin rises, because the unit
@@ -734,25 +747,26 @@ registers that pin), and from the entries in use, an entry being freed in the
 cycle after its pick. A pick is seen at the pins two cycles after it is made
 (section 1.4 of that chapter). Two queue patterns are each opened on an even
 and on an odd cycle. The check passes on the RTL and was seen to fail on
-copies of the port unit with each of the wrong rules below. In the first case
-the rule gives the picks 323301232, 232032313, 323301232 and 232032313 to
-ports 0 to 3 (banks by digit, a dot for an idle cycle), and the picks seen
-are listed.
+copies of the port unit with each of the wrong rules below, in the
+four-state simulator. In the first case the rule gives the picks
+32330123123232, 23203231231323, 32330123123232 and 23203231231323 to ports
+0 to 3 (banks by digit, a dot for an idle cycle), and the picks seen are
+listed.
 
-================================================  ====================================================
+================================================  ======================================================================
 Wrong rule                                        Picks seen in the first case, ports 0 to 3
-================================================  ====================================================
-no priority for crowded buffers                   12303232.3 012323233 30123232.3 230123233
-pointer never moved                               323301223 232132330 222303331 333031222
-pointer left on the bank picked                   222301333 333032221 333301222 222033331
-lead not swapped, ports 0 and 2 always first      232330123 323012332 232330123 323012332
-ports 1 and 3 leading in the first cycle after    232032313 323301232 232032313 323301232
-reset
-partner picking without regard to its lead and    .233.3.012.32 232.3.01233 .233.3.012.32 232.3.01233
-losing the cycle when both pick one bank
-crowded at eight entries or more                  323203231 232330123 323203231 232330123
-crowded flag taken one cycle early                320323123 233012332 320323123 233012332
-================================================  ====================================================
+================================================  ======================================================================
+no priority for crowded buffers                   12302312323233 0123123323232.3 30123123232323 2301231232323.3
+crowded at 16 entries or more                     32320323123132 23233012312323 32320323123132 23233012312323
+crowded at more than 8 entries                    32323233012312 23232320323131 32323233012312 23232320323131
+================================================  ======================================================================
+
+The wrong rules of the pointers and the leads (pointer never moved, pointer
+left on the bank picked, lead not swapped, ports 1 and 3 leading in the
+first cycle after reset, a partner picking without regard to its lead, and
+the crowded flag taken one cycle early) failed the same check with the
+16-entry buffers and were not run again on the 24-entry buffers, whose pick
+logic is the same.
 
 A partner allowed to take the bank its lead took is stopped earlier, by the
 response buffer's own assertions, and the port unit's pointer after reset is
@@ -1572,7 +1586,14 @@ simulation targets' list of runs but not in the design description.
        in a row, so they wait for the write slot. The fifth words are
        checked as multisets of the values written and read, and every other
        response by the model. The raw wake counts of the ports' own words
-       are also taken at the DRAM pins (section 11.6).
+       are also taken at the DRAM pins (section 11.6). Two more phases park
+       40 LOAD_FE waiters on the empty words of five cached lines in every
+       bank and run a LOAD and STORE stream over all banks at the round trip
+       of 64 cycles, once with fast partners and once with every partner at
+       its budget. From cycle 6,000 of the stream, once its backlog has
+       settled, a STORE_EF in the stream flips one waited word every 15
+       cycles, each bank in turn, and the raw counts of these 160 wakes are
+       taken at the DRAM pins as well.
    * - ``replay_hold``
      - Each port streams one request per cycle into its own bank around a
        STORE_EF that flips a word with one parked LOAD_FE, so the woken
@@ -1671,17 +1692,16 @@ changes no check.
 ------------
 
 Both revisions pass every run in the four-state simulator with seed 1, on
-the mended RTL and testbench of commit 07bc2cf, and every figure of this
-section was counted there. Every response of both revisions matched the
-scoreboard, the transcripts of ``barrier_hotspot``, ``replay_hold`` and
-``random`` passed the model's check (section 4) in both revisions, and so
-did ``xcheck``. The wakes of each run are listed below. ``opcodes``,
-``ecc``, ``credits``, ``fabric_reset`` and ``workload`` have no wake in
-either revision. The present patch (the tracker's registered free flag,
-specification section 9.4) on the RTL of the FETCH_ADD mixes mend was run
-again in the replay-priority revision only: every run passes, and every
-replay-priority count below is the same but ``random``'s, which has 21
-wakes (bounded 2, raw 6, 6 within the budgets).
+the RTL and testbench of commit 68ded5b (run record "Settled mixed streams
+and port-route-9"), and every figure of this section was counted there.
+Every response of both revisions matched the scoreboard, and ``xcheck``
+passed in both revisions. The transcripts of ``barrier_hotspot``,
+``replay_hold`` and ``random`` passed the model's check (section 4) in both
+revisions on commit 07bc2cf and were not checked again on this commit. The
+wakes of each run are listed below. ``opcodes``, ``ecc``, ``credits``,
+``fabric_reset`` and ``workload`` have no wake in either revision.
+``barrier_hotspot`` counts the 320 wakes of its stream phases with its
+rounds'.
 
 ===================  =====  =======  ====  =====  =======  ====  =======  ======  =======
 Run                  Base                  Replay priority
@@ -1696,8 +1716,8 @@ Run                  Base                  Replay priority
 ``nack``             1342   2        228   1669   2        6     6        0       0
 ``core_reset``       0      none     none  8      1        4     4        0       0
 ``replay``           36     2        102   36     2        6     6        0       0
-``random``           436    2        486   9      2        6     6        0       0
-``barrier_hotspot``  868    2        312   486    2        6     6        0       0
+``random``           447    2        397   21     2        6     6        0       0
+``barrier_hotspot``  1188   2        2498  806    2        6     6        0       0
 ``replay_hold``      24     2        165   24     2        131   6        7       0
 ===================  =====  =======  ====  =====  =======  ====  =======  ======  =======
 
@@ -1822,15 +1842,18 @@ less two. Without the monitor the run prints this count as
 ``FIGURE wake_to_replay_raw_cycles``. With the monitor it prints it as
 ``wake_to_replay_pin_cycles`` and fails unless every wake seen at the pins
 is one that the monitor ended with the same slice, flip cycle and raw count.
-All 320 wakes matched in both revisions, and the comparison failed once
-in a copy, run from the build folder, whose flip cycle at the pins was one
-cycle early. The replay-priority revision fails the run when the pin count
-exceeds 7.
+The waiters woken during the run's two stream phases are counted in the
+same way, as ``stream_wake_raw_cycles`` and
+``stream_wake_budget_raw_cycles``. All 640 wakes matched in both revisions
+on commit 68ded5b, and the comparison failed once in a copy, run from the
+build folder, whose flip cycle at the pins was one cycle early. The
+replay-priority revision fails the run when a pin count exceeds 7.
 
 The run was repeated in the four-state simulator with the sign-off bench's
-files, without the monitors. It printed a raw figure of 306 cycles on the
-base revision and 6 on the replay-priority revision, and on the copy with
-a loss limit of 12 it failed with 14. The pin count covers the 320 wakes of
+files, without the monitors, on commit 07bc2cf, before the stream phases
+were added. It printed a raw figure of 306 cycles on the base revision and
+6 on the replay-priority revision, and on the copy with a loss limit of 12
+it failed with 14. The pin count covers the 320 wakes of
 the ports' own words, not those of the shared fifth words, which only the
 monitor counts.
 
@@ -1860,9 +1883,9 @@ plusargs below.
 The sign-off command accepts twelve runs, and the base description holds
 twelve, so one must give way to ``barrier_hotspot``. ``replay_hold`` adds
 nothing there, because without the monitor it checks responses only.
-``barrier_hotspot`` takes 3,231 cycles, against more than 100,000 cycles
-for the twelve runs of the base description, of which ``fabric_reset``
-takes 5,683.
+``barrier_hotspot`` takes 21,120 cycles, against about 246,000 cycles for
+the twelve runs of the base description, of which ``fabric_reset`` takes
+5,683.
 
 The sign-off command's design check (``--only design``) passed all 14 of
 its items on the base configuration with the changed bench, and on a trial
