@@ -4,7 +4,10 @@
 # ============================================================================
 """Holds each routed level to its layers, keep-outs, pin plan and utilization.
 
-Usage: check_routed.py [--build DIR] [--def FILE] LEVEL...
+Usage: check_routed.py [--build DIR] [--def FILE] [--pending FILE] LEVEL...
+
+A miss whose key (LEVEL:floorplan:ITEM) stands in flow/pending is printed as
+LISTED and does not fail.
 """
 
 import argparse
@@ -14,7 +17,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_floorplan import (LAYER_ORDER, PLACED_UTILIZATION_MAX, ROOT, TOP_LAYER, Def, Report, check_pins,  # noqa: E402
-                             data, section, unescape)
+                             data, pending_keys, section, unescape)
 
 ROUTE_START = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 CONNECTION = re.compile(r"\( (?!-?\d+ |\* )\S+ \S+ \)")
@@ -287,7 +290,8 @@ def check_utilization(report, level, design, outline, sizes):
     usage = used / area
     report.check("routed utilization (cells, taps and macros)", not unknown and usage <= PLACED_UTILIZATION_MAX,
                  f"{100 * usage:.1f}% of {area:.0f} um2 (limit {100 * PLACED_UTILIZATION_MAX:.0f}%)"
-                 + (f", unknown masters {sorted(unknown)[:5]}" if unknown else ""))
+                 + (f", unknown masters {sorted(unknown)[:5]}" if unknown else ""),
+                 item=None if unknown else "routed_utilization")
 
 
 def port_buffers(design):
@@ -344,14 +348,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--def", dest="def_file", help="a DEF in place of BUILD/LEVEL/final/final.def (one level)")
+    parser.add_argument("--pending", default=str(ROOT / "flow" / "pending"))
     parser.add_argument("levels", nargs="+", choices=sorted(TOP_LAYER))
     options = parser.parse_args()
+    listed = pending_keys(Path(options.pending))
     build = Path(options.build)
     outline = data.load_outline()
     technology = read_technology()
     failed = 0
     for level in options.levels:
-        report = Report(level)
+        report = Report(level, listed)
         path = Path(options.def_file) if options.def_file else build / level / "final" / "final.def"
         if not path.exists():
             report.check("routed DEF", False, f"{path} missing")
