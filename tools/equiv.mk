@@ -19,10 +19,11 @@ femc_bank_EQUIV_CLOCKS = clk
 femc_port_EQUIV_CLOCKS = clk
 femc_EQUIV_CLOCKS      = core_clk fabric_clk
 
-# The wait table reads past its 119 entries, where the RTL gives x and
-# synthesis any value, so an x of the RTL may stand for any value there.
+# The wait table reads past its 119 entries, and the port unit's response
+# buffers past their 24, where the RTL gives x and synthesis any value, so an
+# x of the RTL may stand for any value there.
 femc_bank_EQUIV_X      = dont_care
-femc_port_EQUIV_X      = free
+femc_port_EQUIV_X      = dont_care
 femc_EQUIV_X           = free
 
 # Wall-clock budgets (s), several times the measured run
