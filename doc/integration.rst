@@ -197,8 +197,8 @@ femc_bank           +8.9, +38.8        +145.7, +7.9       +2.5, +5.5
                                                           (bank-route-11)
 femc_bank, replay   +5.6, +34.5        +147.0, +7.5       +3.2, +6.0
                                                           (bank-replay-3)
-femc_port           +18.1, +13.7       +141.9, +5.1       +35.1, +3.8
-                                                          (port-route-8)
+femc_port           +18.1, +13.7       +141.9, +5.1       +13.4, +2.9
+                    (port-route-8)     (port-route-8)     (port-route-9)
 femc                +12.1, +34.2       +180.9, +12.1      +5.0, +12.0
                                                           (top-route-13)
 ==================  =================  =================  ======================
@@ -413,8 +413,8 @@ Figure                   Drop              Check
 =======================  ================  =======================
 slice                    1.035% VDD,       sign-off, whole run
                          0.771% VSS
-port unit                0.344% VDD,       sign-off, whole run
-                         0.394% VSS
+port unit                0.267% VDD,       sign-off, whole run
+(port-route-9)           0.295% VSS
 top, each slice at one   2.37% VDD,        sign-off, open row
 node                     2.55% VSS         (section 15)
 all levels, flat         1.50% VDD,        ``make check-ir-flat``

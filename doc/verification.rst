@@ -502,10 +502,11 @@ Level           Lines before         Lines after          Branches before      B
 ``femc``        99.62% (1571/1577)   100% (1573/1573)     99.16% (591/596)     99.83% (593/594)
 ==============  ===================  ===================  ===================  ===================
 
-The whole runs on the present layouts reach 99.82% of the lines (1124/1126)
-and 99.56% of the branches (451/453) of ``femc_bank`` (bank-route-11), all
-424 lines and 140 branches of ``femc_port`` (port-route-8), and 99.88%
-(1713/1715) and 99.70% (661/663) of ``femc`` (top-route-13). Besides the
+The whole runs reach all 422 lines and 140 branches of ``femc_port``
+(port-route-9, with the present testbench), and, with the testbench before
+its settled streams, 99.82% of the lines (1124/1126) and 99.56% of the
+branches (451/453) of ``femc_bank`` (bank-route-11) and 99.88% (1713/1715)
+and 99.70% (661/663) of ``femc`` (top-route-13). Besides the
 tracker's payload clock below, both the slice and the top leave one branch
 of ``femc_bank_decide`` unreached, the NACK of a replayed request that
 misses the tag cache while the wait table holds no FILL list for its line
@@ -1518,26 +1519,31 @@ and the pending items, or with FAIL and the reasons.
 10.5 Results
 ------------
 
-The flat runs of top-route-13 (on bank-route-11 and port-route-8) are
+The flat runs of top-route-14 (on bank-route-11 and port-route-9) are
 listed below in ps, for the functional mode. Shift mode meets setup by
-592.9 ps and hold by 13.7 ps at SS.
+508.9 ps and hold by 4.2 ps at SS.
 
 ==========  ============  ============  ====================================
 Corner      Setup         Hold          Worst path
 ==========  ============  ============  ====================================
-SS          +8.9          +13.7         setup inside each slice, hold
-                                        inside ``u_port``
-FF          +192.9        +5.1          hold inside ``u_port``
+SS          -6.0          +4.2          setup from ``u_bank3`` to the DRAM
+                                        write-data ports, hold into
+                                        ``u_bank3``
+FF          +187.3        +4.9          hold inside ``u_port``
 ==========  ============  ============  ====================================
 
-The worst paths inside the partitions have the slack that each partition
-has when timed alone (``setup alone`` and ``hold alone`` in the summary),
-except hold at FF inside ``u_bank1`` to ``u_bank3``, which is 18.0 ps
-against 14.2 ps alone. Paths from input ports meet setup by 25.6 ps at SS
-and hold by 10.3 ps at FF, and paths to output ports meet setup by 23.0 ps
-at SS. In top-route-5, before the port registers were placed at their
-pins, the flat run missed setup by 8.0 ps on ``net_rsp0_flit[1]`` out of
-the port unit.
+The setup miss at SS covers five paths (TNS 12.1 ps) from ``u_bank3``'s
+DRAM write-data registers, each behind five hold buffers of the slice's eco
+stage, to the die's ``dram_wr3_data`` ports; ``u_bank2``'s paths meet by
+0.5 ps. The top timed with the partitions' views gives those ports
++55.6 ps. The miss stands in ``flow/pending`` as a listed miss, and the run
+ends OPEN rather than failing. On top-route-13 the same slices met flat
+setup by 8.9 ps at SS. The worst paths inside the partitions have the slack that
+each partition has when timed alone. The replay-priority revision's flat
+run (``make eco-flat-timing``) gives the same setup miss at SS, hold
++3.9 ps at SS and +4.9 ps at FF. In top-route-5, before the port registers
+were placed at their pins, the flat run missed setup by 8.0 ps on
+``net_rsp0_flit[1]`` out of the port unit.
 
 11 Replay-priority revision
 ===========================

@@ -66,3 +66,9 @@ bank-route-11,femc_bank,final,8.9,0.0,8.9,0,0,21749,114706,mended RTL for FETCH_
 top-route-13,femc,final,12.1,0.0,12.1,0,0,135006,12643,on bank-route-11 and port-route-8 (DEF rebuilt byte-identical) with ECC counters that add every event; clock balance passes (worst slice to port unit 21.5 ps at FF); flat timing met (+8.9 ps SS setup; +5.1 ps FF hold)
 bank-replay-3,femc_bank,eco,5.6,0.0,8.4,n/a,0,21753,114750,replay-priority patch as an ECO on bank-route-11: tracker_free_q on a fourth spare flop; loss detect on the count's top bit; input hold as one AOI211; every copy of the write-slot hold's first net masked; 59 cells counted (49 added; 5 removed; 4 resized; 4 renamed) against 300; 0 router markers; netlist equal to the patched synthesis
 top-replay-3,femc,final,12.1,0.0,12.1,0,0,135006,12643,the base top's routed database (top-route-13) on bank-replay-3 and port-route-8; DEF equal to the base top's; clock balance passes (worst slice to port unit 21.4 ps at FF)
+port-route-9a,femc_port,route,-6.7,n/a,n/a,0,8764,13437,n/a,response buffers of 24 entries with early credit return and ECC events at the check in the 41.904 um outline; 82% after global route repair with half the die above what detailed routing can fill; detailed routing left 8764 violations and extraction failed
+port-route-9b,femc_port,final,13.0,0.0,2.5,0,0,13262,73807,the same RTL with the ECC event ports' bank field in the outline widened to 44.064 um (channel east of it 6.48 um); routed at 77%; the structure check refused the bank field's four constant bits
+port-route-9,femc_port,final,3.8,0.0,4.9,0,0,13767,76967,bank field gone; routed utilization 80.4% (listed miss); whole sign-off SIGNOFF PASS (setup +13.4 ps SS; hold +2.9 ps FF; mutants 30 of 30 and 19 of 20; coverage 100% and 100%)
+top-route-14a,femc,final,8.0,0.0,10.4,0,0,135904,13341,on bank-route-11 and port-route-9b; clock check fails (u_bank0 against a first-stage event retime flop 90 um south of the strip 31.9 ps at SS); a placement guide of the retime flops to the strip made setup -26.7 ps and was dropped
+top-route-14,femc,final,8.0,0.0,11.0,0,0,135864,12798,on bank-route-11 and port-route-9; network request pins -6.9 ps at SS until the eco stage put one BUFx12f (SLVT) before the port unit's clock pin (+18.7 ps at SS); clock balance passes (worst slice to port unit 25.9 ps at FF); flat setup -6.0 ps at SS on u_bank3's DRAM write data (listed miss)
+top-replay-4,femc,final,8.0,0.0,11.0,0,0,135864,12798,the base top's routed database (top-route-14) on bank-replay-3 and port-route-9; DEF equal to the base top's; clock balance passes (worst slice to port unit 25.8 ps at FF)

@@ -95,6 +95,9 @@ femc_port,bench_fetch_add_requests_per_cycle,4
 femc_port,bench_load_fetch_add_budget_requests_per_cycle,4
 femc_port,bench_load_fetch_add_requests_per_cycle,4
 femc_port,bench_load_requests_per_cycle,4
+femc_port,bench_load_store_budget_requests_per_cycle,4
+femc_port,bench_load_store_fetch_add_budget_requests_per_cycle,4
+femc_port,bench_load_store_fetch_add_requests_per_cycle,4
 femc_port,bench_load_store_requests_per_cycle,4
 femc_port,bench_lockstep_requests_per_cycle,4
 femc_port,bench_port_to_bank_requests_per_cycle,0.954
@@ -103,18 +106,18 @@ femc_port,bench_requests_per_cycle,4
 femc_port,bench_store_fetch_add_budget_requests_per_cycle,4
 femc_port,bench_store_fetch_add_requests_per_cycle,4
 femc_port,bench_wake_to_response_cycles,30
-femc_port,cell_area_um2,12538
-femc_port,core_area_um2,16292.3
-femc_port,die_area_um2,16292.3
+femc_port,cell_area_um2,13661.8
+femc_port,core_area_um2,17132.1
+femc_port,die_area_um2,17132.1
 femc_port,excepted_endpoints,8
 femc_port,exceptions,4
-femc_port,hold_slack_ns,0.003818
+femc_port,hold_slack_ns,0.002932
 femc_port,period_ns,0.833
-femc_port,power_mw,23.0976
-femc_port,setup_slack_ns,0.035125
-femc_port,synth_cells,44679
-femc_port,timed_endpoints,82958
-femc_port,wire_length_um,623363
+femc_port,power_mw,28.2571
+femc_port,setup_slack_ns,0.013402
+femc_port,synth_cells,46472
+femc_port,timed_endpoints,85814
+femc_port,wire_length_um,725245
 femc_replay,bench_all_opcode_budget_requests_per_cycle,4
 femc_replay,bench_all_opcode_requests_per_cycle,4
 femc_replay,bench_barrier_requests_per_cycle,3.415
