@@ -1907,18 +1907,21 @@ none in both. The trial configuration was not kept.
 ``REPLAY_LOSS_LIMIT`` to 12 and runs ``barrier_hotspot``. The target
 passes only when the run ends with the monitor's failure and with the
 failure at the DRAM pins, so a run that does not compile or stops early
-fails it. It passes. The run counted 238 of 526 wakes above 7 cycles
-within the budgets, with a raw worst of 14 cycles at the monitor and at the
-pins, against none of 486 and 6 at the limit of 4. The log holds the lines
+fails it. It passes on commit b5b3f3c. The run counted 558 of 846 wakes
+above 7 cycles within the budgets, with a raw worst of 14 cycles at the
+monitor and at the pins in the barrier rounds and in both stream phases,
+against none of 806 and 6 at the limit of 4. The log holds the lines
 below.
 
 .. code-block:: text
 
    barrier words: 320 wakes seen at the DRAM pins, raw worst 14 cycles
    FIGURE wake_to_replay_pin_cycles 14
-   BENCH FAIL barrier_hotspot: 1 errors, first: raw wake-to-replay count of 14 cycles at the DRAM pins (limit 7)
+   waiters woken during a fast stream: 160 wakes seen at the DRAM pins, raw worst 14 cycles
+   waiters woken during a stream at the budgets: 160 wakes seen at the DRAM pins, raw worst 14 cycles
+   BENCH FAIL barrier_hotspot: 3 errors, first: barrier words: raw wake-to-replay count of 14 cycles at the DRAM pins (limit 7)
    FIGURE wake_to_replay_raw_cycles 14
-   BENCH FAIL latency: 238 bounds exceeded
+   BENCH FAIL latency: 558 bounds exceeded
 
 11.8 Wait-table cases for the mutation check
 --------------------------------------------
