@@ -177,3 +177,62 @@ routed cells                68,367        not reached   73,807        76,967
 In port-route-9 the worst paths after global routing ran from the response
 pin registers through the SEC-DED syndrome to the new ECC event and key
 registers of the check stage; repair and routing brought them to +3.8 ps.
+
+The top was laid out again on port-route-9 (run top-route-14). Its first
+layouts, on the port unit with the event ports' bank field, met setup at
++8.0 ps but failed the clock check by 1.9 ps at SS: one first-stage event
+retiming flop of ``u_bank0`` sat 90 um south of the strip, where the others
+lie, on an early branch of the tree (740.6 ps against the slice's 772.5). A
+placement guide that held the event retiming flops by the strip moved the
+top's mean arrival 40 ps later and left setup at -26.7 ps, so it was
+dropped. On port-route-9 the clock check passed, but the network request
+pins, which reach the port unit's pins with no top register between,
+missed setup by 6.9 ps at SS: the trim had left the port unit 5.3 ps early
+at SS, because one more buffer would have made it later at FF, and routing
+moved the top's mean 10 ps later. The top's eco stage now puts one buffer
+before the port unit's clock pin when the worst setup path at SS ends at a
+port unit pin (``flow/port_clock.tcl``). A BUFx2 moved the pin 70 ps, a
+BUFx12f of RVT 30 ps, which left two slices 31 to 32 ps from the port unit,
+and a BUFx12f of SLVT 18.7 ps, which is kept.
+
+==================================  ==============  ==============  ===============
+Figure                              top-route-13    top-route-14,   top-route-14
+                                                    no port buffer
+==================================  ==============  ==============  ===============
+setup at SS, flow                   +12.1 ps        -6.9 ps         +8.0 ps
+hold at FF, flow                    +12.1 ps        +11.0 ps        +11.0 ps
+worst slice to port unit (clocks)   21.5 ps         12.2 ps         25.9 ps (FF)
+flat setup at SS                    +8.9 ps         not run         -6.0 ps (listed)
+top cells of its own, routed        12,643          12,797          12,798
+==================================  ==============  ==============  ===============
+
+Flat timing at SS misses by 6.0 ps on five paths from ``u_bank3``'s DRAM
+write-data registers, each behind five hold buffers of the slice's eco
+stage, to the die's ports, where the top's timing with the partitions' views
+gives +55.6 ps; the miss is listed in ``flow/pending``. The replay-priority
+top (run top-replay-4) is the base top's routed database on the revised
+slice's views, its DEF equal to the base top's byte for byte; its clock
+check passes (25.8 ps at FF).
+
+5 Sign-off
+==========
+
+The port unit's whole run on port-route-9 (signoff 1.6d, 56 minutes) ends
+SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1238 s
+   PASS  coverage     3 of 3 items passed, 1680 s
+   PASS  bench        15 of 15 items passed, 2534 s
+   PASS  ir           2 of 2 items passed, 2994 s
+   PASS  mutants      2 of 2 items passed, 3389 s
+           note: survivor 103 (control): rtl/port/femc_port.sv:472: 'port_pick[port] != 4'b0' stuck at 1, in the logic of port_first
+   SIGNOFF PASS femc_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup +13.4 ps at SS and hold +2.9 ps at FF, coverage 100% of 422 lines and
+140 branches, mutants 30 of 30 and 19 of 20, static drop 0.267% VDD and
+0.295% VSS, 28.3 mW. Every workload stream gives 4 in the command's
+two-state bench, whose twelve runs took 30.1 s together (19.5 s the
+workload run). A first whole run on the port unit with the bank field
+failed its structure check on the field's four constant bits.
