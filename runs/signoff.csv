@@ -7,6 +7,9 @@ femc,bench_fetch_add_requests_per_cycle,4
 femc,bench_load_fetch_add_budget_requests_per_cycle,4
 femc,bench_load_fetch_add_requests_per_cycle,4
 femc,bench_load_requests_per_cycle,4
+femc,bench_load_store_budget_requests_per_cycle,4
+femc,bench_load_store_fetch_add_budget_requests_per_cycle,4
+femc,bench_load_store_fetch_add_requests_per_cycle,4
 femc,bench_load_store_requests_per_cycle,4
 femc,bench_lockstep_requests_per_cycle,4
 femc,bench_port_to_bank_requests_per_cycle,0.954
@@ -15,19 +18,19 @@ femc,bench_requests_per_cycle,4
 femc,bench_store_fetch_add_budget_requests_per_cycle,4
 femc,bench_store_fetch_add_requests_per_cycle,4
 femc,bench_wake_to_response_cycles,30
-femc,cell_area_um2,1702.3
-femc,core_area_um2,134033
+femc,cell_area_um2,1720.08
+femc,core_area_um2,133194
 femc,die_area_um2,154543
 femc,excepted_endpoints,282
 femc,exceptions,12
-femc,hold_slack_ns,0.01195
+femc,hold_slack_ns,0.010899
 femc,max_delays_ns,0.833
 femc,period_ns,0.833
-femc,power_mw,430.378
-femc,setup_slack_ns,0.005042
-femc,synth_cells,7544
-femc,timed_endpoints,13786
-femc,wire_length_um,112061
+femc,power_mw,435.648
+femc,setup_slack_ns,0.003816
+femc,synth_cells,7622
+femc,timed_endpoints,13720
+femc,wire_length_um,99792.4
 femc_bank,bench_all_opcode_budget_requests_per_cycle,4
 femc_bank,bench_all_opcode_requests_per_cycle,4
 femc_bank,bench_fetch_add_budget_requests_per_cycle,4
