@@ -101,7 +101,7 @@ are estimates.
 | SLVT share | at most 35% of cells | 13.5% slice, 12.4% port unit, 9.2% top (routed) | 13.6% slice; top and port unit as in the base | final stages' SLVT reports |
 | Utilization | 60% in both partitions at RTL freeze | the port unit takes 2.16 um of the channel east of it, the slice's outline unchanged; the slice synthesizes at 66.4% of its outline (a listed miss of the floorplan check); routed 76.8% slice, and 80.4% port unit against the floorplan check's 78% (a listed miss) | the base slice's placement with 44 cells more | `make check-floorplan`; `make check-routed` |
 | Outline | square, fixed at RTL freeze | 393.12 um side, unchanged; port unit 44.064 x 388.8 um, slices unchanged | the same outline, pins and top layout (`make eco-check-top`) | floorplan; `make eco-check-top` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.035% VDD, 0.771% VSS (earlier run); port unit 0.267% VDD, 0.295% VSS; the top's single-node figure 2.37% VDD and 2.55% VSS at one node of `u_bank0` is a 'tool:' row; the flat check (`make check-ir-flat`) not run on this build | slice 1.035% VDD, 0.771% VSS (earlier run); flat check not run on this build | sign-off `ir` group; `make check-ir-flat` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.035% VDD, 0.771% VSS (earlier run); port unit 0.267% VDD, 0.295% VSS; all levels flat 1.50% VDD and 1.58% VSS, top grid 0.43% and 0.44% (slices at their earlier run's power); the top's single-node figure 2.37% VDD and 2.55% VSS at one node of `u_bank0` is a 'tool:' row | slice 1.035% VDD, 0.771% VSS (earlier run); the revised top's flat check not run on this build | sign-off `ir` group; `make check-ir-flat` |
 | Clock balance across partitions | 30 ps | met: slice to port unit at most 25.9 ps (FF), partitions within 25.2 ps of the top's registers that they talk to | met: at most 25.8 ps (FF) | `make check-clocks`, `make eco-check-clocks` |
 | Scan | shift through every chain | every chain shifts a pattern on the final netlists of the port unit and top of this build, and of the slice (earlier build) | every chain of the revised slice shifts (earlier build) | `make scan-shift`, `make eco-scan-shift` |
 | Equivalence | final netlist equal to RTL | own proof passes on the port unit and top of this build, and on the slice (earlier build) | revised slice: its synthesis equals the patched RTL and the ECO netlist equals that synthesis | `make equiv-all`, `make eco-equiv-femc_bank` |
@@ -133,8 +133,8 @@ and few long buses need retiming. Routed, the design holds 548,589 cells
 - Whole sign-off runs not made on this build: the base slice's, the revised slice's and the revised top's; the base top's levels check fails until the slice's whole run is made again. The slices'
   layouts are unchanged, but their benches now hold the settled streams,
   so their earlier verdicts rest on the earlier testbench. The hand-off
-  files and the flat static drop (`make check-ir-flat`, which reads the
-  whole runs' power) were not rebuilt on this build.
+  files were not rebuilt on this build, and `make eco-check-ir-flat` not
+  run; `make check-ir-flat` passes (1.50% VDD, 1.58% VSS).
 - Flat timing at SS misses by 6.0 ps on five paths from `u_bank3`'s DRAM
   write-data registers (each behind five hold buffers of the slice's eco
   stage) to the die's `dram_wr3_data` ports, a miss listed in
